@@ -1,0 +1,346 @@
+Sarlat-FAVG specification
+=========================
+
+Sarlat-FAVG is the drift-corrected frame averager of the SEM acquisition ASIC. It is one flat block, ``sarlat_favg``, on sky130hd at 100 MHz, with fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, built only from the approved cell list. The ports, registers and behaviour seen from outside are in the interface document. This page gives the arithmetic, the units and their connections, the memories, clocking and resets, the floorplan and the budgets.
+
+Arithmetic
+----------
+
+All divisions below are floor divisions (rounded towards minus infinity), also for negative numerators. ``>>>`` is an arithmetic shift.
+
+Dwell average
+^^^^^^^^^^^^^
+
+With ``D`` samples ``a[i]`` of a pixel and ``S = sum(a[i])`` (22 bits), the pixel is the round-half-up average
+
+``p = floor((2 * S + D) / (2 * D))``, a 16-bit value.
+
+Strip capture
+^^^^^^^^^^^^^
+
+Strip pixel ``s[i][j]`` (``i`` 0 to 15, ``j`` 0 to 111) is ``p(X + j, Y + i) >> 8``, the top 8 bits of the frame pixel at the window origin (``X``, ``Y``). The strip mean is
+
+``m = floor((sum(s) + 896) / 1792)``,
+
+and the correlator uses the signed pixels ``q[i][j] = s[i][j] - m`` (-255 to 255). Subtracting the mean makes a constant or linear brightness gradient in the reference add the same amount to every lag, so the peak follows the drift and not the brightness.
+
+Lag sums
+^^^^^^^^
+
+Reference strip ``R[l][c]`` (``l`` 0 to 31, ``c`` 0 to 127) holds the 8-bit average at (``x0 - 8 + c``, ``y0 - 8 + l``). For lags ``lx`` and ``ly`` from -8 to 8,
+
+``C(lx, ly) = sum over i, j of q[i][j] * R[8 + i - ly][8 + j - lx]``.
+
+The magnitude of ``C`` stays below 2^26 (at most 896 * 255 * 255 when half the pixels are 0 and half 255), so every lane holds a 27-bit two's complement sum.
+
+Peak fit
+^^^^^^^^
+
+The integer peak (``Lx``, ``Ly``) is the first maximum of ``C`` in raster order (``ly`` from -8 to 8, and ``lx`` from -8 to 8 within each ``ly``), so a later equal value does not replace it. A peak with ``Lx`` or ``Ly`` equal to -8 or 8 makes the strip invalid. Otherwise, in each axis, with ``Cm`` and ``Cp`` the sums one lag below and above the peak along that axis and ``C0`` the peak,
+
+``a = Cp - Cm``, ``b = 2 * C0 - Cm - Cp``,
+
+``f = floor((16 * a + b) / (2 * b))`` clamped to -8 to 8, or ``f = 0`` when ``b`` is 0.
+
+The strip shift in 1/16 pixel is ``16 * (P + L) + f`` in each axis, where ``P`` is the frame's predicted offset.
+
+Merge
+^^^^^
+
+In each axis the frame shift is the median of the valid strips' shifts: the middle value of three, the value of one, and ``floor((u + v) / 2)`` of the two middle values of two or four. It saturates to the range -1024 to 1024 (64 pixels), held in 12 bits. With no valid strip the previous frame shift is kept. The predicted offset of a later frame is ``P = S >>> 4``.
+
+Registration
+^^^^^^^^^^^^
+
+For a frame shift (``Sx``, ``Sy``) let ``ix = x + (Sx >>> 4)``, ``fx = Sx & 15``, and the same in ``y``. The source pixel ``v(u, w)`` is the raw frame pixel at (``clamp(u, 0, WIDTH - 1)``, ``clamp(w, 0, HEIGHT - 1)``). The interpolated pixel is
+
+``g = ((16 - fx) * (16 - fy) * v(ix, iy) + fx * (16 - fy) * v(ix + 1, iy) + (16 - fx) * fy * v(ix, iy + 1) + fx * fy * v(ix + 1, iy + 1) + 128) >> 8``.
+
+The first frame of a run is written as ``A(x, y) = g`` with a zero shift, which is the raw pixel. Every later registered frame adds ``A(x, y) = A(x, y) + g`` modulo 2^32.
+
+Reference refresh
+^^^^^^^^^^^^^^^^^
+
+After the frame is added, ``N`` frames are in the accumulator (``N`` counts this one). Each pixel that lies in an enabled strip's reference is refreshed with
+
+``r = min(255, floor(A(x, y) / (256 * N)))``.
+
+Units
+-----
+
+All units run on ``clk`` except ``favg_regs``, which has a half on each clock. The top, ``sarlat_favg``, holds the units, the fourteen memory wrappers, the reset synchronisers and the port registers, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Macros
+     - Planned cells
+   * - ``favg_dwell``
+     - Dwell average, pixel and line count, frame completeness
+     - none
+     - 2,500
+   * - ``favg_strip_capture``
+     - Strip windows, strip buffer writes, strip mean, strip tokens
+     - ``u_strip0``, ``u_strip1`` (written)
+     - 1,500
+   * - ``favg_corr``
+     - ``CORR_ROWS`` rows of 17 lanes, reference read hub and refresh arbiter, pass sequencer, readout
+     - ``u_ref0`` to ``u_ref7``, ``u_strip*`` (read)
+     - 6 x 10,000
+   * - ``favg_peak``
+     - Integer peak, parabolic fit, median merge, frame shift
+     - none
+     - 6,000
+   * - ``favg_register``
+     - Frame read-back, bilinear interpolation, accumulate, reference refresh
+     - ``u_src*`` (read), ``u_acc*`` (written)
+     - 9,000
+   * - ``favg_axi``
+     - AXI4 master, raw write buffer, accumulator read FIFO, write-back, source fill
+     - ``u_src*`` (written), ``u_acc*`` (read)
+     - 6,000
+   * - ``favg_ctrl``
+     - Run state, frame numbering, registration decision, reference readiness, status events
+     - none
+     - 800
+   * - ``favg_regs``
+     - APB4 register file, command and status crossings, interrupt
+     - none
+     - 3,000
+   * - ``favg_aux_pipe``
+     - 128-bit pass-through, two register stages
+     - none
+     - 300
+
+``CORR_ROWS`` is the sizing parameter (3 to 7, default 6). A strip's search takes ``ceil(17 / CORR_ROWS)`` passes of 1,792 cycles.
+
+Wrappers
+^^^^^^^^
+
+``favg_sram_512x32`` registers address, controls and write data on the way in and read data on the way out. A read presented in cycle ``t`` gives its data in cycle ``t + 3`` only. The capture register has no enable, so that nothing but that register sits on the macro's output. A write in cycle ``t`` is seen by a read of either port presented in cycle ``t + 1`` or later. A write on port 0 and a read on port 1 of one address in the same cycle are never issued.
+
+.. code-block:: systemverilog
+
+   module favg_sram_512x32 (
+     input  logic        clk,
+     input  logic        rst_n,
+     input  logic        p0_cs,
+     input  logic        p0_we,
+     input  logic [3:0]  p0_wmask,
+     input  logic [8:0]  p0_addr,
+     input  logic [31:0] p0_wdata,
+     output logic [31:0] p0_rdata,
+     input  logic        p1_cs,
+     input  logic [8:0]  p1_addr,
+     output logic [31:0] p1_rdata
+   );
+
+The macro inside is ``u_macro``. Port 1 of a single-port use is tied inactive at the instance (``p1_cs`` 0).
+
+``favg_clock_gate`` (``clk``, ``enable``, ``scan_en``, ``gclk``) is one ``sky130_fd_sc_hd__sdlclkp_2`` with ``scan_en`` on its test enable. ``favg_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a two-flop synchroniser reset to 0. ``favg_reset_sync`` (``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``) is a ``favg_sync`` with ``d`` tied high, whose output is replaced by ``rst_in_n`` when ``test_mode`` is 1.
+
+Connections
+^^^^^^^^^^^
+
+The signals between units are listed by producer. Pulses are one cycle. A ``valid``/``ready`` pair transfers when both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Meaning
+   * - ``favg_ctrl``
+     - dwell
+     - ``accept_frames``
+     - An ``adc_frame`` may start a frame
+   * - ``favg_dwell``
+     - capture, axi, ctrl
+     - ``pix_valid``, ``pix_data[15:0]``, ``pix_x[8:0]``, ``pix_y[8:0]``
+     - One pixel, in raster order
+   * - ``favg_dwell``
+     - capture, axi, ctrl
+     - ``frame_start``, ``frame_end``, ``frame_complete``
+     - Pulses. ``frame_start`` comes before the frame's first pixel, ``frame_end`` after its last pixel and before the next ``frame_start``, with ``frame_complete`` high if the frame was complete
+   * - ``favg_ctrl``
+     - capture, axi, register
+     - ``frame_num[15:0]``, ``carry_strips``
+     - Number of the frame of the last ``frame_start``, valid from the cycle after it. ``carry_strips`` is 0 for frame 0
+   * - ``favg_strip_capture``
+     - corr
+     - ``tok_valid``, ``tok_ready``, ``tok_strip[1:0]``, ``tok_ok``, ``tok_buf``, ``tok_mean[7:0]``, ``tok_px[9:0]``, ``tok_py[9:0]``, ``tok_frame[15:0]``, ``tok_last``
+     - One token for each strip of every frame, in strip order (all four invalid for a frame without strips). ``tok_ok`` 1: captured in buffer ``tok_buf``. ``tok_last`` marks strip 3
+   * - ``favg_corr``
+     - capture
+     - ``buf_release[1:0]``
+     - Pulse: the search using that buffer has ended
+   * - ``favg_corr``
+     - ctrl
+     - ``ref_req``, ``ref_req_frame[15:0]``, ``ref_req_strip[1:0]``
+     - The correlator waits to search a strip
+   * - ``favg_ctrl``
+     - corr
+     - ``ref_grant``, ``ref_absent``
+     - The reference of that strip holds the last registered frame, or there is no reference (the strip becomes invalid)
+   * - ``favg_register``
+     - corr
+     - ``rf_valid``, ``rf_ready``, ``rf_macro[2:0]``, ``rf_addr[8:0]``, ``rf_data[31:0]``
+     - Reference refresh write of one word
+   * - ``favg_corr``
+     - peak
+     - ``pk_sum_valid``, ``pk_sum[26:0]``
+     - The 289 lag sums of a searched strip, in raster order
+   * - ``favg_corr``
+     - peak
+     - ``pk_tok_valid``, ``pk_tok_strip[1:0]``, ``pk_tok_ok``, ``pk_tok_px[9:0]``, ``pk_tok_py[9:0]``, ``pk_tok_last``
+     - Pulse after a strip's sums (or alone for an invalid strip). ``pk_tok_ok`` 1 if sums were sent
+   * - ``favg_peak``
+     - capture, ctrl
+     - ``shift_valid``, ``shift_x[11:0]``, ``shift_y[11:0]``, ``strip_valid[3:0]``, ``strip_shift[95:0]``, ``offset_x[9:0]``, ``offset_y[9:0]``, ``no_valid``
+     - ``shift_valid`` pulses when a frame shift is declared. ``shift_x`` and ``shift_y`` hold the latest one. ``strip_shift`` holds x then y (12 bits each) for strips 0 to 3, strip 0 lowest
+   * - ``favg_ctrl``
+     - peak
+     - ``run_start``
+     - Pulse at START: clears the frame shift to 0
+   * - ``favg_axi``
+     - ctrl
+     - ``raw_done``, ``raw_lost``, ``raw_error``
+     - Pulse when every raw burst of the oldest unfinished frame has its response, with that frame's flags
+   * - ``favg_axi``
+     - ctrl
+     - ``raw_overflow``, ``axi_error``
+     - Event pulses
+   * - ``favg_axi``
+     - ctrl
+     - ``axi_idle``
+     - No burst is outstanding or waiting to be issued
+   * - ``favg_ctrl``
+     - axi, register
+     - ``stop_bursts``
+     - Issue no new burst
+   * - ``favg_ctrl``
+     - register
+     - ``reg_start``, ``reg_frame[15:0]``, ``reg_first``, ``reg_count[15:0]``, ``reg_shift_x[11:0]``, ``reg_shift_y[11:0]``
+     - Start registration of a frame, with ``N`` in ``reg_count``
+   * - ``favg_register``
+     - ctrl
+     - ``reg_busy``, ``reg_done``, ``ref_done[3:0]``
+     - ``ref_done[k]`` is set once the running registration has refreshed strip ``k`` (or strip ``k`` is not refreshed), and cleared at ``reg_start``
+   * - ``favg_regs``
+     - ctrl, and the configuration to every unit
+     - ``cmd_start``, ``cmd_stop``, ``cfg_dwell[6:0]``, ``cfg_width[9:0]``, ``cfg_height[9:0]``, ``cfg_raw_base[19:0]``, ``cfg_acc_base[19:0]``, ``cfg_strip_en[3:0]``, ``cfg_strip_x[39:0]``, ``cfg_strip_y[39:0]``
+     - Configuration taken at START, stable for the run; ``cfg_strip_x`` holds ``x0`` of strip 0 in bits 9:0
+   * - top
+     - ctrl
+     - ``stop_req``
+     - ``presetn`` synchronised into ``clk``, high while the APB side is in reset
+   * - ``favg_ctrl``
+     - regs
+     - ``ev_valid``, ``ev_bits[5:0]``, status and results
+     - Events in IRQ_STATUS order, and the values of STATUS, SHIFT, FRAME_COUNT, LAST_FRAME, OFFSET and STRIP_SHIFT
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Content
+     - Word of pixel
+   * - ``u_strip0``, ``u_strip1``
+     - One captured strip each, 448 words
+     - ``s[i][j]`` in word ``i * 28 + j / 4``, byte ``j mod 4``
+   * - ``u_ref0`` to ``u_ref7``
+     - Four reference strips
+     - ``R[l][c]`` of strip ``k`` in macro ``l mod 8``, word ``k * 128 + (l / 8) * 32 + c / 4``, byte ``c mod 4``
+   * - ``u_src0``, ``u_src1``
+     - Four source lines of 512 x 16 bits
+     - Pixel ``x`` of slot ``s`` in macro ``(x / 2) mod 2``, word ``s * 128 + x / 4``, half ``x mod 2``
+   * - ``u_acc0``, ``u_acc1``
+     - Two accumulator lines of 512 x 32 bits
+     - Pixel ``x`` of half ``h`` in macro ``x mod 2``, word ``h * 256 + x / 2``
+
+Byte 0 and half 0 are the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use at one pixel per clock
+   * - ``u_src*`` port 0
+     - 0.25 writes a cycle each (raw fill, one word of each beat)
+   * - ``u_src*`` port 1
+     - 0.5 reads a cycle each (two lines, half a word a pixel each)
+   * - ``u_acc*`` port 0
+     - 0.5 writes a cycle each (sums)
+   * - ``u_acc*`` port 1
+     - 0.5 reads a cycle each (write-back)
+   * - AXI read data
+     - 48 of 64 bits a cycle (2 raw and 4 accumulator bytes a pixel)
+   * - AXI write data
+     - 36 of 64 bits a cycle at dwell 4
+
+The kit has only a typical view of the macro, and sign-off derates it by 10%. The read data leave the macro after the falling edge, which leaves about 3.6 ns at the slow corner from the data to the capture register. This figure is an estimate from the typical view, so nothing but the wrapper's capture register sits on that path.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 10 ns in ``func``, 40 ns in ``shift``, uncertainty 0.30 ns setup and 0.05 ns hold
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 25 ns in ``func``, 40 ns in ``shift``, uncertainty 0.75 ns setup and 0.05 ns hold
+   * - ``func``
+     - functional mode
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - scan shift
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 25 MHz
+
+Each reset is synchronised into both clocks by ``favg_reset_sync``. The core runs on ``rst_n`` synchronised into ``clk``. The APB registers run on ``presetn`` synchronised into ``pclk``. Each half of a crossing is reset from its own clock's synchronised OR of both resets (``rst_n & presetn`` into a reset synchroniser). ``presetn`` synchronised into ``clk`` is the core's stop request, and ``rst_n`` synchronised into ``pclk`` tells the APB slave that the core is in reset. The core's copy of the configuration is reset by ``rst_n`` alone, so an APB reset never changes a running core's addresses.
+
+Each reset lasts at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cycles. A two-flop synchroniser and a toggle handshake clear within two cycles of each clock after both resets end.
+
+Clock gates are instances of ``favg_clock_gate``: one for each correlator row, one for the peak unit and one for the registration datapath. Full scan covers every flop. Chains never mix clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchroniser. There are 24 chains of at most 1,200 flops.
+
+Timing plan
+-----------
+
+Long paths are cut in the RTL, not left to repair.
+
+- Every SRAM input and output is registered in the wrapper beside the macro.
+- The strip pixel reaches the lanes through a pipelined tree with a register at each row and half-row, matched to the reference window timing.
+- The reference read hub is pipelined from each wall to each row's window input.
+- The multiply sits in the stage before the 27-bit accumulate, which completes in one cycle with a parallel-prefix carry.
+- Without four-input cells, wide muxes are built from ``mux2``, ``mux4`` and three-input cells.
+- Synthesis keeps duplicated pipeline registers.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Search of one strip
+     - ``ceil(17 / CORR_ROWS) * 1792`` cycles of passes, plus at most 400 of readout and fit (5,776 at six rows)
+   * - Frame shift after the last pixel
+     - at most 12,000 cycles, with the strips spaced as the interface document's placement rule asks
+   * - Registration
+     - at most 1.10 cycles per pixel on 512-pixel lines, with read latency up to 28 cycles
+   * - Macros
+     - 14 x 0.285 mm2 = 3.98 mm2
+   * - SRAM read data to capture register
+     - about 3.6 ns at ss, estimated from the typical view
