@@ -1,0 +1,98 @@
+# Sarlat-FAVG build
+
+TOP := sarlat_favg
+CORR_ROWS ?= 6
+SYNTH_HIERARCHY ?= flat
+SYNTH_OUT ?= build/$(TOP)/synth
+
+PDK_ROOT ?= /opt/pdk
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_MODEL := tb/models/$(SRAM).sv
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KIT := build/kit
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow.mk
+
+# Make build/ a folder unless it is there as a link
+$(shell [ -e build ] || mkdir build)
+
+.PHONY: all kit synth test-cell-list lint check-constraints tool-versions clean floorplan place route signoff
+
+all: synth
+
+# Run a stage unless the content of its inputs and its settings are those of the last run.
+# Dates are not used, because every checkout lays its files anew.
+# Arguments: name, stamp file, settings, inputs, output that must exist, variable with the command
+define stage
+	@mkdir -p $(dir $(2))
+	@sum=$$( { echo '$(3)'; sha256sum $(4) | cut -d' ' -f1; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(2) 2>/dev/null)" = "$$sum" ] && [ -e $(5) ]; then \
+		echo "$(1): inputs unchanged, keeping $(5)"; \
+	else \
+		rm -f $(2); \
+		echo "$(1): inputs changed, running"; \
+		$($(6)) && echo "$$sum" > $(2); \
+	fi
+endef
+
+# Approved cell library
+KIT_INPUTS := scripts/cell_list.tcl $(CELL_DIR)/lef/sky130_fd_sc_hd.lef \
+	$(foreach corner,$(CORNERS),$(CELL_DIR)/lib/sky130_fd_sc_hd__$(corner).lib)
+KIT_COMMAND = tclsh scripts/cell_list.tcl $(KIT)
+
+kit:
+	$(call stage,kit,$(KIT)/.inputs,$(CORNERS),$(KIT_INPUTS),$(KIT)/approved_cells.txt,KIT_COMMAND)
+
+# Synthesis, then the approved cell check on its netlist
+SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl scripts/check_cell_list.tcl \
+	$(KIT)/approved_cells.txt $(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+SYNTH_SETTINGS = $(RTL) corr_rows=$(CORR_ROWS) hierarchy=$(SYNTH_HIERARCHY) $(SYNTH_VERSION)
+SYNTH_COMMAND = mkdir -p $(SYNTH_OUT) && \
+	{ $(SYNTH) kit=$(KIT) out=$(SYNTH_OUT) sdc=$(SDC_FUNC) corr_rows=$(CORR_ROWS) \
+		hierarchy=$(SYNTH_HIERARCHY) $(RTL) > $(SYNTH_OUT)/synth.log 2>&1; status=$$?; \
+		$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log; [ $$status -eq 0 ]; } && \
+	{ tclsh scripts/check_cell_list.tcl $(SYNTH_OUT)/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM) \
+		> $(SYNTH_OUT)/cell_check.log; status=$$?; tail -n 1 $(SYNTH_OUT)/cell_check.log; [ $$status -eq 0 ]; }
+
+synth: kit
+	$(call stage,synth,$(SYNTH_OUT)/.inputs,$(SYNTH_SETTINGS),$(SYNTH_INPUTS),$(SYNTH_OUT)/$(TOP).v,SYNTH_COMMAND)
+
+# Approved cell check, seen to refuse a netlist with cells off the list
+test-cell-list: kit
+	sh tests/cell_list/run.sh $(KIT)/approved_cells.txt build/tests/cell_list
+
+# RTL lint
+KIT_VERILOG := $(CELL_DIR)/verilog
+
+lint:
+	@echo "lint: every RTL file is listed in design.json"
+	@missing=0; for file in $(RTL); do \
+		grep -q "\"$$file\"" design.json || { echo "  not listed: $$file"; missing=1; }; \
+	done; [ $$missing -eq 0 ]
+	@echo "lint: chip rules"
+	$(LINT_RTL) $(RTL)
+	@echo "lint: simulation models"
+	verilator --lint-only --top-module $(TOP) -DFUNCTIONAL -DUNIT_DELAY= \
+		$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(RTL)
+
+# Constraints of both modes against the synthesized netlist
+check-constraints: synth
+	signoff run signoff/$(TOP).toml --early $(SYNTH_OUT)/$(TOP).v
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# Stages of the layout flow, until flow.mk names them in FLOW_TARGETS
+FLOW_TARGETS ?=
+$(filter-out $(FLOW_TARGETS),floorplan place route signoff):
+	@echo "$@: no rules for this stage yet"; exit 1
+
+clean:
+	rm -rf $(KIT) build/$(TOP) build/tests build/signoff
