@@ -1,7 +1,7 @@
 # Sarlat-FAVG build
 
 TOP := sarlat_favg
-CORR_ROWS ?= 6
+CORR_ROWS ?= 4
 SYNTH_HIERARCHY ?= flat
 SYNTH_OUT ?= build/$(TOP)/synth
 

@@ -147,7 +147,7 @@ Only cycles with ``adc_valid`` high carry a sample. ``adc_frame`` starts a frame
 
 A frame is incomplete if ``adc_frame`` or ``adc_line`` arrives before the line in progress is complete, or ``adc_frame`` arrives before the frame is complete. Its raw pixels are still written, its last partial burst completed with zero pixels, strips that did not finish are invalid, and it is never registered.
 
-Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running.
+Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running. An ``adc_frame`` on the sample right after an accepted ``adc_frame`` is taken as a plain sample. A line that is short inside a strip's window makes that strip invalid at once, and the next strip is considered from there.
 
 Geometry limits: ``WIDTH`` is a multiple of 64 from 128 to 512, ``HEIGHT`` is 32 to 512, ``DWELL`` is 4 to 64. Other values give undefined results.
 
@@ -226,7 +226,7 @@ The frame shift is declared when all four strips are finished or invalid, so no 
 Placement rule
 ^^^^^^^^^^^^^^
 
-The correlator searches one strip at a time. A search takes at most ``T = ceil(17 / CORR_ROWS) * 1792 + 400`` cycles, readout and peak fit included (5,776 at six rows, 11,152 at three). For the frame shift to be ready within 12,000 cycles of the frame's last pixel, and for a strip buffer to be free at each strip's first pixel, the origins of consecutive enabled strips must be at least
+The correlator searches one strip at a time. A search takes at most ``T = ceil(17 / CORR_ROWS) * 1792 + 400`` cycles, readout and peak fit included (9,360 at the block's four rows, 11,152 at three and 5,776 at six). For the frame shift to be ready within 12,000 cycles of the frame's last pixel, and for a strip buffer to be free at each strip's first pixel, the origins of consecutive enabled strips must be at least
 
 ``Dmin = max(16, ceil(T / L))`` lines apart, with ``L = WIDTH * DWELL + B``,
 
@@ -259,7 +259,7 @@ Registers
 
 Registers are 32 bits wide at word addresses. Writes honour ``apb_pstrb`` per byte. Reads of unused bits return 0. An address that is not listed reads 0 and ignores writes, without an error. The transfer completes in the access phase (``apb_pready`` is 1).
 
-Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low, or its synchroniser not yet released), an access to them completes with ``apb_pslverr`` and has no effect. A write of CMD while an earlier command is still crossing (STATUS.CMD_BUSY) also completes with ``apb_pslverr`` and is dropped.
+Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low, or its synchroniser not yet released), an access to any address from 0x100 up, mapped or not, completes with ``apb_pslverr`` and has no effect. A write of CMD while an earlier command is still crossing (STATUS.CMD_BUSY) also completes with ``apb_pslverr`` and is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
      - CMD
      - WO
      -
-     - [0] START, [1] STOP. Reads 0
+     - [0] START, [1] STOP. Reads 0. A write with neither bit set does nothing
    * - 0x104
      - STATUS
      - RO
@@ -350,7 +350,7 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
      - 0
      - [11:0] x, [27:16] y in 1/16 pixel, [31] valid; the last declared frame's strip results
 
-Skip reasons in LAST_FRAME: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 no reference (a frame without strips after the first frame), 5 stopping, 6 FULL.
+Skip reasons in LAST_FRAME, of which the lowest that applies is reported: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 no reference (a frame without strips after the first frame), 5 stopping, 6 FULL.
 
 SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer (32 beats) is full.
 

@@ -88,7 +88,7 @@ All units run on ``clk`` except ``favg_regs``, which has a half on each clock. T
    * - ``favg_corr``
      - ``CORR_ROWS`` rows of 17 lanes, reference read hub and refresh arbiter, pass sequencer, readout
      - ``u_ref0`` to ``u_ref7``, ``u_strip*`` (read)
-     - 6 x 10,000
+     - 4 x 10,000
    * - ``favg_peak``
      - Integer peak, parabolic fit, median merge, frame shift
      - none
@@ -114,7 +114,7 @@ All units run on ``clk`` except ``favg_regs``, which has a half on each clock. T
      - none
      - 300
 
-``CORR_ROWS`` is the sizing parameter (3 to 7, default 6). A strip's search takes ``ceil(17 / CORR_ROWS)`` passes of 1,792 cycles.
+``CORR_ROWS`` is the sizing parameter (3 to 7). It is set to 4, which comes nearest the planned 88,000 cells: the first synthesis gave 84,982 cells at four rows and 95,479 at five (see the synthesis run record). A strip's search takes ``ceil(17 / CORR_ROWS)`` passes of 1,792 cycles, five at four rows.
 
 Wrappers
 ^^^^^^^^
@@ -335,7 +335,7 @@ Budgets
    * - Budget
      - Figure
    * - Search of one strip
-     - ``ceil(17 / CORR_ROWS) * 1792`` cycles of passes, plus at most 400 of readout and fit (5,776 at six rows)
+     - ``ceil(17 / CORR_ROWS) * 1792`` cycles of passes, plus at most 400 of readout and fit (9,360 at four rows)
    * - Frame shift after the last pixel
      - at most 12,000 cycles, with the strips spaced as the interface document's placement rule asks
    * - Registration

@@ -1,0 +1,81 @@
+{
+  "top": "sarlat_favg",
+  "files": [
+    "rtl/favg_sync.sv",
+    "rtl/favg_reset_sync.sv",
+    "rtl/favg_clock_gate.sv",
+    "rtl/favg_sram_512x32.sv",
+    "rtl/favg_aux_pipe.sv",
+    "rtl/favg_dwell_divider.sv",
+    "rtl/favg_dwell.sv",
+    "rtl/favg_strip_capture.sv",
+    "rtl/favg_corr_lane.sv",
+    "rtl/favg_corr_row.sv",
+    "rtl/favg_ref_hub.sv",
+    "rtl/favg_corr.sv",
+    "rtl/favg_peak.sv",
+    "rtl/favg_register.sv",
+    "rtl/favg_axi.sv",
+    "rtl/favg_ctrl.sv",
+    "rtl/favg_regs.sv",
+    "rtl/sarlat_favg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25,
+      "target_ns": 25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sarlat_favg_tb",
+    "files": [
+      "tb/favg_model.sv",
+      "tb/sarlat_favg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/favg_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/sarlat_favg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
