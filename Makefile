@@ -96,3 +96,24 @@ $(filter-out $(FLOW_TARGETS),floorplan place route signoff):
 
 clean:
 	rm -rf $(KIT) build/$(TOP) build/tests build/signoff
+
+# Four-state reset check: no control output unknown after reset
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XPROP_TB := tests/xprop/sarlat_favg_xprop_tb.sv
+
+.PHONY: xprop test-xprop
+
+xprop:
+	@mkdir -p build/tests
+	$(SIM4) $(SRAM_MODEL) $(DESIGN_RTL) $(XPROP_TB) --top sarlat_favg_xprop_tb > build/tests/xprop.log 2>&1; \
+		grep '^xprop' build/tests/xprop.log; grep -q '^xprop: PASS' build/tests/xprop.log
+
+# The same check on a copy with a planted fault must fail
+test-xprop:
+	@rm -rf build/tests/xprop_fault && mkdir -p build/tests/xprop_fault
+	@cp -r rtl tb tests design.json build/tests/xprop_fault/
+	cd build/tests/xprop_fault && patch -s -p1 < tests/xprop/unreset_valid.patch
+	cd build/tests/xprop_fault && { $(SIM4) $(SRAM_MODEL) $(DESIGN_RTL) $(XPROP_TB) --top sarlat_favg_xprop_tb > xprop.log 2>&1; true; }
+	@grep '^xprop' build/tests/xprop_fault/xprop.log; \
+		if grep -q '^xprop: FAIL' build/tests/xprop_fault/xprop.log; then echo "test-xprop: the planted fault is caught"; \
+		else echo "test-xprop: FAIL, the planted fault was not caught"; exit 1; fi
