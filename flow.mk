@@ -1,0 +1,60 @@
+# Layout flow to global routing
+
+FLOW_TARGETS += floorplan place groute check-floorplan test-floorplan layout-images
+PLACE_OUT ?= build/$(TOP)/place
+LAYOUT_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(PLACE_OUT)
+LAYOUT_INPUTS := $(wildcard flow/*.tcl) $(SYNTH_OUT)/$(TOP).v $(SDC_FUNC) /opt/signoff/sdc.tcl \
+	$(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+LAYOUT_SETTINGS = $(PNR_VERSION)
+
+.PHONY: groute check-floorplan test-floorplan layout-images
+
+# Floorplan, power grid and scan swap
+FLOORPLAN_COMMAND = mkdir -p $(PLACE_OUT) && \
+	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl > $(PLACE_OUT)/1_floorplan.log 2>&1 && \
+	$(LAYOUT_ENV) $(PNR) flow/pdn.tcl > $(PLACE_OUT)/2_grid.log 2>&1 && \
+	$(LAYOUT_ENV) SCAN_STEP=swap $(PNR) flow/scan.tcl > $(PLACE_OUT)/3_scan.log 2>&1 && \
+	grep -h '^floorplan:\|^grid:\|^scan:' $(PLACE_OUT)/1_floorplan.log $(PLACE_OUT)/2_grid.log $(PLACE_OUT)/3_scan.log
+
+floorplan: synth
+	$(call stage,floorplan,$(PLACE_OUT)/.floorplan,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS),$(PLACE_OUT)/3_scan.odb,FLOORPLAN_COMMAND)
+
+# Global placement, its check, scan stitch and detailed placement
+PLACE_COMMAND = \
+	$(LAYOUT_ENV) PLACE_STEP=global $(PNR) flow/place.tcl > $(PLACE_OUT)/4_gplace.log 2>&1 && \
+	{ CHECK_DB=$(PLACE_OUT)/4_gplace.odb CHECK_STAGE=first $(PNR) scripts/check_floorplan.tcl \
+		> $(PLACE_OUT)/reports/first_placement.txt 2>&1; grep 'check:\|MISS\|utilization\|region\|die ' \
+		$(PLACE_OUT)/reports/first_placement.txt; true; } && \
+	$(LAYOUT_ENV) SCAN_STEP=stitch $(PNR) flow/scan.tcl > $(PLACE_OUT)/5_stitch.log 2>&1 && \
+	grep -h '^scan:' $(PLACE_OUT)/5_stitch.log && \
+	$(LAYOUT_ENV) PLACE_STEP=detail $(PNR) flow/place.tcl > $(PLACE_OUT)/6_place.log 2>&1 && \
+	grep -h '^worst slack\|^tns\|^Design area' $(PLACE_OUT)/6_place.log
+
+place: floorplan
+	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) scripts/check_floorplan.tcl,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
+
+# Global routing
+GROUTE_COMMAND = \
+	$(LAYOUT_ENV) $(PNR) flow/groute.tcl > $(PLACE_OUT)/7_groute.log 2>&1 && \
+	sed -n '/Final congestion report/,/^Total/p' $(PLACE_OUT)/7_groute.log && \
+	grep -h '^worst slack\|^tns' $(PLACE_OUT)/7_groute.log
+
+groute: place
+	$(call stage,groute,$(PLACE_OUT)/.groute,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS),$(PLACE_OUT)/7_groute.odb,GROUTE_COMMAND)
+
+# Floorplan and scan targets, at first placement and once placed
+check-floorplan: place
+	CHECK_DB=$(PLACE_OUT)/4_gplace.odb CHECK_STAGE=first $(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(PLACE_OUT)/6_place.odb CHECK_STAGE=placed $(PNR) scripts/check_floorplan.tcl
+
+# The check, seen to refuse a turned macro, a stray pin and a cut chain
+test-floorplan: place
+	sh tests/floorplan/run.sh "$(PNR)" $(PLACE_OUT)/6_place.odb build/tests/floorplan
+
+# Pictures of the placed layout and of the routing congestion
+layout-images: groute
+	mkdir -p doc/images
+	PNR_RESULTS=$(PLACE_OUT) PNR_IMAGE=doc/images/$(TOP)_placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/image.tcl > $(PLACE_OUT)/image.log 2>&1
+	python3 flow/congestion_map.py $(PLACE_OUT)/$(TOP).def $(PLACE_OUT)/reports/congestion.rpt \
+		doc/images/$(TOP)_congestion.png

@@ -1,0 +1,161 @@
+# Sarlat-FAVG layout settings
+
+set design sarlat_favg
+
+# Floorplan
+
+# cell area over the placeable core at first placement, taps and fill excluded
+set utilization_target 0.56
+set utilization_tolerance 0.02
+set aspect_ratio 1.3
+set die_area_limit 7.0e6
+
+# global routing cell: 15 met2 pitches of 0.46 um
+set gcell 6.9
+
+proc gcells_up {length} {
+  return [expr {ceil($length / $::gcell - 1e-6) * $::gcell}]
+}
+
+# core origin: 18 sites and 3 rows in from the die corner, and 1.26 um above
+# a gcell line, so that every macro top edge lies 0.8 to 1.5 um above one
+set core_margin_x 8.28
+set core_margin_y 8.16
+
+# Macros
+
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_halo 10.0
+
+# Each turned macro is 99 gcells tall (683.1 um), so with gaps in whole
+# gcells all rows of a wall keep the offset of the core origin. The west wall
+# is turned R90 and the east wall R270, so that port 0 faces the center. The
+# address, select and clock pins of each port sit on the short ends, and the
+# ends of the top and bottom rows face the die edge, where only the core
+# margin is left for wiring. So the west bottom row is mirrored (MYR90) and
+# the east top row too (MXR90): port 0 keeps its side, and its end pins turn
+# to a gap. The strip buffers are not turned; they stand above the corridor,
+# one over the other, with port 0 of each facing the other.
+#   instance  column       row          orientation
+set macro_slots {
+  u_ref0   west_outer   top          R90
+  u_ref1   west_outer   middle       R90
+  u_ref2   west_outer   bottom       MYR90
+  u_src0   west_inner   top          R90
+  u_src1   west_inner   middle       R90
+  u_ref3   west_inner   bottom       MYR90
+  u_acc0   east_inner   top          MXR90
+  u_acc1   east_inner   middle       R270
+  u_ref7   east_inner   bottom       R270
+  u_ref4   east_outer   top          MXR90
+  u_ref5   east_outer   middle       R270
+  u_ref6   east_outer   bottom       R270
+  u_strip0 strip        strip_upper  R0
+  u_strip1 strip        strip_lower  MX
+}
+
+# nets at a macro side: port 0 has 32 din, 32 dout, 9 addr, 4 wmask, csb,
+# web and clk; port 1 has 32 dout, 9 addr, csb and clk
+set port0_nets 80
+set port1_nets 43
+set west_pins 150
+
+# Nets that cross a wall pass its inner column through the two gaps: the
+# west pins, the port-0 sides of the three outer macros and the port-1 sides
+# of the two registration macros, 476 nets (468 counted at placement; 455
+# and 458 in the east wall). A budget of 70% of met3 and half of met1
+# gives 2.5 nets/um, but global routing overflowed at 214 um of gap and
+# came close to clean at 290 um, about 1.6 nets/um, so the walls would need
+# 300 um of gap. That makes a 7.27 mm2 die, over the allotment, so the gaps
+# take the 248 um that fit: the corridor, which also carries the pins, 22
+# gcells, and the upper gap 14.
+set corridor_gap [expr {22 * $gcell}]
+set upper_gap [expr {14 * $gcell}]
+
+# vertical channel capacity: 70% of met4 (0.92 um pitch) and half of met2 (0.46)
+set channel_nets_per_um [expr {0.7 / 0.92 + 0.5 / 0.46}]
+
+# channel between a wall's columns: at the mouth of the upper gap it carries
+# port 0 of the outer top macro and port 1 of the inner top macro, and half
+# of the same from the middle row, 185 nets or 100 um, 15 gcells
+set wall_channel [gcells_up [expr {max(60.0, 1.5 * ($port0_nets + $port1_nets) / $channel_nets_per_um)}]]
+
+# channel between the stacked strip buffers: both port-0 sides, with the read
+# data of each leaving to both sides, 224 nets at 2.5 nets/um (70% of met3
+# and half of met1), 90 um, 13 gcells
+set strip_channel [gcells_up [expr {max(60.0, (2 * $port0_nets + 2 * 32) / 2.5)}]]
+
+# soft blockage beside the inner columns at each gap, where the wiring that
+# crosses a wall fans out into the center
+set mouth_width 40.0
+
+# Pins
+
+# West and east pins stand in the corridor, north and south pins over the
+# center between the walls.
+set pin_edges {
+  west  {adc_* aux_in_* clk rst_n}
+  east  {aux_out_*}
+  north {m_axi_*}
+  south {apb_* irq pclk presetn scan_in* scan_out* scan_en test_mode}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Pass-through stages
+
+# regions on the corridor at one and two thirds of the width, sized for 30%
+# density, which leaves room for the pin nets that fan out beside them
+set stage_regions {
+  u_aux?stage1_* 0.333
+  u_aux?stage2_* 0.667
+}
+set region_fill 0.3
+set region_density_limit 0.70
+
+# Routing layers
+
+set signal_layers met1-met4
+set clock_layers met3-met4
+set grid_layers {met4 met5}
+
+# Power grid
+
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch_met4 54.28
+set strap_pitch_met5 54.4
+
+# macro rings, measured from the turned macro's lower edge: VGND at 1.36 to
+# 3.1 and 680.0 to 681.74, VPWR at 4.76 to 6.5 and 676.6 to 678.34
+set macro_ring_ground {2.23 680.87}
+set macro_ring_power {5.63 677.47}
+
+# Taps
+
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Scan
+
+set scan_chain_count 24
+set scan_chain_limit 1200
+set scan_clocks {clk pclk}
+set sync_first_stage {*sync?stage1*}
+
+# Placement
+
+# The overflow at global routing swings between about 20 and 1,200 tracks
+# with the draw of global placement, so the draw is fixed to one that routed
+# with the least.
+set place_density 0.7
+set place_seed 2
+set padding_masters {sky130_fd_sc_hd__conb_1}
+
+# Global routing
+
+# share of each layer held back from global routing for pin access and the
+# detailed router
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}

@@ -1,0 +1,96 @@
+# Libraries, design and constraints
+
+source [file join [file dirname [info script]] config.tcl]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set kit_dir [setting PNR_KIT build/kit]
+set netlist [setting PNR_NETLIST build/$design/synth/$design.v]
+set sdc_file [setting PNR_SDC constraints/${design}_func.sdc]
+set result_dir [setting PNR_RESULTS build/$design/place]
+set report_dir $result_dir/reports
+file mkdir $result_dir $report_dir
+
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# Copy the macro's LEF with a gate area on every input, because the kit's LEF
+# has none and the antenna check would not see long nets into the macros.
+set sram_lef $result_dir/$macro_master.lef
+set source [open $sram_dir/lef/$macro_master.lef]
+set target [open $sram_lef w]
+set in_input 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*PIN } $line]} {
+    set in_input 0
+  }
+  if {[regexp {DIRECTION INPUT} $line]} {
+    set in_input 1
+  }
+  if {$in_input && [regexp {^\s*PORT} $line]} {
+    puts $target "      ANTENNAGATEAREA 0.06 ;"
+    set in_input 0
+  }
+  puts $target $line
+}
+close $source
+close $target
+
+# Copy the macro's Liberty without its 0.04 ns input slew limit, which no
+# cell meets; the SDC's max transition binds instead.
+set sram_lib $result_dir/${macro_master}_TT_1p8V_25C.lib
+set source [open $sram_dir/lib/${macro_master}_TT_1p8V_25C.lib]
+set target [open $sram_lib w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*max_transition\s*:} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+# Read technology and cells
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_lef
+
+# Read approved timing views
+define_corners slow fast
+read_liberty -corner slow [lindex [glob $kit_dir/*ss_100C_1v60*.lib] 0]
+read_liberty -corner fast [lindex [glob $kit_dir/*ff_n40C_1v95*.lib] 0]
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $sram_lib
+
+# Read the design
+if {[info exists stage_input]} {
+  read_db $result_dir/$stage_input
+} else {
+  read_verilog $netlist
+  link_design $design
+}
+read_sdc $sdc_file
+
+# Set wire values
+set_layer_rc -layer li1 -resistance 7.176e-02 -capacitance 1.499e-04
+set_layer_rc -layer met1 -resistance 8.929e-04 -capacitance 1.724e-04
+set_layer_rc -layer met2 -resistance 8.929e-04 -capacitance 1.362e-04
+set_layer_rc -layer met3 -resistance 1.567e-04 -capacitance 2.150e-04
+set_layer_rc -layer met4 -resistance 1.567e-04 -capacitance 1.481e-04
+set_layer_rc -layer met5 -resistance 1.781e-05 -capacitance 1.541e-04
+set_layer_rc -via mcon -resistance 9.249e-03
+set_layer_rc -via via -resistance 4.500e-03
+set_layer_rc -via via2 -resistance 3.369e-03
+set_layer_rc -via via3 -resistance 3.766e-04
+set_layer_rc -via via4 -resistance 5.800e-06
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+
+# Set routing layers once the floorplan has tracks
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,27 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
+r01-standin,groute,-2.33,-137.39,0.12,73905,n/a,1145198
+r02-rows6-base,groute,0.44,0.00,0.05,54426,n/a,1169634
+r03-rows6-adjust,groute,0.44,0.00,0.05,11536,n/a,1169634
+r04-rows6-channel,groute,0.49,0.00,0.05,12774,n/a,1172952
+r05-rows6-tallgaps,groute,0.44,0.00,0.05,1431,n/a,1169007
+r06-rows6-gaps248,groute,-0.17,-0.20,0.05,6071,n/a,1166610
+r07-rows6-corridor22,groute,-0.59,-8.97,0.05,8132,n/a,1165505
+r08-rows6-regions,groute,0.36,0.00,0.05,5289,n/a,1170199
+r09-rows6-fences,groute,-2.07,-8.86,0.05,9622,n/a,1179415
+r10-rows6-stacked,groute,-1.00,-4.72,0.05,338,n/a,1172724
+r11-rows6-legalfirst,groute,0.49,0.00,0.05,261,n/a,1169967
+r12-rows4-first,groute,0.42,0.00,0.05,32,n/a,984518
+r13-rows4-seed0,groute,0.33,0.00,0.05,758,n/a,985965
+r14-rows4-mirror-seed0,groute,0.68,0.00,0.05,21,n/a,985092
+r15-rows4-mirror-seed2,groute,0.59,0.00,0.05,979,n/a,986060
+r16-rows4-mirror-seed3,groute,0.90,0.00,0.05,18,n/a,988297
+r17-rows4-mirror-seed4,groute,0.49,0.00,0.05,145,n/a,997850
+r18-rows4-mirror-seed5,groute,0.65,0.00,0.05,59,n/a,985156
+r19-rows4-mouths-seed0,groute,0.37,0.00,0.05,50,n/a,985487
+r20-rows4-mouths-seed2,groute,0.41,0.00,0.05,24,n/a,992238
+r21-rows4-mouths-seed3,groute,0.61,0.00,0.05,50,n/a,984015
+r22-rows4-mouths-seed4,groute,0.67,0.00,0.05,25,n/a,989464
+r23-rows4-final-seed0,groute,0.37,0.00,0.05,215,n/a,980501
+r24-rows4-final-seed3,groute,0.38,0.00,0.05,752,n/a,983744
+r25-rows4-final-seed4,groute,0.76,0.00,0.05,1243,n/a,986192
+r26-rows4-final,groute,0.37,0.00,0.05,33,n/a,979278

@@ -1,0 +1,508 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set database $::env(CHECK_DB)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+puts "check: $database at stage $stage"
+read_db $database
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set misses 0
+
+proc miss {message} {
+  puts "  MISS $message"
+  incr ::misses
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc rect {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc box_of {object} {
+  return [rect [$object getBBox]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-3 && $bx0 < $ax1 - 1e-3 && $ay0 < $by1 - 1e-3 && $by0 < $ay1 - 1e-3}]
+}
+
+# Union area of boxes on the grid of their edges
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [lindex $box 0] [lindex $box 2]
+    lappend ys [lindex $box 1] [lindex $box 3]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Die and core
+puts "check: die"
+lassign [rect [$block getDieArea]] - - die_width die_height
+set die_area [expr {$die_width * $die_height}]
+puts [format "  die %.2f x %.2f um, %.4f mm2, aspect %.3f" $die_width $die_height [expr {$die_area / 1e6}] [expr {$die_width / $die_height}]]
+if {abs($die_width / $die_height - $aspect_ratio) > 0.01} {
+  miss [format "die aspect %.3f, not %.2f" [expr {$die_width / $die_height}] $aspect_ratio]
+}
+if {$die_area > $die_area_limit} {
+  miss [format "die area %.0f um2 over %.0f um2" $die_area $die_area_limit]
+}
+set core [rect [$block getCoreArea]]
+lassign $core cx0 cy0 cx1 cy1
+
+# Macros by slot
+puts "check: macros"
+set macros [dict create]
+set cells {}
+set taps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macros [$inst getName] $inst
+  } elseif {[$master getName] eq $tap_master} {
+    incr taps
+  } elseif {![string match *__fill_* [$master getName]] && ![string match *__decap_* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+set macro_master_db [[ord::get_db] findMaster $macro_master]
+set macro_short [microns [$macro_master_db getHeight]]
+set macro_long [microns [$macro_master_db getWidth]]
+set center [expr {($cx0 + $cx1) / 2.0}]
+set columns [dict create \
+  west_outer $cx0 \
+  west_inner [expr {ceil(($cx0 + 2 * $macro_short + $wall_channel) / $gcell) * $gcell - $macro_short}] \
+  east_inner [expr {floor(($cx1 - 2 * $macro_short - $wall_channel) / $gcell) * $gcell}] \
+  east_outer [expr {$cx1 - $macro_short}] \
+  strip [expr {floor(($center - $macro_long / 2.0) / $gcell) * $gcell}]]
+
+# lowest position at or above y whose top edge lies 0.8 to 1.5 um above a gcell line
+proc aligned_above {y side} {
+  for {set step 0} {$step < 1400} {incr step} {
+    set offset [expr {fmod($y + $side, $::gcell)}]
+    if {$offset >= 1.0 - 1e-6 && $offset <= 1.5 + 1e-6} {
+      return $y
+    }
+    set y [expr {$y + 0.005}]
+  }
+  return $y
+}
+set corridor_top [expr {$cy0 + $macro_long + $corridor_gap}]
+set strip_lower [aligned_above [expr {$corridor_top + $macro_halo}] $macro_short]
+set rows [dict create \
+  bottom $cy0 \
+  middle [expr {$cy0 + $macro_long + $corridor_gap}] \
+  top [expr {$cy1 - $macro_long}] \
+  strip_lower $strip_lower \
+  strip_upper [aligned_above [expr {$strip_lower + $macro_short + $strip_channel}] $macro_short]]
+set macro_boxes {}
+foreach {name column row orientation} $macro_slots {
+  set matches [lsearch -all -inline -glob [dict keys $macros] "${name}?u_macro"]
+  if {[llength $matches] != 1} {
+    miss "slot $name holds [llength $matches] macros"
+    continue
+  }
+  set inst [dict get $macros [lindex $matches 0]]
+  set box [box_of $inst]
+  lappend macro_boxes $box
+  lassign $box x0 y0 x1 y1
+  set x [dict get $columns $column]
+  set y [dict get $rows $row]
+  puts [format "  %-18s %-5s at %9.3f %9.3f" [$inst getName] [$inst getOrient] $x0 $y0]
+  if {[$inst getOrient] ne $orientation} {
+    miss "[$inst getName] is [$inst getOrient], not $orientation"
+  }
+  # the top row may stand up to a gcell below the core edge, inside its halo
+  if {$row eq "top" && $y0 <= $y + 1e-3 && $y0 > $y - $gcell} {
+    set y $y0
+  }
+  if {abs($x0 - $x) > 0.01 || abs($y0 - $y) > 0.01} {
+    miss [format "%s at %.3f %.3f, not in slot %s %s at %.3f %.3f" [$inst getName] $x0 $y0 $column $row $x $y]
+  }
+  set width [expr {$orientation in {R90 R270 MXR90 MYR90} ? $macro_short : $macro_long}]
+  if {abs(($x1 - $x0) - $width) > 0.01} {
+    miss "[$inst getName] is [expr {$x1 - $x0}] um wide, not $width"
+  }
+  set offset [expr {fmod($y1, $gcell)}]
+  if {$offset < 0.8 || $offset > 1.5} {
+    miss [format "%s top edge %.2f um above a gcell line" [$inst getName] $offset]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+if {[dict size $macros] != [llength $macro_boxes]} {
+  miss "[dict size $macros] macros, [llength $macro_boxes] in slots"
+}
+for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {
+    lassign [lindex $macro_boxes $i] ax0 ay0 ax1 ay1
+    lassign [lindex $macro_boxes $j] bx0 by0 bx1 by1
+    set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+    if {$gap < 60.0 - 1e-3} {
+      miss [format "macros %d and %d only %.1f um apart" $i $j $gap]
+    }
+  }
+}
+
+# Keep-outs: halos, routing-only gaps and regions
+puts "check: keep-outs"
+set blockages {}
+set partial 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    incr partial
+    continue
+  }
+  lappend blockages [rect [$blockage getBBox]]
+}
+foreach box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  set halo [list [expr {max($x0 - $macro_halo, $cx0)}] [expr {max($y0 - $macro_halo, $cy0)}] \
+    [expr {min($x1 + $macro_halo, $cx1)}] [expr {min($y1 + $macro_halo, $cy1)}]]
+  set covered 0
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    lassign $halo hx0 hy0 hx1 hy1
+    if {$bx0 <= $hx0 + 1e-3 && $by0 <= $hy0 + 1e-3 && $bx1 >= $hx1 - 1e-3 && $by1 >= $hy1 - 1e-3} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    miss [format "no %.0f um halo blockage around the macro at %.1f %.1f" $macro_halo $x0 $y0]
+  }
+}
+set intruders 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    miss "[$inst getName] is not placed"
+    continue
+  }
+  set box [box_of $inst]
+  foreach blockage [concat $macro_boxes $blockages] {
+    if {[overlap $box $blockage]} {
+      if {$intruders < 5 && $stage ne "first"} {
+        miss "[$inst getName] lies in a keep-out"
+      }
+      incr intruders
+      break
+    }
+  }
+}
+# Global placement is not legal yet, so keep-outs are judged once it is
+if {$intruders && $stage ne "first"} {
+  miss "$intruders cells in keep-outs"
+}
+puts "  [llength $blockages] hard and $partial partial blockages, [expr {[llength $cells] - $intruders}] of [llength $cells] cells clear of them and of the macros"
+
+# Utilization at first placement
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set placeable [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area [concat $macro_boxes $blockages]]}]
+set utilization [expr {$cell_area / $placeable}]
+puts [format "  cells %.0f um2 (taps and fill excluded), placeable %.0f um2, utilization %.1f%%" \
+  $cell_area $placeable [expr {100 * $utilization}]]
+
+# The walls and gaps set the smallest outline, so a netlist smaller than the
+# one the outline was sized for stays below the target.
+if {$stage eq "first" && $utilization > $utilization_target + $utilization_tolerance} {
+  miss [format "utilization %.1f%%, over %.0f%% by more than %.0f points" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+}
+if {$stage eq "first" && $utilization < $utilization_target - $utilization_tolerance} {
+  puts [format "  note: utilization below the %.0f%% target, set by the walls" [expr {100 * $utilization_target}]]
+}
+
+# Region density
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  set region_box [rect [lindex $boxes 0]]
+  lassign $region_box rx0 ry0 rx1 ry1
+  set area 0.0
+  set members 0
+  foreach inst $cells {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$x0 >= $rx0 - 1e-3 && $x1 <= $rx1 + 1e-3 && $y0 >= $ry0 - 1e-3 && $y1 <= $ry1 + 1e-3} {
+      set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      if {![$inst isPlaced] || ![overlap [box_of $inst] $region_box]} {
+        miss "[$inst getName] lies outside region [$region getName]"
+      }
+    }
+  }
+  set density [expr {$area / (($rx1 - $rx0) * ($ry1 - $ry0))}]
+  puts [format "  region %s: %d members, %.2f x %.2f um at x %.1f, density %.1f%%" [$region getName] \
+    $members [expr {$rx1 - $rx0}] [expr {$ry1 - $ry0}] $rx0 [expr {100 * $density}]]
+  if {$density > $region_density_limit} {
+    miss [format "region %s density %.1f%% over %.0f%%" [$region getName] [expr {100 * $density}] [expr {100 * $region_density_limit}]]
+  }
+}
+set region_names [lmap region [$block getRegions] {$region getName}]
+foreach {pattern fraction} $stage_regions {
+  if {[string map {? _ * {}} $pattern] ni $region_names} {
+    miss "no region for $pattern"
+  }
+}
+foreach wall {west east} {
+  if {"${wall}_channel" ni $region_names} {
+    miss "no region for the $wall wall channel"
+  }
+}
+
+# Pins by edge
+puts "check: pins"
+set corridor_bottom [expr {$cy0 + $macro_long}]
+set corridor_top [expr {$corridor_bottom + $corridor_gap}]
+set counted 0
+foreach {edge patterns} $pin_edges {
+  foreach pattern $patterns {
+    set ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]
+    if {[llength $ports] == 0} {
+      miss "no port matches $pattern"
+    }
+    set wrong 0
+    foreach name $ports {
+      set bterm [$block findBTerm $name]
+      set pin [lindex [$bterm getBPins] 0]
+      if {$pin eq ""} {
+        miss "$name has no pin"
+        continue
+      }
+      set box [lindex [$pin getBoxes] 0]
+      set layer [[$box getTechLayer] getName]
+      lassign [rect $box] x0 y0 x1 y1
+      set side ""
+      if {$x0 <= 1e-3} { set side west }
+      if {$x1 >= $die_width - 1e-3} { set side east }
+      if {$y0 <= 1e-3} { set side south }
+      if {$y1 >= $die_height - 1e-3} { set side north }
+      set inside 1
+      if {$side in {west east} && ($y0 < $corridor_bottom - 1.0 || $y1 > $corridor_top + 1.0)} {
+        set inside 0
+      }
+      set expected [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+      if {$side ne $edge || !$inside || $layer ne $expected} {
+        if {$wrong < 3} {
+          miss "$name on the $side edge on $layer, not the $edge edge on $expected"
+        }
+        incr wrong
+      }
+      incr counted
+    }
+    if {$wrong} {
+      miss "$wrong ports of $pattern misplaced"
+    }
+  }
+}
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+if {$counted != $signal_ports} {
+  miss "[expr {$signal_ports - $counted}] ports are in no edge group"
+}
+puts "  $counted ports checked"
+
+# Routing layers
+puts "check: layers"
+if {$signal_layers ne "met1-met4" || [lindex $grid_layers end] ne "met5"} {
+  miss "signals on $signal_layers and grid on $grid_layers, not met1-met4 and met5"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    set layers {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    set layers [lsort -unique $layers]
+    if {[llength $layers] > 0 && [lsearch $layers met5] < 0} {
+      miss "[$net getName] has no met5 straps"
+    }
+    puts "  [$net getName] on [join $layers { }]"
+  } else {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach box [$wire getBoxes] {
+        if {[[$box getTechLayer] getName] eq "met5"} {
+          miss "[$net getName] is routed on met5"
+          break
+        }
+      }
+    }
+  }
+}
+
+# Scan chains
+if {$stage eq "placed"} {
+  puts "check: scan chains"
+
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc clock_of {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK_N]
+    }
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return ""
+      }
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set next [$driver getInst]
+      set iterm [$next findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$next findITerm A]
+      }
+      if {$iterm eq "NULL"} {
+        return ""
+      }
+    }
+    return ""
+  }
+
+  set chained [dict create]
+  set chain_count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] - index]} {
+      continue
+    }
+    incr chain_count
+    set flops {}
+    set net [$bterm getNet]
+    set reached ""
+    set inversions 0
+    for {set step 0} {$step < 100000} {incr step} {
+      if {$net eq "NULL"} {
+        break
+      }
+      set ports [lmap port [$net getBTerms] {$port getName}]
+      set input [lsearch -inline -glob $ports scan_in*]
+      if {$input ne ""} {
+        set reached $input
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm SCD] ne "NULL"} {
+        lappend flops $inst
+        set net [[$inst findITerm SCD] getNet]
+      } elseif {[regexp {__(clk)?(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+      } elseif {[regexp {__(clk)?inv} [[$inst getMaster] getName]]} {
+        incr inversions
+        set net [[$inst findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    set clocks [lsort -unique [lmap inst $flops {clock_of $inst}]]
+    set last [lindex $flops 0]
+    set last_name [expr {$last eq "" ? "none" : [$last getName]}]
+    puts [format "  scan_out\[%s\] from %s: %d flops on %s" $index $reached [llength $flops] [join $clocks ,]]
+    if {$reached eq ""} {
+      miss "scan_out\[$index\] leads to no scan input"
+    }
+    if {$inversions % 2} {
+      miss "scan_out\[$index\] chain passes $inversions inverters"
+    }
+    if {[llength $flops] > $scan_chain_limit} {
+      miss "scan_out\[$index\] chain holds [llength $flops] flops, over $scan_chain_limit"
+    }
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni $scan_clocks} {
+      miss "scan_out\[$index\] chain mixes or lacks clocks: $clocks"
+    }
+    if {$last ne "" && [string match $sync_first_stage $last_name]} {
+      miss "scan_out\[$index\] chain ends on synchroniser stage $last_name"
+    }
+    foreach inst $flops {
+      if {[dict exists $chained [$inst getName]]} {
+        miss "[$inst getName] sits in two chains"
+      }
+      dict set chained [$inst getName] 1
+    }
+  }
+  if {$chain_count != $scan_chain_count} {
+    miss "$chain_count chains, not $scan_chain_count"
+  }
+  set unchained 0
+  set total 0
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {__(s?e?df|dl[xr])} $name]} {
+      incr total
+      if {![dict exists $chained [$inst getName]]} {
+        if {$unchained < 3} {
+          miss "[$inst getName] ($name) is on no chain"
+        }
+        incr unchained
+      }
+    }
+  }
+  puts "  [dict size $chained] of $total flops on $chain_count chains"
+  if {$unchained} {
+    miss "$unchained flops on no chain"
+  }
+}
+
+if {$misses} {
+  puts "check: FAIL, $misses misses"
+  exit 1
+}
+puts "check: PASS"
+exit 0

@@ -1,0 +1,48 @@
+#!/bin/sh
+# Floorplan check tests
+
+router=$1
+good=${2:-build/sarlat_favg/place/6_place.odb}
+log=${3:-build/tests/floorplan}
+check=scripts/check_floorplan.tcl
+here=tests/floorplan
+passed=0
+failed=0
+
+mkdir -p "$log"
+
+# expect NAME STATUS PATTERN DATABASE STAGE
+expect() {
+    name=$1
+    status=$2
+    pattern=$3
+    CHECK_DB=$4 CHECK_STAGE=$5 $router $check >"$log/$name.log" 2>&1
+    actual=$?
+    if [ "$actual" -eq "$status" ] && grep -q -- "$pattern" "$log/$name.log"; then
+        echo "PASS $name (exit $actual)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (exit $actual, expected $status and '$pattern')"
+        grep 'MISS\|check:' "$log/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+echo "floorplan check tests against $good"
+
+# accept the placed design
+expect good 0 "check: PASS" "$good" placed
+
+# refuse a turned macro, a pin on the wrong edge and a cut chain
+echo "making the faulty design"
+CHECK_GOOD=$good CHECK_DB=$log/bad.odb $router $here/break.tcl >"$log/break.log" 2>&1 || {
+    echo "FAIL break (could not make the faulty design)"
+    cat "$log/break.log"
+    exit 1
+}
+expect bad_macro 1 "u_ref0.u_macro is R270, not R90" "$log/bad.odb" placed
+expect bad_pin 1 "adc_data\[0\] on the north edge" "$log/bad.odb" placed
+expect bad_chain 1 "leads to no scan input" "$log/bad.odb" placed
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
