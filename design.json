@@ -49,14 +49,29 @@
     "top": "sarlat_favg_tb",
     "files": [
       "tb/favg_model.sv",
+      "tb/favg_tb_pkg.sv",
+      "tb/favg_tb_axi_slave.sv",
+      "tb/favg_tb_apb_master.sv",
+      "tb/favg_tb_adc_driver.sv",
       "tb/sarlat_favg_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=dwell +seed=2",
+      "+test=registers +seed=3",
+      "+test=drift +seed=4",
+      "+test=resets +seed=5",
+      "+test=midburst +seed=6",
+      "+test=wstall +seed=7",
+      "+test=axi_error +seed=8",
+      "+test=corners +seed=9",
+      "+test=strip_rules +seed=10",
+      "+test=commands +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/favg_model.sv",

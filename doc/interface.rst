@@ -110,7 +110,7 @@ Every port is a scalar or a packed vector. Inputs are sampled and outputs change
      - out
      - 32, 1, 1
      - pclk
-     - Read data, ready (always 1), error
+     - Read data, ready, error
    * - ``irq``
      - out
      - 1
@@ -204,7 +204,7 @@ Any ``bresp`` or ``rresp`` other than OKAY sets AXI_ERROR. A raw write error mak
 Registration
 ------------
 
-Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, when the run is stopping, or when the frame carries no strips and a first frame has already been registered. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
+Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, or when the run is stopping. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
 
 Registration writes accumulator line ``y`` for ``y`` from 0 to ``HEIGHT - 1``, one pixel per cycle at best. Each raw line is read once. Registration finishes when every accumulator write has its response. FRAME_COUNT then counts the frame.
 
@@ -257,7 +257,7 @@ With the spacing kept, the last strip's search starts when its capture ends, and
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Writes honour ``apb_pstrb`` per byte. Reads of unused bits return 0. An address that is not listed reads 0 and ignores writes, without an error. The transfer completes in the access phase (``apb_pready`` is 1).
+Registers are 32 bits wide at word addresses. Writes honour ``apb_pstrb`` per byte. Reads of unused bits return 0. An address that is not listed reads 0 and ignores writes, without an error. The transfer completes in its first access cycle, except right after ``presetn``: ``apb_pready`` stays low until the APB reset synchroniser has released, which is at most two ``pclk`` edges after ``presetn`` rises, so an access in the first cycle after the reset is held and then served.
 
 Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low, or its synchroniser not yet released), an access to any address from 0x100 up, mapped or not, completes with ``apb_pslverr`` and has no effect. A write of CMD while an earlier command is still crossing (STATUS.CMD_BUSY) also completes with ``apb_pslverr`` and is dropped.
 
@@ -350,7 +350,7 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
      - 0
      - [11:0] x, [27:16] y in 1/16 pixel, [31] valid; the last declared frame's strip results
 
-Skip reasons in LAST_FRAME, of which the lowest that applies is reported: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 no reference (a frame without strips after the first frame), 5 stopping, 6 FULL.
+Skip reasons in LAST_FRAME, of which the lowest that applies is reported: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 reserved (no frame can lack strips once a first frame is registered), 5 stopping, 6 FULL.
 
 SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer (32 beats) is full.
 
@@ -391,7 +391,7 @@ The first APB access in the cycle after a reset ends is served normally.
 Pass-through bus
 ----------------
 
-``aux_out_data`` and ``aux_out_valid`` equal ``aux_in_data`` and ``aux_in_valid`` of exactly two ``clk`` cycles earlier. ``aux_out_valid`` is 0 during ``rst_n`` and for two cycles after it ends; ``aux_out_data`` is not reset.
+``aux_out_data`` and ``aux_out_valid`` equal ``aux_in_data`` and ``aux_in_valid`` of exactly two ``clk`` cycles earlier. ``aux_out_valid`` is 0 while the core reset is applied, which lasts until two ``clk`` edges after ``rst_n`` rises, and follows ``aux_in_valid`` two cycles later from then on. ``aux_out_data`` is not reset.
 
 Interrupt
 ---------

@@ -114,7 +114,7 @@ module favg_regs (
   logic [31:0] write_value;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  irq_clear;
-  logic        core_access;
+  logic        core_in_reset;
   logic        cmd_error;
   logic        cmd_write;
 
@@ -146,7 +146,9 @@ module favg_regs (
   assign word         = apb_paddr[11:2];
   assign setup_phase  = apb_psel & ~apb_penable;
   assign write_access = apb_psel & apb_penable & apb_pwrite;
-  assign apb_pready   = 1'b1;
+  // Hold a transfer with wait states while the APB reset synchroniser has
+  // not yet released, so that an access right after the reset is served.
+  assign apb_pready   = apb_rst_n;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -185,10 +187,10 @@ module favg_regs (
     endcase
   end
 
-  // Register the read data and the error in the setup phase, so that the
-  // access phase drives both from flops. The read data register has no reset,
-  // so that a setup phase in the last cycle of the APB reset synchroniser
-  // still captures the reset values.
+  // Register the read data in the setup phase, so that the access phase
+  // drives it from flops. The read data register has no reset, so that a
+  // setup phase during the APB reset synchroniser still captures the reset
+  // values.
   always_ff @(posedge pclk) begin
     if (setup_phase) begin
       apb_prdata <= read_value;
@@ -197,18 +199,16 @@ module favg_regs (
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      core_access <= 1'b0;
-      cmd_error   <= 1'b0;
+      cmd_error <= 1'b0;
     end else if (setup_phase) begin
-      core_access <= (apb_paddr[11:8] != 4'd0);
-      cmd_error   <= apb_pwrite & (word == AddrCmd) & cmd_busy;
+      cmd_error <= apb_pwrite & (word == AddrCmd) & cmd_busy;
     end else if (apb_penable) begin
-      core_access <= 1'b0;
-      cmd_error   <= 1'b0;
+      cmd_error <= 1'b0;
     end
   end
 
-  assign apb_pslverr = cmd_error | (core_access & ~(core_rst_pclk_n & xpclk_rst_n));
+  assign core_in_reset = ~(core_rst_pclk_n & xpclk_rst_n);
+  assign apb_pslverr   = cmd_error | (apb_psel & apb_penable & (apb_paddr[11:8] != 4'd0) & core_in_reset);
 
   // write the configuration registers
   assign write_value = (read_value & ~byte_mask) | (apb_pwdata & byte_mask);
