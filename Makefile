@@ -117,3 +117,30 @@ test-xprop:
 	@grep '^xprop' build/tests/xprop_fault/xprop.log; \
 		if grep -q '^xprop: FAIL' build/tests/xprop_fault/xprop.log; then echo "test-xprop: the planted fault is caught"; \
 		else echo "test-xprop: FAIL, the planted fault was not caught"; exit 1; fi
+
+# Unit testbenches
+.PHONY: unit ci signoff-function signoff-early
+
+unit:
+	@echo "unit: correlator and peak at four and three rows"
+	BUILD_DIR=build/tests/unit/corr sh tests/unit/corr/run.sh 4 3
+	@echo "unit: dwell and strip capture"
+	sh tests/unit/front/run.sh build/tests/unit/front
+	@echo "unit: registration and AXI master"
+	BUILD_DIR=build/tests/unit/back sh tests/unit/back/run.sh
+	@echo "unit: controller, register file and pass-through"
+	BUILD_DIR=build/tests/unit/ctrl sh tests/unit/ctrl/run.sh
+
+# The design, the bench and its mutants, judged by the sign-off command
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# Constraints and taps of the placed design in both modes
+signoff-early: place
+	signoff run signoff/$(TOP).toml --early $(PLACE_OUT)/$(TOP).def --out build/signoff/early
+
+# Continuous integration, in order of cost
+ci: kit test-cell-list xprop test-xprop unit signoff-function synth groute check-floorplan test-floorplan signoff-early
+	@echo "ci: every check passed"

@@ -388,6 +388,7 @@ module favg_ctrl_tb;
   // APB master
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
                             input logic [3:0] strb, output logic [31:0] rdata, output logic err);
+    int waits;
     psel    <= 1'b1;
     penable <= 1'b0;
     pwrite  <= write;
@@ -398,11 +399,24 @@ module favg_ctrl_tb;
     pclk_tick();
     penable <= 1'b1;
     @(negedge pclk);
+    waits = 0;
+    // wait states are allowed only until the APB reset synchroniser releases
+    while (!pready) begin
+      if (apb_rst_n) begin
+        fail("pready low after the APB reset synchroniser released");
+      end
+      if (presetn) begin
+        waits++;
+      end
+      if (waits > 3) begin
+        fail("pready low for more than three cycles after presetn rose");
+        break;
+      end
+      pclk_tick();
+      @(negedge pclk);
+    end
     rdata = prdata;
     err   = pslverr;
-    if (!pready) begin
-      fail("pready low");
-    end
     pclk_tick();
     psel    <= 1'b0;
     penable <= 1'b0;
