@@ -11,6 +11,7 @@
     "rtl/favg_strip_capture.sv",
     "rtl/favg_corr_lane.sv",
     "rtl/favg_corr_row.sv",
+    "rtl/favg_ref_wall.sv",
     "rtl/favg_ref_hub.sv",
     "rtl/favg_corr.sv",
     "rtl/favg_peak.sv",

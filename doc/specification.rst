@@ -68,7 +68,7 @@ After the frame is added, ``N`` frames are in the accumulator (``N`` counts this
 Units
 -----
 
-All units run on ``clk`` except ``favg_regs``, which has a half on each clock. The top, ``sarlat_favg``, holds the units, the fourteen memory wrappers, the reset synchronisers and the port registers, and nothing else.
+All units run on ``clk`` except ``favg_regs``, which has a half on each clock. The top, ``sarlat_favg``, holds the units, the fourteen memory wrappers, the two reference wall buses (``u_ref_wall_west`` and ``u_ref_wall_east``, instances of ``favg_ref_wall``) and the reset synchronisers, and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +265,8 @@ Memories
      - Pixel ``x`` of half ``h`` in macro ``x mod 2``, word ``h * 256 + x / 2``
 
 Byte 0 and half 0 are the low bits.
+
+The reference macros stand in two walls: ``u_ref0``, ``u_ref2``, ``u_ref4`` and ``u_ref6`` in the west wall, ``u_ref1``, ``u_ref3``, ``u_ref5`` and ``u_ref7`` in the east. Consecutive reference lines therefore alternate walls, and at four rows each wall serves at most two rows at a time (about 0.57 words a cycle). Each wall has one 32-bit write-data bus to its four macros and one 32-bit read return: ``favg_ref_wall`` selects one of the wall's four read words and registers it beside the macros, and the hub schedules the reads in time slots so that each wall returns at most one word a cycle (two at seven rows, where ``favg_ref_wall`` carries two words). This keeps 110 signal nets across each wall instead of 300.
 
 .. list-table::
    :header-rows: 1

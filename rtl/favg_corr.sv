@@ -1,7 +1,8 @@
 // Strip correlator
 
 module favg_corr #(
-  parameter int CORR_ROWS = 6
+  parameter  int CORR_ROWS = 6,
+  localparam int REF_WORDS = (CORR_ROWS > 6) ? 2 : 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,8 +35,9 @@ module favg_corr #(
   output logic [7:0]   ref_cs,
   output logic [7:0]   ref_we,
   output logic [71:0]  ref_addr,
-  output logic [255:0] ref_wdata,
-  input  logic [255:0] ref_rdata,
+  output logic [63:0]  ref_wdata,
+  output logic [4*REF_WORDS-1:0]  ref_sel,
+  input  logic [64*REF_WORDS-1:0] ref_rdata,
   output logic         pk_sum_valid,
   output logic [26:0]  pk_sum,
   output logic         pk_tok_valid,
@@ -90,25 +92,32 @@ module favg_corr #(
   logic                  readout_end;
   logic                  next_pass;
 
-  logic                  shadow_pre;
-  logic                  shadow_line;
   logic                  feed_line;
   logic                  feed_next;
   logic                  strip_read;
-  logic [2:0]            slot;
-  logic                  hub_req;
-  logic [4:0]            hub_line;
-  logic [4:0]            hub_word;
-
-  logic [2:0]            shadow_delay;
   logic [2:0]            feed_delay;
-  logic [2:0][2:0]       slot_delay;
-  logic [2:0][2:0]       line_delay;
+
+  logic [1:0]            look_group;
+  logic [4:0]            look_quad;
+  logic                  look_line;
+  logic                  look_next;
+  logic                  look_wrap;
+  logic                  preload;
+  logic [1:0]            preload_group;
+  logic [2:0]            preload_word;
+  logic                  shadow_read;
+  logic                  rd_req;
+  logic [1:0]            rd_group;
+  logic [4:0]            rd_line;
+  logic [4:0]            rd_word;
+  logic                  sh_req;
+  logic [1:0]            sh_group;
+  logic [4:0]            sh_line;
+  logic [4:0]            sh_word;
+  logic [16*REF_WORDS-1:0] ref_tag;
 
   logic                  root_swap;
   logic [1:0]            root_byte;
-  logic                  root_shadow_we;
-  logic [2:0]            root_slot;
   logic                  root_feed_load;
   logic                  root_acc_valid;
   logic                  root_acc_first;
@@ -283,35 +292,87 @@ module favg_corr #(
     end
   end
 
-  // Shadow reads fall on columns 0 mod 4 and feed reads on 2 mod 4. In a
-  // cycle every row reads the same kind, so consecutive rows read
-  // consecutive lines, which lie in different macros.
-  assign shadow_pre  = pass_run && (line_count == 5'd0) && (column >= 7'd88) && (column <= 7'd104) && (column[1:0] == 2'd0);
-  assign shadow_line = pass_run && (line_count != 5'd0) && (line_count <= 5'd15) && (column <= 7'd16) && (column[1:0] == 2'd0);
+  // Window loads keep their columns. A feed word read for column h is
+  // loaded four cycles after h, and the shadow words of the next line are
+  // swapped in at the end of the line.
   assign feed_line   = pass_run && (line_count != 5'd0) && (column >= 7'd2) && (column <= 7'd102) && (column[1:0] == 2'd2);
   assign feed_next   = pass_run && (line_count <= 5'd15) && (column == 7'd110);
   assign strip_read  = pass_run && (column[1:0] == 2'd1) && (line_count == 5'd0 ? column >= 7'd105 : !(line_count == 5'd16 && column > 7'd101));
 
-  assign slot     = shadow_pre ? 3'(column[6:2] - 5'd22) : column[4:2];
-  assign hub_req  = shadow_pre || shadow_line || feed_line || feed_next;
-  assign hub_line = base + line_count - {4'd0, feed_line};
+  // Rows 2k and 2k + 1 form group k and read lines of opposite parity, so
+  // they always use opposite walls. Group k reads the feed word of column
+  // h in cycle h - 4 + k and the row holds it until the load, so the feed
+  // reads of groups 0 to 3 fall on columns 2, 3, 0 and 1 mod 4. Shadow
+  // reads take columns 1 mod 4, whose feed slot only exists at seven rows
+  // where each wall returns two words.
+  assign look_group = column[1:0] + 2'd2;
+  assign look_quad  = column[6:2] + {4'd0, column[1]};
+  assign look_line  = pass_run && (line_count != 5'd0) && (look_quad <= 5'd25);
+  assign look_next  = pass_run && (line_count <= 5'd15) && (look_quad == 5'd27);
+  assign look_wrap  = pass_run && (line_count <= 5'd15) && (look_quad == 5'd28);
 
-  always_comb begin
-    if (shadow_pre || shadow_line) begin
-      hub_word = {2'd0, slot};
-    end else if (feed_line) begin
-      hub_word = 5'(7'(column + 7'd22) >> 2);
+  // The preload has no feed reads, so its shadow reads run groups 0 to 2
+  // back to back from column 88 and end at column 102, before the reads
+  // for column 110. Group 3 reads with group 0 on the other word.
+  assign preload     = pass_run && (line_count == 5'd0) && (column >= 7'd88) && (preload_word <= 3'd4);
+  assign shadow_read = pass_run && (line_count != 5'd0) && (line_count <= 5'd15) && (column[1:0] == 2'd1) && (column[6:4] <= 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_group <= 2'd0;
+      preload_word  <= 3'd0;
     end else begin
-      hub_word = 5'd5;
+      if ((state == REQUEST && ref_grant) || next_pass) begin
+        preload_group <= 2'd0;
+        preload_word  <= 3'd0;
+      end else if (preload) begin
+        if (preload_group == 2'd2) begin
+          preload_group <= 2'd0;
+          preload_word  <= preload_word + 3'd1;
+        end else begin
+          preload_group <= preload_group + 2'd1;
+        end
+      end
     end
   end
 
-  favg_ref_hub u_hub (
+  // feed reads, and the preload of group 3
+  assign rd_req   = look_line || look_next || look_wrap || (preload && preload_group == 2'd0);
+  assign rd_group = preload ? 2'd3 : look_group;
+  assign rd_line  = base + line_count - {4'd0, look_line};
+
+  always_comb begin
+    if (preload) begin
+      rd_word = {2'd0, preload_word};
+    end else if (look_line) begin
+      rd_word = look_quad + 5'd6;
+    end else if (look_next) begin
+      rd_word = 5'd5;
+    end else begin
+      rd_word = 5'd6;
+    end
+  end
+
+  // shadow reads
+  assign sh_req   = preload || shadow_read;
+  assign sh_group = preload ? preload_group : column[3:2];
+  assign sh_line  = base + line_count;
+  assign sh_word  = preload ? {2'd0, preload_word} : {2'd0, column[6:4]};
+
+  favg_ref_hub #(
+    .WORDS (REF_WORDS)
+  ) u_hub (
     .clk       (clk),
     .rst_n     (rst_n),
-    .rd_req    (hub_req),
-    .rd_line   (hub_line),
-    .rd_word   (hub_word),
+    .rd_req    (rd_req),
+    .rd_group  (rd_group),
+    .rd_shadow (preload),
+    .rd_line   (rd_line),
+    .rd_word   (rd_word),
+    .sh_req    (sh_req),
+    .sh_group  (sh_group),
+    .sh_line   (sh_line),
+    .sh_word   (sh_word),
     .rd_strip  (strip),
     .rd_rows   (rows),
     .rf_valid  (rf_valid),
@@ -322,7 +383,9 @@ module favg_corr #(
     .ref_cs    (ref_cs),
     .ref_we    (ref_we),
     .ref_addr  (ref_addr),
-    .ref_wdata (ref_wdata)
+    .ref_wdata (ref_wdata),
+    .ref_sel   (ref_sel),
+    .ref_tag   (ref_tag)
   );
 
   // read the strip, one word per four pixels
@@ -353,23 +416,12 @@ module favg_corr #(
     pixel <= {1'b0, strip_byte} - {1'b0, mean};
   end
 
-  // Delay the window loads to four cycles after their read. The line
-  // select reaches the rows one cycle ahead of the data.
+  // delay the feed loads to four cycles after their column
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_delay <= 3'd0;
-      feed_delay   <= 3'd0;
-      slot_delay   <= '0;
-      line_delay   <= '0;
+      feed_delay <= 3'd0;
     end else begin
-      shadow_delay  <= {shadow_delay[1:0], shadow_pre || shadow_line};
-      feed_delay    <= {feed_delay[1:0], feed_line || feed_next};
-      slot_delay[0] <= slot;
-      slot_delay[1] <= slot_delay[0];
-      slot_delay[2] <= slot_delay[1];
-      line_delay[0] <= hub_line[2:0];
-      line_delay[1] <= line_delay[0];
-      line_delay[2] <= line_delay[1];
+      feed_delay <= {feed_delay[1:0], feed_line || feed_next};
     end
   end
 
@@ -378,16 +430,12 @@ module favg_corr #(
     if (!rst_n) begin
       root_swap      <= 1'b0;
       root_byte      <= 2'd0;
-      root_shadow_we <= 1'b0;
-      root_slot      <= 3'd0;
       root_feed_load <= 1'b0;
       root_acc_valid <= 1'b0;
       root_acc_first <= 1'b0;
     end else begin
       root_swap      <= feed_next;
       root_byte      <= strip_index;
-      root_shadow_we <= shadow_delay[2];
-      root_slot      <= slot_delay[2];
       root_feed_load <= feed_delay[2];
       root_acc_valid <= pass_run && (line_count != 5'd0);
       root_acc_first <= pass_run && (line_count == 5'd1) && (column == 7'd0);
@@ -471,7 +519,8 @@ module favg_corr #(
     assign row_enable[r] = (pass_run && (3'(r) < rows)) || ((readout_run || readout_tail != 2'd0) && (3'(r) < readout_rows));
 
     favg_corr_row #(
-      .ROW (r)
+      .ROW   (r),
+      .WORDS (REF_WORDS)
     ) u_row (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -480,14 +529,12 @@ module favg_corr #(
       .pixel_in       (pixel),
       .swap_in        (root_swap),
       .byte_in        (root_byte),
-      .shadow_we_in   (root_shadow_we),
-      .shadow_slot_in (root_slot),
       .feed_load_in   (root_feed_load),
       .acc_valid_in   (root_acc_valid),
       .acc_first_in   (root_acc_first),
       .lane_in        (root_lane),
-      .line_in        (line_delay[2]),
       .ref_rdata      (ref_rdata),
+      .ref_tag        (ref_tag),
       .sum_out        (row_sum[r])
     );
   end

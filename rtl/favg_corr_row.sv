@@ -1,7 +1,8 @@
 // Correlator row
 
 module favg_corr_row #(
-  parameter int ROW = 0
+  parameter int ROW   = 0,
+  parameter int WORDS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,14 +11,12 @@ module favg_corr_row #(
   input  logic [8:0]   pixel_in,
   input  logic         swap_in,
   input  logic [1:0]   byte_in,
-  input  logic         shadow_we_in,
-  input  logic [2:0]   shadow_slot_in,
   input  logic         feed_load_in,
   input  logic         acc_valid_in,
   input  logic         acc_first_in,
   input  logic [4:0]   lane_in,
-  input  logic [2:0]   line_in,
-  input  logic [255:0] ref_rdata,
+  input  logic [64*WORDS-1:0] ref_rdata,
+  input  logic [16*WORDS-1:0] ref_tag,
   output logic [26:0]  sum_out
 );
 
@@ -26,15 +25,17 @@ module favg_corr_row #(
   logic                   gclk;
   logic                   swap;
   logic [1:0]             byte_sel;
-  logic                   shadow_we;
-  logic [2:0]             shadow_slot;
   logic                   feed_load;
   logic                   acc_valid;
   logic                   acc_first;
   logic [4:0]             lane;
-  logic [2:0]             macro_sel;
   logic [8:0]             pixel_row;
   logic [1:0][8:0]        pixel_half;
+  logic                   feed_hit;
+  logic [31:0]            feed_word;
+  logic                   shadow_hit;
+  logic [2:0]             shadow_slot;
+  logic [31:0]            shadow_word;
   logic [31:0]            ref_word;
   logic [4:0][31:0]       shadow;
   logic [159:0]           shadow_bytes;
@@ -55,23 +56,17 @@ module favg_corr_row #(
     if (!rst_n) begin
       swap        <= 1'b0;
       byte_sel    <= 2'd0;
-      shadow_we   <= 1'b0;
-      shadow_slot <= 3'd0;
       feed_load   <= 1'b0;
       acc_valid   <= 1'b0;
       acc_first   <= 1'b0;
       lane        <= 5'd0;
-      macro_sel   <= 3'd0;
     end else begin
       swap        <= swap_in;
       byte_sel    <= byte_in;
-      shadow_we   <= shadow_we_in;
-      shadow_slot <= shadow_slot_in;
       feed_load   <= feed_load_in;
       acc_valid   <= acc_valid_in;
       acc_first   <= acc_first_in;
       lane        <= lane_in;
-      macro_sel   <= line_in - 3'(ROW);
     end
   end
 
@@ -82,16 +77,41 @@ module favg_corr_row #(
     pixel_half[1] <= pixel_row;
   end
 
-  // take the word of this row's macro
+  // Pick this row's words off the wall buses. Each tag holds valid,
+  // shadow, the shadow slot and the row. A row gets at most one feed
+  // and one shadow word a cycle.
+  always_comb begin
+    feed_hit    = 1'b0;
+    feed_word   = '0;
+    shadow_hit  = 1'b0;
+    shadow_slot = '0;
+    shadow_word = '0;
+    for (int b = 0; b < 2 * WORDS; b++) begin
+      if (ref_tag[8*b + 7] && ref_tag[8*b +: 3] == 3'(ROW)) begin
+        if (ref_tag[8*b + 6]) begin
+          shadow_hit  = 1'b1;
+          shadow_slot = shadow_slot | ref_tag[8*b + 3 +: 3];
+          shadow_word = shadow_word | ref_rdata[32*b +: 32];
+        end else begin
+          feed_hit  = 1'b1;
+          feed_word = feed_word | ref_rdata[32*b +: 32];
+        end
+      end
+    end
+  end
+
+  // hold the feed word until its load
   always_ff @(posedge gclk) begin
-    ref_word <= ref_rdata[32*macro_sel +: 32];
+    if (feed_hit) begin
+      ref_word <= feed_word;
+    end
   end
 
   // fill the next line's first five words
   always_ff @(posedge gclk) begin
     for (int s = 0; s < 5; s++) begin
-      if (shadow_we && shadow_slot == 3'(s)) begin
-        shadow[s] <= ref_word;
+      if (shadow_hit && shadow_slot == 3'(s)) begin
+        shadow[s] <= shadow_word;
       end
     end
   end

@@ -74,6 +74,9 @@ module sarlat_favg #(
   output logic [23:0]  scan_out
 );
 
+  // Seven rows need two words a cycle from each reference wall.
+  localparam int REF_WORDS = (CORR_ROWS > 6) ? 2 : 1;
+
   // Reset synchronisers
   logic core_rst_n;
   logic stop_req_n;
@@ -197,8 +200,11 @@ module sarlat_favg #(
   logic [7:0]   ref_cs;
   logic [7:0]   ref_we;
   logic [71:0]  ref_addr;
-  logic [255:0] ref_wdata;
-  logic [255:0] ref_rdata;
+  logic [63:0]  ref_wdata;
+  logic [4*REF_WORDS-1:0]  ref_sel;
+  logic [64*REF_WORDS-1:0] ref_rdata;
+  logic [127:0] west_rdata;
+  logic [127:0] east_rdata;
 
   // Lag sums and frame shift
   logic        pk_sum_valid;
@@ -510,6 +516,7 @@ module sarlat_favg #(
     .ref_we        (ref_we),
     .ref_addr      (ref_addr),
     .ref_wdata     (ref_wdata),
+    .ref_sel       (ref_sel),
     .ref_rdata     (ref_rdata),
     .pk_sum_valid  (pk_sum_valid),
     .pk_sum        (pk_sum),
@@ -530,7 +537,7 @@ module sarlat_favg #(
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[8:0]),
     .p0_wdata (ref_wdata[31:0]),
-    .p0_rdata (ref_rdata[31:0]),
+    .p0_rdata (west_rdata[31:0]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -544,7 +551,7 @@ module sarlat_favg #(
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[17:9]),
     .p0_wdata (ref_wdata[63:32]),
-    .p0_rdata (ref_rdata[63:32]),
+    .p0_rdata (east_rdata[31:0]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -557,8 +564,8 @@ module sarlat_favg #(
     .p0_we    (ref_we[2]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[26:18]),
-    .p0_wdata (ref_wdata[95:64]),
-    .p0_rdata (ref_rdata[95:64]),
+    .p0_wdata (ref_wdata[31:0]),
+    .p0_rdata (west_rdata[63:32]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -571,8 +578,8 @@ module sarlat_favg #(
     .p0_we    (ref_we[3]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[35:27]),
-    .p0_wdata (ref_wdata[127:96]),
-    .p0_rdata (ref_rdata[127:96]),
+    .p0_wdata (ref_wdata[63:32]),
+    .p0_rdata (east_rdata[63:32]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -585,8 +592,8 @@ module sarlat_favg #(
     .p0_we    (ref_we[4]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[44:36]),
-    .p0_wdata (ref_wdata[159:128]),
-    .p0_rdata (ref_rdata[159:128]),
+    .p0_wdata (ref_wdata[31:0]),
+    .p0_rdata (west_rdata[95:64]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -599,8 +606,8 @@ module sarlat_favg #(
     .p0_we    (ref_we[5]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[53:45]),
-    .p0_wdata (ref_wdata[191:160]),
-    .p0_rdata (ref_rdata[191:160]),
+    .p0_wdata (ref_wdata[63:32]),
+    .p0_rdata (east_rdata[95:64]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -613,8 +620,8 @@ module sarlat_favg #(
     .p0_we    (ref_we[6]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[62:54]),
-    .p0_wdata (ref_wdata[223:192]),
-    .p0_rdata (ref_rdata[223:192]),
+    .p0_wdata (ref_wdata[31:0]),
+    .p0_rdata (west_rdata[127:96]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
@@ -627,11 +634,30 @@ module sarlat_favg #(
     .p0_we    (ref_we[7]),
     .p0_wmask (4'hf),
     .p0_addr  (ref_addr[71:63]),
-    .p0_wdata (ref_wdata[255:224]),
-    .p0_rdata (ref_rdata[255:224]),
+    .p0_wdata (ref_wdata[63:32]),
+    .p0_rdata (east_rdata[127:96]),
     .p1_cs    (1'b0),
     .p1_addr  (9'd0),
     .p1_rdata ()
+  );
+
+  // Reference read return, one bus per wall
+  favg_ref_wall #(
+    .WORDS (REF_WORDS)
+  ) u_ref_wall_west (
+    .clk         (clk),
+    .macro_rdata (west_rdata),
+    .select      (ref_sel[2*REF_WORDS-1:0]),
+    .word        (ref_rdata[32*REF_WORDS-1:0])
+  );
+
+  favg_ref_wall #(
+    .WORDS (REF_WORDS)
+  ) u_ref_wall_east (
+    .clk         (clk),
+    .macro_rdata (east_rdata),
+    .select      (ref_sel[4*REF_WORDS-1:2*REF_WORDS]),
+    .word        (ref_rdata[64*REF_WORDS-1:32*REF_WORDS])
   );
 
   favg_peak u_peak (

@@ -10,8 +10,8 @@
     .p0_we    (ref_we[m]), \
     .p0_wmask (4'hF), \
     .p0_addr  (ref_addr[9*m +: 9]), \
-    .p0_wdata (ref_wdata[32*m +: 32]), \
-    .p0_rdata (ref_rdata[32*m +: 32]), \
+    .p0_wdata (ref_wdata[32*(m%2) +: 32]), \
+    .p0_rdata (macro_rdata[32*m +: 32]), \
     .p1_cs    (1'b0), \
     .p1_addr  (9'd0), \
     .p1_rdata () \
@@ -26,6 +26,7 @@ module favg_corr_tb;
   localparam int PASSES    = (17 + ROWS - 1) / ROWS;
   localparam int LAST_ROWS = 17 - (PASSES - 1) * ROWS;
   localparam int BUDGET    = PASSES * 1792 + 400;
+  localparam int REF_WORDS = (ROWS > 6) ? 2 : 1;
 
   localparam int NOT_CAPTURED = 0;
   localparam int SEARCHED     = 1;
@@ -76,8 +77,10 @@ module favg_corr_tb;
   logic [7:0]   ref_cs;
   logic [7:0]   ref_we;
   logic [71:0]  ref_addr;
-  logic [255:0] ref_wdata;
-  logic [255:0] ref_rdata;
+  logic [63:0]  ref_wdata;
+  logic [4*REF_WORDS-1:0]  ref_sel;
+  logic [64*REF_WORDS-1:0] ref_rdata;
+  logic [255:0] macro_rdata;
   logic         pk_sum_valid;
   logic [26:0]  pk_sum;
   logic         pk_tok_valid;
@@ -116,6 +119,24 @@ module favg_corr_tb;
   `REF_MACRO(5)
   `REF_MACRO(6)
   `REF_MACRO(7)
+
+  favg_ref_wall #(
+    .WORDS (REF_WORDS)
+  ) u_ref_wall_west (
+    .clk         (clk),
+    .macro_rdata ({macro_rdata[223:192], macro_rdata[159:128], macro_rdata[95:64], macro_rdata[31:0]}),
+    .select      (ref_sel[2*REF_WORDS-1:0]),
+    .word        (ref_rdata[32*REF_WORDS-1:0])
+  );
+
+  favg_ref_wall #(
+    .WORDS (REF_WORDS)
+  ) u_ref_wall_east (
+    .clk         (clk),
+    .macro_rdata ({macro_rdata[255:224], macro_rdata[191:160], macro_rdata[127:96], macro_rdata[63:32]}),
+    .select      (ref_sel[4*REF_WORDS-1:2*REF_WORDS]),
+    .word        (ref_rdata[64*REF_WORDS-1:32*REF_WORDS])
+  );
 
   favg_sram_512x32 u_strip0 (
     .clk      (clk),
@@ -746,6 +767,28 @@ module favg_corr_tb;
     end
   end
 
+  // each wall returns at most REF_WORDS words and takes one write a cycle
+  always @(posedge clk) begin
+    for (int w = 0; w < 2 && rst_n; w++) begin
+      int reads;
+      int writes;
+      reads  = 0;
+      writes = 0;
+      for (int m = w; m < 8; m += 2) begin
+        if (ref_cs[m] && !ref_we[m]) begin
+          reads++;
+        end
+        if (ref_cs[m] && ref_we[m]) begin
+          writes++;
+        end
+      end
+      if (reads > REF_WORDS || writes > 1) begin
+        $display("ERROR: wall %0d has %0d reads and %0d writes in one cycle", w, reads, writes);
+        errors++;
+      end
+    end
+  end
+
   // refresh writes into the other strips
   always @(posedge clk) begin
     if (rf_valid && rf_ready) begin
@@ -765,7 +808,7 @@ module favg_corr_tb;
         if ($urandom_range(0, 99) < 3) begin
           refresh_wall = 1 - refresh_wall;
         end
-        m = ($urandom_range(0, 99) < 80) ? refresh_wall * 4 + $urandom_range(0, 3) : $urandom_range(0, 7);
+        m = ($urandom_range(0, 99) < 80) ? refresh_wall + 2 * $urandom_range(0, 3) : $urandom_range(0, 7);
         rf_valid <= 1'b1;
         rf_macro <= 3'(m);
         if (refresh_force >= 0) begin

@@ -15,7 +15,7 @@ rows_list=${*:-6 3}
 
 cell_models="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 rtl="$root/rtl/favg_clock_gate.sv $root/rtl/favg_sram_512x32.sv $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-     $root/rtl/favg_corr_lane.sv $root/rtl/favg_corr_row.sv $root/rtl/favg_ref_hub.sv $root/rtl/favg_corr.sv
+     $root/rtl/favg_corr_lane.sv $root/rtl/favg_corr_row.sv $root/rtl/favg_ref_wall.sv $root/rtl/favg_ref_hub.sv $root/rtl/favg_corr.sv
      $root/rtl/favg_peak.sv"
 options="--binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique"
 
