@@ -2,3 +2,13 @@
 
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 PNR = laypnr -threads 8 -exit
+
+# Lines of the router's logs that the layout targets print: tree latency
+# and skew, global route overflow
+PNR_TREE_LINES = CTS-0901
+PNR_OVERFLOW_LINES = GRT-9010
+
+# Options of the router's own that the layout scripts take from the
+# environment: slew and load repair also buffers nets of ports under case
+# analysis, such as the scan enable
+PNR_OPTIONS = PNR_REPAIR_DESIGN_OPTIONS=-case_ports
