@@ -58,3 +58,56 @@ layout-images: groute
 		openroad -no_init -exit flow/image.tcl > $(PLACE_OUT)/image.log 2>&1
 	python3 flow/congestion_map.py $(PLACE_OUT)/$(TOP).def $(PLACE_OUT)/reports/congestion.rpt \
 		doc/images/$(TOP)_congestion.png
+
+# Clock tree, routing, ECO and GDS
+
+FLOW_TARGETS += cts route eco gds layout
+ROUTE_OUT ?= build/$(TOP)/route
+FINAL_OUT ?= build/$(TOP)/final
+ROUTE_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(ROUTE_OUT) $(PNR_OPTIONS)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+.PHONY: cts route eco gds layout
+
+# The route results sit beside the placement results, which the scripts
+# read as ../place and ../final
+CTS_COMMAND = mkdir -p $(ROUTE_OUT) && \
+	$(ROUTE_ENV) $(PNR) flow/cts.tcl > $(ROUTE_OUT)/8_cts.log 2>&1 && \
+	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_TREE_LINES)' $(ROUTE_OUT)/8_cts.log
+
+cts: place
+	$(call stage,cts,$(ROUTE_OUT)/.cts,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(PLACE_OUT)/6_place.odb,$(ROUTE_OUT)/8_cts.odb,CTS_COMMAND)
+
+ROUTE_COMMAND = \
+	$(ROUTE_ENV) $(PNR) flow/route.tcl > $(ROUTE_OUT)/9_route.log 2>&1 && \
+	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_OVERFLOW_LINES)\|^route:' $(ROUTE_OUT)/9_route.log
+
+route: cts
+	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
+
+# Last repairs on the routed design; it reports and stops when none is needed
+ECO_COMMAND = \
+	$(ROUTE_ENV) $(PNR) flow/eco.tcl > $(ROUTE_OUT)/12_eco.log 2>&1 && \
+	grep -h '^eco:\|^worst slack\|^tns' $(ROUTE_OUT)/12_eco.log
+
+eco: route
+	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
+
+# Stream the GDS from the final DEF, the kit's cells and the SRAM
+GDS_COMMAND = \
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_OUT)/$(TOP).def -rd out=$(FINAL_OUT)/$(TOP).gds -rd top=$(TOP) \
+		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FINAL_OUT)/$(SRAM).lef" \
+		-rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(FINAL_OUT)/gds.log 2>&1 && \
+	grep '^gds:' $(FINAL_OUT)/gds.log
+
+gds: eco
+	$(call stage,gds,$(FINAL_OUT)/.gds,$(LAYOUT_SETTINGS),flow/gds.py $(FINAL_OUT)/$(TOP).def $(CELL_GDS) $(SRAM_GDS),$(FINAL_OUT)/$(TOP).gds,GDS_COMMAND)
+
+# All stages, and a picture of the routed layout
+layout: gds
+	mkdir -p doc/images
+	PNR_RESULTS=$(FINAL_OUT) PNR_IMAGE=doc/images/$(TOP)_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/image.tcl > $(FINAL_OUT)/image.log 2>&1

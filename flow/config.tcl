@@ -36,20 +36,27 @@ set macro_halo 10.0
 # the east top row too (MXR90): port 0 keeps its side, and its end pins turn
 # to a gap. The strip buffers are not turned; they stand above the corridor,
 # one over the other, with port 0 of each facing the other.
+#
+# The even reference macros share the west wall's read bus, the odd ones the
+# east wall's, and each bus is registered in its wall channel. Three of them
+# fill the outer column, whose port 0 faces the channel. The fourth stands
+# in the inner middle row: its read data must pass round the macro to reach
+# the channel, and there both ends open onto a gap, where the bottom row
+# would send it along the die edge.
 #   instance  column       row          orientation
 set macro_slots {
   u_ref0   west_outer   top          R90
-  u_ref1   west_outer   middle       R90
-  u_ref2   west_outer   bottom       MYR90
+  u_ref2   west_outer   middle       R90
+  u_ref4   west_outer   bottom       MYR90
   u_src0   west_inner   top          R90
-  u_src1   west_inner   middle       R90
-  u_ref3   west_inner   bottom       MYR90
+  u_ref6   west_inner   middle       R90
+  u_src1   west_inner   bottom       MYR90
   u_acc0   east_inner   top          MXR90
-  u_acc1   east_inner   middle       R270
-  u_ref7   east_inner   bottom       R270
-  u_ref4   east_outer   top          MXR90
+  u_ref7   east_inner   middle       R270
+  u_acc1   east_inner   bottom       R270
+  u_ref1   east_outer   top          MXR90
   u_ref5   east_outer   middle       R270
-  u_ref6   east_outer   bottom       R270
+  u_ref3   east_outer   bottom       R270
   u_strip0 strip        strip_upper  R0
   u_strip1 strip        strip_lower  MX
 }
@@ -154,8 +161,53 @@ set place_density 0.7
 set place_seed 2
 set padding_masters {sky130_fd_sc_hd__conb_1}
 
+# Buffers
+
+set port_buffer sky130_fd_sc_hd__buf_4
+set macro_output_buffer sky130_fd_sc_hd__buf_4
+
+# Clock tree
+
+# The clk pin stands on the west edge, so the tree crosses 3 mm of die, and
+# with the default choice of cells it took 16 levels and 5.6 to 6.2 ns at the
+# slow corner. clkbuf_16 alone above the leaves saves levels. Leaves of 64
+# registers within 200 um gave 210 ps of clock slew at the typical corner,
+# against a limit of 150 ps, so leaves hold 32 registers within 100 um.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 32
+set clock_cluster_diameter 100
+
+# The clock check allows 2% of the period between port registers and the
+# mean arrival, 200 ps at 10 ns, so the tree keeps well inside it.
+set clock_max_skew 0.15
+
+# hold slack kept in hand by the repair, for the difference between the
+# estimate and extracted wires. On extracted wires the SRAM address inputs
+# still missed hold by up to 55 ps at sign-off, whose view of the macro is
+# typical only, so the ECO keeps 0.1 ns.
+set hold_margin 0.05
+set eco_hold_margin 0.1
+
 # Global routing
 
 # share of each layer held back from global routing for pin access and the
-# detailed router
-set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
+# detailed router. Overflow gathered on met1 where the nets that cross the
+# west wall turn into the center, on edges that kept free tracks, so met1
+# holds back 0.25 and met3 and met4 0.05; the detailed router stays clean.
+set layer_adjustments {met1 0.25 met2 0.2 met3 0.05 met4 0.05}
+
+# Antennas
+
+# ratio margin, in percent, kept below the technology's antenna limits
+set antenna_margin 30
+set diode_master sky130_fd_sc_hd__diode_2
+
+# Fill
+
+# Decaps and fill cells go in before detailed routing, also in an ECO, so
+# that the router sees them: decaps carry li1 that can break spacing to
+# wires laid before them.
+set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -312,12 +312,12 @@ foreach {edge patterns} $pin_edges {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
 
 # Fence the wrapper registers that face each wall channel, of port 0 of the
-# outer macros and port 1 of the inner ones, and keep other logic out: the
-# channels carry every net that crosses a wall, and logic there crowds the
-# mouths of the gaps.
+# outer macros and port 1 of the inner ones, and the wall's shared buses, and
+# keep other logic out: the channels carry every net that crosses a wall, and
+# logic there crowds the mouths of the gaps.
 set cell_names [lmap cell [get_cells -hierarchical *] {get_full_name $cell}]
 foreach box [dict get $layout channels] wall {west east} {
-  set members {}
+  set members [lsearch -all -inline -glob $cell_names "u_ref_wall_${wall}?*"]
   foreach {name column row orientation} $macro_slots {
     if {$column eq "${wall}_outer"} {
       lappend members {*}[lsearch -all -inline -glob $cell_names "${name}?p*"]
@@ -337,7 +337,7 @@ foreach box [dict get $layout channels] wall {west east} {
     $group addInst $inst
     set area [expr {$area + [scan_area [$inst getMaster]]}]
   }
-  puts [format "floorplan: region %s, %d wrapper cells of %.0f um2 in %.2f x %.2f um" \
+  puts [format "floorplan: region %s, %d wrapper and bus cells of %.0f um2 in %.2f x %.2f um" \
     $region_name [llength $members] $area [expr {($bx1 - $bx0) / double($dbu)}] [expr {($by1 - $by0) / double($dbu)}]]
 }
 

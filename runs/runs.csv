@@ -25,3 +25,11 @@ r23-rows4-final-seed0,groute,0.37,0.00,0.05,215,n/a,980501
 r24-rows4-final-seed3,groute,0.38,0.00,0.05,752,n/a,983744
 r25-rows4-final-seed4,groute,0.76,0.00,0.05,1243,n/a,986192
 r26-rows4-final,groute,0.37,0.00,0.05,33,n/a,979278
+r27-rows4-tree-default,cts,-2.61,-2.61,0.07,n/a,n/a,1005391
+r28-rows4-tree-buf16,cts,-1.31,-7.90,0.05,n/a,n/a,999316
+r29-rows4-route,route,-0.95,-1.02,0.06,12,0,1001606
+r30-bus-route,route,-2.59,-3.23,0.04,890,0,n/a
+r31-bus-route,route,-2.62,-3.84,0.02,441,0,1027972
+r31-bus-eco,eco,-1.51,-1.51,0.07,n/a,0,1034168
+r32-bus-route,route,-2.57,-6.21,-0.06,419,0,1037800
+r32-bus-eco,eco,-1.52,-1.52,0.10,296,0,1037958

@@ -1,0 +1,96 @@
+# Routing
+
+set stage_input 8_cts.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+proc report_stage_timing {stage} {
+  puts "timing: $stage"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  foreach corner {slow fast} {
+    puts "setup at the $corner corner"
+    report_check_types -scenes $corner -max_delay -format slack_only
+    puts "hold at the $corner corner"
+    report_check_types -scenes $corner -min_delay -format slack_only
+  }
+}
+
+set_placement_padding -masters $padding_masters -left 1 -right 1
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Route globally, with the gap settings of the global router
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+
+# Repair slew, load, setup and hold on the global routes, then legalize and
+# route again
+estimate_parasitics -global_routing
+report_stage_timing "global route, before repair"
+repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""]
+repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -allow_congestion -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt \
+  -guide_file $result_dir/route.guide
+estimate_parasitics -global_routing
+report_stage_timing "global route, after repair"
+write_db $result_dir/9_groute.odb
+
+# Repair antennas on the global routes; the macro LEF copy gives every SRAM
+# input a gate area, so long nets into the macros are counted too
+repair_antennas $diode_master -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+
+# Fill the rows before detailed routing, so that the router sees the fill.
+# Fill beside a tie cell is harmless, so its padding is taken off first.
+set_placement_padding -masters $padding_masters -left 0 -right 0
+filler_placement $filler_masters
+check_placement
+
+# Route the signals on met1 to met4; met5 carries only the grid
+set route_start [clock seconds]
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc $report_dir/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set stream [open $report_dir/route_drc.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $stream
+}
+puts "route: detailed routing took [expr {[clock seconds] - $route_start}] s, $violations violations left"
+write_db $result_dir/10_route.odb
+
+# Check antennas and wiring on the routed design
+check_antennas -report_file $report_dir/antenna.rpt
+global_connect
+check_placement
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing "detailed route"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/route_hold.rpt
+
+# Write the routed design, with the macro LEF copy beside it for pictures
+# and the GDS stream
+set final_dir [file normalize $result_dir/../final]
+file mkdir $final_dir
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+file copy -force $sram_lef $final_dir
