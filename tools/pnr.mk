@@ -11,4 +11,8 @@ PNR_OVERFLOW_LINES = GRT-9010
 # Options of the router's own that the layout scripts take from the
 # environment: slew and load repair also buffers nets of ports under case
 # analysis, such as the scan enable
-PNR_OPTIONS = PNR_REPAIR_DESIGN_OPTIONS=-case_ports
+PNR_OPTIONS = PNR_REPAIR_DESIGN_OPTIONS=-case_ports PNR_CTS_OPTIONS='-max_skew $(CLOCK_MAX_SKEW)'
+
+# The tree builder spends skew on data paths unless it is bounded; the bound
+# is the clock_max_skew of flow/config.tcl
+CLOCK_MAX_SKEW = 0.15
