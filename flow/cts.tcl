@@ -75,7 +75,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf $clock_tree_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}[setting PNR_CTS_OPTIONS ""]
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that port budgets count from the mean
