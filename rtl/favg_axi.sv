@@ -185,38 +185,72 @@ module favg_axi (
 
   // raw burst slots
 
-  logic [1:0]  slot_state  [2];
-  logic [8:0]  slot_y      [2];
-  logic [2:0]  slot_burst  [2];
-  logic [19:0] slot_page   [2];
-  logic [1:0]  slot_record [2];
+  // A slot describes one burst and takes from the 32-beat buffer only the
+  // beats up to its last pixel. The beats after it go out as zero padding, so
+  // a burst cut by a frame end leaves the rest of the buffer to the next frame.
+  logic [1:0]  slot_state  [4];
+  logic [8:0]  slot_y      [4];
+  logic [2:0]  slot_burst  [4];
+  logic [19:0] slot_page   [4];
+  logic [1:0]  slot_record [4];
+  logic [4:0]  slot_base   [4];
+  logic [4:0]  slot_count  [4];
+  logic [3:0]  slot_done;
   logic [63:0] raw_beat    [32];
   logic [3:0]  raw_lane    [32];
 
-  logic fill_active;
-  logic fill_slot;
-  logic alloc_slot;
-  logic issue_slot;
+  logic       fill_active;
+  logic [1:0] fill_slot;
+  logic [4:0] fill_count;
+  logic [1:0] alloc_slot;
+  logic [1:0] issue_slot;
+  logic [1:0] release_slot;
+  logic [4:0] ring_next;
+  logic [5:0] ring_free;
 
-  logic same_burst;
-  logic last_lane;
-  logic new_burst;
-  logic alloc_ok;
-  logic pixel_drop;
-  logic pixel_write;
-  logic write_slot;
-  logic close_fill;
-  logic alloc_full;
+  logic       same_burst;
+  logic       last_lane;
+  logic       new_burst;
+  logic [4:0] beat_need;
+  logic [4:0] beat_span;
+  logic       room_new;
+  logic       room_same;
+  logic       beat_room;
+  logic       alloc_ok;
+  logic       pixel_drop;
+  logic       pixel_write;
+  logic [4:0] write_entry;
+  logic       close_fill;
+  logic       alloc_full;
+  logic       slot_release;
 
   assign same_burst  = fill_active
                      && slot_y[fill_slot] == pixel_y_q
                      && slot_burst[fill_slot] == pixel_x_q[8:6];
   assign last_lane   = pixel_x_q[5:0] == 6'd63;
   assign new_burst   = pixel_valid_q && !same_burst;
-  assign alloc_ok    = new_burst && slot_state[alloc_slot] == SLOT_FREE;
-  assign pixel_drop  = new_burst && !alloc_ok;
-  assign pixel_write = pixel_valid_q && (same_burst || alloc_ok);
-  assign write_slot  = same_burst ? fill_slot : alloc_slot;
+
+  // reserve buffer beats up to the pixel's beat
+  assign beat_span   = {1'b0, pixel_x_q[5:2]} + 5'd1;
+  always_comb begin
+    if (!same_burst) begin
+      beat_need = beat_span;
+    end else if (beat_span > fill_count) begin
+      beat_need = beat_span - fill_count;
+    end else begin
+      beat_need = 5'd0;
+    end
+  end
+
+  // check both cases in parallel with the burst compare
+  assign room_new    = {1'b0, beat_span} <= ring_free;
+  assign room_same   = {1'b0, beat_span} <= ring_free + {1'b0, fill_count};
+  assign beat_room   = same_burst ? room_same : room_new;
+
+  assign alloc_ok    = new_burst && slot_state[alloc_slot] == SLOT_FREE && beat_room;
+  assign pixel_write = pixel_valid_q && (same_burst ? beat_room : alloc_ok);
+  assign pixel_drop  = pixel_valid_q && !pixel_write;
+  assign write_entry = (same_burst ? slot_base[fill_slot] : ring_next) + {1'b0, pixel_x_q[5:2]};
 
   // close the slot being filled on its last lane, on a pixel of another burst or at frame end
   assign close_fill  = fill_active && (new_burst || (pixel_valid_q && last_lane) || end_q);
@@ -232,13 +266,17 @@ module favg_axi (
   logic aw_pick_acc;
   logic w_load;
   logic w_head_acc;
-  logic w_head_slot;
+  logic [1:0] w_head_slot;
   logic [3:0] w_beat;
   logic w_slot_free;
 
-  assign raw_full    = slot_state[issue_slot] == SLOT_FULL;
-  assign raw_ready   = raw_full && raw_out != 5'd16;
-  assign w_slot_free = w_load && !w_head_acc && w_beat == 4'd15;
+  assign raw_full     = slot_state[issue_slot] == SLOT_FULL;
+  assign raw_ready    = raw_full && raw_out != 5'd16;
+  assign w_slot_free  = w_load && !w_head_acc && w_beat == 4'd15;
+
+  // Return buffer beats in slot order. A dropped slot can finish ahead of
+  // older slots still sending, so it waits here until they are done.
+  assign slot_release = slot_done[release_slot];
 
   // Frame records
   logic [3:0]  record_live;
@@ -252,21 +290,34 @@ module favg_axi (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_active <= 1'b0;
-      fill_slot   <= 1'b0;
-      alloc_slot  <= 1'b0;
-      issue_slot  <= 1'b0;
-      for (int s = 0; s < 2; s++) begin
+      fill_active  <= 1'b0;
+      fill_slot    <= 2'd0;
+      fill_count   <= 5'd0;
+      alloc_slot   <= 2'd0;
+      issue_slot   <= 2'd0;
+      release_slot <= 2'd0;
+      ring_next    <= 5'd0;
+      ring_free    <= 6'd32;
+      slot_done    <= 4'd0;
+      for (int s = 0; s < 4; s++) begin
         slot_state[s]  <= SLOT_FREE;
         slot_y[s]      <= 9'd0;
         slot_burst[s]  <= 3'd0;
         slot_page[s]   <= 20'd0;
         slot_record[s] <= 2'd0;
+        slot_base[s]   <= 5'd0;
+        slot_count[s]  <= 5'd0;
       end
     end else begin
       // close the filling slot
       if (close_fill) begin
         slot_state[fill_slot] <= SLOT_FULL;
+      end
+
+      // extend the filling slot
+      if (pixel_write && same_burst && beat_need != 5'd0) begin
+        slot_count[fill_slot] <= beat_span;
+        fill_count            <= beat_span;
       end
 
       // allocate the next slot
@@ -276,30 +327,57 @@ module favg_axi (
         slot_burst[alloc_slot]  <= pixel_x_q[8:6];
         slot_page[alloc_slot]   <= cfg_raw_base + {11'd0, frame_num[0], pixel_y_q[8:2]};
         slot_record[alloc_slot] <= current_record;
-        alloc_slot              <= ~alloc_slot;
+        slot_base[alloc_slot]   <= ring_next;
+        slot_count[alloc_slot]  <= beat_span;
+        alloc_slot              <= alloc_slot + 2'd1;
       end
 
       if (alloc_ok) begin
         fill_active <= !alloc_full;
         fill_slot   <= alloc_slot;
+        fill_count  <= beat_span;
       end else if (close_fill) begin
         fill_active <= 1'b0;
       end
 
       // issue or drop the oldest full slot
       if (raw_issue || raw_drop) begin
-        slot_state[issue_slot] <= raw_drop ? SLOT_FREE : SLOT_SENT;
-        issue_slot             <= ~issue_slot;
+        slot_state[issue_slot] <= SLOT_SENT;
+        issue_slot             <= issue_slot + 2'd1;
+      end
+      if (raw_drop) begin
+        slot_done[issue_slot] <= 1'b1;
       end
 
-      // free a slot once its last beat has left
+      // mark a slot done once its last beat has left
       if (w_slot_free) begin
-        slot_state[w_head_slot] <= SLOT_FREE;
+        slot_done[w_head_slot] <= 1'b1;
       end
+
+      // free the oldest done slot and its beats
+      if (slot_release) begin
+        slot_state[release_slot] <= SLOT_FREE;
+        slot_done[release_slot]  <= 1'b0;
+        release_slot             <= release_slot + 2'd1;
+      end
+
+      if (pixel_write) begin
+        ring_next <= ring_next + beat_need;
+      end
+      ring_free <= ring_free - (pixel_write ? {1'b0, beat_need} : 6'd0)
+                             + (slot_release ? {1'b0, slot_count[release_slot]} : 6'd0);
     end
   end
 
-  // write pixels into their lanes, clearing a slot as it is taken
+  // write pixels into their lanes, clearing the beats of a slot as it is freed
+  logic [4:0] release_offset [32];
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      release_offset[b] = 5'(b) - slot_base[release_slot];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 32; b++) begin
@@ -307,10 +385,10 @@ module favg_axi (
       end
     end else begin
       for (int b = 0; b < 32; b++) begin
-        if (alloc_ok && b[4] == alloc_slot) begin
+        if (slot_release && release_offset[b] < slot_count[release_slot]) begin
           raw_lane[b] <= 4'd0;
         end
-        if (pixel_write && b[4] == write_slot && b[3:0] == pixel_x_q[5:2]) begin
+        if (pixel_write && write_entry == 5'(b)) begin
           raw_lane[b][pixel_x_q[1:0]] <= 1'b1;
         end
       end
@@ -320,7 +398,7 @@ module favg_axi (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 32; b++) begin
       for (int l = 0; l < 4; l++) begin
-        if (pixel_write && b[4] == write_slot && b[3:0] == pixel_x_q[5:2] && l[1:0] == pixel_x_q[1:0]) begin
+        if (pixel_write && write_entry == 5'(b) && l[1:0] == pixel_x_q[1:0]) begin
           raw_beat[b][16*l +: 16] <= pixel_data_q;
         end
       end
@@ -418,7 +496,7 @@ module favg_axi (
         record_error[b_record] <= 1'b1;
       end
 
-      // count open bursts, at most two in the slots and sixteen waiting for a response
+      // count open bursts, at most four in the slots and sixteen waiting for a response
       for (int r = 0; r < 4; r++) begin
         if (start_q && record_tail == 2'(r)) begin
           record_open[r] <= 5'd0;
@@ -467,12 +545,16 @@ module favg_axi (
 
   logic       aw_prefer_acc;
   logic       aw_is_acc;
-  logic       aw_slot;
+  logic [1:0] aw_slot;
+  logic [4:0] aw_base;
+  logic [4:0] aw_stored;
   logic [2:0] wq_count;
   logic [1:0] wq_read;
   logic [1:0] wq_write;
   logic       wq_acc  [4];
-  logic       wq_slot [4];
+  logic [1:0] wq_slot [4];
+  logic [4:0] wq_base [4];
+  logic [4:0] wq_stored [4];
   logic       aw_accept;
 
   assign raw_drop    = stop_bursts && raw_full;
@@ -486,7 +568,9 @@ module favg_axi (
       m_axi_awid    <= 4'd0;
       m_axi_awaddr  <= 32'd0;
       aw_is_acc     <= 1'b0;
-      aw_slot       <= 1'b0;
+      aw_slot       <= 2'd0;
+      aw_base       <= 5'd0;
+      aw_stored     <= 5'd0;
       aw_prefer_acc <= 1'b0;
     end else begin
       if (aw_accept) begin
@@ -496,6 +580,8 @@ module favg_axi (
         m_axi_awvalid <= 1'b1;
         aw_is_acc     <= aw_pick_acc;
         aw_slot       <= issue_slot;
+        aw_base       <= slot_base[issue_slot];
+        aw_stored     <= slot_count[issue_slot];
         aw_prefer_acc <= !aw_pick_acc;
         if (aw_pick_acc) begin
           m_axi_awid   <= ID_ACC_WR;
@@ -515,14 +601,18 @@ module favg_axi (
       wq_read  <= 2'd0;
       wq_write <= 2'd0;
       for (int q = 0; q < 4; q++) begin
-        wq_acc[q]  <= 1'b0;
-        wq_slot[q] <= 1'b0;
+        wq_acc[q]    <= 1'b0;
+        wq_slot[q]   <= 2'd0;
+        wq_base[q]   <= 5'd0;
+        wq_stored[q] <= 5'd0;
       end
     end else begin
       if (aw_accept) begin
-        wq_acc[wq_write]  <= aw_is_acc;
-        wq_slot[wq_write] <= aw_slot;
-        wq_write          <= wq_write + 2'd1;
+        wq_acc[wq_write]    <= aw_is_acc;
+        wq_slot[wq_write]   <= aw_slot;
+        wq_base[wq_write]   <= aw_base;
+        wq_stored[wq_write] <= aw_stored;
+        wq_write            <= wq_write + 2'd1;
       end
       if (w_load && w_beat == 4'd15) begin
         wq_read <= wq_read + 2'd1;
@@ -622,15 +712,19 @@ module favg_axi (
   logic [63:0] raw_word;
   logic [3:0]  raw_word_lanes;
   logic [63:0] raw_masked;
+  logic [4:0]  raw_entry;
+  logic        raw_stored;
 
   assign w_head_acc  = wq_acc[wq_read];
   assign w_head_slot = wq_slot[wq_read];
   assign w_load      = (!m_axi_wvalid || m_axi_wready) && wq_count != 3'd0 && (!w_head_acc || prefetch_avail);
 
-  assign raw_word       = raw_beat[{w_head_slot, w_beat}];
-  assign raw_word_lanes = raw_lane[{w_head_slot, w_beat}];
+  assign raw_entry      = wq_base[wq_read] + {1'b0, w_beat};
+  assign raw_stored     = {1'b0, w_beat} < wq_stored[wq_read];
+  assign raw_word       = raw_beat[raw_entry];
+  assign raw_word_lanes = raw_stored ? raw_lane[raw_entry] : 4'd0;
 
-  // send zero in every lane that no pixel reached
+  // send zero in every lane that no pixel reached and in the beats after the last pixel
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       raw_masked[16*l +: 16] = raw_word_lanes[l] ? raw_word[16*l +: 16] : 16'd0;

@@ -1149,6 +1149,24 @@ module favg_back_tb;
       if (raw_events.size() != 0) begin
         fail("extra raw_done");
       end
+
+      // Cut each frame one pixel past a burst boundary and start the next
+      // frame at once, while the burst before the cut is still being sent.
+      $display("--- frames cut just after a burst boundary, next frame at once");
+      overflow_count = 0;
+      for (int cut = 0; cut < 2; cut++) begin
+        fill_raw(0, 2);
+        stream_frame(8 + 2 * cut, 4, 0, -1, 0, 12, cut == 0 ? 65 : 1);
+        stream_frame(9 + 2 * cut, 4, 0, -1, 0, -1, 0);
+        expect_raw_done("cut frame", 1'b0, 1'b0, 2000);
+        expect_raw_done("frame after the cut", 1'b0, 1'b0, 2000);
+        check_raw("cut frame", 8 + 2 * cut);
+        check_raw("frame after the cut", 9 + 2 * cut);
+      end
+      if (overflow_count != 0) begin
+        fail($sformatf("%0d pixels dropped after a cut frame", overflow_count));
+      end
+      wait_idle("cut frames", 2000);
     end
 
     // registration on 128 x 40 with strips
