@@ -18,61 +18,61 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - high
      - The old accumulator line streams from DRAM through a FIFO and is added as it arrives. Words alternate between the two macros of a pair, so a beat is one cycle on each port. Write bursts are complete before their address.
      - bench run ``workload`` (``registration_cycles_per_pixel`` on 512-pixel lines)
-     - open
+     - passes, 1.029 cycles per pixel
    * - DR-2
      - The fourth strip of a 512-line frame, tracked 9 lines down, needs line 512, which never comes; the merge waited for four results and the block stopped for good. An early frame mark, an edge strip, edge peaks and busy buffers did the same.
      - high
      - A strip becomes invalid on an edge peak, a window outside the frame, an early frame end or no free buffer. The frame shift is declared after the fourth strip finishes or is invalid; with no valid strip the previous shift is kept.
-     - bench run ``edges``
-     - open
+     - bench run ``drift``
+     - passes
    * - DR-3
      - At three rows, two strips near the frame end, searched one after the other, finish about 20,500 cycles after the last pixel. The first latency figure left eight lines of slack and would have passed.
      - medium
      - The interface document gives a placement rule for the strip spacing as a formula and a table. The figure is measured with the last strip ending on the frame's last line at the closest allowed spacing.
-     - bench runs ``workload`` (``shift_latency_cycles``) and ``spacing``
-     - open
+     - bench runs ``workload`` (``shift_latency_cycles``) and ``drift`` (closest spacing at 512-cycle lines)
+     - passes, 9,183 cycles
    * - DR-4
      - ``presetn`` pulsed alone clears two flops of the ``clk`` half of the results crossing on different edges, and results and ``irq`` stop until the next ``rst_n``. With ``rst_n`` alone the APB slave accepted writes the core could not take.
      - high
      - Each reset is synchronised into both clocks; each crossing half is reset from its own clock's synchronised OR of both resets; core-side registers answer with ``apb_pslverr`` while the core is in reset; each reset lasts at least 100 ns.
      - bench run ``resets``
-     - open
+     - passes
    * - DR-5
      - ``rst_n`` after 5 of 16 W beats with reads outstanding: the slave takes the next burst's beats as the rest of the old one.
      - medium
      - ``rst_n`` is ARESETn of the AXI interface, and the integration notes require the slave to be reset with it.
      - bench run ``midburst``
-     - open
+     - passes
    * - DR-6
      - With only scan ports timed in shift mode, about 650 functional ports have no delay, and the constrained check fails.
      - medium
      - The shift constraints keep every functional port's delays in ns and add the scan ports.
      - ``signoff run --early`` in both modes
-     - open
+     - passes on the placed design
    * - DR-7
      - W stalled 300 cycles while R flows: the fill overwrote about 400 unsaved sums.
      - medium
      - Line ``y`` goes into the half that line ``y - 2`` used, and the adder stalls on a word not yet written back.
      - bench run ``wstall``
-     - open
+     - passes
    * - DR-8
      - Dual-port macros in the outer column had their read port against the die edge, 158 to 545 um from the capture registers, and 17 of 32 bits broke the pin's capacitance limit.
      - high
      - The dual-port macros take the inner column's top and middle slots, with port 1 facing the channel.
      - floorplan check in CI, sign-off's electrical check
-     - open
+     - floorplan check passes; electrical check still fails on other nets
    * - DR-9
      - Three rotated macros leave 151 um of gaps in a 2,200 um wall, and about 444 nets must pass the west wall's inner column.
      - high
-     - Gaps are sized from a track count, the corridor is at least 120 um tall, and refresh data and reference reads use one shared bus per wall.
+     - Gaps are sized from a track count, the corridor is at least 120 um tall, and refresh data and reference reads use one shared bus per wall, which leaves 110 signal nets between each wall's reference macros and the center instead of 300.
      - global route at first placement with no overflow, congestion map in the run record
-     - open
+     - open: 419 tracks of overflow after the wall buses
    * - DR-10
      - With empty halos and gaps counted as free, the center was 77% full and the top band 120%.
      - medium
      - Utilization counts only placeable area, and each region's density is reported at first placement (at most 70%).
      - floorplan check in CI
-     - open
+     - density passes; utilization is 40.5%, below the 56% start
    * - DR-11
      - The SRAM read budget was taken as 4.2 ns, but the typical view, a 10% derate, the flop's setup at ss and the uncertainty leave about 3.6 ns.
      - medium
@@ -83,29 +83,29 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Raw unsigned products make the peak follow brightness: a gradient of 0.25 codes per pixel moves the peak towards the search edge, and 0.02 moves the fit by 0.2 pixel. Random-noise images hide it.
      - high
      - The strip's mean is subtracted before the broadcast and the products are signed, which cancels a constant or linear gradient in the reference. The sums still fit 27 bits.
-     - bench run ``review`` (gradient image, zero drift)
-     - fixed in the specification
+     - bench run ``corners`` (gradient image, zero drift)
+     - fixed, test passes
    * - R2-2
      - ``presetn`` alone during registration reset a configuration that the core read directly, and the next burst used a reset base address.
      - high
      - The core's copy of the configuration is reset by ``rst_n`` alone. ``presetn`` reaches the core as a stop request: no new burst, issued bursts completed, frame skipped, then idle.
-     - bench run ``resets``
-     - fixed in the specification
+     - bench run ``resets`` (``presetn`` during registration)
+     - fixed, test passes
    * - R2-3
      - A frame aborted after 300 of 512 lines was registered, adding 212 stale lines into the accumulator and the references.
      - high
      - An incomplete frame, or one that lost raw pixels or had a raw write error, is never registered; a status bit and the skip reason report it.
-     - bench run ``review`` (aborted frame)
-     - fixed in the specification
+     - bench run ``corners`` (frame aborted after 300 of 512 lines)
+     - fixed, test passes
    * - R2-4
      - Clamped windows put two strips on line 0 22 and 11 lines from their true position, outside the search; their peaks were false but valid, and the clamp contradicted the invalid-window rule.
      - medium
      - The clamp is gone. A strip whose tracked window leaves the frame is invalid and takes no buffer.
-     - bench run ``review`` (large negative offset)
-     - fixed in the specification
+     - bench run ``corners`` (large negative offset)
+     - fixed, test passes
    * - R2-5
      - A burst-deep accumulator FIFO adds the whole read latency to every burst: at 30 cycles, 1.94 cycles per pixel. Reads issued without room could block R and deadlock.
      - medium
      - The FIFO holds 32 beats, one burst plus the beats used during 28 cycles of latency, and room is reserved before each read. The latency is stated in the interface document and used by the bench.
-     - bench runs ``workload`` (20-cycle latency) and ``review`` (60 cycles)
-     - fixed in the specification
+     - bench runs ``workload`` (20-cycle latency) and ``corners`` (60 cycles)
+     - fixed, test passes

@@ -352,7 +352,7 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
 
 Skip reasons in LAST_FRAME, of which the lowest that applies is reported: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 reserved (no frame can lack strips once a first frame is registered), 5 stopping, 6 FULL.
 
-SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer (32 beats) is full.
+SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts.
 
 Commands
 ^^^^^^^^

@@ -316,6 +316,46 @@ Each reset lasts at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cy
 
 Clock gates are instances of ``favg_clock_gate``: one for each correlator row, one for the peak unit and one for the registration datapath. Full scan covers every flop. Chains never mix clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchroniser. There are 24 chains of at most 1,200 flops.
 
+
+Floorplan
+---------
+
+The block is a rectangle 1.3 times as wide as it is tall. Its height is set by the SRAM walls: three macros turned 90 degrees stand 3 x 683.1 um tall, the two gaps between their rows take 248.4 um, and the core margin is 8.16 um at each end, which gives 2,314.72 um. The width is then 3,008.86 um and the die 6.965 mm2, within the 7 mm2 allotment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Derived from
+   * - West and east walls
+     - two columns of three macros each, 416.54 um wide per column
+     - the macro outline, turned so that the long sides and port 0 face the center
+   * - Corridor gap
+     - 151.8 um (22 gcells of 6.9 um)
+     - the 150 west pins and the nets that cross the wall, at the 1.6 nets per um seen at global routing; at least 120 um
+   * - Upper gap
+     - 96.6 um (14 gcells)
+     - the rest of the 248 um that fit under the allotment
+   * - Wall channel between the columns
+     - 103.5 um (15 gcells)
+     - port 0 of the outer top macro and port 1 of the inner top macro plus half of the middle row, 185 nets at 70% of met4 and half of met2; at least 60 um
+   * - Strip channel between the strip buffers
+     - 89.7 um (13 gcells)
+     - both port-0 sides, 224 nets at 70% of met3 and half of met1
+   * - Pass-through stage regions
+     - 90.2 x 131.8 um on the corridor, at one and two thirds of the width
+     - 129 flops each at 30% density, so that each segment keeps its budget (5.2 ns in, 9.7 ns between the stages, 4.2 ns out)
+   * - Halo around each macro
+     - 10 um
+     -
+
+The inner column's top and middle slots hold the dual-port registration macros (``u_src0`` and ``u_src1`` west, ``u_acc0`` and ``u_acc1`` east), with port 1 facing the wall channel. The outer columns and the inner bottom slots hold the reference macros of each wall. The bottom row of the west wall and the top row of the east wall are mirrored (MYR90 and MXR90), which keeps port 0 on its side and turns the address and clock pins on the macro ends from the die edge to a gap. The strip buffers stand unturned in the center above the corridor.
+
+Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). At four rows the cells take about 0.93 mm2, so the utilization is about 40%, not the 56% start: the walls and their gaps fix the smallest outline, and the logic is smaller than the 1.3 mm2 that the 56% start assumed. The two targets cannot both hold at four rows. No logic is added to close the gap.
+
+Signals use met1 to met4. The grid uses met4 vertical and met5 horizontal straps, and met5 carries no signal. Each turned macro has its met4 ring running horizontally, so a macro grid puts met5 straps over it.
+
 Timing plan
 -----------
 
