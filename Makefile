@@ -144,3 +144,9 @@ signoff-early: place
 # Continuous integration, in order of cost
 ci: kit test-cell-list xprop test-xprop unit signoff-function synth groute check-floorplan test-floorplan signoff-early
 	@echo "ci: every check passed"
+
+# Approved cell check on the routed netlist, clock tree and hold buffers included
+.PHONY: check-cells
+
+check-cells: kit
+	tclsh scripts/check_cell_list.tcl build/$(TOP)/final/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)

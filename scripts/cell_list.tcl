@@ -143,14 +143,26 @@ if {[llength $unused] > 0} {
     fail "patterns that match no cell: $unused"
 }
 
+# Approve the physical-only cells too (taps and fill), which the LEF has
+# and Liberty does not, unless a pattern removes them
+set lef [file join $cell_dir lef sky130_fd_sc_hd.lef]
+set lef_text [read_file $lef]
+set physical {}
+foreach {match full_name} [regexp -all -inline -line {^MACRO\s+(\S+)} $lef_text] {
+    set name [string range $full_name [string length $prefix] end]
+    if {[lsearch -exact $approved $name] < 0 && [lsearch -exact $removed $name] < 0 && [removed_by $name] eq ""} {
+        lappend physical $name
+    }
+}
+puts "cell list: [llength $physical] physical-only cells approved: [join $physical { }]"
+
 # Write the cell names and the cell LEF
-set approved_names [lmap name $approved { string cat $prefix $name }]
+set approved_names [lmap name [concat $approved $physical] { string cat $prefix $name }]
 write_file [file join $kit_dir approved_cells.txt] "[join $approved_names "\n"]\n"
 set removed_names {}
 foreach name [lsort $removed] {
     lappend removed_names $prefix$name
 }
 write_file [file join $kit_dir removed_cells.txt] "[join $removed_names "\n"]\n"
-set lef [file join $cell_dir lef sky130_fd_sc_hd.lef]
-write_file [file join $kit_dir sky130_fd_sc_hd.lef] [filter_lef [read_file $lef]]
+write_file [file join $kit_dir sky130_fd_sc_hd.lef] [filter_lef $lef_text]
 puts "cell list: wrote [llength $approved] approved cell names and the cell LEF to $kit_dir"
