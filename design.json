@@ -70,7 +70,8 @@
       "+test=axi_error +seed=8",
       "+test=corners +seed=9",
       "+test=strip_rules +seed=10",
-      "+test=commands +seed=11"
+      "+test=commands +seed=11",
+      "+test=partial_burst +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,7 @@
 
 module favg_tb_apb_master (
   input  logic        pclk,
+  input  logic        presetn,
   output logic        psel,
   output logic        penable,
   output logic        pwrite,
@@ -23,12 +24,16 @@ module favg_tb_apb_master (
 
   bit          chaos;
   int          state;
+  int          released;
+  int          wait_states;
   favg_rng     rng;
   favg_apb_req cur;
 
   initial begin
     chaos = 1;
     state = Idle;
+    released = 0;
+    wait_states = 0;
     cur = null;
     rng = new(7);
   end
@@ -57,6 +62,13 @@ module favg_tb_apb_master (
   // Transfers run back to back while requests are queued; random bus values
   // while the bench holds the resets at the start
   always @(posedge pclk) begin
+    // Count the edges since presetn rose; wait states are allowed on the
+    // first two only, while the reset synchroniser releases
+    if (presetn !== 1'b1)
+      released = 0;
+    else if (released < 1000)
+      released++;
+
     if (chaos) begin
       psel <= 1'(rng.next());
       penable <= 1'(rng.next());
@@ -72,22 +84,28 @@ module favg_tb_apb_master (
           state = Access;
         end
         Access: begin
-          if (pready !== 1'b1)
-            board.fail($sformatf("apb_pready is %b in the access phase", pready));
-          if ($isunknown(pslverr) || (!cur.write && $isunknown(prdata)))
+          if (pready !== 1'b1) begin
+            if (pready !== 1'b0 || released > 2)
+              board.fail($sformatf("apb_pready is %b in the access phase at %03h, %0d pclk edges after presetn rose",
+                                   pready, cur.addr, released));
+            else
+              wait_states++;
+          end else if ($isunknown(pslverr) || (!cur.write && $isunknown(prdata)))
             board.fail($sformatf("unknown apb_prdata or apb_pslverr at %03h", cur.addr));
-          cur.rdata = prdata;
-          cur.err = pslverr;
-          cur.done = 1;
-          ->apb_done_ev;
-          if (request_due()) begin
-            start_next();
-          end else begin
-            psel <= 0;
-            penable <= 0;
-            paddr <= 12'(rng.next());
-            pwdata <= rng.next();
-            state = Idle;
+          if (pready === 1'b1 || released > 2) begin
+            cur.rdata = prdata;
+            cur.err = pslverr;
+            cur.done = 1;
+            ->apb_done_ev;
+            if (request_due()) begin
+              start_next();
+            end else begin
+              psel <= 0;
+              penable <= 0;
+              paddr <= 12'(rng.next());
+              pwdata <= rng.next();
+              state = Idle;
+            end
           end
         end
         default: begin

@@ -614,6 +614,31 @@ package favg_tb_pkg;
       check_acc_image(r);
     endfunction
 
+    // Registration reads every raw line from y + (Sy >>> 4) to that line plus
+    // one, clamped to the frame, whole and once, and no other line
+    function void check_src_lines(favg_reg r);
+      int low;
+      int high;
+      int bursts;
+      int bad;
+      low = clamp_int(r.sy >>> 4, 0, cfg.height - 1);
+      high = clamp_int((r.sy >>> 4) + cfg.height, 0, cfg.height - 1);
+      bursts = cfg.width / 64;
+      bad = 0;
+      for (int y = 0; y < cfg.height; y++) begin
+        int seen;
+        seen = 0;
+        for (int k = 0; k < bursts; k++)
+          seen += src_reads[y * 8 + k];
+        if (seen != ((y >= low && y <= high) ? bursts : 0)) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("frame %0d registration read %0d of %0d bursts of raw line %0d, lines %0d to %0d needed",
+                           r.frame, seen, bursts, y, low, high));
+        end
+      end
+    endfunction
+
     // Registration events from the AXI slave
     function void on_ar(int id, bit [31:0] addr, longint now);
       int b;
@@ -667,6 +692,7 @@ package favg_tb_pkg;
       if (reg_b_count == reg_total) begin
         real cpp;
         check_acc_image(reg_cur);
+        check_src_lines(reg_cur);
         cpp = real'(now - reg_src_start) / real'(cfg.width * cfg.height);
         reg_cpp.push_back(cpp);
         reg_done_frames.push_back(reg_cur.frame);

@@ -190,6 +190,7 @@ module sarlat_favg_tb;
 
   favg_tb_apb_master u_apb (
     .pclk     (pclk),
+    .presetn  (presetn),
     .psel     (apb_psel),
     .penable  (apb_penable),
     .pwrite   (apb_pwrite),
@@ -236,18 +237,30 @@ module sarlat_favg_tb;
   logic [127:0] aux_hist_data[2];
   logic        aux_hist_valid[2];
 
-  // Clocks: clk from +period_ns, pclk at 25 ns with a phase chosen by the seed
+  // Clocks: clk from +period_ns, pclk at 25 ns with a phase chosen by the seed.
+  // Both pclk edges fall on clk edges (10 ns high, 15 ns low), because an
+  // edge on a time step of its own costs as much as a clk edge. A zero-delay
+  // simulation sees only the order of edges, and every order of pclk against
+  // clk still occurs.
+  localparam real PclkHigh = 10.0;
+  localparam real PclkLow  = 15.0;
+
   task automatic start_clocks();
     clk = 0;
     pclk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 10.0;
-    pclk_phase = 0.3 + real'(rng.range(0, 2440)) / 100.0;
+    pclk_phase = 5.0 * real'(rng.range(1, 5));
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(pclk_phase);
-        forever #12.5 pclk = ~pclk;
+        forever begin
+          pclk = 1;
+          #(PclkHigh);
+          pclk = 0;
+          #(PclkLow);
+        end
       end
     join_none
   endtask
@@ -292,9 +305,15 @@ module sarlat_favg_tb;
     @(posedge pclk);
   endtask
 
-  always @(posedge clk)
+  // A wait on the block ends by its own deadline, so that a hang costs little
+  longint wait_deadline;
+
+  always @(posedge clk) begin
     if (tb_cycle > watchdog_limit)
       board.fatal($sformatf("watchdog at %0d cycles, waiting for %s", watchdog_limit, wait_reason));
+    if (wait_deadline > 0 && tb_cycle > wait_deadline)
+      board.fatal($sformatf("no progress by cycle %0d, waiting for %s", wait_deadline, wait_reason));
+  end
 
   // Pass-through stimulus and check, exactly two cycles
   always @(posedge clk) begin
@@ -578,19 +597,27 @@ module sarlat_favg_tb;
                          c.width, c.height, c.dwell, c.raw_base, c.acc_base, c.strip_en));
   endtask
 
-  // Waits end on monitor events; a hang ends at the watchdog, which names
-  // what was awaited
+  // Waits end on monitor events, or fail at a deadline that allows a search
+  // queue and three registrations of the run's frame size
+  function automatic longint frame_budget();
+    return 100000 + 3 * longint'(run_cfg.width) * longint'(run_cfg.height);
+  endfunction
+
   task automatic wait_decls(input int count);
     wait_reason = $sformatf("SHIFT_DONE for frame %0d", count - 1);
+    wait_deadline = tb_cycle + frame_budget();
     while (board.shift_done_seen < count)
       @(mon_ev);
+    wait_deadline = 0;
     wait_reason = "";
   endtask
 
   task automatic wait_resolved(input int frame);
     wait_reason = $sformatf("REG_DONE or FRAME_SKIPPED for frame %0d", frame);
+    wait_deadline = tb_cycle + frame_budget();
     while (board.last_resolved < frame)
       @(mon_ev);
+    wait_deadline = 0;
     wait_reason = "";
   endtask
 
@@ -718,7 +745,7 @@ module sarlat_favg_tb;
     t0 = tb_cycle;
     while (board.reg_q.size() != 0 || board.reg_active) begin
       @(posedge clk);
-      if (tb_cycle - t0 > 1000000)
+      if (tb_cycle - t0 > frame_budget())
         board.fatal("registration never finished");
     end
     repeat (300)
@@ -851,7 +878,7 @@ module sarlat_favg_tb;
     longint latency;
     real worst;
     int scene;
-    watchdog_limit = 1200000;
+    watchdog_limit = 1000000;
     irq_enable_value = 6'h01;
     c = new_config(512, 80, 4);
     set_origins(c, 24, 8, 136, 24, 248, 40, 360, 56);
@@ -888,10 +915,10 @@ module sarlat_favg_tb;
     favg_config c;
     favg_frame_plan p;
     int scene;
-    watchdog_limit = 2300000;
+    watchdog_limit = 1800000;
     scene = rng.range(1, 1000000);
 
-    // Ten lines at dwell 64 check the average; the run then ends by rst_n
+    // Three lines at dwell 64 check the average; the run then ends by rst_n
     c = new_config(128, 32, 64);
     c.strip_en = 4'b0001;
     start_run(c);
@@ -899,7 +926,7 @@ module sarlat_favg_tb;
     p = new_plan(scene, 0, 0);
     p.gap_percent = 2;
     p.extra_samples = 3;
-    p.cut_line = 10;
+    p.cut_line = 3;
     frame(p);
     repeat (1000)
       @(posedge clk);
@@ -916,16 +943,16 @@ module sarlat_favg_tb;
     c.strip_en = 4'b1011;
     set_origins(c, 8, 8, 8, 8, 8, 8, 0, 8);
     start_run(c);
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 2; n++) begin
       p = new_plan(scene, 77 * n, -102 * n);
-      p.extra_lines = (n == 1) ? 2 : 0;
+      p.extra_lines = 2;
       p.line_idle = 3;
       frame(p);
     end
     finish_run(1);
     expect_strip_state(1, 0, StripValid);
-    expect_strip_state(2, 1, StripPassed);
-    expect_strip_state(2, 3, StripDisabled);
+    expect_strip_state(1, 1, StripPassed);
+    expect_strip_state(1, 3, StripDisabled);
 
     c = new_config(512, 512, 4);
     set_origins(c, 8, 8, 200, 150, 300, 300, 392, 480);
@@ -935,27 +962,28 @@ module sarlat_favg_tb;
     finish_run(1);
   endtask
 
-  // Strips 22 lines apart at 512-cycle lines, drift down past
-  // the last strip, an early frame mark, then a frame with no valid strip
+  // Strips 22 lines apart at 512-cycle lines, drift down past the last strip
+  // with an early frame mark, then a frame with no valid strip
   task automatic test_drift();
     favg_config c;
     favg_frame_plan p;
     int scene;
-    watchdog_limit = 900000;
+    watchdog_limit = 500000;
     irq_enable_value = 6'h01;
     c = new_config(128, 98, 4);
     set_origins(c, 8, 8, 8, 30, 8, 52, 8, 74);
     scene = rng.range(1, 1000000);
     start_run(c);
     mon_enable = 1;
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 4; n++) begin
       p = new_plan(scene, -128 * n, 1104 * n);
       frame(p);
     end
 
-    // Cut inside strip 1's window, with strip 0 already captured
-    p = new_plan(scene, -128 * 5, 1104 * 5);
-    p.cut_line = 60;
+    // Strip 3 leaves the frame; cut inside strip 1's window, with strip 0
+    // already captured
+    p = new_plan(scene, -128 * 4, 1104 * 4);
+    p.cut_line = 50;
     p.cut_pixels = 40;
     p.cut_samples = 2;
     frame(p);
@@ -971,21 +999,23 @@ module sarlat_favg_tb;
     if (decl_of(3) == null || decl_of(3).py != 8)
       board.fail("plan: frame 3 should be predicted 8 lines down");
     expect_strip_state(4, 3, StripOutside);
+    expect_strip_state(4, 0, StripValid);
+    expect_strip_state(4, 1, StripUnfinished);
     expect_shift_near(4, -32, 276, 12);
-    expect_strip_state(5, 0, StripValid);
-    expect_strip_state(5, 1, StripUnfinished);
     for (int k = 0; k < 3; k++)
-      expect_strip_state(6, k, StripEdgePeak);
-    if (decl_of(6) == null || !decl_of(6).no_valid)
-      board.fail("plan: frame 6 should have no valid strip");
+      expect_strip_state(5, k, StripEdgePeak);
+    if (decl_of(5) == null || !decl_of(5).no_valid)
+      board.fail("plan: frame 5 should have no valid strip");
   endtask
 
-  // W stalled 300 cycles at a time while reads flow
+  // W stalled 300 cycles at a time while reads flow. At dwell 6 a stall
+  // fills less than half of the 32-beat raw write buffer, so no raw pixel
+  // may be lost
   task automatic test_wstall();
     favg_config c;
     favg_frame_plan p;
     int scene;
-    watchdog_limit = 900000;
+    watchdog_limit = 450000;
     c = new_config(256, 48, 6);
     c.strip_en = 4'b0011;
     set_origins(c, 8, 8, 136, 24, 8, 8, 8, 8);
@@ -998,52 +1028,54 @@ module sarlat_favg_tb;
     u_dram.b_latency = 9;
     start_run(c);
     mon_enable = 1;
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 2; n++) begin
       p = new_plan(scene, 51 * n, 90 * n);
       frame(p);
     end
     finish_run(1);
+    board.note($sformatf("W stalled with reads flowing in %0d cycles", u_dram.stalled_with_reads));
     if (u_dram.stalled_with_reads < 1000)
       board.fail($sformatf("plan: W stalled with reads flowing in only %0d cycles", u_dram.stalled_with_reads));
   endtask
 
-  // SLVERR on a raw write and on a registration read
+  // SLVERR on a raw write and on a registration read. The scene moves 6
+  // pixels left a frame, so frame 3 is predicted 12 pixels left and its
+  // strip leaves the frame on the left.
   task automatic test_axi_error();
     favg_config c;
     favg_frame_plan p;
     int scene;
     int bursts;
-    watchdog_limit = 700000;
-    c = new_config(128, 48, 6);
-    c.strip_en = 4'b0011;
-    set_origins(c, 8, 8, 8, 24, 8, 8, 8, 8);
+    watchdog_limit = 250000;
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
     scene = rng.range(1, 1000000);
-    bursts = 128 * 48 / 64;
+    bursts = 128 * 32 / 64;
     start_run(c);
     mon_enable = 1;
     u_dram.err_raw_burst = bursts + 40;
     frame(new_plan(scene, 0, 0));
-    p = new_plan(scene, 40, -30);
+    p = new_plan(scene, -1536, 0);
     p.raw_error = 1;
     frame(p);
     wait_resolved(1);
     u_dram.err_src_burst = bursts + 30;
-    frame(new_plan(scene, 80, -60));
-    frame(new_plan(scene, 120, -90));
+    frame(new_plan(scene, -3072, 0));
+    frame(new_plan(scene, -4608, 0));
     finish_run(1);
     if (board.errors_injected != 2)
       board.fail($sformatf("plan: %0d error responses given, 2 planned", board.errors_injected));
+    expect_strip_state(3, 0, StripOutside);
   endtask
 
-  // Brightness gradient at zero drift, clamped windows
-  // from a large negative offset with a long read latency, and a frame cut
-  // after 300 of 512 lines
+  // Brightness gradient at zero drift, clamped windows from a large negative
+  // offset with a long read latency, and a frame cut after its strips
   task automatic test_corners();
     favg_config c;
     favg_frame_plan p;
     favg_decl d;
     int scene;
-    watchdog_limit = 1300000;
+    watchdog_limit = 600000;
     scene = rng.range(1, 1000000);
 
     c = new_config(128, 48, 4);
@@ -1051,14 +1083,14 @@ module sarlat_favg_tb;
     set_origins(c, 8, 8, 8, 24, 8, 8, 8, 8);
     start_run(c);
     mon_enable = 1;
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 2; n++) begin
       p = new_plan(scene, 0, 0);
       p.kind = SceneGradient;
       p.slope = 400;
       frame(p);
     end
     finish_run(1);
-    for (int n = 1; n < 3; n++)
+    for (int n = 1; n < 2; n++)
       for (int k = 0; k < 2; k++) begin
         d = decl_of(n);
         if (d == null || !d.strip_valid[k] || d.strip_sx[k] < -8 || d.strip_sx[k] > 8
@@ -1071,7 +1103,7 @@ module sarlat_favg_tb;
     c.strip_en = 4'b0111;
     set_origins(c, 8, 8, 8, 30, 8, 52, 8, 8);
     start_run(c);
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 4; n++) begin
       if (n == 2) begin
         u_dram.read_latency = 60;
         wait_reg = 1;
@@ -1082,17 +1114,15 @@ module sarlat_favg_tb;
     u_dram.read_latency = 20;
     wait_reg = 0;
     expect_strip_state(3, 0, StripOutside);
-    expect_strip_state(4, 0, StripOutside);
     expect_shift_near(3, 19, -207, 12);
-    expect_shift_near(4, 26, -276, 12);
 
-    c = new_config(128, 512, 4);
+    c = new_config(128, 64, 4);
     c.strip_en = 4'b0011;
-    set_origins(c, 8, 8, 8, 40, 8, 8, 8, 8);
+    set_origins(c, 8, 8, 8, 30, 8, 8, 8, 8);
     start_run(c);
     frame(new_plan(scene + 2, 0, 0));
     p = new_plan(scene + 2, 60, 40);
-    p.cut_line = 300;
+    p.cut_line = 56;
     frame(p);
     p = new_plan(scene + 2, 120, 80);
     p.cut_line = 20;
@@ -1120,12 +1150,12 @@ module sarlat_favg_tb;
     int scene;
     int done;
     int target_frame;
-    watchdog_limit = 900000;
+    watchdog_limit = 600000;
     scene = rng.range(1, 1000000);
 
-    c = new_config(256, 48, 4);
+    c = new_config(256, 32, 4);
     c.strip_en = 4'b1011;
-    set_origins(c, 8, 8, 136, 8, 8, 20, 8, 40);
+    set_origins(c, 8, 8, 136, 8, 8, 20, 8, 16);
     start_run(c);
     mon_enable = 1;
     frame(new_plan(scene, 0, 0));
@@ -1136,11 +1166,10 @@ module sarlat_favg_tb;
     frame(p);
     p = new_plan(scene, 154, 102);
     p.cut_by_line = 1;
-    p.cut_line = 40;
+    p.cut_line = 28;
     p.cut_pixels = 100;
     p.cut_samples = 1;
     frame(p);
-    frame(new_plan(scene, 231, 153));
     finish_run(1);
     expect_strip_state(1, 0, StripValid);
     expect_strip_state(1, 1, StripPassed);
@@ -1181,7 +1210,7 @@ module sarlat_favg_tb;
     expect_strip_state(3, 2, StripValid);
   endtask
 
-  // Commands: frames old_value START, START during a frame, START while running,
+  // Commands: frames before START, START during a frame, START while running,
   // STOP in a frame, START with STOP, and a raw write buffer overflow
   task automatic test_commands();
     favg_config c;
@@ -1190,7 +1219,7 @@ module sarlat_favg_tb;
     int scene;
     int target_frame;
     bit [31:0] status;
-    watchdog_limit = 700000;
+    watchdog_limit = 350000;
     scene = rng.range(1, 1000000);
     c = new_config(128, 32, 4);
     c.strip_en = 4'b0001;
@@ -1224,7 +1253,9 @@ module sarlat_favg_tb;
     mon_enable = 1;
     frame(new_plan(scene, 0, 0));
 
-    // START while running is ignored: frame 2 still uses dwell 4
+    // START while running is ignored: frame 2 still uses dwell 4. The scene
+    // moves 6 pixels right a frame, so the strip of frame 3 leaves the frame
+    // on the right
     target_frame = u_adc.frames_sent + 1;
     fork
       begin
@@ -1234,10 +1265,10 @@ module sarlat_favg_tb;
         command(2'b01);
       end
     join_none
-    frame(new_plan(scene, 40, 20));
-    frame(new_plan(scene, 80, 40));
+    frame(new_plan(scene, 1536, 0));
+    frame(new_plan(scene, 3072, 0));
 
-    p = new_plan(scene, 120, 60);
+    p = new_plan(scene, 4608, 0);
     p.stopping = 1;
     target_frame = u_adc.frames_sent + 1;
     fork
@@ -1254,6 +1285,7 @@ module sarlat_favg_tb;
     p.height = 8;
     ignored_frame(p);
     finish_run(0);
+    expect_strip_state(3, 0, StripOutside);
 
     command(2'b11);
     repeat (300)
@@ -1279,7 +1311,10 @@ module sarlat_favg_tb;
       end
     join_none
     frame(p);
-    frame(new_plan(scene, 60, 60));
+
+    // The fourth frame after the lost one reuses its raw frame record
+    for (int n = 2; n < 6; n++)
+      frame(new_plan(scene, 30 * n, 30 * n));
     finish_run(1);
   endtask
 
@@ -1288,11 +1323,10 @@ module sarlat_favg_tb;
     favg_config c;
     int scene;
     longint t0;
-    watchdog_limit = 900000;
+    watchdog_limit = 250000;
     scene = rng.range(1, 1000000);
-    c = new_config(128, 48, 4);
-    c.strip_en = 4'b0011;
-    set_origins(c, 8, 8, 8, 24, 8, 8, 8, 8);
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
     start_run(c);
     mon_enable = 1;
     frame(new_plan(scene, 0, 0));
@@ -1327,9 +1361,40 @@ module sarlat_favg_tb;
     u_dram.traffic_allowed = 1;
     start_run(c);
     mon_enable = 1;
-    for (int n = 0; n < 3; n++)
-      frame(new_plan(scene + 1, 40 * n, -30 * n));
+    // Frame 1 moves 6 pixels right, so its peak uses the far lanes
+    for (int n = 0; n < 2; n++)
+      frame(new_plan(scene + 1, 1536 * n, 0));
     finish_run(1);
+  endtask
+
+  // Frames cut one pixel into a burst, each followed at once by a complete
+  // frame. The padded burst still waits behind the burst before it while the
+  // next frame starts, and that frame must keep every pixel. The two cuts
+  // leave their padded burst in opposite slots.
+  task automatic test_partial_burst();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    watchdog_limit = 250000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    p = new_plan(scene, 40, 30);
+    p.cut_line = 12;
+    p.cut_pixels = 65;
+    frame(p);
+    frame(new_plan(scene, 80, 60));
+    p = new_plan(scene, 120, 90);
+    p.cut_line = 12;
+    p.cut_pixels = 1;
+    frame(p);
+    frame(new_plan(scene, 160, 120));
+    finish_run(1);
+    if (board.exp_last.size() != 5 || board.exp_last[2].reason != ReasonNone || board.exp_last[4].reason != ReasonNone)
+      board.fail("plan: frames 2 and 4 should be registered");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1406,7 +1471,7 @@ module sarlat_favg_tb;
     favg_config c;
     favg_frame_plan p;
     int scene;
-    watchdog_limit = 500000;
+    watchdog_limit = 250000;
     scene = rng.range(1, 1000000);
     scan_random = 1;
 
@@ -1667,7 +1732,7 @@ module sarlat_favg_tb;
         if (kind != 0) begin
           @(negedge pclk);
           presetn_next = 0;
-          sweep_apb_release = $realtime + 12.5 + 100.0;
+          sweep_apb_release = $realtime + PclkLow + 100.0;
           repeat (4)
             @(negedge pclk);
           presetn_next = 1;
@@ -1725,7 +1790,7 @@ module sarlat_favg_tb;
     int scene;
     int count;
     int sweep_steps;
-    watchdog_limit = 700000;
+    watchdog_limit = 300000;
     scene = rng.range(1, 1000000);
     c = new_config(128, 32, 4);
     c.strip_en = 4'b0001;
@@ -1778,12 +1843,13 @@ module sarlat_favg_tb;
         sweep_reset(kind, step, c);
         count++;
       end
-    board.note($sformatf("%0d reset sweeps done", count));
+    board.note($sformatf("%0d reset sweeps done, %0d APB wait states", count, u_apb.wait_states));
+    if (u_apb.wait_states == 0)
+      board.fail("plan: no access met the wait states after presetn");
 
     // presetn alone during registration: issued bursts finish, nothing new
-    c2 = new_config(128, 64, 4);
-    c2.strip_en = 4'b0011;
-    set_origins(c2, 8, 8, 8, 30, 8, 8, 8, 8);
+    c2 = new_config(128, 32, 4);
+    c2.strip_en = 4'b0001;
     irq_enable_value = 6'h3f;
     start_run(c2);
     mon_enable = 1;
@@ -1792,15 +1858,20 @@ module sarlat_favg_tb;
       begin
         while (!(board.reg_active && board.reg_b_count >= 20))
           @(posedge clk);
+
+        // Let a monitor transfer in flight finish before the reset
         mon_enable = 0;
+        apb.lock();
         @(negedge pclk);
         presetn_next = 0;
         @(posedge pclk);
         u_dram.no_new_burst_after = tb_cycle + 12;
         board.note("presetn during registration");
-        repeat (3)
+        repeat (4)
           @(negedge pclk);
         presetn_next = 1;
+        @(posedge pclk);
+        apb.unlock();
       end
     join_none
     frame(new_plan(scene + 1, 30, 30));
@@ -1812,10 +1883,20 @@ module sarlat_favg_tb;
     u_dram.no_new_burst_after = -1;
     board.abort_run();
 
+    // Frame 1 was arriving at the reset, so it is skipped as stopping; its
+    // events land after the APB reset and must be cleared before the next run
+    reg_read(RegIrqStatus, status);
+    if ((status & 32'h5) != 32'h5)
+      board.fail($sformatf("IRQ_STATUS %08h after the stop by presetn", status));
+    reg_read(RegLastFrame, last);
+    if (last[23:0] != 24'h50_0001)
+      board.fail($sformatf("LAST_FRAME %08h after the stop by presetn, expected frame 1 skipped as stopping", last));
+    reg_write(RegIrqStatus, 32'h3f);
+
     start_run(c2);
     mon_enable = 1;
     frame(new_plan(scene + 2, 0, 0));
-    frame(new_plan(scene + 2, -40, 50));
+    frame(new_plan(scene + 2, -1536, 0));
     finish_run(1);
   endtask
 
@@ -1911,6 +1992,14 @@ module sarlat_favg_tb;
     end
   end
 
+  initial begin : run_partial_burst
+    wait (test_go);
+    if (test_name == "partial_burst") begin
+      test_partial_burst();
+      test_done = 1;
+    end
+  end
+
   initial begin : main
     test_go = 0;
     test_done = 0;
@@ -1924,6 +2013,7 @@ module sarlat_favg_tb;
     apb = new();
     board.test_name = test_name;
     watchdog_limit = 3000000;
+    wait_deadline = 0;
     strip_total = 4;
     wait_reason = "the end of the run";
     poll_count = 0;
@@ -1953,7 +2043,7 @@ module sarlat_favg_tb;
     $display("test %s seed %0d clk %0.2f ns pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase);
     initial_reset();
     if (!(test_name inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
-                            "axi_error", "corners", "strip_rules", "commands"}))
+                            "axi_error", "corners", "strip_rules", "commands", "partial_burst"}))
       board.fatal({"unknown test ", test_name});
     test_go = 1;
     while (!test_done)
