@@ -76,10 +76,8 @@ set_input_delay {*}$core -max 5.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # Asynchronous resets
-# Test mode takes the reset ports straight to the clear pin of every register. The tester holds them inactive during shift, so bound the tree to one functional core period.
-set_max_delay 10.0 -from [get_ports {rst_n presetn}]
-# The synchronisers retime the release, so the reset ports have no hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Test mode takes the reset ports straight to the clear pin of every register, and the tester holds both inactive while it shifts. Hold them at 1, so that the reset tree is timed in the functional mode only.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Clock crossings
 # clk and pclk are asynchronous. Each crossing ends in a two-flop synchroniser or carries a word held stable behind a synchronised toggle, so bound the spread of its delays to one core period.
