@@ -2,44 +2,49 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_placement.png" width="420" alt="Placed layout: two walls of rotated SRAMs, strip buffers in the center">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: two walls of rotated SRAMs, strip buffers in the center">
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow to global routing are in place; clock tree, detailed routing and the full sign-off run are not yet done. Figures below come from commit `50368af` and the runs named in each row.
+**Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed routing and GDS are in place. The layout misses setup on one constraint path, clock slew and electrical limits, and global routing overflows; DRC, LVS, power and IR drop have not been run. The figures come from commit `COMMIT` and the runs named in each row.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 10 ns | +0.37 ns setup slack placed, -0.92 ns at global route (ideal clocks) | layout run r26, `runs/first_netlist.rst` | open |
-| Cells | about 88,000 | 84,753 at `CORR_ROWS` 4 (17,140 flops) | synthesis, `runs/synthesis.rst` | met |
-| Cells off the approved list | 0 | 0 in the synthesized netlist | `make synth` cell-list check | met (routed netlist not yet checked) |
-| Die area | at most 7 mm2 | 6.965 mm2 (3008.86 x 2314.72 um) | layout run r26 | met |
-| Starting utilization | 56% | 40.5% | layout run r26 | open: the SRAM walls set the outline |
-| Global route overflow | 0 | 33 tracks | layout run r26 | open |
+| Core clock, ss 1.60 V 100 C, `func` | 10 ns, no negative slack | setup -2.20 ns (one `scan_in` crossing path), hold +0.008 ns | sign-off groups slack, clocks, electrical on layout r32 | open |
+| Shift mode | no negative slack | setup -6.88 ns (`rst_n` to `apb_pslverr` through the reset tree) | same | open |
+| Cells | about 88,000 | 87,447 at `CORR_ROWS` 4 (17,595 flops) | `make synth` | met |
+| Cells off the approved list | 0 | 0 of 273,846 in the routed netlist | `make check-cells` on layout r32 | met |
+| Die area | at most 7 mm2 | 6.965 mm2 (3008.86 x 2314.72 um) | layout r32 | met |
+| Starting utilization | 56% | 40.5% at first placement | layout r26 | open: the SRAM walls set the outline |
+| Global route overflow | 0 | 419 tracks after repair (84 before the clock tree) | layout r32 | open |
+| Router violations | 0 | 0 | layout r32 | met |
+| Clock slew at typical | 150 ps | 666 ps on 47 pins in the east wall channel | sign-off clocks group, r32 | open |
 | Frame shift after last pixel | at most 12,000 cycles | 9,183 | bench run `workload` | met |
 | Registration rate | at most 1.10 cycles per pixel | 1.029 | bench run `workload` | met |
-| Bench runs | all pass | 10 of 11 | `signoff run --only bench` | open (`resets`, see below) |
+| Bench runs | all pass | 12 of 12 | `signoff run --only bench` | met |
+| Mutants | 26 of 30, 14 of 20 | not measured, see open items | | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Sign-off | SIGNOFF PASS | not run in full | | open |
 
 ## What you need
 
-The machine's `signoff` command is the project's sign-off and must be on PATH. The build also uses the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, Tcl and Python 3, and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
+The machine's `signoff` command is the project's sign-off and must be on PATH. The build also uses the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, Tcl and Python 3, and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 
 ## Building and testing
 
-Make `build/` a link to a folder outside the checkout if you want results to survive a fresh checkout; otherwise it is created as a folder.
+The test command is `make ci`. It runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run --only lock,design,bench,mutants`, synthesis, the flow from floorplan to global routing, the floorplan check and its faults, and `signoff run --early` on the placed design.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: cell list and its test, four-state reset check and its fault, unit benches, `signoff run --only lock,design,bench,mutants`, synthesis, floorplan to global routing, floorplan check and its faults, and `signoff run --early` on the placed design |
 | `make kit` | Derives the approved Liberty of each corner into `build/kit/` |
 | `make synth` | Synthesizes the RTL with the approved cells and checks the netlist against the list |
 | `make groute` | Floorplan, power grid, scan insertion, placement and global routing |
-| `make unit` | The unit testbenches under `tests/unit/` |
+| `make layout` | The whole flow: clock tree, routing, ECO and GDS into `build/sarlat_favg/final/` |
+| `make check-cells` | The routed netlist against the approved list |
+| `make unit` | The unit benches under `tests/unit/` |
 | `make xprop` | Four-state simulation: no control output unknown after reset |
 
-Each stage reruns only when the content of its inputs changes.
+Each stage reruns only when the content of its inputs changes. Make `build/` a link to a folder outside the checkout if you want results to outlive the checkout; otherwise it is created as a folder.
 
-## Layout of the repository
+## Repository
 
 | Folder | Content |
 |---|---|
@@ -47,16 +52,19 @@ Each stage reruns only when the content of its inputs changes.
 | `tb/` | Reference model and the self-checking top-level testbench, `tb/pending` |
 | `tests/` | Unit benches, the four-state check, cell-list and floorplan check tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, global routing |
+| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS |
 | `scripts/` | Approved cell list, netlist cell check, floorplan check |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configuration, the locked limits and `signoff/pending` |
 | `tools/` | Everything that names the project's own EDA tools |
 | `doc/` | Specification, interface, integration notes, design review |
-| `runs/` | Run table and run records |
+| `runs/` | Run table (`runs/runs.csv`) and run records |
 
 ## Open items
 
-- The `resets` bench run fails since `apb_pready` now holds an access in the first cycle after `presetn` with wait states, which the bench's APB master does not yet accept.
-- Global routing overflows by 33 tracks in the gaps of the SRAM walls. A shared read bus for each wall's reference macros is the planned fix.
-- Utilization is 40.5% against the 56% start: at four rows the logic is about 0.93 mm2, and the walls and their gaps fix the smallest outline.
-- Clock tree, detailed routing, GDS, power, IR drop, DRC and LVS have not been run. Coverage and mutants have not been measured.
+- Mutants are not measured: with no mutant on, the sign-off command's mutated build of the RTL hangs in the workload run, while the command's own reading of the RTL passes it. The item stands in `tb/pending` as a tool fault; the planted faults of the unit benches and of the four-state check stand in.
+- The bench runs take 62 s of processor time, over the 40 s that keeps gate-level simulation and mutants short. Coverage has not yet been measured to the 90% bar.
+- Setup misses by 2.20 ns on the copy of one `scan_in` port that is timed against `clk` under the 10 ns crossing bound, because its input delay counts from a register about 5 ns down the `clk` tree. The scan stitch should put the `pclk` chain on a fixed port so that each scan port is timed against its own clock only. The shift-mode reset path (-6.88 ns) was removed from shift timing after layout r32 and has not been rerun.
+- Global routing overflows by 419 tracks after repair in the wall gaps, although detailed routing finishes with 0 violations. The wall buses took the reference wiring across each wall from 300 to 110 nets; port and SRAM buffers and the clock tree added the rest.
+- Utilization is 40.5% against the 56% start: the logic is about 0.93 mm2 and the walls and their gaps fix the smallest outline within 7 mm2. The specification reports this conflict.
+- Clock slew (666 ps on 47 pins of the east wall channel) and 88 slew and 7 load misses on long repair nets fail sign-off.
+- No metal fill yet; DRC, LVS, power, IR drop, equivalence and gate-level simulation have not been run. RTL freeze has not been declared.
