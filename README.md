@@ -4,7 +4,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: two walls of rotated SRAMs, strip buffers in the center">
 
-**Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed routing and GDS are in place. The layout misses setup on one constraint path, clock slew and electrical limits, and global routing overflows; DRC, LVS, power and IR drop have not been run. The figures come from commit `COMMIT` and the runs named in each row.
+**Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed routing and GDS are in place. The layout misses setup on one constraint path, clock slew and electrical limits, and global routing overflows; DRC, LVS, power and IR drop have not been run. The figures come from commit `d224cc1` and the runs named in each row.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
