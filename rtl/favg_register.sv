@@ -644,8 +644,10 @@ module favg_register (
 
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 4; k++) begin
-      if (byte_in[k]) begin
-        gather_bytes[k][8*gather_count[k][1:0] +: 8] <= reference;
+      for (int b = 0; b < 3; b++) begin
+        if (byte_in[k] && gather_count[k][1:0] == 2'(b)) begin
+          gather_bytes[k][8*b +: 8] <= reference;
+        end
       end
       if (word_done[k]) begin
         ready_data[k] <= {reference, gather_bytes[k]};

@@ -410,13 +410,15 @@ module favg_strip_capture (
         slot_buffer[s] <= mean_buffer;
       end
     end
-    if (mean_done) begin
-      buffer_mean[8*mean_buffer +: 8] <= mean_quotient;
-    end
-    if (in_start) begin
-      context_x[8*new_bank +: 8]      <= offset_x;
-      context_y[8*new_bank +: 8]      <= offset_y;
-      context_frame[16*new_bank +: 16] <= frame_num;
+    for (int b = 0; b < 2; b++) begin
+      if (mean_done && mean_buffer == b[0]) begin
+        buffer_mean[8*b +: 8] <= mean_quotient;
+      end
+      if (in_start && new_bank == b[0]) begin
+        context_x[8*b +: 8]      <= offset_x;
+        context_y[8*b +: 8]      <= offset_y;
+        context_frame[16*b +: 16] <= frame_num;
+      end
     end
   end
 
