@@ -4,7 +4,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: two walls of rotated SRAMs, strip buffers in the center">
 
-**Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed routing and GDS are in place. The layout misses setup on one constraint path, clock slew and electrical limits, and global routing overflows; DRC, LVS, power and IR drop have not been run. The figures come from commit `d224cc1` and the runs named in each row.
+**Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed routing and GDS are in place. The layout misses setup on one constraint path, clock slew and electrical limits, and global routing overflows; DRC, LVS, power and IR drop have not been run. The figures come from commit `ac723b9` and the runs named in each row.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -20,7 +20,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 | Frame shift after last pixel | at most 12,000 cycles | 9,183 | bench run `workload` | met |
 | Registration rate | at most 1.10 cycles per pixel | 1.029 | bench run `workload` | met |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench` | met |
-| Mutants | 26 of 30, 14 of 20 | not measured, see open items | | open |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 17 of 20 | `signoff run --only mutants` | met |
 | Static IR drop | 3% per rail | not measured | | open |
 | Sign-off | SIGNOFF PASS | not run in full | | open |
 
@@ -61,8 +61,8 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Mutants are not measured: with no mutant on, the sign-off command's mutated build of the RTL hangs in the workload run, while the command's own reading of the RTL passes it. The item stands in `tb/pending` as a tool fault; the planted faults of the unit benches and of the four-state check stand in.
-- The bench runs take 62 s of processor time, over the 40 s that keeps gate-level simulation and mutants short. Coverage has not yet been measured to the 90% bar.
+- Four mutants survive (17, 101, 111, 112): a test-mode-only reset bypass, the registration's pixel write pointer at the start of a stopped registration, an unreset valid that is reloaded every cycle, and one lane summing a few cycles past a pass. Each wants a sharper test.
+- The bench runs take 40 to 60 s of processor time, at or over the 40 s that keeps gate-level simulation and mutants short. Coverage was measured at 99.1% of lines and 98.4% of branches in a working copy, not yet by a landed run.
 - Setup misses by 2.20 ns on the copy of one `scan_in` port that is timed against `clk` under the 10 ns crossing bound, because its input delay counts from a register about 5 ns down the `clk` tree. The scan stitch should put the `pclk` chain on a fixed port so that each scan port is timed against its own clock only. The shift-mode reset path (-6.88 ns) was removed from shift timing after layout r32 and has not been rerun.
 - Global routing overflows by 419 tracks after repair in the wall gaps, although detailed routing finishes with 0 violations. The wall buses took the reference wiring across each wall from 300 to 110 nets; port and SRAM buffers and the clock tree added the rest.
 - Utilization is 40.5% against the 56% start: the logic is about 0.93 mm2 and the walls and their gaps fix the smallest outline within 7 mm2. The specification reports this conflict.
