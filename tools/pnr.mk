@@ -16,3 +16,6 @@ PNR_OPTIONS = PNR_REPAIR_DESIGN_OPTIONS=-case_ports PNR_CTS_OPTIONS='-max_skew $
 # The tree builder spends skew on data paths unless it is bounded; the bound
 # is the clock_max_skew of flow/config.tcl
 CLOCK_MAX_SKEW = 0.15
+
+# The router's check of a routed design, which routes nothing
+PNR_DRC_CHECK = detailed_route -check_only
