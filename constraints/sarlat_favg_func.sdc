@@ -61,15 +61,21 @@ set_output_delay {*}$apb -max 10.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # Scan chains
-# A chain runs on either clock, so each scan port is timed against both. The copy against the other clock falls under the crossing bound below.
-set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-set_input_delay {*}$apb -max 5.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$apb -max 5.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb -min 0.0 -add_delay [get_ports scan_out*]
+# The layout gives chains 0 to 22 to clk and chain 23 to pclk, so each scan port is timed against its chain's clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 5.0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 5.0 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 5.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[23]}]
+set_output_delay {*}$apb -max 5.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[23]}]
 
 # Test controls, held by case analysis above
 set_input_delay {*}$core -max 5.0 [get_ports {scan_en test_mode}]

@@ -125,7 +125,7 @@ Every port is a scalar or a packed vector. Inputs are sampled and outputs change
      - in, out
      - 24 each
      - both
-     - Scan chains. ``scan_out`` reads 0 in functional mode
+     - Scan chains, chain N from ``scan_in[N]`` to ``scan_out[N]``; chains 0 to 22 shift on ``clk`` and chain 23 on ``pclk``. The RTL ties ``scan_out`` low. In the layout each ``scan_out`` follows the last flop of its chain in every mode, so its value carries no meaning outside scan shift.
 
 The four AXI channels hold 282 pins. Every port is driven and loaded as a ``sky130_fd_sc_hd__buf_2`` with 20 fF.
 

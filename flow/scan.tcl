@@ -254,34 +254,45 @@ dict for {group flops} $groups {
   }
 }
 
-# Give the chains to the scan ports from west to east
-proc ports_by_x {name} {
-  set ports {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName]]} {
-      lappend ports [list $bterm [lindex [$bterm getFirstPinLocation] 1]]
+# Give the chains of clk to the scan ports from west to east, and those of
+# pclk the last ports, so that the constraints can time each port against
+# the one clock of its chain
+proc scan_port {name index} {
+  set bterm [[ord::get_db_block] findBTerm "$name\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name\[$index\]"
+  }
+  return $bterm
+}
+set ordered {}
+foreach domain $scan_clocks {
+  foreach chain [lsort -real -index 0 $chains] {
+    if {[string match "$domain/*" [lindex $chain 1]]} {
+      lappend ordered $chain
     }
   }
-  return [lmap item [lsort -integer -index 1 $ports] {lindex $item 0}]
 }
-set inputs [ports_by_x scan_in]
-set outputs [ports_by_x scan_out]
-if {[llength $inputs] != $scan_chain_count || [llength $outputs] != $scan_chain_count} {
-  error "scan: [llength $inputs] scan inputs and [llength $outputs] scan outputs for $scan_chain_count chains"
+if {[llength $ordered] != $scan_chain_count} {
+  error "scan: [llength $ordered] chains for $scan_chain_count scan ports"
 }
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set table [open $result_dir/scan_chains.tsv w]
+puts $table "chain\tposition\tinstance\tclock"
 set index 0
-foreach chain [lsort -real -index 0 $chains] {
+foreach chain $ordered {
   lassign $chain - group flops
-  set input [lindex $inputs $index]
-  set output [lindex $outputs $index]
+  set input [scan_port scan_in $index]
+  set output [scan_port scan_out $index]
 
   # Stitch scan data from the input port through every flop
   set net [$input getNet]
+  set position 0
   foreach inst $flops {
     [$inst findITerm SCD] connect $net
     [$inst findITerm SCE] connect $scan_enable
     set net [pin_net $inst Q]
+    puts $table "$index\t$position\t[$inst getName]\t[lindex [split $group /] 0]"
+    incr position
   }
 
   # Drive the output port from the last flop, through its port buffer
@@ -310,6 +321,7 @@ foreach chain [lsort -real -index 0 $chains] {
   }
   incr index
 }
+close $table
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {

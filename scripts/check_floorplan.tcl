@@ -414,6 +414,7 @@ if {$stage eq "placed"} {
   }
 
   set chained [dict create]
+  set chain_clocks [dict create]
   set chain_count 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] - index]} {
@@ -457,7 +458,10 @@ if {$stage eq "placed"} {
     puts [format "  scan_out\[%s\] from %s: %d flops on %s" $index $reached [llength $flops] [join $clocks ,]]
     if {$reached eq ""} {
       miss "scan_out\[$index\] leads to no scan input"
+    } elseif {$reached ne "scan_in\[$index\]"} {
+      miss "scan_out\[$index\] leads to $reached"
     }
+    dict set chain_clocks $index $clocks
     if {$inversions % 2} {
       miss "scan_out\[$index\] chain passes $inversions inverters"
     }
@@ -479,6 +483,19 @@ if {$stage eq "placed"} {
   }
   if {$chain_count != $scan_chain_count} {
     miss "$chain_count chains, not $scan_chain_count"
+  }
+
+  # Chains of each clock hold the ports after those of the clocks before it
+  set rank 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {![dict exists $chain_clocks $index]} {
+      continue
+    }
+    set clock_rank [lsearch $scan_clocks [lindex [dict get $chain_clocks $index] 0]]
+    if {$clock_rank < $rank} {
+      miss "scan_out\[$index\] chain on [lindex $scan_clocks $clock_rank] follows chains of [lindex $scan_clocks $rank]"
+    }
+    set rank [expr {max($rank, $clock_rank)}]
   }
   set unchained 0
   set total 0
