@@ -3,7 +3,9 @@
 FLOW_TARGETS += floorplan place groute check-floorplan test-floorplan layout-images
 PLACE_OUT ?= build/$(TOP)/place
 LAYOUT_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(PLACE_OUT)
-LAYOUT_INPUTS := $(wildcard flow/*.tcl) $(SYNTH_OUT)/$(TOP).v $(SDC_FUNC) /opt/signoff/sdc.tcl \
+# Each stage reruns when its own script, the shared setup, the netlist, the
+# constraints or the database that it starts from changes
+LAYOUT_INPUTS := flow/setup.tcl flow/config.tcl $(SYNTH_OUT)/$(TOP).v $(SDC_FUNC) /opt/signoff/sdc.tcl \
 	$(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 LAYOUT_SETTINGS = $(PNR_VERSION)
 
@@ -17,7 +19,7 @@ FLOORPLAN_COMMAND = mkdir -p $(PLACE_OUT) && \
 	grep -h '^floorplan:\|^grid:\|^scan:' $(PLACE_OUT)/1_floorplan.log $(PLACE_OUT)/2_grid.log $(PLACE_OUT)/3_scan.log
 
 floorplan: synth
-	$(call stage,floorplan,$(PLACE_OUT)/.floorplan,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS),$(PLACE_OUT)/3_scan.odb,FLOORPLAN_COMMAND)
+	$(call stage,floorplan,$(PLACE_OUT)/.floorplan,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(PLACE_OUT)/3_scan.odb,FLOORPLAN_COMMAND)
 
 # Global placement, its check, scan stitch and detailed placement
 PLACE_COMMAND = \
@@ -31,7 +33,7 @@ PLACE_COMMAND = \
 	grep -h '^worst slack\|^tns\|^Design area' $(PLACE_OUT)/6_place.log
 
 place: floorplan
-	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) scripts/check_floorplan.tcl,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
+	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/place.tcl flow/scan.tcl scripts/check_floorplan.tcl $(PLACE_OUT)/3_scan.odb,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
 
 # Global routing
 GROUTE_COMMAND = \
@@ -40,7 +42,7 @@ GROUTE_COMMAND = \
 	grep -h '^worst slack\|^tns' $(PLACE_OUT)/7_groute.log
 
 groute: place
-	$(call stage,groute,$(PLACE_OUT)/.groute,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS),$(PLACE_OUT)/7_groute.odb,GROUTE_COMMAND)
+	$(call stage,groute,$(PLACE_OUT)/.groute,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/groute.tcl $(PLACE_OUT)/6_place.odb,$(PLACE_OUT)/7_groute.odb,GROUTE_COMMAND)
 
 # Floorplan and scan targets, at first placement and once placed
 check-floorplan: place
@@ -78,14 +80,14 @@ CTS_COMMAND = mkdir -p $(ROUTE_OUT) && \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_TREE_LINES)' $(ROUTE_OUT)/8_cts.log
 
 cts: place
-	$(call stage,cts,$(ROUTE_OUT)/.cts,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(PLACE_OUT)/6_place.odb,$(ROUTE_OUT)/8_cts.odb,CTS_COMMAND)
+	$(call stage,cts,$(ROUTE_OUT)/.cts,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/cts.tcl $(PLACE_OUT)/6_place.odb,$(ROUTE_OUT)/8_cts.odb,CTS_COMMAND)
 
 ROUTE_COMMAND = \
 	$(ROUTE_ENV) $(PNR) flow/route.tcl > $(ROUTE_OUT)/9_route.log 2>&1 && \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_OVERFLOW_LINES)\|^route:' $(ROUTE_OUT)/9_route.log
 
 route: cts
-	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
+	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/route.tcl $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
 
 # Last repairs on the routed design; it reports and stops when none is needed
 ECO_COMMAND = \
@@ -93,7 +95,7 @@ ECO_COMMAND = \
 	grep -h '^eco:\|^worst slack\|^tns' $(ROUTE_OUT)/12_eco.log
 
 eco: route
-	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
+	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/eco.tcl $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
 
 # Stream the GDS from the final DEF, the kit's cells and the SRAM
 GDS_COMMAND = \

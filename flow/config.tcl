@@ -159,7 +159,10 @@ set sync_first_stage {*sync?stage1*}
 # with the least.
 set place_density 0.7
 set place_seed 2
-set padding_masters {sky130_fd_sc_hd__conb_1}
+# Cells that get a site of room on each side at every legalization: a tie
+# cell, and and2_0, whose poly breaks the kit's rule npc.2 beside o21ai_0
+# (29 markers at sign-off's DRC of r32)
+set padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Buffers
 
@@ -189,6 +192,12 @@ set clock_max_skew 0.15
 # typical only, so the ECO keeps 0.1 ns.
 set hold_margin 0.05
 set eco_hold_margin 0.1
+
+# Setup slack kept in hand by the ECO, for the difference between the flow's
+# extraction and sign-off's, which found 30 ps more on an AXI input path;
+# the ECO stops after three rounds of repair
+set eco_setup_margin 0.05
+set eco_rounds 3
 
 # Global routing
 

@@ -65,6 +65,7 @@ puts "cts: $buffered SRAM outputs buffered"
 # under case analysis, such as the scan enable
 estimate_parasitics -placement
 repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""]
+join_fences
 detailed_placement
 check_placement
 
@@ -84,6 +85,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # Legalize the tree cells
+join_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -162,6 +164,7 @@ report_stage_timing "clock tree, before repair"
 
 # Repair setup and hold at both corners on the tree
 repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement
 

@@ -128,6 +128,14 @@ proc wall_layout {core_height} {
     lappend mouths [list $west_edge $bottom [expr {$west_edge + $mouth_width}] $top]
     lappend mouths [list [expr {$east_edge - $mouth_width}] $bottom $east_edge $top]
   }
+
+  # mouths of the strip channel at both ends
+  set strip_left [dict get $columns strip]
+  set strip_right [expr {$strip_left + $macro_long}]
+  set strip_bottom [expr {[dict get $rows strip_lower] + $macro_short}]
+  set strip_top [dict get $rows strip_upper]
+  lappend mouths [list [expr {$strip_left - $mouth_width}] $strip_bottom $strip_left $strip_top]
+  lappend mouths [list $strip_right $strip_bottom [expr {$strip_right + $mouth_width}] $strip_top]
   dict set layout mouths $mouths
   dict set layout macros $macros
   dict set layout halos $keepouts
@@ -258,8 +266,8 @@ foreach box [concat [dict get $layout halos] [dict get $layout gaps]] {
   create_blockage -region $box
 }
 
-# Keep the global placer out of the mouths of the gaps, where the wiring that
-# crosses a wall fans out into the center
+# Keep the global placer out of the mouths of the wall gaps and of the strip
+# channel, where the wiring that crosses a wall or the center fans out
 foreach box [dict get $layout mouths] {
   create_blockage -region $box -soft
 }
@@ -309,6 +317,14 @@ foreach {edge patterns} $pin_edges {
   }
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.2f-%.2f" $side $low $high]
 }
+
+# Keep each chain's scan input and output side by side, in chain order from
+# west to east, so that the stitch can give chain N the ports of index N
+set scan_pins {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -group -order -pin_names [get_ports $scan_pins]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
 
 # Fence the wrapper registers that face each wall channel, of port 0 of the

@@ -74,6 +74,18 @@ for path in gds.split():
                 added += missing.count()
         print(f"gds: {cell.name}: {added} pin shapes copied to the drawing datatype")
 
+# Copy the design's own pin shapes to the drawing datatype too, so that the
+# wires of the chip's top level end on drawn metal
+added = 0
+for name, number in metal_layers.items():
+    pins = pya.Region(top_cell.shapes(layout.layer(number, pin)))
+    drawn = pya.Region(top_cell.shapes(layout.layer(number, drawing)))
+    missing = pins - drawn
+    if not missing.is_empty():
+        top_cell.shapes(layout.layer(number, drawing)).insert(missing)
+        added += missing.count()
+print(f"gds: {top}: {added} pin shapes copied to the drawing datatype")
+
 # Keep only the design's tree and report cells with no layout
 result = pya.Layout()
 result.dbu = layout.dbu

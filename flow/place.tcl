@@ -18,14 +18,16 @@ repair_design
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
-# Legalize; tie cells get a site of room on each side, because a tie cell
-# abutting some cells breaks the poly rule npc.2
+# Legalize; tie cells and and2_0 get a site of room on each side, because
+# they break the poly rule npc.2 beside some cells
 set_placement_padding -masters $padding_masters -left 1 -right 1
+join_fences
 detailed_placement
 
 # Repair setup paths on legal positions, then legalize the changes
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+join_fences
 detailed_placement
 check_placement
 

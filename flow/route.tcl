@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""]
 repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement
 global_route -allow_congestion -verbose \
@@ -47,11 +48,12 @@ write_db $result_dir/9_groute.odb
 # Repair antennas on the global routes; the macro LEF copy gives every SRAM
 # input a gate area, so long nets into the macros are counted too
 repair_antennas $diode_master -ratio_margin $antenna_margin
+join_fences
 detailed_placement
 check_placement
 
 # Fill the rows before detailed routing, so that the router sees the fill.
-# Fill beside a tie cell is harmless, so its padding is taken off first.
+# Fill cells carry no poly, so the padding is taken off first.
 set_placement_padding -masters $padding_masters -left 0 -right 0
 filler_placement $filler_masters
 check_placement
@@ -79,7 +81,7 @@ global_connect
 check_placement
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $report_dir
 report_stage_timing "detailed route"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.rpt

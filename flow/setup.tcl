@@ -94,3 +94,94 @@ set_wire_rc -clock -layer met4
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Add new cells to a fence's group before each legalization: those that
+# stand inside the fence, and clock buffers whose loads are all in it, moved
+# to the middle of their loads. Buffers from repair and the clock tree join
+# no group, so the tree builder and the legalizer keep them out of the wall
+# channels, and their nets then run round the macros.
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target ""
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set target $group
+        break
+      }
+    }
+
+    # Loads of a clock tree buffer, all in one group
+    if {$target eq "" && [clock_driver $inst]} {
+      set groups {}
+      set load_x 0
+      set load_y 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set load_box [[$load getInst] getBBox]
+          lappend groups [[$load getInst] getGroup]
+          set load_x [expr {$load_x + ([$load_box xMin] + [$load_box xMax]) / 2}]
+          set load_y [expr {$load_y + ([$load_box yMin] + [$load_box yMax]) / 2}]
+          incr loads
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {$loads == 0 || [llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+        continue
+      }
+      set target [lindex $groups 0]
+      $inst setLocation [expr {$load_x / $loads}] [expr {$load_y / $loads}]
+      incr moved
+    }
+    if {$target eq ""} {
+      continue
+    }
+    $target addInst $inst
+    incr joined
+  }
+  puts "fences: $joined new cells joined, $moved of them moved to their loads"
+}
+
+# Extract the routed wires with the kit's maximum RC rules for the slow
+# corner and its minimum rules for the fast one. The timer takes extracted
+# parasitics only from a SPEF, so each extraction is written and read back.
+proc extract_corners {spef_dir} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner limit} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$limit.calibre
+    write_spef $spef_dir/$corner.spef
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+}

@@ -33,3 +33,7 @@ r31-bus-route,route,-2.62,-3.84,0.02,441,0,1027972
 r31-bus-eco,eco,-1.51,-1.51,0.07,n/a,0,1034168
 r32-bus-route,route,-2.57,-6.21,-0.06,419,0,1037800
 r32-bus-eco,eco,-1.52,-1.52,0.10,296,0,1037958
+r33-fence-join-route,route,-0.05,-0.18,0.10,475,0,n/a
+r33-fence-join-eco,eco,-0.69,-2.32,0.13,n/a,0,n/a
+r34-tree-in-fences-route,route,-0.06,-0.12,0.11,149,0,n/a
+r34-tree-in-fences-eco,eco,-0.08,n/a,0.13,8,0,n/a
