@@ -17,13 +17,17 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 
 include tools/tools.mk
+include tools/equiv.mk
 -include tools/pnr.mk
 -include flow.mk
+include views.mk
+include route_check.mk
+include tests/scan/scan.mk
 
 # Make build/ a folder unless it is there as a link
 $(shell [ -e build ] || mkdir build)
 
-.PHONY: all kit synth test-cell-list lint check-constraints tool-versions clean floorplan place route signoff
+.PHONY: all kit synth test-cell-list lint check-constraints tool-versions clean floorplan place route
 
 all: synth
 
@@ -91,7 +95,7 @@ tool-versions:
 
 # Stages of the layout flow, until flow.mk names them in FLOW_TARGETS
 FLOW_TARGETS ?=
-$(filter-out $(FLOW_TARGETS),floorplan place route signoff):
+$(filter-out $(FLOW_TARGETS),floorplan place route):
 	@echo "$@: no rules for this stage yet"; exit 1
 
 clean:
@@ -132,7 +136,7 @@ unit:
 	BUILD_DIR=build/tests/unit/ctrl sh tests/unit/ctrl/run.sh
 
 # The design, the bench and its mutants, judged by the sign-off command
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
@@ -141,12 +145,40 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/$(TOP).toml --early $(PLACE_OUT)/$(TOP).def --out build/signoff/early
 
-# Continuous integration, in order of cost
-ci: kit test-cell-list xprop test-xprop unit signoff-function synth groute check-floorplan test-floorplan signoff-early
+# Continuous integration: the function checks and the layout flow side by
+# side (make -j2 ci), each in order of cost
+.PHONY: ci-function ci-layout
+
+ci: ci-function ci-layout
 	@echo "ci: every check passed"
+
+ci-function:
+	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function
+
+# The flow at full size through detailed routing and the ECO, the checks of
+# the routed database, and the proof that its netlist equals the RTL
+ci-layout:
+	$(MAKE) -j1 groute check-floorplan test-floorplan signoff-early
+	$(MAKE) -j1 check-route test-check-route check-cells scan-shift test-scan-shift equiv test-equiv
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells
 
 check-cells: kit
 	tclsh scripts/check_cell_list.tcl build/$(TOP)/final/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)
+
+# Full sign-off: every stage to GDS, the sign-off command on the routed
+# design, and the project's own checks of what the command does not judge.
+# Every part runs, and the target fails if any of them fails.
+.PHONY: signoff
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift
+
+signoff: layout
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: the command and every own check passed"; \
+	else echo "signoff: FAIL"; fi; \
+	exit $$status
