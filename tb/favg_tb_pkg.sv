@@ -46,6 +46,7 @@ package favg_tb_pkg;
   localparam int SceneTexture  = 0;
   localparam int SceneFlat     = 1;
   localparam int SceneGradient = 2;
+  localparam int SceneFaint    = 3;
 
   // xorshift32, so that both simulators draw the same numbers
   class favg_rng;
@@ -188,6 +189,8 @@ package favg_tb_pkg;
           v = flat_value;
         SceneGradient:
           v = 4000 + slope * x + (texture_value(seed, x * 256 - dx, y * 256 - dy) - 32768) / 4;
+        SceneFaint:
+          v = flat_value + (texture_value(seed, x * 256 - dx, y * 256 - dy) - 32768) / 16;
         default:
           v = texture_value(seed, x * 256 - dx, y * 256 - dy);
       endcase

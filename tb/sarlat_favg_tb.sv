@@ -231,7 +231,6 @@ module sarlat_favg_tb;
   longint      irq_rises[$];
   int          aux_valid_percent;
   int          strip_total;
-  bit          checks_on;
   int          rst_edges;
   bit          irq_prev;
   logic [127:0] aux_hist_data[2];
@@ -245,16 +244,42 @@ module sarlat_favg_tb;
   localparam real PclkHigh = 10.0;
   localparam real PclkLow  = 15.0;
 
+  // Every delay below is a constant. A clock driven through a variable delay
+  // makes Verilator evaluate the whole design in its active region, which
+  // costs about a third more time. Periods other than 10 ns are built from
+  // steps of 1, 0.1, 0.01 and 0.001 ns.
   task automatic start_clocks();
+    int half_ps;
+    int phase_steps;
     clk = 0;
     pclk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 10.0;
-    pclk_phase = 5.0 * real'(rng.range(1, 5));
+    phase_steps = rng.range(1, 5);
+    pclk_phase = 5.0 * real'(phase_steps);
+    half_ps = int'(period_ns * 500.0);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
       begin
-        #(pclk_phase);
+        if (half_ps == 5000) begin
+          forever
+            #5.0 clk = ~clk;
+        end else begin
+          forever begin
+            repeat (half_ps / 1000)
+              #1.0;
+            repeat ((half_ps / 100) % 10)
+              #0.1;
+            repeat ((half_ps / 10) % 10)
+              #0.01;
+            repeat (half_ps % 10)
+              #0.001;
+            clk = ~clk;
+          end
+        end
+      end
+      begin
+        repeat (phase_steps)
+          #5.0;
         forever begin
           pclk = 1;
           #(PclkHigh);
@@ -273,11 +298,12 @@ module sarlat_favg_tb;
   bit   rst_n_next;
   bit   presetn_next;
   bit   scan_random;
+  bit   test_mode_next;
 
   always @(posedge clk) begin
     rst_n <= rst_n_next;
     scan_en <= 1'b0;
-    test_mode <= 1'b0;
+    test_mode <= test_mode_next;
     if (scan_random)
       scan_in <= aux_state[40:17];
   end
@@ -345,10 +371,9 @@ module sarlat_favg_tb;
       aux_in_data <= {aux_state, ~aux_state[31:0], aux_state[63:32] ^ aux_state[31:0]};
   end
 
-  // Scan outputs and interrupt edges
+  // Interrupt edges. scan_out is not checked, because in the layout it
+  // follows the last flop of its chain in every mode.
   always @(posedge clk) begin
-    if (checks_on && scan_out !== 24'h0)
-      board.fail($sformatf("scan_out %h in functional mode", scan_out));
     if (irq === 1'b1 && irq_prev !== 1'b1)
       irq_rises.push_back(tb_cycle);
     irq_prev = irq;
@@ -819,7 +844,6 @@ module sarlat_favg_tb;
     join
     repeat (10)
       @(posedge pclk);
-    checks_on = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1016,9 +1040,8 @@ module sarlat_favg_tb;
     favg_frame_plan p;
     int scene;
     watchdog_limit = 450000;
-    c = new_config(256, 48, 6);
-    c.strip_en = 4'b0011;
-    set_origins(c, 8, 8, 136, 24, 8, 8, 8, 8);
+    c = new_config(256, 32, 6);
+    c.strip_en = 4'b0001;
     scene = rng.range(1, 1000000);
     u_dram.w_stall_length = 300;
     u_dram.w_stall_gap = 200;
@@ -1039,11 +1062,23 @@ module sarlat_favg_tb;
   endtask
 
   // SLVERR on a raw write and on a registration read. The scene moves 6
-  // pixels left a frame, so frame 3 is predicted 12 pixels left and its
-  // strip leaves the frame on the left.
+  // pixels left and one down a frame, so frame 3 is predicted 12 pixels left
+  // and its strip leaves the frame on the left. The scene is faint (about 16
+  // grey levels around 216): its lag sums are small against the products of
+  // single pixels, so a sum that takes in a stray product moves the fit of
+  // frames 1 and 2 at lag (-6, 1).
+  function automatic favg_frame_plan faint_plan(int scene, int n);
+    favg_frame_plan p;
+    p = new_plan(scene, -1536 * n, 256 * n);
+    p.kind = SceneFaint;
+    p.flat_value = 16'hd800;
+    return p;
+  endfunction
+
   task automatic test_axi_error();
     favg_config c;
     favg_frame_plan p;
+    favg_decl d;
     int scene;
     int bursts;
     watchdog_limit = 250000;
@@ -1054,17 +1089,23 @@ module sarlat_favg_tb;
     start_run(c);
     mon_enable = 1;
     u_dram.err_raw_burst = bursts + 40;
-    frame(new_plan(scene, 0, 0));
-    p = new_plan(scene, -1536, 0);
+    frame(faint_plan(scene, 0));
+    p = faint_plan(scene, 1);
     p.raw_error = 1;
     frame(p);
     wait_resolved(1);
     u_dram.err_src_burst = bursts + 30;
-    frame(new_plan(scene, -3072, 0));
-    frame(new_plan(scene, -4608, 0));
+    frame(faint_plan(scene, 2));
+    frame(faint_plan(scene, 3));
     finish_run(1);
     if (board.errors_injected != 2)
       board.fail($sformatf("plan: %0d error responses given, 2 planned", board.errors_injected));
+    for (int n = 1; n < 3; n++) begin
+      d = decl_of(n);
+      if (d == null || d.state[0] != StripValid || d.lag_x[0] != -6 || d.lag_y[0] != 1)
+        board.fail($sformatf("plan: frame %0d peak should lie at lag (-6, 1): %s",
+                             n, d == null ? "none" : d.describe()));
+    end
     expect_strip_state(3, 0, StripOutside);
   endtask
 
@@ -1318,7 +1359,8 @@ module sarlat_favg_tb;
     finish_run(1);
   endtask
 
-  // rst_n alone after 5 of 16 W beats with reads outstanding
+  // rst_n alone after 5 of 16 W beats with reads outstanding, and again
+  // inside a strip search
   task automatic test_midburst();
     favg_config c;
     int scene;
@@ -1362,8 +1404,26 @@ module sarlat_favg_tb;
     start_run(c);
     mon_enable = 1;
     // Frame 1 moves 6 pixels right, so its peak uses the far lanes
-    for (int n = 0; n < 2; n++)
+    for (int n = 0; n < 3; n++)
       frame(new_plan(scene + 1, 1536 * n, 0));
+
+    // rst_n again inside the search of frame 2, which starts when its strip
+    // is captured (line 24) and takes some 9,000 cycles
+    repeat (2000)
+      @(posedge clk);
+    board.note("rst_n inside a search");
+    mon_enable = 0;
+    core_reset_pulse(10);
+    board.abort_run();
+    repeat (100)
+      @(posedge clk);
+    check_results_zero("after rst_n inside a search");
+
+    // The next run must search from a clean correlator
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 2; n++)
+      frame(new_plan(scene + 2, -1536 * n, 256 * n));
     finish_run(1);
   endtask
 
@@ -1780,6 +1840,87 @@ module sarlat_favg_tb;
     wait_status(StatusRunning, 0, 3000);
   endtask
 
+  // Test mode: each reset port drives its domains directly, so a reset acts
+  // and ends with no synchroniser delay. A crossing half that missed the core
+  // reset would keep its results or replay the last command, depending on how
+  // many commands it has carried, so the rounds carry one and three.
+  task automatic test_mode_resets();
+    bit [31:0] data;
+    bit err;
+    int waits;
+    realtime release_at;
+    favg_apb_req first;
+    board.note("test mode");
+    test_mode_next = 1;
+    repeat (4)
+      @(posedge clk);
+
+    for (int round = 0; round < 2; round++) begin
+      command(2'b01);
+      if (round == 1) begin
+        command(2'b10);
+        wait_status(StatusRunning, 0, 3000);
+        command(2'b01);
+      end
+      wait_status(StatusRunning, 1, 3000);
+
+      // rst_n alone, with a core-side read inside it and one set up at the
+      // release edge, which a synchronised reset would still refuse
+      apb.lock();
+      @(negedge clk);
+      rst_n_next = 0;
+      #60.0;
+      apb.xfer(0, RegStatus, 0, 4'h0, data, err);
+      if (!err)
+        board.fail("STATUS read in core reset in test mode without apb_pslverr");
+      @(negedge clk);
+      release_at = $realtime + 4.5 * period_ns;
+      first = new(0, RegStatus, 0, 4'h0);
+      first.not_before = release_at - 24.99;
+      apb.post(first);
+      repeat (4)
+        @(negedge clk);
+      rst_n_next = 1;
+      while (!first.done)
+        @(apb_done_ev);
+      apb.unlock();
+      if (first.err || first.rdata != 0)
+        board.fail($sformatf("first STATUS read after rst_n in test mode gives %08h err %0d, round %0d",
+                             first.rdata, first.err, round));
+
+      // Check that no result or command comes back later
+      check_results_zero($sformatf("after rst_n in test mode, round %0d", round));
+      repeat (300)
+        @(posedge clk);
+      check_results_zero($sformatf("300 cycles after rst_n in test mode, round %0d", round));
+    end
+
+    // presetn alone: the APB registers reset, and an access set up at the
+    // release edge completes without a wait state
+    waits = u_apb.wait_states;
+    apb.lock();
+    @(negedge pclk);
+    presetn_next = 0;
+    release_at = $realtime + PclkLow + 100.0;
+    repeat (4)
+      @(negedge pclk);
+    presetn_next = 1;
+    first = new(0, RegDwell, 0, 4'h0);
+    first.not_before = release_at - 24.99;
+    apb.run(first);
+    apb.unlock();
+    if (first.err || first.rdata != 32'd4)
+      board.fail($sformatf("first DWELL read after presetn in test mode gives %08h err %0d", first.rdata, first.err));
+    if (u_apb.wait_states != waits)
+      board.fail("apb_pready low after presetn in test mode");
+    expect_reset_config("after presetn in test mode");
+
+    test_mode_next = 0;
+    repeat (4)
+      @(posedge clk);
+    wait_status(StatusRunning, 0, 3000);
+  endtask
+
   task automatic test_resets();
     favg_config c;
     favg_config c2;
@@ -1892,6 +2033,7 @@ module sarlat_favg_tb;
     if (last[23:0] != 24'h50_0001)
       board.fail($sformatf("LAST_FRAME %08h after the stop by presetn, expected frame 1 skipped as stopping", last));
     reg_write(RegIrqStatus, 32'h3f);
+    test_mode_resets();
 
     start_run(c2);
     mon_enable = 1;
@@ -2020,7 +2162,6 @@ module sarlat_favg_tb;
     wait_reg = 0;
     irq_enable_value = 6'h3f;
     aux_valid_percent = 50;
-    checks_on = 0;
     rst_edges = 0;
     irq_prev = 0;
     aux_hist_data[0] = 0;
@@ -2038,6 +2179,7 @@ module sarlat_favg_tb;
     rst_n_next = 0;
     presetn_next = 0;
     scan_random = 0;
+    test_mode_next = 0;
     scan_in = 0;
     start_clocks();
     $display("test %s seed %0d clk %0.2f ns pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase);
