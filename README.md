@@ -30,7 +30,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make ci`. It runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run --only lock,design,bench,mutants`, synthesis, the flow from floorplan to global routing, the floorplan check and its faults, and `signoff run --early` on the placed design.
+The test command is `make -j2 ci`. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, and `signoff run --only lock,design,bench,coverage,mutants`. The layout part runs synthesis and the flow at full size through detailed routing and the ECO, the floorplan check and its faults, `signoff run --early` on the placed design, the routing check of the final database (unrouted nets, router violations, slack against `signoff/pending`) and its test, the cell list of the routed netlist, the scan shift simulation and its faults, and the equivalence proof of the routed netlist against the RTL and its planted fault.
 
 | Command | What it does |
 |---|---|
@@ -41,6 +41,11 @@ The test command is `make ci`. It runs the cell-list check and its test, the fou
 | `make check-cells` | The routed netlist against the approved list |
 | `make unit` | The unit benches under `tests/unit/` |
 | `make xprop` | Four-state simulation: no control output unknown after reset |
+| `make check-route` | Unrouted nets, router violations and slack of the final database |
+| `make scan-shift` | Shift simulation through all 24 scan chains of the routed netlist |
+| `make equiv` | Proves the routed netlist equal to the RTL |
+| `make views` | Hand-off views: LEF, Liberty and SPEF for each corner, SDC, netlist |
+| `make signoff` | Every stage to GDS, the sign-off command and the project's own checks |
 
 Each stage reruns only when the content of its inputs changes. Make `build/` a link to a folder outside the checkout if you want results to outlive the checkout; otherwise it is created as a folder.
 
@@ -49,7 +54,7 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `sarlat_favg` |
-| `tb/` | Reference model and the self-checking top-level testbench, `tb/pending` |
+| `tb/` | Reference model and the self-checking top-level testbench |
 | `tests/` | Unit benches, the four-state check, cell-list and floorplan check tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS |
