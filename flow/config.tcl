@@ -199,6 +199,15 @@ set eco_hold_margin 0.1
 set eco_setup_margin 0.05
 set eco_rounds 3
 
+# Slew and load margin of the ECO's repair, in percent of the limits:
+# sign-off's extraction read 1.552 ns on a net that the flow held to 1.5
+set eco_limit_margin 10
+
+# From its second round the ECO clocks a register that still misses setup
+# later by one clkbuf_1, where the paths that start at it keep this much
+set skew_buffer sky130_fd_sc_hd__clkbuf_1
+set skew_spare 1.0
+
 # Global routing
 
 # share of each layer held back from global routing for pin access and the

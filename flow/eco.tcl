@@ -17,6 +17,39 @@ proc worst_slack {side} {
   return $value
 }
 
+# Clock a register that still misses setup later by one small clock buffer,
+# where the paths that it starts have time to spare. The repair cannot
+# shorten such a path further, and the port budget counts from the mean
+# clock arrival, so a register early on the tree loses that much.
+proc skew_late_registers {round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {![llength $inst]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} {
+      continue
+    }
+    set next [find_timing_paths -from $inst -path_delay max]
+    if {![llength $next] || [get_property [lindex $next 0] slack] < $::skew_spare} {
+      continue
+    }
+    set block_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    lassign [$block_inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::skew_buffer -load_pins $clock_pin \
+      -buffer_name skew_${round}_$count -net_name skew_net_${round}_$count \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "eco: %s clocked later, setup %.3f ns, %.3f ns spare after it" \
+      [get_full_name $inst] [get_property $path slack] [get_property [lindex $next 0] slack]]
+    incr count
+  }
+  return $count
+}
+
 # Repair in rounds on extracted wires until nothing is left or the rounds
 # run out. Each round legalizes, fills and routes the changed nets again.
 set round 0
@@ -29,12 +62,13 @@ while 1 {
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d slew and load misses" \
     $round $setup_slack $hold_slack $antennas $limit_misses]
-  if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && $antennas == 0 && $limit_misses == 0} {
+  set clean [expr {$setup_slack >= 0 && $hold_slack >= 0 && $antennas == 0 && $limit_misses == 0}]
+  if {$clean && $setup_slack >= $eco_setup_margin} {
     puts "eco: nothing left to fix"
     break
   }
   if {$round == $eco_rounds} {
-    puts "eco: misses left after $eco_rounds rounds"
+    puts [expr {$clean ? "eco: no misses left, setup margin not reached" : "eco: misses left after $eco_rounds rounds"}]
     break
   }
   incr round
@@ -47,12 +81,15 @@ while 1 {
   }
   set_placement_padding -masters $padding_masters -left 1 -right 1
   global_route -start_incremental
-  repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""]
+  repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -hold -skip_pin_swap -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  if {$round > 1 && $setup_slack < 0} {
+    skew_late_registers $round
+  }
 
   # Repair slew and load again, because a hold buffer can land far from
   # the register that it feeds
-  repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""]
+  repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   join_fences
   detailed_placement
   check_placement
