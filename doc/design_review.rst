@@ -47,8 +47,8 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - With only scan ports timed in shift mode, about 650 functional ports have no delay, and the constrained check fails.
      - medium
      - The shift constraints keep every functional port's delays in ns and add the scan ports.
-     - ``signoff run --early`` in both modes
-     - passes on the placed design
+     - ``signoff run --early`` in both modes, and sign-off's slack check on the routed layout in both modes
+     - passes; shift mode meets every check on the routed layout from r34 on
    * - DR-7
      - W stalled 300 cycles while R flows: the fill overwrote about 400 unsaved sums.
      - medium
@@ -59,26 +59,26 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Dual-port macros in the outer column had their read port against the die edge, 158 to 545 um from the capture registers, and 17 of 32 bits broke the pin's capacitance limit.
      - high
      - The dual-port macros take the inner column's top and middle slots, with port 1 facing the channel.
-     - floorplan check in CI, sign-off's electrical check
-     - floorplan check passes; electrical check still fails on other nets
+     - floorplan check in CI, sign-off's electrical check on the routed layout
+     - floorplan check passes; no SRAM output pin is over its load limit on r34 and r36
    * - DR-9
      - Three rotated macros leave 151 um of gaps in a 2,200 um wall, and about 444 nets must pass the west wall's inner column.
      - high
      - Gaps are sized from a track count, the corridor is at least 120 um tall, and refresh data and reference reads use one shared bus per wall, which leaves 110 signal nets between each wall's reference macros and the center instead of 300.
-     - global route at first placement with no overflow, congestion map in the run record
-     - open: 419 tracks of overflow after the wall buses
+     - global route of the placed design and after the clock tree, run records "Buffers in the wall channels" and "Clock tree and routing"
+     - open: 149 tracks of overflow after repair on r36, 132 of them at the west end of the strip channel; detailed routing ends with 0 violations
    * - DR-10
      - With empty halos and gaps counted as free, the center was 77% full and the top band 120%.
      - medium
      - Utilization counts only placeable area, and each region's density is reported at first placement (at most 70%).
      - floorplan check in CI
-     - density passes; utilization is 40.5%, below the 56% start
+     - density passes (channels 6%, stage regions 32%); utilization is 41.6%, below the 56% start, as the specification's RTL freeze section explains
    * - DR-11
      - The SRAM read budget was taken as 4.2 ns, but the typical view, a 10% derate, the flop's setup at ss and the uncertainty leave about 3.6 ns.
      - medium
      - The plan uses 3.6 ns and marks it as an estimate from the typical view.
-     - placed and routed timing at ss, macro paths in the run record
-     - open
+     - sign-off's slack check on the routed layout at ss, which times the macro paths from the typical view with a 10% derate
+     - passes on r34: the SRAM read paths meet setup; sign-off marks them as estimates
    * - R2-1
      - Raw unsigned products make the peak follow brightness: a gradient of 0.25 codes per pixel moves the peak towards the search edge, and 0.02 moves the fit by 0.2 pixel. Random-noise images hide it.
      - high

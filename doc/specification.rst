@@ -354,6 +354,11 @@ The inner column's top and middle slots hold the dual-port registration macros (
 
 Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). At four rows the cells take about 0.93 mm2, so the utilization is about 40%, not the 56% start: the walls and their gaps fix the smallest outline, and the logic is smaller than the 1.3 mm2 that the 56% start assumed. The two targets cannot both hold at four rows. No logic is added to close the gap.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ac723b9``. From here on an RTL change needs a reason from a report, a review row or a failing test. At freeze the scan-inserted netlist takes 959,074 um2 of cells at first placement, taps and fill excluded. At the 56% start that area would give a die of about 6.37 mm2, 2,877 x 2,213 um at 1.3 to 1, with the macros, halos and gaps of this floorplan. That outline is 101 um lower than the three macro rows and their gaps need, so the outline stays as above: 3,008.86 x 2,314.72 um, 6.965 mm2, at 41.5% utilization.
+
 Signals use met1 to met4. The grid uses met4 vertical and met5 horizontal straps, and met5 carries no signal. Each turned macro has its met4 ring running horizontally, so a macro grid puts met5 straps over it.
 
 Timing plan
