@@ -37,3 +37,7 @@ r33-fence-join-route,route,-0.05,-0.18,0.10,475,0,n/a
 r33-fence-join-eco,eco,-0.69,-2.32,0.13,n/a,0,n/a
 r34-tree-in-fences-route,route,-0.06,-0.12,0.11,149,0,n/a
 r34-tree-in-fences-eco,eco,-0.08,n/a,0.13,8,0,n/a
+r35-eco-rounds,eco,0.05,0.00,0.12,n/a,0,n/a
+r36-and2-padding-route,route,-0.08,-0.23,0.08,149,0,n/a
+r36-and2-padding-eco,eco,-0.03,-0.03,0.14,64,0,n/a
+r37-clean-build-eco-skew,eco,0.05,0.00,0.14,75,0,n/a
