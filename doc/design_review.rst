@@ -78,7 +78,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - medium
      - The plan uses 3.6 ns and marks it as an estimate from the typical view.
      - sign-off's slack check on the routed layout at ss, which times the macro paths from the typical view with a 10% derate
-     - passes on r34: the SRAM read paths meet setup; sign-off marks them as estimates
+     - passes on r34 and r38: the SRAM read paths meet setup; sign-off marks them as estimates
    * - R2-1
      - Raw unsigned products make the peak follow brightness: a gradient of 0.25 codes per pixel moves the peak towards the search edge, and 0.02 moves the fit by 0.2 pixel. Random-noise images hide it.
      - high

@@ -107,8 +107,22 @@ The 5 DRC markers (29 on r32) each lie where a ``decap_12`` filler abuts an ``an
 
 The IR drop is taken with the grid fed over all 46 of its met5 straps, where the chip's grid lands; a feed at the chip's real bumps or pads would show more.
 
-Not run here
-------------
+Sign-off of r38
+---------------
 
-- The sign-off command has not judged r38. Its logic, placement of logic cells and wiring are those of r37; only decap fillers beside padded cells differ.
-- ``make signoff`` was not run as one command from an empty build folder. Two clean clones built the flow from an empty folder through the ECO at commit ``37467a0`` and gave r37's DEF and netlist byte for byte; the sign-off command ran on that layout in a separate call.
+r38 is r37 with the decap swap, 427 decaps in all; its logic and wiring are those of r37. ``make signoff`` ran on a clean checkout of commit ``8b27346``, whose build folder had been filled from empty by that checkout through the ECO at ``37467a0`` and then rebuilt the ECO and GDS for the new ECO script. It gave SIGNOFF PASS, and every own check passed::
+
+    PASS  slack        42 of 42 items passed, 744 s
+    PASS  gatesim      24 of 24 items passed, 1255 s
+    PASS  clocks       16 of 16 items passed, 1267 s
+    PASS  rtl          7 of 7 items passed, 1948 s
+    PASS  lvs          10 of 10 items passed, 2338 s
+    PASS  drc          3 of 3 items passed, 3675 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    cell list check: pass, 280070 instances of 145 cell types, 0 not approved
+    xprop: PASS, no control output unknown after reset
+    scan: PASS
+    signoff: the command and every own check passed
+
+Its figures equal those of r37 in ``runs/signoff.csv`` (the record check passed), with 0 DRC markers. The global route overflow (149 tracks) and the utilization (41.6% against 56%) are not judged by the command and stand in ``signoff/pending``.

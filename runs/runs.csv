@@ -41,3 +41,4 @@ r35-eco-rounds,eco,0.05,0.00,0.12,n/a,0,n/a
 r36-and2-padding-route,route,-0.08,-0.23,0.08,149,0,n/a
 r36-and2-padding-eco,eco,-0.03,-0.03,0.14,64,0,n/a
 r37-clean-build-eco-skew,eco,0.05,0.00,0.14,75,0,n/a
+r38-decap-swap,eco,0.05,0.00,0.14,75,0,n/a
