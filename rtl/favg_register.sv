@@ -552,25 +552,25 @@ module favg_register (
 
   // reference value, min(255, floor(A / (256 N)))
 
-  logic        div_valid [1:8];
-  logic [3:0]  div_in    [1:8];
-  logic        div_sat   [1:8];
-  logic [23:0] div_rem   [1:8];
-  logic [7:0]  div_quot  [1:8];
-  logic [23:0] trial_rem [0:7];
-  logic [7:0]  trial_quot [0:7];
-  logic [24:0] trial     [0:7];
-  logic [23:0] stage_rem [0:7];
-  logic [7:0]  stage_quot [0:7];
-  logic [7:0]  reference;
+  logic [7:0]      div_valid;
+  logic [7:0][3:0] div_in;
+  logic [7:0]      div_sat;
+  logic [23:0]     div_rem    [8];
+  logic [7:0]      div_quot   [8];
+  logic [23:0]     trial_rem  [0:7];
+  logic [7:0]      trial_quot [0:7];
+  logic [24:0]     trial      [0:7];
+  logic [23:0]     stage_rem  [0:7];
+  logic [7:0]      stage_quot [0:7];
+  logic [7:0]      reference;
 
   // restoring division, one quotient bit a stage
   always_comb begin
     trial_rem[0]  = sum2_value[31:8];
     trial_quot[0] = 8'd0;
     for (int j = 1; j < 8; j++) begin
-      trial_rem[j]  = div_rem[j];
-      trial_quot[j] = div_quot[j];
+      trial_rem[j]  = div_rem[j - 1];
+      trial_quot[j] = div_quot[j - 1];
     end
     for (int j = 0; j < 8; j++) begin
       trial[j]      = {1'b0, trial_rem[j]} - ({9'd0, frames_q} << (7 - j));
@@ -582,14 +582,14 @@ module favg_register (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 1; j <= 8; j++) begin
+      for (int j = 0; j < 8; j++) begin
         div_valid[j] <= 1'b0;
         div_in[j]    <= 4'd0;
       end
     end else begin
-      div_valid[1] <= sum2_valid && sum2_in != 4'd0;
-      div_in[1]    <= sum2_in;
-      for (int j = 2; j <= 8; j++) begin
+      div_valid[0] <= sum2_valid && sum2_in != 4'd0;
+      div_in[0]    <= sum2_in;
+      for (int j = 1; j < 8; j++) begin
         div_valid[j] <= div_valid[j - 1];
         div_in[j]    <= div_in[j - 1];
       end
@@ -597,35 +597,35 @@ module favg_register (
   end
 
   always_ff @(posedge gclk) begin
-    div_sat[1]  <= sum2_value[31:16] >= frames_q;
-    div_rem[1]  <= stage_rem[0];
-    div_quot[1] <= stage_quot[0];
-    for (int j = 2; j <= 8; j++) begin
-      div_sat[j]  <= div_sat[j - 1];
-      div_rem[j]  <= stage_rem[j - 1];
-      div_quot[j] <= stage_quot[j - 1];
+    div_sat[0] <= sum2_value[31:16] >= frames_q;
+    for (int j = 1; j < 8; j++) begin
+      div_sat[j] <= div_sat[j - 1];
+    end
+    for (int j = 0; j < 8; j++) begin
+      div_rem[j]  <= stage_rem[j];
+      div_quot[j] <= stage_quot[j];
     end
   end
 
-  assign reference = div_sat[8] ? 8'd255 : div_quot[8];
+  assign reference = div_sat[7] ? 8'd255 : div_quot[7];
 
   // refresh words, one gather register per strip
 
-  logic [11:0] gather_count [4];
-  logic [23:0] gather_bytes [4];
-  logic [3:0]  ready_valid;
-  logic [31:0] ready_data   [4];
-  logic [9:0]  ready_tag    [4];
-  logic [3:0]  byte_in;
-  logic [3:0]  word_done;
-  logic [1:0]  drain_pointer;
-  logic [1:0]  drain_strip;
-  logic        drain_any;
-  logic        drain;
+  logic [3:0][11:0] gather_count;
+  logic [3:0][23:0] gather_bytes;
+  logic [3:0]       ready_valid;
+  logic [3:0][31:0] ready_data;
+  logic [3:0][9:0]  ready_tag;
+  logic [3:0]       byte_in;
+  logic [3:0]       word_done;
+  logic [1:0]       drain_pointer;
+  logic [1:0]       drain_strip;
+  logic             drain_any;
+  logic             drain;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      byte_in[k]   = div_valid[8] && div_in[8][k];
+      byte_in[k]   = div_valid[7] && div_in[7][k];
       word_done[k] = byte_in[k] && gather_count[k][1:0] == 2'd3;
     end
   end
@@ -688,14 +688,14 @@ module favg_register (
   end
 
   // refresh queue and output register
-  logic [43:0] refresh_mem [4];
-  logic [1:0]  refresh_read;
-  logic [1:0]  refresh_write;
-  logic [2:0]  refresh_fill;
-  logic        refresh_pop;
-  logic        refresh_accept;
-  logic [43:0] drain_entry;
-  logic [9:0]  drain_tag;
+  logic [3:0][43:0] refresh_mem;
+  logic [1:0]       refresh_read;
+  logic [1:0]       refresh_write;
+  logic [2:0]       refresh_fill;
+  logic             refresh_pop;
+  logic             refresh_accept;
+  logic [43:0]      drain_entry;
+  logic [9:0]       drain_tag;
 
   assign refresh_accept = rf_valid && rf_ready;
   assign refresh_pop    = (!rf_valid || rf_ready) && refresh_fill != 3'd0;
@@ -747,7 +747,7 @@ module favg_register (
 
   always_comb begin
     any_div = 1'b0;
-    for (int j = 1; j <= 8; j++) begin
+    for (int j = 0; j < 8; j++) begin
       any_div = any_div || div_valid[j];
     end
   end

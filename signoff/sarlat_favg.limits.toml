@@ -84,6 +84,12 @@ load_ff = 20
 figure = "die_area_um2"
 max = 7000000
 
+# Outline at the 56% starting utilization, set at RTL freeze: 959,074 um2 of
+# scan-inserted cells at first placement give 2,877 x 2,213 um at 1.3 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 6367000
+
 # Frame shift ready after the last pixel
 [[goal]]
 figure = "bench_shift_latency_cycles"

@@ -115,8 +115,3 @@ reason = "The state register takes only its five named codes from reset on, so t
 module = "favg_ctrl"
 text = ["decide_first & ref_loaded"]
 reason = "START clears ref_loaded and sets decide_first, and the first decision after START clears decide_first in the cycle in which it can set ref_loaded, so both are never high together. This is skip reason 4, reserved in Sarlat-FAVG interface, section Registers."
-
-# Registers of unpacked arrays, which the register pairing misnames
-[[retimed]]
-registers = ["u_register.*"]
-reason = "The registration unit keeps unpacked arrays (div_valid [1:8], gather_count, gather_bytes, ready_data, ready_tag and refresh_mem of four words). Synthesis names their flops by the declared index and then the bit, and the register pairing of the RTL check does not follow that naming: it pairs the netlist's div_valid[1] with the RTL's second element, and finds no partner for the two-dimensional names. The routed netlist is proved equal to the RTL by the equivalence checker (make equiv), with registers matched by behaviour."
