@@ -69,7 +69,7 @@ endef
 .PHONY: prove-mutant101 test-prove-mutant101
 
 prove-mutant101:
-	$(call MUTANT_PROOF,tests/mutants/mutant101.patch,$(MUTANT_OUT),tools/mutant101.lec)
+	$(call MUTANT_PROOF,tests/cases/mutants/mutant101.patch,$(MUTANT_OUT),tools/mutant101.lec)
 	@status=$$(cat $(MUTANT_OUT)/claim/status); seconds=$$(cat $(MUTANT_OUT)/claim/seconds); \
 	case $$status in \
 	0) echo "prove-mutant101: PASS, the mutant is equal to the original from reset ($$seconds s)";; \
@@ -80,7 +80,7 @@ prove-mutant101:
 
 # The same proof of a mutant that restarts the write pointer at 1 must end in a difference
 test-prove-mutant101:
-	$(call MUTANT_PROOF,tests/mutants/observable101.patch,$(MUTANT_CONTROL_OUT),tools/mutant101.lec)
+	$(call MUTANT_PROOF,tests/cases/mutants/observable101.patch,$(MUTANT_CONTROL_OUT),tools/mutant101.lec)
 	@status=$$(cat $(MUTANT_CONTROL_OUT)/claim/status); seconds=$$(cat $(MUTANT_CONTROL_OUT)/claim/seconds); \
 	if [ $$status -eq 1 ]; then echo "test-prove-mutant101: PASS, the observable mutant is caught ($$seconds s)"; \
 	else echo "test-prove-mutant101: FAIL, the observable mutant is not caught (exit $$status, $$seconds s)"; exit 1; fi
