@@ -18,6 +18,7 @@ SDC_FUNC := constraints/$(TOP)_func.sdc
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/mutant.mk
 -include tools/pnr.mk
 -include flow.mk
 include views.mk
@@ -116,7 +117,7 @@ xprop:
 test-xprop:
 	@rm -rf build/tests/xprop_fault && mkdir -p build/tests/xprop_fault
 	@cp -r rtl tb tests design.json build/tests/xprop_fault/
-	cd build/tests/xprop_fault && patch -s -p1 < tests/xprop/unreset_valid.patch
+	cd build/tests/xprop_fault && patch -s -p1 < tests/cases/xprop/unreset_valid.patch
 	cd build/tests/xprop_fault && { $(SIM4) $(SRAM_MODEL) $(DESIGN_RTL) $(XPROP_TB) --top sarlat_favg_xprop_tb > xprop.log 2>&1; true; }
 	@grep '^xprop' build/tests/xprop_fault/xprop.log; \
 		if grep -q '^xprop: FAIL' build/tests/xprop_fault/xprop.log; then echo "test-xprop: the planted fault is caught"; \
@@ -153,7 +154,7 @@ ci: ci-function ci-layout
 	@echo "ci: every check passed"
 
 ci-function:
-	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function
+	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
 
 # The flow at full size through detailed routing and the ECO, the checks of
 # the routed database, and the proof that its netlist equals the RTL

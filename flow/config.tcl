@@ -9,6 +9,11 @@ set utilization_target 0.56
 set utilization_tolerance 0.02
 set aspect_ratio 1.3
 set die_area_limit 7.0e6
+set die_area_goal 6.367e6
+
+# growth of the cell area in timing-driven global placement, from repair
+# buffers: 941,897 to 959,848 um2 on r38
+set placement_growth 0.019
 
 # global routing cell: 15 met2 pitches of 0.46 um
 set gcell 6.9
@@ -27,79 +32,176 @@ set core_margin_y 8.16
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
 set macro_halo 10.0
 
-# Each turned macro is 99 gcells tall (683.1 um), so with gaps in whole
-# gcells all rows of a wall keep the offset of the core origin. The west wall
-# is turned R90 and the east wall R270, so that port 0 faces the center. The
-# address, select and clock pins of each port sit on the short ends, and the
-# ends of the top and bottom rows face the die edge, where only the core
-# margin is left for wiring. So the west bottom row is mirrored (MYR90) and
-# the east top row too (MXR90): port 0 keeps its side, and its end pins turn
-# to a gap. The strip buffers are not turned; they stand above the corridor,
-# one over the other, with port 0 of each facing the other.
+# The macros stand in two tiers, turned 90 degrees so that their long sides
+# and ports face channels and their short ends face the die edge or the
+# logic: the south tier on the corridor band along the south edge, the north
+# tier flush with the north edge, where the AXI pins come in between the
+# registration macros. Three more lie unturned in a row across the middle
+# band between the tiers.
 #
-# The even reference macros share the west wall's read bus, the odd ones the
-# east wall's, and each bus is registered in its wall channel. Three of them
-# fill the outer column, whose port 0 faces the channel. The fourth stands
-# in the inner middle row: its read data must pass round the macro to reach
-# the channel, and there both ends open onto a gap, where the bottom row
-# would send it along the die edge.
-#   instance  column       row          orientation
-set macro_slots {
-  u_ref0   west_outer   top          R90
-  u_ref2   west_outer   middle       R90
-  u_ref4   west_outer   bottom       MYR90
-  u_src0   west_inner   top          R90
-  u_ref6   west_inner   middle       R90
-  u_src1   west_inner   bottom       MYR90
-  u_acc0   east_inner   top          MXR90
-  u_ref7   east_inner   middle       R270
-  u_acc1   east_inner   bottom       R270
-  u_ref1   east_outer   top          MXR90
-  u_ref5   east_outer   middle       R270
-  u_ref3   east_outer   bottom       R270
-  u_strip0 strip        strip_upper  R0
-  u_strip1 strip        strip_lower  MX
+# A row is listed from west to east: a macro and the side that its port 0
+# faces; a channel, named by what it carries; or a gap where two unused port-1
+# sides stand back to back, two halos wide. The spare width of a row goes to
+# its channels in proportion to their least width, except a spacer between
+# macros in the middle row, which keeps its least width.
+#
+# Each macro's address, select and clock pins of port 0 sit on the short end
+# next to its port-0 side. In the tiers that end faces the middle band; in
+# the middle row the end is given.
+set floorplan_candidates {
+  edge_strips {
+    corridor south
+    edge_gap 0
+    south {
+      u_ref0 east  channel ref  u_ref2 west  gap
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      u_strip0 south_east  channel space  u_strip1 south_east  channel logic  u_ref7 south_west
+    }
+  }
+  center_strips {
+    corridor south
+    edge_gap 0
+    south {
+      u_ref0 east  channel ref  u_ref2 west  gap
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      channel logic  u_strip0 south_west  channel space  u_strip1 south_east  channel logic  u_ref7 south_west
+    }
+  }
+  middle_corridor {
+    corridor middle
+    edge_gap 13.8
+    south {
+      u_ref0 east  channel ref  u_ref2 west  channel pins
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      channel logic  u_strip0 south_west  channel space  u_strip1 south_east  channel logic  u_ref7 south_west
+    }
+  }
+  center_gap {
+    corridor south
+    edge_gap 13.8
+    south {
+      u_ref0 east  channel ref  u_ref2 west  gap
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      channel logic  u_strip0 south_west  channel space  u_strip1 south_east  channel logic  u_ref7 south_west
+    }
+  }
+  spread_up {
+    corridor middle
+    edge_gap 13.8
+    south {
+      u_ref0 east  channel ref  u_ref2 west  channel pins
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      channel logic  u_strip0 north_east  channel logic  u_strip1 north_east  channel logic  u_ref7 south_west
+    }
+  }
+  spread_down {
+    corridor middle
+    edge_gap 13.8
+    south {
+      u_ref0 east  channel ref  u_ref2 west  channel pins
+      u_ref4 east  channel ref  u_ref6 west  gap
+      u_ref1 east  channel ref  u_ref3 west
+    }
+    north {
+      channel port0  u_src0 west  channel port1  u_src1 east  channel axi
+      u_acc0 east  channel port0  u_acc1 west  channel mixed  u_ref5 west
+    }
+    middle {
+      channel logic  u_strip0 south_east  channel logic  u_strip1 south_east  channel logic  u_ref7 south_west
+    }
+  }
 }
+set floorplan_candidate center_gap
+if {[info exists ::env(FLOORPLAN_CANDIDATE)] && $::env(FLOORPLAN_CANDIDATE) ne ""} {
+  set floorplan_candidate $::env(FLOORPLAN_CANDIDATE)
+}
+set candidate [dict get $floorplan_candidates $floorplan_candidate]
+set corridor_row [dict get $candidate corridor]
+set edge_gap [dict get $candidate edge_gap]
+set macro_rows [dict filter $candidate key south north middle]
 
-# nets at a macro side: port 0 has 32 din, 32 dout, 9 addr, 4 wmask, csb,
-# web and clk; port 1 has 32 dout, 9 addr, csb and clk
-set port0_nets 80
-set port1_nets 43
-set west_pins 150
+# Dual-port macros, whose port 1 must face a channel too
+set dual_port_macros {u_src0 u_src1 u_acc0 u_acc1}
 
-# Nets that cross a wall pass its inner column through the two gaps: the
-# west pins, the port-0 sides of the three outer macros and the port-1 sides
-# of the two registration macros, 476 nets (468 counted at placement; 455
-# and 458 in the east wall). A budget of 70% of met3 and half of met1
-# gives 2.5 nets/um, but global routing overflowed at 214 um of gap and
-# came close to clean at 290 um, about 1.6 nets/um, so the walls would need
-# 300 um of gap. That makes a 7.27 mm2 die, over the allotment, so the gaps
-# take the 248 um that fit: the corridor, which also carries the pins, 22
-# gcells, and the upper gap 14.
-set corridor_gap [expr {22 * $gcell}]
-set upper_gap [expr {14 * $gcell}]
+# nets at a macro side once its wrapper registers stand beside it: port 0
+# has 32 write data, 9 address, 4 write mask, select and write enable in,
+# and 32 read data out; port 1 has 9 address and select in and 32 read data
+# out. Two reference macros of one wall share their 32 write data.
+set port0_nets 79
+set port1_nets 42
+set shared_write_data 32
+set axi_pins 282
+set south_pins 141
 
 # vertical channel capacity: 70% of met4 (0.92 um pitch) and half of met2 (0.46)
 set channel_nets_per_um [expr {0.7 / 0.92 + 0.5 / 0.46}]
 
-# channel between a wall's columns: at the mouth of the upper gap it carries
-# port 0 of the outer top macro and port 1 of the inner top macro, and half
-# of the same from the middle row, 185 nets or 100 um, 15 gcells
-set wall_channel [gcells_up [expr {max(60.0, 1.5 * ($port0_nets + $port1_nets) / $channel_nets_per_um)}]]
+# least channel widths from the nets that leave them, and at least 60 um
+# between macros
+proc channel_width {nets} {
+  return [expr {max(60.0, $nets / $::channel_nets_per_um)}]
+}
+set channel_least [dict create \
+  ref [channel_width [expr {2 * $port0_nets - $shared_write_data}]] \
+  port0 [channel_width [expr {2 * $port0_nets}]] \
+  port1 [channel_width [expr {2 * $port1_nets}]] \
+  mixed [channel_width [expr {$port0_nets + $port1_nets}]] \
+  axi [channel_width [expr {$port0_nets + $port1_nets + $axi_pins}]] \
+  pins [expr {max([channel_width $south_pins], $south_pins * 0.46 + 2 * $macro_halo)}] \
+  space 60.0 \
+  logic 60.0]
 
-# channel between the stacked strip buffers: both port-0 sides, with the read
-# data of each leaving to both sides, 224 nets at 2.5 nets/um (70% of met3
-# and half of met1), 90 um, 13 gcells
-set strip_channel [gcells_up [expr {max(60.0, (2 * $port0_nets + 2 * 32) / 2.5)}]]
+# corridor band along the south edge, under the south tier: the 150 west
+# pins on met3 take 102 um, and the band keeps at least 120 um clear of the
+# halo, 20 gcells in all
+set corridor_band [expr {20 * $gcell}]
 
-# soft blockage beside the inner columns at each gap, where the wiring that
-# crosses a wall fans out into the center
+# least height of the slots between the middle row and each tier
+set middle_slot 60.0
+
+# soft blockage at the mouth of each tier channel, where its wiring fans out
+# into the middle band
 set mouth_width 40.0
 
 # Pins
 
-# West and east pins stand in the corridor, north and south pins over the
-# center between the walls.
+# West and east pins stand in the corridor band, north pins in the AXI
+# channel of the north tier, south pins along the middle of the south edge.
 set pin_edges {
   west  {adc_* aux_in_* clk rst_n}
   east  {aux_out_*}
@@ -108,10 +210,11 @@ set pin_edges {
 }
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set south_pin_span 0.6
 
 # Pass-through stages
 
-# regions on the corridor at one and two thirds of the width, sized for 30%
+# regions in the corridor band at one and two thirds of the width, sized for 30%
 # density, which leaves room for the pin nets that fan out beside them
 set stage_regions {
   u_aux?stage1_* 0.333
@@ -159,6 +262,9 @@ set sync_first_stage {*sync?stage1*}
 # with the least.
 set place_density 0.7
 set place_seed 2
+# Routability-driven placement inflates cells where global routing would
+# overflow; the logic stands in slots and channels between the macro rows
+set place_routability 1
 # Cells that get a site of room on each side at every legalization: a tie
 # cell, and and2_0, whose poly breaks the kit's rule npc.2 beside o21ai_0
 # (29 markers at sign-off's DRC of r32)

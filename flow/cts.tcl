@@ -20,9 +20,9 @@ proc region_group_at {x y} {
 # Buffer every port that switches
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Buffer each SRAM output that faces a wall channel right outside the macro
-# halo, inside the channel's fence. The macro output may drive 27.56 fF,
-# and without a buffer there the read data wires run up to 300 fF.
+# Buffer each SRAM output right outside the macro halo, inside a fence if
+# one stands there. The macro output may drive 27.56 fF, and without a
+# buffer there the read data wires ran up to 300 fF.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {round(($macro_halo + 2.0) * $dbu)}]
@@ -48,14 +48,13 @@ foreach inst [$block getInsts] {
       top {set y [expr {[$box yMax] + $step}]}
     }
     set group [region_group_at $x $y]
-    if {$group eq ""} {
-      continue
-    }
     set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
     set buffer [insert_buffer -buffer_cell $macro_output_buffer \
       -net [get_nets -of_objects [get_pins $pin_name]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_out]
-    $group addInst [$block findInst [get_full_name $buffer]]
+    if {$group ne ""} {
+      $group addInst [$block findInst [get_full_name $buffer]]
+    }
     incr buffered
   }
 }

@@ -37,113 +37,88 @@ set macro_lef [[ord::get_db] findMaster $macro_master]
 set macro_short [expr {[$macro_lef getHeight] / double($dbu)}]
 set macro_long [expr {[$macro_lef getWidth] / double($dbu)}]
 
-# Lay out the walls for a core height
-proc wall_layout {core_height} {
-  global core_margin_x core_margin_y aspect_ratio site_width macro_short macro_long
-  global macro_halo corridor_gap wall_channel strip_channel macro_slots gcell mouth_width
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
-  set core_width [expr {floor(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
-  set x0 $core_margin_x
-  set y0 $core_margin_y
-  set x1 [expr {$x0 + $core_width}]
-  set y1 [expr {$y0 + $core_height}]
-  set center [expr {($x0 + $x1) / 2.0}]
+# Orientation of a macro from the side that its port 0 faces and the end
+# that holds its port-0 address and clock pins
+proc orientation {port0 pin_end} {
+  return [dict get {
+    east,bottom R90 east,top MYR90 west,top R270 west,bottom MXR90
+    south,west R0 south,east MY north,west MX north,east R180
+  } $port0,$pin_end]
+}
 
-  # The top row sits up to a gcell below the core edge, inside its halo, so
-  # that its top edge lies 0.8 to 1.5 um above a gcell line like the others.
-  set offset [expr {fmod($y1, $gcell)}]
-  if {$offset > 1.5} {
-    set top_edge [expr {$y1 - ($offset - 1.45)}]
-  } elseif {$offset < 0.8} {
-    set top_edge [expr {$y1 - $offset - $gcell + 1.45}]
-  } else {
-    set top_edge $y1
+# Lay out a row of macros, channels and gaps between x0 and x1
+proc row_layout {items x0 x1 width_of} {
+  global channel_least macro_halo
+  set fixed 0.0
+  set least 0.0
+  set weights 0.0
+  foreach {item side} [row_items $items] {
+    switch $item {
+      channel {
+        set least [expr {$least + [dict get $channel_least $side]}]
+        set weights [expr {$weights + [channel_weight $side]}]
+      }
+      gap { set fixed [expr {$fixed + 2 * $macro_halo}] }
+      default { set fixed [expr {$fixed + [$width_of $side]}] }
+    }
   }
-  set rows [dict create \
-    bottom $y0 \
-    middle [expr {$y0 + $macro_long + $corridor_gap}] \
-    top [expr {round(($top_edge - $macro_long) * 200) / 200.0}]]
+  set spare [expr {$x1 - $x0 - $fixed - $least}]
+  set x $x0
+  set placed {}
+  foreach {item side} [row_items $items] {
+    switch $item {
+      channel {
+        set width [expr {[dict get $channel_least $side] + $spare * [channel_weight $side] / $weights}]
+        lappend placed [list channel $side $x [expr {$x + $width}]]
+      }
+      gap {
+        set width [expr {2 * $macro_halo}]
+      }
+      default {
+        set width [$width_of $side]
+        lappend placed [list $item $side $x [expr {$x + $width}]]
+      }
+    }
+    set x [expr {$x + $width}]
+  }
+  return [list $spare $placed]
+}
 
-  # The center-facing edges of the inner columns and both sides of the strip
-  # buffers, 99 gcells long, lie on gcell lines, so that the gcells beside
-  # them keep all their tracks.
-  set columns [dict create \
-    west_outer $x0 \
-    west_inner [expr {ceil(($x0 + 2 * $macro_short + $wall_channel) / $gcell) * $gcell - $macro_short}] \
-    east_inner [expr {floor(($x1 - 2 * $macro_short - $wall_channel) / $gcell) * $gcell}] \
-    east_outer [expr {$x1 - $macro_short}] \
-    strip [expr {floor(($center - $macro_long / 2.0) / $gcell) * $gcell}]]
+# Share of the spare width that a channel takes: in proportion to its least
+# width, except a spacer between macros
+proc channel_weight {kind} {
+  if {$kind eq "space"} {
+    return 0.0
+  }
+  return [dict get $::channel_least $kind]
+}
 
-  # strip buffers unturned in the center, stacked clear of the corridor with
-  # their port-0 sides facing each other across the strip channel
-  set corridor_top [expr {$y0 + $macro_long + $corridor_gap}]
-  set lower [aligned_above [expr {$corridor_top + $macro_halo}] $macro_short]
-  dict set rows strip_lower $lower
-  dict set rows strip_upper [aligned_above [expr {$lower + $macro_short + $strip_channel}] $macro_short]
-  set layout [dict create core [list $x0 $y0 $x1 $y1] \
-    die [list 0 0 [expr {$x1 + $core_margin_x}] [expr {$y1 + $core_margin_y}]]]
-
-  # macros and their halos
-  set macros {}
-  set keepouts {}
-  foreach {name column row orientation} $macro_slots {
-    set x [expr {round([dict get $columns $column] * 200) / 200.0}]
-    set y [expr {round([dict get $rows $row] * 200) / 200.0}]
-    if {$orientation in {R90 R270 MXR90 MYR90}} {
-      set box [list $x $y [expr {$x + $macro_short}] [expr {$y + $macro_long}]]
+# Pairs of item and side: a channel's side is its kind, a gap has none
+proc row_items {items} {
+  set pairs {}
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    set item [lindex $items $i]
+    if {$item eq "gap"} {
+      lappend pairs gap {}
     } else {
-      set box [list $x $y [expr {$x + $macro_long}] [expr {$y + $macro_short}]]
-    }
-    dict set macros $name [list $box $orientation]
-    lappend keepouts [clip_box [grow_box $box $macro_halo] [list $x0 $y0 $x1 $y1]]
-  }
-
-  # routing-only gaps across every wall column
-  set gaps {}
-  foreach column {west_outer west_inner east_inner east_outer} {
-    set x [dict get $columns $column]
-    foreach {lower upper} {bottom middle middle top} {
-      set bottom [expr {[dict get $rows $lower] + $macro_long}]
-      set top [dict get $rows $upper]
-      lappend gaps [list $x $bottom [expr {$x + $macro_short}] $top]
+      incr i
+      lappend pairs $item [lindex $items $i]
     }
   }
+  return $pairs
+}
 
-  # wall channels, kept for the wrapper registers
-  set channels {}
-  foreach {left right} [list \
-      [expr {[dict get $columns west_outer] + $macro_short}] [dict get $columns west_inner] \
-      [expr {[dict get $columns east_inner] + $macro_short}] [dict get $columns east_outer]] {
-    lappend channels [list [expr {$left + $macro_halo}] $y0 [expr {$right - $macro_halo}] $y1]
-  }
-  dict set layout channels $channels
+proc turned_width {side} {
+  return $::macro_short
+}
 
-  # mouths of the gaps on the center side of each wall
-  set mouths {}
-  set west_edge [expr {[dict get $columns west_inner] + $macro_short + $macro_halo}]
-  set east_edge [expr {[dict get $columns east_inner] - $macro_halo}]
-  foreach {lower upper} {bottom middle middle top} {
-    set bottom [expr {[dict get $rows $lower] + $macro_long}]
-    set top [dict get $rows $upper]
-    lappend mouths [list $west_edge $bottom [expr {$west_edge + $mouth_width}] $top]
-    lappend mouths [list [expr {$east_edge - $mouth_width}] $bottom $east_edge $top]
-  }
+proc unturned_width {side} {
+  return $::macro_long
+}
 
-  # mouths of the strip channel at both ends
-  set strip_left [dict get $columns strip]
-  set strip_right [expr {$strip_left + $macro_long}]
-  set strip_bottom [expr {[dict get $rows strip_lower] + $macro_short}]
-  set strip_top [dict get $rows strip_upper]
-  lappend mouths [list [expr {$strip_left - $mouth_width}] $strip_bottom $strip_left $strip_top]
-  lappend mouths [list $strip_right $strip_bottom [expr {$strip_right + $mouth_width}] $strip_top]
-  dict set layout mouths $mouths
-  dict set layout macros $macros
-  dict set layout halos $keepouts
-  dict set layout gaps $gaps
-  set corridor_bottom [expr {$y0 + $macro_long}]
-  dict set layout corridor [list $corridor_bottom [expr {$corridor_bottom + $corridor_gap}]]
-  dict set layout upper_gap [expr {[dict get $rows top] - [dict get $rows middle] - $macro_long}]
-  return $layout
+# Snap to the placement site grid
+proc on_site {x} {
+  return [expr {round($x / $::site_width) * $::site_width}]
 }
 
 # Lowest position at or above a height whose top edge, a side higher, lies
@@ -156,6 +131,118 @@ proc aligned_above {y side} {
     set y [expr {$y + $::gcell - $offset + 1.0}]
   }
   return [expr {ceil($y * 200 - 1e-6) / 200.0}]
+}
+
+# Lay out the floorplan for a core height
+proc floorplan_layout {core_height} {
+  global core_margin_x core_margin_y aspect_ratio site_width macro_short macro_long
+  global macro_halo corridor_band macro_rows gcell mouth_width middle_slot corridor_row edge_gap
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+  set core_width [expr {floor(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
+  set x0 $core_margin_x
+  set y0 $core_margin_y
+  set x1 [expr {$x0 + $core_width}]
+  set y1 [expr {$y0 + $core_height}]
+  set layout [dict create core [list $x0 $y0 $x1 $y1] \
+    die [list 0 0 [expr {$x1 + $core_margin_x}] [expr {$y1 + $core_margin_y}]] feasible 1]
+
+  # Heights in whole gcells from the core origin keep its offset, so that
+  # every turned macro's top edge lies 1.26 um above a gcell line; the north
+  # tier's top edge lies 0.8 to 1.5 um above a gcell line below the core edge
+  # less its routing gap
+  if {$corridor_row eq "south"} {
+    set south_bottom [expr {$y0 + $corridor_band}]
+  } else {
+    set south_bottom [expr {$y0 + $edge_gap}]
+  }
+  set top [expr {$y1 - $edge_gap}]
+  set offset [expr {fmod($top, $gcell)}]
+  if {$offset > 1.5} {
+    set top_edge [expr {$top - ($offset - 1.45)}]
+  } elseif {$offset < 0.8} {
+    set top_edge [expr {$top - $offset - $gcell + 1.45}]
+  } else {
+    set top_edge $top
+  }
+  set north_bottom [expr {round(($top_edge - $macro_long) * 200) / 200.0}]
+  set south_top [expr {$south_bottom + $macro_long}]
+  set band_bottom [expr {$south_top + $macro_halo}]
+  set band_top [expr {$north_bottom - $macro_halo}]
+  if {$corridor_row eq "south"} {
+    set middle_bottom [aligned_above [expr {($band_bottom + $band_top - $macro_short) / 2.0}] $macro_short]
+    dict set layout corridor [list $y0 [expr {$south_bottom - $macro_halo}]]
+  } else {
+    set middle_bottom [aligned_above [expr {$south_top + $corridor_band}] $macro_short]
+    dict set layout corridor [list $band_bottom [expr {$middle_bottom - $macro_halo}]]
+  }
+  if {$middle_bottom - $band_bottom < $macro_halo + $middle_slot ||
+      $band_top - $middle_bottom - $macro_short < $macro_halo + $middle_slot} {
+    dict set layout feasible 0
+  }
+  dict set layout band [list $band_bottom $band_top]
+
+  # routing gaps between the tiers and the die edge, where the macros' pins
+  # on their outer ends are wired
+  set gaps {}
+  if {$edge_gap > 0} {
+    if {$corridor_row ne "south"} {
+      lappend gaps [list $x0 $y0 $x1 $south_bottom]
+    }
+    lappend gaps [list $x0 [expr {$north_bottom + $macro_long}] $x1 $y1]
+  }
+  dict set layout gaps $gaps
+
+  set macros {}
+  set channels {}
+  foreach {row bottom top} [list \
+      south $south_bottom $south_top \
+      north $north_bottom [expr {$north_bottom + $macro_long}] \
+      middle $middle_bottom [expr {$middle_bottom + $macro_short}]] {
+    set width_of [expr {$row eq "middle" ? "unturned_width" : "turned_width"}]
+    lassign [row_layout [dict get $macro_rows $row] $x0 $x1 $width_of] spare placed
+    if {$spare < -1e-6} {
+      dict set layout feasible 0
+    }
+    dict set layout spare $row $spare
+    foreach entry $placed {
+      lassign $entry name side left right
+      if {$name eq "channel"} {
+        lappend channels [list $row $side [on_site $left] $bottom [on_site $right] $top]
+        continue
+      }
+      if {$row eq "middle"} {
+        lassign [split $side _] port0 pin_end
+      } else {
+        set port0 $side
+        set pin_end [expr {$row eq "south" ? "top" : "bottom"}]
+      }
+      set left [on_site $left]
+      set right [expr {$left + [$width_of $side]}]
+      dict set macros $name [list [list $left $bottom $right $top] [orientation $port0 $pin_end] $row $port0]
+    }
+  }
+
+  # halos, clipped to the core
+  set keepouts {}
+  dict for {name macro} $macros {
+    lappend keepouts [clip_box [grow_box [lindex $macro 0] $macro_halo] [list $x0 $y0 $x1 $y1]]
+  }
+
+  # soft blockages at the tier channels' mouths on the middle band
+  set mouths {}
+  foreach channel $channels {
+    lassign $channel row kind left bottom right top
+    if {$row eq "south"} {
+      lappend mouths [list $left $top $right [expr {$top + $mouth_width}]]
+    } elseif {$row eq "north"} {
+      lappend mouths [list $left [expr {$bottom - $mouth_width}] $right $bottom]
+    }
+  }
+  dict set layout macros $macros
+  dict set layout channels $channels
+  dict set layout halos $keepouts
+  dict set layout mouths $mouths
+  return $layout
 }
 
 proc grow_box {box margin} {
@@ -201,19 +288,25 @@ proc union_area {boxes} {
 
 proc placeable_area {layout} {
   lassign [dict get $layout core] x0 y0 x1 y1
-  set blocked [union_area [concat [dict get $layout halos] [dict get $layout gaps]]]
-  return [expr {($x1 - $x0) * ($y1 - $y0) - $blocked}]
+  set boxes [concat [dict get $layout halos] [dict get $layout gaps]]
+  dict for {name macro} [dict get $layout macros] {
+    lappend boxes [lindex $macro 0]
+  }
+  return [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $boxes]}]
 }
 
-# Grow the core in whole rows until the upper gap keeps its budget and the
-# target utilization holds; the height goes to the upper gap, so the
-# corridor keeps its size.
-set rows [expr {int(ceil((3 * $macro_long + $corridor_gap + $upper_gap) / $row_height))}]
+# Add the buffers that timing-driven global placement inserts, so that the
+# utilization holds at first placement
+set placed_area [expr {$cell_area * (1.0 + $placement_growth)}]
+puts [format "floorplan: %.0f um2 of cells expected at first placement" $placed_area]
+
+# Take the smallest core, in whole rows, whose utilization at first
+# placement is at most the target and whose rows and channels fit
+set rows [expr {int(floor((2 * $macro_long + $macro_short + $corridor_band) / $row_height))}]
 while 1 {
   set core_height [expr {$rows * $row_height}]
-  set layout [wall_layout $core_height]
-  set gap [expr {[dict get $layout upper_gap]}]
-  if {$gap >= $upper_gap - 1e-6 && $cell_area / [placeable_area $layout] <= $utilization_target} {
+  set layout [floorplan_layout $core_height]
+  if {[dict get $layout feasible] && $placed_area / [placeable_area $layout] <= $utilization_target} {
     break
   }
   incr rows
@@ -221,13 +314,18 @@ while 1 {
 lassign [dict get $layout die] - - die_width die_height
 set die_area [expr {$die_width * $die_height}]
 set placeable [placeable_area $layout]
-puts [format "floorplan: die %.2f x %.2f um, %.3f mm2; placeable %.0f um2; utilization %.1f%%" \
-  $die_width $die_height [expr {$die_area / 1e6}] $placeable [expr {100.0 * $cell_area / $placeable}]]
-puts [format "floorplan: corridor %.1f um, upper gap %.1f um, wall channel %.1f um, strip channel %.1f um" \
-  $corridor_gap [dict get $layout upper_gap] $wall_channel $strip_channel]
+puts [format "floorplan: candidate %s, die %.2f x %.2f um, %.3f mm2; placeable %.0f um2; utilization %.1f%%" \
+  $floorplan_candidate $die_width $die_height [expr {$die_area / 1e6}] $placeable [expr {100.0 * $placed_area / $placeable}]]
+lassign [dict get $layout band] band_bottom band_top
+puts [format "floorplan: corridor %.1f um, middle band %.1f um, spare width south %.1f, north %.1f, middle %.1f um" \
+  [expr {[lindex [dict get $layout corridor] 1] - [lindex [dict get $layout corridor] 0]}] [expr {$band_top - $band_bottom}] [dict get $layout spare south] [dict get $layout spare north] \
+  [dict get $layout spare middle]]
+foreach channel [dict get $layout channels] {
+  lassign $channel row kind left bottom right top
+  puts [format "floorplan: %-6s channel %-6s %.1f um wide at x %.1f" $row $kind [expr {$right - $left}] $left]
+}
 if {$die_area > $die_area_limit} {
-  puts [format "floorplan: die area %.0f um2 exceeds the allotment of %.0f um2 at %.0f%% utilization" \
-    $die_area $die_area_limit [expr {100 * $utilization_target}]]
+  puts [format "floorplan: die area %.0f um2 exceeds the allotment of %.0f um2" $die_area $die_area_limit]
 }
 
 # Create die, core and rows
@@ -261,39 +359,25 @@ if {[llength $macro_insts] != [dict size [dict get $layout macros]]} {
   error "floorplan: [llength $macro_insts] macros in the netlist, [dict size [dict get $layout macros]] slots"
 }
 
-# Block halos and wall gaps
+# Block the halos and the routing gaps at the die edge
 foreach box [concat [dict get $layout halos] [dict get $layout gaps]] {
   create_blockage -region $box
 }
 
-# Keep the global placer out of the mouths of the wall gaps and of the strip
-# channel, where the wiring that crosses a wall or the center fans out
+# Keep the global placer out of the mouths of the tier channels, where the
+# wiring of the macros fans out into the middle band
 foreach box [dict get $layout mouths] {
   create_blockage -region $box -soft
 }
 
-# Remove rows under macros and the routing-only gaps, then insert taps
+# Remove rows under macros, halos and routing gaps, then insert taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach gap [dict get $layout gaps] {
   lassign [lmap value $gap {expr {round($value * $dbu)}}] gx0 gy0 gx1 gy1
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMax] <= $gx0 || [$box xMin] >= $gx1 || [$box yMax] <= $gy0 || [$box yMin] >= $gy1} {
-      continue
-    }
-    set site [$row getSite]
-    set step [$row getSpacing]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set left_sites [expr {($gx0 - [$box xMin]) / $step}]
-    set right_start [expr {[$box xMin] + int(ceil(($gx1 - [$box xMin]) / double($step))) * $step}]
-    set right_sites [expr {([$box xMax] - $right_start) / $step}]
-    odb::dbRow_destroy $row
-    if {$left_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $left_sites $step
-    }
-    if {$right_sites > 0} {
-      odb::dbRow_create $block ${name}_e $site $right_start [$box yMin] $orient HORIZONTAL $right_sites $step
+    if {[$box yMax] > $gy0 && [$box yMin] < $gy1} {
+      odb::dbRow_destroy $row
     }
   }
 }
@@ -302,13 +386,26 @@ tapcell -tapcell_master $tap_master -distance $tap_distance
 # Place pins by edge
 lassign [dict get $layout core] x0 y0 x1 y1
 lassign [dict get $layout corridor] corridor_bottom corridor_top
-set center_left [expr {[lindex [dict get [dict get $layout macros] u_src0] 0 2] + $macro_halo}]
-set center_right [expr {[lindex [dict get [dict get $layout macros] u_acc0] 0 0] - $macro_halo}]
+foreach channel [dict get $layout channels] {
+  lassign $channel row kind left bottom right top
+  if {$kind eq "axi"} {
+    set axi_left [expr {$left + $macro_halo}]
+    set axi_right [expr {$right - $macro_halo}]
+  }
+  if {$kind eq "pins"} {
+    set south_left $left
+    set south_right $right
+  }
+}
+if {![info exists south_left]} {
+  set south_left [expr {$x0 + (1.0 - $south_pin_span) / 2 * ($x1 - $x0)}]
+  set south_right [expr {$x1 - (1.0 - $south_pin_span) / 2 * ($x1 - $x0)}]
+}
 set edge_ranges [dict create \
   west [list left $corridor_bottom $corridor_top] \
   east [list right $corridor_bottom $corridor_top] \
-  north [list top $center_left $center_right] \
-  south [list bottom $center_left $center_right]]
+  north [list top $axi_left $axi_right] \
+  south [list bottom $south_left $south_right]]
 foreach {edge patterns} $pin_edges {
   lassign [dict get $edge_ranges $edge] side low high
   set ports {}
@@ -327,39 +424,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set_io_pin_constraint -group -order -pin_names [get_ports $scan_pins]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
 
-# Fence the wrapper registers that face each wall channel, of port 0 of the
-# outer macros and port 1 of the inner ones, and the wall's shared buses, and
-# keep other logic out: the channels carry every net that crosses a wall, and
-# logic there crowds the mouths of the gaps.
+# Fence the pass-through stages in the corridor band
 set cell_names [lmap cell [get_cells -hierarchical *] {get_full_name $cell}]
-foreach box [dict get $layout channels] wall {west east} {
-  set members [lsearch -all -inline -glob $cell_names "u_ref_wall_${wall}?*"]
-  foreach {name column row orientation} $macro_slots {
-    if {$column eq "${wall}_outer"} {
-      lappend members {*}[lsearch -all -inline -glob $cell_names "${name}?p*"]
-    } elseif {$column eq "${wall}_inner"} {
-      lappend members {*}[lsearch -all -inline -glob $cell_names "${name}?p1_*"]
-    }
-  }
-  set region_name ${wall}_channel
-  set region [odb::dbRegion_create $block $region_name]
-  $region setRegionType EXCLUSIVE
-  lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
-  odb::dbBox_create $region $bx0 $by0 $bx1 $by1
-  set group [odb::dbGroup_create $region $region_name]
-  set area 0.0
-  foreach name $members {
-    set inst [$block findInst $name]
-    $group addInst $inst
-    set area [expr {$area + [scan_area [$inst getMaster]]}]
-  }
-  puts [format "floorplan: region %s, %d wrapper and bus cells of %.0f um2 in %.2f x %.2f um" \
-    $region_name [llength $members] $area [expr {($bx1 - $bx0) / double($dbu)}] [expr {($by1 - $by0) / double($dbu)}]]
-}
-
-# Fence the pass-through stages on the corridor
-set region_bottom [expr {$corridor_bottom + $macro_halo}]
-set region_top [expr {$corridor_top - $macro_halo}]
+set region_bottom $corridor_bottom
+set region_top $corridor_top
 foreach {pattern fraction} $stage_regions {
   set members [lsearch -all -inline -glob $cell_names $pattern]
   if {[llength $members] == 0} {

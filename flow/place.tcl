@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] setup.tcl]
 if {$place_step eq "global"} {
 
   # Spread cells over the core, regions included
-  global_placement -density $place_density -timing_driven -random_seed $place_seed
+  set routability [expr {$place_routability ? "-routability_driven" : ""}]
+  global_placement -density $place_density -timing_driven {*}$routability -random_seed $place_seed
   write_db $result_dir/4_gplace.odb
   exit
 }

@@ -98,34 +98,10 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# Find the walls and the corridor between their lower rows
-set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
-set west_edge 0.0
-set east_edge $die_width
-set row_bottoms {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] + [$box xMax] < $die_width * 1000} {
-    set west_edge [expr {max($west_edge, [$box xMax] / 1000.0)}]
-  } else {
-    set east_edge [expr {min($east_edge, [$box xMin] / 1000.0)}]
-  }
-  lappend row_bottoms [expr {[$box yMin] / 1000.0}]
-  set wall_macro_height [expr {([$box yMax] - [$box yMin]) / 1000.0}]
-}
-set row_bottoms [lsort -real -unique $row_bottoms]
-set corridor_middle [expr {([lindex $row_bottoms 0] + $wall_macro_height + [lindex $row_bottoms 1]) / 2}]
-
-# Group the scan flops by clock, edge and side of the walls; a chain that
-# ran between a wall channel and the center would cross the wall at every
-# turn of its path
+# Group the scan flops by clock and edge
 set groups [dict create]
 set sizes [dict create]
 set sync_stages {}
-set zones [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
@@ -138,9 +114,7 @@ foreach inst [$block getInsts] {
   if {$source eq "" || [lsearch $scan_clocks [lindex $source 0]] < 0} {
     error "scan: [$inst getName] is clocked by no scan clock ($source)"
   }
-  set x [expr {[lindex [$inst getLocation] 0] / 1000.0}]
-  set zone [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "center")}]
-  set group "[join $source /] $zone"
+  set group [join $source /]
   dict incr sizes $group
   if {[string match $sync_first_stage [$inst getName]]} {
     lappend sync_stages $inst
@@ -191,16 +165,11 @@ if {$given > $scan_chain_count} {
 
 # Order each group by location: stripes by x, each walked as a loop up its
 # left half and down its right half in bands; the loop opens where it comes
-# nearest the way out, the corridor mouth for a wall and the south edge for
-# the center, where the scan ports are
+# nearest the south edge below the stripe, where the scan ports are
 set band 20.0
 set chains {}
 dict for {group flops} $groups {
-  lassign $group domain zone
-  set exit [dict get [dict create \
-    west [list $west_edge $corridor_middle] \
-    east [list $east_edge $corridor_middle] \
-    center [list [expr {$die_width / 2}] 0.0]] $zone]
+  set domain $group
   set count [dict get $shares $group]
   set placed [lmap inst $flops {
     lassign [$inst getLocation] x y
@@ -211,6 +180,7 @@ dict for {group flops} $groups {
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $placed [expr {int(round($chain * $size))}] [expr {int(round(($chain + 1) * $size)) - 1}]]
     set middle [lindex $stripe [expr {[llength $stripe] / 2}] 1]
+    set exit [list $middle 0.0]
     set up {}
     set down {}
     foreach item $stripe {
@@ -250,7 +220,7 @@ dict for {group flops} $groups {
       lappend flops $inst
     }
     set first [lindex $flops 0]
-    lappend chains [list [lindex [$first getLocation] 0] "$domain $zone" $flops]
+    lappend chains [list [lindex [$first getLocation] 0] $domain $flops]
   }
 }
 

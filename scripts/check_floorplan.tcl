@@ -71,8 +71,10 @@ puts [format "  die %.2f x %.2f um, %.4f mm2, aspect %.3f" $die_width $die_heigh
 if {abs($die_width / $die_height - $aspect_ratio) > 0.01} {
   miss [format "die aspect %.3f, not %.2f" [expr {$die_width / $die_height}] $aspect_ratio]
 }
-if {$die_area > $die_area_limit} {
-  miss [format "die area %.0f um2 over %.0f um2" $die_area $die_area_limit]
+foreach limit [list $die_area_limit $die_area_goal] {
+  if {$die_area > $limit} {
+    miss [format "die area %.0f um2 over %.0f um2" $die_area $limit]
+  }
 }
 set core [rect [$block getCoreArea]]
 lassign $core cx0 cy0 cx1 cy1
@@ -95,35 +97,50 @@ foreach inst [$block getInsts] {
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_short [microns [$macro_master_db getHeight]]
 set macro_long [microns [$macro_master_db getWidth]]
-set center [expr {($cx0 + $cx1) / 2.0}]
-set columns [dict create \
-  west_outer $cx0 \
-  west_inner [expr {ceil(($cx0 + 2 * $macro_short + $wall_channel) / $gcell) * $gcell - $macro_short}] \
-  east_inner [expr {floor(($cx1 - 2 * $macro_short - $wall_channel) / $gcell) * $gcell}] \
-  east_outer [expr {$cx1 - $macro_short}] \
-  strip [expr {floor(($center - $macro_long / 2.0) / $gcell) * $gcell}]]
 
-# lowest position at or above y whose top edge lies 0.8 to 1.5 um above a gcell line
-proc aligned_above {y side} {
-  for {set step 0} {$step < 1400} {incr step} {
-    set offset [expr {fmod($y + $side, $::gcell)}]
-    if {$offset >= 1.0 - 1e-6 && $offset <= 1.5 + 1e-6} {
-      return $y
+# Side that port 0 faces, and the end with its address pins, by orientation
+set port0_side {R90 east MYR90 east R270 west MXR90 west R0 south MY south MX north R180 north}
+set pin_end {R90 bottom MYR90 top R270 top MXR90 bottom R0 west MY east MX west R180 east}
+set opposite {east west west east north south south north}
+
+# Slots of the floorplan: each tier's macros with the side of port 0, and
+# the middle row's with port 0 and the pin end
+set slots [dict create]
+foreach {row items} $macro_rows {
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    set item [lindex $items $i]
+    if {$item eq "gap"} {
+      continue
     }
-    set y [expr {$y + 0.005}]
+    incr i
+    if {$item eq "channel"} {
+      continue
+    }
+    set side [lindex $items $i]
+    if {$row eq "middle"} {
+      lassign [split $side _] port0 end
+    } else {
+      set port0 $side
+      set end [expr {$row eq "south" ? "top" : "bottom"}]
+    }
+    dict set slots $item [list $row $port0 $end]
   }
-  return $y
 }
-set corridor_top [expr {$cy0 + $macro_long + $corridor_gap}]
-set strip_lower [aligned_above [expr {$corridor_top + $macro_halo}] $macro_short]
-set rows [dict create \
-  bottom $cy0 \
-  middle [expr {$cy0 + $macro_long + $corridor_gap}] \
-  top [expr {$cy1 - $macro_long}] \
-  strip_lower $strip_lower \
-  strip_upper [aligned_above [expr {$strip_lower + $macro_short + $strip_channel}] $macro_short]]
+
+# Box of the given depth in front of one side of a box
+proc front {box side depth} {
+  lassign $box x0 y0 x1 y1
+  switch $side {
+    east { return [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+    west { return [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+    north { return [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+    south { return [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+  }
+}
+
 set macro_boxes {}
-foreach {name column row orientation} $macro_slots {
+set macro_by_name [dict create]
+dict for {name slot} $slots {
   set matches [lsearch -all -inline -glob [dict keys $macros] "${name}?u_macro"]
   if {[llength $matches] != 1} {
     miss "slot $name holds [llength $matches] macros"
@@ -132,23 +149,17 @@ foreach {name column row orientation} $macro_slots {
   set inst [dict get $macros [lindex $matches 0]]
   set box [box_of $inst]
   lappend macro_boxes $box
+  dict set macro_by_name $name $box
   lassign $box x0 y0 x1 y1
-  set x [dict get $columns $column]
-  set y [dict get $rows $row]
-  puts [format "  %-18s %-5s at %9.3f %9.3f" [$inst getName] [$inst getOrient] $x0 $y0]
-  if {[$inst getOrient] ne $orientation} {
-    miss "[$inst getName] is [$inst getOrient], not $orientation"
+  lassign $slot row port0 end
+  set orient [$inst getOrient]
+  puts [format "  %-18s %-5s at %9.3f %9.3f, %s row, port 0 %s" [$inst getName] $orient $x0 $y0 $row $port0]
+  if {![dict exists $port0_side $orient] || [dict get $port0_side $orient] ne $port0 || [dict get $pin_end $orient] ne $end} {
+    miss "[$inst getName] is $orient, not with port 0 $port0 and its pins at the $end end"
   }
-  # the top row may stand up to a gcell below the core edge, inside its halo
-  if {$row eq "top" && $y0 <= $y + 1e-3 && $y0 > $y - $gcell} {
-    set y $y0
-  }
-  if {abs($x0 - $x) > 0.01 || abs($y0 - $y) > 0.01} {
-    miss [format "%s at %.3f %.3f, not in slot %s %s at %.3f %.3f" [$inst getName] $x0 $y0 $column $row $x $y]
-  }
-  set width [expr {$orientation in {R90 R270 MXR90 MYR90} ? $macro_short : $macro_long}]
-  if {abs(($x1 - $x0) - $width) > 0.01} {
-    miss "[$inst getName] is [expr {$x1 - $x0}] um wide, not $width"
+  set turned [expr {$orient in {R90 R270 MXR90 MYR90}}]
+  if {$turned != ($row ne "middle")} {
+    miss "[$inst getName] is $orient in the $row row"
   }
   set offset [expr {fmod($y1, $gcell)}]
   if {$offset < 0.8 || $offset > 1.5} {
@@ -161,12 +172,38 @@ foreach {name column row orientation} $macro_slots {
 if {[dict size $macros] != [llength $macro_boxes]} {
   miss "[dict size $macros] macros, [llength $macro_boxes] in slots"
 }
+
+# Every used port side faces a channel of at least 60 um inside the core,
+# never the die edge or another macro
+set used_sides 0
+dict for {name box} $macro_by_name {
+  lassign [dict get $slots $name] row port0 end
+  set sides [list $port0]
+  if {$name in $dual_port_macros} {
+    lappend sides [dict get $opposite $port0]
+  }
+  foreach side $sides {
+    lassign [front $box $side 60.0] fx0 fy0 fx1 fy1
+    if {$fx0 < $cx0 - 1e-3 || $fy0 < $cy0 - 1e-3 || $fx1 > $cx1 + 1e-3 || $fy1 > $cy1 + 1e-3} {
+      miss "$name has a port facing the die edge on its $side side"
+    }
+    dict for {other other_box} $macro_by_name {
+      if {$other ne $name && [overlap [list $fx0 $fy0 $fx1 $fy1] $other_box]} {
+        miss "$name faces $other within 60 um on its $side side"
+      }
+    }
+    incr used_sides
+  }
+}
+puts "  $used_sides used port sides face a channel"
+
+# Macros stand at least two halos apart
 for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {
     lassign [lindex $macro_boxes $i] ax0 ay0 ax1 ay1
     lassign [lindex $macro_boxes $j] bx0 by0 bx1 by1
     set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
-    if {$gap < 60.0 - 1e-3} {
+    if {$gap < 2 * $macro_halo - 1e-3} {
       miss [format "macros %d and %d only %.1f um apart" $i $j $gap]
     }
   }
@@ -236,14 +273,9 @@ set utilization [expr {$cell_area / $placeable}]
 puts [format "  cells %.0f um2 (taps and fill excluded), placeable %.0f um2, utilization %.1f%%" \
   $cell_area $placeable [expr {100 * $utilization}]]
 
-# The walls and gaps set the smallest outline, so a netlist smaller than the
-# one the outline was sized for stays below the target.
-if {$stage eq "first" && $utilization > $utilization_target + $utilization_tolerance} {
-  miss [format "utilization %.1f%%, over %.0f%% by more than %.0f points" [expr {100 * $utilization}] \
+if {$stage eq "first" && abs($utilization - $utilization_target) > $utilization_tolerance + 1e-9} {
+  miss [format "utilization %.1f%%, outside %.0f%% plus or minus %.0f points" [expr {100 * $utilization}] \
     [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-}
-if {$stage eq "first" && $utilization < $utilization_target - $utilization_tolerance} {
-  puts [format "  note: utilization below the %.0f%% target, set by the walls" [expr {100 * $utilization_target}]]
 }
 
 # Region density
@@ -280,16 +312,28 @@ foreach {pattern fraction} $stage_regions {
     miss "no region for $pattern"
   }
 }
-foreach wall {west east} {
-  if {"${wall}_channel" ni $region_names} {
-    miss "no region for the $wall wall channel"
-  }
-}
 
 # Pins by edge
 puts "check: pins"
-set corridor_bottom [expr {$cy0 + $macro_long}]
-set corridor_top [expr {$corridor_bottom + $corridor_gap}]
+if {$corridor_row eq "south"} {
+  set corridor_bottom $cy0
+  set corridor_top [expr {$cy0 + $corridor_band - $macro_halo}]
+} else {
+  set corridor_bottom $cy1
+  set corridor_top $cy1
+  dict for {name box} $macro_by_name {
+    lassign [dict get $slots $name] row
+    if {$row eq "south"} {
+      set corridor_bottom [expr {min($corridor_bottom, [lindex $box 3] + $macro_halo)}]
+    } elseif {$row eq "middle"} {
+      set corridor_top [expr {min($corridor_top, [lindex $box 1] - $macro_halo)}]
+    }
+  }
+}
+puts [format "  corridor from %.1f to %.1f um" $corridor_bottom $corridor_top]
+if {$corridor_top - $corridor_bottom < 100.0} {
+  miss [format "corridor only %.1f um tall" [expr {$corridor_top - $corridor_bottom}]]
+}
 set counted 0
 foreach {edge patterns} $pin_edges {
   foreach pattern $patterns {

@@ -3,7 +3,7 @@
 read_db $::env(CHECK_GOOD)
 set block [ord::get_db_block]
 
-# Turn a reference macro so that its port 0 faces the wall
+# Turn a reference macro so that its port 0 faces the die edge
 set macro [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_ref0?u_macro] 0]
 set turned [$block findInst $macro]
 $turned setPlacementStatus PLACED

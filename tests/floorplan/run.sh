@@ -33,6 +33,10 @@ echo "floorplan check tests against $good"
 # accept the placed design
 expect good 0 "check: PASS" "$good" placed
 
+# accept the first placement
+first=$(dirname "$good")/4_gplace.odb
+expect good_first 0 "check: PASS" "$first" first
+
 # refuse a turned macro, a pin on the wrong edge and a cut chain
 echo "making the faulty design"
 CHECK_GOOD=$good CHECK_DB=$log/bad.odb $router $here/break.tcl >"$log/break.log" 2>&1 || {
@@ -40,9 +44,18 @@ CHECK_GOOD=$good CHECK_DB=$log/bad.odb $router $here/break.tcl >"$log/break.log"
     cat "$log/break.log"
     exit 1
 }
-expect bad_macro 1 "u_ref0.u_macro is R270, not R90" "$log/bad.odb" placed
+expect bad_macro 1 "u_ref0.u_macro is R270, not with port 0 east" "$log/bad.odb" placed
 expect bad_pin 1 "adc_data\[0\] on the north edge" "$log/bad.odb" placed
 expect bad_chain 1 "leads to no scan input" "$log/bad.odb" placed
+
+# refuse a utilization outside its tolerance at first placement
+echo "making the crowded design"
+CHECK_FIRST=$first CHECK_DB=$log/crowded.odb $router $here/crowd.tcl >"$log/crowd.log" 2>&1 || {
+    echo "FAIL crowd (could not make the crowded design)"
+    cat "$log/crowd.log"
+    exit 1
+}
+expect bad_utilization 1 "outside 56% plus or minus 2 points" "$log/crowded.odb" first
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
