@@ -34,10 +34,12 @@ set macro_halo 10.0
 
 # The macros stand in two tiers, turned 90 degrees so that their long sides
 # and ports face channels and their short ends face the die edge or the
-# logic: the south tier on the corridor band along the south edge, the north
-# tier flush with the north edge, where the AXI pins come in between the
-# registration macros. Three more lie unturned in a row across the middle
-# band between the tiers.
+# logic, and three more lie unturned in a row across the middle band between
+# the tiers. The north tier holds the registration macros, with the AXI pins
+# in the channel between them. The candidates below were placed and
+# globally routed (run record "Floorplan at the 56% outline"); they differ
+# in where the corridor runs and where the middle row stands. A routing gap
+# at the die edge keeps the pins on the tiers' outer ends reachable.
 #
 # A row is listed from west to east: a macro and the side that its port 0
 # faces; a channel, named by what it carries; or a gap where two unused port-1
@@ -186,9 +188,9 @@ set channel_least [dict create \
   space 60.0 \
   logic 60.0]
 
-# corridor band along the south edge, under the south tier: the 150 west
-# pins on met3 take 102 um, and the band keeps at least 120 um clear of the
-# halo, 20 gcells in all
+# corridor between the south tier and the die edge or the middle row: the
+# 150 west pins on met3 take 102 um, and at least 120 um stand between the
+# macros, 20 gcells in all
 set corridor_band [expr {20 * $gcell}]
 
 # least height of the slots between the middle row and each tier
@@ -300,9 +302,10 @@ set hold_margin 0.05
 set eco_hold_margin 0.1
 
 # Setup slack kept in hand by the ECO, for the difference between the flow's
-# extraction and sign-off's, which found 30 ps more on an AXI input path;
-# the ECO stops after three rounds of repair
-set eco_setup_margin 0.05
+# extraction and sign-off's, which found 30 ps more on an AXI input path of
+# r37 and 111 ps more on a counter path of r39; the ECO stops after three
+# rounds of repair
+set eco_setup_margin 0.15
 set eco_rounds 3
 
 # Slew and load margin of the ECO's repair, in percent of the limits:
@@ -317,9 +320,8 @@ set skew_spare 1.0
 # Global routing
 
 # share of each layer held back from global routing for pin access and the
-# detailed router. Overflow gathered on met1 where the nets that cross the
-# west wall turn into the center, on edges that kept free tracks, so met1
-# holds back 0.25 and met3 and met4 0.05; the detailed router stays clean.
+# detailed router. With met1 holding back 0.25 and met3 and met4 0.05 the
+# detailed router stayed clean on the wall floorplan and on r39.
 set layer_adjustments {met1 0.25 met2 0.2 met3 0.05 met4 0.05}
 
 # Antennas

@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
       continue
     }
+
+    # Skip the unread outputs of an unused port: a buffer beside them would
+    # be legalized far off and load the pin with the wire to it
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+      continue
+    }
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
