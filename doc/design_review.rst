@@ -58,21 +58,21 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - DR-8
      - Dual-port macros in the outer column had their read port against the die edge, 158 to 545 um from the capture registers, and 17 of 32 bits broke the pin's capacitance limit.
      - high
-     - The dual-port macros take the inner column's top and middle slots, with port 1 facing the channel.
-     - floorplan check in CI, sign-off's electrical check on the routed layout
-     - floorplan check passes; no SRAM output pin is over its load limit on r34 and r36
+     - Every port-1 side of a dual-port macro faces a channel. In the tier floorplan the dual-port macros stand in the north tier, each long side on a channel, and every SRAM output is buffered right outside the halo.
+     - floorplan check in CI (every used port side faces at least 60 um of core), sign-off's electrical check on the routed layout
+     - floorplan check passes on r40
    * - DR-9
      - Three rotated macros leave 151 um of gaps in a 2,200 um wall, and about 444 nets must pass the west wall's inner column.
      - high
      - Gaps are sized from a track count, the corridor is at least 120 um tall, and refresh data and reference reads use one shared bus per wall, which leaves 110 signal nets between each wall's reference macros and the center instead of 300.
-     - global route of the placed design and after the clock tree, run records "Buffers in the wall channels" and "Clock tree and routing"
-     - open: 149 tracks of overflow after repair on r36, 132 of them at the west end of the strip channel; detailed routing ends with 0 violations
+     - global route of the placed design and after the clock tree, run records "Buffers in the wall channels", "Clock tree and routing" and "Floorplan at the 56% outline"
+     - open: the walls were replaced by north and south tiers at the 56% outline (nothing now passes a macro column), with channels sized from the nets that leave them; 6,979 tracks of overflow after repair on r40, in the slots between the rows; detailed routing ends with 0 violations
    * - DR-10
      - With empty halos and gaps counted as free, the center was 77% full and the top band 120%.
      - medium
      - Utilization counts only placeable area, and each region's density is reported at first placement (at most 70%).
      - floorplan check in CI
-     - density passes (channels 6%, stage regions 32%); utilization is 41.6%, below the 56% start, as the specification's RTL freeze section explains
+     - passes on r40: utilization 56.3% at first placement, stage regions 30% and 33%; the check fails outside 56% plus or minus 2 points
    * - DR-11
      - The SRAM read budget was taken as 4.2 ns, but the typical view, a 10% derate, the flop's setup at ss and the uncertainty leave about 3.6 ns.
      - medium
@@ -109,3 +109,15 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The FIFO holds 32 beats, one burst plus the beats used during 28 cycles of latency, and room is reserved before each read. The latency is stated in the interface document and used by the bench.
      - bench runs ``workload`` (20-cycle latency) and ``corners`` (60 cycles)
      - fixed, test passes
+   * - R3-1
+     - Mutant 101 of the sign-off mutation check (the clear of the registration's pixel write pointer moved from ``ST_PREP`` to the states before it) survives every bench run.
+     - low
+     - None needed: the mutant is equivalent. Both designs enter ``ST_RUN`` with the queue pointers at 0, and a queue row is read only after the current frame wrote it.
+     - ``make prove-mutant101``: the equivalence checker proves the mutant equal to the RTL from reset; ``make test-prove-mutant101`` shows the proof rejecting an observable mutant
+     - equivalent, proved
+   * - R3-2
+     - The sign-off RTL check paired the registration unit's unpacked-array flops by the wrong index on r37, and the configuration listed ``u_register.*`` as retimed, which it is not.
+     - medium
+     - The arrays are declared zero-based or packed. The entry is removed.
+     - sign-off's RTL check; the equivalence checker on the netlists before and after the change
+     - fixed: the RTL check passes, the netlists are proved equal

@@ -320,7 +320,27 @@ Clock gates are instances of ``favg_clock_gate``: one for each correlator row, o
 Floorplan
 ---------
 
-The block is a rectangle 1.3 times as wide as it is tall. Its height is set by the SRAM walls: three macros turned 90 degrees stand 3 x 683.1 um tall, the two gaps between their rows take 248.4 um, and the core margin is 8.16 um at each end, which gives 2,314.72 um. The width is then 3,008.86 um and the die 6.965 mm2, within the 7 mm2 allotment.
+The block is a rectangle 1.3 times as wide as it is tall, sized so that the cells fill 56% of the placeable core at first placement. The floorplan script derives the outline from the scan-inserted cell area of the netlist: it grows the core a row at a time until the utilization is at most 56% and every row of macros and channels fits. With the netlist of the RTL freeze that gives 2,811.06 x 2,162.40 um, 6.079 mm2, within the die-area goal of 6,367,000 um2 and the 7 mm2 allotment, and 56.3% at first placement.
+
+The macros take 64% of that core, so they stand along the north and south edges, turned 90 degrees, and the logic fills a middle band between them and the channels between the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros from west to east
+     - Orientation and sides
+   * - North tier, at the north edge
+     - ``u_src0``, ``u_src1``, ``u_acc0``, ``u_acc1``, ``u_ref5``
+     - turned, port 0 and port 1 on the long sides, each facing a channel; port-0 address pins at the lower end
+   * - Middle row, in the middle band
+     - ``u_strip0``, ``u_strip1``, ``u_ref7``
+     - unturned, port 0 facing south
+   * - South tier, on the corridor band
+     - ``u_ref0``, ``u_ref2``, ``u_ref4``, ``u_ref6``, ``u_ref1``, ``u_ref3``
+     - turned in facing pairs, port 0 into a shared channel, the unused port-1 sides back to back or at the die edge
+
+Every port-1 side of a dual-port macro faces a channel, and every port-0 side faces a channel or the middle band. The even reference macros stand in the west half of the south tier and the odd ones in the east, near the shared bus of their wall.
 
 .. list-table::
    :header-rows: 1
@@ -328,36 +348,41 @@ The block is a rectangle 1.3 times as wide as it is tall. Its height is set by t
    * - Region
      - Size
      - Derived from
-   * - West and east walls
-     - two columns of three macros each, 416.54 um wide per column
-     - the macro outline, turned so that the long sides and port 0 face the center
-   * - Corridor gap
-     - 151.8 um (22 gcells of 6.9 um)
-     - the 150 west pins and the nets that cross the wall, at the 1.6 nets per um seen at global routing; at least 120 um
-   * - Upper gap
-     - 96.6 um (14 gcells)
-     - the rest of the 248 um that fit under the allotment
-   * - Wall channel between the columns
-     - 103.5 um (15 gcells)
-     - port 0 of the outer top macro and port 1 of the inner top macro plus half of the middle row, 185 nets at 70% of met4 and half of met2; at least 60 um
-   * - Strip channel between the strip buffers
-     - 89.7 um (13 gcells)
-     - both port-0 sides, 224 nets at 70% of met3 and half of met1
+   * - Corridor band along the south edge
+     - 138 um from the core edge to the south tier (20 gcells), 128 um clear of the halo
+     - the 150 west pins on met3 (102 um) and at least 120 um between the macros and the edge; the 129 east pins, the APB and scan pins and the pass-through stages stand in it
+   * - Reference channels of the south tier
+     - 84.6 to 85.1 um
+     - 126 nets of two port-0 sides that share their write data, at 70% of met4 and half of met2 (1.85 nets per um), 68 um, plus a share of the spare width
+   * - AXI channel of the north tier
+     - 301.3 um
+     - 403 nets: the 282 AXI pins, port 0 of ``u_src1`` and port 1 of ``u_acc0``, 218 um, plus its share
+   * - Other north channels
+     - 82.8 to 118.2 um
+     - two port-0 sides (158 nets), two port-1 sides (84 nets, at least 60 um) or one of each (121 nets)
+   * - Middle row
+     - 342.7 um of logic at each side of the strip buffers, 59.8 um between them
+     - 60 um between macros; the rest of the width to the logic
+   * - Routing gap above the north tier
+     - 13.8 um (2 gcells), a hard placement blockage
+     - the port-1 address and select pins on the upper ends of the north tier and the wiring between the tier's channels
    * - Pass-through stage regions
-     - 90.2 x 131.8 um on the corridor, at one and two thirds of the width
+     - 92.9 x 128.0 um in the corridor band, at one and two thirds of the width
      - 129 flops each at 30% density, so that each segment keeps its budget (5.2 ns in, 9.7 ns between the stages, 4.2 ns out)
    * - Halo around each macro
      - 10 um
      -
 
-The inner column's top and middle slots hold the dual-port registration macros (``u_src0`` and ``u_src1`` west, ``u_acc0`` and ``u_acc1`` east), with port 1 facing the wall channel. The outer columns and the inner bottom slots hold the reference macros of each wall. The bottom row of the west wall and the top row of the east wall are mirrored (MYR90 and MXR90), which keeps port 0 on its side and turns the address and clock pins on the macro ends from the die edge to a gap. The strip buffers stand unturned in the center above the corridor.
+The west pins stand in the corridor band, the AXI pins in the AXI channel, and the APB, interrupt and scan pins along the middle 60% of the south edge. Each turned macro's top edge lies 1.26 um above a line of the 6.9 um global routing grid, and the north tier's 0.8 to 1.5 um, which kept the gcells beside them whole. Soft placement blockages 40 um deep stand at the channels' mouths on the middle band.
 
-Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). At four rows the cells take about 0.93 mm2, so the utilization is about 40%, not the 56% start: the walls and their gaps fix the smallest outline, and the logic is smaller than the 1.3 mm2 that the 56% start assumed. The two targets cannot both hold at four rows. No logic is added to close the gap.
+Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). Timing-driven global placement adds repair buffers, 1.9% of the cell area on the earlier floorplan, and the script allows for them. The floorplan check fails outside 56% plus or minus 2 points.
+
+Four other arrangements of the same rows were placed and globally routed and are described in the run record "Floorplan at the 56% outline". None of the five routes globally without overflow. The chosen one has the least, and its detailed routing is clean.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``ac723b9``. From here on an RTL change needs a reason from a report, a review row or a failing test. At freeze the scan-inserted netlist takes 959,074 um2 of cells at first placement, taps and fill excluded. At the 56% start that area would give a die of about 6.37 mm2, 2,877 x 2,213 um at 1.3 to 1, with the macros, halos and gaps of this floorplan. That outline is 101 um lower than the three macro rows and their gaps need, so the outline stays as above: 3,008.86 x 2,314.72 um, 6.965 mm2, at 41.5% utilization.
+The RTL is frozen at commit ``ac723b9``. From here on an RTL change needs a reason from a report, a review row or a failing test. At freeze the scan-inserted netlist took 959,074 um2 of cells at first placement, taps and fill excluded, which set the die-area goal of 6,367,000 um2. One change has been made since: the registration unit's arrays are declared zero-based or packed, because the sign-off RTL check paired their flops by the wrong index on r37. The equivalence checker proves the netlists before and after the change equal.
 
 Signals use met1 to met4. The grid uses met4 vertical and met5 horizontal straps, and met5 carries no signal. Each turned macro has its met4 ring running horizontally, so a macro grid puts met5 straps over it.
 

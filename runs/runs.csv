@@ -42,3 +42,13 @@ r36-and2-padding-route,route,-0.08,-0.23,0.08,149,0,n/a
 r36-and2-padding-eco,eco,-0.03,-0.03,0.14,64,0,n/a
 r37-clean-build-eco-skew,eco,0.05,0.00,0.14,75,0,n/a
 r38-decap-swap,eco,0.05,0.00,0.14,75,0,n/a
+r39a-tiers-edge-strips,groute,-2.66,-208.86,0.06,29518,n/a,n/a
+r39b-tiers-center-strips,groute,-3.59,-148.12,0.06,8291,n/a,n/a
+r39c-tiers-middle-corridor,groute,-2.52,-182.41,0.06,16962,n/a,n/a
+r39d-tiers-spread-up,groute,-2.20,-55.08,0.06,12076,n/a,n/a
+r39e-tiers-spread-down,groute,-2.58,-274.49,0.06,21957,n/a,n/a
+r39f-tiers-center-gap-routability,groute,-2.47,-109.13,0.06,5615,n/a,n/a
+r39-center-gap,route,-0.15,-0.26,0.09,10294,0,n/a
+r39-center-gap-eco,eco,0.06,0.00,0.15,10294,0,n/a
+r40-read-outputs-eco-margin,route,-0.04,-0.10,0.08,6979,0,n/a
+r40-read-outputs-eco-margin-eco,eco,0.15,0.00,0.12,6979,0,n/a
