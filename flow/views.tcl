@@ -1,5 +1,8 @@
 # Hand-off views
 
+# The steps that read no database (netlists, cells, tables, ports and
+# compare) run in plain tclsh, and the model step in the stand-alone timer.
+
 source [file join [file dirname [info script]] config.tcl]
 
 proc setting {name default} {
@@ -11,15 +14,285 @@ proc setting {name default} {
 
 set step [setting VIEWS_STEP lef]
 set kit_dir [setting PNR_KIT build/kit]
-set sdc_file [setting PNR_SDC constraints/${design}_func.sdc]
 set final_dir [setting VIEWS_FINAL build/$design/final]
 set view_dir [setting VIEWS_RESULTS build/$design/views]
 set corners [setting VIEWS_CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
-set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
-set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${macro_master}_TT_1p8V_25C.lib
+set corner [setting VIEWS_CORNER tt_025C_1v80]
+set mode [setting VIEWS_MODE func]
+set mode_sdc [setting VIEWS_SDC constraints/${design}_$mode.sdc]
+set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd]
+set sram_lib [setting PDK_ROOT /opt/pdk]/sky130A/libs.ref/sky130_sram_macros/lib/${macro_master}_TT_1p8V_25C.lib
 set work_dir $view_dir/work
-file mkdir $view_dir $work_dir
+set check_dir $view_dir/checks
+file mkdir $view_dir $work_dir $check_dir $view_dir/timing
 set start [clock seconds]
+
+# A port figure of a timing model may differ from the flat block's by this
+# much (ns). It covers the interpolation of the model's tables between their
+# index points, and it is less than half of the setup slack and a fifth of
+# the hold slack that the ECO keeps in hand.
+set port_tolerance 0.020
+
+set failures 0
+proc fail {message} {
+  puts "views: FAIL $message"
+  incr ::failures
+}
+
+proc finish {} {
+  if {$::failures > 0} {
+    puts "views: $::step FAIL, $::failures faults"
+    exit 1
+  }
+  puts "views: $::step PASS"
+}
+
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+# A time in ns to three decimals, or - where there is none
+proc ns {value} {
+  if {$value in {- INF}} {
+    return -
+  }
+  return [format %.3f $value]
+}
+
+# Ports of a netlist, bit by bit, as {name direction}
+proc netlist_ports {path} {
+  set ports {}
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^\s;]+)\s*;} $line -> direction msb lsb name]} {
+      if {$msb eq ""} {
+        lappend ports [list $name $direction]
+      } else {
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+          lappend ports [list "$name\[$bit\]" $direction]
+        }
+      }
+    }
+    if {[regexp {^\s*(sky130_|wire\s)} $line]} {
+      break
+    }
+  }
+  close $stream
+  return $ports
+}
+
+# Shapes of each pin and obstruction of an abstract, as
+# {pin {layer {x0 y0 x1 y1} ...}} and {layer {x0 y0 x1 y1} ...}
+proc read_abstract {path} {
+  set pins {}
+  set obstructions {}
+  set size {}
+  set section ""
+  set layer ""
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $section} {
+      set section ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$section eq "OBS"} {
+        dict lappend obstructions $layer [list $x0 $y0 $x1 $y1]
+      } elseif {$section ne ""} {
+        dict lappend pins $section [list $layer [list $x0 $y0 $x1 $y1]]
+      }
+    }
+  }
+  return [list $size $pins $obstructions]
+}
+
+# Horizontal bands of the supply straps on met5, merged, as {y0 y1}
+proc strap_bands {pins nets} {
+  set bands {}
+  foreach net $nets {
+    if {![dict exists $pins $net]} {
+      continue
+    }
+    foreach shape [dict get $pins $net] {
+      lassign $shape layer box
+      if {$layer eq "met5"} {
+        lappend bands [list [lindex $box 1] [lindex $box 3]]
+      }
+    }
+  }
+  set merged {}
+  foreach band [lsort -real -index 0 $bands] {
+    lassign $band y0 y1
+    if {[llength $merged] > 0 && $y0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $y0 $y1]
+    }
+  }
+  return $merged
+}
+
+# Edge of the die that a pin box touches
+proc pin_edge {box width height} {
+  lassign $box x0 y0 x1 y1
+  if {$x0 <= 0.0} {
+    return west
+  } elseif {$x1 >= $width} {
+    return east
+  } elseif {$y0 <= 0.0} {
+    return south
+  } elseif {$y1 >= $height} {
+    return north
+  }
+  return none
+}
+
+# Edge that the layout settings give a port
+proc planned_edge {port} {
+  set base [regsub {\[\d+\]$} $port {}]
+  foreach {edge patterns} $::pin_edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        return $edge
+      }
+    }
+  }
+  return none
+}
+
+# Timing constraints of a written SDC, for the port figures: clock periods,
+# uncertainties and source ports, and each port's clock and external delays
+proc read_constraints {path} {
+  set clocks {}
+  set ports {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^create_clock -name (\S+) -period (\S+) .*\[get_ports \{(\S+)\}\]} $line -> clock period source]} {
+      dict set clocks $clock period $period
+      dict set clocks $clock source $source
+    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
+      dict set clocks $clock $side $value
+    } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} $line -> direction value clock side port]} {
+      dict set ports $port clock $clock
+      dict set ports $port $side $value
+    }
+  }
+  return [list $clocks $ports]
+}
+
+# Setup, hold and clock-to-output figures of a port from its slacks, so that
+# the model's setup of an input is T - uncertainty - input delay - slack
+proc port_figures {clocks ports port direction slack_max slack_min} {
+  if {![dict exists $ports $port clock]} {
+    return {- -}
+  }
+  set clock [dict get $ports $port clock]
+  set period [dict get $clocks $clock period]
+  set setup_uncertainty [dict get $clocks $clock setup]
+  set hold_uncertainty [dict get $clocks $clock hold]
+  set late [dict get $ports $port max]
+  set early [dict get $ports $port min]
+  set figures {}
+  if {$direction eq "input"} {
+    lappend figures [expr {$slack_max eq "INF" ? "-" : $period - $setup_uncertainty - $late - $slack_max}]
+    lappend figures [expr {$slack_min eq "INF" ? "-" : $early - $slack_min - $hold_uncertainty}]
+  } else {
+    lappend figures [expr {$slack_max eq "INF" ? "-" : $period - $setup_uncertainty - $late - $slack_max}]
+    lappend figures [expr {$slack_min eq "INF" ? "-" : $slack_min + $hold_uncertainty - $early}]
+  }
+  return [lmap figure $figures {ns $figure}]
+}
+
+# Slacks of every port as {port {direction slack_max slack_min}}. An input
+# without an external delay (a reset) counts only the paths that end at a
+# register, because a model cannot hold a bound to an inner pin.
+proc port_slacks {ports clocked} {
+  set slacks {}
+  foreach entry $ports {
+    lassign $entry name direction
+    set port [get_ports $name]
+    set net [get_nets -quiet $name]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      dict set slacks $name [list $direction INF INF]
+      continue
+    }
+    set slack_max [get_property $port slack_max]
+    set slack_min [get_property $port slack_min]
+    if {$direction eq "input" && $slack_max ne "INF" && ![dict exists $clocked $name]} {
+      set slack_max INF
+      foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        if {[get_property $path endpoint_clock] in {"" NULL}} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {$slack_max eq "INF" || $slack < $slack_max} {
+          set slack_max $slack
+        }
+      }
+    }
+    dict set slacks $name [list $direction $slack_max $slack_min]
+  }
+  return $slacks
+}
+
+proc write_slacks {path slacks} {
+  set stream [open $path w]
+  puts $stream "port\tdirection\tslack_max\tslack_min"
+  dict for {port entry} $slacks {
+    lassign $entry direction slack_max slack_min
+    puts $stream "$port\t$direction\t$slack_max\t$slack_min"
+  }
+  close $stream
+}
+
+proc read_slacks {path} {
+  set slacks {}
+  foreach line [lrange [split [string trim [read_text $path]] \n] 1 end] {
+    lassign [split $line \t] port direction slack_max slack_min
+    dict set slacks $port [list $direction $slack_max $slack_min]
+  }
+  return $slacks
+}
+
+proc slack_difference {first second} {
+  if {$first eq "INF" || $second eq "INF"} {
+    return [expr {$first eq $second ? 0.0 : "INF"}]
+  }
+  return [expr {abs($first - $second)}]
+}
+
+# Refuse constraints that lean on a file or a procedure outside them
+proc check_self_contained {path} {
+  set text [regsub -all {\{[^{}]*\}} [read_text $path] {}]
+  foreach word {source at_mean_arrival mean_clock_arrival} {
+    if {[regexp "(^|\\s|\\\[)$word\\s" $text]} {
+      fail "[file tail $path] calls $word"
+    }
+  }
+  if {[regexp {\$[A-Za-z_:]} $text]} {
+    fail "[file tail $path] uses a Tcl variable"
+  }
+}
+
+# Read the routed netlist view and one corner's parasitics in the open timer
+proc read_flat {} {
+  read_lef $::platform_dir/lef/sky130_fd_sc_hd.tlef
+  read_lef $::platform_dir/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $::final_dir/$::macro_master.lef
+  read_liberty $::kit_dir/sky130_fd_sc_hd__$::corner.lib
+  read_liberty $::sram_lib
+  read_verilog $::view_dir/$::design.v
+  link_design $::design
+  set time [clock seconds]
+  read_spef $::view_dir/${::design}_$::corner.spef
+  puts "views: $::corner parasitics read in [expr {[clock seconds] - $time}] s"
+}
 
 # Write the abstract
 if {$step eq "lef"} {
@@ -27,7 +300,48 @@ if {$step eq "lef"} {
 
   # Block each layer in use over the whole die, so that the top routes
   # around the block and reaches the pins from the die edge
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
+
+  # Open met5 along every supply strap across the whole width, so that the
+  # chip's straps can run over the block's and join them. The rest of met5
+  # stays blocked.
+  lassign [read_abstract $work_dir/$design.lef] size pins
+  lassign $size width height
+  set bands [strap_bands $pins [list $power_net $ground_net]]
+  set open_rows {}
+  set bottom 0.0
+  foreach band $bands {
+    lassign $band y0 y1
+    if {$y0 > $bottom} {
+      lappend open_rows [format "     RECT  0 %s %s %s ;" $bottom $width $y0]
+    }
+    set bottom $y1
+  }
+  if {$bottom < $height} {
+    lappend open_rows [format "     RECT  0 %s %s %s ;" $bottom $width $height]
+  }
+
+  set target [open $view_dir/$design.lef w]
+  set section ""
+  set layer ""
+  foreach line [split [string trimright [read_text $work_dir/$design.lef] \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set section ""
+    }
+    if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer eq "met5"} {
+      puts $target $line
+      puts $target [join $open_rows \n]
+      continue
+    }
+    if {$section eq "OBS" && $layer eq "met5" && [regexp {^\s*RECT\s} $line]} {
+      continue
+    }
+    puts $target $line
+  }
+  close $target
+  puts "views: [llength $bands] supply straps on met5, [llength $open_rows] met5 obstructions between them"
 }
 
 # Extract each corner's parasitics with the kit's rules derived from its
@@ -45,9 +359,15 @@ if {$step eq "spef"} {
   }
 }
 
-# Write one corner's timing model
+# Write the routed netlist with supply pins
+if {$step eq "netlist"} {
+  read_db $final_dir/$design.odb
+  write_verilog -include_pwr_gnd $view_dir/${design}_pg.v
+  puts "views: netlist with supply pins written"
+}
+
+# Write one mode's timing model at one corner
 if {$step eq "lib"} {
-  set corner [setting VIEWS_CORNER tt_025C_1v80]
   read_liberty $kit_dir/sky130_fd_sc_hd__$corner.lib
   read_liberty $sram_lib
   read_db $final_dir/$design.odb
@@ -55,15 +375,13 @@ if {$step eq "lib"} {
 
   # Copy the constraints without the driving cell. The model would count
   # the clock port's driver into every arc, and the top adds its own.
-  set model_sdc $work_dir/${design}_$corner.sdc
-  set source [open $sdc_file]
+  set model_sdc $work_dir/${design}_${mode}_$corner.sdc
   set target [open $model_sdc w]
-  while {[gets $source line] >= 0} {
+  foreach line [split [read_text $mode_sdc] \n] {
     if {![regexp {^\s*set_driving_cell\s} $line]} {
       puts $target $line
     }
   }
-  close $source
   close $target
 
   set ::clock_tree_built 1
@@ -75,12 +393,12 @@ if {$step eq "lib"} {
   # Keep this the only corner of the session: with several loaded, the fast
   # model can take the slow corner's clock-to-output and hide hold misses at
   # the top
-  write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $view_dir/${design}_$corner.lib
-  puts "views: $corner timing model written"
+  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+    $view_dir/${design}_${mode}_$corner.lib
+  puts "views: $mode $corner timing model written"
 }
 
-# Write the functional constraints, with each port budget on the register
+# Write one mode's constraints, with each port budget on the register
 # nearest the mean clock arrival at every corner
 if {$step eq "sdc"} {
   define_corners {*}$corners
@@ -94,69 +412,345 @@ if {$step eq "sdc"} {
   }
 
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
-  write_sdc $work_dir/$design.sdc
+  write_sdc -no_timestamp $work_dir/${design}_$mode.sdc
 
-  # Drop the library that write_sdc names in each driving cell, the first
-  # corner's, so that the file reads at any corner
-  set source [open $work_dir/$design.sdc]
-  set target [open $view_dir/$design.sdc w]
-  while {[gets $source line] >= 0} {
+  # Drop the library that write_sdc names in each driving cell and lib cell,
+  # the first corner's, so that the file reads at any corner
+  set target [open $view_dir/${design}_$mode.sdc w]
+  puts $target "# Sarlat-FAVG $mode mode, written from [file tail $mode_sdc] on the routed layout"
+  set derates {}
+  foreach line [split [read_text $work_dir/${design}_$mode.sdc] \n] {
     if {[string match "set_driving_cell *" $line]} {
       regsub { -library \S+} $line {} line
     }
+    if {[string match "set_timing_derate *" $line]} {
+      regsub -all {get_lib_cells \{[^/\}]+/} $line "get_lib_cells \{*/" line
+      if {[dict exists $derates $line]} {
+        continue
+      }
+      dict set derates $line 1
+    }
     puts $target $line
   }
-  close $source
   close $target
+
+  check_self_contained $view_dir/${design}_$mode.sdc
+  set text [read_text $view_dir/${design}_$mode.sdc]
+  puts "views: $mode constraints written, [regexp -all -- {-reference_pin} $text] port delays on a reference register"
+  finish
 }
 
-# Check the written views in the open tools
-if {$step eq "check"} {
-  set failures 0
-  proc fail {message} {
-    puts "views: FAIL $message"
-    incr ::failures
+# Trace each scan chain of the routed layout from its input port through the
+# scan data pins to its output port, across buffers and inverter pairs
+if {$step eq "scan"} {
+  read_db $final_dir/$design.odb
+  set block [ord::get_db_block]
+  set stitch_table [setting VIEWS_STITCH build/$design/place/scan_chains.tsv]
+
+  proc passes_through {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $master]} {
+      return buffer
+    }
+    if {[regexp {__(clk)?inv\w*_\d+$} $master]} {
+      return inverter
+    }
+    return ""
   }
 
-  # Take the ports from the netlist view
-  set ports {}
-  set stream [open $view_dir/$design.v]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^\s;]+)\s*;} $line -> direction msb lsb name]} {
-      if {$msb eq ""} {
-        lappend ports $name
-      } else {
-        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-          lappend ports "$name\[$bit\]"
+  # Scan data loads of a net, as {inst inversions}, and the output ports it reaches
+  proc scan_loads {net} {
+    set loads {}
+    set ports {}
+    set pending [list [list $net 0]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] net inversions
+      set pending [lrange $pending 1 end]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ports [list [$bterm getName] $inversions]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set kind [passes_through $inst]
+        if {$pin eq "SCD"} {
+          lappend loads [list $inst $inversions]
+        } elseif {$kind ne "" && $pin eq "A"} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [list [$output getNet] [expr {$inversions + ($kind eq "inverter")}]]
+            }
+          }
         }
       }
     }
+    return [list $loads $ports]
   }
-  close $stream
-  puts "views: netlist has [llength $ports] ports"
 
-  # Read the netlist and each corner's parasitics
-  read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-  read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-  read_lef $final_dir/$macro_master.lef
-  define_corners {*}$corners
-  foreach corner $corners {
-    read_liberty -corner $corner $kit_dir/sky130_fd_sc_hd__$corner.lib
-    read_liberty -corner $corner $sram_lib
+  # Root port of the clock that reaches a flop, back through the tree
+  proc clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return none
+      }
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        return none
+      }
+      set source [$driver getInst]
+      set iterm ""
+      foreach name {A CLK} {
+        if {[$source findITerm $name] ne "NULL"} {
+          set iterm [$source findITerm $name]
+          break
+        }
+      }
+      if {$iterm eq ""} {
+        return none
+      }
+    }
+    return none
   }
-  read_verilog $view_dir/$design.v
-  link_design $design
-  foreach corner $corners {
-    set time [clock seconds]
-    read_spef -corner $corner $view_dir/${design}_$corner.spef
-    puts "views: $corner parasitics read in [expr {[clock seconds] - $time}] s"
 
-    # Count drivers without parasitics on nets that have a load; unconnected
-    # outputs and nets without a load have no wires to extract. The report
-    # covers only the scene of commands, so that is set to each corner.
-    sta::set_cmd_scene [sta::find_scene $corner]
+  # Read the chains as stitched
+  set stitched {}
+  foreach line [lrange [split [string trim [read_text $stitch_table]] \n] 1 end] {
+    lassign [split $line \t] chain position instance clock
+    dict lappend stitched $chain $instance
+  }
+
+  set table [open $view_dir/scan_chains.tsv w]
+  puts $table "chain\tclock\tscan_in\tscan_out\tlength\tfirst\tlast"
+  set total 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+      fail "no port scan_in\[$chain\]"
+      continue
+    }
+    set flops {}
+    set net [$input getNet]
+    set output ""
+    while {1} {
+      lassign [scan_loads $net] loads ports
+      if {[llength $loads] == 0} {
+        set index [lsearch -index 0 -exact $ports "scan_out\[$chain\]"]
+        if {$index < 0} {
+          fail "chain $chain ends after [llength $flops] flops without reaching scan_out\[$chain\]"
+        } else {
+          lassign [lindex $ports $index] output inversions
+          if {$inversions % 2} {
+            fail "chain $chain reaches $output inverted"
+          }
+        }
+        break
+      }
+      if {[llength $loads] > 1} {
+        fail "chain $chain forks after [llength $flops] flops"
+        break
+      }
+      lassign [lindex $loads 0] inst inversions
+      if {$inversions % 2} {
+        fail "chain $chain reaches [$inst getName] inverted"
+      }
+      if {[llength $flops] > $scan_chain_limit} {
+        fail "chain $chain runs past $scan_chain_limit flops"
+        break
+      }
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        fail "chain $chain stops at [$inst getName], whose Q is open"
+        break
+      }
+    }
+    set names [lmap inst $flops {$inst getName}]
+    set clocks [lsort -unique [lmap inst $flops {clock_root $inst}]]
+    if {[llength $clocks] != 1} {
+      fail "chain $chain mixes clocks: $clocks"
+    }
+    if {$output ne "scan_out\[$chain\]"} {
+      fail "chain $chain ends at '$output', not at scan_out\[$chain\]"
+    }
+    if {![dict exists $stitched $chain] || [dict get $stitched $chain] ne $names} {
+      set expected [expr {[dict exists $stitched $chain] ? [llength [dict get $stitched $chain]] : 0}]
+      fail "chain $chain holds [llength $names] flops in the routed layout, the stitch table $expected or another order"
+    }
+    if {[llength $names] > $scan_chain_limit} {
+      fail "chain $chain holds [llength $names] flops, over $scan_chain_limit"
+    }
+    puts $table [join [list $chain [join $clocks ,] "scan_in\[$chain\]" $output [llength $names] [lindex $names 0] [lindex $names end]] \t]
+    puts [format "views: chain %2d %-4s %4d flops, scan_in\[%d\] to %s" $chain [join $clocks ,] [llength $names] $chain $output]
+    incr total [llength $names]
+  }
+  close $table
+  if {[dict size $stitched] != $scan_chain_count} {
+    fail "the stitch table holds [dict size $stitched] chains, not $scan_chain_count"
+  }
+  puts "views: $total scan flops in $scan_chain_count chains"
+  finish
+}
+
+# Time one mode at one corner on the views in the open timer: each port's
+# slacks with the delivered constraints less their reference pins, which a
+# model cannot hold, and the clock arrival at the registers
+if {$step eq "timing"} {
+  read_flat
+
+  # Derive the constraints: every port delay counts from the clock at its port
+  set port_sdc $work_dir/ports_${mode}_$corner.sdc
+  set target [open $port_sdc w]
+  foreach line [split [read_text $view_dir/${design}_$mode.sdc] \n] {
+    if {[regexp {^set_driving_cell\s} $line]} {
+      continue
+    }
+    regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+    puts $target $line
+  }
+  close $target
+  read_sdc $port_sdc
+  report_worst_slack -max
+  report_worst_slack -min
+
+  set ports [netlist_ports $view_dir/$design.v]
+  lassign [read_constraints $port_sdc] clocks budgets
+  set slacks [port_slacks $ports $budgets]
+  write_slacks $view_dir/timing/ports_${mode}_$corner.tsv $slacks
+  puts "views: $mode $corner slacks of [dict size $slacks] ports written"
+
+  # Take each register's rising clock arrival midway between early and late,
+  # as the constraints' budgets do. Macros and clock gates are left out.
+  set table [open $view_dir/timing/clocks_${mode}_$corner.tsv w]
+  puts $table "clock\tregisters\tearliest\tmin\tmean\tmax\tlatest\tskew"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set midway {}
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match *clkp* [get_property $cell ref_name]]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+      set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$early_path eq "NULL" || $late_path eq "NULL"} {
+        continue
+      }
+      set early [sta::time_sta_ui [$early_path arrival]]
+      set late [sta::time_sta_ui [$late_path arrival]]
+      lappend midway [expr {($early + $late) / 2}]
+      set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+      set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+    }
+    if {[llength $midway] == 0} {
+      fail "$mode $corner: clock $name reaches no register"
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$midway]
+    set high [tcl::mathfunc::max {*}$midway]
+    set mean [expr {[tcl::mathop::+ {*}$midway] / [llength $midway]}]
+    puts $table [format "%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $name [llength $midway] $earliest $low $mean $high $latest [expr {$high - $low}]]
+    puts [format "views: %s %s %s insertion %.3f to %.3f ns, mean %.3f, skew %.3f, over %d registers" \
+      $mode $corner $name $low $high $mean [expr {$high - $low}] [llength $midway]]
+  }
+  close $table
+  finish
+}
+
+# Time the delivered constraints, or the project's own, on the views of one
+# corner, and check the parasitics there
+if {$step in {delivered project}} {
+  if {$step eq "delivered"} {
+    check_self_contained $view_dir/${design}_$mode.sdc
+    if {$failures > 0} {
+      finish
+    }
+  }
+  read_flat
+  if {$step eq "delivered"} {
+    read_sdc $view_dir/${design}_$mode.sdc
+  } else {
+    set ::clock_tree_built 1
+    read_sdc $mode_sdc
+    set_propagated_clock [all_clocks]
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "views: %s %s worst setup slack %.3f ns, hold %.3f ns, with the %s constraints" $mode $corner $setup $hold $step]
+  lassign [read_constraints $view_dir/${design}_$mode.sdc] clocks budgets
+  set slacks [port_slacks [netlist_ports $view_dir/$design.v] $budgets]
+  dict set slacks "(worst)" [list all $setup $hold]
+  write_slacks $check_dir/${step}_${mode}_$corner.tsv $slacks
+
+  # Worst slacks of the paths that the architecture's known risks end on,
+  # by the registers' names: lane inputs and sums, reference reads and the
+  # pass-through stages
+  if {$step eq "delivered" && $mode eq "func"} {
+    set groups {
+      "strip pixel tree in the rows"        {u_corr.g_row*.u_row.pixel_*/D}
+      "lane multiply, from the pixel tree"  {u_corr.g_row*.u_row.g_lane*.u_lane.product*/D}
+      "lane accumulate, 27 bits"            {u_corr.g_row*.u_row.g_lane*.u_lane.sum*/D}
+      "reference read, wall registers"      {u_ref_wall_*/D}
+      "reference read, read hub"            {u_corr.u_hub.*/D}
+      "reference window in the rows"        {u_corr.g_row*.u_row.shadow*/D u_corr.g_row*.u_row.feed*/D u_corr.g_row*.u_row.window*/D}
+      "pass-through, input to stage 1"      {u_aux.stage1_*/D}
+      "pass-through, stage 1 to stage 2"    {u_aux.stage2_*/D}
+      "pass-through, stage 2 to output"     {aux_out_*}
+    }
+    set table [open $check_dir/groups_$corner.tsv w]
+    puts $table "group\tendpoints\tsetup\thold"
+    foreach {group patterns} $groups {
+      set ends {}
+      foreach pattern $patterns {
+        if {[string match */D $pattern]} {
+          set ends [concat $ends [get_pins -quiet $pattern]]
+        } else {
+          set ends [concat $ends [get_ports -quiet $pattern]]
+        }
+      }
+      if {[llength $ends] == 0} {
+        fail "$corner: no endpoint of the group '$group'"
+        continue
+      }
+      set slacks {}
+      foreach side {max min} {
+        set worst "-"
+        foreach path [find_timing_paths -to $ends -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        lappend slacks [ns $worst]
+      }
+      puts $table [join [list $group [llength $ends] {*}$slacks] \t]
+      puts [format "views: %s %-36s %6d endpoints, setup slack %s ns, hold %s ns" $corner $group [llength $ends] {*}$slacks]
+    }
+    close $table
+  }
+
+  # Count drivers without parasitics on nets that have a load; unconnected
+  # outputs and nets without a load have no wires to extract
+  if {$step eq "delivered" && $mode eq "func"} {
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
     set unloaded 0
     set unwired {}
@@ -177,141 +771,605 @@ if {$step eq "check"} {
       fail "$corner parasitics miss [llength $unwired] loaded nets, such as the one of [lindex $unwired 0]"
     }
   }
+  finish
+}
 
-  # Time the delivered constraints on these views
-  read_sdc $view_dir/$design.sdc
-  set clocks [lmap clock [all_clocks] {get_name $clock}]
-  foreach corner $corners {
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
-    puts [format "views: %s worst setup slack %.3f ns, hold %.3f ns" $corner $setup $hold]
-  }
-
-  # Check the abstract's size, a layer for every port and obstructions on
-  # met1 to met4
-  read_lef $view_dir/$design.lef
-  set master [[ord::get_db] findMaster $design]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set stream [open $final_dir/$design.def]
-  while {[gets $stream line] >= 0} {
-    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_dbu
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-      break
+# Time one mode's model of one corner at the ports, in a top that holds
+# nothing but the block, and compare each port with the flat block
+if {$step eq "model"} {
+  set wrapper $work_dir/${design}_top_${mode}_$corner.v
+  set ports [netlist_ports $view_dir/$design.v]
+  set buses {}
+  foreach entry $ports {
+    lassign $entry name direction
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+      dict lappend buses $base $bit
+      dict set directions $base $direction
+    } else {
+      dict set buses $name {}
+      dict set directions $name $direction
     }
   }
-  close $stream
-  set size [format "%.2f x %.2f" [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
-  set die [format "%.2f x %.2f" [expr {($x1 - $x0) / double($def_dbu)}] [expr {($y1 - $y0) / double($def_dbu)}]]
-  if {$size ne $die} {
-    fail "abstract is $size um, the die $die um"
+  # Write the top, bus by bus
+  set stream [open $wrapper w]
+  puts $stream "module ${design}_top ([join [dict keys $buses] {, }]);"
+  dict for {base bits} $buses {
+    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+    puts $stream "  [dict get $directions $base] $range$base;"
   }
-  puts "views: abstract $size um"
+  puts $stream "  $design block ([join [lmap base [dict keys $buses] {string cat . $base ( $base )}] {, }]);"
+  puts $stream "endmodule"
+  close $stream
 
-  set pin_layers {}
-  foreach term [$master getMTerms] {
-    foreach pin [$term getMPins] {
-      foreach box [$pin getGeometry] {
-        if {[$box getTechLayer] ne "NULL"} {
-          dict set pin_layers [$term getName] [[$box getTechLayer] getName] 1
+  # The model's setup and hold arcs carry the constraints' derates, but its
+  # clock-to-output arcs do not, so the derates stand in the top as in the
+  # block. Those on the macros name cells that the model hides.
+  set model $view_dir/${design}_${mode}_$corner.lib
+  read_liberty $model
+  read_verilog $wrapper
+  link_design ${design}_top
+  set model_sdc $work_dir/model_${mode}_$corner.sdc
+  set target [open $model_sdc w]
+  foreach line [split [read_text $work_dir/ports_${mode}_$corner.sdc] \n] {
+    if {[regexp {get_lib_cells|^current_design} $line]} {
+      continue
+    }
+    puts $target $line
+  }
+  close $target
+  read_sdc $model_sdc
+
+  # Compare the model's clock insertion at zero slew with the arrivals
+  # measured at the registers
+  lassign [read_constraints $work_dir/ports_${mode}_$corner.sdc] clocks budgets
+  set measured {}
+  foreach line [lrange [split [string trim [read_text $view_dir/timing/clocks_${mode}_$corner.tsv]] \n] 1 end] {
+    lassign [split $line \t] clock registers earliest low mean high
+    dict set measured $clock [list $low $high]
+  }
+  set pin ""
+  set type ""
+  set insertion {}
+  foreach line [split [read_text $model] \n] {
+    if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path} && [regexp {^\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+      if {![dict exists $insertion $pin $type]} {
+        dict set insertion $pin $type $value
+      }
+    }
+  }
+  dict for {clock entry} $clocks {
+    set source [dict get $entry source]
+    if {![dict exists $measured $clock] || ![dict exists $insertion $source min_clock_tree_path] || ![dict exists $insertion $source max_clock_tree_path]} {
+      fail "$mode $corner: no clock insertion of $clock in the model or the measurement"
+      continue
+    }
+    lassign [dict get $measured $clock] low high
+    set model_low [dict get $insertion $source min_clock_tree_path]
+    set model_high [dict get $insertion $source max_clock_tree_path]
+    puts [format "views: %s %s %s insertion %.3f to %.3f ns in the model, %.3f to %.3f measured" $mode $corner $clock $model_low $model_high $low $high]
+    if {abs($model_low - $low) > $port_tolerance || abs($model_high - $high) > $port_tolerance} {
+      fail "$mode $corner: the model's insertion of $clock differs from the measured one"
+    }
+  }
+
+  # Compare with the flat block's slacks at each port
+  set flat [read_slacks $view_dir/timing/ports_${mode}_$corner.tsv]
+  set modelled [port_slacks $ports $budgets]
+  set table [open $check_dir/model_${mode}_$corner.tsv w]
+  puts $table "port\tdirection\tclock\tflat_setup\tflat_hold\tmodel_setup\tmodel_hold\tdifference"
+  set worst 0.0
+  set worst_port ""
+  set compared 0
+  set sources [lmap clock [dict keys $clocks] {dict get $clocks $clock source}]
+  foreach entry $ports {
+    lassign $entry port direction
+    if {$port in $sources} {
+      continue
+    }
+    if {![dict exists $flat $port]} {
+      fail "$mode $corner: the flat timing lacks port $port"
+      continue
+    }
+    lassign [dict get $flat $port] - flat_max flat_min
+    lassign [dict get $modelled $port] - model_max model_min
+    set difference 0.0
+    foreach {first second} [list $flat_max $model_max $flat_min $model_min] {
+      set gap [slack_difference $first $second]
+      if {$gap eq "INF"} {
+        set difference INF
+        break
+      }
+      set difference [expr {max($difference, $gap)}]
+    }
+    set clock [expr {[dict exists $budgets $port clock] ? [dict get $budgets $port clock] : "-"}]
+    set figures [concat [port_figures $clocks $budgets $port $direction $flat_max $flat_min] \
+      [port_figures $clocks $budgets $port $direction $model_max $model_min]]
+    puts $table [join [concat [list $port $direction $clock] $figures [list $difference]] \t]
+    if {$difference eq "INF"} {
+      fail "$mode $corner: $port is timed in one of the model and the flat block only (flat $flat_max $flat_min, model $model_max $model_min)"
+      continue
+    }
+    if {$flat_max ne "INF" || $flat_min ne "INF"} {
+      incr compared
+    }
+    if {$difference > $worst} {
+      set worst $difference
+      set worst_port $port
+    }
+    if {$difference > $port_tolerance} {
+      fail [format "%s %s: %s differs by %.3f ns (flat %s %s, model %s %s)" $mode $corner $port $difference $flat_max $flat_min $model_max $model_min]
+    }
+  }
+  close $table
+  puts [format "views: %s %s model against the flat block at %d timed ports, largest difference %.4f ns at %s, tolerance %.3f ns" \
+    $mode $corner $compared $worst $worst_port $port_tolerance]
+  finish
+}
+
+# Compare the delivered constraints' timing with the project's own
+if {$step eq "compare"} {
+  set delivered [read_slacks $check_dir/delivered_${mode}_$corner.tsv]
+  set project [read_slacks $check_dir/project_${mode}_$corner.tsv]
+  set worst 0.0
+  set worst_port ""
+  dict for {port entry} $project {
+    if {![dict exists $delivered $port]} {
+      fail "$mode $corner: the delivered constraints lack $port"
+      continue
+    }
+    lassign $entry - project_max project_min
+    lassign [dict get $delivered $port] - delivered_max delivered_min
+    foreach {first second} [list $project_max $delivered_max $project_min $delivered_min] {
+      set gap [slack_difference $first $second]
+      if {$gap eq "INF" || $gap > $port_tolerance} {
+        fail "$mode $corner: $port slack $second with the delivered constraints, $first with the project's"
+        break
+      }
+      if {$gap > $worst} {
+        set worst $gap
+        set worst_port $port
+      }
+    }
+  }
+  puts [format "views: %s %s delivered constraints against the project's at %d ports, largest difference %.4f ns at %s" \
+    $mode $corner [dict size $project] $worst $worst_port]
+  finish
+}
+
+# Check the abstract against the routed layout: size, every pin's shapes,
+# edge and layer, the supply straps on met5 and the obstructions
+if {$step eq "abstract"} {
+  read_db $final_dir/$design.odb
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [read_abstract $view_dir/$design.lef] size pins obstructions
+  lassign $size width height
+
+  set die [$block getDieArea]
+  set die_size [format "%.3f x %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+  if {$size eq "" || [format "%.3f x %.3f" {*}$size] ne $die_size} {
+    fail "abstract is [join $size { x }] um, the die $die_size um"
+  }
+  puts "views: abstract $die_size um"
+
+  proc box_text {layer x0 y0 x1 y1} {
+    return [format "%s %.3f %.3f %.3f %.3f" $layer $x0 $y0 $x1 $y1]
+  }
+
+  # Signal pins as placed
+  set edges {}
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set placed $name 1
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [box_text [[$box getTechLayer] getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+          [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      }
+    }
+    if {![dict exists $pins $name]} {
+      fail "abstract has no pin $name"
+      continue
+    }
+    set abstract_shapes [lmap shape [dict get $pins $name] {box_text [lindex $shape 0] {*}[lindex $shape 1]}]
+    if {[lsort $shapes] ne [lsort $abstract_shapes]} {
+      fail "pin $name is [join $abstract_shapes {, }] in the abstract, [join $shapes {, }] in the layout"
+      continue
+    }
+    lassign [lindex [dict get $pins $name] 0] layer box
+    set edge [pin_edge $box $width $height]
+    set planned [planned_edge $name]
+    set planned_layer [expr {$planned in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+    if {$edge ne $planned || $layer ne $planned_layer} {
+      fail "pin $name is on $layer at the $edge edge, planned on $planned_layer at the $planned edge"
+    }
+    dict incr edges "$edge $layer"
+  }
+  dict for {name shapes} $pins {
+    if {$name ni [list $power_net $ground_net] && ![dict exists $placed $name]} {
+      fail "abstract has a pin $name that the layout lacks"
+    }
+  }
+  dict for {key count} $edges {
+    puts "views: $count pins at the [lindex $key 0] edge on [lindex $key 1]"
+  }
+
+  # Supply straps: the abstract's shapes of each supply are the layout's met5 wires
+  foreach supply [list $power_net $ground_net] {
+    set wires {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} {
+          continue
+        }
+        lappend wires [box_text met5 [expr {[$sbox xMin] / $dbu}] [expr {[$sbox yMin] / $dbu}] \
+          [expr {[$sbox xMax] / $dbu}] [expr {[$sbox yMax] / $dbu}]]
+      }
+    }
+    set abstract_shapes {}
+    if {[dict exists $pins $supply]} {
+      set abstract_shapes [lmap shape [dict get $pins $supply] {box_text [lindex $shape 0] {*}[lindex $shape 1]}]
+    }
+    if {[llength $wires] == 0 || [lsort -unique $wires] ne [lsort -unique $abstract_shapes]} {
+      fail "$supply has [llength $abstract_shapes] shapes in the abstract and [llength $wires] met5 straps in the layout, or they differ"
+    }
+    puts "views: $supply on [llength [lsort -unique $abstract_shapes]] met5 straps"
+  }
+
+  # Obstructions: met1 to met4 over the whole die, met5 everywhere but the straps
+  foreach layer {met1 met2 met3 met4} {
+    set whole 0
+    if {[dict exists $obstructions $layer]} {
+      foreach box [dict get $obstructions $layer] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= 0 && $y0 <= 0 && $x1 >= $width && $y1 >= $height} {
+          set whole 1
+        }
+      }
+    }
+    if {!$whole} {
+      fail "$layer is not obstructed over the whole die"
+    }
+  }
+  set bands [strap_bands $pins [list $power_net $ground_net]]
+  set open_area 0.0
+  foreach band $bands {
+    set open_area [expr {$open_area + ([lindex $band 1] - [lindex $band 0]) * $width}]
+  }
+  set blocked_area 0.0
+  if {[dict exists $obstructions met5]} {
+    foreach box [dict get $obstructions met5] {
+      lassign $box x0 y0 x1 y1
+      set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
+      foreach band $bands {
+        if {$y0 < [lindex $band 1] && $y1 > [lindex $band 0]} {
+          fail "a met5 obstruction at y $y0 to $y1 covers the strap at [lindex $band 0]"
         }
       }
     }
   }
-  set layer_count {}
-  foreach port $ports {
-    if {![dict exists $pin_layers $port]} {
-      fail "abstract has no shape for port $port"
-      continue
-    }
-    foreach layer [dict keys [dict get $pin_layers $port]] {
-      dict incr layer_count $layer
-    }
+  set free [expr {$width * $height - $blocked_area - $open_area}]
+  if {abs($free) > 1.0} {
+    fail [format "met5 leaves %.1f um2 neither obstructed nor on a strap" $free]
   }
-  puts "views: abstract pins by layer: $layer_count"
-  foreach supply [list $power_net $ground_net] {
-    if {![dict exists $pin_layers $supply]} {
-      fail "abstract has no $supply pin"
-    }
-  }
+  puts [format "views: met1 to met4 obstructed over the die, met5 over %.1f%% of it, open along %d straps" \
+    [expr {100.0 * $blocked_area / ($width * $height)}] [llength $bands]]
+  finish
+}
 
-  set blocked {}
-  foreach box [$master getObstructions] {
-    dict lappend blocked [[$box getTechLayer] getName] [expr {double([$box getDX]) * [$box getDY]}]
-  }
-  set die_area [expr {double([$master getWidth]) * [$master getHeight]}]
-  foreach layer {met1 met2 met3 met4} {
-    if {![dict exists $blocked $layer]} {
-      fail "abstract has no obstruction on $layer"
-      continue
-    }
-    set share [expr {100.0 * [tcl::mathop::+ {*}[dict get $blocked $layer]] / $die_area}]
-    puts [format "views: %s obstructed over %.0f%% of the die" $layer $share]
-  }
-
-  # Check each timing model for every port and the arcs of every clock. The
-  # clock-to-output of a clock, the latest of any output at zero clock slew
-  # and the least load, must fall from each corner to the next.
-  foreach corner $corners {
-    set model $view_dir/${design}_$corner.lib
-    read_liberty -corner $corner $model
-    set pins {}
-    set arcs {}
-    set clock_to_output {}
-    set pin ""
-    set table ""
-    set stream [open $model]
+# Check that the netlists with and without supply pins hold the same cells
+if {$step eq "netlists"} {
+  proc instances {path} {
+    set cells {}
+    set stream [open $path]
     while {[gets $stream line] >= 0} {
-      if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} {
-        dict set pins $pin 1
-      } elseif {[regexp {^\s*timing\s*\(\)} $line]} {
-        set related ""
-        set type ""
-      } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-      } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-        dict set arcs $related $type 1
-      } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
-      } elseif {[regexp {^\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
-        if {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
-          if {![dict exists $clock_to_output $related] || $value > [dict get $clock_to_output $related]} {
-            dict set clock_to_output $related $value
-          }
-        }
-        set table ""
+      if {[regexp {^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\(} $line -> cell name]} {
+        dict set cells $name $cell
       }
     }
     close $stream
+    return $cells
+  }
+  set plain [instances $view_dir/$design.v]
+  set powered [instances $view_dir/${design}_pg.v]
+  if {[dict size $plain] == 0 || [dict size $plain] != [dict size $powered]} {
+    fail "the netlist holds [dict size $plain] instances, the one with supply pins [dict size $powered]"
+  }
+  set differing 0
+  dict for {name cell} $plain {
+    if {![dict exists $powered $name] || [dict get $powered $name] ne $cell} {
+      incr differing
+    }
+  }
+  if {$differing > 0} {
+    fail "$differing instances differ between the two netlists"
+  }
+  set plain_ports [netlist_ports $view_dir/$design.v]
+  set powered_ports [netlist_ports $view_dir/${design}_pg.v]
+  foreach supply [list $power_net $ground_net] {
+    if {[lsearch -index 0 -exact $powered_ports $supply] < 0} {
+      fail "the netlist with supply pins has no port $supply"
+    }
+  }
+  set signal_ports [lsearch -all -inline -not -regexp -index 0 $powered_ports "^($power_net|$ground_net)\$"]
+  if {[lsort $signal_ports] ne [lsort $plain_ports]} {
+    fail "the two netlists have different signal ports"
+  }
+  puts "views: both netlists hold [dict size $plain] instances and [llength $plain_ports] signal ports"
+  finish
+}
 
-    set missing {}
-    foreach port $ports {
-      if {![dict exists $pins $port]} {
-        lappend missing $port
+# Count the cells of the routed netlist by type and by the role that the
+# flow's instance names give them, beside the approved cell check's verdict
+if {$step eq "cells"} {
+  set netlist [setting VIEWS_NETLIST $view_dir/$design.v]
+  set verdict [string trim [lindex [split [string trim [read_text $check_dir/cell_check.log]] \n] end]]
+  set approved {}
+  foreach name [split [read_text $kit_dir/approved_cells.txt] \n] {
+    if {[string trim $name] ne ""} {
+      dict set approved [string trim $name] 1
+    }
+  }
+  set roles {
+    {^FILLER_}                                            "fill and decap"
+    {^TAP_}                                               "tap"
+    {^ANTENNA_}                                           "antenna diode"
+    {^clkbuf_|^clkload}                                   "clock tree buffer"
+    {^skew_}                                              "clock buffer of the ECO"
+    {^hold}                                               "hold buffer"
+    {^(rebuffer|load_slew|max_cap|wire|antbuf|antload|split)\d} "repair buffer"
+    {^(input|output|macro_out)\d}                         "port and macro output buffer"
+    {^_\d+_$}                                             "synthesized logic"
+  }
+  set types {}
+  set by_role {}
+  set role_types {}
+  set stream [open $netlist]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\(} $line -> cell name]} {
+      continue
+    }
+    dict incr types $cell
+    set role "register, clock gate or macro"
+    foreach {pattern label} $roles {
+      if {[regexp $pattern $name]} {
+        set role $label
+        break
       }
     }
-    if {[llength $missing] > 0} {
-      fail "$corner model lacks [llength $missing] ports, such as [lindex $missing 0]"
+    dict incr by_role $role
+    dict set role_types $role $cell 1
+  }
+  close $stream
+
+  set total [tcl::mathop::+ {*}[dict values $types]]
+  set off 0
+  set report [open $view_dir/cell_list.rpt w]
+  puts $report "Cell list of the routed netlist"
+  puts $report ""
+  puts $report "Netlist:   $netlist"
+  puts $report "Approved:  $kit_dir/approved_cells.txt"
+  puts $report "Generator: make report-cells (flow/views.tcl, step cells), verdict from scripts/check_cell_list.tcl"
+  puts $report "Verdict:   $verdict"
+  puts $report ""
+  puts $report [format "%-44s %9s  %s" "Cell" "Instances" "Status"]
+  foreach cell [lsort [dict keys $types]] {
+    if {[dict exists $approved $cell]} {
+      set status approved
+    } elseif {$cell eq $macro_master} {
+      set status "allowed macro"
+    } else {
+      set status "NOT APPROVED"
+      incr off [dict get $types $cell]
     }
-    foreach clock $clocks {
-      foreach type {setup_rising hold_rising rising_edge} {
-        if {![dict exists $arcs $clock $type]} {
-          fail "$corner model has no $type arc of $clock"
-        }
+    puts $report [format "%-44s %9d  %s" $cell [dict get $types $cell] $status]
+  }
+  puts $report [format "%-44s %9d" "Total, [dict size $types] cell types" $total]
+  puts $report ""
+  puts $report [format "%-44s %9s  %s" "Role, by instance name" "Instances" "Cell types"]
+  foreach role [lsort [dict keys $by_role]] {
+    puts $report [format "%-44s %9d  %d" $role [dict get $by_role $role] [dict size [dict get $role_types $role]]]
+  }
+  puts $report ""
+  puts $report [format "%-44s %9s" "Family" "Instances"]
+  foreach {family pattern} {
+    "adders (fa, ha, maj3)"            {__(fa|ha|maj3)_\d+$}
+    "multiplexers (mux2, mux2i, mux4)" {__mux(2|2i|4)_\d+$}
+    "exclusive or (xor, xnor)"         {__x(n)?or[23]_\d+$}
+  } {
+    set count 0
+    dict for {cell number} $types {
+      if {[regexp $pattern $cell]} {
+        incr count $number
       }
-      if {[dict exists $clock_to_output $clock]} {
-        set delay [dict get $clock_to_output $clock]
-        puts [format "views: %s clock-to-output of %s %.3f ns" $corner $clock $delay]
-        if {[info exists previous($clock)] && $delay >= $previous($clock)} {
-          fail "$corner clock-to-output of $clock is not below that of the corner before"
+    }
+    puts $report [format "%-44s %9d" $family $count]
+  }
+  close $report
+
+  puts "views: $total instances of [dict size $types] cell types, $off off the approved list"
+  foreach role [lsort [dict keys $by_role]] {
+    puts [format "views:   %-32s %7d" $role [dict get $by_role $role]]
+  }
+  if {$off > 0} {
+    fail "$off instances off the approved list"
+  }
+  if {![regexp {^cell list check: pass, (\d+) instances} $verdict -> counted]} {
+    fail "the approved cell check did not pass: $verdict"
+  } elseif {$counted != $total} {
+    fail "the approved cell check counted $counted instances, this report $total"
+  }
+  finish
+}
+
+# Tables for the integration notes: pins by edge, supply straps and clock
+# insertion
+if {$step eq "tables"} {
+  lassign [read_abstract $view_dir/$design.lef] size pins
+  lassign $size width height
+
+  # Pins, one row for each bus
+  set groups {}
+  dict for {name shapes} $pins {
+    if {$name in [list $power_net $ground_net]} {
+      continue
+    }
+    lassign [lindex $shapes 0] layer box
+    lassign $box x0 y0 x1 y1
+    set edge [pin_edge $box $width $height]
+    set position [expr {$edge in {west east} ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+    set base [regsub {\[\d+\]$} $name {}]
+    regexp {\[(\d+)\]$} $name -> bit
+    dict lappend groups [list $edge $layer $base] [list [expr {[info exists bit] ? $bit : ""}] $position]
+    unset -nocomplain bit
+  }
+  set rows {}
+  dict for {key members} $groups {
+    lassign $key edge layer base
+    set bits [lmap member $members {lindex $member 0}]
+    set positions [lmap member $members {lindex $member 1}]
+    set label $base
+    if {[lindex $bits 0] ne ""} {
+      set label "$base\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\]"
+    }
+    lappend rows [list $edge $label $layer [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
+  }
+  set rows [lsort -command {apply {{a b} {
+    set order {west 0 north 1 east 2 south 3}
+    set edge [expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}]
+    if {$edge != 0} {
+      return $edge
+    }
+    return [expr {[lindex $a 3] < [lindex $b 3] ? -1 : ([lindex $a 3] > [lindex $b 3])}]
+  }}} $rows]
+  set stream [open $view_dir/pins.rst w]
+  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Edge\n     - Pins\n     - Layer\n     - From (um)\n     - To (um)"
+  foreach row $rows {
+    lassign $row edge label layer low high
+    puts $stream [format "   * - %s\n     - ``%s``\n     - %s\n     - %.2f\n     - %.2f" $edge $label $layer $low $high]
+  }
+  close $stream
+
+  # Supply straps: width, the regular pitch and offset, and the straps off it
+  set straps {}
+  foreach supply [list $power_net $ground_net] {
+    foreach shape [dict get $pins $supply] {
+      lassign $shape layer box
+      lassign $box x0 y0 x1 y1
+      lappend straps [list [expr {($y0 + $y1) / 2}] $supply [expr {$y1 - $y0}] $x0 $x1]
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  set widths [lsort -unique -real [lmap strap $straps {format %.3f [lindex $strap 2]}]]
+  set ground [lmap strap $straps {expr {[lindex $strap 1] eq $ground_net ? [lindex $strap 0] : [continue]}}]
+  set steps {}
+  foreach a [lrange $ground 0 end-1] b [lrange $ground 1 end] {
+    dict incr steps [format %.3f [expr {$b - $a}]]
+  }
+  set pitch [lindex [lsort -stride 2 -index 1 -integer -decreasing $steps] 0]
+  set phases {}
+  foreach center $ground {
+    dict incr phases [format %.2f [expr {fmod($center, $pitch)}]]
+  }
+  set phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+  set stream [open $view_dir/straps.rst w]
+  puts $stream "Straps: width [join $widths {, }] um, pitch $pitch um, $ground_net centers at $phase um plus a whole number of pitches from the die's lower edge, $power_net half a pitch above each."
+  puts $stream ""
+  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Net\n     - Center y (um)\n     - From x (um)\n     - To x (um)\n     - Pattern"
+  set regular 0
+  foreach strap $straps {
+    lassign $strap center supply strap_width x0 x1
+    set offset [expr {$supply eq $ground_net ? 0.0 : $pitch / 2}]
+    set residue [expr {fmod($center - $offset - $phase + 10 * $pitch, $pitch)}]
+    set on_pattern [expr {min($residue, $pitch - $residue) < 0.01}]
+    incr regular $on_pattern
+    puts $stream [format "   * - %s\n     - %.2f\n     - %.2f\n     - %.2f\n     - %s" $supply $center $x0 $x1 [expr {$on_pattern ? "regular" : "over a macro ring"}]]
+  }
+  close $stream
+  puts "views: [llength $straps] straps, $regular of them on the regular pattern, pitch $pitch um, width [join $widths {, }] um"
+
+  # Clock insertion at each corner
+  set stream [open $view_dir/clocks.rst w]
+  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Clock\n     - Corner\n     - Registers\n     - Earliest (ns)\n     - Min (ns)\n     - Mean (ns)\n     - Max (ns)\n     - Latest (ns)\n     - Skew (ns)"
+  foreach clock {clk pclk} {
+    foreach corner $corners {
+      foreach line [lrange [split [string trim [read_text $view_dir/timing/clocks_func_$corner.tsv]] \n] 1 end] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq $clock} {
+          puts $stream "   * - ``$clock``\n     - $corner\n     - [join [lrange $fields 1 end] "\n     - "]"
         }
-        set previous($clock) $delay
       }
     }
   }
+  close $stream
 
-  if {$failures > 0} {
-    puts "views: check FAIL, $failures faults"
-    exit 1
+  puts "views: tables of pins, straps and clocks written"
+  finish
+}
+
+# Table of the port figures of each mode and corner, the worst of each bus
+if {$step eq "ports"} {
+  set stream [open $view_dir/port_timing.rst w]
+  foreach mode {func shift} {
+    puts $stream "$mode mode\n"
+    puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Pins\n     - Clock\n     - Corner\n     - Setup or max clock-to-output (ns)\n     - Hold or min clock-to-output (ns)"
+    foreach corner $corners {
+      set path $check_dir/model_${mode}_$corner.tsv
+      if {![file exists $path]} {
+        fail "no port figures of $mode at $corner"
+        continue
+      }
+      set worst {}
+      foreach line [lrange [split [string trim [read_text $path]] \n] 1 end] {
+        lassign [split $line \t] port direction clock late early
+        if {$late eq "-" && $early eq "-"} {
+          continue
+        }
+        set base "[regsub {\[\d+\]$} $port {}] ($direction)"
+        foreach {index value} [list 0 $late 1 $early] {
+          if {$value eq "-"} {
+            continue
+          }
+          if {![dict exists $worst $base]} {
+            dict set worst $base [list $clock - -]
+          }
+          set current [lindex [dict get $worst $base] [expr {$index + 1}]]
+          set keep [expr {$current eq "-" || ($index == 0 || $direction eq "input" ? $value > $current : $value < $current)}]
+          if {$keep} {
+            dict set worst $base [lreplace [dict get $worst $base] [expr {$index + 1}] [expr {$index + 1}] $value]
+          }
+        }
+      }
+      foreach base [lsort [dict keys $worst]] {
+        lassign [dict get $worst $base] clock late early
+        set late [ns $late]
+        set early [ns $early]
+        puts $stream "   * - ``$base``\n     - $clock\n     - $corner\n     - $late\n     - $early"
+      }
+    }
+    puts $stream ""
   }
-  puts "views: check PASS"
+  close $stream
+
+  # Slacks of the paths of the known risks at each corner
+  set stream [open $view_dir/risks.rst w]
+  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Paths\n     - Corner\n     - Endpoints\n     - Setup slack (ns)\n     - Hold slack (ns)"
+  foreach corner $corners {
+    foreach line [lrange [split [string trim [read_text $check_dir/groups_$corner.tsv]] \n] 1 end] {
+      lassign [split $line \t] group endpoints setup hold
+      puts $stream "   * - $group\n     - $corner\n     - $endpoints\n     - $setup\n     - $hold"
+    }
+  }
+  close $stream
+  puts "views: table of port figures and of the known risks written"
+  finish
 }
 
 puts "views: $step took [expr {[clock seconds] - $start}] s"

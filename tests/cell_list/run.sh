@@ -4,7 +4,7 @@
 approved=${1:-build/kit/approved_cells.txt}
 check="tclsh scripts/check_cell_list.tcl"
 macro=sky130_sram_2kbyte_1rw1r_32x512_8
-here=tests/cell_list
+cases=tests/cases/cell_list
 log=${2:-build/tests/cell_list}
 passed=0
 failed=0
@@ -33,17 +33,17 @@ echo "cell list tests against $approved"
 
 # accept a netlist of approved cells and the macro
 expect good 0 "pass, 6 instances of 6 cell types, 0 not approved" \
-    $check $here/good.v "$approved" -allow $macro
+    $check $cases/good.v "$approved" -allow $macro
 
 # refuse a four-input NAND and a drive-1 flop
 expect bad 1 "FAIL, 6 instances of 6 cell types, 2 not approved" \
-    $check $here/bad.v "$approved" -allow $macro
+    $check $cases/bad.v "$approved" -allow $macro
 expect bad_names 1 "not approved: sky130_fd_sc_hd__nand4_1 u_nand" \
-    $check $here/bad.v "$approved" -allow $macro
+    $check $cases/bad.v "$approved" -allow $macro
 
 # refuse the macro unless it is allowed by name
 expect macro 1 "not approved: $macro" \
-    $check $here/good.v "$approved"
+    $check $cases/good.v "$approved"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
