@@ -50,6 +50,69 @@ proc skew_late_registers {round} {
   return $count
 }
 
+# Mend each pin near its slew limit on the extracted wires: swap a weaker
+# buffer that drives it for the strongest one, or, where the driver is
+# already strong, put a buffer halfway along the wire to the pin. Repair
+# left scan-enable nets of r40 at 1.71 ns, and sign-off's extraction read
+# pins that the flow held just under 1.5 ns up to 1.84 ns, so the limit is
+# taken with the ECO's margin.
+proc strengthen_slew_drivers {round} {
+  set limit [expr {1.5 * (1.0 - $::eco_limit_margin / 100.0)}]
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set_max_transition 1.5 [current_design]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set swapped {}
+  set split [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line - pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$inst getMaster] getName] - drive] && $drive < 16} {
+      if {[$inst getName] ni $swapped} {
+        $inst swapMaster $strongest
+        lappend swapped [$inst getName]
+      }
+      continue
+    }
+    dict lappend split [get_full_name $net] $pin_name
+  }
+  set inserted 0
+  dict for {net_name pin_names} $split {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] dx dy
+    set x 0.0
+    set y 0.0
+    foreach pin_name $pin_names {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]] getLocation] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+    }
+    set count [llength $pin_names]
+    set x [expr {($dx + $x / $count) / 2.0 / $dbu}]
+    set y [expr {($dy + $y / $count) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $pin_names] \
+      -buffer_name slew_${round}_$inserted -net_name slew_net_${round}_$inserted -location [list $x $y]
+    incr inserted
+  }
+  puts "eco: [llength $swapped] drivers of pins over [format %.2f $limit] ns of slew swapped for buf_16, $inserted buffers put halfway"
+}
+
 # Repair in rounds on extracted wires until nothing is left or the rounds
 # run out. Each round legalizes, fills and routes the changed nets again.
 set round 0
@@ -72,6 +135,7 @@ while 1 {
     break
   }
   incr round
+  strengthen_slew_drivers $round
 
   # Take out the fill by name, since the decaps count as cells
   foreach inst [[ord::get_db_block] getInsts] {
