@@ -67,8 +67,8 @@ Reasons
 
 The unit map of r39f shows the AXI master in the AXI channel and the slot below it, beside its pins, the registration logic beside the north tier's port channels, and the correlator spread over the middle band, the south tier's channels and the corridor band.
 
-Full runs r39 and r40
----------------------
+Full runs r39 to r42
+--------------------
 
 Run r39 took ``center_gap`` through every stage to GDS.
 
@@ -137,7 +137,12 @@ Run r40 repeats r39 from the clock tree with both fixes. The placement is the sa
 
 The ECO left 2 nets within 10% of their slew or load limits.
 
+The sign-off run of r40 was stopped after 42 minutes, with every finished check passed but one: placement, macros, grid, structure, coverage, crossings, equivalence, antenna, parasitics, slack (both modes, every corner), corners, clocks, constraints, exceptions, SDC, gate-level simulation, mutants, routing, power, RTL, IR and LVS passed, and DRC had not ended. The electrical check failed on 19 pins over 1.5 ns of slew at ss (worst ``load_slew19308/A``, 1.837 ns), all on the scan-enable distribution or its flops' ``SCE`` pins. The flow's own extraction read two of them over the limit (1.71 ns), so repair had not mended them, and the others just under it.
+
+- r41 raised the ECO's slew and load margin from 10% to 30%. The extra buffers broke timing (setup -2.19 ns after the third round), so the margin went back to 10%.
+- r42 mends, at the start of each ECO round and on the extracted wires, every pin over 1.35 ns: a weaker buffer that drives it is swapped for ``buf_16``, and where the driver is already strong a ``buf_8`` is put halfway along the wire. The first round swapped 11 drivers and put 20 buffers, and no pin was near its limit after it. The ECO now runs up to four rounds. It ended at setup +0.115 ns and hold +0.114 ns, short of its 0.15 ns setup margin.
+
 Left open
 ---------
 
-Zero global-route overflow is not reached by any of the six arrangements. The macros take 64% of the core at this outline, so the logic stands in slots 100 to 340 um tall and in the channels, and the slots carry both the logic's own wiring and the traffic between the tiers. The figure stays in the open items with r40's 6,979 tracks.
+Zero global-route overflow is not reached by any of the six arrangements. The macros take 64% of the core at this outline, so the logic stands in slots 100 to 340 um tall and in the channels, and the slots carry both the logic's own wiring and the traffic between the tiers. The figure stays in the open items with the 6,979 tracks of r40 and r42, which share their routing up to the ECO.

@@ -52,3 +52,5 @@ r39-center-gap,route,-0.15,-0.26,0.09,10294,0,n/a
 r39-center-gap-eco,eco,0.06,0.00,0.15,10294,0,n/a
 r40-read-outputs-eco-margin,route,-0.04,-0.10,0.08,6979,0,n/a
 r40-read-outputs-eco-margin-eco,eco,0.15,0.00,0.12,6979,0,n/a
+r41-eco-limit-margin-30-eco,eco,-2.19,n/a,0.11,6979,0,n/a
+r42-eco-slew-mending-eco,eco,0.115,0.00,0.114,6979,0,n/a
