@@ -54,10 +54,11 @@ proc skew_late_registers {round} {
 # buffer that drives it for the strongest one, or, where the driver is
 # already strong, put a buffer halfway along the wire to the pin. Repair
 # left scan-enable nets of r40 at 1.71 ns, and sign-off's extraction read
-# pins that the flow held just under 1.5 ns up to 1.84 ns, so the limit is
-# taken with the ECO's margin.
+# scan-enable pins 12% to 36% slower than the flow's (1.52 ns on r42 where
+# the flow read under 1.35 ns), so pins over 75% of the limit are mended.
+set slew_mend_margin 25
 proc strengthen_slew_drivers {round} {
-  set limit [expr {1.5 * (1.0 - $::eco_limit_margin / 100.0)}]
+  set limit [expr {1.5 * (1.0 - $::slew_mend_margin / 100.0)}]
   set_max_transition $limit [current_design]
   with_output_to_variable report {report_check_types -max_slew -violators}
   set_max_transition 1.5 [current_design]
