@@ -53,15 +53,22 @@ proc skew_late_registers {round} {
 # Mend each pin near its slew limit on the extracted wires: swap a weaker
 # buffer that drives it for the strongest one, or, where the driver is
 # already strong, put a buffer halfway along the wire to the pin. Repair
-# left scan-enable nets of r40 at 1.71 ns, and sign-off's extraction read
-# scan-enable pins 12% to 36% slower than the flow's (1.52 ns on r42 where
-# the flow read under 1.35 ns), so pins over 75% of the limit are mended.
+# left scan-enable nets of r40 at 1.71 ns, and sign-off read slews on
+# scan-enable pins up to 36% above the flow's, so pins over 75% of the
+# limit are mended.
 set slew_mend_margin 25
 proc strengthen_slew_drivers {round} {
   set limit [expr {1.5 * (1.0 - $::slew_mend_margin / 100.0)}]
+
+  # Free the test controls while the slews are read: held constant by the
+  # func SDC, the scan-enable tree carries no transition in the timer, and
+  # sign-off read 1.51 ns on SCE pins where the held timer read 0.54
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
   set_max_transition $limit [current_design]
   with_output_to_variable report {report_check_types -max_slew -violators}
   set_max_transition 1.5 [current_design]
+  set_case_analysis 0 $controls
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
