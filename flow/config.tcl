@@ -303,10 +303,10 @@ set eco_hold_margin 0.1
 
 # Setup slack kept in hand by the ECO, for the difference between the flow's
 # extraction and sign-off's, which found 30 ps more on an AXI input path of
-# r37 and 111 ps more on a counter path of r39; the ECO stops after four
+# r37 and 111 ps more on a counter path of r39; the ECO stops after six
 # rounds of repair
 set eco_setup_margin 0.15
-set eco_rounds 4
+set eco_rounds 6
 
 # Slew and load margin of the ECO's repair, in percent of the limits:
 # sign-off's extraction read 1.552 ns on a net that the flow held to 1.5
