@@ -67,7 +67,7 @@ Reasons
 
 The unit map of r39f shows the AXI master in the AXI channel and the slot below it, beside its pins, the registration logic beside the north tier's port channels, and the correlator spread over the middle band, the south tier's channels and the corridor band.
 
-Full runs r39 to r42
+Full runs r39 to r45
 --------------------
 
 Run r39 took ``center_gap`` through every stage to GDS.
@@ -142,7 +142,16 @@ The sign-off run of r40 was stopped after 42 minutes, with every finished check 
 - r41 raised the ECO's slew and load margin from 10% to 30%. The extra buffers broke timing (setup -2.19 ns after the third round), so the margin went back to 10%.
 - r42 mends, at the start of each ECO round and on the extracted wires, every pin over 1.35 ns: a weaker buffer that drives it is swapped for ``buf_16``, and where the driver is already strong a ``buf_8`` is put halfway along the wire. The first round swapped 11 drivers and put 20 buffers, and no pin was near its limit after it. The ECO now runs up to four rounds. It ended at setup +0.115 ns and hold +0.114 ns, short of its 0.15 ns setup margin.
 
+Sign-off of r42 passed slack again and found 17 pins over the slew limit, worst 1.52 ns, all ``SCE`` pins of correlator flops, which the flow's extraction read under 1.35 ns. Its run was stopped after 19 minutes; every other finished check passed.
+
+- r43 mends every pin over 75% of the limit (1.125 ns). The ECO swapped 38 drivers and put 107 buffers in four rounds and ended with nothing left to fix: setup +0.151 ns, hold +0.129 ns.
+
+Sign-off of r43 still read 15 ``SCE`` pins over the limit, worst 1.506 ns, where the flow read 0.54 ns. The func SDC holds ``scan_en`` and ``test_mode`` at 0, so the flow's timer gives the scan-enable tree no transition, while sign-off computes its slews. Its run was stopped after the slack check, which passed.
+
+- r44 frees the two test controls while the ECO reads the slews that it mends. Sign-off then found only 2 pins over the limit (``load_slew24123/A`` at 2.46 ns and ``wire26477/X``), left by the fourth and last round.
+- r45 runs up to six rounds. The ECO ended after six with no pin near its limit: setup +0.106 ns, hold +0.117 ns.
+
 Left open
 ---------
 
-Zero global-route overflow is not reached by any of the six arrangements. The macros take 64% of the core at this outline, so the logic stands in slots 100 to 340 um tall and in the channels, and the slots carry both the logic's own wiring and the traffic between the tiers. The figure stays in the open items with the 6,979 tracks of r40 and r42, which share their routing up to the ECO.
+Zero global-route overflow is not reached by any of the six arrangements. The macros take 64% of the core at this outline, so the logic stands in slots 100 to 340 um tall and in the channels, and the slots carry both the logic's own wiring and the traffic between the tiers. The figure stays in the open items with the 6,979 tracks of r40 to r45, which share their routing up to the ECO.

@@ -54,3 +54,6 @@ r40-read-outputs-eco-margin,route,-0.04,-0.10,0.08,6979,0,n/a
 r40-read-outputs-eco-margin-eco,eco,0.15,0.00,0.12,6979,0,n/a
 r41-eco-limit-margin-30-eco,eco,-2.19,n/a,0.11,6979,0,n/a
 r42-eco-slew-mending-eco,eco,0.115,0.00,0.114,6979,0,n/a
+r43-eco-slew-mend-75-eco,eco,0.151,0.00,0.129,6979,0,n/a
+r44-eco-slew-free-controls-eco,eco,0.103,0.00,0.117,6979,0,n/a
+r45-eco-six-rounds-eco,eco,0.106,0.00,0.117,6979,0,n/a
