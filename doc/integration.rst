@@ -1,50 +1,12 @@
 Sarlat-FAVG integration notes
 =============================
 
-Sarlat-FAVG is delivered as a hard block with its GDS, LEF, Liberty for each corner, routed netlist, SPEF and constraints. These notes give what you must provide around it at the chip level. The behaviour at the ports is in the interface document.
+Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,811.06 x 2,162.40 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
 
-Clocks and resets
------------------
-
-``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan shift both run at 25 MHz. Both resets are active low and may be asserted asynchronously. Hold each reset low for at least 100 ns (four ``pclk`` cycles).
-
-``rst_n`` is also ARESETn of the block's AXI4 master port. You must reset the AXI slave, and any interconnect between it and the block, with the same ``rst_n``. A write burst that ``rst_n`` cuts short has no legal continuation, and an interconnect that keeps it would take the next burst's beats as the rest of the old one.
-
-The port timing budgets are counted from the mean arrival of the block's clock at its registers, as the constraints state. The block's insertion delay is reported with each release.
-
-Pins and layers
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - West
-     - ``adc_*``, ``aux_in_*``, ``clk``, ``rst_n``
-   * - East
-     - ``aux_out_*``
-   * - North
-     - ``m_axi_*``
-   * - South
-     - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
-
-Signals use met1 to met4. The block's grid uses met4 and met5 straps, and met5 carries no signal: the chip grid lands on the block's met5 straps. Each SRAM counts 8 mW in the static IR-drop budget of 3% per rail.
-
-Pass-through bus
-----------------
-
-The 128-bit auxiliary stream crosses the block from west to east in exactly two ``clk`` cycles. Its input budget is 4.5 ns and its output budget 5.5 ns, so the chip-level segments on either side of the block must fit in what is left of the 10 ns period.
-
-Scan
-----
-
-There are 24 scan chains, none longer than 1,200 flops, none mixing ``clk`` and ``pclk``. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to 22 shift on ``clk`` and chain 23 on ``pclk``, and the constraints time each scan port against its chain's clock. Shift both clocks at 25 MHz. Hold ``test_mode`` and ``scan_en`` at 0 in functional mode. In test mode the raw reset ports drive every asynchronous reset directly.
+The figures in these notes were measured on the views of layout r42. Layout r42 has the floorplan, placement and routing of the signed-off layout r45, which differs from it only in the slew buffers of its ECO. The views are built again from the released layout before a release.
 
 Views
 -----
-
-The views are built from the final layout into ``build/sarlat_favg/views``. The GDS is ``build/sarlat_favg/final/sarlat_favg.gds``, with the block's pin shapes also drawn on the metal datatype, so that chip-level wires can end on them.
 
 .. list-table::
    :header-rows: 1
@@ -52,38 +14,343 @@ The views are built from the final layout into ``build/sarlat_favg/views``. The 
    * - View
      - File
      - Contents
+   * - Layout
+     - ``sarlat_favg.gds``
+     - The routed block. Each pin shape is drawn on the pin datatype (16) and on the drawing datatype (20) of its layer, so that your wires can end on drawn metal, and is labelled on datatype 5
    * - Abstract
      - ``sarlat_favg.lef``
-     - The die outline, each signal pin on met2 (north and south edges) or met3 (west and east edges), ``VPWR`` and ``VGND`` on the met5 straps, and obstructions over the whole die on every layer up to met5
-   * - Timing models
-     - ``sarlat_favg_ss_100C_1v60.lib``, ``sarlat_favg_tt_025C_1v80.lib``, ``sarlat_favg_ff_n40C_1v95.lib``
-     - One cell ``sarlat_favg`` for each corner, with the setup and hold of each input, the clock-to-output of each output, the clock insertion delay and the pin loads
-   * - Parasitics
-     - ``sarlat_favg_CORNER.spef`` for each of the three corners
-     - The routed wires, extracted with the kit's rules
+     - The outline, each signal pin as placed, ``VPWR`` and ``VGND`` on their met5 straps, and the obstructions described under Blockages
    * - Netlist
-     - ``sarlat_favg.v``
-     - The flat routed netlist, with clock tree, repair buffers, taps and fill
+     - ``sarlat_favg.v``, ``sarlat_favg_pg.v``
+     - The flat routed netlist with clock tree, repair and hold buffers, taps and fill, without and with the supply pins
+   * - Parasitics
+     - ``sarlat_favg_ss_100C_1v60.spef``, ``sarlat_favg_tt_025C_1v80.spef``, ``sarlat_favg_ff_n40C_1v95.spef``
+     - The routed wires, extracted with the PDK's rules derived from its calibre decks: maximum RC at ss, nominal at tt and minimum at ff
+   * - Timing models
+     - ``sarlat_favg_func_CORNER.lib``, ``sarlat_favg_shift_CORNER.lib``
+     - One cell for each mode and corner, with the setup and hold of each input, the clock-to-output of each output, the clock insertion delay and the pin loads
    * - Constraints
-     - ``sarlat_favg.sdc``
-     - The functional-mode constraints of the block, with names from the routed netlist
+     - ``sarlat_favg_func.sdc``, ``sarlat_favg_shift.sdc``
+     - The block's constraints of each mode, self-contained, with names from the routed netlist. Use them when you time the block flat
+   * - Reports
+     - ``cell_list.rpt``, ``scan_chains.tsv``, ``pins.rst``, ``straps.rst``, ``clocks.rst``, ``port_timing.rst``, ``risks.rst``
+     - The cell list of the routed netlist, the routed scan chains, and the tables of this page
 
-The parasitics come from the kit's extraction rules derived from its calibre decks (``libs.tech/openlane`` of the PDK): ``rules.openrcx.sky130A.max.calibre`` for ss_100C_1v60, ``nom`` for tt_025C_1v80 and ``min`` for ff_n40C_1v95. The SRAM macros have a typical view only, which is used at every corner.
-
-Each timing model is written in a session that holds its own corner only. With several corners loaded, the fast model can take the slow corner's clock-to-output, which hides hold misses at the chip level. The models are written without the driving cell of the constraints, so every arc starts at the block's port, and you set the drivers and input slews of the block's ports at the chip level. Exceptions with ``-through`` or ``-to`` are left out of the models, so a model may be tighter than the block. The test inputs are held by case analysis, so the models cover functional mode only.
-
-In the constraints file each port budget counts from the register nearest the mean clock arrival (``-reference_pin``). Use this file when you time the block flat. At the chip level the timing models stand in for it.
-
-Rebuilding the views
-~~~~~~~~~~~~~~~~~~~~
-
-Build the layout first (``make layout``), then run:
+You build the views from the final layout and check them with:
 
 .. code-block:: sh
 
-   make views
-   make check-views
+   make -j6 views check-views
 
-Each view is rebuilt only when the content of its inputs changes: the final database, the constraints, the kit's Liberty and extraction rules, and ``flow/views.tcl``. ``make view-lef``, ``view-spef``, ``view-lib``, ``view-sdc`` and ``view-netlist`` build one view, and ``make view-lib-ss_100C_1v60`` builds one model. A full build takes about two minutes, and the check about six.
+The results go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. With six jobs the build and the checks take about ten minutes. ``make test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy.
 
-``make check-views`` reads the views in OpenROAD and fails if a port of the netlist has no pin shape in the abstract or no pin in a model, if the abstract's size differs from the die, if met1 to met4 have no obstruction, if a clock lacks setup, hold or clock-to-output arcs, if the latest clock-to-output of a clock does not fall from the slow corner to the typical and the fast one, or if a net with a load has no parasitics in a corner's SPEF. It also prints the worst slack of the constraints file on the netlist and SPEF at each corner.
+Outline and pins
+----------------
+
+The abstract is the die, 2,811.06 x 2,162.40 um, with its origin at the lower left corner. Every signal pin is a rectangle that touches the die edge, on met3 at the west and east edges and on met2 at the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``adc_*``, ``aux_in_*``, ``clk``, ``rst_n``
+     - met3
+   * - East
+     - ``aux_out_*``
+     - met3
+   * - North
+     - ``m_axi_*``
+     - met2
+   * - South
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
+     - met2
+
+The table below gives each group of pins and the span of their centers along the edge, measured from the die's lower edge (west and east) or left edge (north and south). The span of each bus is in ``build/sarlat_favg/views/pins.rst``, which ``make report-tables`` writes from the abstract with ``flow/views.tcl`` (step ``tables``).
+
+.. csv-table::
+   :header: "Edge", "Pins", "Count", "Layer", "From (um)", "To (um)"
+   :widths: 8 50 8 8 12 12
+
+   "West", "``aux_in_data[127:0]``, ``aux_in_valid``", 129, "met3", 9.86, 120.70
+   "West", "``clk``", 1, "met3", 55.42, 55.42
+   "West", "``rst_n``, ``adc_*``", 20, "met3", 122.74, 135.66
+   "North", "``m_axi_*``", 282, "met2", 1053.17, 1333.77
+   "East", "``aux_out_data[127:0]``, ``aux_out_valid``", 129, "met3", 9.18, 123.42
+   "South", "``apb_*`` but the seven below, ``irq``, ``pclk``, ``presetn``, ``test_mode``", 85, "met2", 567.41, 606.05
+   "South", "``scan_in[23:0]``, ``scan_out[23:0]``", 48, "met2", 816.73, 838.35
+   "South", "``scan_en``", 1, "met2", 1305.71, 1305.71
+   "South", "``apb_paddr[1:0]``, ``apb_pwdata[11:10]``, ``apb_pprot[2:0]``", 7, "met2", 2239.51, 2243.65
+
+Note that seven APB pins stand about 1,630 um east of the other APB pins, and that ``clk`` stands among the ``aux_in_data`` pins.
+
+Blockages
+---------
+
+The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. On met5 the block carries no signal, only its supply straps. met5 is obstructed everywhere except in a horizontal band along each strap, across the full width of the die, so that 93.8% of the die area is obstructed on met5. Inside those bands you may lay only your own supply straps of the same net, over the block's.
+
+Power
+-----
+
+``VPWR`` and ``VGND`` are pins on met5 straps that run horizontally across the core, which ends 8.28 um inside the die at the west and east edges. The regular straps come in ground and power pairs. They are set by ``strap_width`` and ``strap_pitch_met5`` of ``flow/config.tcl`` and by ``flow/pdn.tcl``, and the figures below are measured from the abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Strap width
+     - 1.60 um
+   * - Pitch of the regular straps
+     - 54.40 um
+   * - Center of the regular ``VGND`` straps
+     - 21.76 um plus a whole number of pitches, from the die's lower edge
+   * - Center of the regular ``VPWR`` straps
+     - half a pitch above each ``VGND`` strap
+   * - Straps in all
+     - 84 (42 ``VPWR`` and 42 ``VGND``), 76 of them on the regular pattern
+
+A regular pair is left out where it would crowd a macro ring, and extra straps lie over the met4 rings of the turned macros, off the regular pattern. Lay a met5 strap of your grid over every strap of the block, with the same net and width, so that your grid lands on them. Every strap runs from 8.28 um to 2,802.78 um along x. The table below lists the straps off the regular pattern and the regular places left empty. The full list of 84 straps is written by ``make report-tables`` to ``build/sarlat_favg/views/straps.rst``.
+
+.. csv-table::
+   :header: "Net", "Center y (um)", "Strap"
+
+   "VGND", 148.39, "over a macro ring"
+   "VPWR", 151.79, "over a macro ring"
+   "VGND", 820.23, "over a macro ring"
+   "VPWR", 823.63, "over a macro ring"
+   "VGND", 1436.16, "regular place left empty"
+   "VGND", 1459.57, "over a macro ring"
+   "VPWR", 1462.97, "over a macro ring"
+   "VPWR", 1463.36, "regular place left empty"
+   "VGND", 2131.41, "over a macro ring"
+   "VPWR", 2134.81, "over a macro ring"
+   "VGND", 2143.36, "regular place left empty"
+
+Sign-off computes the block's static IR drop and its power on the sign-off workload, with each SRAM counted at 8 mW. It is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
+
+Clocks
+------
+
+``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan shift both run at 25 MHz. Each clock reaches its registers through the block's own tree. The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). Each register's arrival is taken midway between its early and late arrival under the constraints' 5% derates, and macros and clock gates are left out. Earliest and latest are the derated extremes.
+
+.. csv-table::
+   :header: "Clock", "Corner", "Registers", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
+
+   "``clk``", "ss_100C_1v60", "17,046", 6.134, 6.457, 6.609, 6.829, 7.171, 0.372
+   "``clk``", "tt_025C_1v80", "17,046", 3.408, 3.588, 3.682, 3.815, 4.006, 0.228
+   "``clk``", "ff_n40C_1v95", "17,046", 2.223, 2.340, 2.412, 2.489, 2.614, 0.150
+   "``pclk``", "ss_100C_1v60", "549", 1.813, 1.909, 1.930, 1.989, 2.088, 0.080
+   "``pclk``", "tt_025C_1v80", "549", 1.003, 1.056, 1.072, 1.108, 1.164, 0.052
+   "``pclk``", "ff_n40C_1v95", "549", 0.656, 0.691, 0.703, 0.721, 0.757, 0.031
+
+The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, equal to the least and greatest midway arrival in the table (with the exceptions given under Timing models), and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
+
+The budgets of the constraints, counted from the mean arrival, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``adc_*``
+     - ``clk``
+     - 4.0
+     -
+   * - ``aux_in_*``, ``aux_out_*``
+     - ``clk``
+     - 4.5
+     - 5.5
+   * - ``m_axi_*``
+     - ``clk``
+     - 5.0
+     - 5.0
+   * - ``apb_*``, ``irq``
+     - ``pclk``
+     - 10.0
+     - 10.0
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 5.0
+     - 5.0
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``pclk``
+     - 5.0
+     - 5.0
+
+Every port is driven and loaded at sign-off as a ``sky130_fd_sc_hd__buf_2`` with 20 fF. The models are written without that driver, so each arc starts at the block's pin, and you set the drivers and input slews at the chip level.
+
+Port figures of each mode and corner, the worst of each bus at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
+
+.. csv-table::
+   :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
+
+   "``adc_*``", "``clk``", "ss_100C_1v60", -3.779, 5.660
+   "``adc_*``", "``clk``", "tt_025C_1v80", -2.275, 3.189
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.565, 2.111
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.541, 6.063
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.132, 3.401
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.484, 2.243
+   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -2.896, 5.711
+   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.751, 3.253
+   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.187, 2.121
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.171, 1.007
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.615, 0.628
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.418
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.042, 5.779
+   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.326, 3.251
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.587, 2.139
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.527, 1.125
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.349, 0.668
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.273, 0.427
+   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.022, 7.892
+   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.463, 4.367
+   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.501, 2.850
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.769, 7.580
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.792, 4.165
+   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.738, 2.714
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.800, 3.010
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.038, 1.617
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.908, 1.043
+   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.171, 0.851
+   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.615, 0.454
+   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.394, 0.284
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.194, 7.825
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.570, 4.288
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.590, 2.783
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.421, 3.517
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.332, 1.872
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.474, 1.199
+
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.171 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``. ``scan_en`` and ``test_mode`` are held by case analysis in each mode and have no figure.
+
+Timing models
+-------------
+
+Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
+
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is less than half of the worst setup slack of this layout (43 ps at ss_100C_1v60 under the delivered constraints) and a fifth of the 100 ps of hold slack that the layout's last repair keeps in hand. The model's insertion delay must agree with the measured one within the same 20 ps. The largest port differences of this release, with the port where each occurs, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, ``func``
+     - Largest difference, ``shift``
+   * - ss_100C_1v60
+     - 12.9 ps (``m_axi_wdata[31]``)
+     - 12.9 ps (``m_axi_wdata[31]``)
+   * - tt_025C_1v80
+     - 9.3 ps (``aux_out_data[81]``)
+     - 9.3 ps (``aux_out_data[81]``)
+   * - ff_n40C_1v95
+     - 6.1 ps (``apb_paddr[4]``)
+     - 7.7 ps (``apb_paddr[11]``)
+
+The models' insertion delay of ``clk`` misses that bound at ss_100C_1v60 and tt_025C_1v80 in both modes, so ``make check-views`` fails on those four models in this release. The models give 6.386 to 6.845 ns at ss_100C_1v60, against 6.457 to 6.829 ns measured, and 3.558 to 3.820 ns at tt_025C_1v80, against 3.588 to 3.815 ns. At ff_n40C_1v95 they agree within 2 ps, and the insertion delay of ``pclk`` agrees at every corner. The port arcs agree with the flat block at every corner, as the table shows.
+
+The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ by a few picoseconds.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously, alone or together. Hold each reset low for at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cycles. The release is synchronised inside the block into both clocks.
+
+``rst_n`` is also ARESETn of the block's AXI4 master port. You must reset the AXI slave, and any interconnect between it and the block, with the same ``rst_n``. A write burst that ``rst_n`` cuts short has no legal continuation, and an interconnect that kept it would take the next burst's beats as the rest of the old one.
+
+The constraints bound each reset pin to 10 ns into the block. The models give that bound as recovery and removal arcs of ``rst_n`` and ``presetn`` against ``clk`` and ``pclk`` at the reset synchronisers.
+
+Pass-through bus
+----------------
+
+The 128-bit auxiliary stream crosses the block from west to east in exactly two ``clk`` cycles, registered in two stages that stand at one and two thirds of the width. Its input budget is 4.5 ns and its output budget 5.5 ns, so the chip-level segments on either side of the block must fit in what is left of the 10 ns period. The slack of each segment inside the block is given under Known risks.
+
+Scan and test
+-------------
+
+In functional mode hold ``test_mode`` and ``scan_en`` at 0. In shift mode both are 1, both clocks run at 25 MHz and both reset pins are held at 1. ``test_mode`` selects the reset pins in place of the synchronised resets, so they drive every asynchronous reset directly. ``scan_en`` holds every clock gate open. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, chains 0 to 22 on ``clk`` and chain 23 on ``pclk``. Each ``scan_out`` follows the last flop of its chain in every mode, so its value carries no meaning outside scan shift.
+
+``make report-scan`` traces each chain in the routed layout from its ``scan_in`` pin through the scan data pins to its ``scan_out`` pin, and fails unless the order is that of the stitch table and no chain mixes clocks or runs past 1,200 flops. It writes ``scan_chains.tsv``:
+
+.. csv-table::
+   :header: "Chain", "Clock", "Flops"
+
+   0, "``clk``", 741
+   1, "``clk``", 741
+   2, "``clk``", 742
+   3, "``clk``", 741
+   4, "``clk``", 743
+   5, "``clk``", 743
+   6, "``clk``", 741
+   7, "``clk``", 741
+   8, "``clk``", 741
+   9, "``clk``", 741
+   10, "``clk``", 741
+   11, "``clk``", 740
+   12, "``clk``", 741
+   13, "``clk``", 741
+   14, "``clk``", 741
+   15, "``clk``", 741
+   16, "``clk``", 741
+   17, "``clk``", 741
+   18, "``clk``", 741
+   19, "``clk``", 740
+   20, "``clk``", 741
+   21, "``clk``", 741
+   22, "``clk``", 741
+   23, "``pclk``", 549
+
+The 24 chains hold 17,595 flops. ``scan_chains.tsv`` also names the first and last flop of each chain.
+
+The shift-mode models and constraints time the scan pins in shift. The scan enable itself is held at 1 there and at 0 in functional mode, so its own switching between shift and capture is timed in neither.
+
+SRAM macros
+-----------
+
+The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The block's timing of every path into and out of the macros rests on that view at all three corners, with a derate of 10% early and late. Every macro input and output is registered beside the macro, and the read data reach their capture register about 3.6 ns after the falling edge at the slow corner, an estimate from the typical view.
+
+Known risks
+-----------
+
+The architecture named several risks. Each is answered below with a figure of the final layout. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The cell counts come from ``cell_list.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Measured on
+     - Figure
+   * - Fan-out of the strip pixel to the 17 lanes of a row
+     - Pixel tree registers in the rows, and the lanes' multiply registers
+     - setup 5.383 ns and 0.081 ns, hold 0.198 ns and 0.268 ns
+   * - Reference reads from eight macros
+     - Wall read registers, read hub, window registers in the rows
+     - setup 1.659, 0.369 and 1.303 ns, hold 0.236, 0.176 and 0.220 ns
+   * - Single-cycle 27-bit accumulate
+     - Lane sum registers
+     - setup 0.130 ns, hold 0.231 ns
+   * - Pass-through bus in two stages
+     - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
+     - setup 1.501, 5.506 and 1.118 ns
+   * - Growth of adders and multiplexer trees
+     - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
+     - 2,524 adder cells and 7,461 multiplexers, 68,177 cells of synthesized logic against 86,491 cells after synthesis (17,595 of them registers)
+   * - Hold fixing on the approved cell list
+     - Hold buffers of the routed netlist
+     - 3,279 hold buffers of 12 cell types, and 0 cells off the approved list in 220,461
+
+Known limits
+------------
+
+- The SRAM timing rests on the typical view at every corner, with a 10% derate.
+- The models cover the functional and shift modes only, because the test inputs are held by case analysis in each. The scan enable's own timing is in neither.
+- Exceptions with ``-through`` or ``-to`` are left out of the models, so a model may be tighter than the block. The 10 ns bound on the reset pins also reaches the pins of the test-mode reset multiplexers, which a model cannot hold, so the models keep only its part at the reset synchronisers.
+- The clock-to-output arcs of the models carry no derate, so you must derate the block's instance as your own cells.
+- The delivered constraints take one reference register for all corners. Sign-off chooses one at each corner alone.
+- The IR drop is the block's own share with the grid fed at every strap.
+- The models' insertion delay of ``clk`` differs from the measured one by up to 71 ps at ss_100C_1v60 and 30 ps at tt_025C_1v80, as given under Timing models.
+- The open items of the release are listed in the release notes.
