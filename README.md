@@ -2,29 +2,30 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: two walls of rotated SRAMs, strip buffers in the center">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: a north and a south tier of turned SRAMs and a middle row of three">
 
-**Status: SIGNOFF PASS.** `make signoff`, run from a clean checkout of commit `8b27346`, built layout r38 to GDS, and the sign-off command passed all 30 checks that apply, in both modes at every corner; the project's own checks (cell list of the routed netlist, floorplan and scan targets, four-state reset check, scan shift through all 24 chains) passed too. Two targets that the command does not judge stay open and stand in `signoff/pending`: global routing overflows by 149 tracks, and utilization is 41.6% against the 56% start. The RTL is frozen at commit `ac723b9`. The figures come from commit `8b27346` and that run, unless a row names another run.
+**Status: Not yet signed off.** Layout r45 was built by `make layout` from the scripts of commit `ae5640a` (later commits change documents only), and `signoff run signoff/sarlat_favg.toml --record` on it passed every check that had ended when this was written: the slack, electrical, clocks, equivalence, RTL, gate-level simulation, mutants, coverage, crossings, routing, antenna, IR, power and LVS checks among them. The DRC check was still running, so there is no SIGNOFF PASS verdict for r45 yet, and `make signoff` has not been run on a clean checkout of this floorplan. The project's own checks (cell list of the routed netlist, floorplan and scan targets, four-state reset check, scan shift through all 24 chains, equivalence) pass on r45. The figures come from r45 unless a row names another run. The floorplan is at the 56% outline: 2,811.06 x 2,162.40 um, 6.079 mm2, against the die-area goal of 6,367,000 um2. One target stays open in `signoff/pending`: global routing overflows by 6,979 tracks after repair, although detailed routing is clean. The hand-off views and their checks are scripted (`make views check-views`), but were built on r42, and the model check fails on the clock insertion at ss and tt (see the integration notes). The RTL is frozen at commit `ac723b9`, with one change since (the registration unit's arrays, see the specification's RTL freeze section).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, `func` and `shift` | 10 ns (40 ns in shift), no negative slack, 5% OCV | setup +0.202 ns at ss (+3.35 ns in shift), hold +0.129 ns at ff, in both modes at every corner | sign-off of r38 | met |
-| Clock slew at typical | 150 ps | 136 ps at the worst register clock pin; port-register skew 0.39 ns (limit 0.5) | sign-off of r38 | met |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over in either mode at any corner (19 of 19 items) | sign-off of r38 | met |
-| Cells | about 88,000 | 87,447 at `CORR_ROWS` 4 (17,595 flops) | `make synth` | met |
-| Cells off the approved list | 0 | 0 of 280,070 in the routed netlist, clock tree and hold buffers included | `make signoff` on r38 | met |
-| Die area | at most 7 mm2 | 6.965 mm2 (3008.86 x 2314.72 um, 1.3 to 1) | r38 | met |
-| Starting utilization | 56% | 41.6% at first placement | r38 | open: the SRAM walls set the outline |
-| Global route overflow | 0 | 149 tracks after repair (154 before) | r38 | open |
-| Router violations, DRC, LVS | 0 | 0 router violations, opens and shorts; DRC 0 markers; LVS passes (10 of 10) | sign-off of r38 | met |
-| Static IR drop | 3% per rail, 8 mW per SRAM | 0.13% (2.4 mV) with the grid fed over its 46 met5 straps; 278 mW on the workload, 190 mW of it in the SRAMs | sign-off of r38 | met |
+| Core clock, ss 1.60 V 100 C, `func` and `shift` | 10 ns (40 ns in shift), no negative slack, 5% OCV | slack check passes in both modes at every corner (42 of 42 items); the ECO's own extraction reads setup +0.106 ns at ss and hold +0.117 ns at ff | sign-off of r45 | met |
+| Clock slew, skew, constraints | 150 ps at typical, port skew 0.5 ns | clocks check passes (16 of 16 items), constraint, exception and SDC checks pass | sign-off of r45 | met |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over in either mode at any corner (19 of 19 items) | sign-off of r45 | met |
+| Cells | about 88,000 | 86,491 at `CORR_ROWS` 4 (17,595 flops) | `make synth` | met |
+| Cells off the approved list | 0 | 0 of 220,457 in the routed netlist, clock tree and hold buffers included | `make check-cells` on r45 | met |
+| Die area | at most 7 mm2 and at most 6,367,000 um2 | 6.079 mm2 (2,811.06 x 2,162.40 um, 1.3 to 1) | r45 | met |
+| Starting utilization | 56% plus or minus 2 points | 56.3% at first placement | r45 | met |
+| Global route overflow | 0 | 6,979 tracks after repair (5,615 at placement) | r45 | open |
+| Router violations, LVS | 0, LVS clean | 0 router violations; LVS passes (10 of 10 items) | sign-off of r45 | met |
+| DRC | 0 | the DRC check had not ended when these figures were written; on r38 it passed | sign-off of r45 | not yet judged |
+| Static IR drop and power | 3% per rail, 8 mW per SRAM | IR and power checks pass (2 of 2 and 4 of 4 items), grid fed over its met5 straps | sign-off of r45 | met |
 | Frame shift after last pixel | at most 12,000 cycles | 9,183 | bench run `workload` | met |
 | Registration rate | at most 1.10 cycles per pixel | 1.029 | bench run `workload` | met |
-| Bench | 12 runs pass, RTL and netlists | 12 of 12 on the RTL; gate-level 24 of 24 items (synthesized and routed netlists, four starts each) | sign-off of r38 | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off of r38 | met |
-| Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20 | sign-off of r38 | met |
-| Equivalence, routed netlist to RTL | proved | proved in 25 s; sign-off's equiv check passes | `make equiv`, sign-off of r38 | met |
-| Scan | full scan, chains of at most 1,200 flops | 24 chains, 17,595 flops, longest 778; shift simulation passes | `make signoff` on r38 | met |
+| Bench, gate level | 12 runs pass, RTL and netlists | bench 16 of 16 items; gate-level 24 of 24 items | sign-off of r45 | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off of r45 | met |
+| Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20; the survivor (#101) is proved equivalent | sign-off of r45, `make prove-mutant101` | met |
+| Equivalence, routed netlist to RTL | proved | proved in 25 s; sign-off's equiv and RTL checks pass | `make equiv`, sign-off of r45 | met |
+| Scan | full scan, chains of at most 1,200 flops | 24 chains, 17,595 flops, longest 743; shift simulation passes | `make scan-shift` on r45 | met |
 
 ## What you need
 
@@ -32,7 +33,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, and `signoff run --only lock,design,bench,coverage,mutants`. The layout part runs synthesis and the flow at full size through detailed routing and the ECO, the floorplan check and its faults, `signoff run --early` on the placed design, the routing check of the final database (unrouted nets, router violations, slack against `signoff/pending`) and its test, the cell list of the routed netlist, the scan shift simulation and its faults, and the equivalence proof of the routed netlist against the RTL and its planted fault.
+The test command is `make -j2 ci`. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow at full size through detailed routing and the ECO, the floorplan check and its faults (a turned macro, a misplaced pin, a cut chain, a utilization outside 56% plus or minus 2 points), `signoff run --early` on the placed design, the routing check of the final database (unrouted nets, router violations, slack against `signoff/pending`) and its test, the cell list of the routed netlist, the scan shift simulation and its faults, and the equivalence proof of the routed netlist against the RTL and its planted fault.
 
 | Command | What it does |
 |---|---|
@@ -46,7 +47,9 @@ The test command is `make -j2 ci`. It runs two parts side by side. The function 
 | `make check-route` | Unrouted nets, router violations and slack of the final database |
 | `make scan-shift` | Shift simulation through all 24 scan chains of the routed netlist |
 | `make equiv` | Proves the routed netlist equal to the RTL |
-| `make views` | Hand-off views: LEF, Liberty and SPEF for each corner, SDC, netlist |
+| `make prove-mutant101` | Proves the surviving mutant 101 equal to the RTL from reset |
+| `make views` | Hand-off views: LEF, Liberty for each mode and corner, SPEF for each corner, SDC for each mode, netlists |
+| `make check-views` | Checks the views against the layout and its own timing; `make test-check-views` plants faults in them |
 | `make signoff` | Every stage to GDS, the sign-off command and the project's own checks |
 
 Each stage reruns only when the content of its inputs changes. Make `build/` a link to a folder outside the checkout if you want results to outlive the checkout; otherwise it is created as a folder.
@@ -57,7 +60,7 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `sarlat_favg` |
 | `tb/` | Reference model and the self-checking top-level testbench |
-| `tests/` | Unit benches, the four-state check, the scan shift simulation, the netlist copies of the equivalence check, and the tests of the cell-list and floorplan checks |
+| `tests/` | Unit benches, the four-state check, the scan shift simulation, the tests of the cell-list, floorplan, view and equivalence checks, the mutant proof's notes, and in `tests/cases/` the inputs that those tests plant |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views |
 | `scripts/` | Approved cell list, netlist cell check, floorplan check, routing check |
@@ -68,8 +71,6 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Global routing overflows by 149 tracks after repair (154 before), 132 of them in the first 30 um of the strip channel's west end. Detailed routing ends with 0 violations. Wall buses, buffers kept in the wall channels, soft blockages at the channel mouths, a smaller held-back share of met1 in the strip channel and routing obstructions at the die edge were tried (run records). A strip channel about two gcells taller is the next step to try. It stands in `signoff/pending`.
-- Utilization is 41.6% at first placement against the 56% start: the three rows of rotated SRAMs and their gaps set the die height, and the 1.3 to 1 outline then holds more room than 0.96 mm2 of cells fill. The specification's RTL freeze section gives the outline that 56% would give. It stands in `signoff/pending`.
+- Global routing overflows by 6,979 tracks after repair on r40 to r45 (6,243 before repair, 5,615 at placement), in the slots between the middle row and the tiers, at the channels' mouths and in the corridor band. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was routed. It stands in `signoff/pending`.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
-- The RTL check pairs the flops of the registration unit's unpacked arrays by names that synthesis writes differently, so `u_register.*` is listed under `[[retimed]]`: what those registers feed rests on the check's random runs, and the equivalence checker proves the routed netlist equal to the RTL with registers matched by behaviour.
-- One mutant of the control logic survives (#101, the clear of the registration's pixel write pointer moved from one state to the two before it), which no port shows.
+- Mutant #101 of the control logic survives the bench; the equivalence checker proves it equal to the RTL from reset (`make prove-mutant101`), so no test can catch it.
