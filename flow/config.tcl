@@ -312,11 +312,6 @@ set eco_rounds 6
 # sign-off's extraction read 1.552 ns on a net that the flow held to 1.5
 set eco_limit_margin 10
 
-# From its second round the ECO clocks a register that still misses setup
-# later by one clkbuf_1, where the paths that start at it keep this much
-set skew_buffer sky130_fd_sc_hd__clkbuf_1
-set skew_spare 1.0
-
 # Global routing
 
 # share of each layer held back from global routing for pin access and the

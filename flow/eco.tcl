@@ -17,39 +17,6 @@ proc worst_slack {side} {
   return $value
 }
 
-# Clock a register that still misses setup later by one small clock buffer,
-# where the paths that it starts have time to spare. The repair cannot
-# shorten such a path further, and the port budget counts from the mean
-# clock arrival, so a register early on the tree loses that much.
-proc skew_late_registers {round} {
-  set count 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    set inst [get_cells -quiet -of_objects $pin]
-    if {![llength $inst]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {![llength $clock_pin]} {
-      continue
-    }
-    set next [find_timing_paths -from $inst -path_delay max]
-    if {![llength $next] || [get_property [lindex $next 0] slack] < $::skew_spare} {
-      continue
-    }
-    set block_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-    lassign [$block_inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::skew_buffer -load_pins $clock_pin \
-      -buffer_name skew_${round}_$count -net_name skew_net_${round}_$count \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts [format "eco: %s clocked later, setup %.3f ns, %.3f ns spare after it" \
-      [get_full_name $inst] [get_property $path slack] [get_property [lindex $next 0] slack]]
-    incr count
-  }
-  return $count
-}
-
 # Mend each pin near its slew limit on the extracted wires: swap a weaker
 # buffer that drives it for the strongest one, or, where the driver is
 # already strong, put a buffer halfway along the wire to the pin. Repair
@@ -155,9 +122,6 @@ while 1 {
   global_route -start_incremental
   repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -hold -skip_pin_swap -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-  if {$round > 1 && $setup_slack < 0} {
-    skew_late_registers $round
-  }
 
   # Repair slew and load again, because a hold buffer can land far from
   # the register that it feeds
