@@ -377,7 +377,7 @@ The west pins stand in the corridor band, the AXI pins in the AXI channel, and t
 
 Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). Timing-driven global placement adds repair buffers, 1.9% of the cell area on the earlier floorplan, and the script allows for them. The floorplan check fails outside 56% plus or minus 2 points.
 
-Four other arrangements of the same rows were placed and globally routed and are described in the run record "Floorplan at the 56% outline". None of the five routes globally without overflow. The chosen one has the least, and its detailed routing is clean.
+Five other arrangements of the same rows were placed and globally routed and are described in the run record "Floorplan at the 56% outline". None of the six routes globally without overflow. The chosen one has the least, and its detailed routing is clean.
 
 RTL freeze
 ~~~~~~~~~~
