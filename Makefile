@@ -172,7 +172,7 @@ check-cells: kit
 # design, and the project's own checks of what the command does not judge.
 # Every part runs, and the target fails if any of them fails.
 .PHONY: signoff
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
 
 signoff: layout
 	@status=0; \
