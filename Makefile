@@ -173,10 +173,12 @@ check-cells: kit
 # Every part runs, and the target fails if any of them fails.
 .PHONY: signoff
 SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?= --record
 
 signoff: layout
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
