@@ -635,18 +635,32 @@ if {$step eq "timing"} {
   write_slacks $view_dir/timing/ports_${mode}_$corner.tsv $slacks
   puts "views: $mode $corner slacks of [dict size $slacks] ports written"
 
-  # Take each register's rising clock arrival midway between early and late,
-  # as the constraints' budgets do. Macros and clock gates are left out.
+  # Take the rising clock arrival at each register and at each SRAM clock
+  # pin midway between early and late, as the constraints' budgets do. The
+  # timing model's insertion counts every pin with a clock-to-output arc,
+  # the SRAMs' clock pins too, and those gave the least and the greatest
+  # insertion of clk on r42. Clock gates start no such arc and are left out.
+  set macros [get_cells -quiet -filter "ref_name==$::macro_master" *]
+  set macro_clock_pins [get_pins -quiet -of_objects $macros -filter is_register_clock==1]
+  if {![llength $macros] || [llength $macro_clock_pins] != 2 * [llength $macros]} {
+    fail "$mode $corner: [llength $macro_clock_pins] clock pins found on [llength $macros] SRAMs"
+  }
   set table [open $view_dir/timing/clocks_${mode}_$corner.tsv w]
-  puts $table "clock\tregisters\tearliest\tmin\tmean\tmax\tlatest\tskew"
+  puts $table "clock\tsinks\tearliest\tmin\tmean\tmax\tlatest\tskew"
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set midway {}
     set earliest ""
     set latest ""
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach pin $macro_clock_pins {
+      if {$name in [lmap each [get_property $pin clocks] {get_name $each}]} {
+        lappend sinks $pin
+      }
+    }
+    foreach pin $sinks {
       set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_macro] || [string match *clkp* [get_property $cell ref_name]]} {
+      if {[string match *clkp* [get_property $cell ref_name]]} {
         continue
       }
       set vertex [lindex [$pin vertices] 0]
@@ -669,7 +683,7 @@ if {$step eq "timing"} {
     set high [tcl::mathfunc::max {*}$midway]
     set mean [expr {[tcl::mathop::+ {*}$midway] / [llength $midway]}]
     puts $table [format "%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $name [llength $midway] $earliest $low $mean $high $latest [expr {$high - $low}]]
-    puts [format "views: %s %s %s insertion %.3f to %.3f ns, mean %.3f, skew %.3f, over %d registers" \
+    puts [format "views: %s %s %s insertion %.3f to %.3f ns, mean %.3f, skew %.3f, over %d registers and SRAM clock pins" \
       $mode $corner $name $low $high $mean [expr {$high - $low}] [llength $midway]]
   }
   close $table
@@ -1297,7 +1311,7 @@ if {$step eq "tables"} {
 
   # Clock insertion at each corner
   set stream [open $view_dir/clocks.rst w]
-  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Clock\n     - Corner\n     - Registers\n     - Earliest (ns)\n     - Min (ns)\n     - Mean (ns)\n     - Max (ns)\n     - Latest (ns)\n     - Skew (ns)"
+  puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Clock\n     - Corner\n     - Registers and SRAM clock pins\n     - Earliest (ns)\n     - Min (ns)\n     - Mean (ns)\n     - Max (ns)\n     - Latest (ns)\n     - Skew (ns)"
   foreach clock {clk pclk} {
     foreach corner $corners {
       foreach line [lrange [split [string trim [read_text $view_dir/timing/clocks_func_$corner.tsv]] \n] 1 end] {
