@@ -44,9 +44,10 @@ def read_report(path):
             if match:
                 capacity, usage = int(match.group(1)), int(match.group(2))
                 ratio = usage / capacity if capacity else 2.0
+                over = usage - capacity
             match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
             if match and ratio is not None:
-                cells.append(tuple(float(value) for value in match.groups()) + (ratio,))
+                cells.append(tuple(float(value) for value in match.groups()) + (ratio, over))
                 ratio = None
     return cells
 
@@ -90,12 +91,21 @@ def main():
 
     for box in macros:
         fill(box, (120, 120, 120))
-    for x0, y0, x1, y1, ratio in sorted(cells, key=lambda cell: cell[4]):
+    for x0, y0, x1, y1, ratio, _ in sorted(cells, key=lambda cell: cell[4]):
         share = min(max((ratio - 1.0) / 0.5, 0.0), 1.0)
         fill((x0, y0, x1, y1), (255, 255 * (1.0 - share), 0))
     write_png(args.image, pixels[::-1])
     print(f"congestion map: {len(cells)} gcell edges over capacity, {len(macros)} macros, "
           f"{width} x {height} pixels")
+
+    # Edges over capacity and tracks over capacity in each horizontal band
+    # that the macros' lower and upper edges cut the die into
+    edges = sorted({0.0, die[1]} | {box[1] for box in macros} | {box[3] for box in macros})
+    for low, high in zip(edges, edges[1:]):
+        inside = [cell for cell in cells if low <= (cell[1] + cell[3]) / 2 < high and cell[5] > 0]
+        within = sum(1 for box in macros if box[1] <= low and box[3] >= high)
+        print(f"congestion band: y {low:.1f} to {high:.1f} um, {within} macros across it, "
+              f"{len(inside)} gcell edges over capacity by {sum(cell[5] for cell in inside)} tracks")
 
 
 if __name__ == "__main__":
