@@ -57,3 +57,4 @@ r42-eco-slew-mending-eco,eco,0.115,0.00,0.114,6979,0,n/a
 r43-eco-slew-mend-75-eco,eco,0.151,0.00,0.129,6979,0,n/a
 r44-eco-slew-free-controls-eco,eco,0.103,0.00,0.117,6979,0,n/a
 r45-eco-six-rounds-eco,eco,0.106,0.00,0.117,6979,0,n/a
+r46-release-eco,eco,0.106,0.00,0.117,6979,0,n/a
