@@ -60,19 +60,19 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - high
      - Every port-1 side of a dual-port macro faces a channel. In the tier floorplan the dual-port macros stand in the north tier, each long side on a channel, and every SRAM output that is read is buffered right outside the halo.
      - floorplan check in CI (every used port side faces at least 60 um of core), sign-off's electrical check on the routed layout
-     - floorplan check passes on r45
+     - floorplan check passes on r46, the release layout
    * - DR-9
      - Three rotated macros leave 151 um of gaps in a 2,200 um wall, and about 444 nets must pass the west wall's inner column.
      - high
      - Gaps are sized from a track count, the corridor is at least 120 um tall, and refresh data and reference reads use one shared bus per wall, which leaves 110 signal nets between each wall's reference macros and the center instead of 300.
      - global route of the placed design and after the clock tree, run records "Buffers in the wall channels", "Clock tree and routing" and "Floorplan at the 56% outline"
-     - open: the walls were replaced by north and south tiers at the 56% outline (nothing now passes a macro column), with channels sized from the nets that leave them; 6,979 tracks of overflow after repair on r45, in the slots between the rows; detailed routing ends with 0 violations
+     - open: the walls were replaced by north and south tiers at the 56% outline (nothing now passes a macro column), with channels sized from the nets that leave them; 6,979 tracks of overflow after repair on r45 and on the release layout r46, in the slots between the rows; detailed routing ends with 0 violations
    * - DR-10
      - With empty halos and gaps counted as free, the center was 77% full and the top band 120%.
      - medium
      - Utilization counts only placeable area, and each region's density is reported at first placement (at most 70%).
      - floorplan check in CI
-     - passes on r45: utilization 56.3% at first placement, stage regions 30% and 33%; the check fails outside 56% plus or minus 2 points
+     - passes on r45 and r46: utilization 56.3% at first placement, stage regions 30% and 33%; the check fails outside 56% plus or minus 2 points
    * - DR-11
      - The SRAM read budget was taken as 4.2 ns, but the typical view, a 10% derate, the flop's setup at ss and the uncertainty leave about 3.6 ns.
      - medium
@@ -121,3 +121,9 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The arrays are declared zero-based or packed. The entry is removed.
      - sign-off's RTL check; the equivalence checker on the netlists before and after the change
      - fixed: the RTL check passes, the netlists are proved equal
+   * - R3-3
+     - The timing models' insertion delay of ``clk`` differed from the measured one by up to 71 ps at ss and 30 ps at tt on r42, against a bound of 20 ps. The measurement took the registers only, while the model counts every pin that starts a clock-to-output arc, the SRAMs' clock pins among them.
+     - medium
+     - The measurement counts the SRAMs' clock pins as well, and fails if it finds fewer than two on each SRAM.
+     - ``make check-views`` at both modes and every corner
+     - fixed: model and measurement agree within 2 ps on r46
