@@ -95,7 +95,7 @@ def main():
         share = min(max((ratio - 1.0) / 0.5, 0.0), 1.0)
         fill((x0, y0, x1, y1), (255, 255 * (1.0 - share), 0))
     write_png(args.image, pixels[::-1])
-    print(f"congestion map: {len(cells)} gcell edges over capacity, {len(macros)} macros, "
+    print(f"congestion map: {sum(1 for cell in cells if cell[5] > 0)} of the report's {len(cells)} gcell edges over capacity, {len(macros)} macros, "
           f"{width} x {height} pixels")
 
     # Edges over capacity and tracks over capacity in each horizontal band
