@@ -3,7 +3,7 @@ Sarlat-FAVG integration notes
 
 Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,811.06 x 2,162.40 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
 
-The figures in these notes were measured on the views of layout r42. Layout r42 has the floorplan, placement and routing of the signed-off layout r45, which differs from it only in the slew buffers of its ECO. The views are built again from the released layout before a release.
+The figures in these notes come from the views of the released layout r46 and from its sign-off run.
 
 Views
 -----
@@ -129,24 +129,26 @@ A regular pair is left out where it would crowd a macro ring, and extra straps l
    "VPWR", 2134.81, "over a macro ring"
    "VGND", 2143.36, "regular place left empty"
 
-Sign-off computes the block's static IR drop and its power on the sign-off workload, with each SRAM counted at 8 mW. It is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
+Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 280.4 mW, of which 189.6 mW is in the 14 SRAMs. The worst drop is 1.89 mV (0.105%) on ``VGND`` and 1.50 mV (0.083%) on ``VPWR``, both at the SRAM of ``u_ref7``. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
 
 Clocks
 ------
 
-``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan shift both run at 25 MHz. Each clock reaches its registers through the block's own tree. The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). Each register's arrival is taken midway between its early and late arrival under the constraints' 5% derates, and macros and clock gates are left out. Earliest and latest are the derated extremes.
+``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan shift both run at 25 MHz. Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs. The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). The arrival at each register and at each SRAM clock pin is taken midway between its early and late arrival under the constraints' 5% derates. The SRAM clock pins are counted because the timing model's insertion delay covers every pin that starts a clock-to-output arc. At ss_100C_1v60 and tt_025C_1v80 the least insertion of ``clk`` is that of ``clk1`` on the SRAM of ``u_strip1``, and at tt_025C_1v80 the greatest is also at an SRAM. Clock gates start no such arc and are left out. Earliest and latest are the derated extremes.
 
 .. csv-table::
-   :header: "Clock", "Corner", "Registers", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
+   :header: "Clock", "Corner", "Registers and SRAM clock pins", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
 
-   "``clk``", "ss_100C_1v60", "17,046", 6.134, 6.457, 6.609, 6.829, 7.171, 0.372
-   "``clk``", "tt_025C_1v80", "17,046", 3.408, 3.588, 3.682, 3.815, 4.006, 0.228
-   "``clk``", "ff_n40C_1v95", "17,046", 2.223, 2.340, 2.412, 2.489, 2.614, 0.150
-   "``pclk``", "ss_100C_1v60", "549", 1.813, 1.909, 1.930, 1.989, 2.088, 0.080
-   "``pclk``", "tt_025C_1v80", "549", 1.003, 1.056, 1.072, 1.108, 1.164, 0.052
-   "``pclk``", "ff_n40C_1v95", "549", 0.656, 0.691, 0.703, 0.721, 0.757, 0.031
+   "``clk``", "ss_100C_1v60", "17,074", 6.063, 6.383, 6.611, 6.843, 7.185, 0.460
+   "``clk``", "tt_025C_1v80", "17,074", 3.380, 3.557, 3.683, 3.818, 4.009, 0.260
+   "``clk``", "ff_n40C_1v95", "17,074", 2.221, 2.338, 2.412, 2.488, 2.612, 0.150
+   "``pclk``", "ss_100C_1v60", "549", 1.816, 1.912, 1.935, 2.010, 2.110, 0.098
+   "``pclk``", "tt_025C_1v80", "549", 1.005, 1.058, 1.075, 1.121, 1.177, 0.064
+   "``pclk``", "ff_n40C_1v95", "549", 0.657, 0.692, 0.704, 0.728, 0.765, 0.037
 
-The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, equal to the least and greatest midway arrival in the table (with the exceptions given under Timing models), and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
+Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.235 ns for ``clk`` and 0.093 ns for ``pclk``. The clock slew at the registers is at most 143 ps at tt_025C_1v80.
+
+The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 2 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
 
 The budgets of the constraints, counted from the mean arrival, are:
 
@@ -184,56 +186,56 @@ The budgets of the constraints, counted from the mean arrival, are:
 
 Every port is driven and loaded at sign-off as a ``sky130_fd_sc_hd__buf_2`` with 20 fF. The models are written without that driver, so each arc starts at the block's pin, and you set the drivers and input slews at the chip level.
 
-Port figures of each mode and corner, the worst of each bus at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
+Port figures of each mode and corner, the worst of each bus at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. Its rows for ``scan_in`` and ``scan_out`` take the worst over all 24 chains and name the clock of chain 0, so the figures of chain 23 on ``pclk`` are given only in the table below. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
 
 .. csv-table::
    :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
 
-   "``adc_*``", "``clk``", "ss_100C_1v60", -3.779, 5.660
-   "``adc_*``", "``clk``", "tt_025C_1v80", -2.275, 3.189
-   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.565, 2.111
-   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.541, 6.063
-   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.132, 3.401
-   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.484, 2.243
-   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -2.896, 5.711
-   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.751, 3.253
-   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.187, 2.121
-   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.171, 1.007
-   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.615, 0.628
-   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.418
-   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.042, 5.779
-   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.326, 3.251
-   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.587, 2.139
-   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.527, 1.125
-   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.349, 0.668
-   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.273, 0.427
-   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.022, 7.892
-   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.463, 4.367
-   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.501, 2.850
-   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.769, 7.580
-   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.792, 4.165
-   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.738, 2.714
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.800, 3.010
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.038, 1.617
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.908, 1.043
-   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.171, 0.851
+   "``adc_*``", "``clk``", "ss_100C_1v60", -3.677, 5.679
+   "``adc_*``", "``clk``", "tt_025C_1v80", -2.232, 3.201
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.539, 2.118
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.544, 6.063
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.133, 3.396
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.484, 2.240
+   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -2.890, 5.707
+   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.749, 3.250
+   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.185, 2.119
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.171, 1.027
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.615, 0.641
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.425
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.054, 5.793
+   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.332, 3.261
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.590, 2.143
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.538, 1.143
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.356, 0.679
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.277, 0.433
+   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.022, 7.890
+   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.461, 4.364
+   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.499, 2.848
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.764, 7.587
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.788, 4.168
+   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.735, 2.715
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.757, 3.030
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.010, 1.630
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.894, 1.050
+   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.171, 0.852
    "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.615, 0.454
    "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.394, 0.284
-   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.194, 7.825
-   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.570, 4.288
-   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.590, 2.783
-   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.421, 3.517
-   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.332, 1.872
-   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.474, 1.199
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.193, 7.822
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.569, 4.284
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.590, 2.780
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.446, 3.539
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.348, 1.885
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.482, 1.205
 
-In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.171 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``. ``scan_en`` and ``test_mode`` are held by case analysis in each mode and have no figure.
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.171 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``. ``scan_en`` and ``test_mode`` are held by case analysis in each mode and have no figure. The models give them no arc, and the values that ``port_timing.rst`` lists for them come from no timed path.
 
 Timing models
 -------------
 
 Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
 
-``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is less than half of the worst setup slack of this layout (43 ps at ss_100C_1v60 under the delivered constraints) and a fifth of the 100 ps of hold slack that the layout's last repair keeps in hand. The model's insertion delay must agree with the measured one within the same 20 ps. The largest port differences of this release, with the port where each occurs, are:
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is less than half of the worst setup slack of this layout (50 ps at ss_100C_1v60 under the delivered constraints) and a fifth of the 100 ps of hold slack that the layout's last repair keeps in hand. The model's insertion delay must agree with the measured one within the same 20 ps. In this release the models' insertion delay of both clocks agrees with the measurement within 2 ps at every mode and corner. The largest port differences, with the port where each occurs, are:
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +247,11 @@ Each model is written in a session that holds its own corner only, because with 
      - 12.9 ps (``m_axi_wdata[31]``)
      - 12.9 ps (``m_axi_wdata[31]``)
    * - tt_025C_1v80
-     - 9.3 ps (``aux_out_data[81]``)
-     - 9.3 ps (``aux_out_data[81]``)
+     - 9.4 ps (``aux_out_data[81]``)
+     - 9.4 ps (``aux_out_data[81]``)
    * - ff_n40C_1v95
      - 6.1 ps (``apb_paddr[4]``)
      - 7.7 ps (``apb_paddr[11]``)
-
-The models' insertion delay of ``clk`` misses that bound at ss_100C_1v60 and tt_025C_1v80 in both modes, so ``make check-views`` fails on those four models in this release. The models give 6.386 to 6.845 ns at ss_100C_1v60, against 6.457 to 6.829 ns measured, and 3.558 to 3.820 ns at tt_025C_1v80, against 3.588 to 3.815 ns. At ff_n40C_1v95 they agree within 2 ps, and the insertion delay of ``pclk`` agrees at every corner. The port arcs agree with the flat block at every corner, as the table shows.
 
 The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ by a few picoseconds.
 
@@ -316,7 +316,7 @@ The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The bl
 Known risks
 -----------
 
-The architecture named several risks. Each is answered below with a figure of the final layout. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The cell counts come from ``cell_list.rpt``.
+The architecture named several risks. Each is answered below with a figure of the final layout. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. Sign-off extracts the wires again and times the block in its own sessions. It finds a worst setup slack of 0.196 ns at ss_100C_1v60 and a worst hold slack of 0.100 ns at ff_n40C_1v95, against 0.050 ns and 0.127 ns on the views. The cell counts come from ``cell_list.rpt``, and those after synthesis from the synthesis log.
 
 .. list-table::
    :header-rows: 1
@@ -326,22 +326,39 @@ The architecture named several risks. Each is answered below with a figure of th
      - Figure
    * - Fan-out of the strip pixel to the 17 lanes of a row
      - Pixel tree registers in the rows, and the lanes' multiply registers
-     - setup 5.383 ns and 0.081 ns, hold 0.198 ns and 0.268 ns
+     - setup 5.419 ns and 0.071 ns, hold 0.197 ns and 0.265 ns
    * - Reference reads from eight macros
      - Wall read registers, read hub, window registers in the rows
-     - setup 1.659, 0.369 and 1.303 ns, hold 0.236, 0.176 and 0.220 ns
+     - setup 1.616, 0.344 and 1.302 ns, hold 0.237, 0.176 and 0.221 ns
    * - Single-cycle 27-bit accumulate
      - Lane sum registers
-     - setup 0.130 ns, hold 0.231 ns
+     - setup 0.055 ns, hold 0.230 ns
    * - Pass-through bus in two stages
      - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
-     - setup 1.501, 5.506 and 1.118 ns
+     - setup 1.499, 5.497 and 1.122 ns
    * - Growth of adders and multiplexer trees
      - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
      - 2,524 adder cells and 7,461 multiplexers, 68,177 cells of synthesized logic against 86,491 cells after synthesis (17,595 of them registers)
    * - Hold fixing on the approved cell list
      - Hold buffers of the routed netlist
-     - 3,279 hold buffers of 12 cell types, and 0 cells off the approved list in 220,461
+     - 3,316 hold buffers of 12 cell types, and 0 cells off the approved list in 220,457
+   * - Global-route overflow
+     - Gcell edges short of tracks after the global router's repair in the route stage
+     - 6,979 tracks over capacity, the global router's own sum over layers. Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
+
+The congestion report of the route stage gives the overflow in each horizontal band between the macro rows, as ``flow/congestion_map.py`` counts it:
+
+.. csv-table::
+   :header: "Band", "y (um)", "Gcell edges over capacity", "Tracks over capacity"
+
+   "Corridor along the south edge", "0 to 146.2", 893, "1,535"
+   "South tier, 6 SRAMs", "146.2 to 829.3", 695, "1,343"
+   "Slot between the south tier and the middle row", "829.3 to 936.9", 853, "1,817"
+   "Middle row, 3 SRAMs", "936.9 to 1,353.4", 1, 2
+   "Slot between the middle row and the north tier", "1,353.4 to 1,457.3", 331, 591
+   "North tier, 5 SRAMs", "1,457.3 to 2,140.4", 255, 564
+
+The report gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 5,852 tracks and not to the router's 6,979. An ECO that adds cells or wires in the slot between the south tier and the middle row, in the corridor or in the south tier will find few spare tracks there.
 
 Known limits
 ------------
@@ -352,5 +369,5 @@ Known limits
 - The clock-to-output arcs of the models carry no derate, so you must derate the block's instance as your own cells.
 - The delivered constraints take one reference register for all corners. Sign-off chooses one at each corner alone.
 - The IR drop is the block's own share with the grid fed at every strap.
-- The models' insertion delay of ``clk`` differs from the measured one by up to 71 ps at ss_100C_1v60 and 30 ps at tt_025C_1v80, as given under Timing models.
+- The views' parasitics come from the router's extraction with the kit's rules, while sign-off extracts its own. Inside the block, sign-off reads the worst hold slack 27 ps lower than the views do (0.100 ns against 0.127 ns at ff_n40C_1v95), so allow that much at the ports' hold as well.
 - The open items of the release are listed in the release notes.
