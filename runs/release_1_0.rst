@@ -32,7 +32,7 @@ The ECO took six rounds, as on r45:
 Sign-off
 --------
 
-The sign-off command passed every check that applies. The lock check had no locked limits to compare in that checkout, and passed in the release run below.
+The sign-off command passed every check that applies. The lock check had no locked limits to compare in that checkout, and passed in the release run below, which had them.
 
 .. code-block:: text
 
@@ -77,6 +77,20 @@ The sign-off command passed every check that applies. The lock check had no lock
      - 0 of 220,457
 
 The command's DRC check does not run the deck's density rules (its note above). The metal fill of the ECO stage is placed to the kit's fill rules, but its density is not checked here.
+
+Release run
+-----------
+
+``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` on r46, in the same checkout with the locked limits in place for the lock check, ended:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2294 s
+   PASS  drc          3 of 3 items passed, 3903 s
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Views
 -----
