@@ -4,28 +4,29 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout: a north and a south tier of turned SRAMs and a middle row of three">
 
-**Status: Not yet signed off.** Layout r45 was built by `make layout` from the scripts of commit `ae5640a` (later commits change documents only), and `signoff run signoff/sarlat_favg.toml --record` on it passed every check that had ended when this was written: the slack, electrical, clocks, equivalence, RTL, gate-level simulation, mutants, coverage, crossings, routing, antenna, IR, power and LVS checks among them. The DRC check was still running, so there is no SIGNOFF PASS verdict for r45 yet, and `make signoff` has not been run on a clean checkout of this floorplan. The project's own checks (cell list of the routed netlist, floorplan and scan targets, four-state reset check, scan shift through all 24 chains, equivalence) pass on r45. The figures come from r45 unless a row names another run. The floorplan is at the 56% outline: 2,811.06 x 2,162.40 um, 6.079 mm2, against the die-area goal of 6,367,000 um2. One target stays open in `signoff/pending`: global routing overflows by 6,979 tracks after repair, although detailed routing is clean. The hand-off views and their checks are scripted (`make views check-views`), but were built on r42, and the model check fails on the clock insertion at ss and tt (see the integration notes). The RTL is frozen at commit `ac723b9`, with one change since (the registration unit's arrays, see the specification's RTL freeze section).
+**Status: Release 1.0. Sign-off passes, and the global-route overflow target stays open.** Layout r46 was built by `make signoff` in a clean checkout of commit `20059c3`, and ended in `SIGNOFF PASS` in both modes at every corner, DRC included, with the project's own checks passing (cell list of the routed netlist with clock tree and hold buffers, floorplan and scan targets, four-state reset check, scan shift through all 24 chains, equivalence of the routed netlist and the RTL). `signoff run signoff/sarlat_favg.toml --release` on r46 passed as well (30 checks, the lock among them). The hand-off views were built from r46 by the scripts of commit `efd98a1` and `make check-views` passes at both modes and every corner. Figures below come from the sign-off run of r46 unless a row names another source; the run record "Release 1.0 sign-off" and the release notes give the details. Two items stay open in `signoff/pending`: global routing overflows by 6,979 tracks after repair although detailed routing and DRC are clean, and the locked cell limit misstates the planned size (see Open items). The RTL is frozen at commit `ac723b9`, with one change since (the registration unit's arrays, see the specification's RTL freeze section).
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, `func` and `shift` | 10 ns (40 ns in shift), no negative slack, 5% OCV | slack check passes in both modes at every corner (42 of 42 items); the ECO's own extraction reads setup +0.106 ns at ss and hold +0.117 ns at ff | sign-off of r45 | met |
-| Clock slew, skew, constraints | 150 ps at typical, port skew 0.5 ns | clocks check passes (16 of 16 items), constraint, exception and SDC checks pass | sign-off of r45 | met |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over in either mode at any corner (19 of 19 items) | sign-off of r45 | met |
-| Cells | about 88,000 | 86,491 at `CORR_ROWS` 4 (17,595 flops) | `make synth` | met |
-| Cells off the approved list | 0 | 0 of 220,457 in the routed netlist, clock tree and hold buffers included | `make check-cells` on r45 | met |
-| Die area | at most 7 mm2 and at most 6,367,000 um2 | 6.079 mm2 (2,811.06 x 2,162.40 um, 1.3 to 1) | r45 | met |
-| Starting utilization | 56% plus or minus 2 points | 56.3% at first placement | r45 | met |
-| Global route overflow | 0 | 6,979 tracks after repair (5,615 at placement) | r45 | open |
-| Router violations, LVS | 0, LVS clean | 0 router violations; LVS passes (10 of 10 items) | sign-off of r45 | met |
-| DRC | 0 | the DRC check had not ended when these figures were written; on r38 it passed | sign-off of r45 | not yet judged |
-| Static IR drop and power | 3% per rail, 8 mW per SRAM | IR and power checks pass (2 of 2 and 4 of 4 items), grid fed over its met5 straps | sign-off of r45 | met |
+| Core clock, `func` and `shift` | 10 ns (40 ns in shift), no negative slack, 5% OCV | setup +0.196 ns at ss, hold +0.100 ns at ff; 42 of 42 slack items | slack check | met |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns (`clk`) and 0.75 ns (`pclk`) | 143.5 ps; 0.235 ns and 0.093 ns at ss | clocks check | met |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over in either mode at any corner; worst slew 1.094 ns | electrical check | met |
+| Cells | about 88,000 | 86,477 as sign-off counts them, 17,595 registers, at `CORR_ROWS` 4 | size check | met |
+| Cells off the approved list | 0 | 0 of 220,457 in the routed netlist, clock tree and hold buffers included | `make check-cells` | met |
+| Die area | at most 7 mm2 and at most 6,367,000 um2 | 6,078,600 um2 (2,811.06 x 2,162.40 um, 1.3 to 1) | goals | met |
+| Starting utilization | 56% plus or minus 2 points | 56.3% at first placement | `make check-floorplan` | met |
+| Global route overflow | 0 | 6,979 tracks after repair (5,615 at placement) | route stage | open |
+| Router violations, DRC, LVS, antenna | 0, 0, clean, 0 | 0, 0 markers of 236 rules (density rules not run), clean, 0 | routing, drc, lvs, antenna checks | met |
+| Static IR drop | 3% per rail | 0.105% (1.89 mV) on VGND, 0.083% on VPWR, grid fed at its met5 straps | ir check | met |
+| Power | estimate with 8 mW per SRAM | 280.4 mW at tt on the workload, 189.6 mW of it in the SRAMs | power check | reported |
 | Frame shift after last pixel | at most 12,000 cycles | 9,183 | bench run `workload` | met |
 | Registration rate | at most 1.10 cycles per pixel | 1.029 | bench run `workload` | met |
-| Bench, gate level | 12 runs pass, RTL and netlists | bench 16 of 16 items; gate-level 24 of 24 items | sign-off of r45 | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off of r45 | met |
-| Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20; the survivor (#101) is proved equivalent | sign-off of r45, `make prove-mutant101` | met |
-| Equivalence, routed netlist to RTL | proved | proved in 25 s; sign-off's equiv and RTL checks pass | `make equiv`, sign-off of r45 | met |
-| Scan | full scan, chains of at most 1,200 flops | 24 chains, 17,595 flops, longest 743; shift simulation passes | `make scan-shift` on r45 | met |
+| Bench, gate level | 12 runs pass, RTL and netlists | bench 16 of 16 items; gate-level 24 of 24 items | bench, gatesim checks | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | coverage check | met |
+| Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20; the survivor (#101) is proved equivalent | mutants check, `make prove-mutant101` | met |
+| Equivalence, routed netlist to RTL | proved | proved; sign-off's equiv and RTL checks pass | `make equiv`, equiv and rtl checks | met |
+| Scan | full scan, chains of at most 1,200 flops | 24 chains, 17,595 flops, longest 743; shift simulation passes | `make scan-shift` | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | largest port difference 12.9 ps, insertion within 2 ps | `make check-views` | met |
 
 ## What you need
 
@@ -66,11 +67,13 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 | `scripts/` | Approved cell list, netlist cell check, floorplan check, routing check |
 | `signoff/` | Sign-off configuration, the locked limits and `signoff/pending` |
 | `tools/` | Everything that names the project's own EDA tools |
-| `doc/` | Specification, interface, integration notes, design review |
-| `runs/` | Run table (`runs/runs.csv`) and run records |
+| `doc/` | Specification, interface, integration notes, design review, release notes |
+| `runs/` | Run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 
 ## Open items
 
-- Global routing overflows by 6,979 tracks after repair on r40 to r45 (6,243 before repair, 5,615 at placement), in the slots between the middle row and the tiers, at the channels' mouths and in the corridor band. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was routed. It stands in `signoff/pending`.
+- Global routing overflows by 6,979 tracks after repair on r40 to r46 (6,243 before repair, 5,615 at placement), in the corridor band, the south tier's channels and the slots between the middle row and the tiers. Detailed routing ends with 0 violations and DRC is clean. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was routed. The integration notes' known risks give the overflow by band.
+- The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design's 85,874 logic cells stay under either ceiling. The locked copy is not edited.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
+- The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
 - Mutant #101 of the control logic survives the bench; the equivalence checker proves it equal to the RTL from reset (`make prove-mutant101`), so no test can catch it.
