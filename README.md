@@ -34,7 +34,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow at full size through detailed routing and the ECO, the floorplan check and its faults (a turned macro, a misplaced pin, a cut chain, a utilization outside 56% plus or minus 2 points), `signoff run --early` on the placed design, the routing check of the final database (unrouted nets, router violations, slack against `signoff/pending`) and its test, the cell list of the routed netlist, the scan shift simulation and its faults, and the equivalence proof of the routed netlist against the RTL and its planted fault.
+The test command is `make -j2 ci`. On a clean checkout of commit `78af6d7`, the release 1.0 commit, it took 1,550 s (about 26 minutes) on this machine. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow at full size through detailed routing and the ECO, the floorplan check and its faults (a turned macro, a misplaced pin, a cut chain, a utilization outside 56% plus or minus 2 points), `signoff run --early` on the placed design, the routing check of the final database (unrouted nets, router violations, slack against `signoff/pending`) and its test, the cell list of the routed netlist, the scan shift simulation and its faults, and the equivalence proof of the routed netlist against the RTL and its planted fault.
 
 | Command | What it does |
 |---|---|
