@@ -9,16 +9,19 @@ Release 1.0 is the first hand-off of Sarlat-FAVG, the drift-corrected frame aver
 How it was built and signed off
 -------------------------------
 
-Every result of the release comes from one clean checkout, in this order:
+The layout and its sign-off come from a clean checkout of commit ``20059c3``, and the views from a checkout of ``efd98a1`` that read the database of that first checkout (``R`` below is its ``build/sarlat_favg``):
 
 .. code-block:: sh
 
+   # clean checkout of 20059c3
    make signoff
-   make -j3 views check-views
-   make test-check-views
    signoff run signoff/sarlat_favg.toml --release --out build/signoff/release
 
-``make signoff`` runs every stage of the flow to the GDS, the sign-off command on the routed design in both modes at every corner, and the project's own checks of what the command does not judge: the cell list of the routed netlist, the floorplan, the four-state reset check, the scan shift simulation through all 24 chains and the equivalence of the routed netlist and the RTL. It ended in ``SIGNOFF PASS`` with every own check passing, and the release run with the release bars passed too. ``make views`` builds the hand-off views from that layout, ``make check-views`` checks them in the open tools, and ``make test-check-views`` shows that the checks refuse 12 planted faults. The tool versions are those listed in the tools folder's README. The run record "Release 1.0 sign-off" gives the timeline and the report lines.
+   # checkout of efd98a1
+   make -j3 views check-views VIEWS_STAGE= FINAL_OUT=$R/final PLACE_OUT=$R/place
+   make test-check-views VIEWS_STITCH=$R/place/scan_chains.tsv
+
+``make signoff`` runs every stage of the flow to the GDS, the sign-off command on the routed design in both modes at every corner, and the project's own checks of what the command does not judge: the cell list of the routed netlist, the floorplan, the four-state reset check, the scan shift simulation through all 24 chains and the equivalence of the routed netlist and the RTL. It ended in ``SIGNOFF PASS`` with every own check passing, and the release run with the release bars passed too. ``make views`` builds the hand-off views from that layout without running a layout stage, ``make check-views`` checks them in the open tools, and ``make test-check-views`` shows that the checks refuse 12 planted faults. The tool versions are those listed in the tools folder's README. The run record "Release 1.0 sign-off" gives the timeline and the report lines.
 
 Release run
 -----------
