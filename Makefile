@@ -24,6 +24,7 @@ include tools/mutant.mk
 include views.mk
 include route_check.mk
 include tests/scan/scan.mk
+include eco.mk
 
 # Make build/ a folder unless it is there as a link
 $(shell [ -e build ] || mkdir build)
@@ -168,20 +169,33 @@ ci-layout:
 check-cells: kit
 	tclsh scripts/check_cell_list.tcl build/$(TOP)/final/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)
 
-# Full sign-off: every stage to GDS, the sign-off command on the routed
-# design, and the project's own checks of what the command does not judge.
-# Every part runs, and the target fails if any of them fails.
-.PHONY: signoff
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
+# Full sign-off of release 1.1: release 1.0 rebuilt from its frozen RTL and
+# scripts, the functional ECO on its routed database, the sign-off command
+# with the ECO configuration, and the own checks on the ECO netlist. Every
+# part runs, and the target fails if any of them fails.
+.PHONY: signoff signoff-1.0
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
 
-signoff: layout
+signoff: eco-layout
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: the command and every own check passed"; \
 	else echo "signoff: FAIL"; fi; \
+	exit $$status
+
+# Sign-off of release 1.0 alone, as it was released
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
+
+signoff-1.0: layout
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff-1.0: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff-1.0: the command and every own check passed"; \
+	else echo "signoff-1.0: FAIL"; fi; \
 	exit $$status
