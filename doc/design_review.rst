@@ -1,7 +1,7 @@
 Sarlat-FAVG design review
 =========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the interface document, and the test or run that covers it. A second review of the plan added rows R2-1 to R2-5. The "Covered by" column names the bench run or flow step that exercises the case; where that run has not yet passed on the RTL, the status column says so.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the interface document, and the test or run that covers it. A second review of the plan added rows R2-1 to R2-5. A review of the release 1.1 change (minimum valid strips) added rows ECO-R1 onward. The "Covered by" column names the bench run or flow step that exercises the case; where that run has not yet passed on the RTL, the status column says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,21 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The measurement counts the SRAMs' clock pins as well, and fails if it finds fewer than two on each SRAM.
      - ``make check-views`` at both modes and every corner
      - fixed: model and measurement agree within 2 ps on r46
+   * - ECO-R1
+     - Reason 7 and the rule that a strip without reference is invalid both depend on REF_LOADED at a frame's decision, but the interface said neither when REF_LOADED is set nor when a frame is decided. With frame 0 cut short at MIN_STRIPS 2, a testbench that reads "no earlier frame has been registered" as "no registration has finished" expects REF_LOADED 0 while frame 1 registers, and reads 1.
+     - low
+     - The interface now states that frames are decided in order, by the start of their registration or by their skip, never while an earlier frame is registering. REF_LOADED is set together with REGISTERING when the first frame of a run starts registration and stays set until START or a core reset, so at a decision it is 1 exactly when an earlier frame of the run was registered.
+     - controller unit bench (MIN_STRIPS 7 with frame 0 cut short, STATUS after frame 1 registers); strip_rules run, min_strips part (MIN_STRIPS 2 and 7 with frame 0 cut short)
+     - fixed in text; no bench reads STATUS while the first registration runs
+   * - ECO-R2
+     - Frame 0 cut short, frame 1 loads the reference. The specification's registration arithmetic wrote only "the first frame of a run" as ``A(x, y) = g`` with a zero shift, which reads as frame 0 and leaves frame 1 to be added with its declared shift.
+     - low
+     - The specification now reads "the first frame registered in a run", as the interface does.
+     - strip_rules run, min_strips part (MIN_STRIPS 2 and 7 with frame 0 cut short); controller unit bench (frame 1 starts registration as the first frame)
+     - fixed in text
+   * - ECO-R3
+     - Software written for release 1.0 that writes 0xFFFF_FFFF or 0xFF to STRIP_ENABLE to enable every strip was legal, because the unused bits were ignored. In release 1.1 that write sets MIN_STRIPS to 7, and every frame after the first registered one is skipped with reason 7. The interface said only that MIN_STRIPS 0 gives the behaviour of release 1.0.
+     - medium
+     - The interface now states that software written for release 1.0 must write 0 to STRIP_ENABLE bits [6:4], because a write of all ones sets MIN_STRIPS to 7.
+     - strip_rules run, min_strips part (STRIP_ENABLE written with all ones reads 0x7F)
+     - fixed in text

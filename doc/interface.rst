@@ -204,7 +204,7 @@ Any ``bresp`` or ``rresp`` other than OKAY sets AXI_ERROR. A raw write error mak
 Registration
 ------------
 
-Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, or when the run is stopping. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
+Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, when the run is stopping, or when REF_LOADED is 1 and fewer of the frame's strips are valid than MIN_STRIPS asks. A skipped frame does not refresh the reference and is not counted in FRAME_COUNT. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
 
 Registration writes accumulator line ``y`` for ``y`` from 0 to ``HEIGHT - 1``, one pixel per cycle at best. Each raw line is read once. Registration finishes when every accumulator write has its response. FRAME_COUNT then counts the frame.
 
@@ -219,9 +219,11 @@ Strip ``k`` has the origin (``x0``, ``y0``) from STRIP_ORIGIN ``k``. Its referen
 
 At each frame's ``adc_frame`` the block takes the predicted offset ``P = floor(S / 16)`` in each axis from the latest frame shift ``S`` (1/16 pixel) declared before that mark. Strip ``k`` of the frame is captured at ``X = x0 + Px``, ``Y = y0 + Py``. It is invalid, and takes no strip buffer, when its window leaves the frame (``X < 0``, ``X + 112 > WIDTH``, ``Y < 0`` or ``Y + 16 > HEIGHT``). The window is never clamped.
 
-Strips are captured one at a time in index order into two strip buffers. Strip ``k + 1`` is considered only once strip ``k`` is finished or invalid, and is invalid if its first pixel has already passed by then. A strip is also invalid when no strip buffer is free at its first pixel, when the frame ends before the strip is complete, when the peak lies on the search edge (a lag of -8 or +8 in either axis), and when the frame carries no strips. Frame 0 of a run carries no strips, so its four strips are invalid, it keeps the zero shift and sets NO_VALID_STRIP. Every later frame carries strips.
+Strips are captured one at a time in index order into two strip buffers. Strip ``k + 1`` is considered only once strip ``k`` is finished or invalid, and is invalid if its first pixel has already passed by then. A strip is also invalid when no strip buffer is free at its first pixel, when the frame ends before the strip is complete, when the peak lies on the search edge (a lag of -8 or +8 in either axis), when no earlier frame of the run has been registered (REF_LOADED is 0, so there is no reference), and when the frame carries no strips. Frame 0 of a run carries no strips, so its four strips are invalid, it keeps the zero shift and sets NO_VALID_STRIP. Every later frame carries strips.
 
 The frame shift is declared when all four strips are finished or invalid, so no missing strip can stall the block. In each axis it is the median of the valid strips' shifts, saturated to plus or minus 1024 (64 pixels). With no valid strip the previous frame shift is kept and NO_VALID_STRIP is set. The frame shift is 0 at the start of a run.
+
+For the frame shift, a frame with fewer valid strips than MIN_STRIPS counts as a frame with no valid strip. SHIFT keeps its previous value, and the next frame's predicted offset does not change. STRIP_SHIFT still reports the measured strips, SHIFT_DONE is set as for every declared shift, and NO_VALID_STRIP is set only when no strip is valid. One false peak in such a frame therefore cannot move the next frame's windows.
 
 Placement rule
 ^^^^^^^^^^^^^^
@@ -258,6 +260,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Writes honour ``apb_pstrb`` per byte. Reads of unused bits return 0. An address that is not listed reads 0 and ignores writes, without an error. The transfer completes in its first access cycle, except right after ``presetn``: ``apb_pready`` stays low until the APB reset synchroniser has released, which is at most two ``pclk`` edges after ``presetn`` rises, so an access in the first cycle after the reset is held and then served.
+
+Release 1.1 adds MIN_STRIPS, the minimum number of valid strips per frame, in STRIP_ENABLE bits [6:4]. In release 1.0 these bits read 0 and are ignored. With MIN_STRIPS at 0, release 1.1 behaves as release 1.0. Software written for release 1.0 must write 0 to these bits, because a write of all ones now sets MIN_STRIPS to 7.
 
 Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low, or its synchroniser not yet released), an access to any address from 0x100 up, mapped or not, completes with ``apb_pslverr`` and has no effect. A write of CMD while an earlier command is still crossing (STATUS.CMD_BUSY) also completes with ``apb_pslverr`` and is dropped.
 
@@ -298,7 +302,7 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
      - STRIP_ENABLE
      - RW
      - 0xF
-     - [3:0] one bit per strip
+     - [3:0] one bit per strip, [6:4] MIN_STRIPS (reset 0), minimum valid strips per frame
    * - 0x020 + 4k
      - STRIP_ORIGIN k
      - RW
@@ -350,14 +354,40 @@ Registers from 0x100 up are core-side. While the core is in reset (``rst_n`` low
      - 0
      - [11:0] x, [27:16] y in 1/16 pixel, [31] valid; the last declared frame's strip results
 
-Skip reasons in LAST_FRAME, of which the lowest that applies is reported: 0 none (registered), 1 incomplete frame, 2 raw pixels lost (RAW_OVERFLOW), 3 AXI error on raw writes, 4 reserved (no frame can lack strips once a first frame is registered), 5 stopping, 6 FULL.
+LAST_FRAME reports one of the skip reasons below. When several apply, the lowest is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Meaning
+   * - 0
+     - None, the frame is registered
+   * - 1
+     - Incomplete frame
+   * - 2
+     - Raw pixels lost (RAW_OVERFLOW)
+   * - 3
+     - AXI error on raw writes
+   * - 4
+     - Reserved, because no frame can lack strips once a first frame is registered
+   * - 5
+     - Stopping
+   * - 6
+     - FULL
+   * - 7
+     - Too few valid strips (fewer strip valid bits than MIN_STRIPS while REF_LOADED is 1)
+
+Frames are decided in order, each by the start of its registration or by its skip, and never while an earlier frame is still registering. REF_LOADED is set together with REGISTERING when the first frame of a run starts registration, and it stays set until the next START or core reset. At a frame's decision, REF_LOADED is therefore 1 exactly when an earlier frame of the run was registered.
+
+Reason 7 compares the number of strip valid bits that LAST_FRAME reports for the frame with MIN_STRIPS. A frame decided while REF_LOADED is 0 is never skipped for this reason, so that the reference can load. Unless a lower reason applies, that frame is registered and loads the reference. It is frame 0 of the run, or a later frame when every earlier frame was skipped for another reason. Such a later frame's strips find no reference, so its strip valid bits are 0000. MIN_STRIPS values 5 to 7 are legal. A frame has at most four valid strips, so these values skip every frame decided after the reference is loaded, and FRAME_COUNT does not pass 1.
 
 SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts.
 
 Commands
 ^^^^^^^^
 
-The configuration registers (0x004 to 0x02C) live in the ``pclk`` domain. A write of CMD copies them into a held block and sends block and command to the core through a synchronised toggle. STATUS.CMD_BUSY is 1 until the core has taken them; this takes at most 4 ``pclk`` and 4 ``clk`` cycles.
+The configuration registers (0x004 to 0x02C), MIN_STRIPS included, live in the ``pclk`` domain. A write of CMD copies them into a held block and sends block and command to the core through a synchronised toggle. STATUS.CMD_BUSY is 1 until the core has taken them; this takes at most 4 ``pclk`` and 4 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ The strip shift in 1/16 pixel is ``16 * (P + L) + f`` in each axis, where ``P`` 
 Merge
 ^^^^^
 
-In each axis the frame shift is the median of the valid strips' shifts: the middle value of three, the value of one, and ``floor((u + v) / 2)`` of the two middle values of two or four. It saturates to the range -1024 to 1024 (64 pixels), held in 12 bits. With no valid strip the previous frame shift is kept. The predicted offset of a later frame is ``P = S >>> 4``.
+In each axis the frame shift is the median of the valid strips' shifts: the middle value of three, the value of one, and ``floor((u + v) / 2)`` of the two middle values of two or four. It saturates to the range -1024 to 1024 (64 pixels), held in 12 bits. With no valid strip, or with fewer valid strips than MIN_STRIPS (STRIP_ENABLE bits 6:4), the previous frame shift is kept. The predicted offset of a later frame is ``P = S >>> 4``.
 
 Registration
 ^^^^^^^^^^^^
@@ -56,7 +56,7 @@ For a frame shift (``Sx``, ``Sy``) let ``ix = x + (Sx >>> 4)``, ``fx = Sx & 15``
 
 ``g = ((16 - fx) * (16 - fy) * v(ix, iy) + fx * (16 - fy) * v(ix + 1, iy) + (16 - fx) * fy * v(ix, iy + 1) + fx * fy * v(ix + 1, iy + 1) + 128) >> 8``.
 
-The first frame of a run is written as ``A(x, y) = g`` with a zero shift, which is the raw pixel. Every later registered frame adds ``A(x, y) = A(x, y) + g`` modulo 2^32.
+The first frame registered in a run is written as ``A(x, y) = g`` with a zero shift, which is the raw pixel. Every later registered frame adds ``A(x, y) = A(x, y) + g`` modulo 2^32.
 
 Reference refresh
 ^^^^^^^^^^^^^^^^^
@@ -231,7 +231,7 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
      - ``ref_done[k]`` is set once the running registration has refreshed strip ``k`` (or strip ``k`` is not refreshed), and cleared at ``reg_start``
    * - ``favg_regs``
      - ctrl, and the configuration to every unit
-     - ``cmd_start``, ``cmd_stop``, ``cfg_dwell[6:0]``, ``cfg_width[9:0]``, ``cfg_height[9:0]``, ``cfg_raw_base[19:0]``, ``cfg_acc_base[19:0]``, ``cfg_strip_en[3:0]``, ``cfg_strip_x[39:0]``, ``cfg_strip_y[39:0]``
+     - ``cmd_start``, ``cmd_stop``, ``cfg_dwell[6:0]``, ``cfg_width[9:0]``, ``cfg_height[9:0]``, ``cfg_raw_base[19:0]``, ``cfg_acc_base[19:0]``, ``cfg_strip_en[3:0]``, ``cfg_min_strips[2:0]``, ``cfg_strip_x[39:0]``, ``cfg_strip_y[39:0]``
      - Configuration taken at START, stable for the run; ``cfg_strip_x`` holds ``x0`` of strip 0 in bits 9:0
    * - top
      - ctrl
@@ -311,6 +311,8 @@ Clocks, resets and modes
      - ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 25 MHz
 
 Each reset is synchronised into both clocks by ``favg_reset_sync``. The core runs on ``rst_n`` synchronised into ``clk``. The APB registers run on ``presetn`` synchronised into ``pclk``. Each half of a crossing is reset from its own clock's synchronised OR of both resets (``rst_n & presetn`` into a reset synchroniser). ``presetn`` synchronised into ``clk`` is the core's stop request, and ``rst_n`` synchronised into ``pclk`` tells the APB slave that the core is in reset. The core's copy of the configuration is reset by ``rst_n`` alone, so an APB reset never changes a running core's addresses.
+
+The configuration crosses to the core as one held word with a toggle handshake. The word is 154 bits wide in release 1.1, three more than in release 1.0, because MIN_STRIPS is added as its most significant field. Every other field keeps its bit position.
 
 Each reset lasts at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cycles. A two-flop synchroniser and a toggle handshake clear within two cycles of each clock after both resets end.
 
