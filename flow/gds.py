@@ -101,6 +101,11 @@ for cell in result.top_cells():
         print(f"gds: stray top cell {cell.name}")
         errors += 1
 
-result.write(out)
+# Write without the library and cell dates, so that the same layout always
+# streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"gds: wrote {out}, {errors} errors")
 sys.exit(1 if errors else 0)
