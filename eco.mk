@@ -43,16 +43,16 @@ eco-synth: kit eco-source
 ECO_WORK := $(ECO_OUT)/work
 ECO_FINAL := $(ECO_OUT)/final
 ECO_LIBERTY := $(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
-ECO_CONES_INPUTS := scripts/eco_cones.py $(ECO_SYNTH_OUT)/$(TOP).v $(FINAL_OUT)/$(TOP).v $(ECO_LIBERTY)
+ECO_CONES_INPUTS := scripts/eco_cones.py $(ECO_SYNTH_OUT)/$(TOP).v $(FINAL_OUT)/$(TOP).v $(FINAL_OUT)/$(TOP).def $(ECO_LIBERTY)
 ECO_CONES_COMMAND = mkdir -p $(ECO_WORK) && \
-	python3 scripts/eco_cones.py --after $(ECO_SYNTH_OUT)/$(TOP).v --routed $(FINAL_OUT)/$(TOP).v \
+	python3 scripts/eco_cones.py --after $(ECO_SYNTH_OUT)/$(TOP).v --routed $(FINAL_OUT)/$(TOP).v --def-file $(FINAL_OUT)/$(TOP).def \
 		--liberty $(ECO_LIBERTY) --tcl $(ECO_WORK)/edits.tcl --report $(ECO_WORK)/cones.txt \
 		> $(ECO_WORK)/cones.log 2>&1; status=$$?; grep -v '^eco-cones: changed\|^eco-cones: added' $(ECO_WORK)/cones.log; \
 	[ $$status -eq 0 ]
 
 .PHONY: eco-cones eco-route eco-gds eco-layout
 
-eco-cones: eco-synth gds
+eco-cones: eco-synth eco
 	$(call stage,eco-cones,$(ECO_WORK)/.cones,,$(ECO_CONES_INPUTS),$(ECO_WORK)/edits.tcl,ECO_CONES_COMMAND)
 
 # Edits, placement, scan stitch, repair and routing on the routed database
@@ -62,9 +62,10 @@ ECO_ROUTE_COMMAND = mkdir -p $(ECO_WORK) $(ECO_FINAL) && cp $(FINAL_OUT)/$(TOP).
 	env PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) $(PNR_OPTIONS) PNR_RESULTS=$(ECO_WORK) \
 		ECO_EDITS=$(ECO_WORK)/edits.tcl ECO_CHAINS_IN=$(PLACE_OUT)/scan_chains.tsv \
 		$(PNR) flow/functional_eco.tcl > $(ECO_WORK)/functional_eco.log 2>&1 && \
+	cp $(ECO_WORK)/$(SRAM).lef $(ECO_FINAL)/ && \
 	grep -h '^eco:\|^worst slack\|^tns\|^Design area' $(ECO_WORK)/functional_eco.log
 
-eco-route: eco-cones
+eco-route: eco-proof
 	$(call stage,eco-route,$(ECO_WORK)/.route,$(LAYOUT_SETTINGS),$(ECO_ROUTE_INPUTS),$(ECO_FINAL)/$(TOP).def,ECO_ROUTE_COMMAND)
 
 ECO_GDS_COMMAND = $(subst $(FINAL_OUT),$(ECO_FINAL),$(GDS_COMMAND))
@@ -72,8 +73,9 @@ ECO_GDS_COMMAND = $(subst $(FINAL_OUT),$(ECO_FINAL),$(GDS_COMMAND))
 eco-gds: eco-route
 	$(call stage,eco-gds,$(ECO_FINAL)/.gds,$(LAYOUT_SETTINGS),flow/gds.py $(ECO_FINAL)/$(TOP).def $(CELL_GDS) $(SRAM_GDS),$(ECO_FINAL)/$(TOP).gds,ECO_GDS_COMMAND)
 
-# Whole ECO layout, and a picture of it
-eco-layout: eco-gds
+# Whole ECO layout, and a picture of it, with release 1.0's layout, whose
+# database and views the ECO configuration reads too
+eco-layout: layout eco-gds
 	mkdir -p doc/images
 	PNR_RESULTS=$(ECO_FINAL) PNR_IMAGE=doc/images/$(TOP)_eco_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/image.tcl > $(ECO_FINAL)/image.log 2>&1
@@ -81,6 +83,7 @@ eco-layout: eco-gds
 # Unit benches of the patched copy
 .PHONY: eco-unit
 eco-unit: eco-source
+	@mkdir -p $(ECO_OUT)/tests/unit
 	@echo "eco-unit: controller, register file and pass-through"
 	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_OUT)/tests/unit/ctrl sh tests/unit/ctrl/run.sh
 	@echo "eco-unit: correlator and peak at four and three rows"
@@ -100,7 +103,7 @@ eco-check-cells: kit
 	tclsh scripts/check_cell_list.tcl $(ECO_FINAL)/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)
 
 eco-check-floorplan:
-	CHECK_DB=$(ECO_FINAL)/$(TOP).odb CHECK_STAGE=placed $(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(ECO_FINAL)/$(TOP).odb CHECK_STAGE=routed $(PNR) scripts/check_floorplan.tcl
 
 eco-xprop: eco-source
 	$(MAKE) --no-print-directory xprop DESIGN_RTL="$(addprefix $(ECO_SRC)/,$(DESIGN_RTL))"
@@ -125,3 +128,37 @@ eco-frozen:
 	python3 scripts/eco_frozen.py $(ECO_WORK)/removed_cells.txt $(ECO_WORK)/edits.tcl $(ECO_WORK)/frozen.toml
 	@cmp -s $(ECO_WORK)/frozen.toml signoff/$(TOP)_eco_frozen.toml && echo "eco-frozen: signoff/$(TOP)_eco_frozen.toml is current" || \
 		{ diff $(ECO_WORK)/frozen.toml signoff/$(TOP)_eco_frozen.toml | head; echo "eco-frozen: FAIL, signoff/$(TOP)_eco_frozen.toml differs from the ECO run"; exit 1; }
+
+# Proof of the edit list before any placement or routing: the edited
+# netlist must equal the patched RTL
+ECO_PROOF_OUT := $(ECO_OUT)/proof
+ECO_PROOF_INPUTS := flow/functional_eco.tcl flow/setup.tcl flow/config.tcl $(ECO_WORK)/edits.tcl $(FINAL_OUT)/$(TOP).odb $(ECO_RTL)
+ECO_PROOF_COMMAND = rm -rf $(ECO_PROOF_OUT) && mkdir -p $(ECO_PROOF_OUT) && cp $(FINAL_OUT)/$(TOP).odb $(ECO_PROOF_OUT)/0_start.odb && \
+	env PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(ECO_PROOF_OUT) \
+		ECO_EDITS=$(ECO_WORK)/edits.tcl ECO_CHAINS_IN=$(PLACE_OUT)/scan_chains.tsv ECO_NETLIST_ONLY=$(ECO_PROOF_OUT)/edited.v \
+		$(PNR) flow/functional_eco.tcl > $(ECO_PROOF_OUT)/edit.log 2>&1 && \
+	grep -h '^eco:' $(ECO_PROOF_OUT)/edit.log && rm -f $(ECO_PROOF_OUT)/0_start.odb && \
+	$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_PROOF_OUT)/edited.v EQUIV_OUT=$(ECO_PROOF_OUT)/equiv
+
+.PHONY: eco-proof
+eco-proof: eco-cones
+	$(call stage,eco-proof,$(ECO_PROOF_OUT)/.inputs,$(LAYOUT_SETTINGS),$(ECO_PROOF_INPUTS),$(ECO_PROOF_OUT)/edited.v,ECO_PROOF_COMMAND)
+
+# The checkers on the ECO database, each seen to refuse its planted fault
+.PHONY: eco-check-route eco-test-check-route eco-test-scan-shift eco-test-equiv
+ECO_CHECK_VARS = ROUTE_CHECK_DB=$(ECO_FINAL)/$(TOP).odb ROUTE_CHECK_STAGE=eco-route ROUTE_CHECK_OUT=$(ECO_OUT)/route_check \
+	ROUTE_TEST_OUT=$(ECO_OUT)/tests/route_check
+
+eco-check-route:
+	$(MAKE) --no-print-directory check-route $(ECO_CHECK_VARS)
+
+eco-test-check-route:
+	$(MAKE) --no-print-directory test-check-route $(ECO_CHECK_VARS)
+
+eco-test-scan-shift:
+	$(MAKE) --no-print-directory test-scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_TABLE=$(ECO_WORK)/scan_chains.tsv \
+		SCAN_OUT=$(ECO_OUT)/tests/scan
+
+eco-test-equiv: eco-source
+	$(MAKE) --no-print-directory test-equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_OUT=$(ECO_OUT)/equiv \
+		EQUIV_FAULT_OUT=$(ECO_OUT)/tests/equiv

@@ -53,7 +53,34 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $start_status] cells at the start, [dict size $start_dead] of them drive nothing"
 
-# Take out the metal fill, which would block the new wires
+# Lock every start cell, so that neither the legalizer nor the router's
+# antenna cure moves one; r46 lost two cells by a site each without it
+proc lock_start {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_start {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name] && [$inst getPlacementStatus] eq "LOCKED"
+        && [dict get $::start_status $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+lock_start
+
+# Take out the fill cells, which the new cells need room from, and the
+# metal fill, which would block the new wires
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 set fills 0
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
@@ -196,6 +223,16 @@ set handle [open $result_dir/removed_cells.txt w]
 puts $handle [join [lsort $removed] "\n"]
 close $handle
 
+# Stop here when only the edited netlist is wanted, for a quick proof
+if {[setting ECO_NETLIST_ONLY ""] ne ""} {
+  foreach pair $new_registers {
+    lassign $pair inst beside
+    [$inst findITerm SCD] connect [[$beside findITerm SCD] getNet]
+  }
+  write_verilog $::env(ECO_NETLIST_ONLY)
+  exit
+}
+
 # Place each new cell on the cell nearest to the mean of the cells that it
 # connects to, a register on the register whose clock it takes
 set dbu [$block getDbUnitsPerMicron]
@@ -266,56 +303,12 @@ proc join_new_cells {cells} {
   puts "eco: $joined new cells joined the group of their fence"
 }
 
-# Free the sites around each new cell: take out fill cells in its 20 um bin
-# and the bins around it
-set bin [expr {20 * $dbu}]
-set bins [dict create]
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set bx [expr {$x / $bin}]
-  set by [expr {$y / $bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      dict set bins [expr {$bx + $dx}],[expr {$by + $dy}] 1
-    }
-  }
-}
-set fill_removed 0
-foreach other [$block getInsts] {
-  if {![string match FILLER_* [$other getName]]} {
-    continue
-  }
-  lassign [$other getLocation] ox oy
-  if {[dict exists $bins [expr {$ox / $bin}],[expr {$oy / $bin}]]} {
-    odb::dbInst_destroy $other
-    incr fill_removed
-  }
-}
-puts "eco: $fill_removed fill cells taken out around the new cells"
 
-# Legalize the new cells with every start cell locked
-proc lock_start {} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-proc unlock_start {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start_status $name] && [$inst getPlacementStatus] eq "LOCKED"
-        && [dict get $::start_status $name] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-lock_start
+# Legalize the new cells
 join_new_cells $new_cells
 set_placement_padding -masters $padding_masters -left 1 -right 1
 detailed_placement
 check_placement
-unlock_start
 set_placement_padding -masters $padding_masters -left 0 -right 0
 
 # Stitch each new register into the chain of the register beside it, right
@@ -419,7 +412,6 @@ proc repair_and_route {round} {
   }
   puts "eco: round $round, [expr {[llength [$block getInsts]] - $before}] cells added by repair"
   join_new_cells $repair_cells
-  lock_start
   set_placement_padding -masters $padding_masters -left 1 -right 1
   detailed_placement
   check_placement
@@ -430,7 +422,6 @@ proc repair_and_route {round} {
       }
     }
   }
-  unlock_start
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
@@ -455,7 +446,7 @@ proc repair_and_route {round} {
   global_connect
   global_route -end_incremental
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $report_dir/functional_eco_drc_$round.rpt -verbose 1
+    -output_drc $report_dir/functional_eco_drc_$round.rpt -verbose 1 -bridge_antennas
 
   # Repair antennas on the rerouted nets and route again
   foreach pass {1 2 3} {
@@ -465,11 +456,9 @@ proc repair_and_route {round} {
       break
     }
     repair_antennas -iterations 5 -ratio_margin 30
-    lock_start
     detailed_placement
-    unlock_start
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-      -output_drc $report_dir/functional_eco_drc_${round}_$pass.rpt -verbose 1
+      -output_drc $report_dir/functional_eco_drc_${round}_$pass.rpt -verbose 1 -bridge_antennas
   }
 }
 
@@ -490,13 +479,10 @@ foreach round {1 2 3} {
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts [format "eco: before round %d, setup %.3f ns, hold %.3f ns, %d slew and load misses" \
     $round $setup_slack $hold_slack $limit_misses]
+  report_checks -path_delay max -group_path_count 2 -fields {cap slew fanout} -digits 3
+  puts $limits
   if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
     break
-  }
-  foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
   }
   global_route -start_incremental
   repair_and_route $round
@@ -523,6 +509,7 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 
+unlock_start
 write_db $result_dir/functional_eco.odb
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def

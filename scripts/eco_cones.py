@@ -221,9 +221,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--after", required=True, help="synthesis netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="routed netlist of the frozen layout")
+    parser.add_argument("--def-file", required=True, help="routed layout, for cell locations")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--bits", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--units", nargs="+", default=["u_regs.", "u_ctrl.", "u_peak."],
+                        help="instances that the patch touches")
     parser.add_argument("--tcl", required=True, help="edit list for the router")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -259,10 +262,63 @@ def main():
             cell = routed.cells[driver[0]]
             if "dlygate" in cell or "clkbuf" in cell or routed.is_sequential(driver[0]) and driver[1] not in ("Q", "Q_N"):
                 continue
-        fanout = len(routed.loads.get(net, []))
-        best = routed_by_value.get(value)
-        if best is None or fanout < best[0]:
-            routed_by_value[value] = (fanout, net)
+        routed_by_value.setdefault(value, []).append(net)
+
+    # Cell locations of the routed layout, to take the nearest of several
+    # routed nets of one function: a far one would stretch a routed net
+    locations = {}
+    in_components = False
+    with open(options.def_file) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+
+    def net_location(net):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return None
+        return locations.get(driver[0])
+
+    anchor = [None]
+
+    # Leaves that a net reads: a routed net of equal signature stands for a
+    # net only with the same leaves, because random words seldom open a rare
+    # enable, and a held register would then read like its own next state
+    def support(netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        driver = netlist.driver.get(net)
+        if driver is None:
+            leaves = frozenset([("UNDRIVEN", net)]) if net not in ("1'b0", "1'b1") else frozenset()
+        elif driver[0] == "PORT":
+            leaves = frozenset([("PORT", driver[1])])
+        elif netlist.is_sequential(driver[0]) or (netlist.cells[driver[0]], driver[1]) not in functions:
+            leaves = frozenset([("SEQ", register_key(driver[0]))])
+        else:
+            leaves = frozenset().union(*[support(netlist, input_net, memo)
+                                         for input_net in netlist.inputs(driver[0]).values()])
+        memo[net] = leaves
+        return leaves
+
+    support_after = {}
+    support_routed = {}
+
+    def nearest(candidates):
+        if anchor[0] is None:
+            return min(candidates, key=lambda net: len(routed.loads.get(net, [])))
+        def distance(net):
+            location = net_location(net)
+            if location is None:
+                return 10 ** 12
+            return abs(location[0] - anchor[0][0]) + abs(location[1] - anchor[0][1])
+        return min(candidates, key=distance)
 
     # Registers by name, with their functional inputs
     def registers(netlist):
@@ -305,6 +361,20 @@ def main():
                 pins[pin] = net
         if pins:
             changed[key] = pins
+    # Registers of the patched units get a second look on fresh words, since
+    # a change behind a rare enable can hide from the first
+    second_after = Simulator(after, functions, 4 * options.bits, options.seed + 100)
+    second_routed = Simulator(routed, functions, 4 * options.bits, options.seed + 100)
+    for key, name in registers_after.items():
+        if key in changed or key not in routed_registers or not key.startswith(tuple(options.units)):
+            continue
+        routed_name = routed_registers[key]
+        for pin, net in after.inputs(name).items():
+            if pin in ("CLK", "CLK_N", "GATE", "SCE", "SCD"):
+                continue
+            routed_net = routed.pins[routed_name].get(pin)
+            if routed_net is not None and second_routed.net(routed_net) != second_after.net(net):
+                changed.setdefault(key, {})[pin] = net
     outputs_changed = sorted(port for port, direction in after.ports.items() if direction == "output"
                              and not port.startswith("scan_out")
                              and simulated_after.net(port) != simulated_routed.net(port))
@@ -339,13 +409,21 @@ def main():
             sys.exit(f"eco-cones: ERROR no register beside {key} to take its clock from")
         return routed_registers[max(candidates)[1]]
 
+    def resolved_from_after(net):
+        return net in after.driver or net in after.loads
+
     def resolve(net):
         if net in resolved:
             return resolved[net]
-        match = None if reads_new(net) else routed_by_value.get(simulated_after.net(net))
-        if match is not None:
-            resolved[net] = ("db", match[1])
-            reused.add(match[1])
+        candidates = None if reads_new(net) else routed_by_value.get(simulated_after.net(net))
+        if candidates:
+            leaves = support(after, net, support_after)
+            candidates = [candidate for candidate in candidates
+                          if support(routed, candidate, support_routed) == leaves and (net, candidate) not in banned]
+        if candidates:
+            match = nearest(candidates)
+            resolved[net] = ("db", match)
+            reused.add(match)
             return resolved[net]
         driver = after.driver.get(net)
         if net in ("1'b0", "1'b1") or driver is None:
@@ -385,13 +463,34 @@ def main():
                 connections[pin] = resolve(net)
         new_registers[key] = connections
 
-    for key in added:
-        add_register(key)
-    rewired = {}
-    for key, pins in sorted(changed.items()):
-        routed_name = routed_registers[key]
-        for pin, net in pins.items():
-            rewired[(routed_name, pin)] = resolve(net)
+    # Check every reused net on fresh words, denser and longer, and resolve
+    # again without the pairs that differ there
+    checkers = [(Simulator(after, functions, 4 * options.bits, options.seed + round_number),
+                 Simulator(routed, functions, 4 * options.bits, options.seed + round_number))
+                for round_number in range(1, 5)]
+    banned = set()
+    for attempt in range(20):
+        for table in (created, new_registers, references, resolved):
+            table.clear()
+        reused.clear()
+        for key in added:
+            anchor[0] = locations.get(reference_register(key))
+            add_register(key)
+        rewired = {}
+        for key, pins in sorted(changed.items()):
+            routed_name = routed_registers[key]
+            anchor[0] = locations.get(routed_name)
+            for pin, net in pins.items():
+                rewired[(routed_name, pin)] = resolve(net)
+        wrong = {(net, target) for net, (kind, target) in resolved.items() if kind == "db"
+                 and resolved_from_after(net)
+                 and any(checker_after.net(net) != checker_routed.net(target) for checker_after, checker_routed in checkers)}
+        print(f"eco-cones: attempt {attempt + 1}, {len(wrong)} reused nets differ on fresh words", flush=True)
+        if not wrong:
+            break
+        banned |= wrong
+    else:
+        sys.exit("eco-cones: ERROR reused nets still differ after 20 attempts")
 
     # Edit list for the router
     def reference_text(item):
@@ -418,6 +517,11 @@ def main():
                          f"{{{output_text(name, master)}}}\n")
         for (routed_name, pin), item in sorted(rewired.items()):
             handle.write(f"eco_rewire {{{routed_name}}} {pin} {reference_text(item)}\n")
+
+    with open(options.report + ".pairs", "w") as handle:
+        for net, (kind, target) in sorted(resolved.items()):
+            if kind == "db":
+                handle.write(f"{net}\t{target}\n")
 
     with open(options.report, "w") as handle:
         handle.write(f"registers added\t{len(added)}\n")
