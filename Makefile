@@ -147,21 +147,23 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/$(TOP).toml --early $(PLACE_OUT)/$(TOP).def --out build/signoff/early
 
-# Continuous integration: the function checks and the layout flow side by
-# side (make -j2 ci), each in order of cost
+# Continuous integration: the function checks of release 1.1 and the
+# layout flow side by side (make -j2 ci), each in order of cost
 .PHONY: ci-function ci-layout
 
 ci: ci-function ci-layout
 	@echo "ci: every check passed"
 
 ci-function:
-	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
+	$(MAKE) -j1 kit test-cell-list xprop test-xprop eco-xprop eco-unit eco-signoff-function prove-mutant101 test-prove-mutant101
 
-# The flow at full size through detailed routing and the ECO, the checks of
-# the routed database, and the proof that its netlist equals the RTL
+# Release 1.0 at full size through detailed routing, the functional ECO on
+# its database through routing, and the checks of the ECO database
 ci-layout:
 	$(MAKE) -j1 groute check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 check-route test-check-route check-cells scan-shift test-scan-shift equiv test-equiv
+	$(MAKE) -j1 eco-route eco-frozen
+	$(MAKE) -j1 eco-check-route eco-test-check-route eco-check-cells eco-check-floorplan eco-scan-shift eco-test-scan-shift \
+		eco-equiv eco-test-equiv
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells

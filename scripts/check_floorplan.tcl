@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 
 set database $::env(CHECK_DB)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+
+# A routed database gets the placed checks; its wires' top layer is left to
+# the sign-off routing check
+set routed [expr {$stage eq "routed"}]
+if {$routed} {
+  set stage placed
+}
 puts "check: $database at stage $stage"
 read_db $database
 
@@ -404,7 +411,7 @@ foreach net [$block getNets] {
     puts "  [$net getName] on [join $layers { }]"
   } else {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && !$routed} {
       foreach box [$wire getBoxes] {
         if {[[$box getTechLayer] getName] eq "met5"} {
           miss "[$net getName] is routed on met5"
@@ -487,7 +494,7 @@ if {$stage eq "placed"} {
       if {[$inst findITerm SCD] ne "NULL"} {
         lappend flops $inst
         set net [[$inst findITerm SCD] getNet]
-      } elseif {[regexp {__(clk)?(buf|dlygate)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(clk)?(buf|dlygate|dlybuf|dlymetal)} [[$inst getMaster] getName]]} {
         set net [[$inst findITerm A] getNet]
       } elseif {[regexp {__(clk)?inv} [[$inst getMaster] getName]]} {
         incr inversions
