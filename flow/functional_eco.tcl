@@ -403,7 +403,7 @@ proc repair_and_route {round} {
   }
   set before [llength [$block getInsts]]
   repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-  repair_timing -setup -hold -skip_pin_swap -setup_margin 0 -hold_margin $eco_hold_margin
+  repair_timing -setup -hold -skip_pin_swap -setup_margin 0.05 -hold_margin $eco_hold_margin
   set repair_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $start_status [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
@@ -470,8 +470,11 @@ proc worst_slack {side} {
 
 repair_and_route 0
 
-# Repair again on the extracted wires until nothing is left
-foreach round {1 2 3} {
+# Repair again on the extracted wires, metal fill included, until nothing is
+# left. The fill's coupling took a new path of r46's ECO from +0.11 to
+# -0.10 ns in the router's view, so every round is judged after fill.
+foreach round {1 2 3 4} {
+  density_fill -rules $platform_dir/fill.json
   extract_corners $report_dir
   set setup_slack [worst_slack max]
   set hold_slack [worst_slack min]
@@ -484,15 +487,21 @@ foreach round {1 2 3} {
   if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
     break
   }
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
   global_route -start_incremental
   repair_and_route $round
 }
 
-# Fill the freed sites and the metal layers
+if {![llength [$block getFills]]} {
+  density_fill -rules $platform_dir/fill.json
+}
+
+# Fill the freed sites
 filler_placement $filler_masters
 swap_decaps_beside $padding_masters
 global_connect
-density_fill -rules $platform_dir/fill.json
 check_placement
 
 # Check the slew at every clock leaf that gained a sink
