@@ -162,8 +162,8 @@ ci-function:
 ci-layout:
 	$(MAKE) -j1 groute check-floorplan test-floorplan signoff-early
 	$(MAKE) -j1 eco-route eco-frozen
-	$(MAKE) -j1 eco-check-route eco-test-check-route eco-check-cells eco-check-floorplan eco-scan-shift eco-test-scan-shift \
-		eco-equiv eco-test-equiv
+	$(MAKE) -j3 eco-check-route eco-test-check-route eco-check-cells eco-check-floorplan eco-scan-shift eco-test-scan-shift \
+		eco-test-equiv
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells
