@@ -6,13 +6,19 @@ VIEWS_STAGE ?= gds
 # Targets that build the views before a check; empty to check the views as they stand
 VIEWS_BUILD ?= views
 VIEW_MODES := func shift
+# Constraints of each mode
+VIEW_SDC_func ?= constraints/$(TOP)_func.sdc
+VIEW_SDC_shift ?= constraints/$(TOP)_shift.sdc
 VIEWS_STITCH ?= $(PLACE_OUT)/scan_chains.tsv
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(mode)-$(corner)))
 VIEWS_ENV = PNR_KIT=$(KIT) VIEWS_FINAL=$(FINAL_OUT) VIEWS_RESULTS=$(VIEWS_OUT) VIEWS_CORNERS='$(CORNERS)' \
 	VIEWS_STITCH=$(VIEWS_STITCH) PLATFORM_DIR=$(PLATFORM_DIR)
 VIEWS_INPUTS = flow/views.tcl flow/config.tcl $(FINAL_OUT)/$(TOP).odb
 VIEWS_SETTINGS = $(CORNERS) $(PNR_VERSION)
-VIEW_RC_RULES := $(foreach extreme,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(extreme).calibre)
+# RC rules of each corner: maximum at ss, nominal at tt, minimum at ff
+VIEW_RC_ss := max
+VIEW_RC_tt := nom
+VIEW_RC_ff := min
 VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef)
 VIEW_TIMER = openroad -no_init -exit
 VIEW_MODEL_TIMER = sta -no_init -exit
@@ -30,7 +36,7 @@ define view_step
 		{ echo "$(1): FAIL, log in $(VIEWS_OUT)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: views view-gds view-lef view-spef view-lib view-sdc view-netlist \
+.PHONY: views view-gds view-lef view-spef $(addprefix view-spef-,$(CORNERS)) view-lib view-sdc view-netlist \
 	$(addprefix view-lib-,$(VIEW_CASES)) $(addprefix view-sdc-,$(VIEW_MODES)) \
 	report-cells report-scan report-timing $(addprefix report-timing-,$(VIEW_CASES)) report-tables \
 	release-notes-table
@@ -38,11 +44,39 @@ endef
 views: view-gds view-lef view-spef view-lib view-sdc view-netlist report-cells report-scan report-timing \
 	report-tables release-notes-table
 
-# Layout as streamed
-VIEW_GDS_COMMAND = mkdir -p $(VIEWS_OUT) && cp $(FINAL_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).gds && echo "views: GDS copied"
+# Layout as streamed, with the dates of the library and of every cell set to
+# zero, as the stream writer leaves them when told to omit timestamps. A
+# layout streamed with the dates in it then gives the same view as one
+# streamed without them.
+define VIEW_GDS_WRITE
+import struct
+import sys
+
+source, target = sys.argv[1:3]
+data = bytearray(open(source, "rb").read())
+dated = 0
+offset = 0
+while offset < len(data):
+    length, kind = struct.unpack(">HH", data[offset:offset + 4])
+    if length < 4:
+        sys.exit(f"views: FAIL record of {length} bytes at byte {offset} of {source}")
+    # BGNLIB and BGNSTR hold a modification and an access date
+    if kind in (0x0102, 0x0502):
+        dated += any(data[offset + 4:offset + length])
+        data[offset + 4:offset + length] = bytes(length - 4)
+    offset += length
+    # Stop at ENDLIB, because the writer pads the last block with zeros
+    if kind == 0x0400:
+        break
+open(target, "wb").write(data)
+print(f"views: GDS written, dates cleared in {dated} records")
+endef
+export VIEW_GDS_WRITE
+
+VIEW_GDS_COMMAND = mkdir -p $(VIEWS_OUT) && python3 -c "$$VIEW_GDS_WRITE" $(FINAL_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).gds
 
 view-gds: $(VIEWS_STAGE)
-	$(call stage,view-gds,$(VIEWS_OUT)/.gds,,$(FINAL_OUT)/$(TOP).gds,$(VIEWS_OUT)/$(TOP).gds,VIEW_GDS_COMMAND)
+	$(call stage,view-gds,$(VIEWS_OUT)/.gds,,views.mk $(FINAL_OUT)/$(TOP).gds,$(VIEWS_OUT)/$(TOP).gds,VIEW_GDS_COMMAND)
 
 # Abstract with pins, straps and obstructions
 VIEW_LEF_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
@@ -52,13 +86,17 @@ VIEW_LEF_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
 view-lef: $(VIEWS_STAGE)
 	$(call stage,view-lef,$(VIEWS_OUT)/.lef,$(VIEWS_SETTINGS),$(VIEWS_INPUTS),$(VIEWS_OUT)/$(TOP).lef,VIEW_LEF_COMMAND)
 
-# Parasitics of every corner, from the kit's RC rules
+# Parasitics of each corner, one session each, from the kit's RC rules, in
+# the open extractor that sign-off runs
 VIEW_SPEF_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
-	$(VIEWS_ENV) VIEWS_STEP=spef $(PNR) flow/views.tcl > $(VIEWS_OUT)/logs/spef.log 2>&1 && \
-	grep -h '^views:' $(VIEWS_OUT)/logs/spef.log
+	$(VIEWS_ENV) VIEWS_STEP=spef VIEWS_CORNER=$* $(VIEW_TIMER) flow/views.tcl > $(VIEWS_OUT)/logs/spef_$*.log 2>&1 && \
+	grep -h '^views:' $(VIEWS_OUT)/logs/spef_$*.log
 
-view-spef: $(VIEWS_STAGE)
-	$(call stage,view-spef,$(VIEWS_OUT)/.spef,$(VIEWS_SETTINGS),$(VIEWS_INPUTS) $(VIEW_RC_RULES),$(lastword $(VIEW_SPEFS)),VIEW_SPEF_COMMAND)
+view-spef: $(addprefix view-spef-,$(CORNERS))
+
+$(addprefix view-spef-,$(CORNERS)): view-spef-%: $(VIEWS_STAGE)
+	$(call stage,view-spef-$*,$(VIEWS_OUT)/.spef_$*,$(VIEWS_SETTINGS),flow/views.tcl flow/config.tcl $(FINAL_OUT)/$(TOP).def \
+		$(FINAL_OUT)/$(SRAM).lef $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEW_RC_$(firstword $(subst _, ,$*))).calibre,$(VIEWS_OUT)/$(TOP)_$*.spef,VIEW_SPEF_COMMAND)
 
 # Routed netlist as the flow wrote it, and again with supply pins
 VIEW_NETLIST_COMMAND = mkdir -p $(VIEWS_OUT)/logs && cp $(FINAL_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).v && \
@@ -70,25 +108,25 @@ view-netlist: $(VIEWS_STAGE)
 
 # Constraints of each mode as delivered, without a source of any installed file
 VIEW_SDC_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
-	{ $(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_SDC=constraints/$(TOP)_$*.sdc $(PNR) flow/views.tcl \
+	{ $(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_SDC=$(VIEW_SDC_$*) $(PNR) flow/views.tcl \
 		> $(VIEWS_OUT)/logs/sdc_$*.log 2>&1; status=$$?; grep -h '^views:' $(VIEWS_OUT)/logs/sdc_$*.log; [ $$status -eq 0 ]; }
 
 view-sdc: $(addprefix view-sdc-,$(VIEW_MODES))
 
 $(addprefix view-sdc-,$(VIEW_MODES)): view-sdc-%: view-spef
-	$(call stage,view-sdc-$*,$(VIEWS_OUT)/.sdc_$*,$(VIEWS_SETTINGS),$(VIEWS_INPUTS) constraints/$(TOP)_$*.sdc /opt/signoff/sdc.tcl \
+	$(call stage,view-sdc-$*,$(VIEWS_OUT)/.sdc_$*,$(VIEWS_SETTINGS),$(VIEWS_INPUTS) $(VIEW_SDC_$*) /opt/signoff/sdc.tcl \
 		$(foreach corner,$(CORNERS),$(KIT)/sky130_fd_sc_hd__$(corner).lib) $(SRAM_LIB) $(VIEW_SPEFS),$(VIEWS_OUT)/$(TOP)_$*.sdc,VIEW_SDC_COMMAND)
 
 # Timing model of each mode and corner, one session each
 VIEW_LIB_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
 	$(VIEWS_ENV) VIEWS_STEP=lib VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
-		VIEWS_SDC=constraints/$(TOP)_$(call case_mode,$*).sdc $(PNR) flow/views.tcl > $(VIEWS_OUT)/logs/lib_$*.log 2>&1 && \
+		VIEWS_SDC=$(VIEW_SDC_$(call case_mode,$*)) $(PNR) flow/views.tcl > $(VIEWS_OUT)/logs/lib_$*.log 2>&1 && \
 	grep -h '^views:\|^worst slack' $(VIEWS_OUT)/logs/lib_$*.log
 
 view-lib: $(addprefix view-lib-,$(VIEW_CASES))
 
 $(addprefix view-lib-,$(VIEW_CASES)): view-lib-%: view-spef
-	$(call stage,view-lib-$*,$(VIEWS_OUT)/.lib_$*,$(VIEWS_SETTINGS),$(VIEWS_INPUTS) constraints/$(TOP)_$(call case_mode,$*).sdc \
+	$(call stage,view-lib-$*,$(VIEWS_OUT)/.lib_$*,$(VIEWS_SETTINGS),$(VIEWS_INPUTS) $(VIEW_SDC_$(call case_mode,$*)) \
 		/opt/signoff/sdc.tcl $(KIT)/sky130_fd_sc_hd__$(call case_corner,$*).lib $(SRAM_LIB) \
 		$(VIEWS_OUT)/$(TOP)_$(call case_corner,$*).spef,$(VIEWS_OUT)/$(TOP)_$(subst -,_,$*).lib,VIEW_LIB_COMMAND)
 
@@ -154,7 +192,7 @@ $(addprefix check-delivered-,$(VIEW_CASES)): check-delivered-%: $(VIEWS_BUILD)
 
 $(addprefix check-project-,$(VIEW_CASES)): check-project-%: $(VIEWS_BUILD)
 	$(call view_step,project_$*,VIEWS_STEP=project VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
-		VIEWS_SDC=constraints/$(TOP)_$(call case_mode,$*).sdc,$(VIEW_TIMER))
+		VIEWS_SDC=$(VIEW_SDC_$(call case_mode,$*)),$(VIEW_TIMER))
 
 $(addprefix check-sdc-,$(VIEW_CASES)): check-sdc-%: $(if $(VIEWS_BUILD),check-delivered-% check-project-%)
 	$(call view_step,compare_$*,VIEWS_STEP=compare VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*),tclsh)
@@ -165,13 +203,14 @@ $(addprefix check-lib-,$(VIEW_CASES)): check-lib-%: $(VIEWS_BUILD)
 
 # Port figures of the flat block, the worst of each bus, and the slacks of
 # the known risks
-report-ports: $(addprefix check-lib-,$(VIEW_CASES)) $(addprefix check-sdc-,$(VIEW_CASES))
+report-ports: $(if $(VIEWS_BUILD),$(addprefix check-lib-,$(VIEW_CASES)) $(addprefix check-sdc-,$(VIEW_CASES)))
 	$(call view_step,ports,VIEWS_STEP=ports,tclsh)
 
 # GDS: one top cell of the die's size, and every pin of the abstract on its
 # pin and drawing layers with its label
 define VIEW_GDS_CHECK
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -202,6 +241,20 @@ for line in open(lef):
         layer = words[1]
     elif words[:1] == ["RECT"] and section:
         pins.setdefault(section, []).append((layer, [float(word) for word in words[1:5]]))
+
+# Dates in the library and cell headers make each build differ
+data = open(gds, "rb").read()
+dated = 0
+offset = 0
+while offset + 4 <= len(data):
+    length, kind = struct.unpack(">HH", data[offset:offset + 4])
+    if length < 4 or kind == 0x0400:
+        break
+    if kind in (0x0102, 0x0502) and any(data[offset + 4:offset + length]):
+        dated += 1
+    offset += length
+if dated:
+    fail(f"the GDS carries dates in {dated} library and cell headers")
 
 layout = db.Layout()
 layout.read(gds)
@@ -243,7 +296,7 @@ for name in pins:
     if name not in labelled:
         fail(f"{name} has no label on its pin")
 
-print(f"views: GDS top {top}, {len(pins)} pins of the abstract on their layers, with labels")
+print(f"views: GDS top {top} without dates, {len(pins)} pins of the abstract on their layers, with labels")
 print(f"views: gds {'FAIL' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)
 endef

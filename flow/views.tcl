@@ -209,9 +209,24 @@ proc port_figures {clocks ports port direction slack_max slack_min} {
   return [lmap figure $figures {ns $figure}]
 }
 
+# Worst slack of the paths that start at a port, or INF where none does
+proc path_slack {port side} {
+  set worst INF
+  foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Slacks of every port as {port {direction slack_max slack_min}}. An input
-# without an external delay (a reset) counts only the paths that end at a
-# register, because a model cannot hold a bound to an inner pin.
+# with an external delay takes its slacks from the paths that start at it,
+# because the port's own slack is the input delay alone where case analysis
+# holds it. An input without an external delay (a reset) counts only the
+# paths that end at a register, because a model cannot hold a bound to an
+# inner pin.
 proc port_slacks {ports clocked} {
   set slacks {}
   foreach entry $ports {
@@ -224,7 +239,10 @@ proc port_slacks {ports clocked} {
     }
     set slack_max [get_property $port slack_max]
     set slack_min [get_property $port slack_min]
-    if {$direction eq "input" && $slack_max ne "INF" && ![dict exists $clocked $name]} {
+    if {$direction eq "input" && [dict exists $clocked $name]} {
+      set slack_max [path_slack $port max]
+      set slack_min [path_slack $port min]
+    } elseif {$direction eq "input" && $slack_max ne "INF"} {
       set slack_max INF
       foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
         if {[get_property $path endpoint_clock] in {"" NULL}} {
@@ -344,19 +362,44 @@ if {$step eq "lef"} {
   puts "views: [llength $bands] supply straps on met5, [llength $open_rows] met5 obstructions between them"
 }
 
-# Extract each corner's parasitics with the kit's rules derived from its
-# calibre decks: maximum RC at the slow corner, nominal at the typical one
-# and minimum at the fast one
+# Extract one corner's parasitics as sign-off does, in the open extractor
+# and a session of its own, with the kit's rules derived from its calibre
+# decks: maximum RC at the slow corner, nominal at the typical one and
+# minimum at the fast one. The router's own extractor gave 4.6% more
+# capacitance than sign-off's on r46, so it is not used here. The open tool
+# cannot read the router's database and reads the layout as DEF.
 if {$step eq "spef"} {
-  read_db $final_dir/$design.odb
+  read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $final_dir/$macro_master.lef
+  read_def $final_dir/$design.def
 
-  foreach corner $corners {
-    set extreme [dict get {ss max tt nom ff min} [string range $corner 0 1]]
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
-    extract_parasitics -ext_model_file $rules
-    write_spef $view_dir/${design}_$corner.spef
-    puts "views: $corner extracted with [file tail $rules]"
+  # Set the resistance of each via cut (ohm). The technology LEF leaves it at
+  # zero, and every via would be extracted as a short.
+  set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
+
+  set extreme [dict get {ss max tt nom ff min} [string range $corner 0 1]]
+  set rules [setting PDK_ROOT /opt/pdk]/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rules
+  write_spef $work_dir/${design}_$corner.spef
+
+  # Clear the date of the header
+  set source [open $work_dir/${design}_$corner.spef]
+  set target [open $view_dir/${design}_$corner.spef w]
+  while {[gets $source line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      set line {*DATE ""}
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $work_dir/${design}_$corner.spef
+  puts "views: $corner extracted with [file tail $rules] and the via resistances"
 }
 
 # Write the routed netlist with supply pins
@@ -773,7 +816,13 @@ if {$step in {delivered project}} {
       if {$name eq "" || [string match "Found *" $name]} {
         continue
       }
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      # Take the net of an input port by the port's own name
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $name]
+      }
       if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
         incr unloaded
       } else {
@@ -1168,7 +1217,7 @@ if {$step eq "cells"} {
   set report [open $view_dir/cell_list.rpt w]
   puts $report "Cell list of the routed netlist"
   puts $report ""
-  puts $report "Netlist:   $netlist"
+  puts $report "Netlist:   [file tail $netlist]"
   puts $report "Approved:  $kit_dir/approved_cells.txt"
   puts $report "Generator: make report-cells (flow/views.tcl, step cells), verdict from scripts/check_cell_list.tcl"
   puts $report "Verdict:   $verdict"
@@ -1328,47 +1377,150 @@ if {$step eq "tables"} {
   finish
 }
 
+# Names of ports, with the bits of each bus in runs, such as a[7:4] and b
+proc port_runs {ports} {
+  set buses {}
+  foreach port $ports {
+    if {[regexp {^(.+)\[(\d+)\]$} $port -> base bit]} {
+      dict lappend buses $base $bit
+    } else {
+      dict set buses $port {}
+    }
+  }
+  set names {}
+  foreach base [lsort [dict keys $buses]] {
+    set bits [lsort -integer -unique [dict get $buses $base]]
+    if {[llength $bits] == 0} {
+      lappend names $base
+      continue
+    }
+    set runs {}
+    set low [lindex $bits 0]
+    set high $low
+    foreach bit [concat [lrange $bits 1 end] end] {
+      if {$bit ne "end" && $bit == $high + 1} {
+        set high $bit
+        continue
+      }
+      lappend runs [expr {$high == $low ? "$low" : "$high:$low"}]
+      set low $bit
+      set high $bit
+    }
+    lappend names "$base\[[join [lreverse $runs] ,]\]"
+  }
+  return $names
+}
+
 # Table of the port figures of each mode and corner, the worst of each bus
+# on each clock, and the ports that no timed path reaches
 if {$step eq "ports"} {
+  # Read the clock of each scan chain from the stitch table
+  set stitch_table [setting VIEWS_STITCH build/$design/place/scan_chains.tsv]
+  set chain_clocks {}
+  foreach line [lrange [split [string trim [read_text $stitch_table]] \n] 1 end] {
+    lassign [split $line \t] chain position instance clock
+    dict set chain_clocks $chain $clock 1
+  }
+  dict for {chain clocks} $chain_clocks {
+    if {[dict size $clocks] != 1} {
+      fail "chain $chain of the stitch table mixes clocks: [dict keys $clocks]"
+    }
+  }
+
   set stream [open $view_dir/port_timing.rst w]
   foreach mode {func shift} {
     puts $stream "$mode mode\n"
     puts $stream ".. list-table::\n   :header-rows: 1\n\n   * - Pins\n     - Clock\n     - Corner\n     - Setup or max clock-to-output (ns)\n     - Hold or min clock-to-output (ns)"
+    set untimed {}
+    set unbudgeted {}
     foreach corner $corners {
       set path $check_dir/model_${mode}_$corner.tsv
       if {![file exists $path]} {
         fail "no port figures of $mode at $corner"
         continue
       }
+
+      # Group the bits of each bus by their clock, so that each scan chain
+      # stands under the clock of its own flops
       set worst {}
+      set bits {}
+      set flat [read_slacks $view_dir/timing/ports_${mode}_$corner.tsv]
       foreach line [lrange [split [string trim [read_text $path]] \n] 1 end] {
         lassign [split $line \t] port direction clock late early
+        if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $port -> chain]} {
+          if {![dict exists $chain_clocks $chain]} {
+            fail "$mode $corner: $port has no chain in the stitch table"
+            continue
+          }
+          set chain_clock [lindex [dict keys [dict get $chain_clocks $chain]] 0]
+          if {$clock ne $chain_clock} {
+            fail "$mode $corner: $port is timed on $clock, the flops of chain $chain on $chain_clock"
+          }
+          set clock $chain_clock
+        }
+        set base [regsub {\[\d+\]$} $port {}]
         if {$late eq "-" && $early eq "-"} {
+          lassign [dict get $flat $port] - slack_max slack_min
+          if {$slack_max eq "INF" && $slack_min eq "INF"} {
+            dict set untimed $corner $port 1
+          } else {
+            dict set unbudgeted $port 1
+          }
           continue
         }
-        set base "[regsub {\[\d+\]$} $port {}] ($direction)"
+        set key [list $base $direction $clock]
+        if {[regexp {\[(\d+)\]$} $port -> bit]} {
+          dict lappend bits $key $bit
+        }
         foreach {index value} [list 0 $late 1 $early] {
           if {$value eq "-"} {
             continue
           }
-          if {![dict exists $worst $base]} {
-            dict set worst $base [list $clock - -]
+          if {![dict exists $worst $key]} {
+            dict set worst $key [list - -]
           }
-          set current [lindex [dict get $worst $base] [expr {$index + 1}]]
+          set current [lindex [dict get $worst $key] $index]
           set keep [expr {$current eq "-" || ($index == 0 || $direction eq "input" ? $value > $current : $value < $current)}]
           if {$keep} {
-            dict set worst $base [lreplace [dict get $worst $base] [expr {$index + 1}] [expr {$index + 1}] $value]
+            dict set worst $key [lreplace [dict get $worst $key] $index $index $value]
           }
         }
       }
-      foreach base [lsort [dict keys $worst]] {
-        lassign [dict get $worst $base] clock late early
-        set late [ns $late]
-        set early [ns $early]
-        puts $stream "   * - ``$base``\n     - $clock\n     - $corner\n     - $late\n     - $early"
+
+      # Name a bus by its bits only where its bits run on more than one clock
+      set clocks_of {}
+      foreach key [dict keys $worst] {
+        dict lappend clocks_of [lrange $key 0 1] [lindex $key 2]
+      }
+      foreach key [lsort [dict keys $worst]] {
+        lassign $key base direction clock
+        set label $base
+        if {[llength [dict get $clocks_of [list $base $direction]]] > 1 && [dict exists $bits $key]} {
+          set label [lindex [port_runs [lmap bit [dict get $bits $key] {string cat $base \[ $bit \]}]] 0]
+        }
+        lassign [dict get $worst $key] late early
+        puts $stream "   * - ``$label ($direction)``\n     - $clock\n     - $corner\n     - [ns $late]\n     - [ns $early]"
       }
     }
     puts $stream ""
+
+    # Name the ports without a figure, at every corner at once where they agree
+    set lists [lsort -unique [lmap corner $corners {expr {[dict exists $untimed $corner] ? [port_runs [dict keys [dict get $untimed $corner]]] : {}}}]]
+    if {[llength $lists] == 1 && [lindex $lists 0] ne ""} {
+      puts $stream "No timed path reaches these ports in $mode mode, so they have no figure: [join [lmap port [lindex $lists 0] {string cat `` $port ``}] {, }].\n"
+    } elseif {[llength $lists] > 1} {
+      foreach corner $corners {
+        if {[dict exists $untimed $corner]} {
+          puts $stream "No timed path reaches these ports in $mode mode at $corner, so they have no figure there: [join [lmap port [port_runs [dict keys [dict get $untimed $corner]]] {string cat `` $port ``}] {, }].\n"
+        }
+      }
+    }
+    if {[dict size $unbudgeted] > 0} {
+      puts $stream "These ports are timed but have no external delay, so they have no figure in $mode mode: [join [lmap port [port_runs [dict keys $unbudgeted]] {string cat `` $port ``}] {, }].\n"
+    }
+    dict for {corner ports} $untimed {
+      puts "views: $mode $corner: no timed path reaches [join [port_runs [dict keys $ports]] {, }]"
+    }
   }
   close $stream
 

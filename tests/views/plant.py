@@ -10,6 +10,11 @@ def read(path):
         return handle.read()
 
 
+def read_bytes(path):
+    with open(path, "rb") as handle:
+        return handle.read()
+
+
 def write(path, text):
     with open(path, "w") as handle:
         handle.write(text)
@@ -58,8 +63,27 @@ def gds_label(source, target, name):
                 removed += 1
     if removed == 0:
         sys.exit(f"plant: no label {name} in the GDS")
-    layout.write(target)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     print(f"plant: {removed} labels of {name} removed")
+
+
+def gds_date(source, target):
+    # Stamp the library header with a build date
+    import struct
+
+    data = bytearray(read_bytes(source))
+    # The library header follows the 6-byte HEADER record
+    length, kind = struct.unpack(">HH", data[6:10])
+    if kind != 0x0102 or length != 28:
+        sys.exit("plant: the GDS has no library header after its HEADER record")
+    date = struct.pack(">6H", 2026, 12, 24, 19, 46, 58)
+    data[10:34] = date + date
+    with open(target, "wb") as handle:
+        handle.write(data)
+    print("plant: library header dated 2026-12-24 19:46:58")
 
 
 def netlist_cell(source, target):
@@ -157,10 +181,26 @@ def stitch_swap(source, target, chain, position):
     print(f"plant: flops {position} and {int(position) + 1} of chain {chain} swapped")
 
 
+def stitch_clock(source, target, chain, clock):
+    # Put every flop of a chain on another clock in the stitch table
+    lines = read(source).rstrip("\n").split("\n")
+    changed = 0
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == chain and fields[3] != clock:
+            fields[3] = clock
+            lines[index] = "\t".join(fields)
+            changed += 1
+    if changed == 0:
+        sys.exit(f"plant: chain {chain} has no flops off {clock}")
+    write(target, "\n".join(lines) + "\n")
+    print(f"plant: {changed} flops of chain {chain} put on {clock}")
+
+
 KINDS = {
     "lef_pin": lef_pin, "lef_met5": lef_met5, "gds_label": gds_label, "netlist_cell": netlist_cell,
     "sdc_source": sdc_source, "sdc_delay": sdc_delay, "spef_net": spef_net, "lib_arc": lib_arc,
-    "stitch_swap": stitch_swap,
+    "stitch_swap": stitch_swap, "stitch_clock": stitch_clock, "gds_date": gds_date,
 }
 
 if __name__ == "__main__":

@@ -36,10 +36,15 @@ plant() {
     shift 3
     rm -f "$out/$name/$file"
     source=$good/$file
-    [ "$kind" = stitch_swap ] && source=$stitch
+    case $kind in stitch_*) source=$stitch ;; esac
     python3 -B "$here/plant.py" "$kind" "$source" "$out/$name/$file" "$@" >"$out/$name/plant.log" 2>&1
     status=$?
     sed 's/^/  /' "$out/$name/plant.log"
+    # A fault that cannot be planted leaves its check untested
+    if [ "$status" -ne 0 ]; then
+        echo "FAIL $name (the fault was not planted)"
+        failed=$((failed + 1))
+    fi
     return $status
 }
 
@@ -72,6 +77,10 @@ copy lef_met5 && plant lef_met5 lef_met5 $top.lef &&
 copy gds_label && plant gds_label gds_label $top.gds adc_valid &&
     expect gds_label "views: FAIL adc_valid has no label" check-gds
 
+# A GDS with the date of its build in the library header
+copy gds_date && plant gds_date gds_date $top.gds &&
+    expect gds_date "views: FAIL the GDS carries dates" check-gds
+
 # A cell that differs between the two netlists
 copy netlist_cell && plant netlist_cell netlist_cell ${top}_pg.v &&
     expect netlist_cell "views: FAIL 1 instances differ" check-netlists
@@ -101,6 +110,12 @@ copy cells &&
 # A stitch table whose order the routed chain does not follow
 copy scan && plant scan stitch_swap scan_chains.tsv 7 100 &&
     expect scan "views: FAIL chain 7 holds" report-scan VIEWS_STITCH="$out/scan/scan_chains.tsv"
+
+# A stitch table that puts a core chain on the APB clock, against the
+# clock of its ports in the constraints
+copy ports_clock && plant ports_clock stitch_clock scan_chains.tsv 5 pclk &&
+    expect ports_clock "views: FAIL func ss_100C_1v60: scan_in\[5\] is timed on clk, the flops of chain 5 on pclk" \
+        report-ports VIEWS_STITCH="$out/ports_clock/scan_chains.tsv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
