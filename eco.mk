@@ -162,3 +162,14 @@ eco-test-scan-shift:
 eco-test-equiv: eco-source
 	$(MAKE) --no-print-directory test-equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v EQUIV_OUT=$(ECO_OUT)/equiv \
 		EQUIV_FAULT_OUT=$(ECO_OUT)/tests/equiv
+
+# Hand-off views of release 1.1, from the ECO database, with the test-mode
+# constraints for shift
+ECO_VIEWS_VARS = FINAL_OUT=$(ECO_FINAL) VIEWS_STITCH=$(ECO_WORK)/scan_chains.tsv VIEWS_OUT=$(ECO_OUT)/views \
+	VIEWS_STAGE=eco-gds VIEW_SDC_shift=constraints/$(TOP)_test.sdc
+.PHONY: eco-views eco-check-views
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS_VARS)
