@@ -25,7 +25,7 @@ Views
      - The flat routed netlist with clock tree, repair and hold buffers, taps and fill, without and with the supply pins
    * - Parasitics
      - ``sarlat_favg_ss_100C_1v60.spef``, ``sarlat_favg_tt_025C_1v80.spef``, ``sarlat_favg_ff_n40C_1v95.spef``
-     - The routed wires, extracted with the PDK's rules derived from its calibre decks: maximum RC at ss, nominal at tt and minimum at ff
+     - The routed wires, extracted as sign-off extracts them, with the PDK's rules derived from its calibre decks (maximum RC at ss, nominal at tt and minimum at ff) and the resistance of each via cut
    * - Timing models
      - ``sarlat_favg_func_CORNER.lib``, ``sarlat_favg_shift_CORNER.lib``
      - One cell for each mode and corner, with the setup and hold of each input, the clock-to-output of each output, the clock insertion delay and the pin loads
@@ -40,9 +40,48 @@ You build the views from the final layout and check them with:
 
 .. code-block:: sh
 
-   make -j6 views check-views
+   make -j3 views check-views
 
-The results go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. With six jobs the build and the checks take about ten minutes. ``make test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy.
+The results go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. With three jobs the build and the checks take about 35 minutes, of which the extraction of the three corners takes about four. ``make test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy.
+
+Every view is written without a date, host, user or build folder in it, so the same layout and commit always give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. Two builds of the views of r46 into two folders gave the same sha256 for each of the 23 delivered files: the 17 views that the release notes list, the five tables of these notes and their checksum table.
+
+Parasitics
+----------
+
+Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each of the three corners the result equals sign-off's SPEF byte for byte except for the date line.
+
+In release 1.0 the views took their parasitics from the router's own extractor, without the via resistances. At ff_n40C_1v95 that gave 4.6% more total capacitance than sign-off's extraction (972.8 pF against 930.4 pF on the 103,431 nets that both hold) and 4.4% less resistance, with per-net capacitance 24% higher at the median. With those parasitics the views read the worst hold slack 27 ps higher and the worst setup slack 146 ps lower than sign-off. The constraints were not the cause, because the project's constraints gave the same worst hold slack as the delivered ones on the old parasitics. The table gives the worst slacks of functional mode on the flat block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Constraints
+     - Setup, ss_100C_1v60 (ns)
+     - Hold, ff_n40C_1v95 (ns)
+   * - Router's extractor, release 1.0
+     - project
+     - 0.050
+     - 0.127
+   * - Router's extractor, release 1.0
+     - delivered
+     - 0.050
+     - 0.127
+   * - Sign-off's extraction
+     - project
+     - 0.196
+     - 0.100
+   * - Sign-off's extraction
+     - delivered
+     - 0.196
+     - 0.096
+   * - Sign-off run
+     - project
+     - 0.196
+     - 0.100
+
+The clock insertion delays, port figures, risk slacks and model differences in these notes are those of the new parasitics. The least insertion of ``clk`` at ss_100C_1v60, for example, grew from 6.383 ns to 6.480 ns.
 
 Outline and pins
 ----------------
@@ -139,12 +178,12 @@ Clocks
 .. csv-table::
    :header: "Clock", "Corner", "Registers and SRAM clock pins", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
 
-   "``clk``", "ss_100C_1v60", "17,074", 6.063, 6.383, 6.611, 6.843, 7.185, 0.460
-   "``clk``", "tt_025C_1v80", "17,074", 3.380, 3.557, 3.683, 3.818, 4.009, 0.260
-   "``clk``", "ff_n40C_1v95", "17,074", 2.221, 2.338, 2.412, 2.488, 2.612, 0.150
-   "``pclk``", "ss_100C_1v60", "549", 1.816, 1.912, 1.935, 2.010, 2.110, 0.098
-   "``pclk``", "tt_025C_1v80", "549", 1.005, 1.058, 1.075, 1.121, 1.177, 0.064
-   "``pclk``", "ff_n40C_1v95", "549", 0.657, 0.692, 0.704, 0.728, 0.765, 0.037
+   "``clk``", "ss_100C_1v60", "17,074", 6.156, 6.480, 6.695, 6.958, 7.306, 0.479
+   "``clk``", "tt_025C_1v80", "17,074", 3.492, 3.676, 3.796, 3.944, 4.141, 0.268
+   "``clk``", "ff_n40C_1v95", "17,074", 2.298, 2.419, 2.489, 2.574, 2.703, 0.155
+   "``pclk``", "ss_100C_1v60", "549", 1.831, 1.927, 1.954, 2.047, 2.149, 0.120
+   "``pclk``", "tt_025C_1v80", "549", 1.035, 1.090, 1.107, 1.171, 1.229, 0.081
+   "``pclk``", "ff_n40C_1v95", "549", 0.681, 0.717, 0.728, 0.763, 0.801, 0.046
 
 Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.235 ns for ``clk`` and 0.093 ns for ``pclk``. The clock slew at the registers is at most 143 ps at tt_025C_1v80.
 
@@ -186,56 +225,56 @@ The budgets of the constraints, counted from the mean arrival, are:
 
 Every port is driven and loaded at sign-off as a ``sky130_fd_sc_hd__buf_2`` with 20 fF. The models are written without that driver, so each arc starts at the block's pin, and you set the drivers and input slews at the chip level.
 
-Port figures of each mode and corner, the worst of each bus at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. Its rows for ``scan_in`` and ``scan_out`` take the worst over all 24 chains and name the clock of chain 0, so the figures of chain 23 on ``pclk`` are given only in the table below. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
+Port figures of each mode and corner, the worst of each bus on each clock at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. The ``scan_in`` and ``scan_out`` pins of each chain are given under the clock of the chain's flops, as the stitch table of the layout (``scan_chains.tsv`` of the placement) names it, and the report fails where the constraints time a scan pin on another clock. A port gets a figure only from the paths that start or end at it. The ports that no timed path reaches are listed below each mode's table without a figure. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
 
 .. csv-table::
    :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
 
-   "``adc_*``", "``clk``", "ss_100C_1v60", -3.677, 5.679
-   "``adc_*``", "``clk``", "tt_025C_1v80", -2.232, 3.201
-   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.539, 2.118
-   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.544, 6.063
-   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.133, 3.396
-   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.484, 2.240
-   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -2.890, 5.707
-   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.749, 3.250
-   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.185, 2.119
-   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.171, 1.027
-   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.615, 0.641
-   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.425
-   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.054, 5.793
-   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.332, 3.261
-   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.590, 2.143
-   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.538, 1.143
-   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.356, 0.679
-   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.277, 0.433
-   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.022, 7.890
-   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.461, 4.364
-   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.499, 2.848
-   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.764, 7.587
-   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.788, 4.168
-   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.735, 2.715
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.757, 3.030
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.010, 1.630
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.894, 1.050
-   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.171, 0.852
-   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.615, 0.454
-   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.394, 0.284
-   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.193, 7.822
-   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.569, 4.284
-   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.590, 2.780
-   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.446, 3.539
-   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.348, 1.885
-   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.482, 1.205
+   "``adc_*``", "``clk``", "ss_100C_1v60", -3.944, 5.780
+   "``adc_*``", "``clk``", "tt_025C_1v80", -2.395, 3.324
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.637, 2.195
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.767, 6.242
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.244, 3.545
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.551, 2.333
+   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -3.035, 5.811
+   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.876, 3.384
+   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.267, 2.212
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.150, 1.069
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.605, 0.687
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.390, 0.456
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.081, 5.914
+   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.377, 3.391
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.625, 2.227
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.656, 1.226
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.433, 0.747
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.324, 0.477
+   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.047, 8.002
+   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.577, 4.499
+   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.580, 2.939
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.787, 7.643
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.913, 4.285
+   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.821, 2.802
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.711, 3.058
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.049, 1.677
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.927, 1.083
+   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.150, 0.837
+   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.605, 0.449
+   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.390, 0.279
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.192, 7.843
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.677, 4.355
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.670, 2.830
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.422, 3.537
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.385, 1.925
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.511, 1.235
 
-In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.171 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``. ``scan_en`` and ``test_mode`` are held by case analysis in each mode and have no figure. The models give them no arc, and the values that ``port_timing.rst`` lists for them come from no timed path.
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.150 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``. ``scan_en`` and ``test_mode`` are held by case analysis in each mode, so no timed path starts at them. They have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
 
 Timing models
 -------------
 
 Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
 
-``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is less than half of the worst setup slack of this layout (50 ps at ss_100C_1v60 under the delivered constraints) and a fifth of the 100 ps of hold slack that the layout's last repair keeps in hand. The model's insertion delay must agree with the measured one within the same 20 ps. In this release the models' insertion delay of both clocks agrees with the measurement within 2 ps at every mode and corner. The largest port differences, with the port where each occurs, are:
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is about a tenth of the worst setup slack of this layout (196 ps at ss_100C_1v60 under the delivered constraints) and a fifth of the 100 ps of hold slack that the layout's last repair keeps in hand. The model's insertion delay must agree with the measured one within the same 20 ps. In this release the models' insertion delay of both clocks agrees with the measurement within 2 ps at every mode and corner. The largest port differences, with the port where each occurs, are:
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +283,14 @@ Each model is written in a session that holds its own corner only, because with 
      - Largest difference, ``func``
      - Largest difference, ``shift``
    * - ss_100C_1v60
-     - 12.9 ps (``m_axi_wdata[31]``)
-     - 12.9 ps (``m_axi_wdata[31]``)
+     - 11.1 ps (``m_axi_awid[1]``)
+     - 11.1 ps (``m_axi_awid[1]``)
    * - tt_025C_1v80
-     - 9.4 ps (``aux_out_data[81]``)
-     - 9.4 ps (``aux_out_data[81]``)
+     - 10.0 ps (``aux_out_data[89]``)
+     - 10.0 ps (``aux_out_data[89]``)
    * - ff_n40C_1v95
-     - 6.1 ps (``apb_paddr[4]``)
-     - 7.7 ps (``apb_paddr[11]``)
+     - 5.8 ps (``apb_paddr[5]``)
+     - 7.9 ps (``apb_paddr[11]``)
 
 The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ by a few picoseconds.
 
@@ -316,7 +355,7 @@ The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The bl
 Known risks
 -----------
 
-The architecture named several risks. Each is answered below with a figure of the final layout. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. Sign-off extracts the wires again and times the block in its own sessions. It finds a worst setup slack of 0.196 ns at ss_100C_1v60 and a worst hold slack of 0.100 ns at ff_n40C_1v95, against 0.050 ns and 0.127 ns on the views. The cell counts come from ``cell_list.rpt``, and those after synthesis from the synthesis log.
+The architecture named several risks. Each is answered below with a figure of the final layout. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' parasitics come from the same extraction as sign-off's (see Parasitics), and under the project's constraints the views give sign-off's worst setup slack of 0.196 ns at ss_100C_1v60 and its worst hold slack of 0.100 ns at ff_n40C_1v95. Under the delivered constraints the worst hold slack at ff_n40C_1v95 is 0.096 ns, on the path from ``aux_in_data`` to the first pass-through stage, because those constraints take one reference register for all corners. The cell counts come from ``cell_list.rpt``, and those after synthesis from the synthesis log.
 
 .. list-table::
    :header-rows: 1
@@ -326,16 +365,16 @@ The architecture named several risks. Each is answered below with a figure of th
      - Figure
    * - Fan-out of the strip pixel to the 17 lanes of a row
      - Pixel tree registers in the rows, and the lanes' multiply registers
-     - setup 5.419 ns and 0.071 ns, hold 0.197 ns and 0.265 ns
+     - setup 5.586 ns and 0.246 ns, hold 0.188 ns and 0.246 ns
    * - Reference reads from eight macros
      - Wall read registers, read hub, window registers in the rows
-     - setup 1.616, 0.344 and 1.302 ns, hold 0.237, 0.176 and 0.221 ns
+     - setup 1.963, 0.574 and 1.575 ns, hold 0.234, 0.175 and 0.212 ns
    * - Single-cycle 27-bit accumulate
      - Lane sum registers
-     - setup 0.055 ns, hold 0.230 ns
+     - setup 0.256 ns, hold 0.225 ns
    * - Pass-through bus in two stages
      - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
-     - setup 1.499, 5.497 and 1.122 ns
+     - setup 1.637, 5.666 and 1.186 ns
    * - Growth of adders and multiplexer trees
      - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
      - 2,524 adder cells and 7,461 multiplexers, 68,177 cells of synthesized logic against 86,491 cells after synthesis (17,595 of them registers)
@@ -369,5 +408,4 @@ Known limits
 - The clock-to-output arcs of the models carry no derate, so you must derate the block's instance as your own cells.
 - The delivered constraints take one reference register for all corners. Sign-off chooses one at each corner alone.
 - The IR drop is the block's own share with the grid fed at every strap.
-- The views' parasitics come from the router's extraction with the kit's rules, while sign-off extracts its own. Inside the block, sign-off reads the worst hold slack 27 ps lower than the views do (0.100 ns against 0.127 ns at ff_n40C_1v95), so allow that much at the ports' hold as well.
 - The open items of the release are listed in the release notes.
