@@ -164,12 +164,17 @@ eco-test-equiv: eco-source
 		EQUIV_FAULT_OUT=$(ECO_OUT)/tests/equiv
 
 # Hand-off views of release 1.1, from the ECO database, with the test-mode
-# constraints for shift
-ECO_VIEWS_VARS = FINAL_OUT=$(ECO_FINAL) VIEWS_STITCH=$(ECO_WORK)/scan_chains.tsv VIEWS_OUT=$(ECO_OUT)/views \
-	VIEWS_STAGE=eco-gds VIEW_SDC_shift=constraints/$(TOP)_test.sdc
-.PHONY: eco-views eco-check-views
-eco-views:
+# constraints for shift. The ECO is made here, because the views' make
+# takes FINAL_OUT as the ECO's folder and would remake release 1.0 into it.
+ECO_VIEWS_OUT ?= $(ECO_OUT)/views
+ECO_VIEWS_VARS = FINAL_OUT=$(ECO_FINAL) VIEWS_STITCH=$(ECO_WORK)/scan_chains.tsv VIEWS_OUT=$(ECO_VIEWS_OUT) \
+	VIEWS_STAGE= VIEW_SDC_shift=constraints/$(TOP)_test.sdc
+.PHONY: eco-views eco-check-views eco-test-check-views
+eco-views: eco-gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
 
-eco-check-views:
+eco-check-views: eco-gds
 	$(MAKE) --no-print-directory check-views $(ECO_VIEWS_VARS)
+
+eco-test-check-views: eco-gds
+	$(MAKE) --no-print-directory test-check-views $(ECO_VIEWS_VARS)
