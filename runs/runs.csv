@@ -58,3 +58,4 @@ r43-eco-slew-mend-75-eco,eco,0.151,0.00,0.129,6979,0,n/a
 r44-eco-slew-free-controls-eco,eco,0.103,0.00,0.117,6979,0,n/a
 r45-eco-six-rounds-eco,eco,0.106,0.00,0.117,6979,0,n/a
 r46-release-eco,eco,0.106,0.00,0.117,6979,0,n/a
+r47-release-1-1-eco,eco,0.05,0.00,0.12,n/a,0,n/a
