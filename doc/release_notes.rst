@@ -1,6 +1,186 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds MIN_STRIPS, a minimum number of valid strips for a frame to be registered, to Sarlat-FAVG. It is a functional ECO on the routed database of release 1.0: the layout is run r47, made from r46 by the scripted ECO stage, with no start cell moved. The ports, the pin shapes, the outline, the placement of every start cell and the clock tree of release 1.0 are unchanged, so the block keeps its place in a top; the top takes the new views.
+
+What changed
+------------
+
+At the ports nothing changed. In the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Release 1.0
+     - Release 1.1
+   * - STRIP_ENABLE (0x014)
+     - [6:4] MIN_STRIPS, read-write, reset 0
+     - reads 0, writes ignored
+     - minimum number of valid strips, taken into the core with the configuration at START
+   * - LAST_FRAME
+     - skip reason 7
+     - not used
+     - too few valid strips, below reasons 1 to 6
+
+A frame decided while REF_LOADED is 1 with fewer valid strips than MIN_STRIPS is skipped with reason 7 and does not steer tracking: SHIFT keeps its previous value and STRIP_SHIFT reports the measured strips. With MIN_STRIPS at 0 the block behaves as release 1.0. Software written for release 1.0 must write 0 to STRIP_ENABLE bits [6:4], because a write of all ones sets MIN_STRIPS to 7. The interface document gives the whole behaviour.
+
+The views changed in four ways. The shift mode's constraints leave ``scan_en`` free, with ``test_mode`` held, so that the scan-enable tree and every capture path are timed at 25 MHz (``sarlat_favg_shift.sdc`` is now made from the test-mode constraints). The port timing report gives each chain's scan ports under that chain's clock and ``scan_en`` from its timed paths. The parasitics come from the same extraction as sign-off, which the release 1.0 views read 27 ps better on hold. No delivered file carries a build date.
+
+How it was built and signed off
+-------------------------------
+
+Run r47 was built by ``make signoff SIGNOFF_ARGS=--release`` in a checkout that started clean at commit ``629cd32`` (an empty ``build/``) and was brought to ``090648c``, make rerunning only the stages whose inputs had changed. In that checkout make rebuilt release 1.0 from the frozen RTL and scripts, and its routed netlist and DEF equal r46's byte for byte. It then made the ECO: the patched copy, its synthesis, the match of the changed registers' cones against the routed netlist, the proof of the edit list against the patched RTL, the placement of the new cells with every start cell locked, the scan stitch, repair and routing, and the GDS. The sign-off command judged the ECO database with ``signoff/sarlat_favg_eco.toml``, which includes the locked limits, reads the patched RTL and bench from ``build/sarlat_favg/eco/src``, and holds the [frozen] table and the ECO goals. The project's own checks passed on the ECO netlist: the approved cell list, the floorplan and scan check, the four-state reset check of the patched RTL, the scan shift through all 24 chains, and equivalence with the patched RTL. The run record "Release 1.1: the minimum-valid-strips ECO" tells how the ECO is made.
+
+ECO figures
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - r47
+   * - Start cells moved (``cells_moved``)
+     - 0
+     - 0
+   * - Cells added (``cells_added``)
+     - at most 500
+     - 312: 288 gates and 9 flops from the patch, 15 buffers from repair
+   * - Cells removed (``cells_removed``)
+     - reported
+     - 171, each listed with its reason in the [frozen] table
+   * - Cells resized (``cells_resized``)
+     - reported
+     - 0
+   * - Nets rerouted (``nets_rerouted``)
+     - reported
+     - 1,485
+   * - Scan chains
+     - 24, at most 1,200 flops each
+     - chain 1 (``clk``) 741 to 744 flops, chain 23 (``pclk``) 549 to 555, the others unchanged
+
+Release run
+-----------
+
+The sign-off run of r47 was made with the release bars and ended:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2975 s
+   PASS  drc          3 of 3 items passed, 4890 s
+           note: density was not checked
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sarlat_favg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures
+-------
+
+Every figure is from the sign-off run of r47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.196 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.100 ns
+   * - Setup and hold slack, ``shift`` with ``scan_en`` free
+     - not negative
+     - +2.763 ns at ss, +0.100 ns at ff
+   * - Clock slew at typical
+     - at most 150 ps
+     - 148.8 ps
+   * - Cells, as sign-off counts them
+     - about 88,000
+     - 89,811 (17,604 registers)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,078,600 um2
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.105% (1.89 mV)
+   * - Power at tt on the workload
+     - reported
+     - 280.4 mW, 189.6 mW in the SRAMs
+   * - Coverage of the patched RTL
+     - 90% of lines and branches
+     - 99.3% and 98.8%
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+   * - Frame shift latency, registration rate
+     - 12,000 cycles, 1.10 cycles per pixel
+     - 9,183, 1.029
+
+Delivered files
+---------------
+
+``make eco-views`` writes the views of release 1.1 to ``build/sarlat_favg/eco/views``, and ``make eco-check-views`` checks them. The checks pass but one: in shift mode the timing model reads ``scan_en`` 3.649 ns (ss), 2.082 ns (tt) and 1.413 ns (ff) more setup slack than the flat block, because the test-mode constraints bound ``scan_en`` by ``set_max_delay -ignore_clock_latency``, which the model does not carry. Time ``scan_en`` at the top with the delivered test-mode constraints on the flat netlist and parasitics. Every other port agrees within 20 ps, and the clock insertion within 2 ps. Two builds into two folders gave the same sha256 for every delivered file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``f2ab6f554550c206c5b26d70837e983ab7c09dd7e5b904f8b2d8bd7f4bf42f62``
+   * - ``sarlat_favg.lef``
+     - ``cac693223402f9f873a889166f1b9c43ba17ea93c28b606a66654e354c32a6eb``
+   * - ``sarlat_favg.v``
+     - ``10123974417de3449b34eab452c18e71fa3583cea688b31a5a2646a5fb9df1e1``
+   * - ``sarlat_favg_pg.v``
+     - ``e24870e93811d47795017b45fac0e04902c40138ba4c0a7c5d490298f3c4c418``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``167ad2815031215f48e92752f6f060a7ebb3d21977f50470e81cad5b1c49f97d``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``a1e31237f3bc9d43dee5106f6497dc12d5d64f1e8d403ca6fea2df1803700b15``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``5d42f82897d959ecad84e39a6e3cecd3ca20e19c91af77c2d3f35393e0c910dd``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``701d882454b4bdd54cda8f3980b9749f754a4333306c68cae5a8b02f8775685e``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``4433d7f297bfd8d8f415fb6c581be86b136045f6c43e3be6c1ce733da2582045``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``eae0b2dcaef4b202a5ae7a9c0926546442f8807b26528e4927907231962c71e3``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``5437b655deba97fed81ac1abb78462b1b5b7343234425f282dc252377ad574cd``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``44761b4df776f75cb3c37c2d610e7756c11fabba59131b8163e583d96e4f5671``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``1c20bef9d04ceb0eb360e2e98161aa6a005660e301f3189605afa5394c68c9a0``
+   * - ``sarlat_favg_func.sdc``
+     - ``31ed0429991ba7be97fd132f4f70a21d7e1e197f78cb371d879ab9b8e77d2cef``
+   * - ``sarlat_favg_shift.sdc``
+     - ``c416a8127323b3ed5eb16b37909842e7b3be26836cd23681d01085456513a12d``
+   * - ``cell_list.rpt``
+     - ``e161174996db96edaa886d28d56eeb6b7804c21e5b6168e9fc4588619929cf9f``
+   * - ``scan_chains.tsv``
+     - ``4c60c8c7387690010cc342ac598ff3ef079a47963bd170a852ba0950b7b04119``
+
+Open items and known limits
+---------------------------
+
+- Global routing overflows by 6,979 tracks after repair on r46, the ECO's start. The ECO routes only the nets that it touched, and detailed routing ends with 0 violations and a clean DRC.
+- The locked limits read ``cells = 176000`` as the planned size, as in release 1.0; the design's cells stay under either reading.
+- The ECO's matching of routed nets rests on random simulation; what makes it safe is the proof of the edited netlist against the patched RTL before any placement, which fails the stage.
+- The timing models do not carry the shift-mode bound on ``scan_en`` (above), so ``make eco-check-views`` fails there and ``make eco-test-check-views`` was not run on these views.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
+
 Release 1.0
 -----------
 
