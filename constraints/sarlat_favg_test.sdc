@@ -98,5 +98,5 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop the hold check into the core for the same reason.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# scan_en carries a delay against each clock, so each delay also reaches the other clock's registers as a crossing, where the crossing bound above is shorter than the scan enable tree. Bound every path from scan_en to one test period instead, since the tester holds scan_en for a whole cycle. Within one clock this equals the period check without the capture clock's latency.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en carries a delay against each clock, so each delay also reaches the other clock's registers as a crossing, where the crossing bound above is shorter than the scan enable tree. Bound every path from scan_en to one test period instead, since the tester holds scan_en for a whole cycle and gives both clocks the same edges. The bound keeps the clock latencies, so within one clock it equals the period check, and a timing model of the block, which folds the clock tree into its arcs, reads the same slack as the flat block.
+set_max_delay 40.0 -from [get_ports scan_en]
