@@ -168,7 +168,7 @@ eco-test-equiv: eco-source
 # takes FINAL_OUT as the ECO's folder and would remake release 1.0 into it.
 ECO_VIEWS_OUT ?= $(ECO_OUT)/views
 ECO_VIEWS_VARS = FINAL_OUT=$(ECO_FINAL) VIEWS_STITCH=$(ECO_WORK)/scan_chains.tsv VIEWS_OUT=$(ECO_VIEWS_OUT) \
-	VIEWS_STAGE= VIEW_SDC_shift=constraints/$(TOP)_test.sdc
+	VIEWS_STAGE= VIEW_SDC_shift=constraints/$(TOP)_test.sdc VIEWS_TEST_SHARED=scan_en
 .PHONY: eco-views eco-check-views eco-test-check-views
 eco-views: eco-gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)

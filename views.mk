@@ -310,8 +310,10 @@ check-gds: $(VIEWS_BUILD)
 
 # The checks, seen to refuse views with planted faults
 VIEWS_TEST_OUT ?= build/tests/views
+# Input timed against both clocks in shift mode, none in release 1.0
+VIEWS_TEST_SHARED ?=
 
 .PHONY: test-check-views
 
 test-check-views:
-	sh tests/views/run.sh $(VIEWS_OUT) $(VIEWS_TEST_OUT) $(VIEWS_STITCH)
+	sh tests/views/run.sh $(VIEWS_OUT) $(VIEWS_TEST_OUT) $(VIEWS_STITCH) $(VIEWS_TEST_SHARED)

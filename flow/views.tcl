@@ -181,6 +181,7 @@ proc read_constraints {path} {
     } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} $line -> direction value clock side port]} {
       dict set ports $port clock $clock
       dict set ports $port $side $value
+      dict set ports $port delays $clock $side $value
     }
   }
   return [list $clocks $ports]
@@ -188,16 +189,18 @@ proc read_constraints {path} {
 
 # Setup, hold and clock-to-output figures of a port from its slacks, so that
 # the model's setup of an input is T - uncertainty - input delay - slack
-proc port_figures {clocks ports port direction slack_max slack_min} {
+proc port_figures {clocks ports port direction slack_max slack_min {clock ""}} {
   if {![dict exists $ports $port clock]} {
     return {- -}
   }
-  set clock [dict get $ports $port clock]
+  if {$clock eq ""} {
+    set clock [dict get $ports $port clock]
+  }
   set period [dict get $clocks $clock period]
   set setup_uncertainty [dict get $clocks $clock setup]
   set hold_uncertainty [dict get $clocks $clock hold]
-  set late [dict get $ports $port max]
-  set early [dict get $ports $port min]
+  set late [dict get $ports $port delays $clock max]
+  set early [dict get $ports $port delays $clock min]
   set figures {}
   if {$direction eq "input"} {
     lappend figures [expr {$slack_max eq "INF" ? "-" : $period - $setup_uncertainty - $late - $slack_max}]
@@ -255,6 +258,69 @@ proc port_slacks {ports clocked} {
       }
     }
     dict set slacks $name [list $direction $slack_max $slack_min]
+  }
+  return $slacks
+}
+
+# Clocks of an input that carries a delay against more than one
+proc shared_clocks {budgets port} {
+  if {![dict exists $budgets $port delays]} {
+    return {}
+  }
+  set clocks [dict keys [dict get $budgets $port delays]]
+  return [expr {[llength $clocks] > 1 ? $clocks : {}}]
+}
+
+# Slacks of such an input against each clock, from the paths that its delay
+# on that clock starts and that clock's registers end, as {clock {max min}}.
+# The timer found no path for -from a clock -through the port once another
+# port had been searched from, so take the port's worst paths to the clock
+# and keep those that its delay on the same clock launches.
+proc clock_slacks {budgets ports} {
+  set slacks {}
+  foreach entry $ports {
+    lassign $entry name direction
+    if {$direction ne "input"} {
+      continue
+    }
+    foreach clock [shared_clocks $budgets $name] {
+      set figures {}
+      foreach side {max min} {
+        set worst INF
+        foreach path [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay $side \
+                        -group_path_count 10 -endpoint_path_count 2] {
+          if {[get_name [get_property $path startpoint_clock]] ne $clock} {
+            continue
+          }
+          set slack [get_property $path slack]
+          if {$worst eq "INF" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        lappend figures $worst
+      }
+      dict set slacks $name $clock $figures
+    }
+  }
+  return $slacks
+}
+
+proc write_clock_slacks {path slacks} {
+  set stream [open $path w]
+  puts $stream "port\tclock\tslack_max\tslack_min"
+  dict for {port entry} $slacks {
+    dict for {clock figures} $entry {
+      puts $stream [join [concat [list $port $clock] $figures] \t]
+    }
+  }
+  close $stream
+}
+
+proc read_clock_slacks {path} {
+  set slacks {}
+  foreach line [lrange [split [string trim [read_text $path]] \n] 1 end] {
+    lassign [split $line \t] port clock slack_max slack_min
+    dict set slacks $port $clock [list $slack_max $slack_min]
   }
   return $slacks
 }
@@ -677,6 +743,13 @@ if {$step eq "timing"} {
   set slacks [port_slacks $ports $budgets]
   write_slacks $view_dir/timing/ports_${mode}_$corner.tsv $slacks
   puts "views: $mode $corner slacks of [dict size $slacks] ports written"
+  set shared [clock_slacks $budgets $ports]
+  write_clock_slacks $view_dir/timing/clock_ports_${mode}_$corner.tsv $shared
+  dict for {port entry} $shared {
+    dict for {clock figures} $entry {
+      puts [format "views: %s %s %s against %s, setup slack %s ns, hold %s ns" $mode $corner $port $clock {*}[lmap figure $figures {ns $figure}]]
+    }
+  }
 
   # Take the rising clock arrival at each register and at each SRAM clock
   # pin midway between early and late, as the constraints' budgets do. The
@@ -917,9 +990,12 @@ if {$step eq "model"} {
     }
   }
 
-  # Compare with the flat block's slacks at each port
+  # Compare with the flat block's slacks at each port, and at each clock of
+  # an input that carries a delay against more than one
   set flat [read_slacks $view_dir/timing/ports_${mode}_$corner.tsv]
+  set flat_shared [read_clock_slacks $view_dir/timing/clock_ports_${mode}_$corner.tsv]
   set modelled [port_slacks $ports $budgets]
+  set modelled_shared [clock_slacks $budgets $ports]
   set table [open $check_dir/model_${mode}_$corner.tsv w]
   puts $table "port\tdirection\tclock\tflat_setup\tflat_hold\tmodel_setup\tmodel_hold\tdifference"
   set worst 0.0
@@ -937,32 +1013,50 @@ if {$step eq "model"} {
     }
     lassign [dict get $flat $port] - flat_max flat_min
     lassign [dict get $modelled $port] - model_max model_min
-    set difference 0.0
-    foreach {first second} [list $flat_max $model_max $flat_min $model_min] {
-      set gap [slack_difference $first $second]
-      if {$gap eq "INF"} {
-        set difference INF
-        break
+    set cases [list $port "" $flat_max $flat_min $model_max $model_min]
+    foreach clock [expr {$direction eq "input" ? [shared_clocks $budgets $port] : {}}] {
+      if {![dict exists $flat_shared $port $clock] || ![dict exists $modelled_shared $port $clock]} {
+        fail "$mode $corner: no slack of $port against $clock in the flat block or the model"
+        continue
       }
-      set difference [expr {max($difference, $gap)}]
+      lappend cases "$port on $clock" $clock {*}[dict get $flat_shared $port $clock] {*}[dict get $modelled_shared $port $clock]
+      if {[lindex $cases end-3] eq "INF" || [lindex $cases end-1] eq "INF"} {
+        fail "$mode $corner: no setup path of $port against $clock in the flat block or the model"
+      }
     }
-    set clock [expr {[dict exists $budgets $port clock] ? [dict get $budgets $port clock] : "-"}]
-    set figures [concat [port_figures $clocks $budgets $port $direction $flat_max $flat_min] \
-      [port_figures $clocks $budgets $port $direction $model_max $model_min]]
-    puts $table [join [concat [list $port $direction $clock] $figures [list $difference]] \t]
-    if {$difference eq "INF"} {
-      fail "$mode $corner: $port is timed in one of the model and the flat block only (flat $flat_max $flat_min, model $model_max $model_min)"
-      continue
-    }
-    if {$flat_max ne "INF" || $flat_min ne "INF"} {
-      incr compared
-    }
-    if {$difference > $worst} {
-      set worst $difference
-      set worst_port $port
-    }
-    if {$difference > $port_tolerance} {
-      fail [format "%s %s: %s differs by %.3f ns (flat %s %s, model %s %s)" $mode $corner $port $difference $flat_max $flat_min $model_max $model_min]
+    set shared [expr {[llength $cases] > 6}]
+    foreach {name clock flat_max flat_min model_max model_min} $cases {
+      set difference 0.0
+      foreach {first second} [list $flat_max $model_max $flat_min $model_min] {
+        set gap [slack_difference $first $second]
+        if {$gap eq "INF"} {
+          set difference INF
+          break
+        }
+        set difference [expr {max($difference, $gap)}]
+      }
+
+      # Write one row for each clock of a shared input, and one for any other port
+      if {$clock ne "" || !$shared} {
+        set label [expr {$clock ne "" ? $clock : [dict exists $budgets $port clock] ? [dict get $budgets $port clock] : "-"}]
+        set figures [concat [port_figures $clocks $budgets $port $direction $flat_max $flat_min $clock] \
+          [port_figures $clocks $budgets $port $direction $model_max $model_min $clock]]
+        puts $table [join [concat [list $port $direction $label] $figures [list $difference]] \t]
+      }
+      if {$difference eq "INF"} {
+        fail "$mode $corner: $name is timed in one of the model and the flat block only (flat $flat_max $flat_min, model $model_max $model_min)"
+        continue
+      }
+      if {$clock eq "" && ($flat_max ne "INF" || $flat_min ne "INF")} {
+        incr compared
+      }
+      if {$difference > $worst} {
+        set worst $difference
+        set worst_port $name
+      }
+      if {$difference > $port_tolerance} {
+        fail [format "%s %s: %s differs by %.3f ns (flat %s %s, model %s %s)" $mode $corner $name $difference $flat_max $flat_min $model_max $model_min]
+      }
     }
   }
   close $table

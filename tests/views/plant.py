@@ -143,28 +143,33 @@ def spef_net(source, target):
     print(f"plant: parasitics of net {dropped} dropped")
 
 
-def lib_arc(source, target, pin, timing_type, shift):
-    # Add to every value of one pin's arcs of a type
+def lib_arc(source, target, pin, timing_type, shift, related=None):
+    # Add to every value of one pin's arcs of a type, or of those of one clock
     lines = read(source).split("\n")
     inside = False
     arc = False
+    clock = None
     changed = 0
     for index, line in enumerate(lines):
         if re.match(r'\s*pin\("([^"]+)"\)', line):
             inside = re.match(r'\s*pin\("([^"]+)"\)', line).group(1) == pin
         elif inside and re.match(r"\s*timing\s*\(\)", line):
             arc = False
+            clock = None
+        elif inside and re.search(r'related_pin\s*:\s*"([^"]+)"', line):
+            clock = re.search(r'related_pin\s*:\s*"([^"]+)"', line).group(1)
         elif inside and re.search(r"timing_type\s*:\s*" + timing_type + r"\s*;", line):
-            arc = True
+            arc = related is None or clock == related
         elif inside and arc and re.search(r'"[-0-9.eE+,]+"', line):
             lines[index] = re.sub(r'"([-0-9.eE+,]+)"',
                                   lambda match: '"' + ",".join(f"{float(value) + shift:g}"
                                                                for value in match.group(1).split(",")) + '"', line)
             changed += 1
+    arcs = f"{timing_type} arcs of {pin}" + (f" against {related}" if related else "")
     if changed == 0:
-        sys.exit(f"plant: no {timing_type} arc of {pin}")
+        sys.exit(f"plant: no {arcs}")
     write(target, "\n".join(lines))
-    print(f"plant: {changed} table rows of the {timing_type} arcs of {pin} moved by {shift} ns")
+    print(f"plant: {changed} table rows of the {arcs} moved by {shift} ns")
 
 
 def stitch_swap(source, target, chain, position):

@@ -4,6 +4,7 @@
 good=${1:-build/sarlat_favg/views}
 out=${2:-build/tests/views}
 stitch=${3:-build/sarlat_favg/place/scan_chains.tsv}
+shared=$4
 here=$(dirname "$0")
 top=sarlat_favg
 case=func-ss_100C_1v60
@@ -102,6 +103,15 @@ copy lib_output && plant lib_output lib_arc ${top}_func_ss_100C_1v60.lib m_axi_a
     expect lib_output "views: FAIL func ss_100C_1v60: m_axi_awvalid differs" check-lib-$case
 copy lib_clock && plant lib_clock lib_arc ${top}_func_ss_100C_1v60.lib clk max_clock_tree_path 0.05 &&
     expect lib_clock "views: FAIL func ss_100C_1v60: the model's insertion of clk" check-lib-$case
+
+# An input with delays against both clocks, its setup against pclk 50 ps
+# off, where the port's worst slack is that against clk
+if [ -n "$shared" ]; then
+    copy lib_shared && plant lib_shared lib_arc ${top}_shift_ss_100C_1v60.lib $shared setup_rising 0.05 pclk &&
+        expect lib_shared "views: FAIL shift ss_100C_1v60: $shared on pclk differs" check-lib-shift-ss_100C_1v60
+else
+    echo "NOT RUN lib_shared: no input of these views is named as timed against both clocks"
+fi
 
 # A netlist with cells off the approved list
 copy cells &&
