@@ -1280,6 +1280,7 @@ if {$step eq "cells"} {
     {^ANTENNA_}                                           "antenna diode"
     {^clkbuf_|^clkload}                                   "clock tree buffer"
     {^skew_}                                              "clock buffer of the ECO"
+    {^eco_}                                               "logic of the ECO"
     {^hold}                                               "hold buffer"
     {^(rebuffer|load_slew|max_cap|wire|antbuf|antload|split)\d} "repair buffer"
     {^(input|output|macro_out)\d}                         "port and macro output buffer"
