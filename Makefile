@@ -154,6 +154,10 @@ signoff-early: place
 ci: ci-function ci-layout
 	@echo "ci: every check passed"
 
+# Make the stages that both parts read once, ahead of them, since two makes
+# writing the same stage at once collide
+ci-function ci-layout: kit eco-source
+
 ci-function:
 	$(MAKE) -j1 kit test-cell-list xprop test-xprop eco-xprop eco-unit eco-signoff-function prove-mutant101 test-prove-mutant101
 
