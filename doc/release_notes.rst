@@ -29,12 +29,12 @@ At the ports nothing changed. In the registers:
 
 A frame decided while REF_LOADED is 1 with fewer valid strips than MIN_STRIPS is skipped with reason 7 and does not steer tracking: SHIFT keeps its previous value and STRIP_SHIFT reports the measured strips. With MIN_STRIPS at 0 the block behaves as release 1.0. Software written for release 1.0 must write 0 to STRIP_ENABLE bits [6:4], because a write of all ones sets MIN_STRIPS to 7. The interface document gives the whole behaviour.
 
-The views changed in four ways. The shift mode's constraints leave ``scan_en`` free, with ``test_mode`` held, so that the scan-enable tree and every capture path are timed at 25 MHz (``sarlat_favg_shift.sdc`` is now made from the test-mode constraints). The port timing report gives each chain's scan ports under that chain's clock and ``scan_en`` from its timed paths. The parasitics come from the same extraction as sign-off, which the release 1.0 views read 27 ps better on hold. No delivered file carries a build date.
+The views changed in four ways. The shift mode's constraints leave ``scan_en`` free, with ``test_mode`` held, so that the scan-enable tree and every capture path are timed at 25 MHz (``sarlat_favg_shift.sdc`` is now made from the test-mode constraints). Every path from ``scan_en`` is bounded to one test period with the clock latencies kept, so the shift models carry ``scan_en`` as setup and hold arcs against both clocks. The port timing report gives each chain's scan ports under that chain's clock and ``scan_en`` under each clock, from the paths that its delay on that clock launches. The parasitics come from the same extraction as sign-off, which the release 1.0 views read 27 ps better on hold. No delivered file carries a build date.
 
 How it was built and signed off
 -------------------------------
 
-Run r47 was built by ``make signoff SIGNOFF_ARGS=--release`` in a checkout that started clean at commit ``629cd32`` (an empty ``build/``) and was brought to ``090648c``, make rerunning only the stages whose inputs had changed. In that checkout make rebuilt release 1.0 from the frozen RTL and scripts, and its routed netlist and DEF equal r46's byte for byte. It then made the ECO: the patched copy, its synthesis, the match of the changed registers' cones against the routed netlist, the proof of the edit list against the patched RTL, the placement of the new cells with every start cell locked, the scan stitch, repair and routing, and the GDS. The sign-off command judged the ECO database with ``signoff/sarlat_favg_eco.toml``, which includes the locked limits, reads the patched RTL and bench from ``build/sarlat_favg/eco/src``, and holds the [frozen] table and the ECO goals. The project's own checks passed on the ECO netlist: the approved cell list, the floorplan and scan check, the four-state reset check of the patched RTL, the scan shift through all 24 chains, and equivalence with the patched RTL. The run record "Release 1.1: the minimum-valid-strips ECO" tells how the ECO is made.
+Run r47 was built by ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit ``4ff4864`` (an empty ``build/``), in 106 minutes. Its routed netlist, DEF and GDS equal those of the first build of r47, made in a checkout brought from ``629cd32`` to ``090648c``, byte for byte. In that checkout make rebuilt release 1.0 from the frozen RTL and scripts, and its routed netlist and DEF equal r46's byte for byte. It then made the ECO: the patched copy, its synthesis, the match of the changed registers' cones against the routed netlist, the proof of the edit list against the patched RTL, the placement of the new cells with every start cell locked, the scan stitch, repair and routing, and the GDS. The sign-off command judged the ECO database with ``signoff/sarlat_favg_eco.toml``, which includes the locked limits, reads the patched RTL and bench from ``build/sarlat_favg/eco/src``, and holds the [frozen] table and the ECO goals. The project's own checks passed on the ECO netlist: the approved cell list, the floorplan and scan check, the four-state reset check of the patched RTL, the scan shift through all 24 chains, and equivalence with the patched RTL. The run record "Release 1.1: the minimum-valid-strips ECO" tells how the ECO is made.
 
 ECO figures
 -----------
@@ -67,16 +67,19 @@ ECO figures
 Release run
 -----------
 
-The sign-off run of r47 was made with the release bars and ended:
+The sign-off run of r47 in the clean checkout of ``4ff4864`` was made with the release bars and ended:
 
 .. code-block:: text
 
-   PASS  lvs          10 of 10 items passed, 2975 s
-   PASS  drc          3 of 3 items passed, 4890 s
+   PASS  frozen       6 of 6 items passed, 1498 s
+   PASS  lvs          10 of 10 items passed, 3170 s
+   PASS  drc          3 of 3 items passed, 4343 s
            note: density was not checked
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS sarlat_favg_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sarlat_favg_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check did not apply there, because no locked copy stood beside that checkout. With the locked copy placed beside it, ``signoff run signoff/sarlat_favg_eco.toml --only lock`` passed in the same checkout (``PASS  lock  1 of 1 items passed``). The first build of r47 had passed the release run with the lock check included (31 passed).
 
 Figures
 -------
@@ -129,7 +132,7 @@ Every figure is from the sign-off run of r47.
 Delivered files
 ---------------
 
-``make eco-views`` writes the views of release 1.1 to ``build/sarlat_favg/eco/views``, and ``make eco-check-views`` checks them. The checks pass but one: in shift mode the timing model reads ``scan_en`` 3.649 ns (ss), 2.082 ns (tt) and 1.413 ns (ff) more setup slack than the flat block, because the test-mode constraints bound ``scan_en`` by ``set_max_delay -ignore_clock_latency``, which the model does not carry. Time ``scan_en`` at the top with the delivered test-mode constraints on the flat netlist and parasitics. Every other port agrees within 20 ps, and the clock insertion within 2 ps. Two builds into two folders gave the same sha256 for every delivered file:
+``make eco-views`` writes the views of release 1.1 to ``build/sarlat_favg/eco/views``, and ``make eco-check-views`` checks them. At commit ``76910d9`` every check passed at both modes and every corner: each port of the models agrees with the flat block within 11.2 ps, ``scan_en`` within 2.5 ps at each clock, and the clock insertion within 2 ps. ``make eco-test-check-views`` refused all 15 planted faults. Two whole builds into two empty folders gave the same sha256 for every delivered file:
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +168,9 @@ Delivered files
    * - ``sarlat_favg_func.sdc``
      - ``31ed0429991ba7be97fd132f4f70a21d7e1e197f78cb371d879ab9b8e77d2cef``
    * - ``sarlat_favg_shift.sdc``
-     - ``c416a8127323b3ed5eb16b37909842e7b3be26836cd23681d01085456513a12d``
+     - ``d6903543cc533ef1e096be3f718b3cdfd365f43aadd3a7c9d235ea696bfba381``
    * - ``cell_list.rpt``
-     - ``e161174996db96edaa886d28d56eeb6b7804c21e5b6168e9fc4588619929cf9f``
+     - ``ca3c3b7e8976e4944113caf22fab8979440672cedc22b1e42afabd3136b8d0e1``
    * - ``scan_chains.tsv``
      - ``4c60c8c7387690010cc342ac598ff3ef079a47963bd170a852ba0950b7b04119``
 
@@ -177,7 +180,6 @@ Open items and known limits
 - Global routing overflows by 6,979 tracks after repair on r46, the ECO's start. The ECO routes only the nets that it touched, and detailed routing ends with 0 violations and a clean DRC.
 - The locked limits read ``cells = 176000`` as the planned size, as in release 1.0; the design's cells stay under either reading.
 - The ECO's matching of routed nets rests on random simulation; what makes it safe is the proof of the edited netlist against the patched RTL before any placement, which fails the stage.
-- The timing models do not carry the shift-mode bound on ``scan_en`` (above), so ``make eco-check-views`` fails there and ``make eco-test-check-views`` was not run on these views.
 - The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
 
 

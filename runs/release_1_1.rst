@@ -69,7 +69,7 @@ The chains keep their lengths but two: chain 1 (``clk``) grows from 741 to 744 f
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--release`` ran the sign-off command on r47 with ``signoff/sarlat_favg_eco.toml`` and then the own checks on the ECO netlist. The figures had been recorded first by ``signoff run signoff/sarlat_favg_eco.toml --only bench,placement,size,routing,slack,exceptions,constrained,power --record``, because the command refuses to record in a release run. The run ended:
+In the first build of r47, ``make signoff SIGNOFF_ARGS=--release`` ran the sign-off command with ``signoff/sarlat_favg_eco.toml`` and then the own checks on the ECO netlist. The figures had been recorded first by ``signoff run signoff/sarlat_favg_eco.toml --only bench,placement,size,routing,slack,exceptions,constrained,power --record``, because the command refuses to record in a release run. The run ended:
 
 .. code-block:: text
 
@@ -110,6 +110,67 @@ Sign-off
      - 280.4 mW
 
 The clock slew rose by 5.3 ps with the nine new sinks, 1.2 ps under the limit of 150 ps. The cell count is that of the patched synthesis, which maps the whole design anew; the layout itself gained 312 cells and lost 171.
+
+The scan enable in the timing models
+------------------------------------
+
+On the first build's views, ``make eco-check-views`` failed in shift mode at every corner on ``scan_en`` alone: the model read its setup slack 3.649 ns (ss), 2.082 ns (tt) and 1.413 ns (ff) above the flat block. The test-mode constraints bounded every path from ``scan_en`` by ``set_max_delay 40.0 -ignore_clock_latency``, which takes the capture clock's latency out of the check. A Liberty model folds the clock tree into each setup arc, so it cannot leave the latency out. The bound exists only to override the 10 ns crossing bound where ``scan_en``'s delay on one clock reaches the other clock's registers, so it now keeps the clock latencies (commit ``4ff4864``). Within one clock it then equals the period check. Sign-off's constrained, exceptions and sdc checks passed on r47 with the new bound (``--only constrained,exceptions,sdc``, 20 minutes), and the recorded figures did not change. The worst shift setup slack stays +2.763 ns, on a path that does not start at ``scan_en``.
+
+The port table gave ``scan_en`` one row under ``pclk``, its last clock in the constraints, with ``pclk``'s 0.75 ns setup uncertainty applied to the slack of its ``clk`` registers, so the figure read 0.45 ns low. Each input that carries a delay against both clocks now gets a row and a model check at each clock, from the paths that its delay on that clock launches. The timer found no path for ``-from`` a clock ``-through`` the port once another port had been searched from, so the script takes the port's worst paths to each clock and keeps those of the same launching clock. A fault planted on the ``pclk`` setup arc of ``scan_en``, which the port's worst slack does not show, is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``, shift, ss_100C_1v60
+     - Before
+     - After
+   * - Model minus flat, setup slack
+     - +3.649 ns
+     - -0.002 ns (``clk``), +0.001 ns (``pclk``)
+   * - Flat setup slack, ``clk`` registers
+     - 21.400 ns
+     - 24.751 ns
+   * - Setup figure in the port table
+     - one row, under ``pclk``
+     - 9.949 ns (``clk``), 4.471 ns (``pclk``)
+   * - ``make eco-check-views``
+     - fails at 3 corners
+     - passes
+
+Two whole builds of the views into empty folders at ``76910d9`` gave equal sha256 for all 21 delivered files and tables. ``make eco-test-check-views`` refused 15 of 15 planted faults.
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of ``4ff4864`` took 106 minutes. Release 1.0's routed netlist and DEF again equal r46's, and the ECO's routed netlist, DEF and GDS equal those of the first build of r47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256, first 16 digits
+   * - release 1.0 ``sarlat_favg.v``
+     - ``a448f7f91c659d19``
+   * - release 1.0 ``sarlat_favg.def``
+     - ``fdd9891cfe546de1``
+   * - r47 ``sarlat_favg.v``
+     - ``10123974417de344``
+   * - r47 ``sarlat_favg.def``
+     - ``3e855923ccf8a576``
+   * - r47 ``sarlat_favg.gds``
+     - ``f2ab6f554550c206``
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 3170 s
+   PASS  drc          3 of 3 items passed, 4343 s
+           note: density was not checked
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sarlat_favg_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff: the command and every own check passed
+
+No locked copy stood beside the clean checkout, so the lock check did not apply in that run. It passed in the same checkout once the copy was placed beside it (``--only lock``).
 
 Not checked
 -----------

@@ -4,13 +4,13 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_eco_routed.png" width="420" alt="Routed layout of release 1.1: a north and a south tier of turned SRAMs and a middle row of three">
 
-**Status: Release 1.1. Sign-off passes on the ECO configuration, and the global-route overflow target stays open.** Release 1.1 adds MIN_STRIPS, the minimum number of valid strips for a frame to be registered (STRIP_ENABLE bits [6:4], skip reason 7), as a functional ECO on the routed database of release 1.0 (r46). Layout r47 was built by `make signoff SIGNOFF_ARGS=--release` in a checkout that started clean at commit `629cd32` and was brought to `090648c`, make rerunning only the ECO stages whose inputs had changed. It rebuilt r46 from the frozen RTL and scripts (its routed netlist and DEF equal r46's byte for byte), applied the ECO, and ran the sign-off command with `signoff/sarlat_favg_eco.toml`: `SIGNOFF PASS` with the release bars (`--release`, 31 checks passed, the lock, [frozen] and the ECO goals among them, DRC included). The ECO added 312 cells and moved none, against goals of at most 500 and 0. The project's own checks pass on the ECO netlist (cell list, floorplan and scan targets, four-state reset check of the patched RTL, scan shift through all 24 chains, equivalence with the patched RTL). Figures below come from that run, at commit `090648c`, unless a row names another source; the run record "Release 1.1: the minimum-valid-strips ECO" and the release notes give the details. Three items stay open in `signoff/pending`: global routing overflows by 6,979 tracks after repair although detailed routing and DRC are clean, the locked cell limit misstates the planned size, and the timing models of release 1.1 do not carry the shift-mode bound on `scan_en`, so `make eco-check-views` fails there (see Open items).
+**Status: Release 1.1. Sign-off passes on the ECO configuration, and the global-route overflow target stays open.** Release 1.1 adds MIN_STRIPS, the minimum number of valid strips for a frame to be registered (STRIP_ENABLE bits [6:4], skip reason 7), as a functional ECO on the routed database of release 1.0 (r46). Layout r47 was built by `make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit `4ff4864` (an empty `build/`) in 106 minutes. It rebuilt r46 from the frozen RTL and scripts (its routed netlist and DEF equal r46's byte for byte), applied the ECO (its routed netlist, DEF and GDS equal those of the first build of r47), and ran the sign-off command with `signoff/sarlat_favg_eco.toml`: `SIGNOFF PASS` with the release bars (`--release`, 30 checks passed, [frozen] and the ECO goals among them, DRC included). The command's lock check found no locked copy beside that checkout and did not apply there; with the locked copy placed beside the same checkout, `signoff run signoff/sarlat_favg_eco.toml --only lock` passed. The ECO added 312 cells and moved none, against goals of at most 500 and 0. The project's own checks pass on the ECO netlist (cell list, floorplan and scan targets, four-state reset check of the patched RTL, scan shift through all 24 chains, equivalence with the patched RTL). Figures below come from that run, at commit `4ff4864`, unless a row names another source; the run record "Release 1.1: the minimum-valid-strips ECO" and the release notes give the details. The hand-off views of r47 pass `make eco-check-views` at every mode and corner and refuse all 15 planted faults of `make eco-test-check-views` (commit `76910d9`). Two items stay open in `signoff/pending`: global routing overflows by 6,979 tracks after repair although detailed routing and DRC are clean, and the locked cell limit misstates the planned size (see Open items).
 
 What changed since release 1.0:
 
 - MIN_STRIPS and reason 7, as the interface document describes. With MIN_STRIPS at 0 the block behaves as release 1.0.
-- The shift mode's constraints leave `scan_en` free (`constraints/sarlat_favg_test.sdc`), so the scan-enable tree and every capture path are timed at 25 MHz.
-- The port timing report gives each chain's scan ports under that chain's clock, and `scan_en` only from timed paths.
+- The shift mode's constraints leave `scan_en` free (`constraints/sarlat_favg_test.sdc`), so the scan-enable tree and every capture path are timed at 25 MHz. Every path from `scan_en` is bounded to one test period with the clock latencies kept, so the timing models carry it as the flat block times it.
+- The port timing report gives each chain's scan ports under that chain's clock, and `scan_en` under each clock from the paths that its delay on that clock launches.
 - The views' parasitics come from the same extraction as sign-off; the views had read the worst hold 27 ps better than sign-off.
 - No delivered file carries a build date, so the same commit always gives the same bytes.
 
@@ -38,7 +38,7 @@ Release 1.0 stays buildable: `make layout` rebuilds r46 from the frozen RTL and 
 | Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20; the survivor (#101) is proved equivalent | mutants check, `make prove-mutant101` | met |
 | Equivalence, ECO netlist to patched RTL | proved | proved before placement and on the routed netlist; sign-off's equiv and rtl checks pass | `make eco-proof`, `make eco-equiv`, equiv and rtl checks | met |
 | Scan | full scan, chains of at most 1,200 flops | 24 chains, 17,604 flops, longest 744; shift simulation passes | `make eco-scan-shift` | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every other port within 20 ps at both modes and every corner, insertion within 2 ps; in shift mode the model reads `scan_en` 1.41 to 3.65 ns more slack than the flat block | `make eco-check-views` on the release 1.1 views | open |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 11.2 ps at both modes and every corner, `scan_en` within 2.5 ps at each clock, insertion within 2 ps; 15 of 15 planted faults refused; two builds equal in all 21 files | `make eco-check-views`, `make eco-test-check-views` at commit `76910d9` | met |
 
 ## What you need
 
@@ -91,7 +91,7 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 - Global routing overflows by 6,979 tracks after repair on r40 to r46, the start of the ECO, which routes only the nets that it touched (6,243 before repair, 5,615 at placement), in the corridor band, the south tier's channels and the slots between the middle row and the tiers. Detailed routing ends with 0 violations and DRC is clean. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was routed. The integration notes' known risks give the overflow by band.
 - The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design's 85,874 logic cells stay under either ceiling. The locked copy is not edited.
-- The release 1.1 views pass every check but one: in shift mode the Liberty model reads `scan_en` 3.65 ns (ss), 2.08 ns (tt) and 1.41 ns (ff) more setup slack than the flat block, because the test-mode constraints bound `scan_en` by `set_max_delay -ignore_clock_latency`, which the model does not carry. A top must time `scan_en` with the delivered test-mode constraints on the flat netlist and parasitics, or take the block's flat figures. `make eco-test-check-views` was not run on these views, because it needs a passing check. Two builds of the views gave equal bytes in all 21 files.
+- The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
 - The ECO takes a routed net for a net of the patched synthesis on random simulation; what makes that safe is the proof of the edited netlist against the patched RTL before any placement (`make eco-proof`), which fails the stage. The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns; that difference was not traced.
