@@ -176,4 +176,4 @@ Not checked
 -----------
 
 - The ECO's reuse of routed nets rests on random simulation, and the proof of the edited netlist is what makes it safe; ``make eco-proof`` fails the stage if the proof fails.
-- The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns. The cause is the extraction: in one session on the routed database of r47 with both corners loaded, the router's own extraction (the kit's max rules, no via resistance) gave +0.048 ns, and sign-off's parasitics of the clean rebuild gave +0.196 ns, sign-off's figure. The same session read the hold at ff_n40C_1v95 as +0.118 ns from sign-off's parasitics, where sign-off and the views, one corner a session, read +0.100 ns. The ECO's repair rounds and the routing check also load both corners in one session, so their hold figures may read better than sign-off's; the 18 ps gap was not traced, and sign-off's own hold check is the one that passed.
+- The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns. The cause is the extraction: in one session on the routed database of r47 with both corners loaded, the router's own extraction (the kit's max rules, no via resistance) gave +0.048 ns, and sign-off's parasitics of the clean rebuild gave +0.196 ns, sign-off's figure. Both figures need the parasitics read before the constraints, because the port budgets count from the mean clock arrival that the constraints measure when they are read. With the constraints read first, the same session read the hold at ff_n40C_1v95 18 ps high (+0.118 ns), and +0.100 to +0.103 ns, as sign-off, once the order was right.

@@ -94,5 +94,5 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
-- The ECO takes a routed net for a net of the patched synthesis on random simulation; what makes that safe is the proof of the edited netlist against the patched RTL before any placement (`make eco-proof`), which fails the stage. The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns: on the same database, the router's own extraction gives +0.048 ns and sign-off's parasitics +0.196 ns, so the gap is the extraction (run record "Release 1.1: the minimum-valid-strips ECO"). That session, with both corners loaded as in the ECO's repair and the routing check, read the worst hold as +0.118 ns from sign-off's parasitics where sign-off reads +0.100 ns; that 18 ps gap was not traced.
+- The ECO takes a routed net for a net of the patched synthesis on random simulation; what makes that safe is the proof of the edited netlist against the patched RTL before any placement (`make eco-proof`), which fails the stage. The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns: on the same database, the router's own extraction gives +0.048 ns and sign-off's parasitics +0.196 ns, so the gap is the extraction (run record "Release 1.1: the minimum-valid-strips ECO").
 - Mutant #101 of the control logic survives the bench; the equivalence checker proves it equal to the RTL from reset (`make prove-mutant101`), so no test can catch it.
