@@ -46,7 +46,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. On a clean checkout of commit `1cf2466` it took 1,792 s (about 30 minutes) on this machine; the later commits change the views' make targets, the sign-off record and documents only. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check of both releases and its planted fault, the unit benches of the patched copy, `signoff run signoff/sarlat_favg_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL and bench, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow of release 1.0 at full size through detailed routing and its ECO, the floorplan check and its faults, `signoff run --early` on the placed design, then the functional ECO through routing (its synthesis, cone matching, the proof of the edit list, placement, scan stitch, repair and routing), the check that the frozen table is current, and on the ECO database the routing check, the cell list, the floorplan and scan check, the scan shift simulation and the equivalence proof against the patched RTL, each check with its planted faults. CI leaves out the GDS of both releases, the full sign-off command, the views and their checks, and the bench, coverage and mutant runs of release 1.0, whose RTL and bench are locked and unchanged.
+The test command is `make -j2 ci`. On a clean checkout of commit `5ed55cc`, with an empty HOME, it took 1,229 s (about 20 minutes) on this machine; the later commits change documents only. The two parts first make the approved cell library and the patched copy once, since two makes writing one stage at once collide. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check of both releases and its planted fault, the unit benches of the patched copy, `signoff run signoff/sarlat_favg_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL and bench, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow of release 1.0 at full size through detailed routing and its ECO, the floorplan check and its faults, `signoff run --early` on the placed design, then the functional ECO through routing (its synthesis, cone matching, the proof of the edit list, placement, scan stitch, repair and routing), the check that the frozen table is current, and on the ECO database the routing check, the cell list, the floorplan and scan check, the scan shift simulation and the equivalence proof against the patched RTL, each check with its planted faults. CI leaves out the GDS of both releases, the full sign-off command, the views and their checks, and the bench, coverage and mutant runs of release 1.0, whose RTL and bench are locked and unchanged.
 
 | Command | What it does |
 |---|---|
