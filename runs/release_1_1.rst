@@ -139,6 +139,8 @@ The port table gave ``scan_en`` one row under ``pclk``, its last clock in the co
 
 Two whole builds of the views into empty folders at ``76910d9`` gave equal sha256 for all 21 delivered files and tables. ``make eco-test-check-views`` refused 15 of 15 planted faults.
 
+The views of release 1.0, rebuilt from r46 with the same scripts (commit ``76910d9``), still pass ``make check-views``, and ``make test-check-views`` refused 14 of 14 planted faults there. Its case on an input timed against both clocks reports NOT RUN, because no input of release 1.0 carries delays against both clocks.
+
 Clean rebuild
 -------------
 
