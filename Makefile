@@ -24,7 +24,6 @@ include tools/mutant.mk
 include views.mk
 include route_check.mk
 include tests/scan/scan.mk
-include eco.mk
 
 # Make build/ a folder unless it is there as a link
 $(shell [ -e build ] || mkdir build)
@@ -147,27 +146,26 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/$(TOP).toml --early $(PLACE_OUT)/$(TOP).def --out build/signoff/early
 
-# Continuous integration: the function checks of release 1.1 and the
-# layout flow side by side (make -j2 ci), each in order of cost
+# Continuous integration: the function checks and the layout flow side by
+# side (make -j2 ci), each in order of cost
 .PHONY: ci-function ci-layout
 
 ci: ci-function ci-layout
 	@echo "ci: every check passed"
 
-# Make the stages that both parts read once, ahead of them, since two makes
+# Make the stage that both parts read once, ahead of them, since two makes
 # writing the same stage at once collide
-ci-function ci-layout: kit eco-source
+ci-function ci-layout: kit
 
 ci-function:
-	$(MAKE) -j1 kit test-cell-list xprop test-xprop eco-xprop eco-unit eco-signoff-function prove-mutant101 test-prove-mutant101
+	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
 
-# Release 1.0 at full size through detailed routing, the functional ECO on
-# its database through routing, and the checks of the ECO database
+# The layout through detailed routing and its last repairs, with the checks
+# of the routed database
 ci-layout:
-	$(MAKE) -j1 groute check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 eco-route eco-frozen
-	$(MAKE) -j3 eco-check-route eco-test-check-route eco-check-cells eco-check-floorplan eco-scan-shift eco-test-scan-shift \
-		eco-test-equiv
+	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
+	$(MAKE) -j1 eco
+	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells
@@ -175,33 +173,20 @@ ci-layout:
 check-cells: kit
 	tclsh scripts/check_cell_list.tcl build/$(TOP)/final/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)
 
-# Full sign-off of release 1.1: release 1.0 rebuilt from its frozen RTL and
-# scripts, the functional ECO on its routed database, the sign-off command
-# with the ECO configuration, and the own checks on the ECO netlist. Every
-# part runs, and the target fails if any of them fails.
-.PHONY: signoff signoff-1.0
+# Full sign-off: the layout, the sign-off command and the own checks on the
+# routed netlist. Every part runs, and the target fails if any of them fails.
+.PHONY: signoff
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
 
-signoff: eco-layout
+signoff: layout
 	@status=0; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: the command and every own check passed"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
 
-# Sign-off of release 1.0 alone, as it was released
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
-
-signoff-1.0: layout
-	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "signoff-1.0: $$check failed"; status=1; }; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "signoff-1.0: the command and every own check passed"; \
-	else echo "signoff-1.0: FAIL"; fi; \
-	exit $$status

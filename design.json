@@ -69,7 +69,7 @@
       "+test=wstall +seed=7",
       "+test=axi_error +seed=8",
       "+test=corners +seed=9",
-      "+test=strip_rules +seed=10",
+      "+test=strip_rules +seed=10 +then=min_strips",
       "+test=commands +seed=11",
       "+test=partial_burst +seed=12"
     ],

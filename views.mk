@@ -310,8 +310,8 @@ check-gds: $(VIEWS_BUILD)
 
 # The checks, seen to refuse views with planted faults
 VIEWS_TEST_OUT ?= build/tests/views
-# Input timed against both clocks in shift mode, none in release 1.0
-VIEWS_TEST_SHARED ?=
+# Input timed against both clocks in shift mode
+VIEWS_TEST_SHARED ?= scan_en
 
 .PHONY: test-check-views
 

@@ -1,4 +1,4 @@
-# Sarlat-FAVG scan shift mode
+# Sarlat-FAVG scan test mode
 
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -11,8 +11,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Take the reset ports in place of the synchronised resets
 set_case_analysis 1 [get_ports test_mode]
-# Hold every clock gate open and every scan mux on its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that shift, capture and the switching between them are all timed at the tester's period.
 
 # Drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -77,9 +76,14 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb -max 5.0 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[23]}]
 
-# Test controls, held by case analysis above
-set_input_delay {*}$core -max 5.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+# Test controls
+# The tester drives scan_en on its own cycle, in step with the edges it gives both clocks, and scan_en reaches registers and clock gates of both. Time it against each clock, so that every scan enable pin gets a setup and a hold check from its own clock's edge.
+set_input_delay {*}$core -max 5.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb -max 5.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core -max 5.0 [get_ports test_mode]
+set_input_delay {*}$core -min 0.0 [get_ports test_mode]
 
 # Asynchronous resets
 # Test mode takes the reset ports straight to the clear pin of every register, and the tester holds both inactive while it shifts. Hold them at 1, so that the reset tree is timed in the functional mode only.
@@ -94,3 +98,5 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop the hold check into the core for the same reason.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# scan_en carries a delay against each clock, so each delay also reaches the other clock's registers as a crossing, where the crossing bound above is shorter than the scan enable tree. Bound every path from scan_en to one test period instead, since the tester holds scan_en for a whole cycle and gives both clocks the same edges. The bound keeps the clock latencies, so within one clock it equals the period check, and a timing model of the block, which folds the clock tree into its arcs, reads the same slack as the flat block.
+set_max_delay 40.0 -from [get_ports scan_en]

@@ -1,7 +1,7 @@
 Sarlat-FAVG design review
 =========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the interface document, and the test or run that covers it. A second review of the plan added rows R2-1 to R2-5. A review of the release 1.1 change (minimum valid strips) added rows ECO-R1 onward. The "Covered by" column names the bench run or flow step that exercises the case; where that run has not yet passed on the RTL, the status column says so.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the interface document, and the test or run that covers it. A second review of the plan added rows R2-1 to R2-5. The review of the release 1.1 plan (minimum valid strips as a functional ECO) added rows ECO-1 to ECO-5, and a later reading of the interface against that change added rows ECO-R1 onward. The review of the release 1.2 plan (clock distribution, clock gating and spare cells) added rows R12-1 to R12-5. The "Covered by" column names the bench run or flow step that exercises the case; where that run has not yet passed on the RTL, the status column says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,36 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The measurement counts the SRAMs' clock pins as well, and fails if it finds fewer than two on each SRAM.
      - ``make check-views`` at both modes and every corner
      - fixed: model and measurement agree within 2 ps on r46
+   * - ECO-1
+     - The configuration word is packed with ``dwell`` in its least significant bits. A MIN_STRIPS member declared beside ``strip_en`` moves ``strip_x`` and ``strip_y`` up by three bits in the register, held and core copies, so about 250 flops of the routed release 1.0 netlist change name. Cones matched by register name then either copy all of them, near the 500-cell budget of the ECO, or pair a MIN_STRIPS cone with a flop that the capture unit reads as ``strip_x[0]``.
+     - high
+     - MIN_STRIPS is the most significant member of the configuration word, so no existing bit moves.
+     - sign-off's [frozen] check and the goal on cells added, in the release 1.1 run; equivalence of the ECO netlist with the patched RTL
+     - passed on r47: 312 cells added, 0 moved, proved equal
+   * - ECO-2
+     - The held copy of MIN_STRIPS runs on ``pclk`` but is placed beside its ``clk`` load. Stitched into the nearest chain, a ``clk`` chain, its output reaches the next ``clk`` flop about 1.4 ns before that flop's edge at ff in shift mode, and the chain drops a bit on each shift. Hung on the nearest clock leaf, a core flop could land behind the peak unit's clock gate.
+     - high
+     - Each new flop goes on a leaf of its own clock, ungated for configuration flops, and into a chain of its own clock and edge. The chain table is rewritten.
+     - scan shift simulation through every chain of the ECO netlist; the floorplan and scan check, which rejects a chain of mixed clocks; equivalence
+     - passed on r47, 24 chains
+   * - ECO-3
+     - MIN_STRIPS 2 with a steady drift of 0.9 pixel. A frame with a single false strip peak 7.9 pixels off is skipped, but its declared shift moves the next frame's windows by 8 pixels. Every later strip then peaks on the search edge, no strip is valid, and every later frame is skipped until START.
+     - medium
+     - A frame with fewer valid strips than MIN_STRIPS counts as a frame with no valid strip for the frame shift. SHIFT keeps its previous value, and STRIP_SHIFT still reports the measured strips.
+     - bench run ``strip_rules``, min_strips part (frame 3 with one strip peak 5 pixels off is skipped with reason 7, and frame 4 registers with the shift of frame 2)
+     - passes
+   * - ECO-4
+     - Frame 0 is cut short (reason 1). Frame 1 carries strips, all answered as having no reference, and is decided with REF_LOADED at 0. A rule that skips every frame that carries strips at MIN_STRIPS 5 to 7 would skip it, REF_LOADED would never be set, and the run would register nothing.
+     - medium
+     - The exception is stated once, as a frame decided while REF_LOADED is 0. Values 5 to 7 skip every frame decided after the reference is loaded.
+     - bench run ``strip_rules``, min_strips part (frame 0 cut short at MIN_STRIPS 2 and 7, frame 1 registered with strip bits 0000); controller unit bench
+     - passes
+   * - ECO-5
+     - An incomplete frame usually also has too few valid strips. A reason 7 tested ahead of the incomplete, lost-pixel or write-error terms passes every run that tests precedence against STOP and FULL only, and FULL needs 65,535 frames, more than a top-level run can take.
+     - medium
+     - The bench cuts a frame, loses raw pixels of another and gives a third a raw write error at MIN_STRIPS 5, and expects reasons 1, 2 and 3. FULL against reason 7 is tested in the controller's unit bench.
+     - bench run ``strip_rules``, min_strips part (MIN_STRIPS 5); controller unit bench (FULL comes before too few valid strips)
+     - passes
    * - ECO-R1
      - Reason 7 and the rule that a strip without reference is invalid both depend on REF_LOADED at a frame's decision, but the interface said neither when REF_LOADED is set nor when a frame is decided. With frame 0 cut short at MIN_STRIPS 2, a testbench that reads "no earlier frame has been registered" as "no registration has finished" expects REF_LOADED 0 while frame 1 registers, and reads 1.
      - low
@@ -145,3 +175,33 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The interface now states that software written for release 1.0 must write 0 to STRIP_ENABLE bits [6:4], because a write of all ones sets MIN_STRIPS to 7.
      - strip_rules run, min_strips part (STRIP_ENABLE written with all ones reads 0x7F)
      - fixed in text
+   * - R12-1
+     - With the leaf trees built under the tap nets, the tree builder builds each listed net on its own. A register behind a new clock gate on the same tap as a free register gets the gate, about 0.33 ns at ss driving one clkbuf_16, and a first level of its own, 0.26 to 0.41 ns, so it arrives 0.59 to 0.74 ns late against a spread target of 0.30 ns. Two tap trees of different density can differ by a level.
+     - high
+     - Each clock gate hangs directly on a tap. After the leaf trees, every tap net and gated net is measured, and the early ones are padded until all agree within 0.2 ns, before routing.
+     - the insertion check's spread of ``clk`` at ss_100C_1v60 in ``make signoff``; hold at ff in both modes in sign-off's slack check
+     - open: release 1.2 is not yet signed off
+   * - R12-2
+     - The SRAM's power view charges 13.8 pJ on every edge of ``clk0`` and ``clk1``, selected or not, so 77.3 mW of the 280.4 mW of r47 is clock-pin power of 28 pins. The register groups first named as candidates are mostly behind gates already, and gating them saves about 4 mW, which leaves about 276 mW against a goal of 260 mW.
+     - high
+     - ``clk1`` is tied low on the ten macros that never use port 1 (27.6 mW). ``clk0`` is gated by the port's select where the SRAM paths still meet at both corners. The goal is 245 mW, which needs the register gating, the shorter tree and some ``clk0`` gating too.
+     - sign-off's power check against the goal on ``power_mw`` in the configuration; the power breakdown by group in the run record
+     - open: release 1.2 is not yet signed off
+   * - R12-3
+     - The held configuration copy runs on ``pclk`` (156 of its 555 sinks). A clock gate in front of it adds about 0.33 ns on a stock tree that balances gated branches coarsely, against a ``pclk`` spread target of 0.115 ns, to save 0.4 mW.
+     - medium
+     - ``pclk`` registers stay ungated.
+     - the insertion check's ``pclk`` figures in ``make signoff``
+     - open: release 1.2 is not yet signed off
+   * - R12-4
+     - Coverage shows that a new gate's enable toggles, not that it is high in every cycle in which a register of its group loads. A state that the top-level bench cannot reach, such as FULL after 65,535 frames, could hide a missed load.
+     - medium
+     - The equivalence checker proves the release 1.2 netlist equal to the release 1.1 RTL, with clock gates taken as enables. Where it cannot, the gap is listed.
+     - ``make equiv-1.1``, beside the locked bench at RTL and gate level
+     - open: release 1.2 is not yet signed off
+   * - R12-5
+     - The middle row's macros block met1 to met4 across most of the middle band, and both slots beside the row were over capacity in r46 (1,817 tracks in the lower slot and 591 in the upper). A met3 trunk at double width and spacing takes three tracks, about 800 tracks of demand over 400 gcells, and the router moves pre-drawn clock wires anyway.
+     - medium
+     - The ``clk`` pin and the trunk use the upper slot, whose tracks are reserved before global routing, and the router routes the trunk nets under a non-default rule of double width and spacing on met3 and met4. The overflow per band is compared with r46.
+     - the global-route overflow by band in the run record of release 1.2 and the run table
+     - open: release 1.2 is not yet signed off

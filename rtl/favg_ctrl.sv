@@ -5,6 +5,7 @@ module favg_ctrl (
   input  logic        rst_n,
   input  logic        cmd_start,
   input  logic        cmd_stop,
+  input  logic [2:0]  cfg_min_strips,
   input  logic        stop_req,
   output logic        accept_frames,
   input  logic        frame_start,
@@ -60,6 +61,7 @@ module favg_ctrl (
   localparam logic [2:0] SkipNoReference = 3'd4;
   localparam logic [2:0] SkipStopping    = 3'd5;
   localparam logic [2:0] SkipFull        = 3'd6;
+  localparam logic [2:0] SkipFewStrips   = 3'd7;
 
   logic [1:0]  state;
   logic [1:0]  next_state;
@@ -83,6 +85,9 @@ module favg_ctrl (
   logic        head_complete;
   logic        head_lost;
   logic        head_error;
+  logic [3:0]  head_strips;
+  logic [2:0]  head_strip_count;
+  logic        too_few_strips;
   logic        decision_valid;
   logic [2:0]  decision_reason;
   logic [1:0]  decision_slot;
@@ -290,6 +295,11 @@ module favg_ctrl (
     end
   end
 
+  // count the valid strips of the next frame
+  assign head_strips      = rec_strips[slot];
+  assign head_strip_count = 3'(head_strips[0]) + 3'(head_strips[1]) + 3'(head_strips[2]) + 3'(head_strips[3]);
+  assign too_few_strips   = (head_strip_count < cfg_min_strips);
+
   assign decide = ~decision_valid & ~reg_active & ~reg_busy
                 & (forced_skip ? (waiting_frames != 4'd0) : frame_ready);
 
@@ -309,6 +319,8 @@ module favg_ctrl (
       skip_reason = SkipStopping;
     end else if (count_full) begin
       skip_reason = SkipFull;
+    end else if (ref_loaded & too_few_strips) begin
+      skip_reason = SkipFewStrips;
     end else begin
       skip_reason = SkipNone;
     end

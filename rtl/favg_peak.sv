@@ -5,6 +5,7 @@ module favg_peak (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        run_start,
+  input  logic [2:0]  cfg_min_strips,
   input  logic        pk_sum_valid,
   input  logic [26:0] pk_sum,
   input  logic        pk_tok_valid,
@@ -93,6 +94,7 @@ module favg_peak (
   logic [3:0]        sort_valid_x;
   logic [3:0]        sort_valid_y;
   logic [2:0]        count;
+  logic              steer;
   logic [1:0]        pair;
   logic [11:0]       median_x;
   logic [11:0]       median_y;
@@ -451,6 +453,11 @@ module favg_peak (
     end
   end
 
+  // Keep the previous shift for a frame with fewer valid strips than the
+  // minimum, as for one with none. Such a frame is skipped, and a false peak
+  // in it must not move the next frame's windows.
+  assign steer = (count != 3'd0) && (count >= cfg_min_strips);
+
   // declare the frame shift
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +472,7 @@ module favg_peak (
       shift_x <= 12'd0;
       shift_y <= 12'd0;
     end else if (state == DECLARE) begin
-      if (count != 3'd0) begin
+      if (steer) begin
         shift_x <= saturate(median_x);
         shift_y <= saturate(median_y);
       end

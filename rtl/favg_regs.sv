@@ -31,6 +31,7 @@ module favg_regs (
   output logic [3:0]  cfg_strip_en,
   output logic [39:0] cfg_strip_x,
   output logic [39:0] cfg_strip_y,
+  output logic [2:0]  cfg_min_strips,
   input  logic        ev_valid,
   input  logic [5:0]  ev_bits,
   input  logic        st_running,
@@ -47,6 +48,7 @@ module favg_regs (
 );
 
   typedef struct packed {
+    logic [2:0]  min_strips;
     logic [39:0] strip_y;
     logic [39:0] strip_x;
     logic [3:0]  strip_en;
@@ -72,14 +74,15 @@ module favg_regs (
   } results_t;
 
   localparam config_t ConfigReset = '{
-    strip_y:  40'd0,
-    strip_x:  40'd0,
-    strip_en: 4'hF,
-    acc_base: 20'd0,
-    raw_base: 20'd0,
-    height:   10'd512,
-    width:    10'd512,
-    dwell:    7'd4
+    min_strips: 3'd0,
+    strip_y:    40'd0,
+    strip_x:    40'd0,
+    strip_en:   4'hF,
+    acc_base:   20'd0,
+    raw_base:   20'd0,
+    height:     10'd512,
+    width:      10'd512,
+    dwell:      7'd4
   };
 
   localparam logic [31:0] BlockId = 32'h4641_5647;
@@ -165,7 +168,7 @@ module favg_regs (
       AddrFrameSize:   read_value = {6'd0, config_regs.height, 6'd0, config_regs.width};
       AddrRawBase:     read_value = {config_regs.raw_base, 12'd0};
       AddrAccBase:     read_value = {config_regs.acc_base, 12'd0};
-      AddrStripEnable: read_value[3:0] = config_regs.strip_en;
+      AddrStripEnable: read_value[6:0] = {config_regs.min_strips, config_regs.strip_en};
       AddrIrqStatus:   read_value[5:0] = irq_status;
       AddrIrqEnable:   read_value[5:0] = irq_enable;
       AddrStatus:      read_value[3:0] = {results.ref_loaded, results.registering, cmd_busy, results.running};
@@ -233,7 +236,8 @@ module favg_regs (
           config_regs.acc_base <= write_value[31:12];
         end
         AddrStripEnable: begin
-          config_regs.strip_en <= write_value[3:0];
+          config_regs.strip_en   <= write_value[3:0];
+          config_regs.min_strips <= write_value[6:4];
         end
         AddrIrqEnable: begin
           irq_enable <= write_value[5:0];
@@ -322,14 +326,15 @@ module favg_regs (
     end
   end
 
-  assign cfg_dwell    = core_config.dwell;
-  assign cfg_width    = core_config.width;
-  assign cfg_height   = core_config.height;
-  assign cfg_raw_base = core_config.raw_base;
-  assign cfg_acc_base = core_config.acc_base;
-  assign cfg_strip_en = core_config.strip_en;
-  assign cfg_strip_x  = core_config.strip_x;
-  assign cfg_strip_y  = core_config.strip_y;
+  assign cfg_dwell      = core_config.dwell;
+  assign cfg_width      = core_config.width;
+  assign cfg_height     = core_config.height;
+  assign cfg_raw_base   = core_config.raw_base;
+  assign cfg_acc_base   = core_config.acc_base;
+  assign cfg_strip_en   = core_config.strip_en;
+  assign cfg_strip_x    = core_config.strip_x;
+  assign cfg_strip_y    = core_config.strip_y;
+  assign cfg_min_strips = core_config.min_strips;
 
   // collect the results, clk half
   assign live_results = '{

@@ -144,6 +144,7 @@ module sarlat_favg #(
   logic [3:0]  cfg_strip_en;
   logic [39:0] cfg_strip_x;
   logic [39:0] cfg_strip_y;
+  logic [2:0]  cfg_min_strips;
 
   // Status and events
   logic        ev_valid;
@@ -324,6 +325,7 @@ module sarlat_favg #(
     .cfg_strip_en    (cfg_strip_en),
     .cfg_strip_x     (cfg_strip_x),
     .cfg_strip_y     (cfg_strip_y),
+    .cfg_min_strips  (cfg_min_strips),
     .ev_valid        (ev_valid),
     .ev_bits         (ev_bits),
     .st_running      (st_running),
@@ -344,6 +346,7 @@ module sarlat_favg #(
     .rst_n          (core_rst_n),
     .cmd_start      (cmd_start),
     .cmd_stop       (cmd_stop),
+    .cfg_min_strips (cfg_min_strips),
     .stop_req       (~stop_req_n),
     .accept_frames  (accept_frames),
     .frame_start    (frame_start),
@@ -661,26 +664,27 @@ module sarlat_favg #(
   );
 
   favg_peak u_peak (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .run_start    (run_start),
-    .pk_sum_valid (pk_sum_valid),
-    .pk_sum       (pk_sum),
-    .pk_tok_valid (pk_tok_valid),
-    .pk_tok_strip (pk_tok_strip),
-    .pk_tok_ok    (pk_tok_ok),
-    .pk_tok_px    (pk_tok_px),
-    .pk_tok_py    (pk_tok_py),
-    .pk_tok_last  (pk_tok_last),
-    .shift_valid  (shift_valid),
-    .shift_x      (shift_x),
-    .shift_y      (shift_y),
-    .strip_valid  (strip_valid),
-    .strip_shift  (strip_shift),
-    .offset_x     (offset_x),
-    .offset_y     (offset_y),
-    .no_valid     (no_valid)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .run_start      (run_start),
+    .cfg_min_strips (cfg_min_strips),
+    .pk_sum_valid   (pk_sum_valid),
+    .pk_sum         (pk_sum),
+    .pk_tok_valid   (pk_tok_valid),
+    .pk_tok_strip   (pk_tok_strip),
+    .pk_tok_ok      (pk_tok_ok),
+    .pk_tok_px      (pk_tok_px),
+    .pk_tok_py      (pk_tok_py),
+    .pk_tok_last    (pk_tok_last),
+    .shift_valid    (shift_valid),
+    .shift_x        (shift_x),
+    .shift_y        (shift_y),
+    .strip_valid    (strip_valid),
+    .strip_shift    (strip_shift),
+    .offset_x       (offset_x),
+    .offset_y       (offset_y),
+    .no_valid       (no_valid)
   );
 
   favg_register u_register (

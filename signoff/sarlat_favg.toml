@@ -1,3 +1,5 @@
+# Sarlat-FAVG release 1.2
+
 include = ["signoff/sarlat_favg.limits.toml", "signoff/sarlat_favg_common.toml"]
 design = "design.json"
 
@@ -13,3 +15,8 @@ sdc = ["constraints/sarlat_favg_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sarlat_favg_shift.sdc"]
+
+# Power on the sign-off workload at tt, the fixed SRAM allowance included
+[[goal]]
+figure = "power_mw"
+max = 245

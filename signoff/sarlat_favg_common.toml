@@ -1,4 +1,4 @@
-# Sarlat-FAVG sign-off settings shared by releases 1.0 and 1.1
+# Sarlat-FAVG sign-off settings
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

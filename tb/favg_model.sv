@@ -27,6 +27,7 @@ package favg_model_pkg;
   localparam int ReasonNoRef      = 4;
   localparam int ReasonStopping   = 5;
   localparam int ReasonFull       = 6;
+  localparam int ReasonFewStrips  = 7;
 
   // Strip states, for messages
   localparam int StripValid      = 0;
@@ -110,6 +111,7 @@ package favg_model_pkg;
     bit [31:0]   raw_base;
     bit [31:0]   acc_base;
     bit [3:0]    strip_en;
+    int          min_strips;
     int          x0[4];
     int          y0[4];
 
@@ -120,6 +122,7 @@ package favg_model_pkg;
       raw_base = 0;
       acc_base = 0;
       strip_en = 4'hf;
+      min_strips = 0;
       for (int k = 0; k < 4; k++) begin
         x0[k] = 0;
         y0[k] = 0;
@@ -135,6 +138,7 @@ package favg_model_pkg;
       c.raw_base = raw_base;
       c.acc_base = acc_base;
       c.strip_en = strip_en;
+      c.min_strips = min_strips;
       for (int k = 0; k < 4; k++) begin
         c.x0[k] = x0[k];
         c.y0[k] = y0[k];
@@ -578,9 +582,14 @@ package favg_model_pkg;
       // A frame with a strip still open at its end declares only after it
       res.decl_after_end = pending_at_end;
 
-      // Merge
+      // Merge. A frame with fewer valid strips than MIN_STRIPS keeps the
+      // previous frame shift, as a frame without a valid strip does.
       if (xs.size() == 0) begin
         d.no_valid = 1;
+        d.sx = shift_x;
+        d.sy = shift_y;
+      end else if (xs.size() < cfg.min_strips) begin
+        d.no_valid = 0;
         d.sx = shift_x;
         d.sy = shift_y;
       end else begin
@@ -616,6 +625,8 @@ package favg_model_pkg;
         last.reason = ReasonNoRef;
       else if (count >= MaxFrames)
         last.reason = ReasonFull;
+      else if (ref_loaded && $countones(d.strip_valid) < cfg.min_strips)
+        last.reason = ReasonFewStrips;
       else
         last.reason = ReasonNone;
       last.registered = (last.reason == ReasonNone);

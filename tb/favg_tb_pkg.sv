@@ -132,6 +132,7 @@ package favg_tb_pkg;
     int     flat_value;
     int     noise;
     int     slope;
+    int     blank_lines;
     // Stream
     int     width;
     int     height;
@@ -159,6 +160,7 @@ package favg_tb_pkg;
       flat_value = 16'h8080;
       noise = 384;
       slope = 0;
+      blank_lines = 0;
       width = 128;
       height = 32;
       dwell = 4;
@@ -184,6 +186,8 @@ package favg_tb_pkg;
     // Noise-free pixel value at (x, y)
     function int target(int x, int y);
       int v;
+      if (y < blank_lines)
+        return flat_value;
       case (kind)
         SceneFlat:
           v = flat_value;

@@ -408,7 +408,7 @@ module sarlat_favg_tb;
     reg_write(RegFrameSize, {6'h0, 10'(c.height), 6'h0, 10'(c.width)});
     reg_write(RegRawBase, c.raw_base);
     reg_write(RegAccBase, c.acc_base);
-    reg_write(RegStripEnable, 32'(c.strip_en));
+    reg_write(RegStripEnable, {25'h0, 3'(c.min_strips), c.strip_en});
     for (int k = 0; k < 4; k++)
       reg_write(RegStripOrigin + 12'(4 * k), {6'h0, 10'(c.y0[k]), 6'h0, 10'(c.x0[k])});
     reg_write(RegIrqEnable, 32'(irq_enable_value));
@@ -600,10 +600,12 @@ module sarlat_favg_tb;
     return p;
   endfunction
 
-  task automatic start_run(favg_config c);
+  // The configuration registers already hold c when write is 0
+  task automatic start_run(favg_config c, bit write = 1);
     bit [31:0] status;
     run_cfg = c.copy();
-    write_config(c);
+    if (write)
+      write_config(c);
     board.start_run(c);
     board.axi_error_seen = 0;
     board.overflow_seen = 0;
@@ -618,8 +620,8 @@ module sarlat_favg_tb;
     if (status[StatusRefLoaded])
       board.fail("REF_LOADED set after START");
     expect_reg(RegFrameCount, 0, "FRAME_COUNT after START");
-    board.note($sformatf("run started: %0dx%0d dwell %0d raw %08h acc %08h strips %b",
-                         c.width, c.height, c.dwell, c.raw_base, c.acc_base, c.strip_en));
+    board.note($sformatf("run started: %0dx%0d dwell %0d raw %08h acc %08h strips %b min %0d",
+                         c.width, c.height, c.dwell, c.raw_base, c.acc_base, c.strip_en, c.min_strips));
   endtask
 
   // Waits end on monitor events, or fail at a deadline that allows a search
@@ -1251,6 +1253,161 @@ module sarlat_favg_tb;
     expect_strip_state(3, 2, StripValid);
   endtask
 
+  // Skip reason and strip valid bits that the model gives frame n
+  task automatic expect_outcome(int n, int reason, bit [3:0] strips);
+    if (n >= board.exp_last.size() || board.exp_last[n].reason != reason
+        || board.exp_last[n].strip_valid != strips)
+      board.fail($sformatf("plan: frame %0d should end with reason %0d and strips %b", n, reason, strips));
+  endtask
+
+  // MIN_STRIPS: the register field, tracking and skips at 2, a value written
+  // while running, frame 0 cut short at 7, precedence at 5, 6, and 4 with
+  // one strip disabled
+  task automatic test_min_strips();
+    favg_config c;
+    favg_config d;
+    favg_frame_plan p;
+    int scene;
+    int step;
+    int target_frame;
+    bit err;
+    watchdog_limit = tb_cycle + 600000;
+    scene = rng.range(1, 1000000);
+
+    // Field, strobes and unused bits
+    board.note("MIN_STRIPS field of STRIP_ENABLE");
+    reg_write(RegStripEnable, 32'hffff_ffff);
+    expect_reg(RegStripEnable, 32'h0000_007f, "STRIP_ENABLE written with ones");
+    reg_write(RegStripEnable, 32'hffff_ff8f);
+    expect_reg(RegStripEnable, 32'h0000_000f, "MIN_STRIPS written with zeros");
+    apb.write(RegStripEnable, 32'h0000_0035, 4'b0001, err);
+    expect_reg(RegStripEnable, 32'h0000_0035, "STRIP_ENABLE byte 0");
+    apb.write(RegStripEnable, 32'hffff_ffff, 4'b1110, err);
+    expect_reg(RegStripEnable, 32'h0000_0035, "STRIP_ENABLE without byte 0 strobe");
+
+    // MIN_STRIPS 2 with strips 2 and 3 disabled, the scene moving 5.5 lines
+    // down a frame. Frame 0 is cut short, so frame 1 loads the reference.
+    // Frame 3 shows a blank band over strip 0 and the scene 5 pixels further
+    // right in strip 1, whose peak is then the only one. Frame 5 is predicted
+    // so far down that strip 1 leaves the frame.
+    board.note("MIN_STRIPS 2");
+    step = 1408;
+    c = new_config(128, 48, 4);
+    c.strip_en = 4'b0011;
+    c.min_strips = 2;
+    set_origins(c, 8, 8, 8, 24, 8, 8, 8, 8);
+    start_run(c);
+    mon_enable = 1;
+    p = new_plan(scene, 0, 0);
+    p.cut_line = 2;
+    frame(p);
+    frame(new_plan(scene, 0, 0));
+    frame(new_plan(scene, 0, step));
+    p = new_plan(scene, 1280, step);
+    p.noise = 0;
+    p.blank_lines = c.y0[1] + int'(floor_div(board.model.shift_y, 16));
+    frame(p);
+
+    // A value written while running waits for the next START
+    reg_write(RegStripEnable, 32'h0000_0073);
+    expect_reg(RegStripEnable, 32'h0000_0073, "MIN_STRIPS written while running");
+    frame(new_plan(scene, 0, 2 * step));
+    frame(new_plan(scene, 0, 3 * step));
+    finish_run(1);
+    expect_outcome(0, ReasonIncomplete, 4'b0000);
+    expect_outcome(1, ReasonNone, 4'b0000);
+    expect_outcome(2, ReasonNone, 4'b0011);
+    expect_outcome(3, ReasonFewStrips, 4'b0010);
+    expect_outcome(4, ReasonNone, 4'b0011);
+    expect_outcome(5, ReasonFewStrips, 4'b0001);
+    expect_strip_state(3, 0, StripEdgePeak);
+    expect_strip_state(5, 1, StripOutside);
+    if (decl_of(5) == null || decl_of(3).sx != decl_of(2).sx || decl_of(3).sy != decl_of(2).sy
+        || decl_of(4).px != decl_of(3).px || decl_of(4).py != decl_of(3).py
+        || (decl_of(3).strip_sx[1] - decl_of(2).sx) * (decl_of(3).strip_sx[1] - decl_of(2).sx) < 64 * 64)
+      board.fail("plan: frame 3 should keep the shift of frame 2 against a false peak 4 pixels away or more");
+
+    // The START takes MIN_STRIPS 7 as written above. Frame 0 is cut short,
+    // frame 1 loads the reference with no valid strip, and frame 2 is skipped.
+    board.note("MIN_STRIPS 7 from the value written while running");
+    reg_write(RegFrameSize, {6'h0, 10'd32, 6'h0, 10'd128});
+    d = c.copy();
+    d.height = 32;
+    d.min_strips = 7;
+    start_run(d, 0);
+    p = new_plan(scene + 1, 0, 0);
+    p.cut_line = 2;
+    frame(p);
+    frame(new_plan(scene + 1, 0, 0));
+    frame(new_plan(scene + 1, 300, 500));
+    finish_run(1);
+    expect_outcome(1, ReasonNone, 4'b0000);
+    expect_outcome(2, ReasonFewStrips, 4'b0001);
+
+    // MIN_STRIPS 5 against incomplete, lost, raw write error and stopping
+    board.note("MIN_STRIPS 5 against reasons 1, 2, 3 and 5");
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0000;
+    c.min_strips = 5;
+    start_run(c);
+    frame(new_plan(scene + 2, 0, 0));
+    p = new_plan(scene + 2, 0, 0);
+    p.cut_line = 2;
+    frame(p);
+    u_dram.err_raw_burst = u_dram.raw_bursts + 10;
+    p = new_plan(scene + 2, 0, 0);
+    p.raw_error = 1;
+    frame(p);
+    p = new_plan(scene + 2, 0, 0);
+    p.lost = 1;
+    board.overflow_planned = 1;
+    target_overflow(u_adc.frames_sent + 1);
+    frame(p);
+    frame(new_plan(scene + 2, 0, 0));
+    p = new_plan(scene + 2, 0, 0);
+    p.stopping = 1;
+    target_frame = u_adc.frames_sent + 1;
+    fork
+      begin
+        while (!(u_adc.frames_sent == target_frame && u_adc.cur_line >= 16))
+          @(posedge clk);
+        command(2'b10);
+      end
+    join_none
+    frame(p);
+    finish_run(0);
+    expect_outcome(1, ReasonIncomplete, 4'b0000);
+    expect_outcome(2, ReasonAxiError, 4'b0000);
+    expect_outcome(3, ReasonLost, 4'b0000);
+    expect_outcome(4, ReasonFewStrips, 4'b0000);
+    expect_outcome(5, ReasonStopping, 4'b0000);
+
+    // MIN_STRIPS 6 with one strip
+    board.note("MIN_STRIPS 6");
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    c.min_strips = 6;
+    start_run(c);
+    frame(new_plan(scene + 4, 0, 0));
+    frame(new_plan(scene + 4, -200, 300));
+    finish_run(1);
+    expect_outcome(1, ReasonFewStrips, 4'b0001);
+
+    // MIN_STRIPS 4 with strip 3 disabled: no frame after the reference can
+    // be registered
+    board.note("MIN_STRIPS 4 with three strips");
+    c = new_config(128, 76, 4);
+    c.strip_en = 4'b0111;
+    c.min_strips = 4;
+    set_origins(c, 8, 8, 8, 30, 8, 52, 8, 8);
+    start_run(c);
+    frame(new_plan(scene + 3, 0, 0));
+    frame(new_plan(scene + 3, 400, -700));
+    finish_run(1);
+    expect_outcome(0, ReasonNone, 4'b0000);
+    expect_outcome(1, ReasonFewStrips, 4'b0111);
+  endtask
+
   // Commands: frames before START, START during a frame, START while running,
   // STOP in a frame, START with STOP, and a raw write buffer overflow
   task automatic test_commands();
@@ -1475,7 +1632,7 @@ module sarlat_favg_tb;
     expect_reg(RegFrameSize, {6'h0, 10'(c.height), 6'h0, 10'(c.width)}, what);
     expect_reg(RegRawBase, c.raw_base, what);
     expect_reg(RegAccBase, c.acc_base, what);
-    expect_reg(RegStripEnable, 32'(c.strip_en), what);
+    expect_reg(RegStripEnable, {25'h0, 3'(c.min_strips), c.strip_en}, what);
     for (int k = 0; k < 4; k++)
       expect_reg(RegStripOrigin + 12'(4 * k), {6'h0, 10'(c.y0[k]), 6'h0, 10'(c.x0[k])}, what);
   endtask
@@ -1544,7 +1701,7 @@ module sarlat_favg_tb;
     rw_addr[3] = RegAccBase;
     rw_mask[3] = 32'hffff_f000;
     rw_addr[4] = RegStripEnable;
-    rw_mask[4] = 32'h0000_000f;
+    rw_mask[4] = 32'h0000_007f;
     for (int k = 0; k < 4; k++) begin
       rw_addr[5 + k] = RegStripOrigin + 12'(4 * k);
       rw_mask[5 + k] = 32'h03ff_03ff;
@@ -2122,6 +2279,8 @@ module sarlat_favg_tb;
     wait (test_go);
     if (test_name == "strip_rules") begin
       test_strip_rules();
+      if ($test$plusargs("then=min_strips"))
+        test_min_strips();
       test_done = 1;
     end
   end

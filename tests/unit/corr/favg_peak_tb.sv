@@ -12,6 +12,10 @@ module favg_peak_tb;
   logic clk = 1'b0;
   logic rst_n;
 
+  // Release 1.1 minimum valid strips, held at 0: the release 1.0 checks
+  // stand, and the top-level bench covers the field
+  logic [2:0] cfg_min_strips = 3'd0;
+
   always #5 clk = ~clk;
 
   initial begin

@@ -89,6 +89,7 @@ module favg_ctrl_tb;
   logic [3:0]  cfg_strip_en;
   logic [39:0] cfg_strip_x;
   logic [39:0] cfg_strip_y;
+  logic [2:0]  cfg_min_strips;
   logic        ev_valid;
   logic [5:0]  ev_bits;
   logic        st_running;
@@ -171,6 +172,7 @@ module favg_ctrl_tb;
     .cfg_strip_en    (cfg_strip_en),
     .cfg_strip_x     (cfg_strip_x),
     .cfg_strip_y     (cfg_strip_y),
+    .cfg_min_strips  (cfg_min_strips),
     .ev_valid        (ev_valid),
     .ev_bits         (ev_bits),
     .st_running      (st_running),
@@ -191,6 +193,7 @@ module favg_ctrl_tb;
     .rst_n          (core_rst_n),
     .cmd_start      (cmd_start),
     .cmd_stop       (cmd_stop),
+    .cfg_min_strips (cfg_min_strips),
     .stop_req       (stop_req),
     .accept_frames  (accept_frames),
     .frame_start    (frame_start),
@@ -795,6 +798,7 @@ module favg_ctrl_tb;
   logic [19:0]      prog_raw;
   logic [19:0]      prog_acc;
   logic [3:0]       prog_strip_en;
+  logic [2:0]       prog_min_strips;
   logic [3:0][9:0]  prog_strip_x;
   logic [3:0][9:0]  prog_strip_y;
 
@@ -805,6 +809,7 @@ module favg_ctrl_tb;
     prog_raw      = 20'($urandom);
     prog_acc      = 20'($urandom);
     prog_strip_en = 4'($urandom);
+    prog_min_strips = 3'($urandom);
     for (int k = 0; k < 4; k++) begin
       prog_strip_x[k] = 10'($urandom);
       prog_strip_y[k] = 10'($urandom);
@@ -813,7 +818,7 @@ module favg_ctrl_tb;
     write_ok(AddrFrameSize, {6'd0, prog_height, 6'd0, prog_width});
     write_ok(AddrRawBase, {prog_raw, 12'd0});
     write_ok(AddrAccBase, {prog_acc, 12'd0});
-    write_ok(AddrStripEnable, {28'd0, prog_strip_en});
+    write_ok(AddrStripEnable, {25'd0, prog_min_strips, prog_strip_en});
     for (int k = 0; k < 4; k++) begin
       write_ok(AddrStripOrigin + 12'(4 * k), {6'd0, prog_strip_y[k], 6'd0, prog_strip_x[k]});
     end
@@ -822,11 +827,11 @@ module favg_ctrl_tb;
   function automatic bit core_config_is_programmed();
     return cfg_dwell == prog_dwell && cfg_width == prog_width && cfg_height == prog_height
         && cfg_raw_base == prog_raw && cfg_acc_base == prog_acc && cfg_strip_en == prog_strip_en
-        && cfg_strip_x == prog_strip_x && cfg_strip_y == prog_strip_y;
+        && cfg_strip_x == prog_strip_x && cfg_strip_y == prog_strip_y && cfg_min_strips == prog_min_strips;
   endfunction
 
-  function automatic logic [170:0] core_config_word();
-    return {cfg_strip_y, cfg_strip_x, cfg_strip_en, cfg_acc_base, cfg_raw_base, cfg_height, cfg_width, cfg_dwell};
+  function automatic logic [153:0] core_config_word();
+    return {cfg_min_strips, cfg_strip_y, cfg_strip_x, cfg_strip_en, cfg_acc_base, cfg_raw_base, cfg_height, cfg_width, cfg_dwell};
   endfunction
 
   // reset pulses of the minimum length
@@ -896,7 +901,7 @@ module favg_ctrl_tb;
     field_mask[AddrFrameSize]   = 32'h03FF_03FF;
     field_mask[AddrRawBase]     = 32'hFFFF_F000;
     field_mask[AddrAccBase]     = 32'hFFFF_F000;
-    field_mask[AddrStripEnable] = 32'h0000_000F;
+    field_mask[AddrStripEnable] = 32'h0000_007F;
     for (int k = 0; k < 4; k++) begin
       field_mask[AddrStripOrigin + 12'(4 * k)] = 32'h03FF_03FF;
     end
@@ -978,7 +983,7 @@ module favg_ctrl_tb;
     logic [31:0] data;
     logic        err;
     int          starts_before;
-    logic [170:0] taken;
+    logic [153:0] taken;
 
     $display("ctrl_tb: command crossing");
     program_config();
@@ -1140,6 +1145,7 @@ module favg_ctrl_tb;
     reg_queue    = {};
     reg_starts   = 0;
     write_ok(AddrIrqStatus, 32'h3F);
+    write_ok(AddrStripEnable, {28'd0, prog_strip_en});
 
     // frames are ignored while idle
     begin_frame(started);
@@ -1277,12 +1283,154 @@ module favg_ctrl_tb;
     end
   endtask
 
+  // Strip valid bits with the given number of ones
+  function automatic logic [3:0] strips_of_count(input int ones);
+    logic [3:0] strips;
+    do begin
+      strips = 4'($urandom);
+    end while ($countones(strips) != ones);
+    return strips;
+  endfunction
+
+  // Decide one complete frame and check LAST_FRAME and FRAME_COUNT
+  task automatic decide_frame(input int frame, input logic [3:0] strips, input bit registered,
+                              input int reason, input int count);
+    bit started;
+    int x;
+    int y;
+    x = $urandom_range(0, 2048) - 1024;
+    y = $urandom_range(0, 2048) - 1024;
+    run_frame(1'b1, 20, started);
+    declare_shift(x, y, strips);
+    if (registered) begin
+      expect_registration(frame, 1'b0, count, x, y);
+    end
+    report_raw(1'b0, 1'b0);
+    clk_wait(10);
+    wait_idle_registration(200);
+    clk_wait(30);
+    check_read(AddrLastFrame, {8'd0, last_frame(registered, reason, strips, frame)});
+    check_read(AddrFrameCount, count);
+  endtask
+
+  // MIN_STRIPS against every count of valid strips, the frame that loads the
+  // reference, and the reasons that come first
+  task automatic test_min_strips();
+    bit          started;
+    int          count;
+    logic [31:0] data;
+
+    $display("ctrl_tb: minimum valid strips");
+    reg_queue  = {};
+    reg_starts = 0;
+    reg_length = 40;
+    ref_delay  = '{10, 20, 30, 35};
+
+    // every minimum against every count, after a reference frame with none
+    for (int minimum = 0; minimum < 8; minimum++) begin
+      write_ok(AddrStripEnable, {25'd0, 3'(minimum), prog_strip_en});
+      start_run();
+      if (cfg_min_strips != 3'(minimum)) begin
+        fail($sformatf("core MIN_STRIPS %0d after START with %0d", cfg_min_strips, minimum));
+      end
+      run_frame(1'b1, 20, started);
+      declare_shift(0, 0, 4'b0000);
+      expect_registration(0, 1'b1, 1, 0, 0);
+      report_raw(1'b0, 1'b0);
+      wait_registrations(reg_starts + 1, 50);
+      wait_idle_registration(200);
+      count = 1;
+      for (int ones = 0; ones <= 4; ones++) begin
+        if (ones >= minimum) begin
+          count++;
+          decide_frame(ones + 1, strips_of_count(ones), 1'b1, 0, count);
+        end else begin
+          decide_frame(ones + 1, strips_of_count(ones), 1'b0, 7, count);
+        end
+      end
+      stop_run();
+    end
+
+    // Frame 0 cut short at MIN_STRIPS 7: frame 1 loads the reference
+    // without a valid strip, and a write while running waits for START
+    write_ok(AddrStripEnable, {25'd0, 3'd7, prog_strip_en});
+    start_run();
+    write_ok(AddrStripEnable, {25'd0, 3'd1, prog_strip_en});
+    run_frame(1'b0, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    report_raw(1'b0, 1'b0);
+    clk_wait(40);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 1, 4'b0000, 0)});
+    run_frame(1'b1, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    expect_registration(1, 1'b1, 1, 0, 0);
+    report_raw(1'b0, 1'b0);
+    clk_wait(10);
+    wait_idle_registration(200);
+    clk_wait(30);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b1, 0, 4'b0000, 1)});
+    check_read(AddrStatus, 32'b1001);
+    decide_frame(2, 4'b1011, 1'b0, 7, 1);
+
+    // incomplete, lost pixels and raw write error come first
+    run_frame(1'b0, 20, started);
+    declare_shift(3, 4, 4'b0110);
+    report_raw(1'b0, 1'b0);
+    clk_wait(40);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 1, 4'b0110, 3)});
+    run_frame(1'b1, 20, started);
+    declare_shift(3, 4, 4'b0001);
+    report_raw(1'b1, 1'b0);
+    clk_wait(40);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 2, 4'b0001, 4)});
+    run_frame(1'b1, 20, started);
+    declare_shift(3, 4, 4'b1100);
+    report_raw(1'b0, 1'b1);
+    clk_wait(40);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 3, 4'b1100, 5)});
+
+    // stopping comes first
+    begin_frame(started);
+    axi_idle <= 1'b0;
+    write_ok(AddrCmd, 32'd2);
+    end_frame(1'b1);
+    declare_shift(3, 4, 4'b0111);
+    report_raw(1'b0, 1'b0);
+    clk_wait(40);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 5, 4'b0111, 6)});
+    axi_idle <= 1'b1;
+    wait_status(32'h1, 32'h0, 20);
+    read_value(AddrStripEnable, data);
+    if (data[6:4] != 3'd1) begin
+      fail($sformatf("STRIP_ENABLE 0x%08h after a MIN_STRIPS write while running", data));
+    end
+    if (cfg_min_strips != 3'd7) begin
+      fail("MIN_STRIPS written while running reached the core before START");
+    end
+
+    // the value written while running takes effect at the next START
+    start_run();
+    run_frame(1'b1, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    expect_registration(0, 1'b1, 1, 0, 0);
+    report_raw(1'b0, 1'b0);
+    clk_wait(10);
+    wait_idle_registration(200);
+    decide_frame(1, 4'b0000, 1'b0, 7, 1);
+    decide_frame(2, 4'b0100, 1'b1, 0, 2);
+    stop_run();
+    if (reg_queue.size() != 0) begin
+      fail("expected registrations did not start");
+    end
+    write_ok(AddrIrqStatus, 32'h3F);
+  endtask
+
   // APB reset during a run, then late events of the stopped run
   task automatic test_abort();
     bit           started;
     int           answer;
     longint       answer_cycle;
-    logic [170:0] taken;
+    logic [153:0] taken;
     logic [31:0]  first_data;
     logic         first_err;
 
@@ -1509,7 +1657,7 @@ module favg_ctrl_tb;
   task automatic test_reset_sweep();
     logic [31:0] data;
     logic        err;
-    logic [170:0] previous_config;
+    logic [153:0] previous_config;
 
     $display("ctrl_tb: resets across a command crossing");
     for (int n = 0; n < 36; n++) begin
@@ -1559,6 +1707,7 @@ module favg_ctrl_tb;
     reg_length = 2;
     ref_delay  = '{1, 1, 1, 1};
     reg_check  = 1'b0;
+    write_ok(AddrStripEnable, 32'h0000_001F);
     start_run();
     frames = 0;
     while (frames < 65536) begin
@@ -1579,6 +1728,14 @@ module favg_ctrl_tb;
     end
     check_read(AddrFrameCount, 32'd65535);
     check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 6, 4'b0001, 65535)});
+
+    // FULL comes before too few valid strips
+    run_frame(1'b1, 1, started);
+    declare_shift(0, 0, 4'b0000);
+    report_raw(1'b0, 1'b0);
+    clk_wait(40);
+    check_read(AddrFrameCount, 32'd65535);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 6, 4'b0000, 65536)});
     stop_run();
     reg_check = 1'b1;
     write_ok(AddrIrqStatus, 32'h3F);
@@ -1614,6 +1771,7 @@ module favg_ctrl_tb;
     test_commands();
     test_interrupts();
     test_decisions();
+    test_min_strips();
     test_abort();
     test_core_reset();
 

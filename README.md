@@ -4,17 +4,19 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_eco_routed.png" width="420" alt="Routed layout of release 1.1: a north and a south tier of turned SRAMs and a middle row of three">
 
-**Status: Release 1.1. Sign-off passes on the ECO configuration, and the global-route overflow target stays open.** Release 1.1 adds MIN_STRIPS, the minimum number of valid strips for a frame to be registered (STRIP_ENABLE bits [6:4], skip reason 7), as a functional ECO on the routed database of release 1.0 (r46). Layout r47 was built by `make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit `4ff4864` (an empty `build/`) in 106 minutes. It rebuilt r46 from the frozen RTL and scripts (its routed netlist and DEF equal r46's byte for byte), applied the ECO (its routed netlist, DEF and GDS equal those of the first build of r47), and ran the sign-off command with `signoff/sarlat_favg_eco.toml`: `SIGNOFF PASS` with the release bars (`--release`, 30 checks passed, [frozen] and the ECO goals among them, DRC included). The command's lock check found no locked copy beside that checkout and did not apply there; with the locked copy placed beside the same checkout, `signoff run signoff/sarlat_favg_eco.toml --only lock` passed. The ECO added 312 cells and moved none, against goals of at most 500 and 0. The project's own checks pass on the ECO netlist (cell list, floorplan and scan targets, four-state reset check of the patched RTL, scan shift through all 24 chains, equivalence with the patched RTL). Figures below come from that run, at commit `4ff4864`, unless a row names another source; the run record "Release 1.1: the minimum-valid-strips ECO" and the release notes give the details. The hand-off views of r47 pass `make eco-check-views` at every mode and corner and refuse all 15 planted faults of `make eco-test-check-views` (commit `76910d9`). Two items stay open in `signoff/pending`: global routing overflows by 6,979 tracks after repair although detailed routing and DRC are clean, and the locked cell limit misstates the planned size (see Open items).
+**Status: release 1.1 is the signed-off release; release 1.2 is under way at the head.** Release 1.2 is a new base layout of the release 1.1 function, with a designed `clk` distribution (the pin moves to the west edge, a trunk in the slot above the middle row, leaf trees under its taps), clock gating where it pays (port 1's clock tied off on the ten single-port SRAMs, port 0's clock gated by its select, register groups behind new gates), and spare cells. Its targets: at most 245 mW on the sign-off workload at tt, `clk` insertion at ss_100C_1v60 at most 4.0 ns with a spread of at most 0.30 ns, clock slew at most 135 ps at tt. The head builds the release 1.1 function from `rtl/` with the base flow; the MIN_STRIPS patches that release 1.1 applied as a functional ECO are folded into `rtl/`, `tb/`, `design.json` and the unit benches. The table below gives release 1.1 (layout r47) as signed off at commit `4ff4864`; the run record "Release 1.1: the minimum-valid-strips ECO" and the release notes give the details. Release 1.2's figures will replace it once its sign-off passes.
 
-What changed since release 1.0:
+## Releases
 
-- MIN_STRIPS and reason 7, as the interface document describes. With MIN_STRIPS at 0 the block behaves as release 1.0.
-- The shift mode's constraints leave `scan_en` free (`constraints/sarlat_favg_test.sdc`), so the scan-enable tree and every capture path are timed at 25 MHz. Every path from `scan_en` is bounded to one test period with the clock latencies kept, so the timing models carry it as the flat block times it.
-- The port timing report gives each chain's scan ports under that chain's clock, and `scan_en` under each clock from the paths that its delay on that clock launches.
-- The views' parasitics come from the same extraction as sign-off; the views had read the worst hold 27 ps better than sign-off.
-- No delivered file carries a build date, so the same commit always gives the same bytes.
+| Release | Layout | Commit | Command that rebuilds and signs it off |
+|---|---|---|---|
+| 1.0 | r46 | `88e20a8` | `make signoff-1.0` |
+| 1.1, MIN_STRIPS as a functional ECO on r46 | r47 | `88e20a8` | `make signoff` (release 1.0 rebuilt to GDS, then the ECO) |
+| 1.2, clock and power respin of the 1.1 function | in progress | head | `make signoff` |
 
-Release 1.0 stays buildable: `make layout` rebuilds r46 from the frozen RTL and scripts, and `make signoff-1.0` signs it off with `signoff/sarlat_favg.toml`.
+Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
+
+## Release 1.1 figures
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -46,7 +48,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. On a clean checkout of commit `5ed55cc`, with an empty HOME, it took 1,229 s (about 20 minutes) on this machine; the later commits change documents only. The two parts first make the approved cell library and the patched copy once, since two makes writing one stage at once collide. It runs two parts side by side. The function part runs the cell-list check and its test, the four-state reset check of both releases and its planted fault, the unit benches of the patched copy, `signoff run signoff/sarlat_favg_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL and bench, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis and the flow of release 1.0 at full size through detailed routing and its ECO, the floorplan check and its faults, `signoff run --early` on the placed design, then the functional ECO through routing (its synthesis, cone matching, the proof of the edit list, placement, scan stitch, repair and routing), the check that the frozen table is current, and on the ECO database the routing check, the cell list, the floorplan and scan check, the scan shift simulation and the equivalence proof against the patched RTL, each check with its planted faults. CI leaves out the GDS of both releases, the full sign-off command, the views and their checks, and the bench, coverage and mutant runs of release 1.0, whose RTL and bench are locked and unchanged.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock tree, routing and the last repairs on the routed database, then the routing check, the cell list, the scan shift simulation and the equivalence proof with their planted faults. CI leaves out the GDS, the full sign-off command and the views with their checks. Its time on this machine is given in the run record of the release.
 
 | Command | What it does |
 |---|---|
@@ -63,11 +65,7 @@ The test command is `make -j2 ci`. On a clean checkout of commit `5ed55cc`, with
 | `make prove-mutant101` | Proves the surviving mutant 101 equal to the RTL from reset |
 | `make views` | Hand-off views: LEF, Liberty for each mode and corner, SPEF for each corner, SDC for each mode, netlists |
 | `make check-views` | Checks the views against the layout and its own timing; `make test-check-views` plants faults in them |
-| `make signoff` | Release 1.1: release 1.0 rebuilt to GDS, the functional ECO, the sign-off command with `signoff/sarlat_favg_eco.toml` and the own checks on the ECO netlist |
-| `make signoff-1.0` | Release 1.0 alone: every stage to GDS, the sign-off command with `signoff/sarlat_favg.toml` and the own checks |
-| `make eco-route` | The functional ECO of release 1.1 on the routed database of release 1.0, into `build/sarlat_favg/eco/` |
-| `make eco-equiv`, `make eco-scan-shift` | Equivalence with the patched RTL and scan shift through every chain of the ECO netlist |
-| `make eco-views`, `make eco-check-views` | Hand-off views of release 1.1 and their checks |
+| `make signoff` | Every stage to GDS, the sign-off command with `signoff/sarlat_favg.toml` and the own checks on the routed netlist |
 
 Each stage reruns only when the content of its inputs changes. Make `build/` a link to a folder outside the checkout if you want results to outlive the checkout; otherwise it is created as a folder.
 
@@ -77,10 +75,9 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `sarlat_favg` |
 | `tb/` | Reference model and the self-checking top-level testbench |
-| `eco/` | Patches of release 1.1 to the frozen RTL, bench and unit benches, which make applies to a copy |
 | `tests/` | Unit benches, the four-state check, the scan shift simulation, the tests of the cell-list, floorplan, view and equivalence checks, the mutant proof's notes, and in `tests/cases/` the inputs that those tests plant |
-| `constraints/` | SDC for the `func` and `shift` modes, and the test-mode SDC of release 1.1 with `scan_en` free |
-| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views |
+| `constraints/` | SDC for the `func` mode and for the `shift` mode, whose `scan_en` is left free so that shift and capture are both timed |
+| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, last repairs, GDS, hand-off views |
 | `scripts/` | Approved cell list, netlist cell check, floorplan check, routing check |
 | `signoff/` | Sign-off configuration, the locked limits and `signoff/pending` |
 | `tools/` | Everything that names the project's own EDA tools |
@@ -94,5 +91,4 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
-- The ECO takes a routed net for a net of the patched synthesis on random simulation; what makes that safe is the proof of the edited netlist against the patched RTL before any placement (`make eco-proof`), which fails the stage. The router's view reads the worst setup at +0.05 ns after the ECO where sign-off reads +0.196 ns: on the same database, the router's own extraction gives +0.048 ns and sign-off's parasitics +0.196 ns, so the gap is the extraction (run record "Release 1.1: the minimum-valid-strips ECO").
 - Mutant #101 of the control logic survives the bench; the equivalence checker proves it equal to the RTL from reset (`make prove-mutant101`), so no test can catch it.
