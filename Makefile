@@ -173,12 +173,45 @@ ci-layout:
 check-cells: kit
 	tclsh scripts/check_cell_list.tcl build/$(TOP)/final/$(TOP).v $(KIT)/approved_cells.txt -allow $(SRAM)
 
+# Clock insertion, spread and slew at each corner, one corner a session,
+# with sign-off's parasitics
+.PHONY: check-clocks test-check-clocks
+CLOCKS_OUT ?= build/$(TOP)/clocks
+CLOCKS_DB ?= build/$(TOP)/final/$(TOP).odb
+CLOCKS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+CLOCKS_CHECK = CHECK_DB=$(CLOCKS_DB) CHECK_KIT=$(KIT) CHECK_SDC=$(SDC_FUNC) $(PNR) scripts/check_clocks.tcl
+
+check-clocks: kit
+	@mkdir -p $(CLOCKS_OUT); status=0; \
+	for corner in $(CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCKS_SPEF_DIR)/$$corner.spef CHECK_TABLE=$(CLOCKS_OUT)/clocks_$$corner.tsv \
+			$(CLOCKS_CHECK) > $(CLOCKS_OUT)/$$corner.log 2>&1; \
+		grep '^clocks:' $(CLOCKS_OUT)/$$corner.log | grep -v '^clocks: build\|^clocks: /'; \
+		grep -q '^clocks: PASS' $(CLOCKS_OUT)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-clocks: PASS"; else echo "check-clocks: FAIL"; fi; exit $$status
+
+# The check, seen to refuse a target under the measured insertion and a
+# missing parasitics file
+test-check-clocks: kit
+	@mkdir -p $(CLOCKS_OUT)/tests
+	@CHECK_CORNER=ss_100C_1v60 CHECK_SPEF=$(CLOCKS_SPEF_DIR)/ss_100C_1v60.spef CHECK_TABLE=$(CLOCKS_OUT)/tests/low.tsv \
+		CHECK_CLK_LATEST=1.0 $(CLOCKS_CHECK) > $(CLOCKS_OUT)/tests/low.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^clocks: MISS clk latest' $(CLOCKS_OUT)/tests/low.log; then \
+		echo "test-check-clocks: a 1.0 ns target is refused"; \
+	else echo "test-check-clocks: FAIL, a 1.0 ns target passed"; exit 1; fi
+	@CHECK_CORNER=tt_025C_1v80 CHECK_SPEF=$(CLOCKS_OUT)/tests/none.spef CHECK_TABLE=$(CLOCKS_OUT)/tests/none.tsv \
+		$(CLOCKS_CHECK) > $(CLOCKS_OUT)/tests/none.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^clocks: MISS.*none.spef is missing' $(CLOCKS_OUT)/tests/none.log; then \
+		echo "test-check-clocks: a missing parasitics file is refused"; \
+	else echo "test-check-clocks: FAIL, a missing parasitics file passed"; exit 1; fi
+
 # Full sign-off: the layout, the sign-off command and the own checks on the
 # routed netlist. Every part runs, and the target fails if any of them fails.
 .PHONY: signoff
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv check-clocks
 
 signoff: layout
 	@status=0; \

@@ -13,7 +13,7 @@ VIEWS_STITCH ?= $(PLACE_OUT)/scan_chains.tsv
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(mode)-$(corner)))
 VIEWS_ENV = PNR_KIT=$(KIT) VIEWS_FINAL=$(FINAL_OUT) VIEWS_RESULTS=$(VIEWS_OUT) VIEWS_CORNERS='$(CORNERS)' \
 	VIEWS_STITCH=$(VIEWS_STITCH) PLATFORM_DIR=$(PLATFORM_DIR)
-VIEWS_INPUTS = flow/views.tcl flow/config.tcl $(FINAL_OUT)/$(TOP).odb
+VIEWS_INPUTS = flow/views.tcl flow/config.tcl scripts/clock_arrivals.tcl $(FINAL_OUT)/$(TOP).odb
 VIEWS_SETTINGS = $(CORNERS) $(PNR_VERSION)
 # RC rules of each corner: maximum at ss, nominal at tt, minimum at ff
 VIEW_RC_ss := max

@@ -4,6 +4,7 @@
 # compare) run in plain tclsh, and the model step in the stand-alone timer.
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] .. scripts clock_arrivals.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -768,25 +769,8 @@ if {$step eq "timing"} {
     set midway {}
     set earliest ""
     set latest ""
-    set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
-    foreach pin $macro_clock_pins {
-      if {$name in [lmap each [get_property $pin clocks] {get_name $each}]} {
-        lappend sinks $pin
-      }
-    }
-    foreach pin $sinks {
-      set cell [get_cells -of_objects $pin]
-      if {[string match *clkp* [get_property $cell ref_name]]} {
-        continue
-      }
-      set vertex [lindex [$pin vertices] 0]
-      set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
-      set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-      if {$early_path eq "NULL" || $late_path eq "NULL"} {
-        continue
-      }
-      set early [sta::time_sta_ui [$early_path arrival]]
-      set late [sta::time_sta_ui [$late_path arrival]]
+    foreach sink [clock_sink_arrivals $clock $::macro_master] {
+      lassign $sink pin early late
       lappend midway [expr {($early + $late) / 2}]
       set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
       set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
