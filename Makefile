@@ -206,12 +206,24 @@ test-check-clocks: kit
 		echo "test-check-clocks: a missing parasitics file is refused"; \
 	else echo "test-check-clocks: FAIL, a missing parasitics file passed"; exit 1; fi
 
+# Power of the sign-off run by group: SRAM clock pins, the SRAM allowance,
+# registers, clock tree and other logic
+.PHONY: power-groups test-power-groups
+POWER_DIR ?= build/signoff/$(TOP)/power
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_DIR) --limits signoff/$(TOP).limits.toml --tsv build/$(TOP)/power_groups.tsv
+
+# The breakdown, seen to refuse cut, malformed and unbalanced tables
+test-power-groups:
+	sh tests/power/run.sh $(POWER_DIR) build/tests/power
+
 # Full sign-off: the layout, the sign-off command and the own checks on the
 # routed netlist. Every part runs, and the target fails if any of them fails.
 .PHONY: signoff
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv check-clocks
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv check-clocks power-groups
 
 signoff: layout
 	@status=0; \

@@ -61,6 +61,7 @@ The test command is `make -j2 ci`. It runs two parts side by side, after making 
 | `make xprop` | Four-state simulation: no control output unknown after reset |
 | `make check-route` | Unrouted nets, router violations and slack of the final database |
 | `make check-clocks` | Clock insertion, spread and slew of both clocks at each corner with sign-off's parasitics, against the release 1.2 targets; `make test-check-clocks` plants faults |
+| `make power-groups` | Sign-off's power by group (SRAM clock pins, SRAM allowance, registers, clock tree, other logic) from its per-instance table; `make test-power-groups` feeds it broken tables |
 | `make scan-shift` | Shift simulation through all 24 scan chains of the routed netlist |
 | `make equiv` | Proves the routed netlist equal to the RTL |
 | `make prove-mutant101` | Proves the surviving mutant 101 equal to the RTL from reset |
