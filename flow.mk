@@ -33,7 +33,7 @@ PLACE_COMMAND = \
 	grep -h '^worst slack\|^tns\|^Design area' $(PLACE_OUT)/6_place.log
 
 place: floorplan
-	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/place.tcl flow/scan.tcl scripts/check_floorplan.tcl $(PLACE_OUT)/3_scan.odb,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
+	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/place.tcl flow/spares.tcl flow/scan.tcl scripts/check_floorplan.tcl $(PLACE_OUT)/3_scan.odb,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
 
 # Global routing
 GROUTE_COMMAND = \

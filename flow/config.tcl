@@ -332,3 +332,31 @@ set diode_master sky130_fd_sc_hd__diode_2
 # wires laid before them.
 set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Spare cells
+
+# Each group holds a tie cell and these cells (name, master, count). Flops of
+# drive 1 are not approved.
+set spare_group {
+  nand2 sky130_fd_sc_hd__nand2_2 2
+  nor2 sky130_fd_sc_hd__nor2_2 2
+  inv sky130_fd_sc_hd__inv_2 2
+  mux2 sky130_fd_sc_hd__mux2_2 1
+  a21oi sky130_fd_sc_hd__a21oi_2 1
+  buf sky130_fd_sc_hd__buf_2 1
+  flop sky130_fd_sc_hd__dfrtp_2 1
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_clock clk
+
+# at least one group per 200 x 200 um of placeable logic
+set spare_tile_area 40000.0
+
+# farthest that placeable logic may lie from a group centre, in x and in y;
+# the widest tiles, in the slot above the middle row, leave 232 um
+set spare_reach 250.0
+
+# width of a group's rows, and the least width of a logic rectangle that
+# gets groups
+set spare_cluster_width 12.0
+set spare_least_width 20.0

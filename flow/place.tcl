@@ -19,6 +19,10 @@ repair_design
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
+# Add the spare cell groups over the logic regions
+source [file join [file dirname [info script]] spares.tcl]
+insert_spares
+
 # Legalize; tie cells and and2_0 get a site of room on each side, because
 # they break the poly rule npc.2 beside some cells
 set_placement_padding -masters $padding_masters -left 1 -right 1
@@ -42,5 +46,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $report_dir/place_hold.rpt
 
+write_spare_table $report_dir/spares.tsv
 write_db $result_dir/6_place.odb
 write_def $result_dir/$design.def

@@ -112,6 +112,17 @@ foreach {cell name} $instances {
     incr offending
 }
 
+# Count the spare cells and their groups
+set spare_cells 0
+set spare_groups [dict create]
+foreach {cell name} $instances {
+    if {[regexp {^\\?spare_(\d+)_} $name - group]} {
+        incr spare_cells
+        dict set spare_groups $group 1
+    }
+}
+puts "cell list check: $spare_cells spare cells in [dict size $spare_groups] groups"
+
 set count [expr {[llength $instances] / 2}]
 if {$count == 0} {
     puts stderr "cell list check: $netlist holds no instance"

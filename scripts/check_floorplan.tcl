@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 
 set database $::env(CHECK_DB)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
@@ -550,9 +551,14 @@ if {$stage eq "placed"} {
   }
   set unchained 0
   set total 0
+  set spare_flops {}
   foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[regexp {__(s?e?df|dl[xr])} $name]} {
+      if {[regexp {^spare_\d+_} [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+        continue
+      }
       incr total
       if {![dict exists $chained [$inst getName]]} {
         if {$unchained < 3} {
@@ -563,9 +569,134 @@ if {$stage eq "placed"} {
     }
   }
   puts "  [dict size $chained] of $total flops on $chain_count chains"
+  if {[llength $spare_flops]} {
+    puts "  [llength $spare_flops] spare flops kept off the chains ([lindex $spare_flops 0] and others)"
+  }
   if {$unchained} {
     miss "$unchained flops on no chain"
   }
+}
+
+# Spare cells
+if {$stage eq "placed"} {
+  puts "check: spare cells"
+  set groups [spare_groups $block]
+  set tiles [spare_tiles $block]
+
+  # One group for each tile of the grid, and one per 200 x 200 um of
+  # placeable logic at least
+  set least [expr {int(ceil($placeable / $spare_tile_area - 1e-9))}]
+  puts [format "  %d groups, %d tiles, at least %d for %.0f um2 of placeable logic" \
+    [dict size $groups] [llength $tiles] $least $placeable]
+  if {[dict size $groups] != [llength $tiles] || [dict size $groups] < $least} {
+    miss "[dict size $groups] spare groups, not [llength $tiles] (at least $least)"
+  }
+
+  # Every group holds the planned cells
+  set planned [list $spare_tie]
+  foreach {kind master number} $spare_group {
+    lappend planned {*}[lrepeat $number $master]
+  }
+  set planned [lsort $planned]
+  set centres [dict create]
+  dict for {group insts} $groups {
+    dict set centres $group [spare_centre $insts]
+    set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+    if {$masters ne $planned} {
+      miss "spare group $group holds [llength $masters] cells, not the [llength $planned] planned"
+    }
+  }
+
+  # Every tile holds a group centre
+  foreach tile $tiles {
+    lassign $tile x0 y0 x1 y1
+    set found 0
+    dict for {group centre} $centres {
+      lassign $centre x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      miss [format "no spare group in the tile %.1f %.1f to %.1f %.1f" $x0 $y0 $x1 $y1]
+    }
+  }
+
+  # Reach: placeable logic on a 10 um grid against the nearest group centre
+  set reach 0.0
+  set farthest {}
+  foreach rectangle [spare_logic_rectangles $block] {
+    lassign $rectangle x0 y0 x1 y1
+    for {set x [expr {$x0 + 5.0}]} {$x < $x1} {set x [expr {$x + 10.0}]} {
+      for {set y [expr {$y0 + 5.0}]} {$y < $y1} {set y [expr {$y + 10.0}]} {
+        set nearest 1e9
+        dict for {group centre} $centres {
+          set distance [expr {max(abs($x - [lindex $centre 0]), abs($y - [lindex $centre 1]))}]
+          if {$distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $reach} {
+          set reach $nearest
+          set farthest [list $x $y]
+        }
+      }
+    }
+  }
+  puts [format "  farthest placeable logic %.1f um from a group, at %.0f %.0f" $reach {*}$farthest]
+  if {$reach > $spare_reach} {
+    miss [format "placeable logic at %.0f %.0f lies %.1f um from the nearest spare group, over %.0f um" \
+      {*}$farthest $reach $spare_reach]
+  }
+
+  # Inputs on the group's tie cell, outputs open, gates dont_touch, and the
+  # flop free and clocked
+  set flops 0
+  dict for {group insts} $groups {
+    foreach inst $insts {
+      set name [$inst getName]
+      set is_flop [expr {[$inst findITerm CLK] ne "NULL"}]
+      set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+      if {$is_flop} {
+        incr flops
+        if {[$inst isDoNotTouch]} {
+          miss "spare flop $name is dont_touch"
+        }
+        set clock [clock_of $inst]
+        if {$clock ne $spare_clock} {
+          miss "spare flop $name is clocked by '$clock', not $spare_clock"
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        miss "spare cell $name is not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin $name/[$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+          set drivers {}
+          if {$net ne "NULL"} {
+            set drivers [lmap driver [$net getITerms] {
+              expr {[$driver isOutputSignal] ? [[$driver getInst] getName] : [continue]}}]
+            lappend drivers {*}[lmap port [$net getBTerms] {$port getName}]
+          }
+          if {$drivers ne [list spare_${group}_tie]} {
+            miss "spare input $pin is not tied to spare_${group}_tie (driven by [expr {$drivers eq {} ? "nothing" : $drivers}])"
+          }
+        } elseif {!$is_tie && $net ne "NULL"} {
+          set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          if {$loads > 0} {
+            miss "spare output $pin is not open ($loads loads)"
+          }
+        }
+      }
+    }
+  }
+  puts "  [dict size $groups] groups with $flops flops checked for ties, open outputs and dont_touch"
 }
 
 if {$misses} {

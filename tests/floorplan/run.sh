@@ -57,5 +57,23 @@ CHECK_FIRST=$first CHECK_DB=$log/crowded.odb $router $here/crowd.tcl >"$log/crow
 }
 expect bad_utilization 1 "outside 56% plus or minus 2 points" "$log/crowded.odb" first
 
+# refuse spare groups that are missing, moved, incomplete, loaded, untied,
+# free to the resizer or off the clock
+echo "making the design with spare faults"
+CHECK_GOOD=$good CHECK_DB=$log/spares.odb $router $here/break_spares.tcl >"$log/break_spares.log" 2>&1 || {
+    echo "FAIL break_spares (could not make the design with spare faults)"
+    cat "$log/break_spares.log"
+    exit 1
+}
+expect spare_tie 1 "spare input spare_1_nand2_0/A is not tied to spare_1_tie (driven by nothing)" "$log/spares.odb" placed
+expect spare_output 1 "spare output spare_2_inv_0/Y is not open" "$log/spares.odb" placed
+expect spare_dont_touch 1 "spare cell spare_4_mux2_0 is not dont_touch" "$log/spares.odb" placed
+expect spare_flop_dont_touch 1 "spare flop spare_4_flop_0 is dont_touch" "$log/spares.odb" placed
+expect spare_clock 1 "spare flop spare_6_flop_0 is clocked by 'pclk', not clk" "$log/spares.odb" placed
+expect spare_cells 1 "spare group 7 holds 10 cells, not the 11 planned" "$log/spares.odb" placed
+expect spare_moved 1 "no spare group in the tile 2498.4 8.2 to 2809.7 136.2" "$log/spares.odb" placed
+expect spare_missing 1 "50 spare groups, not 51" "$log/spares.odb" placed
+expect spare_reach 1 "from the nearest spare group, over 250 um" "$log/spares.odb" placed
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
