@@ -39,9 +39,9 @@ endef
 .PHONY: views view-gds view-lef view-spef $(addprefix view-spef-,$(CORNERS)) view-lib view-sdc view-netlist \
 	$(addprefix view-lib-,$(VIEW_CASES)) $(addprefix view-sdc-,$(VIEW_MODES)) \
 	report-cells report-scan report-timing $(addprefix report-timing-,$(VIEW_CASES)) report-tables \
-	release-notes-table
+	release-notes-table view-spares
 
-views: view-gds view-lef view-spef view-lib view-sdc view-netlist report-cells report-scan report-timing \
+views: view-gds view-lef view-spef view-lib view-sdc view-netlist view-spares report-cells report-scan report-timing \
 	report-tables release-notes-table
 
 # Layout as streamed, with the dates of the library and of every cell set to
@@ -130,6 +130,15 @@ $(addprefix view-lib-,$(VIEW_CASES)): view-lib-%: view-spef
 		/opt/signoff/sdc.tcl $(KIT)/sky130_fd_sc_hd__$(call case_corner,$*).lib $(SRAM_LIB) \
 		$(VIEWS_OUT)/$(TOP)_$(call case_corner,$*).spef,$(VIEWS_OUT)/$(TOP)_$(subst -,_,$*).lib,VIEW_LIB_COMMAND)
 
+# Spare cell groups of the routed layout: group, centre and cells
+VIEW_SPARES_COMMAND = mkdir -p $(VIEWS_OUT)/logs && \
+	SPARE_DB=$(FINAL_OUT)/$(TOP).odb SPARE_TABLE=$(VIEWS_OUT)/spare_cells.tsv $(PNR) flow/spares.tcl \
+		> $(VIEWS_OUT)/logs/spares.log 2>&1 && \
+	grep -h '^spares:' $(VIEWS_OUT)/logs/spares.log
+
+view-spares: $(VIEWS_STAGE)
+	$(call stage,view-spares,$(VIEWS_OUT)/.spares,$(VIEWS_SETTINGS),flow/spares.tcl flow/config.tcl $(FINAL_OUT)/$(TOP).odb,$(VIEWS_OUT)/spare_cells.tsv,VIEW_SPARES_COMMAND)
+
 # Cell list of the routed netlist, clock tree and hold buffers included
 VIEWS_NETLIST ?= $(VIEWS_OUT)/$(TOP).v
 
@@ -156,9 +165,9 @@ report-tables: view-lef report-timing
 # sha256 of every view, as a table for the release notes
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pg.v $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef) \
 	$(foreach case,$(VIEW_CASES),$(TOP)_$(subst -,_,$(case)).lib) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
-	cell_list.rpt scan_chains.tsv
+	cell_list.rpt scan_chains.tsv spare_cells.tsv
 
-release-notes-table: view-gds view-lef view-spef view-lib view-sdc view-netlist report-cells report-scan
+release-notes-table: view-gds view-lef view-spef view-lib view-sdc view-netlist view-spares report-cells report-scan
 	@echo "release-notes-table: sha256 of $(words $(VIEW_FILES)) files in $(VIEWS_OUT)"
 	@{ printf '.. list-table::\n   :header-rows: 1\n\n   * - File\n     - sha256\n'; \
 		for file in $(VIEW_FILES); do \

@@ -1265,6 +1265,7 @@ if {$step eq "cells"} {
     {^clkbuf_|^clkload}                                   "clock tree buffer"
     {^skew_}                                              "clock buffer of the ECO"
     {^eco_}                                               "logic of the ECO"
+    {^spare_}                                             "spare cell"
     {^hold}                                               "hold buffer"
     {^(rebuffer|load_slew|max_cap|wire|antbuf|antload|split)\d} "repair buffer"
     {^(input|output|macro_out)\d}                         "port and macro output buffer"
