@@ -316,7 +316,106 @@ The configuration crosses to the core as one held word with a toggle handshake. 
 
 Each reset lasts at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cycles. A two-flop synchroniser and a toggle handshake clear within two cycles of each clock after both resets end.
 
-Clock gates are instances of ``favg_clock_gate``: one for each correlator row, one for the peak unit and one for the registration datapath. Full scan covers every flop. Chains never mix clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchroniser. There are 24 chains of at most 1,200 flops.
+Full scan covers every flop. Chains never mix clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchroniser. There are 24 chains of at most 1,200 flops.
+
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate is an instance of ``favg_clock_gate``, named ``u_gate`` or ``u_gate_`` followed by what it gates, with its cell ``u_cell`` inside. Six gates stop whole units while they have no work: one in each correlator row, one in the peak unit and one for the registration datapath. The other 92 gates stop 5,676 ``clk`` registers in groups that share a load enable which is rarely high.
+
+A register behind one of these gates loads whenever its gated clock ticks, and the gate's enable is the group's load condition, so every register takes the same values as it would behind an enable mux, cycle for cycle. A finer select inside a group stays in the data path. That is the lane of a raw beat, and the push of a prefetch entry. The prefetch gates open at every word that arrives from the accumulator macros, so that their enable does not depend on ``m_axi_wready``, which arrives late in the cycle. No gate enable has an input port in its cone. Registers with an asynchronous reset keep it, and ``scan_en`` opens every gate, so every chain shifts.
+
+The table gives each group's load probability on the sign-off workload and the estimated saving, both taken from the power check of release 1.1 (layout r47). The saving is the clock-pin power of the group's registers in the cycles where they do not load, less the power of the gates. The prefetch gates open in about 23% of the cycles in all, which takes about 0.06 mW off the 1.00 mW that a gate on the push alone would save. Together the gates save about 22.5 mW, before the switching power of the gated clock nets, which is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Gates x registers
+     - Registers
+     - Enable
+     - Load probability
+     - Saving (mW)
+   * - ``u_axi.g_raw[*].u_gate_raw``
+     - 32 x 64
+     - ``raw_beat``
+     - ``pixel_write`` into beat ``write_entry``, any lane
+     - 0.007
+     - 8.0
+   * - ``u_axi.g_acc[*].u_gate_acc``
+     - 32 x 64
+     - ``acc_mem``
+     - ``r_acc`` into entry ``acc_write_ptr``
+     - 0.0027
+     - 7.97
+   * - ``u_corr.u_hub.g_wall[*].g_entry[*].u_gate_queue``
+     - 8 x 43
+     - ``queue_macro``, ``queue_addr``, ``queue_data``
+     - ``push[w]`` into entry ``tail[w]``
+     - 0.0029
+     - 1.34
+   * - ``u_axi.g_prefetch[*].u_gate_prefetch``
+     - 4 x 64
+     - ``prefetch_mem``
+     - ``prefetch_arrive`` at entry ``prefetch_write``, loading on ``prefetch_push``
+     - 0.0004
+     - 0.94
+   * - ``u_regs.u_gate_results``
+     - 1 x 194
+     - ``held_results``, ``held_events``, ``result_request``
+     - ``result_capture``
+     - 2e-5
+     - 0.91
+   * - ``u_axi.g_slot[*].u_gate_slot``
+     - 4 x 39
+     - ``slot_y``, ``slot_burst``, ``slot_page``, ``slot_record``, ``slot_base``
+     - ``alloc_ok`` into slot ``alloc_slot``
+     - 0.0009
+     - 0.72
+   * - ``u_regs.u_gate_config``
+     - 1 x 154
+     - ``core_config``
+     - ``cmd_start & ~st_running``
+     - 1e-6
+     - 0.72
+   * - ``u_register.u_gate_setup``
+     - 1 x 138
+     - ``strip_x0``, ``strip_y0``, ``strip_active``, ``first_line``, ``last_src_line``, ``last_x``, ``last_y``, ``last_burst``, ``height_less_2``, ``height_less_3``
+     - ``state == ST_SETUP``
+     - 6e-6
+     - 0.63
+   * - ``u_ctrl.g_record[*].u_gate_record``
+     - 4 x 28
+     - ``rec_shift_x``, ``rec_shift_y``, ``rec_strips``
+     - ``shift_counted`` into slot ``shifted_slot``
+     - 1e-6
+     - 0.43
+   * - ``u_register.u_gate_frame``
+     - 1 x 63
+     - ``width_q``, ``height_q``, ``first_q``, ``frames_q``, ``shift_x_int``, ``shift_y_int``, ``frac_x``, ``frac_y``, ``fetch_parity``, ``fetch_first``
+     - ``state == ST_IDLE && reg_start``
+     - 6e-6
+     - 0.29
+   * - ``u_capture.g_context[*].u_gate_context``
+     - 2 x 32
+     - ``context_frame``, ``context_x``, ``context_y``
+     - ``in_start`` into bank ``new_bank``
+     - 3e-6
+     - 0.25
+   * - ``u_capture.u_gate_offset``
+     - 1 x 54
+     - ``offset_x``, ``offset_y``, ``low_x``, ``low_y``, ``high_x``, ``high_y``
+     - ``frame_start``
+     - 6e-6
+     - 0.21
+   * - ``u_ctrl.u_gate_command``
+     - 1 x 45
+     - ``reg_frame``, ``reg_first``, ``reg_shift_x``, ``reg_shift_y``, ``reg_strips``
+     - ``register_frame``
+     - 6e-6
+     - 0.14
+
+Registers on ``pclk`` stay ungated, because the largest group there, the held configuration copy, would save only about 0.4 mW and would put a gate in front of 156 of the 555 ``pclk`` sinks.
 
 
 Floorplan

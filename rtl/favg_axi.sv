@@ -3,6 +3,7 @@
 module favg_axi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // raw pixel stream
   input  logic        pix_valid,
@@ -188,16 +189,20 @@ module favg_axi (
   // A slot describes one burst and takes from the 32-beat buffer only the
   // beats up to its last pixel. The beats after it go out as zero padding, so
   // a burst cut by a frame end leaves the rest of the buffer to the next frame.
-  logic [1:0]  slot_state  [4];
-  logic [8:0]  slot_y      [4];
-  logic [2:0]  slot_burst  [4];
-  logic [19:0] slot_page   [4];
-  logic [1:0]  slot_record [4];
-  logic [4:0]  slot_base   [4];
-  logic [4:0]  slot_count  [4];
-  logic [3:0]  slot_done;
-  logic [63:0] raw_beat    [32];
-  logic [3:0]  raw_lane    [32];
+  logic [1:0]        slot_state  [4];
+  logic [4:0]        slot_count  [4];
+  logic [3:0]        slot_done;
+  logic [3:0]        raw_lane    [32];
+
+  // Each slot and beat is written on its own gated clock
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][8:0]   slot_y;
+  logic [3:0][2:0]   slot_burst;
+  logic [3:0][19:0]  slot_page;
+  logic [3:0][1:0]   slot_record;
+  logic [3:0][4:0]   slot_base;
+  logic [31:0][63:0] raw_beat;
+  // verilator lint_on MULTIDRIVEN
 
   logic       fill_active;
   logic [1:0] fill_slot;
@@ -300,13 +305,8 @@ module favg_axi (
       ring_free    <= 6'd32;
       slot_done    <= 4'd0;
       for (int s = 0; s < 4; s++) begin
-        slot_state[s]  <= SLOT_FREE;
-        slot_y[s]      <= 9'd0;
-        slot_burst[s]  <= 3'd0;
-        slot_page[s]   <= 20'd0;
-        slot_record[s] <= 2'd0;
-        slot_base[s]   <= 5'd0;
-        slot_count[s]  <= 5'd0;
+        slot_state[s] <= SLOT_FREE;
+        slot_count[s] <= 5'd0;
       end
     end else begin
       // close the filling slot
@@ -322,14 +322,9 @@ module favg_axi (
 
       // allocate the next slot
       if (alloc_ok) begin
-        slot_state[alloc_slot]  <= alloc_full ? SLOT_FULL : SLOT_FILL;
-        slot_y[alloc_slot]      <= pixel_y_q;
-        slot_burst[alloc_slot]  <= pixel_x_q[8:6];
-        slot_page[alloc_slot]   <= cfg_raw_base + {11'd0, frame_num[0], pixel_y_q[8:2]};
-        slot_record[alloc_slot] <= current_record;
-        slot_base[alloc_slot]   <= ring_next;
-        slot_count[alloc_slot]  <= beat_span;
-        alloc_slot              <= alloc_slot + 2'd1;
+        slot_state[alloc_slot] <= alloc_full ? SLOT_FULL : SLOT_FILL;
+        slot_count[alloc_slot] <= beat_span;
+        alloc_slot             <= alloc_slot + 2'd1;
       end
 
       if (alloc_ok) begin
@@ -369,6 +364,37 @@ module favg_axi (
     end
   end
 
+  // burst fields of each slot, clocked only at its allocation
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = alloc_ok && alloc_slot == 2'(s);
+
+    favg_clock_gate u_gate_slot (
+      .clk     (clk),
+      .enable  (slot_load),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_y[s]      <= 9'd0;
+        slot_burst[s]  <= 3'd0;
+        slot_page[s]   <= 20'd0;
+        slot_record[s] <= 2'd0;
+        slot_base[s]   <= 5'd0;
+      end else begin
+        slot_y[s]      <= pixel_y_q;
+        slot_burst[s]  <= pixel_x_q[8:6];
+        slot_page[s]   <= cfg_raw_base + {11'd0, frame_num[0], pixel_y_q[8:2]};
+        slot_record[s] <= current_record;
+        slot_base[s]   <= ring_next;
+      end
+    end
+  end
+
   // write pixels into their lanes, clearing the beats of a slot as it is freed
   logic [4:0] release_offset [32];
 
@@ -395,10 +421,24 @@ module favg_axi (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 32; b++) begin
+  // Clock each beat only when a pixel is written into it. The lane select
+  // stays in the data path, since the gate opens for the whole beat.
+  for (genvar b = 0; b < 32; b++) begin : g_raw
+    logic raw_load;
+    logic raw_clk;
+
+    assign raw_load = pixel_write && write_entry == 5'(b);
+
+    favg_clock_gate u_gate_raw (
+      .clk     (clk),
+      .enable  (raw_load),
+      .scan_en (scan_en),
+      .gclk    (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
       for (int l = 0; l < 4; l++) begin
-        if (pixel_write && write_entry == 5'(b) && l[1:0] == pixel_x_q[1:0]) begin
+        if (l[1:0] == pixel_x_q[1:0]) begin
           raw_beat[b][16*l +: 16] <= pixel_data_q;
         end
       end
@@ -623,22 +663,24 @@ module favg_axi (
 
   // write-back prefetch from the accumulator lines
 
-  logic [9:0]  wb_read_avail;
-  logic [8:0]  wb_read_line;
-  logic [7:0]  wb_read_beat;
-  logic [2:0]  prefetch_count;
-  logic        wb_read;
-  logic [2:0]  prefetch_pipe;
-  logic [63:0] prefetch_mem [4];
-  logic [1:0]  prefetch_read;
-  logic [1:0]  prefetch_write;
-  logic [2:0]  prefetch_fill;
-  logic        prefetch_arrive;
-  logic        prefetch_avail;
-  logic        prefetch_pop;
-  logic        prefetch_push;
-  logic [63:0] prefetch_head;
-  logic [63:0] prefetch_data;
+  logic [9:0]       wb_read_avail;
+  logic [8:0]       wb_read_line;
+  logic [7:0]       wb_read_beat;
+  logic [2:0]       prefetch_count;
+  logic             wb_read;
+  logic [2:0]       prefetch_pipe;
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0] prefetch_mem;
+  // verilator lint_on MULTIDRIVEN
+  logic [1:0]       prefetch_read;
+  logic [1:0]       prefetch_write;
+  logic [2:0]       prefetch_fill;
+  logic             prefetch_arrive;
+  logic             prefetch_avail;
+  logic             prefetch_pop;
+  logic             prefetch_push;
+  logic [63:0]      prefetch_head;
+  logic [63:0]      prefetch_data;
 
   assign wb_read         = wb_read_avail != 10'd0 && prefetch_count != 3'd4;
   assign prefetch_arrive = prefetch_pipe[2];
@@ -701,9 +743,26 @@ module favg_axi (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefetch_push) begin
-      prefetch_mem[prefetch_write] <= prefetch_data;
+  // The gate opens on every arrival and the push stays as the load enable,
+  // so that the gate's enable does not depend on m_axi_wready, an input
+  // that arrives late in the cycle.
+  for (genvar e = 0; e < 4; e++) begin : g_prefetch
+    logic prefetch_open;
+    logic prefetch_clk;
+
+    assign prefetch_open = prefetch_arrive && prefetch_write == 2'(e);
+
+    favg_clock_gate u_gate_prefetch (
+      .clk     (clk),
+      .enable  (prefetch_open),
+      .scan_en (scan_en),
+      .gclk    (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk) begin
+      if (prefetch_push) begin
+        prefetch_mem[e] <= prefetch_data;
+      end
     end
   end
 
@@ -955,9 +1014,11 @@ module favg_axi (
   end
 
   // accumulator read queue, room reserved at each address
-  logic [63:0] acc_mem [32];
-  logic [4:0]  acc_read_ptr;
-  logic [4:0]  acc_write_ptr;
+  // verilator lint_off MULTIDRIVEN
+  logic [31:0][63:0] acc_mem;
+  // verilator lint_on MULTIDRIVEN
+  logic [4:0]        acc_read_ptr;
+  logic [4:0]        acc_write_ptr;
 
   assign acc_beat_valid = acc_fill != 6'd0;
   assign acc_beat_data  = acc_mem[acc_read_ptr];
@@ -987,9 +1048,21 @@ module favg_axi (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_acc) begin
-      acc_mem[acc_write_ptr] <= r_data_q;
+  for (genvar e = 0; e < 32; e++) begin : g_acc
+    logic acc_load;
+    logic acc_clk;
+
+    assign acc_load = r_acc && acc_write_ptr == 5'(e);
+
+    favg_clock_gate u_gate_acc (
+      .clk     (clk),
+      .enable  (acc_load),
+      .scan_en (scan_en),
+      .gclk    (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc_mem[e] <= r_data_q;
     end
   end
 

@@ -364,6 +364,7 @@ module favg_corr #(
   ) u_hub (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .rd_req    (rd_req),
     .rd_group  (rd_group),
     .rd_shadow (preload),

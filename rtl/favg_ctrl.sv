@@ -3,6 +3,7 @@
 module favg_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cmd_start,
   input  logic        cmd_stop,
   input  logic [2:0]  cfg_min_strips,
@@ -96,9 +97,12 @@ module favg_ctrl (
   logic [3:0]        rec_complete;
   logic [3:0]        rec_lost;
   logic [3:0]        rec_error;
+  // Each record's shift is written on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [3:0][11:0]  rec_shift_x;
   logic [3:0][11:0]  rec_shift_y;
   logic [3:0][3:0]   rec_strips;
+  // verilator lint_on MULTIDRIVEN
 
   logic        shift_seen;
   logic        end_counted;
@@ -128,6 +132,8 @@ module favg_ctrl (
   logic        no_reference;
 
   logic [4:1]  ev_registered;
+
+  logic        command_clk;
 
   // synchronise the stop request, whose assertion is asynchronous
   favg_sync u_stop_sync (
@@ -250,11 +256,26 @@ module favg_ctrl (
       rec_lost[raw_slot]  <= raw_lost;
       rec_error[raw_slot] <= raw_error;
     end
-    // take the declared shift one cycle after its pulse
-    if (shift_counted) begin
-      rec_shift_x[shifted_slot] <= shift_x;
-      rec_shift_y[shifted_slot] <= shift_y;
-      rec_strips[shifted_slot]  <= strip_valid;
+  end
+
+  // take the declared shift one cycle after its pulse
+  for (genvar s = 0; s < 4; s++) begin : g_record
+    logic record_load;
+    logic record_clk;
+
+    assign record_load = shift_counted & (shifted_slot == 2'(s));
+
+    favg_clock_gate u_gate_record (
+      .clk     (clk),
+      .enable  (record_load),
+      .scan_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      rec_shift_x[s] <= shift_x;
+      rec_shift_y[s] <= shift_y;
+      rec_strips[s]  <= strip_valid;
     end
   end
 
@@ -385,14 +406,22 @@ module favg_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // hold the command of the registered frame
+  favg_clock_gate u_gate_command (
+    .clk     (clk),
+    .enable  (register_frame),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_frame   <= 16'd0;
       reg_first   <= 1'b0;
       reg_shift_x <= 12'd0;
       reg_shift_y <= 12'd0;
       reg_strips  <= 4'd0;
-    end else if (register_frame) begin
+    end else begin
       reg_frame   <= decided_num;
       reg_first   <= ~ref_loaded;
       reg_shift_x <= ref_loaded ? rec_shift_x[decision_slot] : 12'd0;

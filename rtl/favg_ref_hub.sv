@@ -5,6 +5,7 @@ module favg_ref_hub #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  rd_req,
   input  logic [1:0]            rd_group,
   input  logic                  rd_shadow,
@@ -46,9 +47,12 @@ module favg_ref_hub #(
   logic [3:0][1:0][WORDS-1:0][1:0]   sel_pipe;
   logic [4:0][1:0][WORDS-1:0]        tag_valid;
   logic [4:0][1:0][WORDS-1:0][TAG-2:0] tag_pipe;
+  // Each queue entry is written on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][DEPTH-1:0][1:0]        queue_macro;
   logic [1:0][DEPTH-1:0][8:0]        queue_addr;
   logic [1:0][DEPTH-1:0][31:0]       queue_data;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0][1:0]                   head;
   logic [1:0][1:0]                   tail;
   logic [1:0][2:0]                   count;
@@ -188,11 +192,24 @@ module favg_ref_hub #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[w]) begin
-        queue_macro[w][tail[w]] <= rf_macro[2:1];
-        queue_addr[w][tail[w]]  <= rf_addr;
-        queue_data[w][tail[w]]  <= rf_data;
+    // clock each entry only when it is pushed
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = push[w] && tail[w] == 2'(e);
+
+      favg_clock_gate u_gate_queue (
+        .clk     (clk),
+        .enable  (entry_load),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue_macro[w][e] <= rf_macro[2:1];
+        queue_addr[w][e]  <= rf_addr;
+        queue_data[w][e]  <= rf_data;
       end
     end
 

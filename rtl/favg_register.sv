@@ -127,18 +127,59 @@ module favg_register (
   assign height_signed = $signed({1'b0, height_q});
   assign height_less_1 = 9'(height_q - 10'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock each parameter group only when it loads
+  logic frame_load;
+  logic frame_clk;
+  logic setup_load;
+  logic setup_clk;
+
+  assign frame_load = state == ST_IDLE && reg_start;
+  assign setup_load = state == ST_SETUP;
+
+  favg_clock_gate u_gate_frame (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  favg_clock_gate u_gate_setup (
+    .clk     (clk),
+    .enable  (setup_load),
+    .scan_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  // take the command
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      width_q       <= 10'd0;
-      height_q      <= 10'd0;
-      first_q       <= 1'b0;
-      frames_q      <= 16'd0;
-      shift_x_int   <= 8'sd0;
-      shift_y_int   <= 8'sd0;
-      frac_x        <= 4'd0;
-      frac_y        <= 4'd0;
-      fetch_parity  <= 1'b0;
-      fetch_first   <= 1'b0;
+      width_q      <= 10'd0;
+      height_q     <= 10'd0;
+      first_q      <= 1'b0;
+      frames_q     <= 16'd0;
+      shift_x_int  <= 8'sd0;
+      shift_y_int  <= 8'sd0;
+      frac_x       <= 4'd0;
+      frac_y       <= 4'd0;
+      fetch_parity <= 1'b0;
+      fetch_first  <= 1'b0;
+    end else begin
+      width_q      <= cfg_width;
+      height_q     <= cfg_height;
+      first_q      <= reg_first;
+      frames_q     <= reg_count;
+      fetch_parity <= reg_frame[0];
+      fetch_first  <= reg_first;
+      shift_x_int  <= reg_first ? 8'sd0 : $signed(reg_shift_x[11:4]);
+      shift_y_int  <= reg_first ? 8'sd0 : $signed(reg_shift_y[11:4]);
+      frac_x       <= reg_first ? 4'd0 : reg_shift_x[3:0];
+      frac_y       <= reg_first ? 4'd0 : reg_shift_y[3:0];
+    end
+  end
+
+  // derive the source line range and the refreshed strips
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
       strip_active  <= 4'd0;
       first_line    <= 9'd0;
       last_src_line <= 9'd0;
@@ -152,50 +193,33 @@ module favg_register (
         strip_y0[k] <= 9'd0;
       end
     end else begin
-      // take the command
-      if (state == ST_IDLE && reg_start) begin
-        width_q      <= cfg_width;
-        height_q     <= cfg_height;
-        first_q      <= reg_first;
-        frames_q     <= reg_count;
-        fetch_parity <= reg_frame[0];
-        fetch_first  <= reg_first;
-        shift_x_int  <= reg_first ? 8'sd0 : $signed(reg_shift_x[11:4]);
-        shift_y_int  <= reg_first ? 8'sd0 : $signed(reg_shift_y[11:4]);
-        frac_x       <= reg_first ? 4'd0 : reg_shift_x[3:0];
-        frac_y       <= reg_first ? 4'd0 : reg_shift_y[3:0];
+      height_less_2 <= height_signed - 11'sd2;
+      height_less_3 <= height_signed - 11'sd3;
+      last_x        <= 9'(width_q - 10'd1);
+      last_y        <= 9'(height_q - 10'd1);
+      last_burst    <= 4'(width_q[9:5] - 5'd1);
+      if (top_signed < 0) begin
+        first_line <= 9'd0;
+      end else if (top_signed >= height_signed) begin
+        first_line <= height_less_1;
+      end else begin
+        first_line <= 9'(top_signed);
       end
-
-      // derive the source line range and the refreshed strips
-      if (state == ST_SETUP) begin
-        height_less_2 <= height_signed - 11'sd2;
-        height_less_3 <= height_signed - 11'sd3;
-        last_x        <= 9'(width_q - 10'd1);
-        last_y        <= 9'(height_q - 10'd1);
-        last_burst    <= 4'(width_q[9:5] - 5'd1);
-        if (top_signed < 0) begin
-          first_line <= 9'd0;
-        end else if (top_signed >= height_signed) begin
-          first_line <= height_less_1;
-        end else begin
-          first_line <= 9'(top_signed);
-        end
-        if (end_signed < 0) begin
-          last_src_line <= 9'd0;
-        end else if (end_signed >= height_signed) begin
-          last_src_line <= height_less_1;
-        end else begin
-          last_src_line <= 9'(end_signed);
-        end
-        for (int k = 0; k < 4; k++) begin
-          strip_active[k] <= cfg_strip_en[k]
-                          && cfg_strip_x[10*k +: 10] >= 10'd8
-                          && {1'b0, cfg_strip_x[10*k +: 10]} + 11'd120 <= {1'b0, width_q}
-                          && cfg_strip_y[10*k +: 10] >= 10'd8
-                          && {1'b0, cfg_strip_y[10*k +: 10]} + 11'd24 <= {1'b0, height_q};
-          strip_x0[k] <= 9'(cfg_strip_x[10*k +: 10] - 10'd8);
-          strip_y0[k] <= 9'(cfg_strip_y[10*k +: 10] - 10'd8);
-        end
+      if (end_signed < 0) begin
+        last_src_line <= 9'd0;
+      end else if (end_signed >= height_signed) begin
+        last_src_line <= height_less_1;
+      end else begin
+        last_src_line <= 9'(end_signed);
+      end
+      for (int k = 0; k < 4; k++) begin
+        strip_active[k] <= cfg_strip_en[k]
+                        && cfg_strip_x[10*k +: 10] >= 10'd8
+                        && {1'b0, cfg_strip_x[10*k +: 10]} + 11'd120 <= {1'b0, width_q}
+                        && cfg_strip_y[10*k +: 10] >= 10'd8
+                        && {1'b0, cfg_strip_y[10*k +: 10]} + 11'd24 <= {1'b0, height_q};
+        strip_x0[k] <= 9'(cfg_strip_x[10*k +: 10] - 10'd8);
+        strip_y0[k] <= 9'(cfg_strip_y[10*k +: 10] - 10'd8);
       end
     end
   end

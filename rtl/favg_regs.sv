@@ -8,6 +8,7 @@ module favg_regs (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        xclk_rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -144,6 +145,10 @@ module favg_regs (
   logic        result_ack;
   logic        result_new;
   results_t    results;
+
+  logic        config_load;
+  logic        config_clk;
+  logic        results_clk;
 
   // decode the transfer
   assign word         = apb_paddr[11:2];
@@ -317,11 +322,20 @@ module favg_regs (
   end
 
   // The core copy is reset by the core reset alone, so an APB reset never
-  // changes the configuration of a running core.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // changes the configuration of a running core. Its clock runs only at a START.
+  assign config_load = cmd_start & ~st_running;
+
+  favg_clock_gate u_gate_config (
+    .clk     (clk),
+    .enable  (config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_config <= ConfigReset;
-    end else if (cmd_start & ~st_running) begin
+    end else begin
       core_config <= held_config;
     end
   end
@@ -355,17 +369,30 @@ module favg_regs (
   assign result_capture = (result_request == result_ack_sync)
                         & ((|pending_events) | ev_valid | (live_results != held_results));
 
-  always_ff @(posedge clk or negedge xclk_rst_n) begin
+  favg_clock_gate u_gate_results (
+    .clk     (clk),
+    .enable  (result_capture),
+    .scan_en (scan_en),
+    .gclk    (results_clk)
+  );
+
+  always_ff @(posedge results_clk or negedge xclk_rst_n) begin
     if (!xclk_rst_n) begin
       held_results   <= '0;
       held_events    <= 6'd0;
-      pending_events <= 6'd0;
       result_request <= 1'b0;
-    end else if (result_capture) begin
+    end else begin
       held_results   <= live_results;
       held_events    <= pending_events | (ev_valid ? ev_bits : 6'd0);
-      pending_events <= 6'd0;
       result_request <= ~result_request;
+    end
+  end
+
+  always_ff @(posedge clk or negedge xclk_rst_n) begin
+    if (!xclk_rst_n) begin
+      pending_events <= 6'd0;
+    end else if (result_capture) begin
+      pending_events <= 6'd0;
     end else if (ev_valid) begin
       pending_events <= pending_events | ev_bits;
     end

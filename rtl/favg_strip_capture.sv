@@ -3,6 +3,7 @@
 module favg_strip_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pix_valid,
   input  logic [15:0] pix_data,
   input  logic [8:0]  pix_x,
@@ -117,10 +118,15 @@ module favg_strip_capture (
   logic [7:0]         slot_ok;
   logic [7:0]         slot_buffer;
   logic [15:0]        buffer_mean;
+  // Each bank's context is written on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [15:0]        context_x;
   logic [15:0]        context_y;
   logic [31:0]        context_frame;
+  // verilator lint_on MULTIDRIVEN
   logic               pop;
+
+  logic               offset_clk;
 
   // Derive the offsets and the origin bounds from the declared shift. An
   // origin x0 is usable from max(8, -Px) to WIDTH - 112 - max(8, Px), which
@@ -136,15 +142,21 @@ module favg_strip_capture (
                        ? $signed({1'b0, cfg_height}) - 11'sd16 - 11'(offset_y_next)
                        : $signed({1'b0, cfg_height}) - 11'sd24;
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      offset_x <= offset_x_next;
-      offset_y <= offset_y_next;
-      low_x    <= low_x_next;
-      low_y    <= low_y_next;
-      high_x   <= high_x_next;
-      high_y   <= high_y_next;
-    end
+  // take them at frame start
+  favg_clock_gate u_gate_offset (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    offset_x <= offset_x_next;
+    offset_y <= offset_y_next;
+    low_x    <= low_x_next;
+    low_y    <= low_y_next;
+    high_x   <= high_x_next;
+    high_y   <= high_y_next;
   end
 
   // register the pixel stream in strip coordinates (pixel minus offset)
@@ -414,11 +426,27 @@ module favg_strip_capture (
       if (mean_done && mean_buffer == b[0]) begin
         buffer_mean[8*b +: 8] <= mean_quotient;
       end
-      if (in_start && new_bank == b[0]) begin
-        context_x[8*b +: 8]      <= offset_x;
-        context_y[8*b +: 8]      <= offset_y;
-        context_frame[16*b +: 16] <= frame_num;
-      end
+    end
+  end
+
+  // take the frame context into the new bank at frame start
+  for (genvar b = 0; b < 2; b++) begin : g_context
+    logic context_load;
+    logic context_clk;
+
+    assign context_load = in_start && new_bank == 1'(b);
+
+    favg_clock_gate u_gate_context (
+      .clk     (clk),
+      .enable  (context_load),
+      .scan_en (scan_en),
+      .gclk    (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      context_x[8*b +: 8]       <= offset_x;
+      context_y[8*b +: 8]       <= offset_y;
+      context_frame[16*b +: 16] <= frame_num;
     end
   end
 

@@ -304,6 +304,7 @@ module sarlat_favg #(
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .xclk_rst_n      (xclk_rst_n),
+    .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -344,6 +345,7 @@ module sarlat_favg #(
   favg_ctrl u_ctrl (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cmd_start      (cmd_start),
     .cmd_stop       (cmd_stop),
     .cfg_min_strips (cfg_min_strips),
@@ -422,6 +424,7 @@ module sarlat_favg #(
   favg_strip_capture u_capture (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_data       (pix_data),
     .pix_x          (pix_x),
@@ -746,6 +749,7 @@ module sarlat_favg #(
   favg_axi u_axi (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),
     .pix_x           (pix_x),

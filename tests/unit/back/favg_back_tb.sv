@@ -134,6 +134,7 @@ module favg_back_tb;
   favg_axi u_axi (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),
     .pix_x           (pix_x),
@@ -911,7 +912,11 @@ module favg_back_tb;
     model_register(frame % 2, first, count, sx, sy);
     first_src_ar = -1;
     acc_b_count = 0;
+    // Drive the command a step after the edge. Verilator lets the registers
+    // take a value driven at the edge in that same cycle, but the clock gate
+    // of the frame parameters samples reg_start while the clock is low.
     @(posedge clk);
+    #1;
     reg_start   <= 1'b1;
     reg_frame   <= 16'(frame);
     reg_first   <= first;
@@ -920,6 +925,7 @@ module favg_back_tb;
     reg_shift_y <= 12'(sy);
     started = cycle;
     @(posedge clk);
+    #1;
     reg_start <= 1'b0;
     done = 1'b0;
     for (int i = 0; i < timeout && !done; i++) begin
@@ -1249,6 +1255,7 @@ module favg_back_tb;
       fill_raw(0, 0);
       model_register(0, 1'b1, 1, 0, 0);
       @(posedge clk);
+      #1;
       reg_start   <= 1'b1;
       reg_frame   <= 16'd0;
       reg_first   <= 1'b1;
@@ -1256,6 +1263,7 @@ module favg_back_tb;
       reg_shift_x <= 12'd0;
       reg_shift_y <= 12'd0;
       @(posedge clk);
+      #1;
       reg_start <= 1'b0;
       wait_cycles(1500);
       stop_bursts <= 1'b1;

@@ -151,6 +151,7 @@ module favg_ctrl_tb;
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .xclk_rst_n      (xclk_rst_n),
+    .scan_en         (1'b0),
     .apb_psel        (psel),
     .apb_penable     (penable),
     .apb_pwrite      (pwrite),
@@ -191,6 +192,7 @@ module favg_ctrl_tb;
   favg_ctrl u_ctrl (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .cmd_start      (cmd_start),
     .cmd_stop       (cmd_stop),
     .cfg_min_strips (cfg_min_strips),
@@ -1425,6 +1427,51 @@ module favg_ctrl_tb;
     write_ok(AddrIrqStatus, 32'h3F);
   endtask
 
+  // Registrations that last several frames, so that each decision comes after
+  // later shifts are declared: every frame still takes its own shift, from
+  // each of the four records
+  task automatic test_late_decisions();
+    bit started;
+    int frame;
+    int x;
+    int y;
+
+    $display("ctrl_tb: decisions behind the declared shifts");
+    reg_queue  = {};
+    reg_starts = 0;
+    reg_length = 40;
+    ref_delay  = '{10, 20, 30, 35};
+    write_ok(AddrStripEnable, {28'd0, prog_strip_en});
+    start_run();
+    run_frame(1'b1, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    expect_registration(0, 1'b1, 1, 0, 0);
+    report_raw(1'b0, 1'b0);
+    wait_registrations(1, 50);
+    wait_idle_registration(200);
+
+    reg_length = 400;
+    frame = 1;
+    while (frame < 13) begin
+      run_frame(1'b1, 20, started);
+      if (started) begin
+        x = $urandom_range(0, 2048) - 1024;
+        y = $urandom_range(0, 2048) - 1024;
+        declare_shift(x, y, 4'b1111);
+        expect_registration(frame, 1'b0, frame + 1, x, y);
+        report_raw(1'b0, 1'b0);
+        frame++;
+      end
+    end
+    wait_registrations(13, 3000);
+    wait_idle_registration(1000);
+    stop_run();
+    if (reg_queue.size() != 0) begin
+      fail("expected registrations did not start");
+    end
+    write_ok(AddrIrqStatus, 32'h3F);
+  endtask
+
   // APB reset during a run, then late events of the stopped run
   task automatic test_abort();
     bit           started;
@@ -1772,6 +1819,7 @@ module favg_ctrl_tb;
     test_interrupts();
     test_decisions();
     test_min_strips();
+    test_late_decisions();
     test_abort();
     test_core_reset();
 

@@ -101,6 +101,7 @@ module tb_front;
   favg_strip_capture u_capture (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .pix_valid      (pix_valid),
     .pix_data       (pix_data),
     .pix_x          (pix_x),
