@@ -123,9 +123,13 @@ Wrappers
 
 .. code-block:: systemverilog
 
-   module favg_sram_512x32 (
+   module favg_sram_512x32 #(
+     parameter bit PORT1_USED = 1'b1,
+     parameter bit CLK0_GATED = 1'b0
+   ) (
      input  logic        clk,
      input  logic        rst_n,
+     input  logic        scan_en,
      input  logic        p0_cs,
      input  logic        p0_we,
      input  logic [3:0]  p0_wmask,
@@ -137,7 +141,38 @@ Wrappers
      output logic [31:0] p1_rdata
    );
 
-The macro inside is ``u_macro``. Port 1 of a single-port use is tied inactive at the instance (``p1_cs`` 0).
+The macro inside is ``u_macro``. The macro's power view charges every edge of ``clk0`` and ``clk1``, selected or not, so the wrapper stops the edges that do nothing. With ``PORT1_USED`` at 0 the wrapper holds ``clk1`` low and ``csb1`` high, has no port 1 registers and reads 0 on ``p1_rdata``. The ten single-port instances (``u_strip0``, ``u_strip1`` and ``u_ref0`` to ``u_ref7``) are built so. With ``CLK0_GATED`` at 1, ``clk0`` comes from a clock gate (``g_clk0_gate.u_gate``) whose enable is the registered select of port 0. That select is settled a whole cycle before the edge at which the macro samples it, and the macro ignores an edge with ``csb0`` high and keeps ``dout0``, so the function is unchanged. All fourteen instances gate ``clk0``, since every macro is deselected in 88% to 98% of the cycles of the sign-off workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Port 1
+     - ``clk0`` gated
+     - ``csb0`` high on the workload
+     - Saving (mW)
+   * - ``u_ref0`` to ``u_ref7``
+     - held off
+     - yes
+     - 97.9%
+     - 22.1 and 21.6
+   * - ``u_strip0``, ``u_strip1``
+     - held off
+     - yes
+     - 97.7%
+     - 5.5 and 5.4
+   * - ``u_src0``, ``u_src1``
+     - used
+     - yes
+     - 94.7%
+     - 5.2
+   * - ``u_acc0``, ``u_acc1``
+     - used
+     - yes
+     - 88.5%
+     - 4.9
+
+Each figure pair gives the saving of the held port and of the gated ``clk0``, at 2.76 mW for each clock pin (13.8 pJ on each of two edges at 100 MHz) from the power check of release 1.1.
 
 ``favg_clock_gate`` (``clk``, ``enable``, ``scan_en``, ``gclk``) is one ``sky130_fd_sc_hd__sdlclkp_2`` with ``scan_en`` on its test enable. ``favg_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a two-flop synchroniser reset to 0. ``favg_reset_sync`` (``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``) is a ``favg_sync`` with ``d`` tied high, whose output is replaced by ``rst_in_n`` when ``test_mode`` is 1.
 
@@ -321,7 +356,7 @@ Full scan covers every flop. Chains never mix clocks, so no lock-up latch is nee
 Clock gates
 ^^^^^^^^^^^
 
-Every clock gate is an instance of ``favg_clock_gate``, named ``u_gate`` or ``u_gate_`` followed by what it gates, with its cell ``u_cell`` inside. Six gates stop whole units while they have no work: one in each correlator row, one in the peak unit and one for the registration datapath. The other 92 gates stop 5,676 ``clk`` registers in groups that share a load enable which is rarely high.
+Every clock gate is an instance of ``favg_clock_gate``, named ``u_gate`` or ``u_gate_`` followed by what it gates, with its cell ``u_cell`` inside. Six gates stop whole units while they have no work: one in each correlator row, one in the peak unit and one for the registration datapath. The other 92 gates stop 5,676 ``clk`` registers in groups that share a load enable which is rarely high. Fourteen more gate the SRAMs' ``clk0`` pins, as the wrappers section describes.
 
 A register behind one of these gates loads whenever its gated clock ticks, and the gate's enable is the group's load condition, so every register takes the same values as it would behind an enable mux, cycle for cycle. A finer select inside a group stays in the data path. That is the lane of a raw beat, and the push of a prefetch entry. The prefetch gates open at every word that arrives from the accumulator macros, so that their enable does not depend on ``m_axi_wready``, which arrives late in the cycle. No gate enable has an input port in its cone. Registers with an asynchronous reset keep it, and ``scan_en`` opens every gate, so every chain shifts.
 

@@ -457,11 +457,19 @@ module sarlat_favg #(
     .tok_last       (tok_last)
   );
 
+  // Every macro gates clk0 by its select, because each is deselected in 88
+  // to 98% of the cycles of the sign-off workload. Only the source and
+  // accumulator lines clock port 1.
+
   // Strip buffers, written by capture and read by the correlator; a
   // buffer belongs to one of them at a time
-  favg_sram_512x32 u_strip0 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_strip0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (sbuf_wr_cs[0] | sbuf_rd_cs[0]),
     .p0_we    (sbuf_wr_cs[0]),
     .p0_wmask (4'hf),
@@ -473,9 +481,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_strip1 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_strip1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (sbuf_wr_cs[1] | sbuf_rd_cs[1]),
     .p0_we    (sbuf_wr_cs[1]),
     .p0_wmask (4'hf),
@@ -535,9 +547,13 @@ module sarlat_favg #(
   );
 
   // Reference macros, port 0 only
-  favg_sram_512x32 u_ref0 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[0]),
     .p0_we    (ref_we[0]),
     .p0_wmask (4'hf),
@@ -549,9 +565,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref1 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[1]),
     .p0_we    (ref_we[1]),
     .p0_wmask (4'hf),
@@ -563,9 +583,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref2 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref2 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[2]),
     .p0_we    (ref_we[2]),
     .p0_wmask (4'hf),
@@ -577,9 +601,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref3 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref3 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[3]),
     .p0_we    (ref_we[3]),
     .p0_wmask (4'hf),
@@ -591,9 +619,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref4 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref4 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[4]),
     .p0_we    (ref_we[4]),
     .p0_wmask (4'hf),
@@ -605,9 +637,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref5 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref5 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[5]),
     .p0_we    (ref_we[5]),
     .p0_wmask (4'hf),
@@ -619,9 +655,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref6 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref6 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[6]),
     .p0_we    (ref_we[6]),
     .p0_wmask (4'hf),
@@ -633,9 +673,13 @@ module sarlat_favg #(
     .p1_rdata ()
   );
 
-  favg_sram_512x32 u_ref7 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b0),
+    .CLK0_GATED (1'b1)
+  ) u_ref7 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (ref_cs[7]),
     .p0_we    (ref_we[7]),
     .p0_wmask (4'hf),
@@ -838,9 +882,13 @@ module sarlat_favg #(
   );
 
   // Source lines: port 0 filled from AXI, port 1 read by the interpolator
-  favg_sram_512x32 u_src0 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b1),
+    .CLK0_GATED (1'b1)
+  ) u_src0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (src0_p0_cs),
     .p0_we    (src0_p0_we),
     .p0_wmask (src0_p0_wmask),
@@ -852,9 +900,13 @@ module sarlat_favg #(
     .p1_rdata (src0_p1_rdata)
   );
 
-  favg_sram_512x32 u_src1 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b1),
+    .CLK0_GATED (1'b1)
+  ) u_src1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (src1_p0_cs),
     .p0_we    (src1_p0_we),
     .p0_wmask (src1_p0_wmask),
@@ -867,9 +919,13 @@ module sarlat_favg #(
   );
 
   // Accumulator lines: port 0 written by the adder, port 1 read for write-back
-  favg_sram_512x32 u_acc0 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b1),
+    .CLK0_GATED (1'b1)
+  ) u_acc0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (acc0_p0_cs),
     .p0_we    (acc0_p0_we),
     .p0_wmask (acc0_p0_wmask),
@@ -881,9 +937,13 @@ module sarlat_favg #(
     .p1_rdata (acc0_p1_rdata)
   );
 
-  favg_sram_512x32 u_acc1 (
+  favg_sram_512x32 #(
+    .PORT1_USED (1'b1),
+    .CLK0_GATED (1'b1)
+  ) u_acc1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_cs    (acc1_p0_cs),
     .p0_we    (acc1_p0_we),
     .p0_wmask (acc1_p0_wmask),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a flat gate-level netlist with one logic gate's function changed."""
+"""Copy a flat gate-level netlist with one logic gate's function changed, or one clock gate's enable inverted."""
 
 import re
 import sys
@@ -20,9 +20,25 @@ PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.DOTALL)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 
 
+def invert_enable(text, name, pins, offset):
+    """Put an inverter in front of the GATE pin of the clock gate at offset."""
+    enable = pins["GATE"]
+    spelled = enable + " " if enable.startswith("\\") else enable
+    end = text.index(");", offset) + 2
+    body, count = re.subn(r"\.GATE\(\s*%s\s*\)" % re.escape(enable), ".GATE(planted_enable)", text[offset:end])
+    if count != 1:
+        raise SystemExit(f"plant_fault: no GATE pin on {name}")
+    text = text[:offset] + body + text[end:]
+    header_end = text.index(");") + 2
+    text = text[:header_end] + "\n  wire planted_enable;" + text[header_end:]
+    closing = text.rindex("endmodule")
+    inverter = f"  sky130_fd_sc_hd__inv_1 planted_fault (.A({spelled}), .Y(planted_enable));\n"
+    return text[:closing] + inverter + text[closing:]
+
+
 def main():
     if len(sys.argv) != 4:
-        raise SystemExit("usage: plant_fault.py INPUT.v OUTPUT.v FLOP_NAME_START")
+        raise SystemExit("usage: plant_fault.py INPUT.v OUTPUT.v FLOP_NAME_START|CLOCK_GATE_NAME")
     source, target, register = sys.argv[1:]
     with open(source) as handle:
         text = handle.read()
@@ -38,6 +54,15 @@ def main():
             if pin in OUTPUTS and net:
                 drivers[net] = name
     print(f"plant_fault: {len(instances)} instances read from {source}")
+
+    # Invert the enable of a clock gate named in full
+    gate = instances.get(register) or instances.get("\\" + register)
+    if gate is not None and "GATE" in gate[1]:
+        text = invert_enable(text, register, gate[1], gate[2])
+        with open(target, "w") as handle:
+            handle.write(text)
+        print(f"plant_fault: the enable of {register} ({gate[0]}) inverted")
+        return
 
     # Search the flop's input cone, nearest first, through buffers, for a gate with a swap
     found = sorted(name for name, (cell, pins, offset) in instances.items()
