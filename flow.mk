@@ -33,7 +33,7 @@ PLACE_COMMAND = \
 	grep -h '^worst slack\|^tns\|^Design area' $(PLACE_OUT)/6_place.log
 
 place: floorplan
-	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/place.tcl flow/spares.tcl flow/scan.tcl scripts/check_floorplan.tcl $(PLACE_OUT)/3_scan.odb,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
+	$(call stage,place,$(PLACE_OUT)/.place,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/place.tcl flow/spares.tcl flow/reset_tree.tcl flow/scan.tcl scripts/check_floorplan.tcl $(PLACE_OUT)/3_scan.odb,$(PLACE_OUT)/$(TOP).def,PLACE_COMMAND)
 
 # Global routing
 GROUTE_COMMAND = \
@@ -80,14 +80,14 @@ CTS_COMMAND = mkdir -p $(ROUTE_OUT) && \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_TREE_LINES)' $(ROUTE_OUT)/8_cts.log
 
 cts: place
-	$(call stage,cts,$(ROUTE_OUT)/.cts,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/cts.tcl $(PLACE_OUT)/6_place.odb,$(ROUTE_OUT)/8_cts.odb,CTS_COMMAND)
+	$(call stage,cts,$(ROUTE_OUT)/.cts,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/cts.tcl flow/clock.tcl $(PLACE_OUT)/6_place.odb,$(ROUTE_OUT)/8_cts.odb,CTS_COMMAND)
 
 ROUTE_COMMAND = \
 	$(ROUTE_ENV) $(PNR) flow/route.tcl > $(ROUTE_OUT)/9_route.log 2>&1 && \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_OVERFLOW_LINES)\|^route:' $(ROUTE_OUT)/9_route.log
 
 route: cts
-	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/route.tcl $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
+	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/route.tcl flow/clock.tcl $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
 
 # Last repairs on the routed design; it reports and stops when none is needed
 ECO_COMMAND = \

@@ -27,6 +27,74 @@ proc gcells_up {length} {
 set core_margin_x 8.28
 set core_margin_y 8.16
 
+# Clock trunk
+
+# The clk pin stands on the west edge in the upper slot, and the trunk runs
+# from it along the slot, into the north channels, down through the
+# openings of the middle row and the south channels, and along the lower
+# slot and the corridor. Taps stand on it every 250 um, and the tree builder
+# builds only the nets below the taps.
+set clock_port clk
+set clock_tap_pitch 250.0
+set clock_opening_least 30.0
+# risers end at this share of the north tier height
+set clock_tap_depth 0.75
+
+# The trunk repeats with clkinv_16, whose stage at the slow corner takes
+# about 0.27 ns for 1,000 um of met4, against 0.47 ns for clkbuf_16. Each
+# part of the trunk starts with a clkbuf_16, whose input of 7.5 fF suits
+# the weak drivers ahead of it: the pin's driving cell and a clock gate. A
+# tap is a clkbuf_16 where the trunk carries the clock true and a clkinv_16
+# where it carries it inverted. Each stage drives up to 1,500 um of wire as
+# the placement estimate prices it (met4), an input pin counted as the wire
+# of the same capacitance; the global routes put about 1.9 times that
+# capacitance on it.
+set clock_repeater sky130_fd_sc_hd__clkinv_16
+set clock_root_repeater sky130_fd_sc_hd__clkbuf_16
+set clock_pin_repeater sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_inverter sky130_fd_sc_hd__clkinv_16
+set clock_stage_wire 1500.0
+set clock_repeater_wire 260.0
+set clock_tap_wire 150.0
+set clock_gate_wire 25.0
+# A gate stands below the sites of this share of its sinks. A gate with at
+# least the feed load of sinks gets a feed of its own from the pin; any
+# other hangs on the trunk, behind the small inverter where the trunk
+# carries the clock inverted.
+set clock_gate_share 0.9
+set clock_feed_least 300
+set clock_gate_inverter sky130_fd_sc_hd__clkinv_2
+
+# The trunk's nets are routed on met3 and met4 at double spacing. Double
+# width as well put 0.08 pF more on a stage of 1,670 um on the global
+# routes, and the wire resistance is of no account at these lengths.
+set clock_trunk_width 1
+set clock_trunk_spacing 2
+
+# Sinks of a clock domain at a site below the least count join the nearest
+# larger group of the domain. A tap drives at most the tap load of sinks
+# within the tap spread (width and height of their box together), and after
+# the tree is built it takes over the leaf buffers of its tree while it
+# drives no more than the tap fanout.
+set clock_tap_least 16
+set clock_tap_sinks 400
+set clock_tap_spread 600.0
+set clock_tap_fanout 16
+
+# Pad cells, largest first, with their delay at the slow corner in front of
+# a tap, the spread of the nets' latest arrivals that is left unpadded, and
+# the rounds of padding on each kind of wire figures. More rounds on the
+# global routes than three crept up by 0.4 ns at the latest net.
+set clock_pad_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_2 1.01}
+  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.53}
+  {sky130_fd_sc_hd__clkdlybuf4s15_2 0.37}
+  {sky130_fd_sc_hd__clkbuf_2 0.29}
+}
+set clock_pad_tolerance 0.06
+set clock_pad_rounds {placement 8 global_routing 3 extraction 1}
+
 # Macros
 
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -360,3 +428,12 @@ set spare_reach 250.0
 # gets groups
 set spare_cluster_width 12.0
 set spare_least_width 20.0
+
+# Reset distribution
+
+# tiles of the leaf and mid buffers of the core reset, in microns
+set reset_leaf_tile 250.0
+set reset_mid_tile 800.0
+set reset_leaf_buffer sky130_fd_sc_hd__buf_16
+set reset_mid_buffer sky130_fd_sc_hd__buf_16
+set reset_root_buffer sky130_fd_sc_hd__buf_16

@@ -75,13 +75,22 @@ join_fences
 detailed_placement
 check_placement
 
-# Build both trees at the slow corner, with the skew bounded so that the
-# tree builder does not spend it on data paths
+# Lay the clk trunk and its taps, and legalize them with the moved gates
+source [file join [file dirname [info script]] clock.tcl]
+set clock_nets [clock_build_trunk]
+join_fences
+detailed_placement
+
+# Build the trees below the taps, below the clock gates and from the pclk
+# pin, at the slow corner, with the skew bounded so that the tree builder
+# does not spend it on data paths
 set_scene slow
 estimate_parasitics -placement
+set pclk_net [[[ord::get_db_block] findBTerm pclk] getNet]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf $clock_tree_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clk_nets [concat $clock_nets [$pclk_net getName]] \
   -apply_ndr none {*}[setting PNR_CTS_OPTIONS ""]
 set_propagated_clock [all_clocks]
 
@@ -90,9 +99,16 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Legalize the tree cells
+# Take out the chained buffers at the top of each tap's tree, pad the early
+# taps and gates at the slow corner, and keep the trunk as it stands
+puts "clock: [clock_drop_tree_roots $clock_nets] chained tree buffers taken out"
 join_fences
 detailed_placement
+set_scene slow
+puts "clock: [clock_pad $clock_nets placement] pad cells"
+join_fences
+detailed_placement
+puts "clock: [clock_keep_trunk] trunk, tap and pad cells kept"
 estimate_parasitics -placement
 
 proc report_stage_timing {stage} {
@@ -135,7 +151,7 @@ foreach clock {clk pclk} {
   set sinks [all_registers -clock $clock -clock_pins]
   puts $tree_report "clock $clock: [llength $sinks] register clock pins, latency [tree_latency $sinks]"
 }
-foreach gate [get_cells -hierarchical *u_gate.u_cell] {
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
   set gated [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only]
   puts $tree_report [format "gate %s: %d loads, gate clock %s, loads %s" [get_full_name $gate] [llength $gated] \
     [tree_latency [get_pins [get_full_name $gate]/CLK]] [tree_latency $gated]]

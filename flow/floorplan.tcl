@@ -410,10 +410,35 @@ foreach {edge patterns} $pin_edges {
   lassign [dict get $edge_ranges $edge] side low high
   set ports {}
   foreach pattern $patterns {
-    lappend ports {*}[get_ports $pattern]
+    foreach port [get_ports $pattern] {
+      if {[get_full_name $port] ne $clock_port} {
+        lappend ports $port
+      }
+    }
   }
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.2f-%.2f" $side $low $high]
 }
+
+# Place the clk pin on the west edge, on the met3 track nearest the middle
+# of the upper slot, where the clock trunk starts. The slot runs the whole
+# width above the middle row and opens into every north channel and every
+# opening of the middle row, and the centre of the clk sinks lies near its
+# height (1,097 um of 2,168 on r46's placement).
+set middle_top 0.0
+set north_bottom [lindex [dict get $layout die] 3]
+dict for {name slot} [dict get $layout macros] {
+  lassign $slot box orientation row
+  if {$row eq "middle"} {
+    set middle_top [expr {max($middle_top, [lindex $box 3])}]
+  } elseif {$row eq "north"} {
+    set north_bottom [expr {min($north_bottom, [lindex $box 1])}]
+  }
+}
+set clock_pin_y [expr {0.34 + round((($middle_top + $north_bottom) / 2.0 - 0.34) / 0.68) * 0.68}]
+place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0.0 $clock_pin_y] \
+  -pin_size {0.8 0.3} -force_to_die_boundary
+puts [format "floorplan: %s pin at y %.2f um, between the middle row at %.2f and the north tier at %.2f" \
+  $clock_port $clock_pin_y $middle_top $north_bottom]
 
 # Keep each chain's scan input and output side by side, in chain order from
 # west to east, so that the stitch can give chain N the ports of index N

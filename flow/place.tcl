@@ -13,6 +13,10 @@ if {$place_step eq "global"} {
   exit
 }
 
+# Distribute the core reset through a tree
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree u_rst_core
+
 # Buffer long wires and wide fanouts, the scan enable among them
 estimate_parasitics -placement
 repair_design

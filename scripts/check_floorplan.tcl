@@ -342,6 +342,18 @@ puts [format "  corridor from %.1f to %.1f um" $corridor_bottom $corridor_top]
 if {$corridor_top - $corridor_bottom < 100.0} {
   miss [format "corridor only %.1f um tall" [expr {$corridor_top - $corridor_bottom}]]
 }
+
+# The clk pin stands in the slot between the middle row and the north tier
+set slot_bottom 0.0
+set slot_top $die_height
+dict for {name box} $macro_by_name {
+  lassign [dict get $slots $name] row
+  if {$row eq "middle"} {
+    set slot_bottom [expr {max($slot_bottom, [lindex $box 3] + $macro_halo)}]
+  } elseif {$row eq "north"} {
+    set slot_top [expr {min($slot_top, [lindex $box 1] - $macro_halo)}]
+  }
+}
 set counted 0
 foreach {edge patterns} $pin_edges {
   foreach pattern $patterns {
@@ -366,12 +378,18 @@ foreach {edge patterns} $pin_edges {
       if {$y0 <= 1e-3} { set side south }
       if {$y1 >= $die_height - 1e-3} { set side north }
       set inside 1
-      if {$side in {west east} && ($y0 < $corridor_bottom - 1.0 || $y1 > $corridor_top + 1.0)} {
+      if {$name eq $clock_port} {
+        if {$y0 < $slot_bottom || $y1 > $slot_top} {
+          set inside 0
+        }
+      } elseif {$side in {west east} && ($y0 < $corridor_bottom - 1.0 || $y1 > $corridor_top + 1.0)} {
         set inside 0
       }
       set expected [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
       if {$side ne $edge || !$inside || $layer ne $expected} {
-        if {$wrong < 3} {
+        if {$name eq $clock_port && $side eq $edge && $layer eq $expected} {
+          miss [format "%s at y %.2f to %.2f um, outside the slot from %.2f to %.2f um" $name $y0 $y1 $slot_bottom $slot_top]
+        } elseif {$wrong < 3} {
           miss "$name on the $side edge on $layer, not the $edge edge on $expected"
         }
         incr wrong
