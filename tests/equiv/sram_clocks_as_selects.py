@@ -10,8 +10,10 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILI
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.DOTALL)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 BUFFER = re.compile(r"^%s(buf|clkbuf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$" % CELL)
+INVERTER = re.compile(r"^%s(inv|clkinv)_\d+$" % CELL)
 GATE = re.compile(r"^%ss?dlclkp_\d+$" % CELL)
 LOW = {"1'b0", "1'h0"}
+HIGH = {"1'b1", "1'h1"}
 
 
 def spell(net):
@@ -33,21 +35,26 @@ def read_instances(text):
 
 
 def trace_clock(net, instances, drivers):
-    """Follow a clock pin's net back through buffers: ('gate', name), ('low', None) or ('free', net)."""
+    """Follow a clock pin's net back through buffers and inverter pairs: ('gate', name), ('low', None) or ('free', net)."""
+    inverted = False
+    start = net
     while True:
-        if net in LOW:
-            return "low", None
+        if net in LOW or net in HIGH:
+            return ("low", None) if (net in LOW) != inverted else ("free", start)
         if net not in drivers:
-            return "free", net
-        cell, pins, start, end = instances[drivers[net]]
+            return "free", start
+        cell, pins, _, _ = instances[drivers[net]]
         if BUFFER.match(cell):
             net = pins["A"]
-        elif GATE.match(cell):
+        elif INVERTER.match(cell):
+            net = pins["A"]
+            inverted = not inverted
+        elif GATE.match(cell) and not inverted:
             return "gate", drivers[net]
-        elif cell == CELL + "conb_1" and pins.get("LO") == net:
-            return "low", None
+        elif cell == CELL + "conb_1" and net in (pins.get("LO"), pins.get("HI")):
+            return ("low", None) if (pins.get("LO") == net) != inverted else ("free", start)
         else:
-            return "free", net
+            return "free", start
 
 
 def main():
