@@ -160,12 +160,13 @@ ci-function ci-layout: kit
 ci-function:
 	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
 
-# The layout through detailed routing and its last repairs, with the checks
-# of the routed database
+# The layout through detailed routing, with the checks of the routed
+# database; the last repair rounds and the GDS are left to make signoff
 ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 eco
-	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv
+	$(MAKE) -j1 route
+	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-equiv-1.1 \
+		ROUTE_CHECK_STAGE=route
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells

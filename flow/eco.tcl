@@ -58,6 +58,12 @@ proc strengthen_slew_drivers {round} {
     if {$inst eq "NULL"} {
       continue
     }
+
+    # Leave the clock trunk and the reset tree as they were built
+    set db_net [$block findNet [get_full_name $net]]
+    if {[$inst isDoNotTouch] || ($db_net ne "NULL" && [$db_net isDoNotTouch])} {
+      continue
+    }
     if {[regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$inst getMaster] getName] - drive] && $drive < 16} {
       if {[$inst getName] ni $swapped} {
         $inst swapMaster $strongest

@@ -7,9 +7,9 @@
 # put on the net are taken off, the reset pins are grouped by tile, each
 # group gets a leaf buffer at its centre, the leaves are grouped by larger
 # tiles under mid buffers, and one buffer at the centre of the loads drives
-# the mid buffers. The leaf and mid buffers and their nets are kept from
-# repair, which would otherwise take them apart and chain the loads again;
-# it still adds repeaters on the root's long wires.
+# the mid buffers. The mid buffers and their nets are kept from repair,
+# which would otherwise take the tree apart and chain the loads again; it
+# still buffers the leaf nets and the root's long wires.
 proc keep_reset_buffer {buffer} {
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
@@ -91,7 +91,6 @@ proc build_reset_tree {synchroniser} {
     set y [expr {$sum_y / [llength $iterms] / $dbu}]
     set leaf [insert_buffer -buffer_cell $reset_leaf_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name ${synchroniser}_rst_leaf -net_name ${synchroniser}_rst_leaf]
-    lappend kept $leaf
     incr loads [llength $iterms]
     set key [expr {int($x / $reset_mid_tile)}],[expr {int($y / $reset_mid_tile)}]
     dict lappend mid $key [list [get_pins -of_objects $leaf -filter "direction==input"] $x $y]
