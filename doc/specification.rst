@@ -511,14 +511,18 @@ Every port-1 side of a dual-port macro faces a channel, and every port-0 side fa
 
 The west pins stand in the corridor band, the AXI pins in the AXI channel, and the APB, interrupt and scan pins along the middle 60% of the south edge. Each turned macro's top edge lies 1.26 um above a line of the 6.9 um global routing grid, and the north tier's 0.8 to 1.5 um, which kept the gcells beside them whole. Soft placement blockages 40 um deep stand at the channels' mouths on the middle band.
 
+The ``clk`` pin stands on the west edge, on the met3 track nearest the middle of the slot between the middle row and the north tier, where the clock trunk starts. The slot runs the whole width above the middle row and opens into every north channel and every opening of the middle row, and the centre of the ``clk`` sinks lies near its height. From the pin a trunk of clkinv_16 repeaters runs along that slot, up each north channel, down through each opening of the middle row and each south channel, and along the lower slot and the corridor, with a tap every 250 um. The tree builder builds only the nets below the taps and the clock gates. ``pclk``, whose 555 sinks stand in the register file near the south edge, keeps its pin in the corridor band and the stock tree. The core reset is distributed through a tree of leaf buffers on 250 um tiles under mid buffers on 800 um tiles, because slew repair alone chained it. Spare groups of ten cells stand one per 200 x 200 um tile of logic.
+
 Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). Timing-driven global placement adds repair buffers, 1.9% of the cell area on the earlier floorplan, and the script allows for them. The floorplan check fails outside 56% plus or minus 2 points.
 
 Five other arrangements of the same rows were placed and globally routed and are described in the run record "Floorplan at the 56% outline". None of the six routes globally without overflow. The chosen one has the least, and its detailed routing is clean.
 
 RTL freeze
-~~~~~~~~~~
+^^^^^^^^^^
 
 The RTL is frozen at commit ``ac723b9``. From here on an RTL change needs a reason from a report, a review row or a failing test. At freeze the scan-inserted netlist took 959,074 um2 of cells at first placement, taps and fill excluded, which set the die-area goal of 6,367,000 um2. One change has been made since: the registration unit's arrays are declared zero-based or packed, because the sign-off RTL check paired their flops by the wrong index on r37. The equivalence checker proves the netlists before and after the change equal.
+
+Release 1.1 added MIN_STRIPS. Release 1.2 changes the RTL only in how clocks reach registers and SRAMs: the clock gates of the register groups and of the SRAMs' ``clk0``, and ``clk1`` held low on the single-port SRAMs. Its netlists are proved equal to the release 1.1 RTL with every clock gate taken as an enable.
 
 Signals use met1 to met4. The grid uses met4 vertical and met5 horizontal straps, and met5 carries no signal. Each turned macro has its met4 ring running horizontally, so a macro grid puts met5 straps over it.
 

@@ -4,7 +4,28 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_eco_routed.png" width="420" alt="Routed layout of release 1.1: a north and a south tier of turned SRAMs and a middle row of three">
 
-**Status: release 1.1 is the signed-off release; release 1.2 is under way at the head.** Release 1.2 is a new base layout of the release 1.1 function, with a designed `clk` distribution (the pin moves to the west edge, a trunk in the slot above the middle row, leaf trees under its taps), clock gating where it pays (port 1's clock tied off on the ten single-port SRAMs, port 0's clock gated by its select, register groups behind new gates), and spare cells. Its targets: at most 245 mW on the sign-off workload at tt, `clk` insertion at ss_100C_1v60 at most 4.0 ns with a spread of at most 0.30 ns, clock slew at most 135 ps at tt. The head builds the release 1.1 function from `rtl/` with the base flow; the MIN_STRIPS patches that release 1.1 applied as a functional ECO are folded into `rtl/`, `tb/`, `design.json` and the unit benches. The table below gives release 1.1 (layout r47) as signed off at commit `4ff4864`; the run record "Release 1.1: the minimum-valid-strips ECO" and the release notes give the details. Release 1.2's figures will replace it once its sign-off passes.
+**Status: release 1.1 is the signed-off release. Release 1.2 is under way at the head and is not signed off.** Release 1.2 is a new base layout of the release 1.1 function with a designed `clk` distribution, clock gating where it pays, and spare cells. Its targets are at most 245 mW on the sign-off workload at tt, a `clk` insertion at ss_100C_1v60 of at most 4.0 ns with a spread of at most 0.30 ns, and a clock slew of at most 135 ps at tt. The head builds the release 1.1 function from `rtl/` with the base flow, since the MIN_STRIPS patches that release 1.1 applied as a functional ECO are now folded into `rtl/`, `tb/`, `design.json` and the unit benches.
+
+What release 1.2 has so far (run record "Release 1.2: clock distribution and power"):
+
+- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The estimate from r47's power check is about 87 mW off its 280.4 mW. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
+- 51 spare groups of ten approved cells, inserted after global placement and checked by the floorplan check.
+- The `clk` pin on the west edge in the slot above the middle row, a trunk with taps every 250 um, and leaf trees built under the taps only. A reset tree replaces the repeater chain that failed the core reset's recovery check.
+- The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics) and `make power-groups` (sign-off's power by group). Both run in `make signoff`.
+
+The table gives release 1.2's figures at the route stage of the head flow at commit `8abd869`, measured with the router's own extraction, and r47's for comparison. The sign-off command has not yet judged a release 1.2 layout.
+
+| Target | Limit | r47 (release 1.1) | Release 1.2 head, route stage | State |
+|---|---|---|---|---|
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 6.474 to 6.951 ns | 4.684 to 5.217 ns | open |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.478 ns | 0.534 ns | open |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 | 2.074 ns, 0.114 ns | 2.072 ns, 0.099 ns | met at the route stage |
+| Clock slew at register clock pins, tt | at most 135 ps | 149.3 ps | 131.3 ps | met at the route stage |
+| Power on the workload at tt | at most 245 mW | 280.4 mW | about 193 mW estimated from r47's power check before the tree's change, not measured | open |
+| Setup and hold, flow's view | 0 or more | +0.05 and +0.12 ns | -0.92 ns on raw-beat gate enables, -0.05 ns hold before the last repairs | open |
+| Global-route overflow after repair | 0 | 6,979 tracks (r46) | 7,903 tracks | open |
+| Router violations | 0 | 0 | 0 | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 51 groups, farthest logic 232 um from a group | met |
 
 ## Releases
 
@@ -12,7 +33,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 |---|---|---|---|
 | 1.0 | r46 | `88e20a8` | `make signoff-1.0` |
 | 1.1, MIN_STRIPS as a functional ECO on r46 | r47 | `88e20a8` | `make signoff` (release 1.0 rebuilt to GDS, then the ECO) |
-| 1.2, clock and power respin of the 1.1 function | in progress | head | `make signoff` |
+| 1.2, clock and power respin of the 1.1 function | in progress, not signed off | head | `make signoff` |
 
 Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
 
@@ -48,7 +69,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock tree, routing and the last repairs on the routed database, then the routing check, the cell list, the scan shift simulation and the equivalence proof with their planted faults. CI leaves out the GDS, the full sign-off command and the views with their checks. Its time on this machine is given in the run record of the release.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation and the equivalence proofs against the release 1.2 and the release 1.1 RTL, each with its planted faults, on the routed database. The routing check reads the open items in `signoff/pending`, where the route stage's setup and hold misses are listed. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
 | Command | What it does |
 |---|---|
@@ -88,9 +109,13 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Global routing overflows by 6,979 tracks after repair on r40 to r46, the start of the ECO, which routes only the nets that it touched (6,243 before repair, 5,615 at placement), in the corridor band, the south tier's channels and the slots between the middle row and the tiers. Detailed routing ends with 0 violations and DRC is clean. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was routed. The integration notes' known risks give the overflow by band.
-- The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design's 85,874 logic cells stay under either ceiling. The locked copy is not edited.
+- Release 1.2 is not signed off. Its layout has not been through the last repair rounds, the GDS, the sign-off command, the views or their checks, so its power, insertion, spread and slew are not yet judged by `make signoff`.
+- The first attempt at the `clk` distribution misses the insertion and spread targets (4.684 to 5.217 ns, spread 0.534 ns at the route stage) and leaves the enable checks of the raw-beat clock gates 0.92 ns short, because those gates hang on the trunk about 3 ns ahead of their padded enable registers. Both are listed in `signoff/pending`; the run record gives the next steps.
+- Global routing overflows by 7,903 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was kept.
+- The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design stays under either ceiling. The locked copy is not edited.
+- With the clock gates the synthesized netlist has 82,734 cells against the planned 88,000, because each gate replaces the enable muxes of its group.
+- Of 30 mutants that the sign-off command draws from the release 1.2 RTL, the locked bench kills 29. The survivor holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it, and the locked bench cannot be changed. Mutant #101 of release 1.0's control logic still survives and is proved equal to the RTL from reset (`make prove-mutant101`).
+- The proof against release 1.1 rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only. It rests on the macro ignoring an edge with its select high, which comes from its simulation model (`tests/equiv/README.rst`).
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
-- Mutant #101 of the control logic survives the bench; the equivalence checker proves it equal to the RTL from reset (`make prove-mutant101`), so no test can catch it.
