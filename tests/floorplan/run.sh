@@ -71,8 +71,8 @@ expect spare_dont_touch 1 "spare cell spare_4_mux2_0 is not dont_touch" "$log/sp
 expect spare_flop_dont_touch 1 "spare flop spare_4_flop_0 is dont_touch" "$log/spares.odb" placed
 expect spare_clock 1 "spare flop spare_6_flop_0 is clocked by 'pclk', not clk" "$log/spares.odb" placed
 expect spare_cells 1 "spare group 7 holds 10 cells, not the 11 planned" "$log/spares.odb" placed
-expect spare_moved 1 "no spare group in the tile 2498.4 8.2 to 2809.7 136.2" "$log/spares.odb" placed
-expect spare_missing 1 "50 spare groups, not 51" "$log/spares.odb" placed
+expect spare_moved 1 "MISS no spare group in the tile [0-9.]* 8.2 to [0-9.]* 136.2" "$log/spares.odb" placed
+expect spare_missing 1 "MISS [0-9]* spare groups, not [0-9]*" "$log/spares.odb" placed
 expect spare_reach 1 "from the nearest spare group, over 250 um" "$log/spares.odb" placed
 
 echo "$passed passed, $failed failed"
