@@ -70,7 +70,7 @@ The synthesized netlist of these changes is proved equal to the release 1.2 RTL 
 Spare cells
 -----------
 
-51 groups of ten approved cells and a tie cell are inserted after global placement, one per 200 x 200 um tile of each logic rectangle (561 cells, 4,467 um2). The farthest placeable logic lies 232 um from a group centre. The floorplan check counts them, checks their ties, open outputs and dont_touch, and refuses nine planted faults. At placement they cost 0.11 ns of setup on correlator paths (0.67 to 0.56 ns) on the same floorplan.
+Groups of ten approved cells and a tie cell are inserted after global placement, one per 200 x 200 um tile of each logic rectangle. On the release 1.2 placement (commit ``5f5e48e``) there are 52 groups, 572 cells and 4,554 um2, at least 41 being needed for 1,639,751 um2 of placeable logic, and the farthest placeable logic lies 230.3 um from a group centre. The floorplan check counts them, checks their ties, open outputs and dont_touch, keeps their 52 flops off the chains, and refuses nine planted faults. On the earlier netlist's floorplan they cost 0.11 ns of setup at placement on correlator paths (0.67 to 0.56 ns).
 
 Reset distribution
 ------------------

@@ -9,7 +9,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 What release 1.2 has so far (run record "Release 1.2: clock distribution and power"):
 
 - The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The estimate from r47's power check is about 87 mW off its 280.4 mW. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
-- 51 spare groups of ten approved cells, inserted after global placement and checked by the floorplan check.
+- 52 spare groups of ten approved cells and a tie cell, inserted after global placement and checked by the floorplan check.
 - The `clk` pin on the west edge in the slot above the middle row, a trunk with taps every 250 um, and leaf trees built under the taps only. A reset tree replaces the repeater chain that failed the core reset's recovery check.
 - The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics) and `make power-groups` (sign-off's power by group). Both run in `make signoff`.
 
@@ -25,7 +25,7 @@ The table gives release 1.2's figures at the route stage of the head flow at com
 | Setup and hold, flow's view | 0 or more | +0.05 and +0.12 ns | -0.92 ns on raw-beat gate enables, -0.05 ns hold before the last repairs | open |
 | Global-route overflow after repair | 0 | 6,979 tracks (r46) | 7,903 tracks | open |
 | Router violations | 0 | 0 | 0 | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 51 groups, farthest logic 232 um from a group | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met at placement |
 
 ## Releases
 
