@@ -56,7 +56,9 @@ proc clock_group_add {inst} {
   $group addInst $inst
 }
 
-# Create a buffer of the given master at a place in um, driven by a net
+# Create a buffer of the given master at a place in um, driven by a net.
+# Its output net takes another name, because a netlist may not give a cell
+# and a net one name.
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -64,7 +66,7 @@ proc clock_buffer {name master input x y} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   clock_group_add $inst
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -733,7 +735,7 @@ proc clock_pad_before {inst cell} {
   $trunk_net setDoNotTouch 0
   set box [$inst getBBox]
   set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {[ \\[ ] \\]} $input]] \
-    -location [list [expr {[$box xMin] / $dbu - 5.0}] [expr {[$box yMin] / $dbu}]] -buffer_name clk_pad -net_name clk_pad]
+    -location [list [expr {[$box xMin] / $dbu - 5.0}] [expr {[$box yMin] / $dbu}]] -buffer_name clk_pad -net_name clk_pad_net]
   clock_group_add [$block findInst [get_full_name $pad]]
 }
 

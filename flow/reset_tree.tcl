@@ -90,7 +90,7 @@ proc build_reset_tree {synchroniser} {
     set x [expr {$sum_x / [llength $iterms] / $dbu}]
     set y [expr {$sum_y / [llength $iterms] / $dbu}]
     set leaf [insert_buffer -buffer_cell $reset_leaf_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name ${synchroniser}_rst_leaf -net_name ${synchroniser}_rst_leaf]
+      -buffer_name ${synchroniser}_rst_leaf -net_name ${synchroniser}_rst_leaf_net]
     incr loads [llength $iterms]
     set key [expr {int($x / $reset_mid_tile)}],[expr {int($y / $reset_mid_tile)}]
     dict lappend mid $key [list [get_pins -of_objects $leaf -filter "direction==input"] $x $y]
@@ -116,14 +116,14 @@ proc build_reset_tree {synchroniser} {
     set all_x [expr {$all_x + $x}]
     set all_y [expr {$all_y + $y}]
     set buffer [insert_buffer -buffer_cell $reset_mid_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name ${synchroniser}_rst_mid -net_name ${synchroniser}_rst_mid]
+      -buffer_name ${synchroniser}_rst_mid -net_name ${synchroniser}_rst_mid_net]
     lappend kept $buffer
     lappend tops [get_pins -of_objects $buffer -filter "direction==input"]
   }
   set x [expr {$all_x / [dict size $mid]}]
   set y [expr {$all_y / [dict size $mid]}]
   insert_buffer -buffer_cell $reset_root_buffer -load_pins $tops -location [list $x $y] \
-    -buffer_name ${synchroniser}_rst_root -net_name ${synchroniser}_rst_root
+    -buffer_name ${synchroniser}_rst_root -net_name ${synchroniser}_rst_root_net
   foreach buffer $kept {
     keep_reset_buffer $buffer
   }
