@@ -130,6 +130,40 @@ The overflow grew against r46, mostly in the two slots beside the middle row, wh
 
 On the same netlist and placement the stock tree builder, with the pin in the same place, gave 5.972 to 6.478 ns with a spread of 0.505 ns. The first attempt's routed clock network has 3,924 cells, 1,291 of them pads, and 422,150 um of wire (r46: 1,484 cells and 267,662 um). At tt with the timer's default activity the clock group reads 36.7 mW against 29.6 mW for the stock tree on the same netlist.
 
+Clock distribution, second attempt
+----------------------------------
+
+A second attempt was run on the same netlist in a copy of the flow at commit ``17a5651``. It is not in the head, because its spread is worse and it did not close setup either. Its figures come from the router's extraction after ``make route``, measured by ``scripts/check_clocks.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt
+     - Second attempt
+   * - ``clk`` midway arrival at ss_100C_1v60
+     - 4.684 to 5.217 ns
+     - 3.296 to 3.994 ns
+   * - ``clk`` spread at ss_100C_1v60
+     - 0.534 ns
+     - 0.698 ns
+   * - ``pclk`` at ss_100C_1v60 (spread)
+     - 1.974 to 2.072 ns (0.099)
+     - 1.803 to 1.861 ns (0.058)
+   * - Clock slew at tt
+     - 131.3 ps
+     - 132.7 ps
+   * - Worst setup and hold, flow's view
+     - -0.92 and -0.05 ns
+     - -0.43 and -0.01 ns
+   * - Pad cells at the tree stage
+     - 1,291
+     - 535
+
+Most of the first attempt's overshoot came from the pads, not from the trunk: its latest unpadded sink was at 4.08 ns, but pads laid on the global routes aimed at arrivals about 0.4 ns later than extraction gave. The second attempt pads only at the tree stage (to 0.3 ns under the latest net) and in two passes on the extracted wires, gives gates that share a point and hold at least 300 sinks together a feed of their own from the pin, puts two cells at the pin, limits a tap to 250 sinks, lets small gates whose loads lie within 1,500 um drive a tree of their own (their clock then leads their registers by 1.3 to 1.8 ns, against 2.6 ns on a trunk part), and routes the upper ``pclk`` nets under the trunk rule, which steadied ``pclk`` from run to run.
+
+Two causes keep the spread over target. Taking the tree builder's chained root buffers out removes the middle level of the trees below the wide AXI gates, so their leaves, up to 1.1 mm apart, arrive up to 0.4 ns apart (217 sinks below 3.5 ns; without them the spread is 0.44 ns). And the pads add less delay on the extracted wires than their table says, while each pass reroutes trunk nets and moves the latest net by 0.07 to 0.23 ns. The setup misses are raw-beat gate enables from ``u_axi.fill_slot`` (6.9 to 8.1 ns of enable logic, with the gate's clock 1.5 ns ahead of its registers) and the write-data path from ``u_axi.wq_read`` (9.6 ns of logic). Cloning each raw-beat gate per leaf cluster would leave its clock a lead of about 0.6 ns, and the tree builder's own middle levels could stay below wide gates if their leaves are padded once; both are for the third attempt.
+
 What was not run
 ----------------
 

@@ -71,6 +71,8 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation and the equivalence proofs against the release 1.2 and the release 1.1 RTL, each with its planted faults, on the routed database. The routing check reads the open items in `signoff/pending`, where the route stage's setup and hold misses are listed. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
+A dry run of `.ci/run` on a clean checkout of commit `17a5651`, with an empty HOME and the locked copy beside it, passed in 1,309 s (about 22 minutes) on this machine while two other layout runs shared it. The later commits change documents only.
+
 | Command | What it does |
 |---|---|
 | `make kit` | Derives the approved Liberty of each corner into `build/kit/` |
