@@ -82,7 +82,7 @@ Clock distribution, first attempt
 
 The ``clk`` pin moves to the west edge, on the met3 track nearest the middle of the slot between the middle row and the north tier. ``flow/clock.tcl`` finds the macro rows by query and lays a trunk from the pin along that slot, up each north channel, down through each opening of the middle row and each south channel, and along the lower slot and the corridor. The trunk repeats with clkinv_16, which takes about 0.27 ns for 1,000 um of met4 at the slow corner against 0.47 ns for clkbuf_16. Taps stand every 250 um. Each clock gate hangs on the trunk, or gets a feed of its own when it drives at least 300 sinks. The tree builder builds only the tap and gate nets (``-clk_nets``), their chained top buffers are taken out, and the early nets are padded at placement, trimmed again on the global routes and once more on the extracted wires. The trunk nets route at double spacing on met3 and met4; double width as well added 0.08 pF to a 1,670 um stage.
 
-The figures below are the route stage of the head flow at commit ``8abd869``, before the last repair rounds, measured by ``scripts/check_clocks.tcl`` with laypnr's own extraction (calibre rules of each corner), not with sign-off's parasitics. r47's figures are those of ``make check-clocks`` with sign-off's parasitics.
+The figures below are the route stage of the head flow at commit ``17a5651`` (the layout of the CI dry run, whose DEF a second build gave byte for byte), before the last repair rounds, measured by ``scripts/check_clocks.tcl`` with laypnr's own extraction (calibre rules of each corner), not with sign-off's parasitics. r47's figures are those of ``make check-clocks`` with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ The figures below are the route stage of the head flow at commit ``8abd869``, be
      - 6,979 (6,243) tracks, r46
      - 7,903 (9,396) tracks
 
-The setup misses are all enable checks of the raw-beat clock gates. Those gates hang on the trunk, so their clock arrives about 3 ns before the clock of their enable registers, whose leaf trees are padded to the latest tap. Every other path group meets after routing. The spread comes from the same cause in reverse: the gated branches and the taps that were padded drift apart on the routed wires. The first version of this scheme on the netlist with six gates reached 4.19 to 4.47 ns with a spread of 0.281 ns, so the 92 new gates cost about 0.5 ns. The next attempt pads in front of each gate rather than behind it, uses a stronger gate cell where a gate drives a trunk part of its own, and pads whole branches, which also cuts most of the 1,291 pad cells and their power.
+The last repair rounds (``make eco``), run once on a build of the same flow, left setup at -0.946 ns and took hold to +0.063 ns with no slew or load miss. The setup misses are all enable checks of the raw-beat clock gates. Those gates hang on the trunk, so their clock arrives about 3 ns before the clock of their enable registers, whose leaf trees are padded to the latest tap. Every other path group meets after routing. The spread comes from the same cause in reverse: the gated branches and the taps that were padded drift apart on the routed wires. The first version of this scheme on the netlist with six gates reached 4.19 to 4.47 ns with a spread of 0.281 ns, so the 92 new gates cost about 0.5 ns. The next attempt pads in front of each gate rather than behind it, uses a stronger gate cell where a gate drives a trunk part of its own, and pads whole branches, which also cuts most of the 1,291 pad cells and their power.
 
 The overflow grew against r46, mostly in the two slots beside the middle row, where the trunk and the new gates' nets run, and the outline shrank with the cell area (2,796.80 x 2,151.52 um against 2,811.06 x 2,162.40 um), since the gates took out about 7,000 enable muxes. The trunk's tracks are not yet reserved before global routing, and the routing rule is their only protection. Detailed routing ends with 0 violations.
 

@@ -13,7 +13,7 @@ What release 1.2 has so far (run record "Release 1.2: clock distribution and pow
 - The `clk` pin on the west edge in the slot above the middle row, a trunk with taps every 250 um, and leaf trees built under the taps only. A reset tree replaces the repeater chain that failed the core reset's recovery check.
 - The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics) and `make power-groups` (sign-off's power by group). Both run in `make signoff`.
 
-The table gives release 1.2's figures at the route stage of the head flow at commit `8abd869`, measured with the router's own extraction, and r47's for comparison. The sign-off command has not yet judged a release 1.2 layout.
+The table gives release 1.2's figures at the route stage of the head flow at commit `17a5651` (the layout of the CI dry run), measured with the router's own extraction, and r47's for comparison. The sign-off command has not yet judged a release 1.2 layout.
 
 | Target | Limit | r47 (release 1.1) | Release 1.2 head, route stage | State |
 |---|---|---|---|---|
