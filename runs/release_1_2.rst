@@ -63,7 +63,34 @@ Power fixes
 - ``clk0`` of every macro is gated by the registered select, which settles a cycle ahead of the edge that samples it (about 37 mW on the workload's select activity).
 - 92 register clock gates, each behind one enable of at least 8 registers (about 22.5 mW). The enable muxes that they replace are gone, so synthesis gives 82,734 cells in place of 89,825.
 
-Together the estimate is about 87 mW off r47's 280.4 mW, before the clock tree's share. The power check has not yet run on a release 1.2 layout.
+Together the estimate was about 87 mW off r47's 280.4 mW, before the clock tree's share. The sign-off command's power check, run alone (``signoff run signoff/sarlat_favg.toml --only power``) on the route-stage layout of commit ``17a5651`` with the same workload, reads 189.7 mW, and ``make power-groups`` breaks it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r47 (mW)
+     - Release 1.2 route stage (mW)
+   * - SRAM clock pins
+     - 77.584
+     - 12.831
+   * - SRAM allowance
+     - 112.000
+     - 112.000
+   * - Registers
+     - 49.288 (17,604)
+     - 26.500 (17,556, spare flops included)
+   * - Clock tree, gates and pads
+     - 28.280 (1,484 cells)
+     - 25.600 (4,438 cells)
+   * - Other logic
+     - 13.291
+     - 12.769
+   * - Total
+     - 280.443
+     - 189.699
+
+The clock group holds the 112 gates, the trunk, the taps, the leaf trees and the pads, so it barely falls although the gated leaves switch less. That layout still misses setup, and the last repair rounds will add cells, so the figure is to be read again in the whole sign-off.
 
 The synthesized netlist of these changes is proved equal to the release 1.2 RTL (``make equiv``, 56 s) and to the release 1.1 RTL with clock gates taken as enables (``make equiv-1.1``, 101 to 218 s); the SRAM clock pins are rewritten as selects for that proof, which ``tests/equiv/README.rst`` explains. The locked bench passes all twelve runs on the RTL with lines at 99.33% and branches at 98.78%. Of 30 mutants, 29 are killed by the locked bench. The survivor holds the enable of the fourth shift record's gate high, and a new case of the controller's unit bench catches it.
 

@@ -8,7 +8,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 What release 1.2 has so far (run record "Release 1.2: clock distribution and power"):
 
-- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The estimate from r47's power check is about 87 mW off its 280.4 mW. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
+- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The sign-off command's power check, run alone on the route-stage layout, reads 189.7 mW against r47's 280.4 mW: the SRAMs' clock pins fell from 77.6 to 12.8 mW and the registers from 49.3 to 26.5 mW. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
 - 52 spare groups of ten approved cells and a tie cell, inserted after global placement and checked by the floorplan check.
 - The `clk` pin on the west edge in the slot above the middle row, a trunk with taps every 250 um, and leaf trees built under the taps only. A reset tree replaces the repeater chain that failed the core reset's recovery check.
 - The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics) and `make power-groups` (sign-off's power by group). Both run in `make signoff`.
@@ -21,7 +21,7 @@ The table gives release 1.2's figures at the route stage of the head flow at com
 | `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.478 ns | 0.534 ns | open |
 | `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 | 2.074 ns, 0.114 ns | 2.072 ns, 0.099 ns | met at the route stage |
 | Clock slew at register clock pins, tt | at most 135 ps | 149.3 ps | 131.3 ps | met at the route stage |
-| Power on the workload at tt | at most 245 mW | 280.4 mW | about 193 mW estimated from r47's power check before the tree's change, not measured | open |
+| Power on the workload at tt | at most 245 mW | 280.4 mW | 189.7 mW by the sign-off command's power check alone (`--only power`) on the route-stage layout | met on that layout, not yet in a whole sign-off |
 | Setup and hold, flow's view | 0 or more | +0.05 and +0.12 ns | -0.92 ns on raw-beat gate enables, -0.05 ns hold before the last repairs | open |
 | Global-route overflow after repair | 0 | 6,979 tracks (r46) | 7,903 tracks | open |
 | Router violations | 0 | 0 | 0 | met |
@@ -111,7 +111,7 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Release 1.2 is not signed off. Its layout has not been through the last repair rounds, the GDS, the sign-off command, the views or their checks, so its power, insertion, spread and slew are not yet judged by `make signoff`.
+- Release 1.2 is not signed off. Its layout has not been through the last repair rounds in the head's build, the GDS, the whole sign-off command, the views or their checks, so its insertion, spread and slew are not yet judged by `make signoff`, and its power only by the power check run alone.
 - The first attempt at the `clk` distribution misses the insertion and spread targets (4.684 to 5.217 ns, spread 0.534 ns at the route stage) and leaves the enable checks of the raw-beat clock gates 0.92 ns short, because those gates hang on the trunk about 3 ns ahead of their padded enable registers. Both are listed in `signoff/pending`; the run record gives the next steps.
 - Global routing overflows by 7,903 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was kept.
 - The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design stays under either ceiling. The locked copy is not edited.
