@@ -186,7 +186,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - high
      - ``clk1`` is tied low on the ten macros that never use port 1 (27.6 mW). ``clk0`` is gated by the port's select where the SRAM paths still meet at both corners. The goal is 245 mW, which needs the register gating, the shorter tree and some ``clk0`` gating too.
      - sign-off's power check against the goal on ``power_mw`` in the configuration; the power breakdown by group in the run record
-     - open: release 1.2 is not yet signed off
+     - 189.7 mW by the power check alone on the route-stage layout of commit ``17a5651``; the whole sign-off has not run
    * - R12-3
      - The held configuration copy runs on ``pclk`` (156 of its 555 sinks). A clock gate in front of it adds about 0.33 ns on a stock tree that balances gated branches coarsely, against a ``pclk`` spread target of 0.115 ns, to save 0.4 mW.
      - medium
