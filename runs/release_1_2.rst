@@ -109,7 +109,7 @@ Clock distribution, first attempt
 
 The ``clk`` pin moves to the west edge, on the met3 track nearest the middle of the slot between the middle row and the north tier. ``flow/clock.tcl`` finds the macro rows by query and lays a trunk from the pin along that slot, up each north channel, down through each opening of the middle row and each south channel, and along the lower slot and the corridor. The trunk repeats with clkinv_16, which takes about 0.27 ns for 1,000 um of met4 at the slow corner against 0.47 ns for clkbuf_16. Taps stand every 250 um. Each clock gate hangs on the trunk, or gets a feed of its own when it drives at least 300 sinks. The tree builder builds only the tap and gate nets (``-clk_nets``), their chained top buffers are taken out, and the early nets are padded at placement, trimmed again on the global routes and once more on the extracted wires. The trunk nets route at double spacing on met3 and met4; double width as well added 0.08 pF to a 1,670 um stage.
 
-The figures below are the route stage of the head flow at commit ``17a5651`` (the layout of the CI dry run, whose DEF a second build gave byte for byte), before the last repair rounds, measured by ``scripts/check_clocks.tcl`` with laypnr's own extraction (calibre rules of each corner), not with sign-off's parasitics. r47's figures are those of ``make check-clocks`` with sign-off's parasitics.
+The figures below are the route stage of the head flow at commit ``17a5651`` (the layout of the CI dry run, whose DEF a second build gave byte for byte), before the last repair rounds, measured by ``scripts/check_clocks.tcl`` with the router's own extraction (calibre rules of each corner), not with sign-off's parasitics. r47's figures are those of ``make check-clocks`` with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
