@@ -46,12 +46,17 @@ proc clock_openings {row core_x0 core_x1} {
 # Put a trunk cell into a group of its own that has no region. The step
 # that adds new cells to the fences moves a clock driver whose loads all
 # stand in one fence to their middle, and so moved a trunk repeater by
-# 1.4 mm; it leaves cells that are in a group alone.
+# 1.4 mm; it leaves cells that are in a group alone. A clock gate leaves
+# the fence of its module for the trunk's site.
 proc clock_group_add {inst} {
   set block [ord::get_db_block]
   set group [$block findGroup clock_trunk]
   if {$group eq "NULL"} {
     set group [odb::dbGroup_create $block clock_trunk]
+  }
+  set old [$inst getGroup]
+  if {$old ne "NULL" && $old ne ""} {
+    $old removeInst $inst
   }
   $group addInst $inst
 }
@@ -117,13 +122,14 @@ proc clock_reachable {ax ay bx by boxes} {
   return 0
 }
 
-# Polylines of the trunk, each with the path and point it starts from: the
-# spine along the upper slot from the pin, a riser into each north channel,
+# Polylines of the trunk, each with the path and point it starts from: an
+# express run from the pin to the middle of the upper slot, the spine along
+# the upper slot both ways from there, a riser into each north channel,
 # a drop through each opening of the middle row to the lower slot, from
 # there a feed down each south channel into the corridor, and runs along
 # the lower slot and the corridor
 proc clock_trunk_paths {} {
-  global clock_tap_depth clock_tap_pitch macro_halo
+  global clock_tap_depth clock_tap_pitch macro_halo clock_express_share
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
@@ -144,7 +150,15 @@ proc clock_trunk_paths {} {
   }
   lassign $centres risers drops feeds
 
-  set paths [list [list spine {} [list [list $x0 $spine_y] [list $end_x $spine_y]]]]
+  # The pin drives an express run without taps along the upper slot to the
+  # spine's middle, from where the spine runs both ways. With taps along the
+  # whole spine from the west pin, each stage of the way east also drove the
+  # taps and branches beside it, and the far east reached its sinks after 3
+  # ns of trunk at the slow corner.
+  set middle_x [expr {$x0 + $clock_express_share * ($x1 - $x0)}]
+  set paths [list [list express {} [list [list $x0 $spine_y] [list $middle_x $spine_y]]] \
+    [list spine [list express $middle_x $spine_y] [list [list $middle_x $spine_y] [list $end_x $spine_y]]] \
+    [list spine [list express $middle_x $spine_y] [list [list $middle_x $spine_y] [list $x0 $spine_y]]]]
   set riser_top [expr {[lindex $north 0] + $clock_tap_depth * ([lindex $north 1] - [lindex $north 0])}]
   foreach x $risers {
     lappend paths [list riser [list spine $x $spine_y] [list [list $x $spine_y] [list $x $riser_top]]]
@@ -229,7 +243,7 @@ proc clock_trunk_graph {} {
         set node_arc($count) [expr {$node_arc($previous) + $length / $pieces}]
         set node_kind($count) $kind
         set along [expr {$along + $length / $pieces}]
-        if {$along >= $next_site - 1e-6 || ($i == [llength $points] - 1 && $k == $pieces)} {
+        if {$kind ne "express" && ($along >= $next_site - 1e-6 || ($i == [llength $points] - 1 && $k == $pieces))} {
           lappend sites $count
           set next_site [expr {$next_site + $clock_tap_pitch}]
         }
@@ -239,87 +253,6 @@ proc clock_trunk_graph {} {
     }
   }
   return $sites
-}
-
-# Lowest point of the tree that lies on the way from the root to every
-# given point
-proc clock_common_point {ids} {
-  global node_parent
-  set common {}
-  set first 1
-  foreach id $ids {
-    set way {}
-    for {set n $id} {$n >= 0} {set n $node_parent($n)} {
-      lappend way $n
-    }
-    set way [lreverse $way]
-    if {$first} {
-      set common $way
-      set first 0
-      continue
-    }
-    set shared 0
-    while {$shared < [llength $common] && $shared < [llength $way] && [lindex $common $shared] == [lindex $way $shared]} {
-      incr shared
-    }
-    set common [lrange $common 0 [expr {$shared - 1}]]
-  }
-  return [lindex $common end]
-}
-
-# Point of a gate: the lowest point of the tree below which the sites of
-# at least the share clock_gate_share of the gate's sinks lie, so that a few
-# sinks near a site on another branch do not pull the gate back towards the
-# pin. The other sinks move to the nearest site below that point that their
-# route reaches. Returns the point and the new groups.
-proc clock_gate_point {group boxes} {
-  global node_parent node_x node_y clock_gate_share
-  set total 0
-  set below [dict create]
-  dict for {site members} $group {
-    incr total [llength $members]
-    for {set n $site} {$n >= 0} {set n $node_parent($n)} {
-      dict incr below $n [llength $members]
-    }
-  }
-  set point [clock_common_point [dict keys $group]]
-  foreach {n count} $below {
-    if {$count >= $clock_gate_share * $total && $::node_arc($n) > $::node_arc($point)} {
-      set point $n
-    }
-  }
-  set inside [dict create]
-  set outside {}
-  dict for {site members} $group {
-    set under 0
-    for {set n $site} {$n >= 0} {set n $node_parent($n)} {
-      if {$n == $point} {
-        set under 1
-        break
-      }
-    }
-    if {$under} {
-      dict set inside $site $members
-    } else {
-      lappend outside {*}$members
-    }
-  }
-  set sites [dict keys $inside]
-  foreach iterm $outside {
-    lassign [clock_iterm_point $iterm] x y
-    set ranked [lsort -real -index 1 [lmap site $sites {
-      list $site [expr {abs($node_x($site) - $x) + abs($node_y($site) - $y)}]
-    }]]
-    set chosen [lindex $ranked 0 0]
-    foreach entry $ranked {
-      if {[clock_reachable $x $y $node_x([lindex $entry 0]) $node_y([lindex $entry 0]) $boxes]} {
-        set chosen [lindex $entry 0]
-        break
-      }
-    }
-    dict lappend inside $chosen $iterm
-  }
-  return [list $point $inside]
 }
 
 # Points at which a trunk net is cut by a new repeater, for the loads of one
@@ -448,14 +381,61 @@ proc clock_taps {reached site members} {
   return $nets
 }
 
+# Sinks of one gate at a site in chunks: a chunk is halved along the
+# longer side of its box, as a tap's group is, while it holds more than the
+# tap load of sinks or spreads wider than the clone spread, and while each
+# half keeps the clone's least count of sinks
+proc clock_split {members} {
+  global clock_clone_least clock_tap_sinks clock_clone_spread
+  set pending [list [lmap iterm $members {concat $iterm [clock_iterm_point $iterm]}]]
+  set chunks {}
+  while {[llength $pending]} {
+    set points [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set large [expr {[llength $points] > $clock_tap_sinks || $width + $height > $clock_clone_spread}]
+    if {$large && [llength $points] >= 2 * $clock_clone_least} {
+      set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+      set half [expr {[llength $points] / 2}]
+      lappend pending [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]
+      continue
+    }
+    lappend chunks [lmap point $points {lindex $point 0}]
+  }
+  return $chunks
+}
+
+# A copy of a clock gate with the same enable and test enable, whose clock
+# input is left open and whose output drives a net of its own
+proc clock_gate_clone {gate name} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  clock_group_add $clone
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "GCLK"} {
+      [$clone findITerm $pin] connect $output
+    } elseif {$pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  return $clone
+}
+
 # Build the trunk from the clk port, hang every sink of the port net and of
 # each clock gate on it through taps, and return the nets that the tree
 # builder is to build: one for each tap, and the output of each clock gate
 # that drives its loads itself
 proc clock_build_trunk {} {
   global clock_port clock_trunk_count clock_tap_count node_x node_y
-  global clock_repeater clock_root_repeater clock_pin_repeater clock_gate_inverter
-  global clock_tap_least clock_tap_sinks clock_tap_spread clock_tap_wire clock_gate_wire clock_feed_least
+  global clock_repeater clock_pin_repeater clock_gate_inverter
+  global clock_tap_least clock_tap_sinks clock_tap_spread clock_tap_wire clock_gate_wire
+  global clock_tap_buffer clock_tap_inverter clock_site_gates
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set port_net [[$block findBTerm $clock_port] getNet]
@@ -509,8 +489,14 @@ proc clock_build_trunk {} {
     }
 
     # Move the sinks of a small group to the nearest large group of the
-    # domain that their route reaches
+    # domain that their route reaches; a domain with no large group keeps
+    # its largest, so that a small gate is not cloned into a few sinks each
     set large [dict filter $group script {site members} {expr {[llength $members] >= $clock_tap_least}}]
+    if {![dict size $large]} {
+      set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {site members} $group {list $site [llength $members]}]]] 0]
+      set large [dict create $largest [dict get $group $largest]]
+    }
     if {[dict size $large]} {
       dict for {site members} $group {
         if {[dict exists $large $site]} {
@@ -543,8 +529,8 @@ proc clock_build_trunk {} {
     [$gate findITerm CLK] disconnect
   }
 
-  # A cell at the pin drives the root of the port's own domain and the
-  # feeds of the gates, all beside it
+  # A cell at the pin drives the root of the port's own domain, which
+  # carries every tap and every gate's clones
   set pin_buffer [clock_buffer clk_trunk_$clock_trunk_count $clock_pin_repeater $port_net $node_x(0) $node_y(0)]
   incr clock_trunk_count
   set root_net [clock_output_net $pin_buffer]
@@ -556,15 +542,35 @@ proc clock_build_trunk {} {
   dict for {site members} $free_group {
     lappend free_loads $site [expr {ceil([llength $members] / double($clock_tap_sinks)) * $clock_tap_wire}]
   }
-  set gate_points [dict create]
+
+  # Every gate is cloned at each site where its sinks stand, one clone for
+  # each tap load of its sinks there, and each clone hangs on the port's
+  # own domain at its site as a tap does. The site's gates share one cell
+  # in front of them: a small inverter where the trunk carries the clock
+  # inverted there, and a tap's buffer or inverter where they are more than
+  # the site's gate count; a trunk stage that drove 78 gates and their pads
+  # at one site shifted by up to 0.2 ns with each pass of padding. A
+  # gate's clock then leads its registers by one leaf tree, as a tap leads
+  # its own. A single gate that drove its sinks through a part of the trunk
+  # or a tree of its own led them by 1.5 to 3 ns at the slow corner, and
+  # the enables of the AXI beat gates, 6.9 to 8.1 ns of logic, then missed
+  # setup by up to 0.9 ns. Each clone takes the gate's enable and test
+  # enable.
+  set clones {}
   foreach gate $gates {
     set name [$gate getName]
-    lassign [clock_gate_point [dict get $groups $name] $boxes] point group
-    dict set groups $name $group
-    dict set gate_points $name $point
-    if {[llength [dict get $domains $name]] < $clock_feed_least} {
-      lappend free_loads $point $clock_gate_wire
+    dict for {site members} [dict get $groups $name] {
+      foreach chunk [clock_split $members] {
+        lappend clones [list $gate $site $chunk]
+      }
     }
+  }
+  set site_clones [dict create]
+  foreach clone $clones {
+    dict incr site_clones [lindex $clone 1]
+  }
+  dict for {site count} $site_clones {
+    lappend free_loads $site [expr {$count > $clock_site_gates ? $clock_tap_wire : $count * $clock_gate_wire}]
   }
   set reach [clock_build_domain 0 $root_net $root_parity $free_loads $clock_repeater]
   set nets {}
@@ -572,61 +578,47 @@ proc clock_build_trunk {} {
   dict for {site members} $free_group {
     lappend nets {*}[clock_taps [dict get $reach $site] $site $members]
   }
-
-  # Each gate stands at the lowest point shared by the ways to the sites of
-  # most of its sinks. A gate with at least the feed load of sinks gets a
-  # feed of its own from the root, so that the trunk's loads do not slow
-  # the way to it; the feed starts with a buffer or an inverter, so that the
-  # clock reaches the gate true. Any other gate hangs on the trunk at its
-  # point, behind a small inverter where the trunk carries the clock
-  # inverted there. A gate drives its loads itself where they lie within the
-  # tap spread and are fewer than the feed load, or all hang on its own
-  # point; any other gate drives its own part of the trunk.
-  foreach gate $gates {
+  set clone_count [dict create]
+  set site_drivers [dict create]
+  foreach clone $clones {
+    lassign $clone gate site members
     set name [$gate getName]
-    set group [dict get $groups $name]
-    set point [dict get $gate_points $name]
-    if {[llength [dict get $domains $name]] >= $clock_feed_least} {
-      set feed_loads [list $point $clock_gate_wire]
-      lassign [clock_stage_points 0 $feed_loads] - cuts
-      set root_master [expr {($root_parity + [llength $cuts]) % 2 ? $clock_repeater : $clock_root_repeater}]
-      set clock_net [lindex [dict get [clock_build_domain 0 $root_net $root_parity $feed_loads $root_master] $point] 0]
+    if {![dict exists $clone_count $name]} {
+      dict set clone_count $name 1
+      set cell $gate
+      clock_group_add $cell
     } else {
-      lassign [dict get $reach $point] clock_net parity
-      if {$parity} {
-        set inverter [clock_buffer clk_trunk_$clock_trunk_count $clock_gate_inverter $clock_net \
-          [expr {$node_x($point) - 6.0}] $node_y($point)]
+      dict incr clone_count $name
+      set cell [clock_gate_clone $gate "${name}_clone[dict get $clone_count $name]"]
+      lappend gates $cell
+    }
+    lassign [dict get $reach $site] clock_net parity
+    set many [expr {[dict get $site_clones $site] > $clock_site_gates}]
+    if {$parity || $many} {
+      if {![dict exists $site_drivers $site]} {
+        set master [expr {$many ? ($parity ? $clock_tap_inverter : $clock_tap_buffer) : $clock_gate_inverter}]
+        set driver [clock_buffer clk_trunk_$clock_trunk_count $master $clock_net \
+          [expr {$node_x($site) - 6.0}] $node_y($site)]
         incr clock_trunk_count
-        set clock_net [clock_output_net $inverter]
+        dict set site_drivers $site [clock_output_net $driver]
       }
+      set clock_net [dict get $site_drivers $site]
     }
-    [$gate findITerm CLK] connect $clock_net
-    $gate setLocation [expr {round(($node_x($point) - 12.0) * $dbu)}] [expr {round($node_y($point) * $dbu)}]
-    set gated [[$gate findITerm GCLK] getNet]
-
-    set points [lmap iterm [dict get $domains $name] {clock_iterm_point $iterm}]
-    set xs [lmap each $points {lindex $each 0}]
-    set ys [lmap each $points {lindex $each 1}]
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {([llength [dict get $domains $name]] < $clock_feed_least && $spread <= $clock_tap_spread) ||
-        ([dict size $group] == 1 && [lindex [dict keys $group] 0] == $point)} {
-      foreach iterm [concat {*}[dict values $group]] {
-        $iterm connect $gated
-      }
-      lappend nets [$gated getName]
-      continue
+    [$cell findITerm CLK] connect $clock_net
+    $cell setLocation [expr {round(($node_x($site) - 12.0) * $dbu)}] [expr {round($node_y($site) * $dbu)}]
+    $cell setPlacementStatus PLACED
+    set gated [[$cell findITerm GCLK] getNet]
+    foreach iterm $members {
+      $iterm connect $gated
     }
-    set loads {}
-    dict for {site members} $group {
-      lappend loads $site [expr {ceil([llength $members] / double($clock_tap_sinks)) * $clock_tap_wire}]
-    }
-    set gate_reach [clock_build_domain $point $gated 0 $loads $clock_root_repeater]
-    dict for {site members} $group {
-      lappend nets {*}[clock_taps [dict get $gate_reach $site] $site $members]
-    }
-    puts [format "clock: gate %s with %d loads at %.0f %.0f drives %d sites" $name \
-      [llength [dict get $domains $name]] $node_x($point) $node_y($point) [dict size $group]]
+    lappend nets [$gated getName]
   }
+  dict for {name count} $clone_count {
+    if {$count > 1} {
+      puts "clock: gate $name in $count clones"
+    }
+  }
+  puts "clock: [llength $clones] gate cells for [dict size $clone_count] gates"
 
   # A gate behind another gate is a sink of that gate's taps; the tree
   # builder builds its own net too
@@ -750,9 +742,11 @@ proc clock_pad_before {inst cell} {
 # wires are estimated from the placement or from the global routes, or
 # taken from an extraction already read, in the rounds that the table of
 # rounds gives for each; one round on an extraction, since the new pads
-# have no extracted wires.
+# have no extracted wires. On an estimate the nets are padded to the
+# latest less a holdback, because routing slows the far nets more than the
+# near ones, and a near net padded in full becomes the latest of all.
 proc clock_pad {nets estimate} {
-  global clock_pad_cells clock_pad_tolerance clock_pad_rounds
+  global clock_pad_cells clock_pad_tolerance clock_pad_rounds clock_pad_holdback
   set block [ord::get_db_block]
   set delays [dict create]
   foreach entry $clock_pad_cells {
@@ -764,22 +758,24 @@ proc clock_pad {nets estimate} {
   }
   set padded [dict create]
   set pads 0
+  set holdback [dict get $clock_pad_holdback $estimate]
   for {set round 1} {$round <= [dict get $clock_pad_rounds $estimate]} {incr round} {
     if {$estimate ne "extraction"} {
       estimate_parasitics -$estimate
     }
     set arrivals [clock_net_arrivals $nets]
     dict for {name entry} $padded {
-      lassign $entry cell before
+      lassign $entry cells before
       set seen [expr {[lindex [dict get $arrivals $name] 2] - $before}]
-      if {$seen > [dict get $delays $cell]} {
-        dict set delays $cell $seen
+      if {[llength $cells] == 1 && $seen > [dict get $delays $cells]} {
+        dict set delays $cells $seen
       }
     }
     set padded [dict create]
     set latest [tcl::mathfunc::max {*}[lmap {name figures} $arrivals {lindex $figures 2}]]
     set earliest [tcl::mathfunc::min {*}[lmap {name figures} $arrivals {lindex $figures 2}]]
     puts [format "clock: pad round %d, latest arrivals of the nets %.3f to %.3f ns" $round $earliest $latest]
+    set latest [expr {$latest - $holdback}]
     set least [expr {max($clock_pad_tolerance, [tcl::mathfunc::min {*}[dict values $delays]] / 2.0)}]
     dict for {gate members} $gates {
       set members [lmap name $members {expr {[dict exists $arrivals $name] ? $name : [continue]}}]
@@ -799,22 +795,31 @@ proc clock_pad {nets estimate} {
       }
       foreach {inst short names} $targets {
 
-        # Largest pad whose delay fits in the shortfall, else the smallest
-        set cell ""
+        # One or two pads whose delays together come closest to the
+        # shortfall without passing it by more than the tolerance, else the
+        # smallest. One pad alone can leave up to 0.24 ns unpadded, the gap
+        # between two delays of the table.
+        set cells {}
         set fit 0.0
-        dict for {master delay} $delays {
-          if {$delay <= $short && $delay > $fit} {
-            set cell $master
-            set fit $delay
+        set masters [concat {{}} [dict keys $delays]]
+        foreach first [dict keys $delays] {
+          foreach second $masters {
+            set sum [expr {[dict get $delays $first] + ($second eq "" ? 0.0 : [dict get $delays $second])}]
+            if {$sum <= $short + $clock_pad_tolerance && $sum > $fit} {
+              set cells [concat $first $second]
+              set fit $sum
+            }
           }
         }
-        if {$cell eq ""} {
-          set cell [lindex [lsort -real -stride 2 -index 1 $delays] 0]
+        if {![llength $cells]} {
+          set cells [list [lindex [lsort -real -stride 2 -index 1 $delays] 0]]
         }
-        clock_pad_before $inst $cell
-        incr pads
+        foreach cell $cells {
+          clock_pad_before $inst $cell
+          incr pads
+        }
         foreach name $names {
-          dict set padded $name [list $cell [lindex [dict get $arrivals $name] 2]]
+          dict set padded $name [list $cells [lindex [dict get $arrivals $name] 2]]
         }
       }
     }
@@ -954,3 +959,36 @@ proc clock_tap_nets {} {
   }
   return $nets
 }
+
+# Nets of the tree below a clock port that drive only buffers. The upper
+# nets of the pclk tree cross up to 1.4 mm from the south pin, and take
+# the trunk's rule, whose double spacing lowers their coupling.
+proc clock_upper_nets {port} {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 && [llength $buffers] > 0} {
+      lappend nets [$net getName]
+      foreach inst $buffers {
+        lappend pending [clock_output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+

@@ -35,22 +35,24 @@ set core_margin_y 8.16
 # slot and the corridor. Taps stand on it every 250 um, and the tree builder
 # builds only the nets below the taps.
 set clock_port clk
+set pclk_port pclk
 set clock_tap_pitch 250.0
 set clock_opening_least 30.0
 # risers end at this share of the north tier height
 set clock_tap_depth 0.75
+# the express run from the pin ends, and the spine starts, at this share of
+# the core's width
+set clock_express_share 0.5
 
 # The trunk repeats with clkinv_16, whose stage at the slow corner takes
-# about 0.27 ns for 1,000 um of met4, against 0.47 ns for clkbuf_16. Each
-# part of the trunk starts with a clkbuf_16, whose input of 7.5 fF suits
-# the weak drivers ahead of it: the pin's driving cell and a clock gate. A
-# tap is a clkbuf_16 where the trunk carries the clock true and a clkinv_16
+# about 0.27 ns for 1,000 um of met4, against 0.47 ns for clkbuf_16. The
+# trunk starts with a clkbuf_16 at the pin, whose input of 7.5 fF suits the
+# pin's driving cell. A tap is a clkbuf_16 where the trunk carries the clock true and a clkinv_16
 # where it carries it inverted. Each stage drives up to 1,500 um of wire as
 # the placement estimate prices it (met4), an input pin counted as the wire
 # of the same capacitance; the global routes put about 1.9 times that
 # capacitance on it.
 set clock_repeater sky130_fd_sc_hd__clkinv_16
-set clock_root_repeater sky130_fd_sc_hd__clkbuf_16
 set clock_pin_repeater sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_inverter sky130_fd_sc_hd__clkinv_16
@@ -58,13 +60,19 @@ set clock_stage_wire 1500.0
 set clock_repeater_wire 260.0
 set clock_tap_wire 150.0
 set clock_gate_wire 25.0
-# A gate stands below the sites of this share of its sinks. A gate with at
-# least the feed load of sinks gets a feed of its own from the pin; any
-# other hangs on the trunk, behind the small inverter where the trunk
-# carries the clock inverted.
-set clock_gate_share 0.9
-set clock_feed_least 300
-set clock_gate_inverter sky130_fd_sc_hd__clkinv_2
+# The clock gates at a site where the trunk carries the clock inverted hang
+# on one inverter of this cell. A clkinv_2 for each gate took 0.24 ns at
+# the slow corner.
+set clock_gate_inverter sky130_fd_sc_hd__clkinv_4
+# Where a site carries more gates than this, they share a tap's buffer or
+# inverter instead.
+set clock_site_gates 6
+# A gate's sinks at a site are split among clones while they spread wider
+# than the clone spread (width and height together) and each clone keeps
+# the least count. One clone's sinks spread over 670 um had a tree of three
+# levels on one side and four on the other, 0.29 ns apart.
+set clock_clone_least 8
+set clock_clone_spread 400.0
 
 # The trunk's nets are routed on met3 and met4 at double spacing. Double
 # width as well put 0.08 pF more on a stage of 1,670 um on the global
@@ -76,24 +84,32 @@ set clock_trunk_spacing 2
 # larger group of the domain. A tap drives at most the tap load of sinks
 # within the tap spread (width and height of their box together), and after
 # the tree is built it takes over the leaf buffers of its tree while it
-# drives no more than the tap fanout.
+# drives no more than the tap fanout. A tap of 284 sinks kept two levels
+# of buffers below it and arrived 0.2 ns after all other taps.
 set clock_tap_least 16
-set clock_tap_sinks 400
+set clock_tap_sinks 250
 set clock_tap_spread 600.0
 set clock_tap_fanout 16
 
-# Pad cells, largest first, with their delay at the slow corner in front of
-# a tap, the spread of the nets' latest arrivals that is left unpadded, and
-# the rounds of padding on each kind of wire figures. More rounds on the
-# global routes than three crept up by 0.4 ns at the latest net.
+# Pad cells, largest first, with the delay that each adds at the slow
+# corner in front of a tap, the tap's own slowing behind the pad's weaker
+# edge included; the spread of the nets' latest arrivals that is left
+# unpadded; the rounds of padding on each kind of wire figures; and the
+# holdback below the latest net on each. On extracted wires the taps are
+# padded and routed again in passes. The tree step's estimate put the
+# unpadded nets 0 to 0.3 ns earlier than extraction did, the far ones most.
+# No pads are laid on the global routes, which put the latest net 0.4 ns
+# later than extraction did, and unevenly.
 set clock_pad_cells {
-  {sky130_fd_sc_hd__clkdlybuf4s50_2 1.01}
-  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.53}
-  {sky130_fd_sc_hd__clkdlybuf4s15_2 0.37}
+  {sky130_fd_sc_hd__clkdlybuf4s50_2 1.16}
+  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.75}
+  {sky130_fd_sc_hd__clkdlybuf4s15_2 0.53}
   {sky130_fd_sc_hd__clkbuf_2 0.29}
 }
 set clock_pad_tolerance 0.06
-set clock_pad_rounds {placement 8 global_routing 3 extraction 1}
+set clock_pad_rounds {placement 8 extraction 1}
+set clock_pad_passes 2
+set clock_pad_holdback {placement 0.3 extraction 0.0}
 
 # Macros
 

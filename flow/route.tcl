@@ -26,7 +26,7 @@ read_sdc $sdc_file
 source [file join [file dirname [info script]] clock.tcl]
 create_ndr -name clock_trunk -width "li1:met2 *1 met3:met4 *$clock_trunk_width met5 *1" \
   -spacing "li1:met2 *1 met3:met4 *$clock_trunk_spacing met5 *1"
-set trunk_nets [clock_trunk_nets]
+set trunk_nets [concat [clock_trunk_nets] [clock_upper_nets $pclk_port]]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
@@ -39,11 +39,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
 
-# Pad the taps again on the global routes, on which the trunk's nets carry
-# about 1.9 times the capacitance of the tree step's estimate, most of it
-# on the level runs in met3
+# The taps are not padded on the global routes. These put the latest net
+# 0.4 ns later than extraction does, and unevenly, so that pads laid on
+# them left every net 1 ns past the latest unpadded one after routing.
 set_scene slow
-puts "clock: [clock_pad [clock_tap_nets] global_routing] pad cells on the global routes"
 puts "clock: [clock_keep_trunk] trunk, tap and pad cells kept"
 
 # Repair slew, load, setup and hold on the global routes, then legalize and
@@ -80,32 +79,34 @@ set route_start [clock seconds]
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $report_dir/route_drc.rpt -verbose 1
 
-# Pad the taps once more on the extracted wires, which moved the nets'
-# latest arrivals 0.46 ns apart after they agreed within 0.15 ns on the
-# global routes. Take out the fill, legalize the pads, fill again and route
-# the changed nets. The global router writes its congestion report again
-# for the changed nets, so the report of the whole block is kept aside.
+# Pad the taps on the extracted wires, since the tree step's estimate
+# leaves the nets up to 0.3 ns apart after routing. In each pass, take out
+# the fill, legalize the pads, fill again and route the changed nets. The
+# global router writes its congestion report again for the changed nets,
+# so the report of the whole block is kept aside.
 file copy -force $report_dir/route_congestion.rpt $result_dir/route_congestion.whole
-extract_corners $report_dir
-set_scene slow
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
+for {set pass 1} {$pass <= $clock_pad_passes} {incr pass} {
+  extract_corners $report_dir
+  set_scene slow
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
   }
+  set_placement_padding -masters $padding_masters -left 1 -right 1
+  global_route -start_incremental
+  puts "clock: [clock_pad [clock_tap_nets] extraction] pad cells on the extracted wires, pass $pass"
+  join_fences
+  detailed_placement
+  check_placement
+  set_placement_padding -masters $padding_masters -left 0 -right 0
+  filler_placement $filler_masters
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $report_dir/route_drc.rpt -verbose 1
 }
-set_placement_padding -masters $padding_masters -left 1 -right 1
-global_route -start_incremental
-puts "clock: [clock_pad [clock_tap_nets] extraction] pad cells on the extracted wires"
-join_fences
-detailed_placement
-check_placement
-set_placement_padding -masters $padding_masters -left 0 -right 0
-filler_placement $filler_masters
-global_connect
-global_route -end_incremental
 file rename -force $result_dir/route_congestion.whole $report_dir/route_congestion.rpt
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $report_dir/route_drc.rpt -verbose 1
 puts "clock: [clock_keep_trunk] trunk, tap and pad cells kept"
 set violations 0
 if {[file exists $report_dir/route_drc.rpt]} {
