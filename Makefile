@@ -166,7 +166,7 @@ ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
 	$(MAKE) -j1 route
 	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-equiv-1.1 \
-		ROUTE_CHECK_STAGE=route
+		ROUTE_CHECK_STAGE=route ROUTE_CHECK_PENDING=flow/route_stage.pending
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells
@@ -224,7 +224,7 @@ test-power-groups:
 .PHONY: signoff
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv check-clocks power-groups
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv equiv-1.1 check-clocks power-groups
 
 signoff: layout
 	@status=0; \
