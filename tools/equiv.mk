@@ -25,17 +25,19 @@ EQUIV_RUN = dir=$$(realpath $(1)) && cd $$dir && start=$$(date +%s) && \
 
 equiv:
 	@test -f $(EQUIV_NETLIST) || { echo "equiv: FAIL, no netlist $(EQUIV_NETLIST)"; exit 1; }
-	@rm -rf $(EQUIV_OUT) && mkdir -p $(EQUIV_OUT)/in
+	@rm -rf $(EQUIV_OUT) && mkdir -p $(EQUIV_OUT)/in $(EQUIV_OUT)/netlist
 
 	@# Write the reference from the RTL
 	@echo "equiv: reference from the RTL, CORR_ROWS $(CORR_ROWS), without $(EQUIV_REMOVED_PORTS)"
 	@$(EQUIV_REF) --findings $(EQUIV_OUT)/in/findings.txt -o $(EQUIV_OUT)/in/ref.v $(RTL) \
 		> $(EQUIV_OUT)/ref.log 2>&1 || { cat $(EQUIV_OUT)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
 
-	@# Copy the libraries, the netlist without the scan outputs and the job
+	@# Copy the libraries, the netlist without the scan outputs and with the
+	@# clock gates' clones folded into their gates, and the job
 	@cp $(EQUIV_CELL_LIB) $(EQUIV_OUT)/in/cells.lib
 	@cp $(SRAM_LIB) $(EQUIV_OUT)/in/sram.lib
-	@python3 tests/equiv/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_OUT)/in/net.v $(EQUIV_REMOVED_PORTS)
+	@python3 tests/equiv/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_OUT)/netlist/ports.v $(EQUIV_REMOVED_PORTS)
+	@python3 tests/equiv/merge_gate_clones.py $(EQUIV_OUT)/netlist/ports.v $(EQUIV_OUT)/in/net.v
 	@sed -e 's/@TOP@/$(TOP)/g' -e 's/@THREADS@/$(EQUIV_THREADS)/' -e 's/@WALL@/$(EQUIV_WALL)/' \
 		tools/equiv.yaml > $(EQUIV_OUT)/job.yaml
 
@@ -100,11 +102,14 @@ equiv-1.1:
 	@$(EQUIV_REF) --findings $(EQUIV_1_1_OUT)/in/findings.txt -o $(EQUIV_1_1_OUT)/in/ref.v $(EQUIV_1_1_RTL) \
 		> $(EQUIV_1_1_OUT)/ref.log 2>&1 || { cat $(EQUIV_1_1_OUT)/ref.log; echo "equiv-1.1: FAIL, no reference"; exit 1; }
 
-	@# Copy the libraries, the netlist without the scan outputs and with its SRAM clock pins written as selects, and the job
+	@# Copy the libraries, the netlist without the scan outputs, with the clock
+	@# gates' clones folded into their gates and its SRAM clock pins written
+	@# as selects, and the job
 	@cp $(EQUIV_CELL_LIB) $(EQUIV_1_1_OUT)/in/cells.lib
 	@cp $(SRAM_LIB) $(EQUIV_1_1_OUT)/in/sram.lib
 	@python3 tests/equiv/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_1_1_OUT)/netlist/ports.v $(EQUIV_REMOVED_PORTS)
-	@python3 tests/equiv/sram_clocks_as_selects.py $(EQUIV_1_1_OUT)/netlist/ports.v $(EQUIV_1_1_OUT)/in/net.v \
+	@python3 tests/equiv/merge_gate_clones.py $(EQUIV_1_1_OUT)/netlist/ports.v $(EQUIV_1_1_OUT)/netlist/gates.v
+	@python3 tests/equiv/sram_clocks_as_selects.py $(EQUIV_1_1_OUT)/netlist/gates.v $(EQUIV_1_1_OUT)/in/net.v \
 		> $(EQUIV_1_1_OUT)/netlist/sram_clocks.log || { cat $(EQUIV_1_1_OUT)/netlist/sram_clocks.log; exit 1; }
 	@grep -v ': u_' $(EQUIV_1_1_OUT)/netlist/sram_clocks.log
 	@sed -e 's/@TOP@/$(TOP)/g' -e 's/@THREADS@/$(EQUIV_THREADS)/' -e 's/@WALL@/$(EQUIV_WALL)/' \
