@@ -165,8 +165,15 @@ ci-function:
 ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
 	$(MAKE) -j1 route
-	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-equiv-1.1 \
+	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-equiv-1.1 test-merge-clones \
 		ROUTE_CHECK_STAGE=route ROUTE_CHECK_PENDING=flow/route_stage.pending
+
+# The fold of the clock gates' clones that the equivalence proofs make, seen
+# to refuse a clone with its enable tied high and one clocked inverted
+.PHONY: test-merge-clones
+
+test-merge-clones:
+	sh tests/equiv/test_merge_clones.sh build/$(TOP)/final/$(TOP).v build/tests/merge_clones
 
 # Approved cell check on the routed netlist, clock tree and hold buffers included
 .PHONY: check-cells
