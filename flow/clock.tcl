@@ -731,6 +731,55 @@ proc clock_pad_before {inst cell} {
   clock_group_add [$block findInst [get_full_name $pad]]
 }
 
+# Pad cells in front of an instance's clock input, the nearest first
+proc clock_pads_before {inst} {
+  set pads {}
+  while 1 {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_pad* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend pads $inst
+  }
+  return $pads
+}
+
+# Take a pad cell out: its loads move to its input net
+proc clock_pad_remove {pad} {
+  foreach iterm [$pad getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  $pad setDoNotTouch 0
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
 # Delay the early nets so that the latest arrivals of all nets agree: a
 # net whose latest arrival lies before the latest of all by more than the
 # tolerance and at least half the smallest pad gets a pad cell in front of
@@ -775,6 +824,42 @@ proc clock_pad {nets estimate} {
     set latest [tcl::mathfunc::max {*}[lmap {name figures} $arrivals {lindex $figures 2}]]
     set earliest [tcl::mathfunc::min {*}[lmap {name figures} $arrivals {lindex $figures 2}]]
     puts [format "clock: pad round %d, latest arrivals of the nets %.3f to %.3f ns" $round $earliest $latest]
+
+    # On the extracted wires, aim at the latest net that has no pad, and
+    # take pads out of the nets that arrive later than that. Aimed at the
+    # latest of all, each pass chased the nets that the pass before had
+    # padded past the rest: only one net was left without a pad, at 4.10
+    # ns in the flow's view, and the padded ones ended at up to 4.50 ns.
+    if {$estimate eq "extraction"} {
+      set free {}
+      foreach {name figures} $arrivals {
+        if {![llength [clock_pads_before [[[$block findNet $name] getFirstOutput] getInst]]]} {
+          lappend free [lindex $figures 2]
+        }
+      }
+      if {[llength $free]} {
+        set latest [tcl::mathfunc::max {*}$free]
+      }
+      set removed 0
+      foreach {name figures} $arrivals {
+        set excess [expr {[lindex $figures 2] - $latest}]
+        if {$excess <= $clock_pad_tolerance} {
+          continue
+        }
+        set chain [clock_pads_before [[[$block findNet $name] getFirstOutput] getInst]]
+        set ranked [lsort -real -decreasing -index 1 [lmap pad $chain {
+          list $pad [dict get $delays [[$pad getMaster] getName]]
+        }]]
+        foreach {pad delay} [concat {*}$ranked] {
+          if {$delay <= $excess + $clock_pad_tolerance} {
+            clock_pad_remove $pad
+            set excess [expr {$excess - $delay}]
+            incr removed
+          }
+        }
+      }
+      puts [format "clock: pad round %d, latest net without a pad %.3f ns (of %d), %d pads taken out" $round $latest [llength $free] $removed]
+    }
     set latest [expr {$latest - $holdback}]
     set least [expr {max($clock_pad_tolerance, [tcl::mathfunc::min {*}[dict values $delays]] / 2.0)}]
     dict for {gate members} $gates {
