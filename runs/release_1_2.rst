@@ -70,27 +70,34 @@ Together the estimate was about 87 mW off r47's 280.4 mW, before the clock tree'
 
    * - Group
      - r47 (mW)
-     - Release 1.2 route stage (mW)
+     - Release 1.2 first attempt, route stage (mW)
+     - Release 1.2 third attempt, ``make signoff`` at ``db047d8`` (mW)
    * - SRAM clock pins
      - 77.584
      - 12.831
+     - 12.831
    * - SRAM allowance
+     - 112.000
      - 112.000
      - 112.000
    * - Registers
      - 49.288 (17,604)
      - 26.500 (17,556, spare flops included)
+     - 26.605 (17,556)
    * - Clock tree, gates and pads
      - 28.280 (1,484 cells)
      - 25.600 (4,438 cells)
+     - 31.309 (5,159 cells)
    * - Other logic
      - 13.291
      - 12.769
+     - 13.205
    * - Total
      - 280.443
      - 189.699
+     - 195.950
 
-The clock group holds the 112 gates, the trunk, the taps, the leaf trees and the pads, so it barely falls although the gated leaves switch less. That layout still misses setup, and the last repair rounds will add cells, so the figure is to be read again in the whole sign-off.
+The clock group holds the gates, the trunk, the taps, the leaf trees and the pads, so it does not fall although the gated leaves switch less; the third attempt's 405 gate cells and about 2,000 pads add 5.7 mW to it. The whole sign-off of the third attempt judged 195.95 mW against the goal of at most 245 mW, and the goal passed.
 
 The synthesized netlist of these changes is proved equal to the release 1.2 RTL (``make equiv``, 56 s) and to the release 1.1 RTL with clock gates taken as enables (``make equiv-1.1``, 101 to 218 s); the SRAM clock pins are rewritten as selects for that proof, which ``tests/equiv/README.rst`` explains. The locked bench passes all twelve runs on the RTL with lines at 99.33% and branches at 98.78%. Of 30 mutants, 29 are killed by the locked bench. The survivor holds the enable of the fourth shift record's gate high, and a new case of the controller's unit bench catches it.
 
@@ -191,7 +198,165 @@ Most of the first attempt's overshoot came from the pads, not from the trunk: it
 
 Two causes keep the spread over target. Taking the tree builder's chained root buffers out removes the middle level of the trees below the wide AXI gates, so their leaves, up to 1.1 mm apart, arrive up to 0.4 ns apart (217 sinks below 3.5 ns; without them the spread is 0.44 ns). And the pads add less delay on the extracted wires than their table says, while each pass reroutes trunk nets and moves the latest net by 0.07 to 0.23 ns. The setup misses are raw-beat gate enables from ``u_axi.fill_slot`` (6.9 to 8.1 ns of enable logic, with the gate's clock 1.5 ns ahead of its registers) and the write-data path from ``u_axi.wq_read`` (9.6 ns of logic). Cloning each raw-beat gate per leaf cluster would leave its clock a lead of about 0.6 ns, and the tree builder's own middle levels could stay below wide gates if their leaves are padded once; both are for the third attempt.
 
+Clock distribution, third attempt
+---------------------------------
+
+The third attempt (commit ``18da6fe``) keeps the pin, the trunk paths, the taps and the tree builder's part, and changes what hangs on the trunk and where it starts. Its figures come from ``make route`` at that commit, measured by ``scripts/check_clocks.tcl`` with the router's own extraction, as for the first two.
+
+- Every clock gate is cloned at each trunk site where its sinks stand, one clone for up to 250 sinks within 400 um (width and height together) and at least 8 sinks. Each clone takes the gate's enable and test enable, so the proof with gates taken as enables still holds, and hangs on the trunk at its site as a tap does. The gate's clock then leads its registers by one leaf tree, about 0.8 ns at ss, against 1.5 to 3 ns when one gate drove a part of the trunk or a tree of its own. The 112 gates of the netlist (92 register gates, 14 SRAM ``clk0`` gates and 6 older ones) become 405 gate cells.
+- The pin drives an express run without taps along the upper slot to the middle of the core's width, and the spine runs both ways from there. Before, each stage eastwards also drove the taps and risers beside it, and the far east reached its sinks after 3 ns of trunk.
+- The gates at one site share one cell in front of them: a clkinv_4 where the trunk carries the clock inverted there, and a tap's clkbuf_16 or clkinv_16 where more than six gates stand at the site. A clkinv_2 for each gate took 0.24 ns, and a trunk stage that drove 78 gates and their pads directly moved by up to 0.2 ns with each pass of padding.
+- As in the second attempt, pads are laid at the tree stage (to 0.3 ns under the latest net) and in two passes on the extracted wires, and none on the global routes.
+
+Each change was judged at the tree stage first, on one placement, by the latest net before padding in the flow's view (which counts the clock port's driving cell, about 0.28 ns later than the insertion check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Gate cells
+     - Latest net before pads at the tree stage
+     - Routed
+   * - a
+     - gates cloned per site, one clkinv_2 per gate on inverted sites
+     - 323
+     - 4.705 ns
+     - ``clk`` 3.553 to 4.205 ns (0.652), setup -0.61 ns, hold +0.02 ns
+   * - b
+     - a, with the express run
+     - 310
+     - 4.505 ns
+     - not routed
+   * - c
+     - b, with sdlclkp_4 clones of at most 120 sinks driving their leaf buffers without a root buffer
+     - 346
+     - 5.118 ns
+     - not routed; the strong gate is slower than gate and root buffer together
+   * - d
+     - b, with shared site cells and clones split at 400 um
+     - 405
+     - 4.055 ns
+     - ``clk`` 3.653 to 4.224 ns (0.571), setup -0.553 ns, hold -0.003 ns
+   * - e (head, commit ``db047d8``)
+     - d, with the passes on the extracted wires aimed at the latest net without a pad, and pads taken out of later nets
+     - 405
+     - 4.055 ns
+     - ``clk`` 3.570 to 3.975 ns (0.406), setup -0.55 ns
+   * - f
+     - e, with the pads' delays on the extracted wires measured one by one for taking out, and a table of smaller delays for adding
+     - 405
+     - 4.055 ns
+     - ``clk`` 3.574 to 4.021 ns (0.448), setup -0.52 ns; not kept
+
+Run d's route stage, whose figures follow, is the layout that the reasons below were read from; run e changes only the passes on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Third attempt, run d, route stage
+   * - ``clk`` midway arrival at ss_100C_1v60
+     - at most 4.0 ns
+     - 3.653 to 4.224 ns
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.571 ns
+   * - ``clk`` midway arrival at ff_n40C_1v95 (spread)
+     - reported
+     - 1.342 to 1.523 ns (0.180)
+   * - ``pclk`` midway arrival and spread at ss_100C_1v60
+     - no worse than 2.074 and 0.115 ns
+     - 1.916 to 1.982 ns, 0.066 ns
+   * - Clock slew at register clock pins, ss_100C_1v60
+     - reported
+     - 259.1 ps
+   * - Worst setup and hold, flow's view
+     - 0 or more
+     - -0.553 ns (correlator row 1, window to product) and -0.003 ns
+   * - Global-route overflow after repair (before repair)
+     - 0
+     - 9,533 (9,296) tracks
+   * - Clock network: driving cells, routed wire
+     - reported
+     - 5,328 cells (405 gates, 1,991 pads, 2,849 tree and tap buffers, 83 trunk and site cells), 436,869 um
+
+The raw-beat gate enables, which missed by up to 0.92 ns in the first attempt, no longer appear among the failing paths. In run d the clock targets are still missed, for two reasons read from the arrival of every sink against its net. Without pads, the latest net (far south-west, through eleven trunk stages and a gate) arrives about 3.95 ns after the pin, so the trunk leaves little room under 4.0 ns. And the pads do not land where they aim: after the second pass on the extracted wires, nets padded in front of gates at the sites near the end of the express run arrived up to 0.28 ns after the latest net of that pass (220 sinks from 4.38 to 4.50 ns in the flow's view), because each pass reroutes the heavily loaded site nets and the pad delays on the routed wires differ from the table by up to 0.13 ns a cell. 307 sinks arrive in the 0.05 ns below the bulk, and the bulk itself spans about 0.4 ns.
+
+Run e fixes the second reason at its root: the passes on the extracted wires aim at the latest net that has no pad in front of it, and take pads out of nets that arrive more than the tolerance after it. In run d only one net of 405 gates and 54 taps had no pad left, and every other net had been padded up to the overshoot of the pass before. Run e meets the insertion target on the router's extraction (3.975 ns) and leaves a spread of 0.406 ns: about 390 sinks of padded AXI gate nets arrive up to 0.17 ns after the target, because the smallest pad in the table (clkbuf_2, 0.29 ns) is larger than what they overshoot, and one tap's leaf tree is 0.22 ns uneven. Run f measured each pad's own delay to take out the right ones, and added pads from a table of the delays measured on run d's routed wires; its first pass then overshot further (4.369 ns) and it ended with a larger spread, so it was not kept.
+
+The setup miss that remains is inside the correlator rows: ``window`` to ``product`` of row 1 misses by 0.55 ns at the route stage. The data path runs through a weak buffer and an inverter that drive the window bit to all lanes (0.97 and 1.00 ns), and the launch and capture registers hang on two clones of the row's gate that arrive 0.38 ns apart. The last repair rounds (``make eco``) on run d's layout left -0.442 ns and 6 slew and load misses after six rounds; on run f, with repair allowed to spend more area for speed, setup fell to -1.6 to -2.0 ns over four rounds, with the enables of the AXI gates' clones as the worst endpoints. Hold repair added about 5,900 delay cells in the first round of both. The cause of run f's fall was not found before it was stopped after four rounds, and the setting was dropped.
+
+The overflow by band, as ``flow/congestion_map.py`` counts it from the route stage's congestion report (r46 in brackets): corridor 1,310 (1,535), south tier 1,640 (1,343), slot between the south tier and the middle row 3,556 (1,817), middle row 263 (2), slot between the middle row and the north tier 1,502 (591), north tier 247 (564) tracks. The trunk, its site cells, the gates' clones and the pads stand in the two slots, which have doubled their overflow; the trunk's tracks are not reserved before global routing.
+
+Sign-off of the third attempt
+-----------------------------
+
+``make signoff`` ran on a clean checkout of commit ``db047d8`` (run e), with the locked copy beside it. The route stage repeated run e's figures exactly. The last repair rounds (``make eco``) then made setup worse in each round instead of better:
+
+.. code-block:: text
+
+   eco: after round 0, setup -0.553 ns, hold 0.015 ns, 0 antenna nets, 42 slew and load misses
+   eco: after round 1, setup -0.647 ns, hold 0.099 ns, 0 antenna nets, 6 slew and load misses
+   eco: after round 2, setup -1.188 ns, hold 0.099 ns, 0 antenna nets, 6 slew and load misses
+   eco: after round 6, setup -2.327 ns, hold 0.100 ns, 0 antenna nets, 3 slew and load misses
+
+From round 2 on, the worst endpoints are the enable checks of the raw-beat gates' clones. The enable of one raw-beat gate now runs from its logic in the AXI unit to clones at several trunk sites up to about a millimetre apart. The repair rounds buffer that net for slew, and on the worst path a buf_16 drives 0.519 pF to the next buffer, a stage of 1.41 ns, on top of about 7 ns of enable logic, while the clone's clock leads the launching register by 1.3 ns because the clone stands at a site near the end of the express run, where its pads make up the rest. The test enable ``scan_en`` reaches all 405 gate cells at the trunk sites in the same way, and its slew stays over the limit at the clones farthest from its tree.
+
+The sign-off command then judged the layout (``signoff/sarlat_favg.toml``, without the release bars):
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 18 pins over; worst load_slew13751/A 2.492 ns (at most 1.5), u_register.u_gate.u_cell_clone13/SCE 2.471 ns (at most 1.5)
+           fail slew/func/tt_025C_1v80: 7 pins over; worst load_slew13751/A 1.686 ns (at most 1.5), u_register.u_gate.u_cell_clone13/SCE 1.67 ns (at most 1.5)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -2.1795 ns (at least 0), u_axi.fill_slot[1]$_DFFE_PP0P_/Q to u_axi.g_raw[7].u_gate_raw.u_cell_clone5/GATE; 172 of 36051 endpoints miss, by 67.26 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 171.81 ps (at most 150), u_capture.context_x[12]$_DFF_P_/CLK; 16 of 17556 pins over
+
+The shift mode's electrical and clock items fail alike. The run ended ``SIGNOFF FAIL sarlat_favg (not signed off): 26 passed; failed: slack, clocks, electrical``. Every other check passed: lock, design, size, bench (16 of 16), grid, structure, macros, placement, coverage, equiv, antenna, crossings, parasitics, corners, exceptions, constrained, sdc, routing, gatesim (24 of 24), mutants, rtl, power, ir, lvs, drc (density rules not run, SRAMs black boxes) and goals, the power goal among them: 195.95 mW on the workload at tt against at most 245 mW (r47: 280.4 mW). The record figures of the run (cell area 1,081,850 um2, die 6,017,370 um2, wire 5,798,950 um, 82,720 cells as sign-off counts the synthesis) stay out of ``runs/signoff.csv``, because the run did not pass.
+
+``make check-clocks`` on sign-off's parasitics gives the insertion figures of the third attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - r47
+     - Third attempt, sign-off parasitics
+   * - ``clk`` midway arrival at ss_100C_1v60
+     - at most 4.0 ns
+     - 6.474 to 6.951 ns
+     - 3.679 to 4.092 ns
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.478 ns
+     - 0.413 ns
+   * - ``pclk`` at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 1.959 to 2.074 ns, 0.114 ns
+     - 1.999 to 2.097 ns, 0.098 ns
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 149.3 ps
+     - 171.6 ps
+   * - Clock slew at register clock pins, ss_100C_1v60
+     - reported
+     - 238.6 ps
+     - 280.0 ps
+   * - ``clk`` at tt_025C_1v80 and ff_n40C_1v95 (spread)
+     - reported
+     - 
+     - 2.039 to 2.284 ns (0.245), 1.322 to 1.549 ns (0.227)
+
+Three attempts have now missed the ``clk`` targets: 4.684 to 5.217 ns (first, route stage), 3.296 to 3.994 ns with a spread of 0.698 ns (second, route stage) and 3.679 to 4.092 ns with a spread of 0.413 ns (third, sign-off's parasitics). The third comes closest on both. What limits it: the trunk alone takes about 3 ns to the far corners of a 2.8 x 2.2 mm die from a west-edge pin at ss, and the gate, its root buffer and a leaf level take 1 ns more, so the unpadded latest net lies near 3.8 ns and leaves 0.2 ns for pads to land in; and the pads, chosen from a table, land within about 0.17 ns of their aim, which with 0.22 ns of unevenness inside one tap's tree keeps the spread over 0.3 ns. The clock slew at tt (171.6 ps) is measured at 16 register clock pins, among them ``u_capture.context_x[12]``; the first two attempts read 131.3 and 132.7 ps at tt on the router's extraction. Its cause was not looked into in this session.
+
+Next steps, from what the run showed: put each clone beside its registers instead of at the trunk site, and run a branch of the trunk to it, so that its enable and test enable stay short; clone only where the enable path needs it (the raw-beat and accumulator gates); pad from delays measured on the extracted wires in both directions; and bound the slew-mending buffers of the repair rounds to nets whose loads lie near each other.
+
 What was not run
 ----------------
 
-The sign-off command has not run on a release 1.2 layout, so the power figures above are estimates from r47's power check, and the targets on power, insertion and spread are not yet judged by ``make signoff``. The last repair rounds of the flow (``make eco``), the GDS, the views and their checks, the scan shift simulation of a routed release 1.2 netlist outside CI, and the gate-level runs have not run on it either.
+The hand-off views of release 1.2 and their checks, the release notes section, and the release run with ``--release`` were not made, because the layout did not pass sign-off. Power, IR drop, DRC and LVS are judged on the third attempt's layout only.
