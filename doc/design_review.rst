@@ -178,9 +178,9 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - R12-1
      - With the leaf trees built under the tap nets, the tree builder builds each listed net on its own. A register behind a new clock gate on the same tap as a free register gets the gate, about 0.33 ns at ss driving one clkbuf_16, and a first level of its own, 0.26 to 0.41 ns, so it arrives 0.59 to 0.74 ns late against a spread target of 0.30 ns. Two tap trees of different density can differ by a level.
      - high
-     - Each clock gate hangs directly on a tap. After the leaf trees, every tap net and gated net is measured, and the early ones are padded until all agree within 0.2 ns, before routing.
+     - Each clock gate hangs directly on a tap. After the leaf trees, every tap net and gated net is measured, and the early ones are padded until all agree within 0.2 ns, before routing. In the third attempt each gate is cloned at every tap site where its registers stand and hangs on the trunk beside the taps, and the pads on the extracted wires aim at the latest net without a pad.
      - the insertion check's spread of ``clk`` at ss_100C_1v60 in ``make signoff``; hold at ff in both modes in sign-off's slack check
-     - open: release 1.2 is not yet signed off
+     - open: the spread is 0.413 ns on sign-off's parasitics in ``make signoff`` at commit ``db047d8``; hold is met there
    * - R12-2
      - The SRAM's power view charges 13.8 pJ on every edge of ``clk0`` and ``clk1``, selected or not, so 77.3 mW of the 280.4 mW of r47 is clock-pin power of 28 pins. The register groups first named as candidates are mostly behind gates already, and gating them saves about 4 mW, which leaves about 276 mW against a goal of 260 mW.
      - high
@@ -192,16 +192,16 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - medium
      - ``pclk`` registers stay ungated.
      - the insertion check's ``pclk`` figures in ``make signoff``
-     - open: release 1.2 is not yet signed off
+     - open: ``pclk`` reaches 1.999 to 2.097 ns with a spread of 0.098 ns at ss in ``make signoff`` at commit ``db047d8``, 23 ps later than r47
    * - R12-4
      - Coverage shows that a new gate's enable toggles, not that it is high in every cycle in which a register of its group loads. A state that the top-level bench cannot reach, such as FULL after 65,535 frames, could hide a missed load.
      - medium
      - The equivalence checker proves the release 1.2 netlist equal to the release 1.1 RTL, with clock gates taken as enables. Where it cannot, the gap is listed.
      - ``make equiv-1.1``, beside the locked bench at RTL and gate level
-     - open: release 1.2 is not yet signed off
+     - passes on the synthesized netlist and on the routed netlist of commit ``db047d8``, with the gates' clones folded into their gates; the locked bench, the gate-level runs (24 of 24) and coverage passed in the sign-off run of that commit
    * - R12-5
      - The middle row's macros block met1 to met4 across most of the middle band, and both slots beside the row were over capacity in r46 (1,817 tracks in the lower slot and 591 in the upper). A met3 trunk at double width and spacing takes three tracks, about 800 tracks of demand over 400 gcells, and the router moves pre-drawn clock wires anyway.
      - medium
      - The ``clk`` pin and the trunk use the upper slot, whose tracks are reserved before global routing, and the router routes the trunk nets under a non-default rule of double width and spacing on met3 and met4. The overflow per band is compared with r46.
      - the global-route overflow by band in the run record of release 1.2 and the run table
-     - open: release 1.2 is not yet signed off
+     - open: the trunk's tracks are not reserved before global routing; the third attempt overflows by 9,533 tracks after repair, twice r46's in the two slots

@@ -8,24 +8,25 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 What release 1.2 has so far (run record "Release 1.2: clock distribution and power"):
 
-- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The sign-off command's power check, run alone on the route-stage layout, reads 189.7 mW against r47's 280.4 mW: the SRAMs' clock pins fell from 77.6 to 12.8 mW and the registers from 49.3 to 26.5 mW. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
+- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The synthesized and routed netlists are proved equal to the release 1.2 RTL and to the release 1.1 RTL, with clock gates taken as enables (`make equiv-1.1`).
 - 52 spare groups of ten approved cells and a tie cell, inserted after global placement and checked by the floorplan check.
-- The `clk` pin on the west edge in the slot above the middle row, a trunk with taps every 250 um, and leaf trees built under the taps only. A reset tree replaces the repeater chain that failed the core reset's recovery check.
-- The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics) and `make power-groups` (sign-off's power by group). Both run in `make signoff`.
+- The `clk` pin on the west edge in the slot above the middle row, an express run to the middle of that slot and a trunk with taps every 250 um from there, every clock gate cloned at each tap site where its registers stand, leaf trees built under the taps and clones only, and pads aimed at the latest net without a pad. A reset tree replaces the repeater chain that failed the core reset's recovery check.
+- The own checks that release 1.2 adds: `make check-clocks` (insertion, spread and slew against the targets, with sign-off's parasitics), `make power-groups` (sign-off's power by group) and `make test-merge-clones` (the fold of the gate clones that both equivalence proofs make). All run in `make signoff`.
 
-The table gives release 1.2's figures at the route stage of the head flow at commit `17a5651` (the layout of the CI dry run), measured with the router's own extraction, and r47's for comparison. The sign-off command has not yet judged a release 1.2 layout.
+The table gives the figures of the third clock attempt from `make signoff` on a clean checkout of commit `db047d8`, with sign-off's parasitics, against r47. The sign-off command failed that layout on setup, slew and clock slew, so release 1.2 is not signed off.
 
-| Target | Limit | r47 (release 1.1) | Release 1.2 head, route stage | State |
+| Target | Limit | r47 (release 1.1) | Release 1.2 head, `db047d8` | State |
 |---|---|---|---|---|
-| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 6.474 to 6.951 ns | 4.684 to 5.217 ns | open |
-| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.478 ns | 0.534 ns | open |
-| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 | 2.074 ns, 0.114 ns | 2.072 ns, 0.099 ns | met at the route stage |
-| Clock slew at register clock pins, tt | at most 135 ps | 149.3 ps | 131.3 ps | met at the route stage |
-| Power on the workload at tt | at most 245 mW | 280.4 mW | 189.7 mW by the sign-off command's power check alone (`--only power`) on the route-stage layout | met on that layout, not yet in a whole sign-off |
-| Setup and hold, flow's view | 0 or more | +0.05 and +0.12 ns | -0.92 ns on raw-beat gate enables, -0.05 ns hold before the last repairs | open |
-| Global-route overflow after repair | 0 | 6,979 tracks (r46) | 7,903 tracks | open |
-| Router violations | 0 | 0 | 0 | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met at placement |
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 6.474 to 6.951 ns | 3.679 to 4.092 ns | open, third attempt missed by 0.092 ns |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.478 ns | 0.413 ns | open, third attempt |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 | 2.074 ns, 0.114 ns | 2.097 ns, 0.098 ns | open, 23 ps late |
+| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 148.8 ps | 171.8 ps | open |
+| Power on the workload at tt | at most 245 mW | 280.4 mW | 195.95 mW (SRAM clock pins 12.8, registers 26.6, clock tree 31.3 mW) | met in the sign-off run |
+| Setup and hold, sign-off | 0 or more | +0.196 and +0.100 ns | setup -2.180 ns on the enables of the raw-beat gates' clones, hold met | open |
+| Slew at every pin, sign-off | at most 1.5 ns | 0 pins over | 18 pins over at ss, `scan_en` at far gate clones and one repair buffer | open |
+| Global-route overflow after repair | 0 | 6,979 tracks (r46) | 9,533 tracks | open |
+| Router violations, antenna, DRC, LVS, IR drop | 0, 0, 0, clean, at most 3% | met | 0, 0, 0 (density rules not run), clean, passed | met in the sign-off run |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met |
 
 ## Releases
 
@@ -69,9 +70,9 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation and the equivalence proofs against the release 1.2 and the release 1.1 RTL, each with its planted faults, on the routed database. The routing check reads the open items in `signoff/pending`, where the route stage's setup and hold misses are listed. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proofs against the release 1.2 and the release 1.1 RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, which lists the route stage's setup and hold misses, since CI stops before the last repair rounds; `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `17a5651`, with an empty HOME and the locked copy beside it, passed in 1,309 s (about 22 minutes) on this machine while two other layout runs shared it. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `db047d8`, with an empty HOME and the locked copy beside it, passed in 1,059 s (about 18 minutes) on this machine while a layout run shared it. The later commits change documents and the open items only.
 
 | Command | What it does |
 |---|---|
@@ -111,13 +112,15 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Release 1.2 is not signed off. Its layout has not been through the last repair rounds in the head's build, the GDS, the whole sign-off command, the views or their checks, so its insertion, spread and slew are not yet judged by `make signoff`, and its power only by the power check run alone.
-- The first attempt at the `clk` distribution misses the insertion and spread targets (4.684 to 5.217 ns, spread 0.534 ns at the route stage) and leaves the enable checks of the raw-beat clock gates 0.92 ns short, because those gates hang on the trunk about 3 ns ahead of their padded enable registers. Both are listed in `signoff/pending`; the run record gives the next steps.
-- Global routing overflows by 7,903 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall. Six arrangements were placed and globally routed (run record "Floorplan at the 56% outline"), and the one with the least overflow was kept.
+- Release 1.2 is not signed off. `make signoff` on a clean checkout of `db047d8` ended with the sign-off command failing the slack, electrical and clocks checks, and `make check-clocks` failing insertion, spread, `pclk` and clock slew; the views and their checks, the release notes section and the release run have not been made for release 1.2. The run record's section "Sign-off of the third attempt" gives the output.
+- Three attempts at the `clk` distribution have missed the insertion and spread targets. The best, the third, reaches 3.679 to 4.092 ns with a spread of 0.413 ns on sign-off's parasitics: the trunk from the west-edge pin takes about 3 ns to the far corners at ss, and the pads land within about 0.17 ns of their aim. Its clock slew at tt is 171.8 ps against 135 ps (and sign-off's 150 ps), and `pclk` arrives 23 ps later than in r47. All are listed in `signoff/pending`.
+- The last repair rounds make setup worse on the third attempt's layout (-0.553 ns at the route stage, -2.327 ns after six rounds): the enables of the raw-beat gates' clones run to trunk sites up to a millimetre apart, and `scan_en` reaches all 405 gate cells there with slew over 1.5 ns at the farthest. The run record gives the paths and the next steps.
+- Global routing overflows by 9,533 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. Detailed routing ends with 0 violations. At the 56% outline the macros take 64% of the core, so the logic stands in slots 100 to 340 um tall.
 - The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design stays under either ceiling. The locked copy is not edited.
 - With the clock gates the synthesized netlist has 82,734 cells against the planned 88,000, because each gate replaces the enable muxes of its group.
 - Of 30 mutants that the sign-off command draws from the release 1.2 RTL, the locked bench kills 29. The survivor holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it, and the locked bench cannot be changed. Mutant #101 of release 1.0's control logic still survives and is proved equal to the RTL from reset (`make prove-mutant101`).
 - The proof against release 1.1 rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only. It rests on the macro ignoring an edge with its select high, which comes from its simulation model (`tests/equiv/README.rst`).
+- Both equivalence proofs fold each clock gate's clones back into the gate in their copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, traced through buffers and inverter pairs, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
