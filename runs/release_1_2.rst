@@ -354,9 +354,9 @@ The shift mode's electrical and clock items fail alike. The run ended ``SIGNOFF 
 
 Three attempts have now missed the ``clk`` targets: 4.684 to 5.217 ns (first, route stage), 3.296 to 3.994 ns with a spread of 0.698 ns (second, route stage) and 3.679 to 4.092 ns with a spread of 0.413 ns (third, sign-off's parasitics). The third comes closest on both. What limits it: the trunk alone takes about 3 ns to the far corners of a 2.8 x 2.2 mm die from a west-edge pin at ss, and the gate, its root buffer and a leaf level take 1 ns more, so the unpadded latest net lies near 3.8 ns and leaves 0.2 ns for pads to land in; and the pads, chosen from a table, land within about 0.17 ns of their aim, which with 0.22 ns of unevenness inside one tap's tree keeps the spread over 0.3 ns. The clock slew at tt (171.6 ps) is measured at 16 register clock pins, among them ``u_capture.context_x[12]``; the first two attempts read 131.3 and 132.7 ps at tt on the router's extraction. Read on sign-off's ss parasitics, that register sits in a group of eight context registers at about (445, 755) um whose clone of ``u_capture.g_context[1]``'s gate stands at its trunk site at (171, 1123) um. The tree builder put one clkbuf_16 beside the clone and no buffer near the registers, so that buffer drives 0.155 pF of wire over about 650 um to them. The site was chosen as the nearest one that a route clear of the macros reaches, and a clone's group is not split by distance below 16 sinks.
 
-A first try of the first of these, run after the sign-off, put each clone at the middle of its sinks with a plain wire from its site and counted that wire as load of the site's stage: at the tree stage the latest net before pads moved from 4.055 to 5.212 ns (flow's view), so the wire from the site needs repeaters of its own, and the try was stopped there.
-
 Next steps, from what the run showed: put each clone beside its registers instead of at the trunk site, and run a repeated branch of the trunk to it, so that its enable and test enable stay short; clone only where the enable path needs it (the raw-beat and accumulator gates); pad from delays measured on the extracted wires in both directions; and bound the slew-mending buffers of the repair rounds to nets whose loads lie near each other.
+
+A first try of the first step, run after the sign-off, put each clone at the middle of its sinks with a plain wire from its site and counted that wire as load of the site's stage: at the tree stage the latest net before pads moved from 4.055 to 5.212 ns (flow's view), so the wire from the site needs repeaters of its own, and the try was stopped there.
 
 What was not run
 ----------------
