@@ -95,7 +95,7 @@ ECO_COMMAND = \
 	grep -h '^eco:\|^worst slack\|^tns' $(ROUTE_OUT)/12_eco.log
 
 eco: route
-	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/eco.tcl flow/fill.tcl $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
+	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/eco.tcl flow/fill.tcl $(PNR_ECO_REPAIR) $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
 
 # Stream the GDS from the final DEF, the kit's cells and the SRAM
 GDS_COMMAND = \

@@ -17,6 +17,15 @@ proc worst_slack {side} {
   return $value
 }
 
+# Pins that the slew mending below moves under one buffer lie within this
+# distance of the first pin of their cluster (um)
+set eco_mend_cluster 200.0
+
+# Clock slew at a register clock pin over which a clock buffer is put
+# beside it, at the slow corner (ns), and that buffer
+set eco_clock_slew 0.20
+set eco_clock_buffer sky130_fd_sc_hd__clkbuf_8
+
 # Mend each pin near its slew limit on the extracted wires: swap a weaker
 # buffer that drives it for the strongest one, or, where the driver is
 # already strong, put a buffer halfway along the wire to the pin. Repair
@@ -73,57 +82,148 @@ proc strengthen_slew_drivers {round} {
     }
     dict lappend split [get_full_name $net] $pin_name
   }
+  # One buffer for each cluster of the pins of a net, halfway between the
+  # driver and the cluster's middle. A single buffer halfway to the middle
+  # of all the pins stood between clock gate clones up to a millimetre
+  # apart on an enable net of db047d8 and drove 0.49 pF from there.
   set inserted 0
+  set radius [expr {$::eco_mend_cluster * $dbu}]
   dict for {net_name pin_names} $split {
     set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] dx dy
-    set x 0.0
-    set y 0.0
+    set clusters {}
     foreach pin_name $pin_names {
       lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]] getLocation] lx ly
+      set found -1
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i 0] sx sy
+        if {abs($lx - $sx) + abs($ly - $sy) <= $radius} {
+          set found $i
+          break
+        }
+      }
+      if {$found < 0} {
+        lappend clusters [list [list $lx $ly] [list [list $pin_name $lx $ly]]]
+      } else {
+        set cluster [lindex $clusters $found]
+        lset clusters $found [list [lindex $cluster 0] [concat [lindex $cluster 1] [list [list $pin_name $lx $ly]]]]
+      }
+    }
+    foreach cluster $clusters {
+      set members [lindex $cluster 1]
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set count [llength $members]
+      set x [expr {($dx + $x / $count) / 2.0 / $dbu}]
+      set y [expr {($dy + $y / $count) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
+        -buffer_name slew_${round}_$inserted -net_name slew_net_${round}_$inserted -location [list $x $y]
+      incr inserted
+    }
+  }
+  puts "eco: [llength $swapped] drivers of pins over [format %.2f $limit] ns of slew swapped for buf_16, $inserted buffers put halfway"
+  return [expr {[llength $swapped] + $inserted}]
+}
+
+# Clock pins whose slew at the slow corner is over the ECO's clock slew
+# bound get a clock buffer beside them. On db047d8 a gate clone at its
+# trunk site drove eight registers about 650 um away through one clkbuf_16
+# (280 ps at ss, 171.8 ps at tt against sign-off's 150 ps); the bound at ss
+# keeps the tt slew under the specification's 135 ps, since tt read 0.61 times
+# ss there. The pins over the bound and those of the same net within the
+# cluster radius of them move to a buffer at their middle.
+proc mend_clock_slew {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {$::eco_mend_cluster * $dbu}]
+  set inserted 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] < 2} {
+      continue
+    }
+    set over {}
+    foreach iterm $loads {
+      if {![regexp {__(s?e?df|dlx)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] && [get_property $pin slew_max] > $::eco_clock_slew} {
+        lappend over $iterm
+      }
+    }
+    if {![llength $over]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $over {
+      lassign [[$iterm getInst] getLocation] lx ly
       set x [expr {$x + $lx}]
       set y [expr {$y + $ly}]
     }
-    set count [llength $pin_names]
-    set x [expr {($dx + $x / $count) / 2.0 / $dbu}]
-    set y [expr {($dy + $y / $count) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $pin_names] \
-      -buffer_name slew_${round}_$inserted -net_name slew_net_${round}_$inserted -location [list $x $y]
+    set x [expr {$x / [llength $over]}]
+    set y [expr {$y / [llength $over]}]
+    set moved {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      if {$iterm in $over || abs($lx - $x) + abs($ly - $y) <= $radius} {
+        lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) < $radius / 4} {
+      continue
+    }
+    set name clk_mend_${round}_$inserted
+    set buffer [insert_buffer -buffer_cell $::eco_clock_buffer -load_pins [get_pins $moved] \
+      -buffer_name $name -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "eco: [llength $moved] clock pins of [$net getName] moved to $name"
     incr inserted
   }
-  puts "eco: [llength $swapped] drivers of pins over [format %.2f $limit] ns of slew swapped for buf_16, $inserted buffers put halfway"
+  puts "eco: $inserted clock buffers put beside pins over [format %.3f $::eco_clock_slew] ns of slew"
+  return $inserted
 }
 
-# Repair in rounds on extracted wires until nothing is left or the rounds
-# run out. Each round legalizes, fills and routes the changed nets again.
-set round 0
-while 1 {
-  extract_corners $report_dir
-  set setup_slack [worst_slack max]
-  set hold_slack [worst_slack min]
-  set antennas [check_antennas]
+# Slew and load misses at the limits, with the test controls freed, as
+# sign-off reads the scan-enable tree in both modes
+proc limit_misses {} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-  set limit_misses [regexp -all {VIOLATED} $limits]
-  puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d slew and load misses" \
-    $round $setup_slack $hold_slack $antennas $limit_misses]
-  set clean [expr {$setup_slack >= 0 && $hold_slack >= 0 && $antennas == 0 && $limit_misses == 0}]
-  if {$clean && $setup_slack >= $eco_setup_margin} {
-    puts "eco: nothing left to fix"
-    break
-  }
-  if {$round == $eco_rounds} {
-    puts [expr {$clean ? "eco: no misses left, setup margin not reached" : "eco: misses left after $eco_rounds rounds"}]
-    break
-  }
-  incr round
-  strengthen_slew_drivers $round
+  set_case_analysis 0 $controls
+  return [regexp -all {VIOLATED} $limits]
+}
 
-  # Take out the fill by name, since the decaps count as cells
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
+# One round of timing and limit repair on the routed design, with the
+# stock commands: it legalizes, fills and routes the changed nets again. A
+# router hook (PNR_ECO_REPAIR) may put its own routed repair in its place.
+proc eco_repair {pass} {
+  global padding_masters filler_masters report_dir eco_limit_margin eco_setup_margin eco_hold_margin
+  eco_remove_fill
   set_placement_padding -masters $padding_masters -left 1 -right 1
   global_route -start_incremental
   repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
@@ -132,6 +232,28 @@ while 1 {
   # Repair slew and load again, because a hold buffer can land far from
   # the register that it feeds
   repair_design {*}[setting PNR_REPAIR_DESIGN_OPTIONS ""] -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  eco_route_changes repair_$pass
+}
+
+# Take out the fill by name, since the decaps count as cells
+proc eco_remove_fill {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Legalize, fill and route what changed since global_route -start_incremental
+proc eco_route_changes {name {changed 1}} {
+  global padding_masters filler_masters report_dir
+  if {!$changed} {
+    set_placement_padding -masters $padding_masters -left 0 -right 0
+    filler_placement $filler_masters
+    global_connect
+    global_route -end_incremental
+    return
+  }
   join_fences
   detailed_placement
   check_placement
@@ -140,9 +262,52 @@ while 1 {
   global_connect
   global_route -end_incremental
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
-  check_antennas -report_file $report_dir/eco_antenna_$round.rpt
+    -output_drc $report_dir/eco_drc_$name.rpt -verbose 1
+  check_antennas -report_file $report_dir/eco_antenna_$name.rpt
   check_placement
+}
+
+# The mends that the repair does not make: clock buffers beside register
+# clock pins whose slew is over the ECO's bound, and buffers on nets whose
+# slew nears the limit with the test controls freed, such as the scan
+# enable, which the repair leaves alone while the controls are held
+proc eco_mend {pass} {
+  global padding_masters
+  eco_remove_fill
+  set_placement_padding -masters $padding_masters -left 1 -right 1
+  global_route -start_incremental
+  set changed [expr {[mend_clock_slew $pass] + [strengthen_slew_drivers $pass]}]
+  eco_route_changes mend_$pass $changed
+}
+
+set repair_hook [setting PNR_ECO_REPAIR ""]
+if {$repair_hook ne ""} {
+  source $repair_hook
+}
+
+# Mend and repair in passes on extracted wires until nothing is left or the
+# passes run out
+set pass 0
+while 1 {
+  extract_corners $report_dir
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  set antennas [check_antennas]
+  set limit_misses [limit_misses]
+  puts [format "eco: after pass %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d slew and load misses" \
+    $pass $setup_slack $hold_slack $antennas $limit_misses]
+  set clean [expr {$setup_slack >= 0 && $hold_slack >= 0 && $antennas == 0 && $limit_misses == 0}]
+  if {$clean && $setup_slack >= $eco_setup_margin} {
+    puts "eco: nothing left to fix"
+    break
+  }
+  if {$pass == $eco_rounds} {
+    puts [expr {$clean ? "eco: no misses left, setup margin not reached" : "eco: misses left after $eco_rounds passes"}]
+    break
+  }
+  incr pass
+  eco_mend $pass
+  eco_repair $pass
 }
 
 source [file join [file dirname [info script]] fill.tcl]
