@@ -199,11 +199,15 @@ check-clocks: kit
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-clocks: PASS"; else echo "check-clocks: FAIL"; fi; exit $$status
 
-# The check, seen to refuse a target under the measured insertion and a
-# missing parasitics file
+# The check, seen to refuse a target under the measured insertion where no
+# open item lists it, a missing parasitics file, and an open item whose
+# target is met
 test-check-clocks: kit
 	@mkdir -p $(CLOCKS_OUT)/tests
+	@: > $(CLOCKS_OUT)/tests/none.pending
+	@printf 'clock_slew_tt  planted row of the check test\n' > $(CLOCKS_OUT)/tests/slew.pending
 	@CHECK_CORNER=ss_100C_1v60 CHECK_SPEF=$(CLOCKS_SPEF_DIR)/ss_100C_1v60.spef CHECK_TABLE=$(CLOCKS_OUT)/tests/low.tsv \
+		CHECK_PENDING=$(CLOCKS_OUT)/tests/none.pending \
 		CHECK_CLK_LATEST=1.0 $(CLOCKS_CHECK) > $(CLOCKS_OUT)/tests/low.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^clocks: MISS clk latest' $(CLOCKS_OUT)/tests/low.log; then \
 		echo "test-check-clocks: a 1.0 ns target is refused"; \
@@ -213,6 +217,12 @@ test-check-clocks: kit
 	if [ $$status -ne 0 ] && grep -q '^clocks: MISS.*none.spef is missing' $(CLOCKS_OUT)/tests/none.log; then \
 		echo "test-check-clocks: a missing parasitics file is refused"; \
 	else echo "test-check-clocks: FAIL, a missing parasitics file passed"; exit 1; fi
+	@CHECK_CORNER=tt_025C_1v80 CHECK_SPEF=$(CLOCKS_SPEF_DIR)/tt_025C_1v80.spef CHECK_TABLE=$(CLOCKS_OUT)/tests/met.tsv \
+		CHECK_PENDING=$(CLOCKS_OUT)/tests/slew.pending \
+		CHECK_SLEW=1.0 $(CLOCKS_CHECK) > $(CLOCKS_OUT)/tests/met.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^clocks: MISS clock_slew_tt is listed' $(CLOCKS_OUT)/tests/met.log; then \
+		echo "test-check-clocks: an open item whose target is met is refused"; \
+	else echo "test-check-clocks: FAIL, an open item whose target is met passed"; exit 1; fi
 
 # Power of the sign-off run by group: SRAM clock pins, the SRAM allowance,
 # registers, clock tree and other logic

@@ -26,13 +26,45 @@ set targets [dict create \
   ff_n40C_1v95 {}]
 set slew_limits [dict create tt_025C_1v80 [env_or CHECK_SLEW 0.135]]
 
+# Open items: a target that three attempts have missed stands in the
+# project's open list (signoff/pending) with its best figure and cause. A
+# miss of such a target is reported as open and does not fail the check; a
+# row whose target is met fails it, so that the row is taken out, as the
+# sign-off command does with its own rows.
+set pending_file [env_or CHECK_PENDING signoff/pending]
+set target_rows [dict create \
+  ss_100C_1v60 {clk_latest clk_insertion clk_spread clk_spread pclk_latest pclk_insertion pclk_spread pclk_insertion} \
+  tt_025C_1v80 {clk_slew clock_slew_tt pclk_slew clock_slew_tt} \
+  ff_n40C_1v95 {}]
+set pending_rows {}
+set used_rows {}
+
 set failures 0
 proc miss {message} {
   puts "clocks: MISS $message"
   incr ::failures
 }
 
+# A miss of one target: open where its row is listed, else a failure
+proc target_miss {target message} {
+  set rows [dict get $::target_rows $::corner]
+  if {[dict exists $rows $target] && [dict get $rows $target] in $::pending_rows} {
+    set row [dict get $rows $target]
+    puts "clocks: OPEN $message, listed as $row in $::pending_file"
+    lappend ::used_rows $row
+  } else {
+    miss $message
+  }
+}
+
 proc finish {} {
+  if {[info exists ::compared]} {
+    foreach row [lsort -unique [dict values [dict get $::target_rows $::corner]]] {
+      if {$row in $::pending_rows && $row ni $::used_rows} {
+        miss "$row is listed in $::pending_file but its target is met at $::corner: take the row out"
+      }
+    }
+  }
   if {$::failures > 0} {
     puts "clocks: FAIL, $::failures misses at $::corner"
     exit 1
@@ -46,12 +78,19 @@ if {![dict exists $targets $corner]} {
   miss "no targets for corner $corner"
   finish
 }
-foreach path [list $database $spef_file $sdc_file $kit_dir/sky130_fd_sc_hd__$corner.lib] {
+foreach path [list $database $spef_file $sdc_file $kit_dir/sky130_fd_sc_hd__$corner.lib $pending_file] {
   if {![file exists $path]} {
     miss "$path is missing"
     finish
   }
 }
+set source [open $pending_file]
+foreach line [split [read $source] \n] {
+  if {[regexp {^([A-Za-z0-9_:/*.-]+)\s} $line - row] && ![string match #* $line]} {
+    lappend pending_rows $row
+  }
+}
+close $source
 # Leave out the driving cells, as the integration notes do: the chip's tree
 # drives the clock pins, not a buf_2
 file mkdir [file dirname $table_file]
@@ -119,15 +158,16 @@ foreach name {clk pclk} {
   if {[dict exists $targets $corner $name]} {
     lassign [dict get $targets $corner $name] latest_limit spread_limit
     if {round($high * 1000) > round($latest_limit * 1000)} {
-      miss [format "%s latest midway arrival %.3f ns over %.3f ns" $name $high $latest_limit]
+      target_miss ${name}_latest [format "%s latest midway arrival %.3f ns over %.3f ns" $name $high $latest_limit]
     }
     if {round($spread * 1000) > round($spread_limit * 1000)} {
-      miss [format "%s spread %.3f ns over %.3f ns" $name $spread $spread_limit]
+      target_miss ${name}_spread [format "%s spread %.3f ns over %.3f ns" $name $spread $spread_limit]
     }
   }
   if {[dict exists $slew_limits $corner] && round($slew * 1000) > round([dict get $slew_limits $corner] * 1000)} {
-    miss [format "%s slew %.1f ps at a register clock pin over %.1f ps" $name [expr {$slew * 1000}] [expr {[dict get $slew_limits $corner] * 1000}]]
+    target_miss ${name}_slew [format "%s slew %.1f ps at a register clock pin over %.1f ps" $name [expr {$slew * 1000}] [expr {[dict get $slew_limits $corner] * 1000}]]
   }
 }
 close $table
+set compared 1
 finish
