@@ -177,6 +177,17 @@ release-notes-table: view-gds view-lef view-spef view-lib view-sdc view-netlist 
 		done; } > $(VIEWS_OUT)/checksums.rst
 	@echo "release-notes-table: written to $(VIEWS_OUT)/checksums.rst"
 
+# The spare table of the release notes, from the delivered spare_cells.tsv
+.PHONY: release-notes-spares
+release-notes-spares: view-spares
+	@awk -F'\t' 'NR == 1 { if ($$1 != "group" || NF != 4) { print "release-notes-spares: FAIL, unexpected header"; exit 1 } \
+		printf ".. list-table::\n   :header-rows: 1\n\n   * - Group\n     - x (um)\n     - y (um)\n     - Cells\n"; next } \
+		NF != 4 { print "release-notes-spares: FAIL, line " NR " has " NF " fields"; exit 1 } \
+		{ printf "   * - %s\n     - %s\n     - %s\n     - %s\n", $$1, $$2, $$3, $$4; rows++ } \
+		END { if (rows == 0) { print "release-notes-spares: FAIL, no groups"; exit 1 } }' \
+		$(VIEWS_OUT)/spare_cells.tsv > $(VIEWS_OUT)/spares.rst || { cat $(VIEWS_OUT)/spares.rst | tail -1; exit 1; }
+	@echo "release-notes-spares: $$(grep -c '^   \* - [0-9]' $(VIEWS_OUT)/spares.rst) groups written to $(VIEWS_OUT)/spares.rst"
+
 # Checks of the views in the open tools
 .PHONY: check-views check-abstract check-gds check-netlists \
 	$(addprefix check-delivered-,$(VIEW_CASES)) $(addprefix check-project-,$(VIEW_CASES)) \
