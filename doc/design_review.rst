@@ -180,28 +180,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - high
      - Each clock gate hangs directly on a tap. After the leaf trees, every tap net and gated net is measured, and the early ones are padded until all agree within 0.2 ns, before routing. In the third attempt each gate is cloned at every tap site where its registers stand and hangs on the trunk beside the taps, and the pads on the extracted wires aim at the latest net without a pad.
      - the insertion check's spread of ``clk`` at ss_100C_1v60 in ``make signoff``; hold at ff in both modes in sign-off's slack check
-     - open: the spread is 0.413 ns on sign-off's parasitics in ``make signoff`` at commit ``db047d8``; hold is met there
+     - open after three attempts: the spread of ``clk`` is 0.546 ns on sign-off's parasitics in ``make signoff`` at commit ``5e07c35`` (best 0.413 ns at ``db047d8``, whose layout failed sign-off); hold is met in both modes (+0.061 ns at ff); listed as ``clk_spread`` in ``signoff/pending``
    * - R12-2
      - The SRAM's power view charges 13.8 pJ on every edge of ``clk0`` and ``clk1``, selected or not, so 77.3 mW of the 280.4 mW of r47 is clock-pin power of 28 pins. The register groups first named as candidates are mostly behind gates already, and gating them saves about 4 mW, which leaves about 276 mW against a goal of 260 mW.
      - high
      - ``clk1`` is tied low on the ten macros that never use port 1 (27.6 mW). ``clk0`` is gated by the port's select where the SRAM paths still meet at both corners. The goal is 245 mW, which needs the register gating, the shorter tree and some ``clk0`` gating too.
      - sign-off's power check against the goal on ``power_mw`` in the configuration; the power breakdown by group in the run record
-     - 189.7 mW by the power check alone on the route-stage layout of commit ``17a5651``; the whole sign-off has not run
+     - met: 195.71 mW against the goal of 245 mW in ``make signoff`` at commit ``5e07c35``; the breakdown by group is in the run record
    * - R12-3
      - The held configuration copy runs on ``pclk`` (156 of its 555 sinks). A clock gate in front of it adds about 0.33 ns on a stock tree that balances gated branches coarsely, against a ``pclk`` spread target of 0.115 ns, to save 0.4 mW.
      - medium
      - ``pclk`` registers stay ungated.
      - the insertion check's ``pclk`` figures in ``make signoff``
-     - open: ``pclk`` reaches 1.999 to 2.097 ns with a spread of 0.098 ns at ss in ``make signoff`` at commit ``db047d8``, 23 ps later than r47
+     - open after three attempts: ``pclk`` reaches 1.999 to 2.091 ns with a spread of 0.092 ns at ss in ``make signoff`` at commit ``5e07c35``, 17 ps later than r47; listed as ``pclk_insertion`` in ``signoff/pending``
    * - R12-4
      - Coverage shows that a new gate's enable toggles, not that it is high in every cycle in which a register of its group loads. A state that the top-level bench cannot reach, such as FULL after 65,535 frames, could hide a missed load.
      - medium
      - The equivalence checker proves the release 1.2 netlist equal to the release 1.1 RTL, with clock gates taken as enables. Where it cannot, the gap is listed.
      - ``make equiv-1.1``, beside the locked bench at RTL and gate level
-     - passes on the synthesized netlist and on the routed netlist of commit ``db047d8``, with the gates' clones folded into their gates; the locked bench, the gate-level runs (24 of 24) and coverage passed in the sign-off run of that commit
+     - passes on the synthesized netlist and on the routed netlist in ``make signoff`` at commit ``5e07c35`` (110 s), with the gates' clones folded into their gates; the locked bench, the gate-level runs (24 of 24) and coverage passed in that sign-off run
    * - R12-5
      - The middle row's macros block met1 to met4 across most of the middle band, and both slots beside the row were over capacity in r46 (1,817 tracks in the lower slot and 591 in the upper). A met3 trunk at double width and spacing takes three tracks, about 800 tracks of demand over 400 gcells, and the router moves pre-drawn clock wires anyway.
      - medium
      - The ``clk`` pin and the trunk use the upper slot, whose tracks are reserved before global routing, and the router routes the trunk nets under a non-default rule of double width and spacing on met3 and met4. The overflow per band is compared with r46.
      - the global-route overflow by band in the run record of release 1.2 and the run table
-     - open: the trunk's tracks are not reserved before global routing; the third attempt overflows by 9,533 tracks after repair, twice r46's in the two slots
+     - open: the trunk's tracks are not reserved before global routing; the third attempt overflows by 9,533 tracks after repair, twice r46's in the two slots; detailed routing, DRC and sign-off's routing check pass at commit ``5e07c35``

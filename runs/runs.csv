@@ -61,3 +61,4 @@ r46-release-eco,eco,0.106,0.00,0.117,6979,0,n/a
 r47-release-1-1-eco,eco,0.05,0.00,0.12,n/a,0,n/a
 r48-release-1-2-first-trunk,route,-0.92,-34.11,-0.05,7903,0,n/a
 r49-release-1-2-third-attempt,eco,-2.33,-107.15,0.10,9533,n/a,n/a
+r50-release-1-2-signoff,eco,0.18,0.00,0.06,9533,0,n/a
