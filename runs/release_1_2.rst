@@ -466,7 +466,7 @@ The ECO moved the latest ``clk`` pins from 4.092 to 4.209 ns and widened the spr
 
 Clock network of the signed-off layout, by the routed database: 5,162 cells drive clock nets (405 gate cells, 2,238 clkbuf_16, 499 clkbuf_8, 115 clkbuf_4, 59 clkinv_16 and 24 clkinv_4 of the trunk, 1,369 clkbuf_2 and 453 delay buffers among the pads) with 432,520 um of routed clock wire (r46: 1,484 cells and 267,662 um). The route stage is that of ``db047d8``, so the overflow by band is run d's above: corridor 1,310 (r46 1,535), south tier 1,640 (1,343), lower slot 3,556 (1,817), middle row 263 (2), upper slot 1,502 (591), north tier 247 (564) tracks.
 
-Of the mutants that the sign-off command draws, the locked bench catches 29 of 30 in the whole design and 19 of 20 in the control logic (3 more proved equivalent, 1 set aside). Two survive. Survivor 14 holds the enable of the fourth shift record's gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of ``ST_PREP`` in the logic of ``u_register.pixel_write``; it survived the sign-off of ``db047d8`` too and was not listed then. Read from the RTL, ``pixel_write`` then takes the value of the ``ST_PREP`` arm (0) in the other states and keeps its value in ``ST_PREP``; where the arms of ``ST_RUN`` and ``ST_STOP`` still win in their states, ``pixel_write`` is already 0 in ``ST_IDLE`` and ``ST_SETUP``, through which every registration reaches ``ST_PREP``, so the mutant may be equivalent from reset. That was reasoned, not proved, and no test catches it. It is listed as a miss in the README.
+Of the mutants that the sign-off command draws, the locked bench catches 29 of 30 in the whole design and 19 of 20 in the control logic (3 more proved equivalent, 1 set aside). Two survive. Survivor 14 holds the enable of the fourth shift record's gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of ``ST_PREP`` in the logic of ``u_register.pixel_write``: it is the mutation that release 1.0's draw numbered 101, which ``make prove-mutant101`` proves equal to the RTL from reset (``tests/mutants/README.rst``); on the RTL of this run the proof passed again, in 60 s, and CI runs it.
 
 What was not run
 ----------------

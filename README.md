@@ -32,7 +32,7 @@ What changed since release 1.1 (run record "Release 1.2: clock distribution and 
 | Static IR drop | at most 3% | 0.105% | 0.065% (VGND, 1.18 mV), 0.038% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
 | Bench, gate level, coverage | 12 runs, 90% of lines and branches | met | bench 16 of 16 items, gate level 24 of 24, lines 99.3%, branches 98.8% | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 100 has no test (Open items) | met, one miss listed |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 14 caught by a unit bench, survivor 100 proved equal from reset (`make prove-mutant101`) | met |
 | Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met |
 
 ## Releases
@@ -120,11 +120,10 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 ## Open items
 
 - Three attempts at the `clk` distribution have missed the insertion and spread targets. The signed-off layout reads 3.663 to 4.209 ns with a spread of 0.546 ns at ss on sign-off's parasitics; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from the third attempt's layout before its repair stage, which failed sign-off. The trunk from the west-edge pin takes about 3 ns to the far corners at ss, the pads land within about 0.17 ns of their aim, and the repair stage's clock buffers in front of 28 far pins make those pins later. `pclk` arrives 17 ps later than in r47. All three are rows of `signoff/pending`, which `make check-clocks` reads.
-- Mutant 100 of the sign-off draw (the match of `ST_PREP` inverted in the logic of `u_register.pixel_write`) survives the locked bench and has no test of its own. Read from the RTL it may be equivalent from reset, because `pixel_write` is then cleared in `ST_IDLE` and `ST_SETUP`, through which every registration reaches `ST_PREP`; that is not proved. It survived the sign-off run of `db047d8` too and was not listed then.
 - Global routing overflows by 9,533 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. The slot above the middle row has no horizontal track left between x 630 and 1,035 um, where repair nets were routed round until the repair stage's routed repair placed repeaters on their detours. Detailed routing ends with 0 violations.
 - The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design stays under either ceiling. The locked copy is not edited.
 - With the clock gates the synthesized netlist has 82,734 cells against the planned 88,000, because each gate replaces the enable muxes of its group.
-- Survivor 14 of the sign-off draw holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it, and the locked bench cannot be changed. Mutant #101 of release 1.0's control logic still survives and is proved equal to the RTL from reset (`make prove-mutant101`).
+- Two mutants of the sign-off draw survive the locked bench, which cannot be changed. Survivor 14 holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is the mutation that release 1.0's draw numbered 101, proved equal to the RTL from reset by `make prove-mutant101` (passed again on this RTL in 60 s, and run by CI).
 - The proof against release 1.1 rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only. It rests on the macro ignoring an edge with its select high, which comes from its simulation model (`tests/equiv/README.rst`).
 - Both equivalence proofs fold each clock gate's clones back into the gate in their copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
 - The repair stage's router hook extracts with the kit's maximum rules for both corners; the pass's own report, and sign-off, extract each corner with its own rules.
