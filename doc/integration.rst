@@ -1,9 +1,9 @@
 Sarlat-FAVG integration notes
 =============================
 
-Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,811.06 x 2,162.40 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
+Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,796.80 x 2,151.52 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
 
-The figures in these notes come from the views of the released layout r47 (release 1.1) and from its sign-off run. Layout r47 is a functional ECO on layout r46 of release 1.0 that adds MIN_STRIPS.
+Release 1.2 is a new layout of the release 1.1 function. It distributes ``clk`` from a clock trunk, gates the clocks of the SRAMs and of register groups that rarely load, and carries spare cells. Its outline, pin positions, straps, clock insertion, port figures and scan chains all differ from those of release 1.1, so a top built for release 1.1 must take the new views. The figures in these notes come from the release 1.2 views and from the sign-off run of commit ``5e07c35``. The figures of release 1.1 are in the release notes.
 
 Views
 -----
@@ -22,7 +22,7 @@ Views
      - The outline, each signal pin as placed, ``VPWR`` and ``VGND`` on their met5 straps, and the obstructions described under Blockages
    * - Netlist
      - ``sarlat_favg.v``, ``sarlat_favg_pg.v``
-     - The flat routed netlist with clock tree, repair and hold buffers, taps and fill, without and with the supply pins
+     - The flat routed netlist with clock tree, clock gates, repair and hold buffers, spare cells, taps and fill, without and with the supply pins
    * - Parasitics
      - ``sarlat_favg_ss_100C_1v60.spef``, ``sarlat_favg_tt_025C_1v80.spef``, ``sarlat_favg_ff_n40C_1v95.spef``
      - The routed wires, extracted as sign-off extracts them, with the PDK's rules derived from its calibre decks (maximum RC at ss, nominal at tt and minimum at ff) and the resistance of each via cut
@@ -32,63 +32,56 @@ Views
    * - Constraints
      - ``sarlat_favg_func.sdc``, ``sarlat_favg_shift.sdc``
      - The block's constraints of each mode, self-contained, with names from the routed netlist. The shift constraints, and the shift models with them, are written from the test-mode constraints, which hold ``test_mode`` at 1 and leave ``scan_en`` free, so that shift, capture and the switching of ``scan_en`` between them are timed at the 25 MHz test period. Use them when you time the block flat
+   * - Spare cells
+     - ``spare_cells.tsv``
+     - The place and the cells of each spare group (see Spare cells)
    * - Reports
-     - ``cell_list.rpt``, ``scan_chains.tsv``, ``pins.rst``, ``straps.rst``, ``clocks.rst``, ``port_timing.rst``, ``risks.rst``
-     - The cell list of the routed netlist, the routed scan chains, and the tables of this page
+     - ``cell_list.rpt``, ``scan_chains.tsv``, ``pins.rst``, ``straps.rst``, ``clocks.rst``, ``port_timing.rst``, ``risks.rst``, ``checksums.rst``
+     - The cell list of the routed netlist, the routed scan chains, the tables of this page and the sha256 of each delivered file
 
-You build the views of release 1.1 from layout r47 and check them with:
+You build the views from the signed-off layout and check them with:
 
 .. code-block:: sh
 
-   make -j4 eco-views eco-check-views
+   make -j4 views check-views
 
-These targets run the steps of ``make views check-views`` on the ECO database, with the test-mode constraints for shift, and the results go to ``build/sarlat_favg/eco/views``. Each view is rebuilt only when the content of its inputs changes. With four jobs, beside other runs, the whole build and its checks took 36 minutes. ``make eco-test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy. The views of release 1.0 can still be built from layout r46 with ``make views check-views``, into ``build/sarlat_favg/views``.
+The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.2 views every check passed at both modes and every corner. ``make test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy; on these views it refused all 15.
 
-Every view is written without a date, host, user or build folder in it, so the same layout and commit always give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. Two whole builds of the release 1.1 views into two empty folders, at commit ``76910d9``, gave the same sha256 for each of 21 files: the 17 views that the release notes list, the tables of pins, straps and clocks of these notes, and their checksum table.
+Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. Two builds of the release 1.2 views, one in a clean checkout of ``5e07c35``, gave the same sha256 for all 18.
 
 Parasitics
 ----------
 
-Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each of the three corners the result equals sign-off's SPEF byte for byte except for the date line.
+Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each corner the total wire capacitance of the 100,419 loaded nets equals that of the sign-off run: 1,218.5 pF at ss_100C_1v60, 1,124.1 pF at tt_025C_1v80 and 988.8 pF at ff_n40C_1v95.
 
-In release 1.0 the views took their parasitics from the router's own extractor, without the via resistances. At ff_n40C_1v95 that gave 4.6% more total capacitance than sign-off's extraction (972.8 pF against 930.4 pF on the 103,431 nets that both hold) and 4.4% less resistance, with per-net capacitance 24% higher at the median. With those parasitics the views read the worst hold slack 27 ps higher and the worst setup slack 146 ps lower than sign-off. The constraints were not the cause, because the project's constraints gave the same worst hold slack as the delivered ones on the old parasitics. The table gives the worst slacks of functional mode on the flat block of r46.
+The views read the worst slacks of the sign-off run within 1 ps. The table gives those of functional mode on the flat block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Parasitics
+   * - Timing
      - Constraints
      - Setup, ss_100C_1v60 (ns)
      - Hold, ff_n40C_1v95 (ns)
-   * - Router's extractor, release 1.0
+   * - Views
      - project
-     - 0.050
-     - 0.127
-   * - Router's extractor, release 1.0
+     - 0.146
+     - 0.061
+   * - Views
      - delivered
-     - 0.050
-     - 0.127
-   * - Sign-off's extraction
-     - project
-     - 0.196
-     - 0.100
-   * - Sign-off's extraction
-     - delivered
-     - 0.196
-     - 0.096
+     - 0.147
+     - 0.061
    * - Sign-off run
      - project
-     - 0.196
-     - 0.100
+     - 0.146
+     - 0.061
 
-Under the project's constraints the views of release 1.1 give a worst setup slack of 0.196 ns at ss_100C_1v60 and a worst hold slack of 0.100 ns at ff_n40C_1v95, and under the delivered constraints 0.196 ns and 0.097 ns, against 0.196 ns and 0.100 ns in the sign-off run of r47.
-
-The clock insertion delays, port figures, risk slacks and model differences in these notes are those of sign-off's extraction. In release 1.0 the least insertion of ``clk`` at ss_100C_1v60, for example, grew from 6.383 ns to 6.480 ns with it.
+The clock insertion delays, port figures, risk slacks and model differences in these notes are those of this extraction.
 
 Outline and pins
 ----------------
 
-The abstract is the die, 2,811.06 x 2,162.40 um, with its origin at the lower left corner. Every signal pin is a rectangle that touches the die edge, on met3 at the west and east edges and on met2 at the north and south edges.
+The abstract is the die, 2,796.80 x 2,151.52 um, with its origin at the lower left corner. Every signal pin is a rectangle that touches the die edge, on met3 at the west and east edges and on met2 at the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -109,23 +102,23 @@ The abstract is the die, 2,811.06 x 2,162.40 um, with its origin at the lower le
      - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
      - met2
 
-The table below gives each group of pins and the span of their centers along the edge, measured from the die's lower edge (west and east) or left edge (north and south). The span of each bus is in ``build/sarlat_favg/eco/views/pins.rst``, which ``make eco-views`` writes from the abstract with ``flow/views.tcl`` (step ``tables``). The ECO moved no pin and no strap.
+The table below gives each group of pins and the span of their centers along the edge, measured from the die's lower edge (west and east) or left edge (north and south). The span of each bus is in ``build/sarlat_favg/views/pins.rst``, which ``make views`` writes from the abstract with ``flow/views.tcl`` (step ``tables``).
 
 .. csv-table::
    :header: "Edge", "Pins", "Count", "Layer", "From (um)", "To (um)"
    :widths: 8 50 8 8 12 12
 
-   "West", "``aux_in_data[127:0]``, ``aux_in_valid``", 129, "met3", 9.86, 120.70
-   "West", "``clk``", 1, "met3", 55.42, 55.42
+   "West", "``aux_in_data[127:0]``, ``aux_in_valid``", 129, "met3", 9.18, 121.38
    "West", "``rst_n``, ``adc_*``", 20, "met3", 122.74, 135.66
-   "North", "``m_axi_*``", 282, "met2", 1053.17, 1333.77
+   "West", "``clk``", 1, "met3", 1395.02, 1395.02
+   "North", "``m_axi_*``", 282, "met2", 1049.03, 1324.11
    "East", "``aux_out_data[127:0]``, ``aux_out_valid``", 129, "met3", 9.18, 123.42
-   "South", "``apb_*`` but the seven below, ``irq``, ``pclk``, ``presetn``, ``test_mode``", 85, "met2", 567.41, 606.05
-   "South", "``scan_in[23:0]``, ``scan_out[23:0]``", 48, "met2", 816.73, 838.35
-   "South", "``scan_en``", 1, "met2", 1305.71, 1305.71
-   "South", "``apb_paddr[1:0]``, ``apb_pwdata[11:10]``, ``apb_pprot[2:0]``", 7, "met2", 2239.51, 2243.65
+   "South", "``apb_*`` but the seven below, ``irq``, ``pclk``, ``presetn``, ``test_mode``", 85, "met2", 564.65, 603.29
+   "South", "``scan_en``", 1, "met2", 1117.57, 1117.57
+   "South", "``scan_in[23:0]``, ``scan_out[23:0]``", 48, "met2", 1296.51, 1318.13
+   "South", "``apb_paddr[1:0]``, ``apb_pwdata[11:10]``, ``apb_pprot[2:0]``", 7, "met2", 2223.41, 2232.15
 
-Note that seven APB pins stand about 1,630 um east of the other APB pins, and that ``clk`` stands among the ``aux_in_data`` pins.
+Note that ``clk`` stands alone on the west edge, about 1,260 um above the ADC pins, in the slot between the middle row and the north tier where the block's clock trunk starts (see Clocks). Seven APB pins stand about 1,620 um east of the other APB pins.
 
 Blockages
 ---------
@@ -153,7 +146,7 @@ Power
    * - Straps in all
      - 84 (42 ``VPWR`` and 42 ``VGND``), 76 of them on the regular pattern
 
-A regular pair is left out where it would crowd a macro ring, and extra straps lie over the met4 rings of the turned macros, off the regular pattern. Lay a met5 strap of your grid over every strap of the block, with the same net and width, so that your grid lands on them. Every strap runs from 8.28 um to 2,802.78 um along x. The table below lists the straps off the regular pattern and the regular places left empty. The full list of 84 straps is written by ``make eco-views`` to ``build/sarlat_favg/eco/views/straps.rst``.
+A regular pair is left out where it would crowd a macro ring, and extra straps lie over the met4 rings of the turned macros, off the regular pattern. Lay a met5 strap of your grid over every strap of the block, with the same net and width, so that your grid lands on them. Every strap runs from 8.28 um to 2,788.52 um along x. The table below lists the straps off the regular pattern and the regular places left empty. The full list of 84 straps is written by ``make views`` to ``build/sarlat_favg/views/straps.rst``.
 
 .. csv-table::
    :header: "Net", "Center y (um)", "Strap"
@@ -162,34 +155,66 @@ A regular pair is left out where it would crowd a macro ring, and extra straps l
    "VPWR", 151.79, "over a macro ring"
    "VGND", 820.23, "over a macro ring"
    "VPWR", 823.63, "over a macro ring"
-   "VGND", 1436.16, "regular place left empty"
-   "VGND", 1459.57, "over a macro ring"
-   "VPWR", 1462.97, "over a macro ring"
-   "VPWR", 1463.36, "regular place left empty"
-   "VGND", 2131.41, "over a macro ring"
-   "VPWR", 2134.81, "over a macro ring"
-   "VGND", 2143.36, "regular place left empty"
+   "VGND", 1445.78, "over a macro ring"
+   "VPWR", 1449.18, "over a macro ring"
+   "VGND", 2088.96, "regular place left empty"
+   "VPWR", 2116.16, "regular place left empty"
+   "VGND", 2117.62, "over a macro ring"
+   "VPWR", 2121.02, "over a macro ring"
 
-Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 280.4 mW, of which 189.6 mW is in the 14 SRAMs. The worst drop is 1.89 mV (0.105%). The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
+Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 195.7 mW, against 280.4 mW in release 1.1, because the SRAM and register clocks are now gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+   * - SRAM clock pins
+     - 14
+     - 12.8
+   * - SRAM allowance
+     - 14
+     - 112.0
+   * - Registers
+     - 17,556
+     - 26.6
+   * - Clock tree
+     - 5,162
+     - 31.3
+   * - Other logic
+     - 182,268
+     - 13.0
+   * - Total
+     - 205,000
+     - 195.7
+
+The SRAM figures rest on the Liberty view and the allowance, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the power is an estimate. The worst drop is 1.18 mV (0.065%) on ``VGND`` and 0.69 mV (0.038%) on ``VPWR``. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
 
 Clocks
 ------
 
-``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan test, shift and capture alike, both run at 25 MHz. Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs. The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). The arrival at each register and at each SRAM clock pin is taken midway between its early and late arrival under the constraints' 5% derates. The SRAM clock pins are counted because the timing model's insertion delay covers every pin that starts a clock-to-output arc. Clock gates start no such arc and are left out. Earliest and latest are the derated extremes.
+``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan test, shift and capture alike, both run at 25 MHz. Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs.
+
+The ``clk`` pin feeds a clock trunk. An express run of repeaters carries the clock along the slot above the middle row to the middle of the core, and from there the trunk spreads through the slots, channels and corridor with a tap every 250 um. Each clock gate is cloned at every trunk site where its registers stand, and leaf trees hang on the taps and the clones. The netlist holds 112 clock gates as 405 gate cells. The specification's section "Floorplan" describes the trunk. ``pclk`` enters on the south edge among the APB pins and reaches its 555 registers through a conventional tree.
+
+The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). The arrival at each register and at each SRAM clock pin is taken midway between its early and late arrival under the constraints' 5% derates. The SRAM clock pins are counted because the timing model's insertion delay covers every pin that starts a clock-to-output arc. Clock gates start no such arc and are left out. Earliest and latest are the derated extremes.
 
 .. csv-table::
    :header: "Clock", "Corner", "Registers and SRAM clock pins", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
 
-   "``clk``", "ss_100C_1v60", "17,077", 6.149, 6.473, 6.689, 6.952, 7.299, 0.479
-   "``clk``", "tt_025C_1v80", "17,077", 3.488, 3.671, 3.792, 3.939, 4.136, 0.268
-   "``clk``", "ff_n40C_1v95", "17,077", 2.296, 2.417, 2.487, 2.572, 2.701, 0.155
-   "``pclk``", "ss_100C_1v60", "555", 1.860, 1.958, 1.986, 2.073, 2.177, 0.115
-   "``pclk``", "tt_025C_1v80", "555", 1.053, 1.108, 1.124, 1.185, 1.244, 0.077
-   "``pclk``", "ff_n40C_1v95", "555", 0.691, 0.727, 0.737, 0.771, 0.809, 0.043
+   "``clk``", "ss_100C_1v60", "17,019", 3.480, 3.664, 3.834, 4.209, 4.420, 0.546
+   "``clk``", "tt_025C_1v80", "17,019", 1.929, 2.031, 2.159, 2.365, 2.483, 0.334
+   "``clk``", "ff_n40C_1v95", "17,019", 1.250, 1.316, 1.449, 1.588, 1.667, 0.272
+   "``pclk``", "ss_100C_1v60", "555", 1.898, 1.998, 2.029, 2.090, 2.195, 0.092
+   "``pclk``", "tt_025C_1v80", "555", 1.065, 1.121, 1.141, 1.174, 1.233, 0.053
+   "``pclk``", "ff_n40C_1v95", "555", 0.697, 0.733, 0.749, 0.768, 0.806, 0.034
 
-Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.234 ns for ``clk``. The clock slew at the registers is at most 148.8 ps at tt_025C_1v80.
+The insertion of ``clk`` at ss_100C_1v60 is 3.66 to 4.21 ns, against about 6.5 to 7.0 ns in release 1.1, and your tree must still allow for it. It misses the release's targets of at most 4.0 ns for the latest arrival and 0.30 ns for the skew (0.546 ns), and both stay open items of the release.
 
-The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 2 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
+Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.158 ns for ``clk`` and 0.061 ns for ``pclk``. The clock slew at the registers is at most 113.2 ps at tt_025C_1v80.
+
+The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 1 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
 
 The budgets of the constraints, counted from the mean arrival, are:
 
@@ -231,56 +256,56 @@ The budgets of the constraints, counted from the mean arrival, are:
 
 Every port is driven and loaded at sign-off as a ``sky130_fd_sc_hd__buf_2`` with 20 fF. The models are written without that driver, so each arc starts at the block's pin, and you set the drivers and input slews at the chip level.
 
-Port figures of each mode and corner, the worst of each bus on each clock at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. The ``scan_in`` and ``scan_out`` pins of each chain are given under the clock of the chain's flops, as the stitch table of the layout (``scan_chains.tsv`` of the ECO stage) names it, and the report fails where the constraints time a scan pin on another clock. A port gets a figure only from the paths that start or end at it. The ports that no timed path reaches are listed below each mode's table without a figure. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
+Port figures of each mode and corner, the worst of each bus on each clock at 20 fF and zero input slew, are in ``port_timing.rst``, which ``make report-ports`` writes. The ``scan_in`` and ``scan_out`` pins of each chain are given under the clock of the chain's flops, as the stitch table of the layout names it, and the report fails where the constraints time a scan pin on another clock. A port gets a figure only from the paths that start or end at it. The ports that no timed path reaches are listed below each mode's table without a figure. The worst of each group in functional mode is below. The figures of an input are its setup and hold, and those of an output its maximum and minimum clock-to-output, all counted from the clock pin.
 
 .. csv-table::
    :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
 
-   "``adc_*``", "``clk``", "ss_100C_1v60", -3.944, 5.773
-   "``adc_*``", "``clk``", "tt_025C_1v80", -2.394, 3.319
-   "``adc_*``", "``clk``", "ff_n40C_1v95", -1.636, 2.193
-   "``aux_in_*``", "``clk``", "ss_100C_1v60", -3.761, 6.235
-   "``aux_in_*``", "``clk``", "tt_025C_1v80", -2.240, 3.541
-   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -1.549, 2.330
-   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -3.029, 5.804
-   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -1.872, 3.380
-   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -1.265, 2.209
-   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.150, 1.094
-   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.605, 0.700
-   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.390, 0.463
-   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -4.075, 5.899
-   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -2.373, 3.382
-   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -1.623, 2.222
-   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.679, 1.253
-   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.446, 0.761
-   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.331, 0.485
-   "``aux_out_*``", "``clk``", "ss_100C_1v60", 10.040, 7.996
-   "``aux_out_*``", "``clk``", "tt_025C_1v80", 5.572, 4.495
-   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 3.578, 2.936
-   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 10.784, 7.637
-   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 5.910, 4.281
-   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.820, 2.800
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.827, 3.083
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 3.113, 1.691
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.961, 1.091
-   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.150, 0.838
-   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.605, 0.449
-   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.390, 0.279
-   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 10.185, 7.837
-   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 5.673, 4.351
-   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 3.668, 2.828
-   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.449, 3.561
-   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.400, 1.938
-   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.519, 1.243
+   "``adc_*``", "``clk``", "ss_100C_1v60", -0.868, 2.798
+   "``adc_*``", "``clk``", "tt_025C_1v80", -0.766, 1.681
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -0.587, 1.152
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -1.088, 3.183
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -0.707, 1.814
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -0.590, 1.247
+   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", 0.302, 3.438
+   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", 0.028, 1.951
+   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -0.051, 1.326
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.135, 0.880
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.607, 0.594
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.410
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -0.924, 3.120
+   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -0.683, 1.789
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -0.566, 1.221
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", 0.571, 0.102
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", 0.241, 0.111
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", 0.074, 0.108
+   "``aux_out_*``", "``clk``", "ss_100C_1v60", 7.225, 5.245
+   "``aux_out_*``", "``clk``", "tt_025C_1v80", 3.982, 2.947
+   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 2.575, 1.955
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 7.926, 4.683
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 4.283, 2.565
+   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 2.767, 1.706
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.083, 3.011
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 2.681, 1.640
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.685, 1.065
+   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.135, 0.837
+   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.607, 0.451
+   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.394, 0.282
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 7.076, 4.759
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 3.929, 2.647
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 2.575, 1.756
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.835, 3.930
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.621, 2.145
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.666, 1.389
 
-In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.150 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.135 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
 
 Timing models
 -------------
 
 Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
 
-``make eco-check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is about a tenth of the worst setup slack of this layout (196 ps at ss_100C_1v60 under the delivered constraints) and a fifth of its worst hold slack of 100 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. In release 1.1 every port agrees within 20 ps and the models' insertion delay of both clocks agrees with the measurement within 2 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is about a seventh of the worst setup slack of this layout (147 ps at ss_100C_1v60 under the delivered constraints) and a third of its worst hold slack of 61 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. In release 1.2 every port agrees within 9.6 ps and the models' insertion delay of both clocks agrees with the measurement within 1 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +314,16 @@ Each model is written in a session that holds its own corner only, because with 
      - Largest difference, ``func``
      - Largest difference, ``shift``
    * - ss_100C_1v60
-     - 11.2 ps (``m_axi_awid[1]``)
-     - 11.2 ps (``m_axi_awid[1]``)
+     - 9.6 ps (``aux_out_data[98]``)
+     - 9.6 ps (``aux_out_data[98]``)
    * - tt_025C_1v80
-     - 10.0 ps (``aux_out_data[89]``)
-     - 10.0 ps (``aux_out_data[89]``)
+     - 5.1 ps (``m_axi_araddr[13]``)
+     - 5.1 ps (``m_axi_araddr[13]``)
    * - ff_n40C_1v95
-     - 4.8 ps (``apb_pwdata[4]``)
-     - 4.8 ps (``apb_pwdata[4]``)
+     - 2.5 ps (``scan_out[4]``)
+     - 2.5 ps (``scan_out[4]``)
 
-The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ by a few picoseconds.
+The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ slightly. In release 1.2 they differ by at most 1.4 ps.
 
 Resets
 ------
@@ -324,56 +349,63 @@ In functional mode hold ``test_mode`` and ``scan_en`` at 0. In scan test ``test_
 .. csv-table::
    :header: "Chain", "Clock", "Flops"
 
-   0, "``clk``", 741
-   1, "``clk``", 744
-   2, "``clk``", 742
-   3, "``clk``", 741
-   4, "``clk``", 743
-   5, "``clk``", 743
-   6, "``clk``", 741
-   7, "``clk``", 741
-   8, "``clk``", 741
-   9, "``clk``", 741
-   10, "``clk``", 741
-   11, "``clk``", 740
-   12, "``clk``", 741
-   13, "``clk``", 741
-   14, "``clk``", 741
-   15, "``clk``", 741
-   16, "``clk``", 741
-   17, "``clk``", 741
-   18, "``clk``", 741
-   19, "``clk``", 740
-   20, "``clk``", 741
-   21, "``clk``", 741
-   22, "``clk``", 741
+   0, "``clk``", 738
+   1, "``clk``", 736
+   2, "``clk``", 737
+   3, "``clk``", 737
+   4, "``clk``", 738
+   5, "``clk``", 740
+   6, "``clk``", 737
+   7, "``clk``", 736
+   8, "``clk``", 737
+   9, "``clk``", 737
+   10, "``clk``", 736
+   11, "``clk``", 737
+   12, "``clk``", 736
+   13, "``clk``", 737
+   14, "``clk``", 737
+   15, "``clk``", 736
+   16, "``clk``", 737
+   17, "``clk``", 737
+   18, "``clk``", 736
+   19, "``clk``", 737
+   20, "``clk``", 737
+   21, "``clk``", 736
+   22, "``clk``", 737
    23, "``pclk``", 555
 
-The 24 chains hold 17,604 flops. The ECO stitched each of its nine new flops into the chain of the register bit beside it, so chain 1 grew from 741 to 744 flops and chain 23 from 549 to 555. ``scan_chains.tsv`` also names the first and last flop of each chain.
+The 24 chains hold 17,504 flops. ``scan_chains.tsv`` also names the first and last flop of each chain.
 
-The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make eco-check-views`` compares them with the flat block at each clock, where they agree within 2.5 ps. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
+The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make check-views`` compares them with the flat block at each clock, where they agree within 2 ps. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
 
 .. csv-table::
    :header: "Clock", "Corner", "Setup (ns)", "Hold (ns)"
 
-   "``clk``", "ss_100C_1v60", 9.949, 5.434
-   "``clk``", "tt_025C_1v80", 5.199, 3.102
-   "``clk``", "ff_n40C_1v95", 3.095, 2.013
-   "``pclk``", "ss_100C_1v60", 4.471, -0.715
-   "``pclk``", "tt_025C_1v80", 2.488, -0.312
-   "``pclk``", "ff_n40C_1v95", 1.565, -0.238
+   "``clk``", "ss_100C_1v60", 9.227, 3.103
+   "``clk``", "tt_025C_1v80", 4.958, 1.811
+   "``clk``", "ff_n40C_1v95", 3.057, 1.222
+   "``pclk``", "ss_100C_1v60", 6.743, -0.248
+   "``pclk``", "tt_025C_1v80", 3.524, -0.039
+   "``pclk``", "ff_n40C_1v95", 2.209, 0.007
 
-The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 9.949 ns before a rising edge at the ``clk`` pin and stay stable for 5.434 ns after it. With both clocks on the tester's edges, that leaves about 24.6 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
+The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 9.227 ns before a rising edge at the ``clk`` pin and stay stable for 3.103 ns after it. With both clocks on the tester's edges, that leaves about 27.7 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
 
 SRAM macros
 -----------
 
 The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The block's timing of every path into and out of the macros rests on that view at all three corners, with a derate of 10% early and late. Every macro input and output is registered beside the macro, and the read data reach their capture register about 3.6 ns after the falling edge at the slow corner, an estimate from the typical view.
 
+The ten single-port SRAMs (``u_strip0``, ``u_strip1`` and ``u_ref0`` to ``u_ref7``) hold ``clk1`` low, and every SRAM takes ``clk0`` from a clock gate enabled by the registered select of port 0. Only the ``clk0`` pins and the ``clk1`` pins of the four dual-port SRAMs are therefore counted in the insertion delay. Nothing changes at the block's ports.
+
+Spare cells
+-----------
+
+The block carries 52 spare groups for metal-only fixes, one per 200 x 200 um tile of logic. Each group holds ten approved cells and a tie cell: ``a21oi_2``, ``buf_2``, ``dfrtp_2``, two ``inv_2``, ``mux2_2``, two ``nand2_2``, two ``nor2_2`` and ``conb_1``. Their inputs are tied and their outputs left open, so that a fix can use them by changing metal and via layers only. The place and cells of each group are listed in ``spare_cells.tsv``, which is delivered with the views. The 572 spare cells are counted in the cell list.
+
 Known risks
 -----------
 
-The architecture named several risks. Each is answered below with a figure of layout r47. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make eco-check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. Under the delivered constraints the worst hold slack at ff_n40C_1v95 is 0.097 ns, on the path from ``aux_in_data`` to the first pass-through stage, because those constraints take one reference register for all corners. The cell counts come from ``cell_list.rpt``, and those after synthesis from the log of the patched synthesis, which maps the whole design anew, so its count differs from that of the layout.
+The design was planned around several risks. Each is answered below with a figure of release 1.2. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. The cell counts come from ``cell_list.rpt``, and the count after synthesis from the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -383,39 +415,40 @@ The architecture named several risks. Each is answered below with a figure of la
      - Figure
    * - Fan-out of the strip pixel to the 17 lanes of a row
      - Pixel tree registers in the rows, and the lanes' multiply registers
-     - setup 5.586 ns and 0.246 ns, hold 0.188 ns and 0.246 ns
+     - setup 5.257 ns and 0.410 ns, hold 0.154 ns and 0.255 ns
    * - Reference reads from eight macros
      - Wall read registers, read hub, window registers in the rows
-     - setup 1.963, 0.574 and 1.575 ns, hold 0.234, 0.175 and 0.212 ns
+     - setup 1.835, 0.588 and 1.054 ns, hold 0.253, 0.136 and 0.151 ns
    * - Single-cycle 27-bit accumulate
      - Lane sum registers
-     - setup 0.256 ns, hold 0.225 ns
+     - setup 0.352 ns, hold 0.255 ns
    * - Pass-through bus in two stages
      - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
-     - setup 1.640, 5.666 and 1.187 ns
+     - setup 2.001, 5.678 and 1.000 ns
    * - Growth of adders and multiplexer trees
      - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
-     - 2,525 adder cells and 7,464 multiplexers, 68,012 cells of synthesized logic and 287 gates of the ECO, against 89,825 cells after the patched synthesis (17,604 of them registers)
+     - 2,383 adder cells and 3,830 multiplexers, 64,369 cells of synthesized logic, against 82,720 cells after synthesis (17,504 of them registers)
    * - Hold fixing on the approved cell list
      - Hold buffers of the routed netlist
-     - 3,316 hold buffers of 12 cell types, and 0 cells off the approved list in 220,474
+     - 2,230 hold buffers of 10 cell types, and 0 cells off the approved list in 205,000
    * - Global-route overflow
-     - Gcell edges short of tracks after the global router's repair in the route stage of r46
-     - 6,979 tracks over capacity, the global router's own sum over layers. Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
+     - Gcell edges short of tracks after the global router's repair in the route stage
+     - 9,533 tracks over capacity, the global router's own sum over layers (6,979 in releases 1.0 and 1.1). Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
 
-The overflow figures are those of the route stage of r46, because the ECO routes only the nets that it touched and reruns no global route of the whole block. The congestion report of that stage gives the overflow in each horizontal band between the macro rows, as ``flow/congestion_map.py`` counts it:
+The congestion report of the route stage gives the overflow in each horizontal band between the macro rows, as ``flow/congestion_map.py`` counts it:
 
 .. csv-table::
    :header: "Band", "y (um)", "Gcell edges over capacity", "Tracks over capacity"
 
-   "Corridor along the south edge", "0 to 146.2", 893, "1,535"
-   "South tier, 6 SRAMs", "146.2 to 829.3", 695, "1,343"
-   "Slot between the south tier and the middle row", "829.3 to 936.9", 853, "1,817"
-   "Middle row, 3 SRAMs", "936.9 to 1,353.4", 1, 2
-   "Slot between the middle row and the north tier", "1,353.4 to 1,457.3", 331, 591
-   "North tier, 5 SRAMs", "1,457.3 to 2,140.4", 255, 564
+   "Corridor along the south edge", "0 to 146.2", 749, "1,310"
+   "South tier, 6 SRAMs", "146.2 to 829.3", 718, "1,640"
+   "Slot between the south tier and the middle row", "829.3 to 930.0", "1,480", "3,556"
+   "Middle row, 3 SRAMs", "930.0 to 1,346.5", 70, 263
+   "Slot between the middle row and the north tier", "1,346.5 to 1,443.5", 665, "1,502"
+   "North tier, 5 SRAMs", "1,443.5 to 2,126.7", 137, 247
+   "Gap above the north tier", "2,126.7 to 2,151.5", 1, 1
 
-The report gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 5,852 tracks and not to the router's 6,979. An ECO that adds cells or wires in the slot between the south tier and the middle row, in the corridor or in the south tier will find few spare tracks there.
+The report gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 8,519 tracks and not to the router's 9,533. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. In the slot above the middle row no horizontal track is left between x 630 and 1,035 um. An ECO that adds cells or wires in either slot beside the middle row, in the corridor or in the south tier will find few spare tracks there.
 
 Known limits
 ------------
@@ -425,5 +458,6 @@ Known limits
 - Exceptions with ``-through`` or ``-to`` are left out of the models, so a model may be tighter than the block. The 10 ns bound on the reset pins also reaches the pins of the test-mode reset multiplexers, which a model cannot hold, so the models keep only its part at the reset synchronisers.
 - The clock-to-output arcs of the models carry no derate, so you must derate the block's instance as your own cells.
 - The delivered constraints take one reference register for all corners. Sign-off chooses one at each corner alone.
-- The IR drop is the block's own share with the grid fed at every strap.
+- The ``clk`` insertion and spread miss the release's targets (see Clocks).
+- The power and the IR drop are estimates, and the IR drop is the block's own share with the grid fed at every strap.
 - The open items of the release are listed in the release notes.
