@@ -1,6 +1,390 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base layout of the release 1.1 function, with a designed ``clk`` distribution, clock gating where it pays, and spare cells for metal-only fixes. The function, the registers and every port but the position of the ``clk`` pin are those of release 1.1. The layout was built and signed off by ``make signoff`` in a clean checkout of commit ``5e07c35``.
+
+What changed
+------------
+
+At the ports only the ``clk`` pin moved. It stands on the west edge at y 1395.02 um, on met3, in the slot between the middle row of SRAMs and the north tier, where the clock trunk starts; in release 1.1 it stood at y 55.42 um among the ``aux_in_data`` pins. The outline shrank to 2,796.80 x 2,151.52 um (release 1.1: 2,811.06 x 2,162.40 um), so every pin and strap stands elsewhere: take them from the new LEF.
+
+In the clocking:
+
+- The ten single-port SRAMs hold ``clk1`` low and ``csb1`` high, and every SRAM gates ``clk0`` by its registered select.
+- 92 register clock gates, each through the clock-gate wrapper with its test enable, stop 5,676 ``clk`` registers that rarely load. ``pclk`` registers stay ungated.
+- ``clk`` runs from its pin along an express run to the middle of the slot above the middle row, and from there along a trunk with a tap every 250 um. Each clock gate is cloned at every trunk site where its registers stand (112 gates, 405 gate cells), and pad cells in front of the early taps and clones align the leaf nets. ``pclk`` keeps its pin and its stock tree.
+- The last repair stage puts a clock buffer beside register clock pins whose slew is over 0.20 ns at ss_100C_1v60.
+
+The ``clk`` insertion delay that your tree must allow for falls from 6.47 to 6.95 ns to 3.66 to 4.21 ns at ss_100C_1v60 (midway arrivals at the registers and SRAM clock pins), and the timing models carry it as before.
+
+Figures
+-------
+
+Every figure is from the sign-off run of ``make signoff`` at ``5e07c35``, and the clock figures from ``make check-clocks`` on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` insertion at ss_100C_1v60
+     - at most 4.0 ns
+     - 6.474 to 6.951 ns
+     - 3.663 to 4.209 ns, open
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.478 ns
+     - 0.546 ns, open
+   * - ``pclk`` insertion and spread at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 2.074 ns, 0.114 ns
+     - 2.091 ns, 0.092 ns, open
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 148.8 ps
+     - 113.2 ps
+   * - Power at tt on the workload
+     - at most 245 mW
+     - 280.4 mW
+     - 195.7 mW
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.196 ns
+     - +0.146 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.100 ns
+     - +0.061 ns
+   * - Slew, capacitance, fanout
+     - Liberty and 1.5 ns
+     - 0 pins over
+     - 0 pins over
+   * - Port skew, ``clk`` and ``pclk``
+     - 0.5 and 0.75 ns
+     - 0.234 ns
+     - 0.158 and 0.061 ns
+   * - Cells, as sign-off counts the synthesis
+     - about 88,000
+     - 89,811
+     - 82,720 (17,504 flops)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,078,600 um2
+     - 6,017,370 um2
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - met
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.105%
+     - 0.065%
+   * - Spare groups
+     - about 45, one per 200 x 200 um of logic
+     - none
+     - 52 (572 cells), farthest logic 230.3 um from a group
+
+The power check's 195.7 mW break down into 12.8 mW on the SRAM clock pins, the fixed SRAM allowance of 112.0 mW, 26.6 mW in 17,556 registers, 31.3 mW in the clock tree with its gates and pads (5,162 cells) and 13.0 mW in all other logic. In release 1.1 the same groups took 77.6, 112.0, 49.3, 28.3 and 13.3 mW.
+
+Spare cells
+-----------
+
+Each spare group holds ten approved cells and a tie cell, placed together: a 2-input AND-OR-invert, a buffer, a reset flop, two inverters, a 2:1 mux, two 2-input NANDs and two 2-input NORs, with ``conb_1`` tying their inputs. Outputs are open, gates are ``dont_touch``, and the flops are on no scan chain. ``spare_cells.tsv`` lists each group with the position of its centre; the table below is written from it by ``make release-notes-spares``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - 1
+     - 163.30
+     - 69.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 2
+     - 472.42
+     - 73.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 3
+     - 780.39
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 4
+     - 1091.12
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 5
+     - 1401.85
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 6
+     - 1706.60
+     - 73.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 7
+     - 2015.26
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 8
+     - 2325.99
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 9
+     - 2633.50
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 10
+     - 465.06
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 11
+     - 462.99
+     - 663.68
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 12
+     - 1400.24
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 13
+     - 1399.32
+     - 660.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 14
+     - 2333.12
+     - 311.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 15
+     - 2330.59
+     - 660.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 16
+     - 240.58
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 17
+     - 704.95
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 18
+     - 1165.64
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 19
+     - 1631.62
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 20
+     - 2093.00
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 21
+     - 2556.45
+     - 881.28
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 22
+     - 89.47
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 23
+     - 252.31
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 24
+     - 91.31
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 25
+     - 249.78
+     - 1247.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 26
+     - 1058.23
+     - 1136.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 27
+     - 1859.09
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 28
+     - 2012.96
+     - 1029.52
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 29
+     - 1859.32
+     - 1244.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 30
+     - 2016.41
+     - 1248.48
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 31
+     - 239.43
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 32
+     - 701.96
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 33
+     - 1176.68
+     - 1388.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 34
+     - 1619.66
+     - 1392.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 35
+     - 2093.69
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 36
+     - 2556.22
+     - 1392.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 37
+     - 61.64
+     - 1606.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 38
+     - 61.87
+     - 1951.60
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 39
+     - 581.67
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 40
+     - 581.67
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 41
+     - 1118.03
+     - 1516.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 42
+     - 1256.49
+     - 1516.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 43
+     - 1104.69
+     - 1682.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 44
+     - 1262.01
+     - 1686.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 45
+     - 1114.35
+     - 1868.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 46
+     - 1255.11
+     - 1867.28
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 47
+     - 1117.80
+     - 2041.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 48
+     - 1255.11
+     - 2042.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 49
+     - 1809.87
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 50
+     - 1810.56
+     - 1952.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 51
+     - 2328.29
+     - 1607.52
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 52
+     - 2326.45
+     - 1952.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+
+Release run
+-----------
+
+After ``make signoff`` had passed, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` judged the same layout in the same clean checkout of ``5e07c35``, with the locked copy beside it and the release bars, and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 2229 s
+   PASS  drc          3 of 3 items passed, 3365 s
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_shift_latency_cycles=9183 bench_registration_cycles_per_pixel=1.029 synth_cells=82720 die_area_um2=6.0174e+06 core_area_um2=5.8834e+06 cell_area_um2=1.0544e+06 wire_length_um=5.7042e+06 power_mw=195.71 period_ns=10 setup_slack_ns=0.14573 hold_slack_ns=0.061421 timed_endpoints=93758 exceptions=15 excepted_endpoints=55496 max_delays_ns=50
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``make signoff`` wrote to ``runs/signoff.csv``.
+
+Delivered files
+---------------
+
+``make views`` writes the views of release 1.2 to ``build/sarlat_favg/views``, and ``make check-views`` checks them. On the layout of ``5e07c35`` every check passed at both modes and every corner: each port of the models agrees with the flat block within 9.6 ps, ``scan_en`` within 1.8 ps at each clock, the clock insertion within 1 ps, and the delivered constraints agree with the project's within 1.4 ps. ``make test-check-views`` refused all 15 planted faults. Two builds, one in the clean checkout of ``5e07c35`` and one in a copy of the flow with the same layout, gave the same sha256 for every delivered file, as ``make release-notes-table`` writes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``8adfe64029f61c58d279238d05fb67af169fed362f720b3d91fe643597a1b0a0``
+   * - ``sarlat_favg.lef``
+     - ``9e1ece44caf8c425ccba4360d4c497c5bf12e434adc90e0819d1088e57fc325e``
+   * - ``sarlat_favg.v``
+     - ``91a63b24d65caff2d075b5b4d635630fa3f5b5b827f2bb67d982654bd42e251c``
+   * - ``sarlat_favg_pg.v``
+     - ``d0d11c8ec2277ef50010b9ba6b24478cedc3ce823417767ac74c1f26b1ff393c``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``d4a45b6f58bcff12d64baeb02c1630f95a281d462ba72afad944960e84195e15``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``09fc87a548128ff6df53ada2111d71bf07946fd484ab216162b539163f15458d``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``096090d1761507603dc2537b78f44e14170ade0eb6d36ed6fb06ca9d9e5f75ab``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``584a611823e705ab46d03f631cc73c7ebb0b39ee9b12d63879fa1b0a90b332de``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``ddc228ed6b562c098041be855a93764a4ae5dc062d046e36baf214eea5ad0421``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``00238438c29b91e21df72f2f0ff4076bf6ab7e027056f8d8096e370c834fd76a``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``de6d576e6e2c4d2dcc59660f887907e62d50363fae0926e019e477b26ddc9347``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``d6805fff1e0f3e81ea651cc9e5f12caf1b2eab0870353b2ef047d7c9cfb234f4``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``369b744b6381476cf08f1f0cac2ed0c148e560bcb64f58929f84585f797fc3f4``
+   * - ``sarlat_favg_func.sdc``
+     - ``9134c4a463939cb5bc2b4272184ee3b0aacac086ec624c5e1c8ab9e637421cac``
+   * - ``sarlat_favg_shift.sdc``
+     - ``61aac79ea98f76657ea9b56b92dcc4f3f33689f3a4c292efdba858e59466df1e``
+   * - ``cell_list.rpt``
+     - ``6e17fd357575710cbd9cd863577a5bc3b714f235e654c66b1dc18bf793c5f985``
+   * - ``scan_chains.tsv``
+     - ``6ac45d2ff69d6a25c14900e93f1b2b4b73dfe57506ac1a7acd5d0c5efaf9d402``
+   * - ``spare_cells.tsv``
+     - ``ec845d76ed836f0a9e18ee6fd7af9a8c97a497e6fd80d747df43b7d2ad396153``
+
+Open items and known limits
+---------------------------
+
+- Three attempts at the ``clk`` distribution missed the insertion and spread targets. This layout reads 3.663 to 4.209 ns with a spread of 0.546 ns at ss; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from the same layout before its last repair stage, which failed sign-off then. ``pclk`` arrives 17 ps later than in release 1.1. The project's open list keeps all three with their causes.
+- Global routing overflows by 9,533 tracks after repair (release 1.0: 6,979), mostly in the slots beside the middle row. The slot above the middle row has no horizontal track left between x 630 and 1,035 um, so a metal-only fix there will find few free tracks. Detailed routing ends with 0 violations and a clean DRC.
+- The locked limits read ``cells = 176000`` as the planned size, as in releases 1.0 and 1.1; the design's cells stay under either reading.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
 Release 1.1
 -----------
 
