@@ -468,6 +468,11 @@ Clock network of the signed-off layout, by the routed database: 5,162 cells driv
 
 Of the mutants that the sign-off command draws, the locked bench catches 29 of 30 in the whole design and 19 of 20 in the control logic (3 more proved equivalent, 1 set aside). Two survive. Survivor 14 holds the enable of the fourth shift record's gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of ``ST_PREP`` in the logic of ``u_register.pixel_write``: it is the mutation that release 1.0's draw numbered 101, which ``make prove-mutant101`` proves equal to the RTL from reset (``tests/mutants/README.rst``); on the RTL of this run the proof passed again, in 60 s, and CI runs it.
 
+Release run and views
+---------------------
+
+In the same checkout, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` ended with ``SIGNOFF PASS sarlat_favg: 30 passed``, the lock and record checks included. ``make views`` built the hand-off views there and in the copy of the flow; both builds gave the same sha256 for all 18 delivered files. ``make check-views`` passed at both modes and every corner (models within 9.6 ps of the flat block, ``scan_en`` within 1.8 ps, insertion within 1 ps), and ``make test-check-views`` refused its 15 planted faults. The release notes give the checksums.
+
 What was not run
 ----------------
 

@@ -4,7 +4,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.2: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.2 is signed off.** `make signoff` on a clean checkout of commit `5e07c35` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing. Release 1.2 is a new base layout of the release 1.1 function with a designed `clk` distribution, clock gating where it pays, and spare cells. It meets the power goal (195.7 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target by 17 ps after three attempts at the clock distribution; those stay open in `signoff/pending` with their best figures and causes. The figures below come from that run unless a row names another.
+**Status: release 1.2 is signed off.** `make signoff` on a clean checkout of commit `5e07c35` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views pass `make check-views` and are described in the release notes and the integration notes. Release 1.2 is a new base layout of the release 1.1 function with a designed `clk` distribution, clock gating where it pays, and spare cells. It meets the power goal (195.7 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target by 17 ps after three attempts at the clock distribution; those stay open in `signoff/pending` with their best figures and causes. The figures below come from that run unless a row names another.
 
 What changed since release 1.1 (run record "Release 1.2: clock distribution and power"):
 
@@ -34,6 +34,7 @@ What changed since release 1.1 (run record "Release 1.2: clock distribution and 
 | Bench, gate level, coverage | 12 runs, 90% of lines and branches | met | bench 16 of 16 items, gate level 24 of 24, lines 99.3%, branches 98.8% | met |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 14 caught by a unit bench, survivor 100 proved equal from reset (`make prove-mutant101`) | met |
 | Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | met (release 1.1 views) | every port within 9.6 ps at both modes and every corner, `scan_en` within 1.8 ps, insertion within 1 ps; 15 of 15 planted faults refused; two builds equal in all 18 files | met |
 
 ## Releases
 
