@@ -80,7 +80,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proofs against the release 1.2 and the release 1.1 RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, which lists the route stage's setup and hold misses, since CI stops before the last repair rounds; `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `beb3bea`, with an empty HOME and the locked copy beside it, passed in 990 s (about 17 minutes) on this machine; on `db047d8`, with a layout run sharing the machine, it took 1,059 s. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `4a6e7d1`, with an empty HOME and the locked copy beside it, passed in 912 s (about 15 minutes) on this machine while a views check shared it. The later commits change documents only.
 
 | Command | What it does |
 |---|---|
