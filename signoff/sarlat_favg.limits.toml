@@ -3,8 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling at twice the planned 88,000 cells
-cells = 176000
+# Planned size; sign-off allows 1.5 times it
+cells = 88000
 
 [limits]
 ir_drop_pct = 3

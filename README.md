@@ -122,7 +122,6 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 - Three attempts at the `clk` distribution have missed the insertion and spread targets. The signed-off layout reads 3.663 to 4.209 ns with a spread of 0.546 ns at ss on sign-off's parasitics; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from the third attempt's layout before its repair stage, which failed sign-off. The trunk from the west-edge pin takes about 3 ns to the far corners at ss, the pads land within about 0.17 ns of their aim, and the repair stage's clock buffers in front of 28 far pins make those pins later. `pclk` arrives 17 ps later than in r47. All three are rows of `signoff/pending`, which `make check-clocks` reads.
 - Global routing overflows by 9,533 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. The slot above the middle row has no horizontal track left between x 630 and 1,035 um, where repair nets were routed round until the repair stage's routed repair placed repeaters on their detours. Detailed routing ends with 0 violations.
-- The locked limits set `cells = 176000`, which their comment calls a ceiling at twice the planned 88,000 cells, but the sign-off size check reads the entry as the planned size and allows 1.5 times it (264,000 in place of 132,000). The design stays under either ceiling. The locked copy is not edited.
 - With the clock gates the synthesized netlist has 82,734 cells against the planned 88,000, because each gate replaces the enable muxes of its group.
 - Two mutants of the sign-off draw survive the locked bench, which cannot be changed. Survivor 14 holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is the mutation that release 1.0's draw numbered 101, proved equal to the RTL from reset by `make prove-mutant101` (passed again on this RTL in 60 s, and run by CI).
 - The proof against release 1.1 rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only. It rests on the macro ignoring an edge with its select high, which comes from its simulation model (`tests/equiv/README.rst`).
