@@ -147,14 +147,14 @@ Only cycles with ``adc_valid`` high carry a sample. ``adc_frame`` starts a frame
 
 A frame is incomplete if ``adc_frame`` or ``adc_line`` arrives before the line in progress is complete, or ``adc_frame`` arrives before the frame is complete. Its raw pixels are still written, its last partial burst completed with zero pixels, strips that did not finish are invalid, and it is never registered.
 
-Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running. An ``adc_frame`` on the sample right after an accepted ``adc_frame`` is taken as a plain sample. A line that is short inside a strip's window makes that strip invalid at once, and the next strip is considered from there.
+Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running. An ``adc_frame`` on the next sample after an accepted ``adc_frame`` is taken as a plain sample, however many idle cycles lie between them. A line that ends before the window's last column, on one of the window's lines, makes that strip invalid at once, and the next strip is considered from there.
 
 Geometry limits: ``WIDTH`` is a multiple of 64 from 128 to 512, ``HEIGHT`` is 32 to 512, ``DWELL`` is 4 to 64. Other values give undefined results.
 
 DRAM layout
 -----------
 
-Frames of a run are numbered from 0 in the order they start. Raw frame ``n`` is written to two alternating buffers so that registration can read frame ``n`` while frame ``n + 1`` arrives. Each pixel is little-endian, four pixels to a 64-bit beat.
+Frames of a run are numbered from 0 in the order they start. Raw frame ``n`` is written to two alternating buffers so that registration can read frame ``n`` while frame ``n + 1`` arrives. A buffer belongs to its frame until that frame is registered or skipped. A frame whose ``adc_frame`` comes while its buffer still belongs to an earlier frame is busy: its samples are ignored and it is skipped with reason 4. Each pixel is little-endian, four pixels to a 64-bit beat.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Every burst is 16 beats of 64 bits (``awlen``/``arlen`` 15, ``awsize``/``arsize`
      - 3
      - Old accumulator lines (not for the first frame)
 
-The four streams meet on the AXI channels. Their order is free between IDs and fixed within one ID, and the testbench must accept any order that AXI4 allows. Write data follow the order of their addresses, and no W beat is sent before its burst's address. A write burst's data is complete inside the block before its address is issued, so W never waits on the block. ``bready`` and ``rready`` are always high: an accumulator read is issued only when its whole burst has room, and a source read only when its whole line has room. Read data may be interleaved between IDs.
+The four streams meet on the AXI channels. Their order is free between IDs and fixed within one ID, and the testbench must accept any order that AXI4 allows. Write data follow the order of their addresses, and no W beat is sent before its burst's address. A write burst's data is complete inside the block before its address is issued, so W never waits on the block. A burst's first W beat comes at most three cycles after its AW handshake, or right after the previous burst's last beat, and its beats follow back to back while ``wready`` is high. ``bready`` and ``rready`` are always high: an accumulator read is issued only when its whole burst has room, and a source read only when its whole line has room. Read data may be interleaved between IDs.
 
 The accumulator read FIFO holds 32 beats. Registration keeps one pixel per cycle when the slave returns the first beat of a read burst at most 28 cycles after its address handshake and then one beat per cycle. At a longer latency registration slows down and stays correct.
 
@@ -204,9 +204,9 @@ Any ``bresp`` or ``rresp`` other than OKAY sets AXI_ERROR. A raw write error mak
 Registration
 ------------
 
-Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, when the run is stopping, or when REF_LOADED is 1 and fewer of the frame's strips are valid than MIN_STRIPS asks. A skipped frame does not refresh the reference and is not counted in FRAME_COUNT. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
+Registration of frame ``n`` starts when three things hold: its frame shift is declared, every raw write of the frame has its write response, and the registration of the previous frame has finished. It is skipped instead (FRAME_SKIPPED, with the reason in LAST_FRAME) when the frame is incomplete, lost raw pixels, had an AXI error on its raw writes, when its buffer is busy, when the run is stopping, or when REF_LOADED is 1 and fewer of the frame's strips are valid than MIN_STRIPS asks. A skipped frame does not refresh the reference and is not counted in FRAME_COUNT. A frame that is started, or skipped, ends with REG_DONE or FRAME_SKIPPED.
 
-Registration writes accumulator line ``y`` for ``y`` from 0 to ``HEIGHT - 1``, one pixel per cycle at best. Each raw line is read once. Registration finishes when every accumulator write has its response. FRAME_COUNT then counts the frame.
+Registration writes accumulator line ``y`` for ``y`` from 0 to ``HEIGHT - 1``, one pixel per cycle at best. Each raw line is read once. Registration finishes when every accumulator write has its response. FRAME_COUNT then counts the frame. A registration that ``presetn`` stops before then ends with FRAME_SKIPPED and reason 5 in place of REG_DONE, and is not counted. The accumulator keeps the lines written until the stop.
 
 While registration passes the reference lines of strip ``k``, it writes the 8-bit running average into that strip's reference. The correlator does not search a strip of frame ``n + 1`` until the reference of that strip holds frame ``n`` (if frame ``n`` is registered) or until frame ``n`` is known to be skipped.
 
@@ -370,7 +370,7 @@ LAST_FRAME reports one of the skip reasons below. When several apply, the lowest
    * - 3
      - AXI error on raw writes
    * - 4
-     - Reserved, because no frame can lack strips once a first frame is registered
+     - Buffer busy: the frame's raw buffer still belonged to an earlier frame that was not registered or skipped. No raw pixel is written, no strip is captured and no shift is declared for the frame
    * - 5
      - Stopping
    * - 6
@@ -378,11 +378,11 @@ LAST_FRAME reports one of the skip reasons below. When several apply, the lowest
    * - 7
      - Too few valid strips (fewer strip valid bits than MIN_STRIPS while REF_LOADED is 1)
 
-Frames are decided in order, each by the start of its registration or by its skip, and never while an earlier frame is still registering. REF_LOADED is set together with REGISTERING when the first frame of a run starts registration, and it stays set until the next START or core reset. At a frame's decision, REF_LOADED is therefore 1 exactly when an earlier frame of the run was registered.
+Frames are decided in order, each by the start of its registration or by its skip, and never while an earlier frame is still registering. A busy frame is the exception: it is skipped about 20 cycles after its ``adc_frame``, even while earlier frames are undecided. REF_LOADED is set together with REGISTERING when the first frame of a run starts registration, and it stays set until the next START or core reset. At a frame's decision, REF_LOADED is therefore 1 exactly when an earlier frame of the run was registered.
 
 Reason 7 compares the number of strip valid bits that LAST_FRAME reports for the frame with MIN_STRIPS. A frame decided while REF_LOADED is 0 is never skipped for this reason, so that the reference can load. Unless a lower reason applies, that frame is registered and loads the reference. It is frame 0 of the run, or a later frame when every earlier frame was skipped for another reason. Such a later frame's strips find no reference, so its strip valid bits are 0000. MIN_STRIPS values 5 to 7 are legal. A frame has at most four valid strips, so these values skip every frame decided after the reference is loaded, and FRAME_COUNT does not pass 1.
 
-SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts.
+SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts. A burst takes beats up to its latest pixel and frees them after its last W beat, oldest burst first. A pixel is dropped when its beat finds no free beat, or when its burst would be a fifth open one.
 
 Commands
 ^^^^^^^^
@@ -396,11 +396,11 @@ The configuration registers (0x004 to 0x02C), MIN_STRIPS included, live in the `
      - Core idle
      - Core running
    * - START
-     - Takes the configuration, clears the frame shift, FRAME_COUNT and REF_LOADED, and runs from the next ``adc_frame``
+     - Takes the configuration, clears the frame shift, FRAME_COUNT and REF_LOADED, and runs from the next ``adc_frame``. RUNNING is 1 from START, before the first ``adc_frame`` too; a STOP then ends the run with no frame. SHIFT and FRAME_COUNT read 0 at once. OFFSET, STRIP_SHIFT and LAST_FRAME keep their values until the run's first declaration and decision
      - Ignored
    * - STOP
      - No effect
-     - No new frame begins. A frame in progress is finished, its shift declared, and it is skipped with reason 5. RUNNING falls when every burst has completed
+     - No new frame begins. A frame in progress is finished, its shift declared, and it is skipped with reason 5. The frame ends at its last line or at the next ``adc_frame``, which begins no frame. RUNNING stays 1 until then, and ``presetn`` stops at once. RUNNING falls when every burst has completed
    * - START and STOP together
      - STOP wins
      - STOP wins
@@ -414,7 +414,7 @@ Each reset must be held low for at least four ``pclk`` cycles (100 ns), which co
 
 ``rst_n`` alone resets the core, the AXI interface and the core half of every crossing. The core forgets its configuration and stops. The ``pclk`` halves of the crossings are reset too, so SHIFT, FRAME_COUNT, LAST_FRAME, OFFSET, STRIP_SHIFT and STATUS read 0 once the core leaves reset. The configuration registers, IRQ_STATUS and IRQ_ENABLE keep their values. While the core is in reset, core-side registers answer with ``apb_pslverr``. The AXI slave must be reset with ``rst_n`` (ARESETn), since a burst cut by the reset has no legal continuation.
 
-``presetn`` alone resets the APB registers and the crossings' halves. The core keeps its configuration and treats the reset as a stop request: it issues no new burst, completes every burst it has issued (write data included), skips the frame in progress and goes idle. No burst after that request uses a reset value. You must write START again to run.
+``presetn`` alone resets the APB registers and the command crossing. STATUS and the result registers show the core's state from the first access after ``presetn``. The core keeps its configuration and treats the reset as a stop request: it issues no new burst, completes every burst it has issued (write data included), skips the frame in progress and goes idle. The raw pixels of that frame that are not yet in an issued burst are dropped. The core takes the stop request within four ``clk`` cycles of ``presetn`` falling, and a burst may still begin in that time. No burst after that request uses a reset value. You must write START again to run.
 
 The first APB access in the cycle after a reset ends is served normally.
 

@@ -22,7 +22,7 @@ Strip pixel ``s[i][j]`` (``i`` 0 to 15, ``j`` 0 to 111) is ``p(X + j, Y + i) >> 
 
 ``m = floor((sum(s) + 896) / 1792)``,
 
-and the correlator uses the signed pixels ``q[i][j] = s[i][j] - m`` (-255 to 255). Subtracting the mean makes a constant or linear brightness gradient in the reference add the same amount to every lag, so the peak follows the drift and not the brightness.
+and the correlator uses the signed pixels ``q[i][j] = s[i][j] - m`` (-255 to 255). Subtracting the mean makes a constant brightness add the same amount to every lag, and leaves of a linear gradient ``g`` only ``g * lag * sum(q)``, with ``sum(q)`` within plus or minus 896.
 
 Lag sums
 ^^^^^^^^
@@ -192,6 +192,18 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
      - dwell
      - ``accept_frames``
      - An ``adc_frame`` may start a frame
+   * - ``favg_ctrl``
+     - dwell
+     - ``buffer_held[1:0]``
+     - Raw buffer ``b`` belongs to a captured frame that is not yet registered or skipped
+   * - ``favg_dwell``
+     - ctrl
+     - ``mark_capture``, ``mark_parity``
+     - Pulse when an ``adc_frame`` is accepted for a frame that is not busy, with the parity of its number
+   * - ``favg_dwell``
+     - ctrl
+     - ``dwell_idle``
+     - No frame is open and no frame mark is on its way to the other units
    * - ``favg_dwell``
      - capture, axi, ctrl
      - ``pix_valid``, ``pix_data[15:0]``, ``pix_x[8:0]``, ``pix_y[8:0]``
@@ -199,11 +211,15 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
    * - ``favg_dwell``
      - capture, axi, ctrl
      - ``frame_start``, ``frame_end``, ``frame_complete``
-     - Pulses. ``frame_start`` comes before the frame's first pixel, ``frame_end`` after its last pixel and before the next ``frame_start``, with ``frame_complete`` high if the frame was complete
+     - Pulses. ``frame_start`` comes before the frame's first pixel, ``frame_end`` after its last pixel and before the next ``frame_start``, with ``frame_complete`` high if the frame was complete. Capture and axi see ``frame_start`` only for frames that are not busy
+   * - ``favg_dwell``
+     - ctrl
+     - ``frame_busy``
+     - High with the ``frame_start`` of a busy frame, which has no pixels and no ``frame_end``
    * - ``favg_ctrl``
      - capture, axi, register
      - ``frame_num[15:0]``, ``carry_strips``
-     - Number of the frame of the last ``frame_start``, valid from the cycle after it. ``carry_strips`` is 0 for frame 0
+     - Number of the frame of the last ``frame_start``, busy frames included, valid from the cycle after it. ``carry_strips`` is 0 for frame 0
    * - ``favg_strip_capture``
      - corr
      - ``tok_valid``, ``tok_ready``, ``tok_strip[1:0]``, ``tok_ok``, ``tok_buf``, ``tok_mean[7:0]``, ``tok_px[9:0]``, ``tok_py[9:0]``, ``tok_frame[15:0]``, ``tok_last``
@@ -240,6 +256,10 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
      - peak
      - ``run_start``
      - Pulse at START: clears the frame shift to 0
+   * - ``favg_ctrl``
+     - peak
+     - ``shift_stale``
+     - The next declaration belongs to a frame started before START: it changes no result
    * - ``favg_axi``
      - ctrl
      - ``raw_done``, ``raw_lost``, ``raw_error``
@@ -253,9 +273,9 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
      - ``axi_idle``
      - No burst is outstanding or waiting to be issued
    * - ``favg_ctrl``
-     - axi, register
+     - axi, register, dwell
      - ``stop_bursts``
-     - Issue no new burst
+     - Issue no new burst, end the frame in progress and drop its raw pixels that are not yet in an issued burst
    * - ``favg_ctrl``
      - register
      - ``reg_start``, ``reg_frame[15:0]``, ``reg_first``, ``reg_count[15:0]``, ``reg_shift_x[11:0]``, ``reg_shift_y[11:0]``
@@ -264,6 +284,10 @@ The signals between units are listed by producer. Pulses are one cycle. A ``vali
      - ctrl
      - ``reg_busy``, ``reg_done``, ``ref_done[3:0]``
      - ``ref_done[k]`` is set once the running registration has refreshed strip ``k`` (or strip ``k`` is not refreshed), and cleared at ``reg_start``
+   * - ``favg_register``
+     - ctrl
+     - ``reg_cut``
+     - With ``reg_done``: the registration was stopped before every accumulator line had its response
    * - ``favg_regs``
      - ctrl, and the configuration to every unit
      - ``cmd_start``, ``cmd_stop``, ``cfg_dwell[6:0]``, ``cfg_width[9:0]``, ``cfg_height[9:0]``, ``cfg_raw_base[19:0]``, ``cfg_acc_base[19:0]``, ``cfg_strip_en[3:0]``, ``cfg_min_strips[2:0]``, ``cfg_strip_x[39:0]``, ``cfg_strip_y[39:0]``

@@ -10,6 +10,11 @@ module favg_ctrl (
   input  logic        stop_req,
   output logic        accept_frames,
   input  logic        frame_start,
+  input  logic        frame_busy,
+  input  logic        mark_capture,
+  input  logic        mark_parity,
+  input  logic        dwell_idle,
+  output logic [1:0]  buffer_held,
   input  logic        frame_end,
   input  logic        frame_complete,
   output logic [15:0] frame_num,
@@ -19,6 +24,7 @@ module favg_ctrl (
   input  logic [11:0] shift_y,
   input  logic        no_valid,
   input  logic [3:0]  strip_valid,
+  output logic        shift_stale,
   output logic        run_start,
   input  logic        raw_done,
   input  logic        raw_lost,
@@ -35,6 +41,7 @@ module favg_ctrl (
   output logic [11:0] reg_shift_y,
   input  logic        reg_busy,
   input  logic        reg_done,
+  input  logic        reg_cut,
   input  logic [3:0]  ref_done,
   input  logic        ref_req,
   input  logic [15:0] ref_req_frame,
@@ -59,7 +66,7 @@ module favg_ctrl (
   localparam logic [2:0] SkipIncomplete  = 3'd1;
   localparam logic [2:0] SkipLost        = 3'd2;
   localparam logic [2:0] SkipAxiError    = 3'd3;
-  localparam logic [2:0] SkipNoReference = 3'd4;
+  localparam logic [2:0] SkipBusy        = 3'd4;
   localparam logic [2:0] SkipStopping    = 3'd5;
   localparam logic [2:0] SkipFull        = 3'd6;
   localparam logic [2:0] SkipFewStrips   = 3'd7;
@@ -75,6 +82,9 @@ module favg_ctrl (
   logic [1:0]  shifted_slot;
   logic [1:0]  raw_slot;
   logic [1:0]  slot;
+  logic [1:0]  start_slot;
+  logic        frame_begin;
+  logic [15:0] next_num;
   logic [3:0]  waiting_frames;
   logic [3:0]  ended_ahead;
   logic [3:0]  shifted_ahead;
@@ -102,6 +112,7 @@ module favg_ctrl (
   logic [3:0][11:0]  rec_shift_x;
   logic [3:0][11:0]  rec_shift_y;
   logic [3:0][3:0]   rec_strips;
+  logic [3:0][15:0]  rec_num;
   // verilator lint_on MULTIDRIVEN
 
   logic        shift_seen;
@@ -114,7 +125,12 @@ module favg_ctrl (
 
   logic        first_frame;
   logic [15:0] decided_num;
-  logic        decide_first;
+  logic        busy_pending;
+  logic [15:0] busy_num;
+  logic        busy_report;
+  logic        reg_finished;
+  logic        reg_complete;
+  logic        reg_stopped;
   logic        decide;
   logic [2:0]  skip_reason;
   logic        register_frame;
@@ -146,7 +162,8 @@ module favg_ctrl (
   // follow the run state
   assign start_command = cmd_start & ~cmd_stop & (state == StateIdle);
   assign forced_skip   = (state == StateIdle) | (state == StateAbort);
-  assign drained       = (waiting_frames == 4'd0) & ~decision_valid & ~reg_active & ~reg_busy & axi_idle;
+  assign drained       = (waiting_frames == 4'd0) & ~decision_valid & ~reg_active & ~reg_busy & axi_idle
+                       & dwell_idle;
 
   always_comb begin
     next_state = state;
@@ -186,9 +203,7 @@ module favg_ctrl (
       stop_bursts   <= 1'b0;
     end else begin
       state         <= next_state;
-      // The records hold four frames, so no frame may start while three
-      // are undecided. This never happens at the rates the block is built for.
-      accept_frames <= (next_state == StateRun) & (waiting_frames < 4'd3);
+      accept_frames <= (next_state == StateRun);
       run_start     <= start_command;
       if (start_command) begin
         stop_bursts <= 1'b0;
@@ -200,7 +215,10 @@ module favg_ctrl (
 
   assign st_running = (state != StateIdle);
 
-  // number the frames of a run
+  // number the frames of a run, busy ones included
+  assign frame_begin = frame_start & ~frame_busy;
+  assign next_num    = first_frame ? 16'd0 : frame_num + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_frame  <= 1'b1;
@@ -210,8 +228,44 @@ module favg_ctrl (
       first_frame <= 1'b1;
     end else if (frame_start) begin
       first_frame  <= 1'b0;
-      frame_num    <= first_frame ? 16'd0 : frame_num + 16'd1;
+      frame_num    <= next_num;
       carry_strips <= ~first_frame;
+    end
+  end
+
+  // Hold each raw buffer from the capture of a frame until that frame is
+  // skipped or its registration ends.
+  assign reg_finished = reg_done & reg_active;
+  assign reg_complete = reg_finished & ~reg_cut;
+  assign reg_stopped  = reg_finished & reg_cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_held <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (mark_capture & (mark_parity == 1'(b))) begin
+          buffer_held[b] <= 1'b1;
+        end else if ((skip_frame & (rec_num[decision_slot][0] == 1'(b)))
+                   | (reg_finished & (reg_frame[0] == 1'(b)))) begin
+          buffer_held[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // skip a busy frame at once, in a cycle without another decision report
+  assign busy_report = busy_pending & ~skip_frame & ~reg_finished;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_pending <= 1'b0;
+      busy_num     <= 16'd0;
+    end else if (frame_start & frame_busy) begin
+      busy_pending <= 1'b1;
+      busy_num     <= next_num;
+    end else if (busy_report) begin
+      busy_pending <= 1'b0;
     end
   end
 
@@ -233,9 +287,10 @@ module favg_ctrl (
       shifted_slot   <= 2'd0;
       raw_slot       <= 2'd0;
       slot           <= 2'd0;
+      start_slot     <= 2'd0;
       shift_seen     <= 1'b0;
     end else begin
-      waiting_frames <= waiting_frames + {3'd0, frame_start} - {3'd0, decide};
+      waiting_frames <= waiting_frames + {3'd0, frame_begin} - {3'd0, decide};
       ended_ahead    <= ended_ahead + {3'd0, end_counted} - {3'd0, decide};
       shifted_ahead  <= shifted_ahead + {3'd0, shift_counted} - {3'd0, decide};
       raw_ahead      <= raw_ahead + {3'd0, raw_counted} - {3'd0, decide};
@@ -243,12 +298,16 @@ module favg_ctrl (
       shifted_slot   <= shifted_slot + {1'b0, shift_counted};
       raw_slot       <= raw_slot + {1'b0, raw_counted};
       slot           <= slot + {1'b0, decide};
+      start_slot     <= start_slot + {1'b0, frame_begin};
       shift_seen     <= shift_valid;
     end
   end
 
-  // record the flags and the shift of each frame
+  // record the number, the flags and the shift of each frame
   always_ff @(posedge clk) begin
+    if (frame_begin) begin
+      rec_num[start_slot] <= next_num;
+    end
     if (end_counted) begin
       rec_complete[ended_slot] <= frame_complete;
     end
@@ -282,7 +341,7 @@ module favg_ctrl (
   // Shifts of frames started before START belong to the previous run. Count
   // them at START, answer their reference requests as absent and keep their
   // events away from the new run.
-  assign stale_count = waiting_frames[2:0] + {2'd0, frame_start} - shifted_ahead[2:0] - {2'd0, shift_counted};
+  assign stale_count = waiting_frames[2:0] + {2'd0, frame_begin} - shifted_ahead[2:0] - {2'd0, shift_counted};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,6 +352,8 @@ module favg_ctrl (
       stale_shifts <= stale_shifts - 3'd1;
     end
   end
+
+  assign shift_stale = (stale_shifts != 3'd0);
 
   // check the next undecided frame
   assign frame_ended    = (ended_ahead != 4'd0) & ~ended_ahead[3];
@@ -334,8 +395,6 @@ module favg_ctrl (
       skip_reason = SkipLost;
     end else if (head_error) begin
       skip_reason = SkipAxiError;
-    end else if (decide_first & ref_loaded) begin
-      skip_reason = SkipNoReference;
     end else if (state == StateStop) begin
       skip_reason = SkipStopping;
     end else if (count_full) begin
@@ -368,10 +427,10 @@ module favg_ctrl (
   assign decided_strips = decision_forced ? 4'd0 : rec_strips[decision_slot];
 
   // start the registration and count it
+  assign decided_num = rec_num[decision_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decided_num    <= 16'd0;
-      decide_first   <= 1'b0;
       ref_loaded     <= 1'b0;
       reg_active     <= 1'b0;
       reg_count      <= 16'd0;
@@ -382,16 +441,10 @@ module favg_ctrl (
       reg_start      <= register_frame;
       refresh_settle <= reg_start;
       if (start_command) begin
-        decided_num  <= 16'd0;
-        decide_first <= 1'b1;
         ref_loaded   <= 1'b0;
         reg_count    <= 16'd0;
         count_full   <= 1'b0;
       end else begin
-        if (decision_valid) begin
-          decided_num  <= decided_num + 16'd1;
-          decide_first <= 1'b0;
-        end
         if (register_frame) begin
           ref_loaded <= 1'b1;
           reg_count  <= reg_count + 16'd1;
@@ -441,19 +494,23 @@ module favg_ctrl (
     end else begin
       if (start_command) begin
         st_frame_count <= 16'd0;
-      end else if (reg_done & reg_active) begin
+      end else if (reg_complete) begin
         st_frame_count <= reg_count;
       end
       if (skip_frame) begin
         st_last_frame <= {1'b0, decision_reason, decided_strips, decided_num};
-      end else if (reg_done & reg_active) begin
+      end else if (reg_complete) begin
         st_last_frame <= {1'b1, SkipNone, reg_strips, reg_frame};
+      end else if (reg_stopped) begin
+        st_last_frame <= {1'b0, SkipStopping, reg_strips, reg_frame};
+      end else if (busy_report) begin
+        st_last_frame <= {1'b0, SkipBusy, 4'd0, busy_num};
       end
     end
   end
 
   // answer the reference requests of the correlator
-  assign earlier_decided    = (decided_num == ref_req_frame);
+  assign earlier_decided    = (waiting_frames != 4'd0) & ~decision_valid & (rec_num[slot] == ref_req_frame);
   assign request_unanswered = ref_req & ~ref_grant & ~ref_absent;
   assign no_reference       = forced_skip | (stale_shifts != 3'd0);
 
@@ -476,8 +533,8 @@ module favg_ctrl (
     if (!rst_n) begin
       ev_registered <= 4'd0;
     end else begin
-      ev_registered[1] <= reg_done & reg_active;
-      ev_registered[2] <= skip_frame;
+      ev_registered[1] <= reg_complete;
+      ev_registered[2] <= skip_frame | reg_stopped | busy_report;
       ev_registered[3] <= axi_error;
       ev_registered[4] <= raw_overflow;
     end

@@ -8,6 +8,9 @@ module favg_dwell (
   input  logic        adc_line,
   input  logic        adc_frame,
   input  logic        accept_frames,
+  input  logic        run_start,
+  input  logic        stop_frames,
+  input  logic [1:0]  buffer_held,
   input  logic [6:0]  cfg_dwell,
   input  logic [9:0]  cfg_width,
   input  logic [9:0]  cfg_height,
@@ -16,6 +19,10 @@ module favg_dwell (
   output logic [8:0]  pix_x,
   output logic [8:0]  pix_y,
   output logic        frame_start,
+  output logic        frame_busy,
+  output logic        mark_capture,
+  output logic        mark_parity,
+  output logic        dwell_idle,
   output logic        frame_end,
   output logic        frame_complete
 );
@@ -59,6 +66,8 @@ module favg_dwell (
   logic [22:0] sum_base;
 
   logic        event_start;
+  logic        mark_busy;
+  logic        next_parity;
   logic        event_end;
   logic        event_line;
 
@@ -72,6 +81,7 @@ module favg_dwell (
   logic [END_DELAY:0]    end_delay;
   logic [END_DELAY:0]    complete_delay;
   logic [MARK_DELAY:0]   start_delay;
+  logic [MARK_DELAY:0]   busy_delay;
   logic [MARK_DELAY-1:0] line_delay;
   logic                  first_pixel;
 
@@ -111,16 +121,30 @@ module favg_dwell (
   assign row_last    = {1'b0, row} == height_last;
   assign pixel_last  = {1'b0, count} == count_last;
 
-  // A frame mark in the cycle right after an accepted one is taken as a
+  // A frame mark on the next sample after an accepted one is taken as a
   // plain sample. The one-sample frame between them would need a start
   // and an end in the same cycle.
   assign frame_mark  = sample_frame & ~just_started;
   assign line_mark   = sample_line & ~sample_frame & active;
-  assign take_sample = sample_valid & active & ~line_full & ~frame_mark & ~line_mark;
+  assign take_sample = sample_valid & active & ~stop_frames & ~line_full & ~frame_mark & ~line_mark;
 
   assign event_start = frame_mark & accept_frames;
-  assign event_end   = (frame_mark & active) | (line_mark & row_last);
-  assign event_line  = line_mark & ~row_last;
+  assign event_end   = (frame_mark & active) | (line_mark & row_last) | (stop_frames & active);
+  assign event_line  = line_mark & ~row_last & ~stop_frames;
+
+  // A frame whose raw buffer still holds an unfinished frame is busy: it is
+  // numbered and skipped, and its samples are ignored.
+  assign mark_parity  = ~run_start & next_parity;
+  assign mark_busy    = buffer_held[mark_parity];
+  assign mark_capture = event_start & ~mark_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_parity <= 1'b0;
+    end else if (run_start | event_start) begin
+      next_parity <= mark_parity ^ event_start;
+    end
+  end
 
   // sum 2 * S + D, starting each pixel from D
   assign pixel_first = frame_mark | line_mark | (count == 6'd0);
@@ -146,12 +170,14 @@ module favg_dwell (
       end_pending          <= 1'b0;
       end_pending_complete <= 1'b0;
     end else begin
-      just_started         <= event_start;
+      just_started         <= event_start | (just_started & ~sample_valid);
       pixel_done           <= 1'b0;
       end_pending          <= 1'b0;
       end_pending_complete <= 1'b0;
-      if (frame_mark) begin
-        active     <= accept_frames;
+      if (stop_frames) begin
+        active <= 1'b0;
+      end else if (frame_mark) begin
+        active     <= accept_frames & ~mark_busy;
         line_full  <= 1'b0;
         line_short <= 1'b0;
         column     <= 9'd0;
@@ -231,11 +257,13 @@ module favg_dwell (
       end_delay      <= '0;
       complete_delay <= '0;
       start_delay    <= '0;
+      busy_delay     <= '0;
       line_delay     <= '0;
     end else begin
       end_delay      <= {end_delay[END_DELAY-1:0], event_end | end_pending};
       complete_delay <= {complete_delay[END_DELAY-1:0], end_pending_complete};
       start_delay    <= {start_delay[MARK_DELAY-1:0], event_start};
+      busy_delay     <= {busy_delay[MARK_DELAY-1:0], event_start & mark_busy};
       line_delay     <= {line_delay[MARK_DELAY-2:0], event_line};
     end
   end
@@ -243,6 +271,10 @@ module favg_dwell (
   assign frame_end      = end_delay[END_DELAY];
   assign frame_complete = complete_delay[END_DELAY];
   assign frame_start    = start_delay[MARK_DELAY];
+  assign frame_busy     = busy_delay[MARK_DELAY];
+
+  // no frame open and no mark on its way to the other units
+  assign dwell_idle = ~active & ~end_pending & (start_delay == '0) & (end_delay == '0);
 
   // count pixel positions on the output side
   always_ff @(posedge clk or negedge rst_n) begin

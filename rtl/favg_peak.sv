@@ -5,6 +5,7 @@ module favg_peak (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        run_start,
+  input  logic        shift_stale,
   input  logic [2:0]  cfg_min_strips,
   input  logic        pk_sum_valid,
   input  logic [26:0] pk_sum,
@@ -458,7 +459,8 @@ module favg_peak (
   // in it must not move the next frame's windows.
   assign steer = (count != 3'd0) && (count >= cfg_min_strips);
 
-  // declare the frame shift
+  // Declare the frame shift. A declaration of a frame started before START
+  // must not steer the new run, which starts from a zero shift.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       shift_x     <= 12'd0;
@@ -471,7 +473,7 @@ module favg_peak (
     end else if (run_start) begin
       shift_x <= 12'd0;
       shift_y <= 12'd0;
-    end else if (state == DECLARE) begin
+    end else if (state == DECLARE && !shift_stale) begin
       if (steer) begin
         shift_x <= saturate(median_x);
         shift_y <= saturate(median_y);

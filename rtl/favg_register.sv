@@ -22,6 +22,7 @@ module favg_register (
   input  logic        stop_bursts,
   output logic        reg_busy,
   output logic        reg_done,
+  output logic        reg_cut,
   output logic [3:0]  ref_done,
 
   // reference refresh
@@ -786,6 +787,7 @@ module favg_register (
       state         <= ST_IDLE;
       reg_busy      <= 1'b0;
       reg_done      <= 1'b0;
+      reg_cut       <= 1'b0;
       ref_done      <= 4'd0;
       datapath_on   <= 1'b0;
       fetch_start   <= 1'b0;
@@ -875,10 +877,12 @@ module favg_register (
           if (state == ST_RUN && stop_bursts) begin
             state <= ST_STOP;
           end
+          // a stop ends the registration early unless every line has its response
           if (frame_done || stop_done) begin
             state       <= ST_IDLE;
             reg_busy    <= 1'b0;
             reg_done    <= 1'b1;
+            reg_cut     <= !frame_done && !(tail_finished && wb_resp_line == height_q);
             datapath_on <= 1'b0;
           end
 

@@ -162,6 +162,14 @@ module sarlat_favg #(
   logic [8:0]  pix_x;
   logic [8:0]  pix_y;
   logic        frame_start;
+  logic        frame_busy;
+  logic        frame_begin;
+  logic        mark_capture;
+  logic        mark_parity;
+  logic        dwell_idle;
+  logic [1:0]  buffer_held;
+  logic        shift_stale;
+  logic        reg_cut;
   logic        frame_end;
   logic        frame_complete;
   logic [15:0] frame_num;
@@ -352,6 +360,11 @@ module sarlat_favg #(
     .stop_req       (~stop_req_n),
     .accept_frames  (accept_frames),
     .frame_start    (frame_start),
+    .frame_busy     (frame_busy),
+    .mark_capture   (mark_capture),
+    .mark_parity    (mark_parity),
+    .dwell_idle     (dwell_idle),
+    .buffer_held    (buffer_held),
     .frame_end      (frame_end),
     .frame_complete (frame_complete),
     .frame_num      (frame_num),
@@ -361,6 +374,7 @@ module sarlat_favg #(
     .shift_y        (shift_y),
     .strip_valid    (strip_valid),
     .no_valid       (no_valid),
+    .shift_stale    (shift_stale),
     .run_start      (run_start),
     .raw_done       (raw_done),
     .raw_lost       (raw_lost),
@@ -377,6 +391,7 @@ module sarlat_favg #(
     .reg_shift_y    (reg_shift_y),
     .reg_busy       (reg_busy),
     .reg_done       (reg_done),
+    .reg_cut        (reg_cut),
     .ref_done       (ref_done),
     .ref_req        (ref_req),
     .ref_req_frame  (ref_req_frame),
@@ -409,6 +424,9 @@ module sarlat_favg #(
     .adc_line       (adc_line),
     .adc_frame      (adc_frame),
     .accept_frames  (accept_frames),
+    .run_start      (run_start),
+    .stop_frames    (stop_bursts),
+    .buffer_held    (buffer_held),
     .cfg_dwell      (cfg_dwell),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
@@ -417,9 +435,16 @@ module sarlat_favg #(
     .pix_x          (pix_x),
     .pix_y          (pix_y),
     .frame_start    (frame_start),
+    .frame_busy     (frame_busy),
+    .mark_capture   (mark_capture),
+    .mark_parity    (mark_parity),
+    .dwell_idle     (dwell_idle),
     .frame_end      (frame_end),
     .frame_complete (frame_complete)
   );
+
+  // busy frames reach only the controller
+  assign frame_begin = frame_start & ~frame_busy;
 
   favg_strip_capture u_capture (
     .clk            (clk),
@@ -429,7 +454,7 @@ module sarlat_favg #(
     .pix_data       (pix_data),
     .pix_x          (pix_x),
     .pix_y          (pix_y),
-    .frame_start    (frame_start),
+    .frame_start    (frame_begin),
     .frame_end      (frame_end),
     .frame_complete (frame_complete),
     .frame_num      (frame_num),
@@ -715,6 +740,7 @@ module sarlat_favg #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .run_start      (run_start),
+    .shift_stale    (shift_stale),
     .cfg_min_strips (cfg_min_strips),
     .pk_sum_valid   (pk_sum_valid),
     .pk_sum         (pk_sum),
@@ -752,6 +778,7 @@ module sarlat_favg #(
     .stop_bursts     (stop_bursts),
     .reg_busy        (reg_busy),
     .reg_done        (reg_done),
+    .reg_cut         (reg_cut),
     .ref_done        (ref_done),
     .rf_valid        (rf_valid),
     .rf_ready        (rf_ready),
@@ -798,7 +825,7 @@ module sarlat_favg #(
     .pix_data        (pix_data),
     .pix_x           (pix_x),
     .pix_y           (pix_y),
-    .frame_start     (frame_start),
+    .frame_start     (frame_begin),
     .frame_end       (frame_end),
     .frame_num       (frame_num),
     .cfg_raw_base    (cfg_raw_base),

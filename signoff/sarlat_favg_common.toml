@@ -97,8 +97,3 @@ reason = "Results and events held in clk while the result handshake runs; pclk t
 module = "favg_register"
 text = ["default: begin"]
 reason = "The state register takes only its five named codes from reset on, so the default arm cannot be reached."
-
-[[coverage.exclude]]
-module = "favg_ctrl"
-text = ["decide_first & ref_loaded"]
-reason = "START clears ref_loaded and sets decide_first, and the first decision after START clears decide_first in the cycle in which it can set ref_loaded, so both are never high together. This is skip reason 4, reserved in Sarlat-FAVG interface, section Registers."

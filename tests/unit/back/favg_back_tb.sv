@@ -240,6 +240,7 @@ module favg_back_tb;
     .stop_bursts     (stop_bursts),
     .reg_busy        (reg_busy),
     .reg_done        (reg_done),
+    .reg_cut         (),
     .ref_done        (ref_done),
     .rf_valid        (rf_valid),
     .rf_ready        (rf_ready),

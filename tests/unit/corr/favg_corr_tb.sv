@@ -111,7 +111,8 @@ module favg_corr_tb;
   );
 
   favg_peak u_peak (
-    .scan_en (1'b0),
+    .scan_en     (1'b0),
+    .shift_stale (1'b0),
     .*
   );
 

@@ -43,7 +43,8 @@ module favg_peak_tb;
   logic        no_valid;
 
   favg_peak u_peak (
-    .scan_en (1'b0),
+    .scan_en     (1'b0),
+    .shift_stale (1'b0),
     .*
   );
 

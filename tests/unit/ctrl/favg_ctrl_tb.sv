@@ -100,6 +100,9 @@ module favg_ctrl_tb;
 
   // stimulus for the units around the controller
   logic        frame_start = 1'b0;
+  logic        mark_capture = 1'b0;
+  logic        mark_parity = 1'b0;
+  logic [1:0]  buffer_held;
   logic        frame_end = 1'b0;
   logic        frame_complete = 1'b0;
   logic        shift_valid = 1'b0;
@@ -199,6 +202,11 @@ module favg_ctrl_tb;
     .stop_req       (stop_req),
     .accept_frames  (accept_frames),
     .frame_start    (frame_start),
+    .frame_busy     (1'b0),
+    .mark_capture   (mark_capture),
+    .mark_parity    (mark_parity),
+    .dwell_idle     (1'b1),
+    .buffer_held    (buffer_held),
     .frame_end      (frame_end),
     .frame_complete (frame_complete),
     .frame_num      (frame_num),
@@ -208,6 +216,7 @@ module favg_ctrl_tb;
     .shift_y        (shift_y),
     .no_valid       (no_valid),
     .strip_valid    (strip_valid),
+    .shift_stale    (),
     .run_start      (run_start),
     .raw_done       (raw_done),
     .raw_lost       (raw_lost),
@@ -224,6 +233,7 @@ module favg_ctrl_tb;
     .reg_shift_y    (reg_shift_y),
     .reg_busy       (reg_busy),
     .reg_done       (reg_done),
+    .reg_cut        (1'b0),
     .ref_done       (ref_done),
     .ref_req        (ref_req),
     .ref_req_frame  (ref_req_frame),
@@ -637,13 +647,17 @@ module favg_ctrl_tb;
     end
   end
 
+  // start a frame only when its raw buffer is free, as a scan that waits would
   task automatic begin_frame(output bit started);
     clk_tick();
-    started = s_accept_frames;
+    started = s_accept_frames && !buffer_held[expected_frame % 2];
     if (started) begin
-      frame_start <= 1'b1;
+      frame_start  <= 1'b1;
+      mark_capture <= 1'b1;
+      mark_parity  <= 1'(expected_frame % 2);
       clk_tick();
-      frame_start <= 1'b0;
+      frame_start  <= 1'b0;
+      mark_capture <= 1'b0;
       @(negedge clk);
       if (frame_num != 16'(expected_frame) || carry_strips != (expected_frame != 0)) begin
         fail($sformatf("frame_num %0d carry %0d, expected %0d", frame_num, carry_strips, expected_frame));
@@ -1198,17 +1212,20 @@ module favg_ctrl_tb;
     // frame 2 incomplete, frame 3 lost pixels, frame 4 raw write error
     run_frame(1'b0, 30, started);
     declare_shift(5, 5, 4'b0001);
-    report_raw(1'b0, 1'b0);
+    reg_length = 60;
+    ref_delay  = '{10, 20, 30, 40};
+    wait_idle_registration(1000);
     run_frame(1'b1, 30, started);
+    if (!started) begin
+      fail("frame 3 not accepted once frame 1 was registered");
+    end
     declare_shift(6, 6, 4'b0010);
-    // frame 3 waits for frame 2, which waits for the registration of frame 1
+    // frame 3 waits for frame 2, which waits for its raw writes
     request_reference(3, 0, 20, answer, answer_cycle);
     if (answer != 0) begin
       fail("frame 3 answered before frame 2 was decided");
     end
-    reg_length = 60;
-    ref_delay  = '{10, 20, 30, 40};
-    wait_idle_registration(1000);
+    report_raw(1'b0, 1'b0);
     request_reference(3, 0, 50, answer, answer_cycle);
     if (answer != 1) begin
       fail("frame 3 not granted once frame 2 was skipped");

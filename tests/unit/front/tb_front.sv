@@ -86,6 +86,9 @@ module tb_front;
     .adc_line       (adc_line),
     .adc_frame      (adc_frame),
     .accept_frames  (accept_frames),
+    .run_start      (1'b0),
+    .stop_frames    (1'b0),
+    .buffer_held    (2'b00),
     .cfg_dwell      (cfg_dwell),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
@@ -94,6 +97,10 @@ module tb_front;
     .pix_x          (pix_x),
     .pix_y          (pix_y),
     .frame_start    (frame_start),
+    .frame_busy     (),
+    .mark_capture   (),
+    .mark_parity    (),
+    .dwell_idle     (),
     .frame_end      (frame_end),
     .frame_complete (frame_complete)
   );
