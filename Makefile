@@ -165,7 +165,7 @@ ci-function:
 ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
 	$(MAKE) -j1 route
-	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-equiv-1.1 test-merge-clones \
+	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-merge-clones \
 		ROUTE_CHECK_STAGE=route ROUTE_CHECK_PENDING=flow/route_stage.pending
 
 # The fold of the clock gates' clones that the equivalence proofs make, seen
@@ -241,7 +241,10 @@ test-power-groups:
 .PHONY: signoff
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv equiv-1.1 check-clocks power-groups
+# The proof against the release 1.1 RTL (equiv-1.1) applies up to release 1.2,
+# whose function is that of release 1.1; it runs at commit 5e07c35 and is no
+# longer part of sign-off or CI.
+SIGNOFF_OWN_CHECKS := check-cells check-floorplan xprop scan-shift equiv check-clocks power-groups
 
 signoff: layout
 	@status=0; \
