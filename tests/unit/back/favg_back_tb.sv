@@ -37,6 +37,7 @@ module favg_back_tb;
   logic [39:0] cfg_strip_x = 40'd0;
   logic [39:0] cfg_strip_y = 40'd0;
   logic        stop_bursts = 1'b0;
+  logic [19:0] raw_base = RAW_BASE;
   logic        reg_start = 1'b0;
   logic [15:0] reg_frame = 16'd0;
   logic        reg_first = 1'b0;
@@ -142,7 +143,7 @@ module favg_back_tb;
     .frame_start     (frame_start),
     .frame_end       (frame_end),
     .frame_num       (frame_num),
-    .cfg_raw_base    (RAW_BASE),
+    .cfg_raw_base    (raw_base),
     .cfg_acc_base    (ACC_BASE),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -382,6 +383,7 @@ module favg_back_tb;
   int     axi_error_count = 0;
   int     overflow_count = 0;
   bit     watch_no_issue = 1'b0;
+  logic [31:0] raw_aw_log [$];
 
   // address checks
   function automatic void check_region(input logic [31:0] address, input logic [3:0] id, input string channel);
@@ -390,7 +392,7 @@ module favg_back_tb;
     int          offset;
     int          line;
     int          column;
-    raw_start = {RAW_BASE, 12'd0};
+    raw_start = {raw_base, 12'd0};
     acc_start = {ACC_BASE, 12'd0};
     if (address[6:0] != 7'd0) begin
       fail($sformatf("%s address %h not 128-byte aligned", channel, address));
@@ -509,6 +511,7 @@ module favg_back_tb;
         check_region(awaddr, awid, "AW");
         if (awid == 4'd0) begin
           raw_aw_count++;
+          raw_aw_log.push_back(awaddr);
         end else if (awid == 4'd1) begin
           acc_aw_count++;
         end else begin
@@ -662,12 +665,19 @@ module favg_back_tb;
   logic reg_start_q = 1'b0;
   logic awvalid_q = 1'b0;
   logic arvalid_q = 1'b0;
+  logic stop_bursts_q = 1'b0;
 
   always @(posedge clk) begin
-    reg_start_q <= reg_start;
-    awvalid_q   <= awvalid;
-    arvalid_q   <= arvalid;
+    reg_start_q   <= reg_start;
+    awvalid_q     <= awvalid;
+    arvalid_q     <= arvalid;
+    stop_bursts_q <= stop_bursts;
     if (rst_n) begin
+      // An address rising here was loaded in the cycle that stop_bursts_q
+      // shows. This holds when stop_bursts is driven a step after the edge.
+      if (stop_bursts_q && ((awvalid && !awvalid_q) || (arvalid && !arvalid_q))) begin
+        fail($sformatf("address issued while stop_bursts was high (AW %0d, AR %0d)", awvalid, arvalid));
+      end
       if (reg_start_q && ref_done != 4'd0) begin
         fail("ref_done not cleared at reg_start");
       end
@@ -881,7 +891,7 @@ module favg_back_tb;
           raw_image[parity][y * 512 + x + l] = v;
           beat[16*l +: 16] = 16'(v);
         end
-        dram[({RAW_BASE, 12'd0} + 32'(parity * 32'h80000 + y * 32'h400 + x * 2)) >> 3] = beat;
+        dram[({raw_base, 12'd0} + 32'(parity * 32'h80000 + y * 32'h400 + x * 2)) >> 3] = beat;
       end
     end
   endtask
@@ -954,6 +964,18 @@ module favg_back_tb;
   // raw pixel stream of one frame, one pixel every dwell cycles
   task automatic stream_frame(input int frame, input int dwell, input int line_gap, input int short_line,
                               input int short_length, input int stop_line, input int stop_x);
+    stream_pixels(frame, dwell, line_gap, short_line, short_length, stop_line, stop_x);
+    end_frame();
+  endtask
+
+  task automatic end_frame();
+    frame_end <= 1'b1;
+    @(posedge clk);
+    frame_end <= 1'b0;
+  endtask
+
+  task automatic stream_pixels(input int frame, input int dwell, input int line_gap, input int short_line,
+                               input int short_length, input int stop_line, input int stop_x);
     @(posedge clk);
     frame_start <= 1'b1;
     @(posedge clk);
@@ -986,9 +1008,6 @@ module favg_back_tb;
       end
       wait_cycles(line_gap);
     end
-    frame_end <= 1'b1;
-    @(posedge clk);
-    frame_end <= 1'b0;
   endtask
 
   // compare a raw frame in DRAM with what was streamed
@@ -998,7 +1017,7 @@ module favg_back_tb;
     for (int y = 0; y < int'(cfg_height); y++) begin
       for (int x = 0; x < int'(cfg_width); x += 4) begin
         logic [63:0] beat;
-        beat = dram_read({RAW_BASE, 12'd0} + 32'((frame % 2) * 32'h80000 + y * 32'h400 + x * 2));
+        beat = dram_read({raw_base, 12'd0} + 32'((frame % 2) * 32'h80000 + y * 32'h400 + x * 2));
         for (int l = 0; l < 4; l++) begin
           if (beat[16*l +: 16] != 16'(raw_image[frame % 2][y * 512 + x + l])) begin
             bad++;
@@ -1061,6 +1080,111 @@ module favg_back_tb;
     stall_length     = 0;
     b_delay          = 2;
     rf_percent       = 100;
+  endtask
+
+  // A stop cuts a frame of 128 x 64, which ends during the stop or only after
+  // the next START, as when the next adc_frame ended it. The new run moves
+  // RAW_BASE by 0x400_0000 bytes, so a late burst of the cut frame shows at
+  // the old base. The cut frame's bursts must stop at the given line and burst.
+  task automatic stop_case(input string label, input int frame, input int stop_line, input int stop_x,
+                           input int stop_delay, input int cut_line, input int cut_x, input bit end_late,
+                           input int last_line, input int last_burst);
+    logic [31:0] last_address;
+    logic [31:0] own_start;
+    logic [31:0] own_end;
+    int          outside;
+    string       ending;
+
+    ending = end_late ? "after START" : "during the stop";
+    $display("--- stop_bursts %s, frame %0d ended %s", label, frame, ending);
+    slave_plain();
+    raw_base   <= RAW_BASE;
+    cfg_width  <= 10'd128;
+    cfg_height <= 10'd64;
+    @(posedge clk);
+    overflow_count = 0;
+    if (raw_events.size() != 0) begin
+      fail($sformatf("%s: %0d raw_done left from before", label, raw_events.size()));
+      raw_events.delete();
+    end
+    raw_aw_log.delete();
+
+    // stream the frame and raise the stop at the chosen pixel
+    fork
+      begin
+        stream_pixels(frame, 4, 20, -1, 0, cut_line, cut_x);
+        if (!end_late) begin
+          end_frame();
+        end
+      end
+      begin
+        do begin
+          @(posedge clk);
+        end while (!(pix_valid && pix_y == 9'(stop_line) && pix_x == 9'(stop_x)));
+        wait_cycles(stop_delay);
+        #1;
+        stop_bursts <= 1'b1;
+      end
+    join
+    wait_idle(label, 200);
+    if (aw_queue.size() != 0 || b_queue.size() != 0 || w_beat != 0) begin
+      fail($sformatf("%s: bursts left unfinished", label));
+    end
+
+    // check where the cut frame's writes ended
+    last_address = {RAW_BASE, 12'd0} + 32'((frame % 2) * 32'h80000 + last_line * 32'h400 + last_burst * 128);
+    if (raw_aw_log.size() != 2 * last_line + last_burst + 1 || raw_aw_log[$] != last_address) begin
+      fail($sformatf("%s: %0d raw bursts ending at %h, expected %0d ending at %h", label, raw_aw_log.size(),
+                     raw_aw_log.size() != 0 ? raw_aw_log[$] : 32'd0, 2 * last_line + last_burst + 1, last_address));
+    end
+    $display("[%0d] %s: %0d raw bursts before the stop, idle", cycle, label, raw_aw_log.size());
+    if (end_late) begin
+      if (raw_events.size() != 0) begin
+        fail($sformatf("%s: raw_done before the frame ended", label));
+      end
+    end else begin
+      expect_raw_done("cut frame", 1'b1, 1'b0, 200);
+    end
+
+    // start a new run at a new base, ending the cut frame first if it is still open
+    stop_bursts <= 1'b0;
+    raw_base    <= RAW_BASE + 20'h4000;
+    cfg_height  <= 10'd32;
+    @(posedge clk);
+    raw_aw_log.delete();
+    if (end_late) begin
+      end_frame();
+    end
+    stream_frame(0, 4, 20, -1, 0, -1, 0);
+    if (end_late) begin
+      expect_raw_done("cut frame", 1'b1, 1'b0, 200);
+    end
+    expect_raw_done("new run", 1'b0, 1'b0, 2000);
+    wait_idle(label, 2000);
+    if (raw_events.size() != 0) begin
+      fail($sformatf("%s: %0d extra raw_done", label, raw_events.size()));
+    end
+
+    // the new run writes its own buffer alone
+    own_start = {raw_base, 12'd0};
+    own_end   = own_start + 32'(int'(cfg_height) * 32'h400);
+    outside   = 0;
+    foreach (raw_aw_log[i]) begin
+      if (raw_aw_log[i] < own_start || raw_aw_log[i] >= own_end) begin
+        outside++;
+        fail($sformatf("%s: raw burst at %h after START, outside %h to %h", label, raw_aw_log[i], own_start, own_end));
+      end
+    end
+    if (raw_aw_log.size() != int'(cfg_height) * 2) begin
+      fail($sformatf("%s: %0d raw bursts in the new run, expected %0d", label, raw_aw_log.size(), int'(cfg_height) * 2));
+    end
+    if (overflow_count != 0) begin
+      fail($sformatf("%s: raw_overflow %0d times", label, overflow_count));
+    end
+    check_raw("new run", 0);
+    $display("[%0d] %s: %0d raw bursts in the new run, %0d outside its buffer", cycle, label, raw_aw_log.size(), outside);
+    raw_base <= RAW_BASE;
+    @(posedge clk);
   endtask
 
   // ------------------------------------------------------------------
@@ -1139,12 +1263,14 @@ module favg_back_tb;
         stream_frame(6, 4, 20, -1, 0, -1, 0);
         begin
           wait_cycles(6000);
+          #1;
           stop_bursts <= 1'b1;
           wait_cycles(2);
           watch_no_issue = 1'b1;
         end
       join
-      expect_raw_done("stopped frame", 1'b0, 1'b0, 2000);
+      // the pixels after the stop are dropped
+      expect_raw_done("stopped frame", 1'b1, 1'b0, 2000);
       wait_idle("stopped frame", 2000);
       watch_no_issue = 1'b0;
       stop_bursts <= 1'b0;
@@ -1173,6 +1299,15 @@ module favg_back_tb;
         fail($sformatf("%0d pixels dropped after a cut frame", overflow_count));
       end
       wait_idle("cut frames", 2000);
+    end
+
+    // stop requests that cut a raw frame
+    if (only == "" || only == "cut") begin
+      for (int late = 0; late < 2; late++) begin
+        stop_case("in a partly filled slot", 12 + late, 40, 84, 0, 40, 89, late[0], 40, 0);
+        stop_case("on a full slot not yet issued", 14 + late, 39, 127, 1, 40, 4, late[0], 39, 0);
+        stop_case("after a burst was issued", 16 + late, 39, 127, 8, 40, 4, late[0], 39, 1);
+      end
     end
 
     // registration on 128 x 40 with strips
@@ -1266,6 +1401,7 @@ module favg_back_tb;
       #1;
       reg_start <= 1'b0;
       wait_cycles(1500);
+      #1;
       stop_bursts <= 1'b1;
       @(posedge clk);
       @(posedge clk);
