@@ -165,16 +165,35 @@ module favg_axi (
   logic [8:0]  pixel_y_q;
   logic        start_q;
   logic        end_q;
+  logic        raw_halt;
+  logic        halt_next;
+  logic        pixel_halted;
+  logic        raw_parity;
+
+  // Hold off raw pixels from a stop request up to the next frame start, so
+  // that nothing of a frame cut by the stop reaches a slot after the next START.
+  assign halt_next = stop_bursts || (raw_halt && !start_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid_q <= 1'b0;
+      pixel_halted  <= 1'b0;
       start_q       <= 1'b0;
       end_q         <= 1'b0;
+      raw_halt      <= 1'b0;
+      raw_parity    <= 1'b0;
     end else begin
-      pixel_valid_q <= pix_valid;
+      pixel_valid_q <= pix_valid && !halt_next;
+      pixel_halted  <= pix_valid && halt_next;
       start_q       <= frame_start;
       end_q         <= frame_end;
+      raw_halt      <= halt_next;
+
+      // Take the raw buffer from the frame's number in the cycle after its
+      // start. Frames that never reach this unit move frame_num on as well.
+      if (start_q) begin
+        raw_parity <= frame_num[0];
+      end
     end
   end
 
@@ -257,8 +276,8 @@ module favg_axi (
   assign pixel_drop  = pixel_valid_q && !pixel_write;
   assign write_entry = (same_burst ? slot_base[fill_slot] : ring_next) + {1'b0, pixel_x_q[5:2]};
 
-  // close the slot being filled on its last lane, on a pixel of another burst or at frame end
-  assign close_fill  = fill_active && (new_burst || (pixel_valid_q && last_lane) || end_q);
+  // close the slot being filled on its last lane, on a pixel of another burst, at frame end or at a stop
+  assign close_fill  = fill_active && (new_burst || (pixel_valid_q && last_lane) || end_q || raw_halt);
   assign alloc_full  = last_lane || end_q;
 
   // W and AW decisions used by the slot states
@@ -276,7 +295,7 @@ module favg_axi (
   logic w_slot_free;
 
   assign raw_full     = slot_state[issue_slot] == SLOT_FULL;
-  assign raw_ready    = raw_full && raw_out != 5'd16;
+  assign raw_ready    = raw_full && !raw_halt && raw_out != 5'd16;
   assign w_slot_free  = w_load && !w_head_acc && w_beat == 4'd15;
 
   // Return buffer beats in slot order. A dropped slot can finish ahead of
@@ -388,7 +407,7 @@ module favg_axi (
       end else begin
         slot_y[s]      <= pixel_y_q;
         slot_burst[s]  <= pixel_x_q[8:6];
-        slot_page[s]   <= cfg_raw_base + {11'd0, frame_num[0], pixel_y_q[8:2]};
+        slot_page[s]   <= cfg_raw_base + {11'd0, raw_parity, pixel_y_q[8:2]};
         slot_record[s] <= current_record;
         slot_base[s]   <= ring_next;
       end
@@ -528,8 +547,12 @@ module favg_axi (
         record_ended[current_record] <= 1'b1;
       end
 
-      if (pixel_drop) begin
+      if (pixel_drop || pixel_halted) begin
         record_lost[current_record] <= 1'b1;
+      end
+
+      if (raw_drop) begin
+        record_lost[slot_record[issue_slot]] <= 1'b1;
       end
 
       if (b_raw && b_resp_q != 2'b00) begin
@@ -597,7 +620,7 @@ module favg_axi (
   logic [4:0] wq_stored [4];
   logic       aw_accept;
 
-  assign raw_drop    = stop_bursts && raw_full;
+  assign raw_drop    = raw_halt && raw_full;
   assign aw_load     = !m_axi_awvalid && !stop_bursts && wq_count != 3'd4 && (raw_ready || acc_ready);
   assign aw_pick_acc = acc_ready && (!raw_ready || aw_prefer_acc);
   assign aw_accept   = m_axi_awvalid && m_axi_awready;
