@@ -55,13 +55,27 @@ module favg_ctrl_tb;
   logic xclk_rst_n;
   logic apb_clk_rst_n;
   logic stop_req;
+  logic [5:0] released;
 
-  favg_reset_sync u_rs_core_clk   (.clk(clk),  .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(core_rst_n));
-  favg_reset_sync u_rs_apb_pclk   (.clk(pclk), .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(apb_rst_n));
-  favg_reset_sync u_rs_core_pclk  (.clk(pclk), .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(core_rst_pclk_n));
-  favg_reset_sync u_rs_cross_pclk (.clk(pclk), .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(xpclk_rst_n));
-  favg_reset_sync u_rs_cross_clk  (.clk(clk),  .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(xclk_rst_n));
-  favg_reset_sync u_rs_apb_clk    (.clk(clk),  .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(apb_clk_rst_n));
+  favg_reset_sync u_rs_core_clk   (.clk(clk),  .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(released[0]));
+  favg_reset_sync u_rs_apb_pclk   (.clk(pclk), .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(released[1]));
+  favg_reset_sync u_rs_core_pclk  (.clk(pclk), .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(released[2]));
+  favg_reset_sync u_rs_cross_pclk (.clk(pclk), .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(released[3]));
+  favg_reset_sync u_rs_cross_clk  (.clk(clk),  .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(released[4]));
+  favg_reset_sync u_rs_apb_clk    (.clk(clk),  .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(released[5]));
+
+  // Hold the synchronised resets high for the first picosecond, so that each
+  // falls with an edge. The simulator clears an asynchronous reset flop only
+  // at that edge, and a synchroniser that starts at 0 would give none: flops
+  // on a gated clock would then keep their random start values.
+  logic power_up = 1'b1;
+
+  initial begin
+    #0.001;
+    power_up = 1'b0;
+  end
+
+  assign {apb_clk_rst_n, xclk_rst_n, xpclk_rst_n, core_rst_pclk_n, apb_rst_n, core_rst_n} = released | {6{power_up}};
 
   assign stop_req = ~apb_clk_rst_n;
 
