@@ -259,7 +259,8 @@ module favg_regs (
     end
   end
 
-  // set and clear the interrupt status
+  // Set and clear the interrupt status. The results keep crossing through an
+  // APB reset, and the events of a transfer that lands during it are dropped.
   assign irq_clear = (write_access & (word == AddrIrqStatus)) ? apb_pwdata[5:0] & byte_mask[5:0] : 6'd0;
   assign new_events = result_new ? held_events : 6'd0;
 
@@ -376,8 +377,10 @@ module favg_regs (
     .gclk    (results_clk)
   );
 
-  always_ff @(posedge results_clk or negedge xclk_rst_n) begin
-    if (!xclk_rst_n) begin
+  // The results crossing is reset by the core reset alone, on both sides, so
+  // after presetn STATUS and the results read the core's state at once.
+  always_ff @(posedge results_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       held_results   <= '0;
       held_events    <= 6'd0;
       result_request <= 1'b0;
@@ -388,8 +391,8 @@ module favg_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge xclk_rst_n) begin
-    if (!xclk_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       pending_events <= 6'd0;
     end else if (result_capture) begin
       pending_events <= 6'd0;
@@ -400,7 +403,7 @@ module favg_regs (
 
   favg_sync u_result_ack_sync (
     .clk   (clk),
-    .rst_n (xclk_rst_n),
+    .rst_n (core_rst_n),
     .d     (result_ack),
     .q     (result_ack_sync)
   );
@@ -408,15 +411,15 @@ module favg_regs (
   // copy the results, pclk half
   favg_sync u_result_request_sync (
     .clk   (pclk),
-    .rst_n (xpclk_rst_n),
+    .rst_n (core_rst_pclk_n),
     .d     (result_request),
     .q     (result_request_sync)
   );
 
   assign result_new = result_request_sync ^ result_ack;
 
-  always_ff @(posedge pclk or negedge xpclk_rst_n) begin
-    if (!xpclk_rst_n) begin
+  always_ff @(posedge pclk or negedge core_rst_pclk_n) begin
+    if (!core_rst_pclk_n) begin
       result_ack <= 1'b0;
       results    <= '0;
     end else begin

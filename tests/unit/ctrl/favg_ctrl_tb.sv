@@ -543,14 +543,14 @@ module favg_ctrl_tb;
   end
 
   // Results that change in the pclk domain must carry their event in the same
-  // transfer. The first transfer after a crossing reset resends the core's
-  // values without the events lost in the reset.
+  // transfer. The first transfer after a core reset resends the core's values
+  // without the events lost in the reset.
   int shift_transfers = 0;
   int frame_transfers = 0;
   bit resend_due = 1'b1;
 
   always @(negedge pclk) begin
-    if (!xpclk_rst_n) begin
+    if (!core_rst_pclk_n) begin
       resend_due = 1'b1;
     end else if (u_regs.result_new && resend_due) begin
       resend_due = 1'b0;
@@ -1548,6 +1548,15 @@ module favg_ctrl_tb;
     end
     check_read(AddrDwell, 32'd9);
     write_ok(AddrDwell, 32'd4);
+
+    // An event that the stopping core raises while presetn is low crosses with
+    // its results, and sets IRQ_STATUS if it arrives after the APB reset ended.
+    // Only the registration of frame 0 and the skip of frame 1 can do that.
+    read_value(AddrIrqStatus, first_data);
+    if ((first_data & ~32'b000110) != 0) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the APB reset, more than REG_DONE and FRAME_SKIPPED", first_data));
+    end
+    write_ok(AddrIrqStatus, first_data);
     reset_values();
     check_read(AddrFrameCount, 32'd1);
     check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 5, 4'b0000, 1)});
@@ -1575,6 +1584,111 @@ module favg_ctrl_tb;
     check_read(AddrFrameCount, 32'd1);
     stop_run();
     check_events(6'b100011, "run after the APB reset");
+  endtask
+
+  // APB reset while the core still stops: STATUS and the results keep the
+  // core's state from the first access after presetn
+  task automatic test_status_after_apb_reset();
+    logic [11:0] result_addresses[$];
+    logic [31:0] held_value[logic [11:0]];
+    logic [31:0] data;
+    logic        err;
+    bit          started;
+    int          starts_before;
+    logic [3:0]  strips;
+
+    $display("ctrl_tb: STATUS and results after an APB reset alone");
+    reg_queue  = {};
+    reg_starts = 0;
+    reg_length = 40;
+    ref_delay  = '{10, 20, 30, 35};
+    strips     = 4'b1111;
+    write_ok(AddrStripEnable, {28'd0, prog_strip_en});
+    start_run();
+
+    // register frame 0 and frame 1, so every result is away from its reset value
+    run_frame(1'b1, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    expect_registration(0, 1'b1, 1, 0, 0);
+    report_raw(1'b0, 1'b0);
+    wait_registrations(1, 50);
+    wait_idle_registration(200);
+    run_frame(1'b1, 20, started);
+    declare_shift(-421, 307, strips);
+    expect_registration(1, 1'b0, 2, -421, 307);
+    report_raw(1'b0, 1'b0);
+    wait_registrations(2, 50);
+    wait_idle_registration(200);
+
+    // hold a burst open, so the stop request leaves RUNNING set
+    axi_idle <= 1'b0;
+    clk_wait(30);
+    check_read(AddrStatus, 32'b1001);
+    check_read(AddrFrameCount, 32'd2);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b1, 0, strips, 1)});
+    check_read(AddrShift, {4'd0, 12'(307), 4'd0, 12'(-421)});
+
+    result_addresses = '{AddrStatus, AddrShift, AddrFrameCount, AddrLastFrame, AddrOffset};
+    for (int k = 0; k < 4; k++) begin
+      result_addresses.push_back(AddrStripShift + 12'(4 * k));
+    end
+    foreach (result_addresses[i]) begin
+      read_value(result_addresses[i], data);
+      held_value[result_addresses[i]] = data;
+    end
+
+    // pulse presetn for four pclk cycles and read each result as the first
+    // access, its setup phase in the cycle presetn rises or in the next one
+    foreach (result_addresses[i]) begin
+      for (int gap = 0; gap < 2; gap++) begin
+        pclk_tick();
+        presetn = 1'b0;
+        repeat (4) pclk_tick();
+        presetn = 1'b1;
+        repeat (gap) pclk_tick();
+        apb_access(1'b0, result_addresses[i], 32'd0, 4'd0, data, err);
+        if (!st_running) begin
+          fail("core idle while its bursts are still open");
+        end
+        if (err || data !== held_value[result_addresses[i]]) begin
+          fail($sformatf("first read of 0x%03h after presetn (gap %0d): 0x%08h, pslverr %0d, expected 0x%08h",
+                         result_addresses[i], gap, data, err, held_value[result_addresses[i]]));
+        end
+      end
+    end
+    if (!s_stop_bursts) begin
+      fail("stop_bursts not raised by the APB resets");
+    end
+
+    // the APB registers are reset, and a START while stopping is seen to be ignored
+    check_read(AddrIrqStatus, 32'd0);
+    check_read(AddrIrqEnable, 32'd0);
+    starts_before = run_starts;
+    write_ok(AddrCmd, 32'd1);
+    wait_status(32'h3, 32'h1, 20);
+    clk_wait(20);
+    if (run_starts != starts_before) begin
+      fail("START while stopping started a run");
+    end
+    check_read(AddrStatus, 32'b1001);
+
+    // the stop ends with the results of the run
+    axi_idle <= 1'b1;
+    wait_status(32'h1, 32'h0, 20);
+    check_read(AddrStatus, 32'b1000);
+    check_read(AddrFrameCount, 32'd2);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b1, 0, strips, 1)});
+    check_read(AddrIrqStatus, 32'd0);
+    start_run();
+    if (run_starts != starts_before + 1) begin
+      fail("START after the stop did not start a run");
+    end
+    stop_run();
+    if (reg_queue.size() != 0) begin
+      fail("expected registrations did not start");
+    end
+    write_ok(AddrIrqEnable, 32'h3F);
+    write_ok(AddrIrqStatus, 32'h3F);
   endtask
 
   // core reset alone: the pclk halves clear, the APB registers stay
@@ -1835,6 +1949,7 @@ module favg_ctrl_tb;
     test_min_strips();
     test_late_decisions();
     test_abort();
+    test_status_after_apb_reset();
     test_core_reset();
 
     $display("ctrl_tb: both resets together");
