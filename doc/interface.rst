@@ -414,7 +414,7 @@ Each reset must be held low for at least four ``pclk`` cycles (100 ns), which co
 
 ``rst_n`` alone resets the core, the AXI interface and the core half of every crossing. The core forgets its configuration and stops. The ``pclk`` halves of the crossings are reset too, so SHIFT, FRAME_COUNT, LAST_FRAME, OFFSET, STRIP_SHIFT and STATUS read 0 once the core leaves reset. The configuration registers, IRQ_STATUS and IRQ_ENABLE keep their values. While the core is in reset, core-side registers answer with ``apb_pslverr``. The AXI slave must be reset with ``rst_n`` (ARESETn), since a burst cut by the reset has no legal continuation.
 
-``presetn`` alone resets the APB registers and the command crossing. STATUS and the result registers show the core's state from the first access after ``presetn``. The core keeps its configuration and treats the reset as a stop request: it issues no new burst, completes every burst it has issued (write data included), skips the frame in progress and goes idle. The raw pixels of that frame that are not yet in an issued burst are dropped. The core takes the stop request within four ``clk`` cycles of ``presetn`` falling, and a burst may still begin in that time. No burst after that request uses a reset value. You must write START again to run.
+``presetn`` alone resets the APB registers and the command crossing. STATUS and the result registers show the core's state from the first access after ``presetn``, and an event that reaches IRQ_STATUS while ``presetn`` is low is dropped. The core keeps its configuration and treats the reset as a stop request: it issues no new burst, completes every burst it has issued (write data included), skips the frame in progress and goes idle. The raw pixels of that frame that are not yet in an issued burst are dropped. The core takes the stop request within four ``clk`` cycles of ``presetn`` falling, and a burst may still begin in that time. No burst after that request uses a reset value. You must write START again to run.
 
 The first APB access in the cycle after a reset ends is served normally.
 

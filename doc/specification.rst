@@ -369,7 +369,7 @@ Clocks, resets and modes
      - scan shift
      - ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 25 MHz
 
-Each reset is synchronised into both clocks by ``favg_reset_sync``. The core runs on ``rst_n`` synchronised into ``clk``. The APB registers run on ``presetn`` synchronised into ``pclk``. Each half of a crossing is reset from its own clock's synchronised OR of both resets (``rst_n & presetn`` into a reset synchroniser). ``presetn`` synchronised into ``clk`` is the core's stop request, and ``rst_n`` synchronised into ``pclk`` tells the APB slave that the core is in reset. The core's copy of the configuration is reset by ``rst_n`` alone, so an APB reset never changes a running core's addresses.
+Each reset is synchronised into both clocks by ``favg_reset_sync``. The core runs on ``rst_n`` synchronised into ``clk``. The APB registers run on ``presetn`` synchronised into ``pclk``. Each half of the command crossing is reset from its own clock's synchronised OR of both resets (``rst_n & presetn`` into a reset synchroniser). Both halves of the results crossing are reset by ``rst_n`` alone, so the result registers keep the core's state through an APB reset. ``presetn`` synchronised into ``clk`` is the core's stop request, and ``rst_n`` synchronised into ``pclk`` tells the APB slave that the core is in reset. The core's copy of the configuration is reset by ``rst_n`` alone, so an APB reset never changes a running core's addresses.
 
 The configuration crosses to the core as one held word with a toggle handshake. The word is 154 bits wide in release 1.1, three more than in release 1.0, because MIN_STRIPS is added as its most significant field. Every other field keeps its bit position.
 
