@@ -77,7 +77,7 @@ set_output_delay {*}$apb -max 5.0 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[23]}]
 
 # Test controls
-# The tester drives scan_en on its own cycle, in step with the edges it gives both clocks, and scan_en reaches registers and clock gates of both. Time it against each clock, so that every scan enable pin gets a setup and a hold check from its own clock's edge.
+# The tester drives scan_en on its own cycle, in step with the edges it gives the clocks, and scan_en reaches registers and clock gates of both. Time it against each clock, so that every scan enable pin gets a setup and a hold check from its own clock's edge.
 set_input_delay {*}$core -max 5.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb -max 5.0 -add_delay [get_ports scan_en]
@@ -94,9 +94,9 @@ set_case_analysis 1 [get_ports {rst_n presetn}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound the crossings into the core the same way.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The capturing clock has no fixed phase to the launching one, so a hold check between them means nothing.
+# The tester pulses clk and pclk in separate capture cycles, never both in one, and no scan chain mixes the two clocks, so neither clock captures what the other launches on the same edge. Drop the hold check between them, which would otherwise ask about 2 ns of added delay on direct crossings such as u_regs.cmd_request to its synchroniser.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop the hold check into the core for the same reason.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# scan_en carries a delay against each clock, so each delay also reaches the other clock's registers as a crossing, where the crossing bound above is shorter than the scan enable tree. Bound every path from scan_en to one test period instead, since the tester holds scan_en for a whole cycle and gives both clocks the same edges. The bound keeps the clock latencies, so within one clock it equals the period check, and a timing model of the block, which folds the clock tree into its arcs, reads the same slack as the flat block.
+# scan_en carries a delay against each clock, so each delay also reaches the other clock's registers as a crossing, where the crossing bound above is shorter than the scan enable tree. Bound every path from scan_en to one test period instead, since the tester holds scan_en for a whole cycle and pulses each clock on the edges of that cycle. The bound keeps the clock latencies, so within one clock it equals the period check, and a timing model of the block, which folds the clock tree into its arcs, reads the same slack as the flat block.
 set_max_delay 40.0 -from [get_ports scan_en]

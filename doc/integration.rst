@@ -31,7 +31,7 @@ Views
      - One cell for each mode and corner, with the setup and hold of each input, the clock-to-output of each output, the clock insertion delay and the pin loads
    * - Constraints
      - ``sarlat_favg_func.sdc``, ``sarlat_favg_shift.sdc``
-     - The block's constraints of each mode, self-contained, with names from the routed netlist. The shift constraints, and the shift models with them, are written from the test-mode constraints, which hold ``test_mode`` at 1 and leave ``scan_en`` free, so that shift, capture and the switching of ``scan_en`` between them are timed at the 25 MHz test period. Use them when you time the block flat
+     - The block's constraints of each mode, self-contained, with names from the routed netlist and the written reason above each timing exception. The shift constraints, and the shift models with them, are written from the test-mode constraints, which hold ``test_mode`` at 1 and leave ``scan_en`` free, so that shift, capture and the switching of ``scan_en`` between them are timed at the 25 MHz test period. Use them when you time the block flat
    * - Spare cells
      - ``spare_cells.tsv``
      - The place and the cells of each spare group (see Spare cells)
@@ -194,7 +194,7 @@ The SRAM figures rest on the Liberty view and the allowance, and the activity co
 Clocks
 ------
 
-``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan test, shift and capture alike, both run at 25 MHz. Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs.
+``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan test both run at 25 MHz on the tester's edges. They shift together, but each capture cycle must pulse only one of them (see Scan and test). Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs.
 
 The ``clk`` pin feeds a clock trunk. An express run of repeaters carries the clock along the slot above the middle row to the middle of the core, and from there the trunk spreads through the slots, channels and corridor with a tap every 250 um. Each clock gate is cloned at every trunk site where its registers stand, and leaf trees hang on the taps and the clones. The netlist holds 112 clock gates as 405 gate cells. The specification's section "Floorplan" describes the trunk. ``pclk`` enters on the south edge among the APB pins and reaches its 555 registers through a conventional tree.
 
@@ -344,6 +344,8 @@ Scan and test
 
 In functional mode hold ``test_mode`` and ``scan_en`` at 0. In scan test ``test_mode`` is 1, both clocks run at 25 MHz and both reset pins are held at 1. ``test_mode`` selects the reset pins in place of the synchronised resets, so they drive every asynchronous reset directly. ``scan_en`` is 1 while the chains shift, when it holds every clock gate open, and 0 for capture. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, chains 0 to 22 on ``clk`` and chain 23 on ``pclk``. Each ``scan_out`` follows the last flop of its chain in every mode, so its value carries no meaning outside scan shift.
 
+Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never both in one. Both clocks may pulse on the same edges while the chains shift, because no chain mixes the clocks. The shift-mode constraints therefore drop the hold check between the two clocks, as the functional ones do, and the layout adds no delay for it. A capture cycle that pulsed both clocks would race the direct crossings, such as ``u_regs.cmd_request`` and ``u_regs.result_ack`` into their synchronisers and ``u_regs.held_config`` into ``u_regs.core_config``. At ss_100C_1v60 a ``pclk`` register launches about 2.0 to 2.1 ns after the edge and a ``clk`` register captures up to 4.2 ns after it, so those paths would need about 2 ns of added delay.
+
 ``make report-scan`` traces each chain in the routed layout from its ``scan_in`` pin through the scan data pins to its ``scan_out`` pin, and fails unless the order is that of the stitch table and no chain mixes clocks or runs past 1,200 flops. It writes ``scan_chains.tsv``:
 
 .. csv-table::
@@ -388,7 +390,7 @@ The shift-mode constraints and models time shift, capture and the switching of `
    "``pclk``", "tt_025C_1v80", 3.524, -0.039
    "``pclk``", "ff_n40C_1v95", 2.209, 0.007
 
-The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 9.227 ns before a rising edge at the ``clk`` pin and stay stable for 3.103 ns after it. With both clocks on the tester's edges, that leaves about 27.7 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
+The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 9.227 ns before a rising edge at the ``clk`` pin and stay stable for 3.103 ns after it. With the clocks on the tester's edges, that leaves about 27.7 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
 
 SRAM macros
 -----------

@@ -354,7 +354,8 @@ proc slack_difference {first second} {
 
 # Refuse constraints that lean on a file or a procedure outside them
 proc check_self_contained {path} {
-  set text [regsub -all {\{[^{}]*\}} [read_text $path] {}]
+  set text [regsub -all -line {^\s*#.*$} [read_text $path] {}]
+  set text [regsub -all {\{[^{}]*\}} $text {}]
   foreach word {source at_mean_arrival mean_clock_arrival} {
     if {[regexp "(^|\\s|\\\[)$word\\s" $text]} {
       fail "[file tail $path] calls $word"
@@ -363,6 +364,113 @@ proc check_self_contained {path} {
   if {[regexp {\$[A-Za-z_:]} $text]} {
     fail "[file tail $path] uses a Tcl variable"
   }
+}
+
+# Commands of an SDC file, each with its continuation lines joined and the
+# comment lines right above it, as {command {comment ...} first_line}
+proc sdc_commands {path} {
+  set commands {}
+  set comments {}
+  set command ""
+  set number 0
+  foreach line [split [read_text $path] \n] {
+    incr number
+    if {$command eq ""} {
+      if {[regexp {^\s*#} $line]} {
+        lappend comments $line
+        continue
+      }
+      if {[string trim $line] eq ""} {
+        set comments {}
+        continue
+      }
+      set first $number
+    }
+    append command [string trimright $line \\] " "
+    if {[string index [string trimright $line] end] eq "\\"} {
+      continue
+    }
+    lappend commands [list [string trim [regsub -all {\s+} $command " "]] $comments $first]
+    set command ""
+    set comments {}
+  }
+  return $commands
+}
+
+proc is_exception {command} {
+  return [regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\s} $command]
+}
+
+# Words of a command at its outer level, with bracketed and braced groups
+# kept whole
+proc sdc_words {command} {
+  set words {}
+  set word ""
+  set depth 0
+  foreach char [split $command ""] {
+    if {$char in {[ \{}} {
+      incr depth
+    } elseif {$char in {] \}}} {
+      incr depth -1
+    }
+    if {$depth == 0 && [string is space $char]} {
+      if {$word ne ""} {
+        lappend words $word
+      }
+      set word ""
+    } else {
+      append word $char
+    }
+  }
+  if {$word ne ""} {
+    lappend words $word
+  }
+  return $words
+}
+
+# Key of an exception that does not depend on how it is written: the
+# command, its flags, the sorted objects of each option and its value
+proc exception_key {command} {
+  set words [sdc_words $command]
+  set flags {}
+  set options {}
+  set values {}
+  for {set index 1} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {[regexp {^-(rise_|fall_)?(from|to|through)$} $word]} {
+      incr index
+      set objects {}
+      foreach {match kind names} [regexp -all -inline {get_(\w+)\s+\{?([^\]\}]*)\}?\]} [lindex $words $index]] {
+        foreach name $names {
+          lappend objects $kind:$name
+        }
+      }
+      lappend options $word [lsort $objects]
+    } elseif {[string index $word 0] eq "-"} {
+      lappend flags $word
+    } elseif {[string is double -strict $word]} {
+      lappend values [format %g $word]
+    } else {
+      lappend values $word
+    }
+  }
+  return [list [lindex $words 0] [lsort $flags] $options $values]
+}
+
+# Refuse an exception without a written reason on the lines above it
+proc check_reasons {path} {
+  set count 0
+  foreach entry [sdc_commands $path] {
+    lassign $entry command comments first
+    if {![is_exception $command]} {
+      continue
+    }
+    incr count
+    if {[llength $comments] == 0} {
+      fail "[file tail $path] has an exception without a written reason at line $first: $command"
+    }
+  }
+  return $count
 }
 
 # Read the routed netlist view and one corner's parasitics in the open timer
@@ -526,11 +634,23 @@ if {$step eq "sdc"} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $work_dir/${design}_$mode.sdc
 
+  # Take the written reason of each exception from the project's constraints
+  check_reasons $mode_sdc
+  set reasons {}
+  foreach entry [sdc_commands $mode_sdc] {
+    lassign $entry command comments first
+    if {[is_exception $command]} {
+      dict set reasons [exception_key $command] $comments
+    }
+  }
+
   # Drop the library that write_sdc names in each driving cell and lib cell,
-  # the first corner's, so that the file reads at any corner
+  # the first corner's, so that the file reads at any corner. Put each
+  # exception's reason above it, because write_sdc drops comments.
   set target [open $view_dir/${design}_$mode.sdc w]
   puts $target "# Sarlat-FAVG $mode mode, written from [file tail $mode_sdc] on the routed layout"
   set derates {}
+  set lines {}
   foreach line [split [read_text $work_dir/${design}_$mode.sdc] \n] {
     if {[string match "set_driving_cell *" $line]} {
       regsub { -library \S+} $line {} line
@@ -542,13 +662,28 @@ if {$step eq "sdc"} {
       }
       dict set derates $line 1
     }
-    puts $target $line
+    lappend lines $line
+    if {[string index $line end] eq "\\"} {
+      continue
+    }
+    set command [string trim [regsub -all {\s+} [join [lmap part $lines {string trimright $part \\}] " "] " "]]
+    if {[is_exception $command]} {
+      set key [exception_key $command]
+      if {[dict exists $reasons $key] && [llength [dict get $reasons $key]] > 0} {
+        puts $target [join [dict get $reasons $key] \n]
+      } elseif {![dict exists $reasons $key]} {
+        fail "$mode: no exception of [file tail $mode_sdc] matches the written $command"
+      }
+    }
+    puts $target [join $lines \n]
+    set lines {}
   }
   close $target
 
   check_self_contained $view_dir/${design}_$mode.sdc
+  set exceptions [check_reasons $view_dir/${design}_$mode.sdc]
   set text [read_text $view_dir/${design}_$mode.sdc]
-  puts "views: $mode constraints written, [regexp -all -- {-reference_pin} $text] port delays on a reference register"
+  puts "views: $mode constraints written, [regexp -all -- {-reference_pin} $text] port delays on a reference register, $exceptions exceptions with their reasons"
   finish
 }
 
@@ -795,6 +930,7 @@ if {$step eq "timing"} {
 if {$step in {delivered project}} {
   if {$step eq "delivered"} {
     check_self_contained $view_dir/${design}_$mode.sdc
+    check_reasons $view_dir/${design}_$mode.sdc
     if {$failures > 0} {
       finish
     }

@@ -118,6 +118,22 @@ def sdc_delay(source, target, port):
     print(f"plant: late input delay of {port} set to {value:.4f}")
 
 
+def sdc_reason(source, target):
+    # Drop the written reason above the first exception
+    lines = read(source).split("\n")
+    exceptions = [index for index, line in enumerate(lines)
+                  if re.match(r"set_(false_path|max_delay|min_delay|multicycle_path)\b", line)]
+    if not exceptions:
+        sys.exit("plant: no exception in the constraints")
+    first = start = exceptions[0]
+    while start > 0 and lines[start - 1].startswith("#"):
+        start -= 1
+    if start == first:
+        sys.exit(f"plant: the exception at line {first + 1} has no reason to drop")
+    write(target, "\n".join(lines[:start] + lines[first:]))
+    print(f"plant: {first - start} reason lines above the exception at line {first + 1} dropped")
+
+
 def spef_net(source, target):
     # Drop the parasitics of one net with a driver and at least one load
     with open(source) as reader, open(target, "w") as writer:
@@ -204,8 +220,8 @@ def stitch_clock(source, target, chain, clock):
 
 KINDS = {
     "lef_pin": lef_pin, "lef_met5": lef_met5, "gds_label": gds_label, "netlist_cell": netlist_cell,
-    "sdc_source": sdc_source, "sdc_delay": sdc_delay, "spef_net": spef_net, "lib_arc": lib_arc,
-    "stitch_swap": stitch_swap, "stitch_clock": stitch_clock, "gds_date": gds_date,
+    "sdc_source": sdc_source, "sdc_delay": sdc_delay, "sdc_reason": sdc_reason, "spef_net": spef_net,
+    "lib_arc": lib_arc, "stitch_swap": stitch_swap, "stitch_clock": stitch_clock, "gds_date": gds_date,
 }
 
 if __name__ == "__main__":

@@ -92,6 +92,11 @@ copy sdc_source && plant sdc_source sdc_source ${top}_func.sdc &&
 copy sdc_delay && plant sdc_delay sdc_delay ${top}_func.sdc adc_valid &&
     expect sdc_delay "views: FAIL func ss_100C_1v60: adc_valid slack" check-delivered-$case check-sdc-$case
 
+# Shift constraints with an exception that lost its written reason
+copy sdc_reason && plant sdc_reason sdc_reason ${top}_shift.sdc &&
+    expect sdc_reason "views: FAIL ${top}_shift.sdc has an exception without a written reason" \
+        check-delivered-shift-ss_100C_1v60
+
 # Parasitics without one loaded net
 copy spef_net && plant spef_net spef_net ${top}_ss_100C_1v60.spef &&
     expect spef_net "views: FAIL ss_100C_1v60 parasitics miss 1 loaded nets" check-delivered-$case
