@@ -45,7 +45,7 @@ You build the views from the signed-off layout and check them with:
 
    make -j4 views check-views
 
-The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.2 views every check passed at both modes and every corner. ``make test-check-views`` plants a fault in a copy of each view and passes only if the checks refuse every copy; on these views it refused all 15.
+The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.2 views every check passed at both modes and every corner. ``make test-check-views`` plants 18 faults, each in a copy of one view, and passes only if the checks refuse every copy. On the release 1.2 views it refused all 15 that it planted then, and on the views of the new layout it refused FIGURE of 18.
 
 Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. Two builds of the release 1.2 views, one in a clean checkout of ``5e07c35``, gave the same sha256 for all 18.
 
@@ -123,7 +123,33 @@ Note that ``clk`` stands alone on the west edge, about 1,260 um above the ADC pi
 Blockages
 ---------
 
-The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. On met5 the block carries no signal, only its supply straps. met5 is obstructed everywhere except in a horizontal band along each strap, across the full width of the die, so that 93.8% of the die area is obstructed on met5. Inside those bands you may lay only your own supply straps of the same net, over the block's.
+The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. met5 belongs to the chip. The block carries no signal and no fill on it, only its supply straps, and you may route your signals and lay your fill on met5 across the block away from the straps.
+
+The abstract obstructs met5 only in a margin around each strap, on both sides and at both ends. The margin is met5's least spacing of 1.60 um, so each strap of 1.60 um keeps a band 4.80 um tall clear of your other nets, and two straps 3.40 um apart over a macro ring share one band 8.20 um tall. Neighbouring regular straps stand 27.20 um apart, which leaves 22.40 um of open met5 between their margins. Over the straps themselves you may lay only your own straps of the same net (see Power).
+
+The areas follow from the 84 straps of the grid, each 1.60 um wide and 2,780.24 um long, and their margins, each 2,783.44 um long with the ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - met5 over the die
+     - Derivation
+     - Area (um2)
+     - Share of the die
+   * - Straps
+     - 84 x 1.60 x 2,780.24
+     - 373,664
+     - 6.2%
+   * - Obstructed margins
+     - 84 x (2 x 1.60 x 2,783.44 + 2 x 1.60 x 1.60), less the 1.40 um that the margins of each of the four ring pairs share (4 x 1.40 x 2,783.44)
+     - 733,031
+     - 12.2%
+   * - Open to your wires and fill
+     - the rest of the die's 6,017,370 um2
+     - 4,910,675
+     - 81.6%
+
+``make check-abstract`` fails if a met5 obstruction covers a strap or lies outside every strap's margin, or if any part of a margin is left open, and prints the obstructed share of the die.
 
 Power
 -----

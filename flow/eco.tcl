@@ -313,8 +313,10 @@ while 1 {
 source [file join [file dirname [info script]] fill.tcl]
 swap_decaps_beside $padding_masters
 
-# Fill the metal layers to the kit's density rules
-density_fill -rules $platform_dir/fill.json
+# Fill met1 to met4 to the kit's density rules. met5 belongs to the chip,
+# whose wires and fill may cross the block there.
+fill_rules_without $platform_dir/fill.json $result_dir/fill.json met5
+density_fill -rules $result_dir/fill.json
 
 # Report the repaired design
 report_worst_slack -max

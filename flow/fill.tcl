@@ -56,3 +56,18 @@ proc swap_decaps_beside {masters} {
   global_connect
   puts "eco: $swapped decaps beside [join $masters {, }] swapped for fill"
 }
+
+# Write the kit's density fill rules without the given layers
+proc fill_rules_without {source target layers} {
+  exec python3 -c {
+import json
+import sys
+
+source, target, *layers = sys.argv[1:]
+rules = json.load(open(source))
+for layer in layers:
+    del rules["layers"][layer]
+json.dump(rules, open(target, "w"), indent=2)
+} $source $target {*}$layers
+  puts "eco: fill rules of [file tail $source] without [join $layers {, }] written to $target"
+}

@@ -5,9 +5,10 @@ import sys
 
 import pya
 
-# metal layers (GDS layer numbers) and their fill layers
+# metal layers (GDS layer numbers) and their fill layers; met5 belongs to
+# the chip and carries no fill of the block
 metal_layers = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
-fill_layers = {"li1": 56, "met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}
+fill_layers = {"li1": 56, "met1": 36, "met2": 41, "met3": 34, "met4": 51}
 drawing = 20
 pin = 16
 fill = 28
@@ -40,10 +41,15 @@ for path in gds.split():
 # Move fill shapes to the fill layers; the DEF reader gives them the
 # routing layer's number with the fill datatype
 moved = 0
+stray_fill = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     for name, number in metal_layers.items():
         if (info.name == f"{name}.FILL") or (info.layer == number and info.datatype == fill):
+            if name not in fill_layers:
+                shapes = sum(cell.shapes(index).size() for cell in layout.each_cell())
+                stray_fill[name] = stray_fill.get(name, 0) + shapes
+                continue
             target = layout.layer(fill_layers[name], fill)
             if target == index:
                 continue
@@ -52,6 +58,9 @@ for index in layout.layer_indexes():
                 cell.shapes(target).insert(cell.shapes(index))
                 cell.shapes(index).clear()
 print(f"gds: {moved} fill shapes moved to the fill layers")
+for name, shapes in stray_fill.items():
+    if shapes:
+        print(f"gds: {shapes} fill shapes on {name}, which takes no fill of the block")
 
 # Copy the macro pin shapes that have no drawn metal under them from the pin
 # to the drawing datatype, or the top's wires can stop short of them
@@ -91,7 +100,7 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top)
 result_top.copy_tree(top_cell)
-errors = 0
+errors = sum(1 for shapes in stray_fill.values() if shapes)
 for cell in result.each_cell():
     if cell.is_empty() and not cell.name.startswith("VIA_"):
         print(f"gds: cell {cell.name} has no layout")

@@ -114,9 +114,9 @@ proc read_abstract {path} {
   return [list $size $pins $obstructions]
 }
 
-# Horizontal bands of the supply straps on met5, merged, as {y0 y1}
-proc strap_bands {pins nets} {
-  set bands {}
+# Boxes of the supply straps on met5, as {x0 y0 x1 y1}
+proc strap_boxes {pins nets} {
+  set boxes {}
   foreach net $nets {
     if {![dict exists $pins $net]} {
       continue
@@ -124,20 +124,53 @@ proc strap_bands {pins nets} {
     foreach shape [dict get $pins $net] {
       lassign $shape layer box
       if {$layer eq "met5"} {
-        lappend bands [list [lindex $box 1] [lindex $box 3]]
+        lappend boxes $box
       }
     }
   }
-  set merged {}
-  foreach band [lsort -real -index 0 $bands] {
-    lassign $band y0 y1
-    if {[llength $merged] > 0 && $y0 <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
-    } else {
-      lappend merged [list $y0 $y1]
-    }
+  return [lsort -real -index 1 $boxes]
+}
+
+# Least spacing of met5 in the technology (um)
+proc met5_spacing {} {
+  set tech [ord::get_db_tech]
+  set spacing [expr {[[$tech findLayer met5] getSpacing] / double([$tech getDbUnitsPerMicron])}]
+  if {$spacing <= 0} {
+    error "the technology gives met5 no spacing"
   }
-  return $merged
+  return $spacing
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Area that a set of boxes covers, in bands between their y edges
+proc covered_area {boxes} {
+  set edges [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0.0
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 <= $low && $y1 >= $high} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set width 0.0
+    set reach -1e9
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x1 > $reach} {
+        set width [expr {$width + $x1 - max($x0, $reach)}]
+        set reach $x1
+      }
+    }
+    set area [expr {$area + $width * ($high - $low)}]
+  }
+  return $area
 }
 
 # Edge of the die that a pin box touches
@@ -495,23 +528,39 @@ if {$step eq "lef"} {
   # around the block and reaches the pins from the die edge
   write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
 
-  # Open met5 along every supply strap across the whole width, so that the
-  # chip's straps can run over the block's and join them. The rest of met5
-  # stays blocked.
+  # Block met5 only in a margin of met5's spacing around each supply strap.
+  # The rest of met5 stays open for the chip's wires, and the straps stay
+  # open for the chip's straps of the same net.
   lassign [read_abstract $work_dir/$design.lef] size pins
   lassign $size width height
-  set bands [strap_bands $pins [list $power_net $ground_net]]
-  set open_rows {}
-  set bottom 0.0
-  foreach band $bands {
-    lassign $band y0 y1
-    if {$y0 > $bottom} {
-      lappend open_rows [format "     RECT  0 %s %s %s ;" $bottom $width $y0]
+  set margin [met5_spacing]
+  set straps [strap_boxes $pins [list $power_net $ground_net]]
+  set margins {}
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    set left [expr {max(0.0, $x0 - $margin)}]
+    set right [expr {min($width, $x1 + $margin)}]
+
+    # Stop a margin at a neighbouring strap nearer than the spacing
+    set below [expr {max(0.0, $y0 - $margin)}]
+    set above [expr {min($height, $y1 + $margin)}]
+    foreach other $straps {
+      lassign $other - other_y0 - other_y1
+      if {[overlap [list $left $below $right $above] $other] && $other ne $strap} {
+        if {$other_y1 <= $y0} {
+          set below [expr {max($below, $other_y1)}]
+        } elseif {$other_y0 >= $y1} {
+          set above [expr {min($above, $other_y0)}]
+        }
+      }
     }
-    set bottom $y1
-  }
-  if {$bottom < $height} {
-    lappend open_rows [format "     RECT  0 %s %s %s ;" $bottom $width $height]
+    foreach box [list [list $left $below $right $y0] [list $left $y1 $right $above] \
+                   [list $left $y0 $x0 $y1] [list $x1 $y0 $right $y1]] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 > $bx0 && $by1 > $by0} {
+        lappend margins [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+      }
+    }
   }
 
   set target [open $view_dir/$design.lef w]
@@ -520,12 +569,12 @@ if {$step eq "lef"} {
   foreach line [split [string trimright [read_text $work_dir/$design.lef] \n] \n] {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set section OBS
-    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set layer ""
+    } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
+      puts $target "    LAYER met5 ;"
+      puts $target [join $margins \n]
       set section ""
-    }
-    if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer eq "met5"} {
-      puts $target $line
-      puts $target [join $open_rows \n]
+    } elseif {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] && $layer eq "met5"} {
       continue
     }
     if {$section eq "OBS" && $layer eq "met5" && [regexp {^\s*RECT\s} $line]} {
@@ -534,7 +583,8 @@ if {$step eq "lef"} {
     puts $target $line
   }
   close $target
-  puts "views: [llength $bands] supply straps on met5, [llength $open_rows] met5 obstructions between them"
+  puts [format "views: %d supply straps on met5, %d met5 obstructions in a margin of %.2f um around them" \
+    [llength $straps] [llength $margins] $margin]
 }
 
 # Extract one corner's parasitics as sign-off does, in the open extractor
@@ -1300,7 +1350,7 @@ if {$step eq "abstract"} {
     puts "views: $supply on [llength [lsort -unique $abstract_shapes]] met5 straps"
   }
 
-  # Obstructions: met1 to met4 over the whole die, met5 everywhere but the straps
+  # Obstructions: met1 to met4 over the whole die
   foreach layer {met1 met2 met3 met4} {
     set whole 0
     if {[dict exists $obstructions $layer]} {
@@ -1315,29 +1365,50 @@ if {$step eq "abstract"} {
       fail "$layer is not obstructed over the whole die"
     }
   }
-  set bands [strap_bands $pins [list $power_net $ground_net]]
-  set open_area 0.0
-  foreach band $bands {
-    set open_area [expr {$open_area + ([lindex $band 1] - [lindex $band 0]) * $width}]
+
+  # met5 is blocked in a margin of met5's spacing around each strap and
+  # nowhere else
+  set margin [met5_spacing]
+  set straps [strap_boxes $pins [list $power_net $ground_net]]
+  set reach {}
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    lappend reach [list [expr {max(0.0, $x0 - $margin)}] [expr {max(0.0, $y0 - $margin)}] \
+      [expr {min($width, $x1 + $margin)}] [expr {min($height, $y1 + $margin)}]]
   }
-  set blocked_area 0.0
+  set blocked {}
   if {[dict exists $obstructions met5]} {
-    foreach box [dict get $obstructions met5] {
-      lassign $box x0 y0 x1 y1
-      set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
-      foreach band $bands {
-        if {$y0 < [lindex $band 1] && $y1 > [lindex $band 0]} {
-          fail "a met5 obstruction at y $y0 to $y1 covers the strap at [lindex $band 0]"
-        }
+    set blocked [dict get $obstructions met5]
+  }
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    foreach strap $straps {
+      if {[overlap $box $strap]} {
+        fail "a met5 obstruction at y $y0 to $y1 covers the strap at y [lindex $strap 1] to [lindex $strap 3]"
       }
     }
+    set inside 0
+    foreach area $reach {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x0 >= $ax0 - 0.001 && $y0 >= $ay0 - 0.001 && $x1 <= $ax1 + 0.001 && $y1 <= $ay1 + 0.001} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      fail "a met5 obstruction at x $x0 to $x1, y $y0 to $y1 lies off the margin of every strap"
+    }
   }
-  set free [expr {$width * $height - $blocked_area - $open_area}]
-  if {abs($free) > 1.0} {
-    fail [format "met5 leaves %.1f um2 neither obstructed nor on a strap" $free]
+  set open_area [expr {[covered_area [concat $reach $straps $blocked]] - [covered_area [concat $straps $blocked]]}]
+  if {[llength $straps] == 0} {
+    fail "the abstract has no supply strap on met5"
+  } elseif {$open_area > 1.0} {
+    fail [format "met5 leaves %.1f um2 of the straps' %.2f um margin unblocked" $open_area $margin]
   }
-  puts [format "views: met1 to met4 obstructed over the die, met5 over %.1f%% of it, open along %d straps" \
-    [expr {100.0 * $blocked_area / ($width * $height)}] [llength $bands]]
+  set die_area [expr {$width * $height}]
+  puts [format "views: met1 to met4 obstructed over the die; met5 obstructed over %.1f um2 (%.2f%% of the die) in a %.2f um margin around %d straps, which take %.2f%% more" \
+    [covered_area $blocked] [expr {100.0 * [covered_area $blocked] / $die_area}] $margin [llength $straps] \
+    [expr {100.0 * [covered_area $straps] / $die_area}]]
   finish
 }
 

@@ -47,6 +47,51 @@ def lef_met5(source, target):
     print("plant: met5 obstructed over the whole die")
 
 
+def met5_obstruction(text):
+    # Span of the met5 rectangles in the obstruction section
+    obstruction = text.index("\n  OBS")
+    match = re.compile(r"(LAYER met5 ;\n)((?:\s+RECT[^\n]*\n)+)").search(text, obstruction)
+    if not match:
+        sys.exit("plant: no met5 obstruction in the abstract")
+    return match.start(2), match.end(2)
+
+
+def lef_met5_bands(source, target):
+    # Block met5 everywhere but in bands along the straps, as release 1.2 did
+    text = read(source)
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    bands = []
+    for net in ("VPWR", "VGND"):
+        section = re.search(rf"^  PIN {net}\n(.*?)^  END {net}", text, re.M | re.S)
+        if not section:
+            sys.exit(f"plant: no pin {net} in the abstract")
+        for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT[^\n]*\n)+)", section.group(1)):
+            if layer == "met5":
+                bands += [(float(y0), float(y1)) for y0, y1 in re.findall(r"RECT\s+\S+ (\S+) \S+ (\S+) ;", rects)]
+    if not bands:
+        sys.exit("plant: no met5 strap in the abstract")
+    rows = []
+    bottom = 0.0
+    for y0, y1 in sorted(bands):
+        if y0 > bottom:
+            rows.append(f"     RECT  0 {bottom:g} {width:g} {y0:g} ;\n")
+        bottom = max(bottom, y1)
+    if bottom < height:
+        rows.append(f"     RECT  0 {bottom:g} {width:g} {height:g} ;\n")
+    start, end = met5_obstruction(text)
+    write(target, text[:start] + "".join(rows) + text[end:])
+    print(f"plant: met5 obstructed in {len(rows)} rectangles between {len(bands)} straps")
+
+
+def lef_met5_gap(source, target):
+    # Leave one strap's margin open on met5
+    text = read(source)
+    start, end = met5_obstruction(text)
+    rects = text[start:end].splitlines(keepends=True)
+    write(target, text[:start] + "".join(rects[1:]) + text[end:])
+    print(f"plant: met5 obstruction {rects[0].split(None, 1)[1].strip()} removed")
+
+
 def gds_label(source, target, name):
     # Delete the label of one pin
     import klayout.db as db
@@ -219,7 +264,8 @@ def stitch_clock(source, target, chain, clock):
 
 
 KINDS = {
-    "lef_pin": lef_pin, "lef_met5": lef_met5, "gds_label": gds_label, "netlist_cell": netlist_cell,
+    "lef_pin": lef_pin, "lef_met5": lef_met5, "lef_met5_bands": lef_met5_bands, "lef_met5_gap": lef_met5_gap,
+    "gds_label": gds_label, "netlist_cell": netlist_cell,
     "sdc_source": sdc_source, "sdc_delay": sdc_delay, "sdc_reason": sdc_reason, "spef_net": spef_net,
     "lib_arc": lib_arc, "stitch_swap": stitch_swap, "stitch_clock": stitch_clock, "gds_date": gds_date,
 }

@@ -68,11 +68,16 @@ expect() {
 
 echo "view check tests on faulty copies of $good"
 
-# A pin off its placed position, and met5 blocked over the straps
+# A pin off its placed position, met5 blocked over the straps, met5
+# blocked between the straps, and one strap's margin left open
 copy lef_pin && plant lef_pin lef_pin $top.lef &&
     expect lef_pin "views: FAIL pin .* in the abstract" check-abstract
 copy lef_met5 && plant lef_met5 lef_met5 $top.lef &&
-    expect lef_met5 "views: FAIL a met5 obstruction" check-abstract
+    expect lef_met5 "views: FAIL a met5 obstruction .* covers the strap" check-abstract
+copy lef_met5_bands && plant lef_met5_bands lef_met5_bands $top.lef &&
+    expect lef_met5_bands "views: FAIL a met5 obstruction .* lies off the margin of every strap" check-abstract
+copy lef_met5_gap && plant lef_met5_gap lef_met5_gap $top.lef &&
+    expect lef_met5_gap "views: FAIL met5 leaves .* unblocked" check-abstract
 
 # A pin label missing from the GDS
 copy gds_label && plant gds_label gds_label $top.gds adc_valid &&
