@@ -8,7 +8,7 @@ proc env_or {name default} {
 }
 
 set database [env_or CHECK_DB build/sarlat_favg/final/sarlat_favg.odb]
-set pending_file [env_or CHECK_PENDING signoff/pending]
+set pending_file [env_or CHECK_PENDING ""]
 set work_dir [env_or CHECK_WORK build/sarlat_favg/route_check]
 set kit_dir [env_or CHECK_KIT build/kit]
 set sdc_file [env_or CHECK_SDC constraints/sarlat_favg_func.sdc]
@@ -32,6 +32,84 @@ proc finish {} {
   exit 0
 }
 
+# Only * is a wildcard in the name and item of a row
+proc glob_star {pattern text} {
+  string match [string map {\\ \\\\ ? \\? [ \\[ ] \\]} $pattern] $text
+}
+
+# Slack items that this check measures, as check/mode/corner
+set mode func
+set slack_items {setup/func/ss_100C_1v60 hold/func/ff_n40C_1v95}
+
+# Read the open items: key, for a slack row the worst slack allowed as
+# min_slack in ns, and the reason. A list that cannot be read fails before
+# the design is timed, because no item could be judged against it.
+proc read_rows {path} {
+  set rows {}
+  set faults 0
+  set stream [open $path]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    regexp {^(\S+)\s*(.*)$} $line match key rest
+    set parts [split $key :]
+    lassign $parts name check
+    set item [join [lrange $parts 2 end] :]
+    set bound ""
+    set reason $rest
+    if {[llength $parts] < 2 || $check ni {routing slack}} {
+      puts "route-check: FAIL open items, line $number: $key is no key of this check (NAME:routing\[:ITEM\] or NAME:slack\[:ITEM\])"
+      incr faults
+      continue
+    }
+    if {$check eq "routing" && $item ne "" && ![glob_star $item unrouted] && ![glob_star $item violations] \
+          && ![string match unrouted/* $item]} {
+      puts "route-check: FAIL open items, line $number: $key names no item of the routing check"
+      incr faults
+      continue
+    }
+    if {$check eq "slack"} {
+      if {$item ne "" && [llength [lmap measured $::slack_items {expr {[glob_star $item $measured] ? $measured : [continue]}}]] == 0} {
+        puts "route-check: FAIL open items, line $number: $key names none of the slack items [join $::slack_items {, }]"
+        incr faults
+        continue
+      }
+      if {![regexp {^min_slack\s+(-?[0-9]*\.?[0-9]+)(\s+(.*))?$} $rest match bound - reason] || $bound > 0} {
+        puts "route-check: FAIL open items, line $number: $key has no bound, a min_slack of 0 ns or less after the key"
+        incr faults
+        continue
+      }
+    }
+    if {[string trim $reason] eq ""} {
+      puts "route-check: FAIL open items, line $number: $key gives no reason"
+      incr faults
+      continue
+    }
+    lappend rows [list $key $name $check $item $bound $reason]
+  }
+  close $stream
+  return [list $rows $faults]
+}
+
+set rows {}
+if {$pending_file eq ""} {
+  puts "route-check: no list of open items"
+} elseif {[catch {read_rows $pending_file} result]} {
+  broken "open items" $result
+  finish
+} else {
+  lassign $result rows faults
+  puts "route-check: [llength $rows] open items read from $pending_file"
+  if {$faults > 0} {
+    incr failures $faults
+    finish
+  }
+}
+
 # Read the libraries and the design
 puts "route-check: reading $database"
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -48,6 +126,15 @@ if {[catch {
 }
 set block [ord::get_db_block]
 set design [$block getName]
+foreach row $rows {
+  lassign $row key name
+  if {![glob_star $name $design]} {
+    broken "open items" "$key names no design $design"
+  }
+}
+if {$failures > 0} {
+  finish
+}
 
 # Find signal nets with pins but no wire
 puts "route-check: looking for unrouted nets"
@@ -145,7 +232,6 @@ proc worst_slack {side corner report} {
   return $worst
 }
 
-set mode func
 set slacks {}
 if {$parasitics_read} {
   foreach {side corner check corner_name} {max slow setup ss_100C_1v60 min fast hold ff_n40C_1v95} {
@@ -161,52 +247,35 @@ if {$parasitics_read} {
   }
 }
 
-# Read the open items
-set rows {}
-if {[catch {open $pending_file} stream]} {
-  broken "open items" $stream
-} else {
-  while {[gets $stream line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    regexp {^(\S+)\s*(.*)$} $line match key reason
-    lappend rows $key $reason
-  }
-  close $stream
-}
-
-# Only * is a wildcard in the name and item of a row
-proc glob_star {pattern text} {
-  string match [string map {\\ \\\\ ? \\? [ \\[ ] \\]} $pattern] $text
-}
-
+# First row that lists an item, or none
 proc pending_row {check item} {
-  foreach {key reason} $::rows {
-    set parts [split $key :]
-    set name [lindex $parts 0]
-    set row_item [join [lrange $parts 2 end] :]
-    if {![glob_star $name $::design] || [lindex $parts 1] ne $check} {
-      continue
-    }
-    if {[llength $parts] < 3 || [glob_star $row_item $item]} {
-      return [list $key $reason]
+  foreach row $::rows {
+    lassign $row key name row_check row_item
+    if {$row_check eq $check && ($row_item eq "" || [glob_star $row_item $item])} {
+      return $row
     }
   }
   return {}
 }
 
-# Judge one item; a miss fails unless a row lists it
-proc judge {check item met text {show 1}} {
+# Judge one item. A miss fails unless a row lists it, and a slack miss also
+# fails beyond the row's bound.
+proc judge {check item met text {slack ""} {show 1}} {
   set key "$::design:$check:$item"
+  set row [pending_row $check $item]
+  lassign $row row_key - - - bound reason
   if {$met} {
     set line "ok $key  $text"
-  } elseif {[llength [set row [pending_row $check $item]]] > 0} {
-    set line "pending $key  $text (listed as [lindex $row 0]: [lindex $row 1])"
-  } else {
+  } elseif {[llength $row] == 0} {
     set line "FAIL $key  $text"
     incr ::failures
+  } elseif {$bound ne "" && $slack < $bound} {
+    set line "FAIL $key  $text, beyond the bound of $bound ns of $row_key"
+    incr ::failures
+  } elseif {$bound ne ""} {
+    set line "OPEN $key  $text, within the bound of $bound ns (listed as $row_key: $reason)"
+  } else {
+    set line "OPEN $key  $text (listed as $row_key: $reason)"
   }
   if {$show} {
     puts "route-check: $line"
@@ -220,7 +289,7 @@ if {[llength $unrouted] == 0} {
   set shown 20
   foreach entry $unrouted {
     lassign $entry name pins
-    judge routing unrouted/$name 0 "$pins pins and no wire" [expr {[incr shown -1] >= 0}]
+    judge routing unrouted/$name 0 "$pins pins and no wire" "" [expr {[incr shown -1] >= 0}]
   }
   if {$shown < 0} {
     puts "route-check: [expr {-$shown}] more unrouted nets judged but not printed"
@@ -231,7 +300,21 @@ if {$violations ne ""} {
 }
 foreach {item worst} $slacks {
   lassign $worst slack endpoint group
-  judge slack $item [expr {$slack >= 0}] "$slack ns at $endpoint, group $group"
+  judge slack $item [expr {$slack >= 0}] "$slack ns at $endpoint, group $group" $slack
+}
+
+# A slack row stands on a figure, so every item that it lists must have one
+foreach row $rows {
+  lassign $row key - check item
+  if {$check ne "slack"} {
+    continue
+  }
+  foreach measured $slack_items {
+    if {($item eq "" || [glob_star $item $measured]) && ![dict exists $slacks $measured]} {
+      puts "route-check: FAIL $key  no slack of $measured was measured"
+      incr failures
+    }
+  }
 }
 
 finish

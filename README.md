@@ -78,7 +78,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proofs against the release 1.2 and the release 1.1 RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, which lists the route stage's setup and hold misses, since CI stops before the last repair rounds; `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proofs against the release 1.2 and the release 1.1 RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, since CI stops before the last repair rounds. Each slack row of that list gives the worst slack that it allows, and a miss beyond it fails, as does a row without a bound or with a key that the check does not know. `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
 A dry run of `.ci/run` on a clean checkout of commit `4a6e7d1`, with an empty HOME and the locked copy beside it, passed in 912 s (about 15 minutes) on this machine while a views check shared it. The later commits change documents only.
 
@@ -91,7 +91,7 @@ A dry run of `.ci/run` on a clean checkout of commit `4a6e7d1`, with an empty HO
 | `make check-cells` | The routed netlist against the approved list |
 | `make unit` | The unit benches under `tests/unit/` |
 | `make xprop` | Four-state simulation: no control output unknown after reset |
-| `make check-route` | Unrouted nets, router violations and slack of the final database |
+| `make check-route` | Unrouted nets, router violations and slack of the final database, which must be clean; `make test-check-route` plants faults and bounds |
 | `make check-clocks` | Clock insertion, spread and slew of both clocks at each corner with sign-off's parasitics, against the release 1.2 targets; `make test-check-clocks` plants faults |
 | `make power-groups` | Sign-off's power by group (SRAM clock pins, SRAM allowance, registers, clock tree, other logic) from its per-instance table; `make test-power-groups` feeds it broken tables |
 | `make scan-shift` | Shift simulation through all 24 scan chains of the routed netlist |
