@@ -24,7 +24,7 @@ package favg_model_pkg;
   localparam int ReasonIncomplete = 1;
   localparam int ReasonLost       = 2;
   localparam int ReasonAxiError   = 3;
-  localparam int ReasonNoRef      = 4;
+  localparam int ReasonBusy       = 4;
   localparam int ReasonStopping   = 5;
   localparam int ReasonFull       = 6;
   localparam int ReasonFewStrips  = 7;
@@ -204,6 +204,12 @@ package favg_model_pkg;
     int       reason;
     bit       registered;
     int       count;
+    // A busy frame is skipped at its mark, while earlier registrations may
+    // still run, so its FRAME_COUNT lies between count_min and count
+    int       count_min;
+    bit       busy;
+    longint   mark;
+    bit       done;
 
     function new();
       frame = 0;
@@ -211,6 +217,10 @@ package favg_model_pkg;
       reason = 0;
       registered = 0;
       count = 0;
+      count_min = -1;
+      busy = 0;
+      mark = 0;
+      done = 0;
     endfunction
 
     function bit [31:0] last_frame_word();
@@ -270,6 +280,7 @@ package favg_model_pkg;
 
     // Run state
     int            frame_num;
+    int            captured;
     int            shift_x;
     int            shift_y;
     int            decl_sx[$];
@@ -315,6 +326,7 @@ package favg_model_pkg;
       lag_max = 8;
       strip_count = 4;
       frame_num = 0;
+      captured = 0;
       cur_frame = -1;
       cur_buffer = 0;
       count = 0;
@@ -335,6 +347,7 @@ package favg_model_pkg;
     function void start_run(favg_config run_cfg);
       cfg = run_cfg.copy();
       frame_num = 0;
+      captured = 0;
       cur_frame = -1;
       shift_x = 0;
       shift_y = 0;
@@ -347,7 +360,8 @@ package favg_model_pkg;
         strips_loaded[k] = 0;
     endfunction
 
-    // Called at the frame mark; decls is the number of frame shifts declared before it
+    // Called at the mark of a captured frame; decls is the number of frame
+    // shifts declared before it
     function void begin_frame(int decls, longint now);
       int sx;
       int sy;
@@ -359,8 +373,8 @@ package favg_model_pkg;
       cur_px = int'(floor_div(sx, 16));
       cur_py = int'(floor_div(sy, 16));
 
-      // Every earlier shift is declared, so every search has ended
-      if (decls >= cur_frame) begin
+      // Every earlier captured frame has declared, so every search has ended
+      if (decls >= captured) begin
         corr_end_min = now;
         corr_end_max = now;
         for (int b = 0; b < 2; b++) begin
@@ -374,6 +388,46 @@ package favg_model_pkg;
           raw_ok[cur_buffer][y * MaxDim + x] = 0;
           pixel_time[y * MaxDim + x] = Never;
         end
+      captured++;
+    endfunction
+
+    // A frame whose raw buffer still holds an unfinished earlier frame: it
+    // takes a number, declares nothing and is skipped at its mark. Earlier
+    // registrations may finish before or after that skip.
+    function favg_result busy_frame(int finished, longint now);
+      favg_result res;
+      favg_last   last;
+      res = new();
+      last = new();
+      res.frame = frame_num;
+      res.buffer = frame_num % 2;
+      res.decl = null;
+      res.registration = null;
+      res.ambiguous = 0;
+      res.note = "";
+      res.last = last;
+      last.frame = frame_num;
+      last.reason = ReasonBusy;
+      last.busy = 1;
+      last.mark = now;
+      last.count = count;
+      last.count_min = finished;
+      frame_num++;
+      return res;
+    endfunction
+
+    // A registration that the APB reset stopped before its last line: it is
+    // skipped as stopping and not counted
+    function favg_last cut_registration(favg_last registered);
+      favg_last last;
+      last = new();
+      last.frame = registered.frame;
+      last.strip_valid = registered.strip_valid;
+      last.reason = ReasonStopping;
+      last.registered = 0;
+      count--;
+      last.count = count;
+      return last;
     endfunction
 
     function void set_pixel(int x, int y, int value, longint when);
@@ -621,8 +675,6 @@ package favg_model_pkg;
         last.reason = ReasonAxiError;
       else if (info.stopping)
         last.reason = ReasonStopping;
-      else if (res.frame == 0 && first_done)
-        last.reason = ReasonNoRef;
       else if (count >= MaxFrames)
         last.reason = ReasonFull;
       else if (ref_loaded && $countones(d.strip_valid) < cfg.min_strips)

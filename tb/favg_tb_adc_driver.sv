@@ -19,6 +19,7 @@ module favg_tb_adc_driver (
   localparam int FieldPixel     = 19;
   localparam int FieldLastPixel = 20;
   localparam int FieldEnd       = 21;
+  localparam int FieldFirst     = 58;
 
   bit        chaos;
   bit        to_model;
@@ -28,6 +29,8 @@ module favg_tb_adc_driver (
   int        cur_line;
   longint    last_sample;
   longint    last_pixel;
+  longint    last_mark;
+  realtime   last_mark_time;
   favg_rng   rng;
   int        target[];
   bit [63:0] stream[$];
@@ -42,6 +45,8 @@ module favg_tb_adc_driver (
     cur_line = 0;
     last_sample = 0;
     last_pixel = 0;
+    last_mark = 0;
+    last_mark_time = 0.0;
     rng = new(3);
   end
 
@@ -62,6 +67,10 @@ module favg_tb_adc_driver (
       cur_line = int'(e[41:32]);
       if (e[FieldValid])
         last_sample = tb_cycle + 1;
+      if (e[FieldFirst]) begin
+        last_mark = tb_cycle + 1;
+        last_mark_time = $realtime;
+      end
       if (e[FieldPixel] && to_model)
         board.model.set_pixel(int'(e[31:22]), int'(e[41:32]), int'(e[57:42]), tb_cycle + 1);
       if (e[FieldLastPixel]) begin
@@ -90,6 +99,14 @@ module favg_tb_adc_driver (
     e[FieldFrame] = 1'(rng.next());
     e[41:32] = 10'(y);
     return e;
+  endfunction
+
+  // Drop the rest of the frame being sent, as when the scan stops
+  function automatic void abort();
+    stream.delete();
+    pixels_done = 1;
+    send_busy = 0;
+    ->done_ev;
   endfunction
 
   // Queue one frame; pixels go to the model when model_on is set.
@@ -122,6 +139,9 @@ module favg_tb_adc_driver (
         if (plan.gap_percent > 0 && s > 0 && rng.chance(plan.gap_percent))
           repeat (rng.range(1, 3))
             stream.push_back(idle_entry(y));
+        if (y == 0 && s == 1 && plan.mark_gap > 0)
+          repeat (plan.mark_gap)
+            stream.push_back(idle_entry(y));
         x = s / plan.dwell;
         if (y < plan.height && x < plan.width)
           value = clamp_int(target[y * plan.width + x] + rng.range(-plan.noise, plan.noise), 0, 65535);
@@ -130,7 +150,8 @@ module favg_tb_adc_driver (
         e = 0;
         e[15:0] = 16'(value);
         e[FieldValid] = 1;
-        e[FieldFrame] = (y == 0 && s == 0);
+        e[FieldFrame] = (y == 0 && (s == 0 || (s == 1 && plan.mark_gap >= 0)));
+        e[FieldFirst] = (y == 0 && s == 0);
         e[FieldLine] = (y > 0 && s == 0);
         e[41:32] = 10'(y);
         if (y < plan.height && x < plan.width) begin

@@ -61,6 +61,7 @@ module favg_tb_axi_slave (
 
   // Settings, written by the testbench
   int     read_latency;
+  int     read_latency_max;
   int     b_latency;
   int     aw_ready_percent;
   int     w_ready_percent;
@@ -75,6 +76,9 @@ module favg_tb_axi_slave (
   int     err_src_burst;
   bit     traffic_allowed;
   longint no_new_burst_after;
+  bit [31:0] fence_low;
+  bit [31:0] fence_high;
+  longint fence_after;
   int     seed;
 
   // State
@@ -106,8 +110,10 @@ module favg_tb_axi_slave (
   wire [60:0] ar_payload = {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos};
   wire [72:0] w_payload = {wdata, wstrb, wlast};
 
-  initial begin
+  // Settings that a test may change
+  function automatic void defaults();
     read_latency = 20;
+    read_latency_max = 0;
     b_latency = 3;
     aw_ready_percent = 100;
     w_ready_percent = 100;
@@ -122,6 +128,13 @@ module favg_tb_axi_slave (
     err_src_burst = -1;
     traffic_allowed = 1;
     no_new_burst_after = -1;
+    fence_low = 0;
+    fence_high = 0;
+    fence_after = -1;
+  endfunction
+
+  initial begin
+    defaults();
     seed = 1;
     rng = new(1);
     r_cur = null;
@@ -274,6 +287,9 @@ module favg_tb_axi_slave (
         burst.resp = 2'b00;
         if (awid > 1)
           board.fail($sformatf("write burst with ID %0d", awid));
+        if (fence_after >= 0 && now >= fence_after && awaddr >= fence_low && awaddr < fence_high)
+          board.fail($sformatf("write burst ID %0d at %08h, in the raw buffers of a run stopped at cycle %0d",
+                               awid, awaddr, fence_after));
         check_address("AW", int'(awid), awaddr, int'(awlen), int'(awsize), int'(awburst),
                       awlock, int'(awcache), int'(awprot), int'(awqos));
         if (awid == 0) begin
@@ -333,7 +349,8 @@ module favg_tb_axi_slave (
         burst.addr = araddr;
         burst.beat = 0;
         burst.resp = 2'b00;
-        burst.due = now + read_latency;
+        burst.due = now + ((read_latency_max > read_latency) ? rng.range(read_latency, read_latency_max)
+                                                             : read_latency);
         if (arid != 2 && arid != 3)
           board.fail($sformatf("read burst with ID %0d", arid));
         check_address("AR", int'(arid), araddr, int'(arlen), int'(arsize), int'(arburst),

@@ -40,6 +40,9 @@ package favg_tb_pkg;
   // clk cycles since time 0, counted at the falling edge
   longint tb_cycle = 0;
 
+  // Mark to the read of a busy frame's FRAME_SKIPPED, monitor delay included
+  localparam longint BusyLatency = 1000;
+
   localparam bit [63:0] RawPoison = 64'hdead_dead_dead_dead;
   localparam bit [63:0] AccPoison = 64'hbad0_acc0_bad0_acc0;
 
@@ -146,10 +149,13 @@ package favg_tb_pkg;
     int     cut_samples;
     bit     cut_by_line;
     bit     running;
+    int     mark_gap;
     // Known outcome inputs
     bit     lost;
     bit     raw_error;
     bit     stopping;
+    bit     busy;
+    int     decls_at_mark;
     longint ref_block_until;
 
     function new();
@@ -173,9 +179,12 @@ package favg_tb_pkg;
       cut_samples = 0;
       cut_by_line = 0;
       running = 1;
+      mark_gap = -1;
       lost = 0;
       raw_error = 0;
       stopping = 0;
+      busy = 0;
+      decls_at_mark = -1;
       ref_block_until = 0;
     endfunction
 
@@ -298,12 +307,14 @@ package favg_tb_pkg;
     bit [31:0] frame_count;
     bit [31:0] last_frame;
     longint    seen;
+    longint    since;
   endclass
 
   class favg_board;
     favg_model   model;
     favg_config  cfg;
     int          errors;
+    int          shown;
     string       test_name;
 
     // DRAM: both raw buffers and the accumulator image, 64-bit words
@@ -314,6 +325,7 @@ package favg_tb_pkg;
     int          buf_frame[2];
     bit          buf_lost[2];
     bit          buf_incomplete[2];
+    int          buf_bad[2];
 
     // Registration tracking
     favg_reg     reg_q[$];
@@ -328,6 +340,11 @@ package favg_tb_pkg;
     byte         acc_reads[8192];
     real         reg_cpp[$];
     int          reg_done_frames[$];
+    bit          reg_cut;
+    int          acc_bad;
+    // Registrations of this run that have every accumulator write response
+    int          run_reg_frames[$];
+    longint      run_reg_cycles[$];
 
     // Expected and observed results
     favg_decl      exp_decl[$];
@@ -339,6 +356,7 @@ package favg_tb_pkg;
     int            last_obs_ptr;
     int            shift_done_seen;
     int            last_resolved;
+    longint        poll_prev;
     int            axi_error_seen;
     int            overflow_seen;
     int            errors_injected;
@@ -347,6 +365,7 @@ package favg_tb_pkg;
     // AXI activity
     int            aw_bursts[4];
     int            ar_bursts[4];
+    int            raw_b_count;
     int            outstanding_writes;
     int            outstanding_reads;
 
@@ -354,6 +373,7 @@ package favg_tb_pkg;
       model = new();
       cfg = new();
       errors = 0;
+      shown = 0;
       for (int b = 0; b < 2; b++) begin
         buf_frame[b] = -1;
         buf_lost[b] = 0;
@@ -375,6 +395,9 @@ package favg_tb_pkg;
       end
       outstanding_writes = 0;
       outstanding_reads = 0;
+      raw_b_count = 0;
+      poll_prev = 0;
+      reg_cut = 0;
       errors_injected = 0;
       overflow_planned = 0;
       axi_error_seen = 0;
@@ -383,8 +406,20 @@ package favg_tb_pkg;
 
     function void fail(string msg);
       errors++;
-      if (errors <= 40)
+      shown++;
+      if (shown <= 40)
         $display("BENCH FAIL: cycle %0d: %s", tb_cycle, msg);
+    endfunction
+
+    // Pixel mismatches: the first few of each frame are shown, every one counts
+    function void fail_pixel(inout int bad, input string msg);
+      bad++;
+      if (bad <= 4)
+        fail(msg);
+      else
+        errors++;
+      if (bad == 5)
+        $display("BENCH FAIL: cycle %0d: further pixel mismatches of this frame not shown", tb_cycle);
     endfunction
 
     function void note(string msg);
@@ -418,6 +453,9 @@ package favg_tb_pkg;
       clear_results();
       reg_active = 0;
       reg_src_seen = 0;
+      reg_cut = 0;
+      run_reg_frames.delete();
+      run_reg_cycles.delete();
       for (int b = 0; b < 2; b++) begin
         buf_frame[b] = -1;
         buf_lost[b] = 0;
@@ -434,6 +472,40 @@ package favg_tb_pkg;
       clear_results();
       reg_active = 0;
       reg_src_seen = 0;
+      reg_cut = 0;
+    endfunction
+
+    // The APB reset stopped the registration in progress: the bursts it has
+    // issued still complete, and it ends as a skip
+    function void cut_registration();
+      int j;
+      if (!reg_active || reg_cur == null)
+        return;
+      j = find_last(reg_cur.frame);
+      if (j >= 0)
+        exp_last[j] = model.cut_registration(exp_last[j]);
+      reg_cut = 1;
+      reg_q.delete();
+      note($sformatf("registration of frame %0d cut after %0d of %0d accumulator bursts",
+                     reg_cur.frame, reg_b_count, reg_total));
+    endfunction
+
+    // Cycle of the last accumulator write response of frame n in this run, or -1
+    function longint reg_finish(int frame);
+      foreach (run_reg_frames[i])
+        if (run_reg_frames[i] == frame)
+          return run_reg_cycles[i];
+      return -1;
+    endfunction
+
+    // REG_DONE or FRAME_SKIPPED of frame n has been read
+    function bit resolved(int frame);
+      if (frame < 0 || last_resolved >= frame)
+        return 1;
+      foreach (exp_last[j])
+        if (exp_last[j].frame == frame)
+          return exp_last[j].done;
+      return 0;
     endfunction
 
     // A new raw frame takes buffer b
@@ -445,6 +517,7 @@ package favg_tb_pkg;
       buf_frame[b] = frame;
       buf_lost[b] = lost;
       buf_incomplete[b] = incomplete;
+      buf_bad[b] = 0;
       for (int y = 0; y < 512; y++)
         for (int w = 0; w < 128; w++)
           raw_mem[(b * 512 + y) * 128 + w] = RawPoison;
@@ -568,14 +641,14 @@ package favg_tb_pkg;
         got = data[16 * i +: 16];
         if (model.raw_ok[b][idx]) begin
           if (got != model.raw[b][idx][15:0])
-            fail($sformatf("raw write frame %0d pixel (%0d,%0d) is %04h, expected %04h",
-                           buf_frame[b], x + i, y, got, model.raw[b][idx][15:0]));
+            fail_pixel(buf_bad[b], $sformatf("raw write frame %0d pixel (%0d,%0d) is %04h, expected %04h",
+                                             buf_frame[b], x + i, y, got, model.raw[b][idx][15:0]));
         end else if (!buf_incomplete[b]) begin
-          fail($sformatf("raw write frame %0d pixel (%0d,%0d) before its samples arrived",
-                         buf_frame[b], x + i, y));
+          fail_pixel(buf_bad[b], $sformatf("raw write frame %0d pixel (%0d,%0d) before its samples arrived",
+                                           buf_frame[b], x + i, y));
         end else if (got != 0) begin
-          fail($sformatf("raw write frame %0d pixel (%0d,%0d) pads with %04h, not 0",
-                         buf_frame[b], x + i, y, got));
+          fail_pixel(buf_bad[b], $sformatf("raw write frame %0d pixel (%0d,%0d) pads with %04h, not 0",
+                                           buf_frame[b], x + i, y, got));
         end
       end
     endfunction
@@ -587,8 +660,8 @@ package favg_tb_pkg;
       end
       for (int i = 0; i < 2; i++)
         if (data[32 * i +: 32] != reg_cur.image[y * MaxDim + x + i])
-          fail($sformatf("accumulator frame %0d pixel (%0d,%0d) written %08h, expected %08h",
-                         reg_cur.frame, x + i, y, data[32 * i +: 32], reg_cur.image[y * MaxDim + x + i]));
+          fail_pixel(acc_bad, $sformatf("accumulator frame %0d pixel (%0d,%0d) written %08h, expected %08h",
+                                        reg_cur.frame, x + i, y, data[32 * i +: 32], reg_cur.image[y * MaxDim + x + i]));
     endfunction
 
     function void check_acc_image(favg_reg r);
@@ -661,6 +734,7 @@ package favg_tb_pkg;
         reg_probed = 0;
         reg_src_seen = 0;
         reg_b_count = 0;
+        acc_bad = 0;
         reg_total = cfg.height * cfg.width / 32;
         for (int n = 0; n < 4096; n++)
           src_reads[n] = 0;
@@ -691,9 +765,11 @@ package favg_tb_pkg;
     endfunction
 
     function void on_b(int id, longint now);
+      if (id == 0)
+        raw_b_count++;
       if (id != 1)
         return;
-      if (!reg_active)
+      if (!reg_active || reg_cut)
         return;
       reg_b_count++;
       if (reg_b_count == reg_total) begin
@@ -703,6 +779,8 @@ package favg_tb_pkg;
         cpp = real'(now - reg_src_start) / real'(cfg.width * cfg.height);
         reg_cpp.push_back(cpp);
         reg_done_frames.push_back(reg_cur.frame);
+        run_reg_frames.push_back(reg_cur.frame);
+        run_reg_cycles.push_back(now);
         note($sformatf("registration of frame %0d took %0d cycles, %0.3f per pixel",
                        reg_cur.frame, now - reg_src_start, cpp));
         reg_active = 0;
@@ -711,7 +789,8 @@ package favg_tb_pkg;
 
     // Results from the model for one frame
     function void add_result(favg_result res);
-      exp_decl.push_back(res.decl);
+      if (res.decl != null)
+        exp_decl.push_back(res.decl);
       exp_last.push_back(res.last);
       if (res.registration != null)
         reg_q.push_back(res.registration);
@@ -752,6 +831,18 @@ package favg_tb_pkg;
       end
     endfunction
 
+    function int find_last(int frame);
+      foreach (exp_last[j])
+        if (exp_last[j].frame == frame && !exp_last[j].done)
+          return j;
+      return -1;
+    endfunction
+
+    // Results are matched in the order they were read. Captured frames are
+    // decided in order, but a busy frame is skipped at its mark, so its result
+    // can come before those of lower frames. A result that a later one
+    // overwrote before the monitor read LAST_FRAME counts as seen when its
+    // status bit was read.
     function void match_lasts();
       while (last_obs_ptr < obs_last.size()) begin
         favg_last_obs o;
@@ -759,41 +850,76 @@ package favg_tb_pkg;
         int frame;
         o = obs_last[last_obs_ptr];
         frame = int'(o.last_frame[15:0]);
-        found = -1;
-        for (int j = last_exp_ptr; j < exp_last.size(); j++)
-          if (exp_last[j].frame == frame) begin
-            found = j;
-            break;
-          end
+        found = find_last(frame);
         if (found < 0) begin
-          if (frame >= model.frame_num)
+          if (frame >= exp_last.size())
             return;
           fail($sformatf("LAST_FRAME %08h names frame %0d out of order", o.last_frame, frame));
           last_obs_ptr++;
           continue;
         end
-        for (int j = last_exp_ptr; j < found; j++) begin
-          bit covered;
-          covered = exp_last[j].registered ? o.status[IrqRegDone] : o.status[IrqSkipped];
-          if (!covered)
-            fail($sformatf("no event seen for frame %0d before frame %0d", exp_last[j].frame, frame));
+        if (!exp_last[found].busy) begin
+          for (int j = last_exp_ptr; j < found; j++) begin
+            bit covered;
+            if (exp_last[j].done || exp_last[j].busy)
+              continue;
+            covered = exp_last[j].registered ? o.status[IrqRegDone] : o.status[IrqSkipped];
+            if (!covered)
+              fail($sformatf("no event seen for frame %0d before frame %0d", exp_last[j].frame, frame));
+            exp_last[j].done = 1;
+          end
+          last_exp_ptr = found + 1;
+        end else if (o.status[IrqRegDone]) begin
+          // The REG_DONE read with a busy frame's result is that of the
+          // oldest captured frame still owed
+          for (int j = last_exp_ptr; j < exp_last.size(); j++)
+            if (!exp_last[j].done && !exp_last[j].busy) begin
+              if (exp_last[j].registered) begin
+                exp_last[j].done = 1;
+                last_exp_ptr = j + 1;
+              end
+              break;
+            end
         end
         compare_last(exp_last[found], o);
-        last_exp_ptr = found + 1;
+        exp_last[found].done = 1;
+        cover_busy(o);
         last_obs_ptr++;
       end
+      while (last_resolved + 1 < exp_last.size() && exp_last[last_resolved + 1].done)
+        last_resolved++;
+    endfunction
+
+    // A busy frame is skipped within a few dozen cycles of its mark; a read
+    // of FRAME_SKIPPED whose window takes in that time covers it
+    function void cover_busy(favg_last_obs o);
+      if (!o.status[IrqSkipped])
+        return;
+      foreach (exp_last[j])
+        if (exp_last[j].busy && !exp_last[j].done && o.seen > exp_last[j].mark
+            && o.since < exp_last[j].mark + BusyLatency)
+          exp_last[j].done = 1;
     endfunction
 
     function void compare_last(favg_last e, favg_last_obs o);
       bit [31:0] expected;
+      int low;
       expected = e.last_frame_word();
-      if (o.last_frame != expected || o.frame_count != e.count)
-        fail($sformatf("frame %0d LAST_FRAME %08h FRAME_COUNT %0d, expected %08h %0d",
-                       e.frame, o.last_frame, o.frame_count, expected, e.count));
+      low = (e.count_min >= 0) ? e.count_min : e.count;
+      if (o.last_frame != expected || o.frame_count < low || o.frame_count > e.count) begin
+        if (low == e.count)
+          fail($sformatf("frame %0d LAST_FRAME %08h FRAME_COUNT %0d, expected %08h %0d",
+                         e.frame, o.last_frame, o.frame_count, expected, e.count));
+        else
+          fail($sformatf("frame %0d LAST_FRAME %08h FRAME_COUNT %0d, expected %08h %0d to %0d",
+                         e.frame, o.last_frame, o.frame_count, expected, low, e.count));
+      end
       if (e.registered && !o.status[IrqRegDone])
         fail($sformatf("frame %0d registered without REG_DONE", e.frame));
       if (!e.registered && !o.status[IrqSkipped])
         fail($sformatf("frame %0d skipped without FRAME_SKIPPED", e.frame));
+      if (e.busy && o.seen - e.mark > BusyLatency)
+        fail($sformatf("busy frame %0d skipped %0d cycles after its mark", e.frame, o.seen - e.mark));
     endfunction
 
     // Everything the run owed was seen
@@ -801,11 +927,14 @@ package favg_tb_pkg;
       match_all();
       if (obs_decl.size() != exp_decl.size())
         fail($sformatf("%0d frame shifts declared, %0d expected", obs_decl.size(), exp_decl.size()));
-      if (exp_last.size() != 0 && last_exp_ptr != exp_last.size())
-        fail($sformatf("frames after %0d never finished", last_resolved));
+      foreach (exp_last[j])
+        if (!resolved(exp_last[j].frame)) begin
+          fail($sformatf("frame %0d never ended with REG_DONE or FRAME_SKIPPED", exp_last[j].frame));
+          break;
+        end
       if (last_obs_ptr != obs_last.size())
         fail("LAST_FRAME results left unmatched");
-      if (reg_q.size() != 0 || reg_active)
+      if (reg_q.size() != 0 || (reg_active && !reg_cut))
         fail($sformatf("%0d registrations never finished", reg_q.size() + int'(reg_active)));
     endfunction
   endclass

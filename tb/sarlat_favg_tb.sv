@@ -227,6 +227,7 @@ module sarlat_favg_tb;
   bit          mon_enable;
   bit [5:0]    irq_enable_value;
   longint      watchdog_limit;
+  longint      test_base;
   longint      last_pixel_time[$];
   longint      irq_rises[$];
   int          aux_valid_percent;
@@ -335,8 +336,8 @@ module sarlat_favg_tb;
   longint wait_deadline;
 
   always @(posedge clk) begin
-    if (tb_cycle > watchdog_limit)
-      board.fatal($sformatf("watchdog at %0d cycles, waiting for %s", watchdog_limit, wait_reason));
+    if (tb_cycle - test_base > watchdog_limit)
+      board.fatal($sformatf("watchdog at %0d cycles into the test, waiting for %s", watchdog_limit, wait_reason));
     if (wait_deadline > 0 && tb_cycle > wait_deadline)
       board.fatal($sformatf("no progress by cycle %0d, waiting for %s", wait_deadline, wait_reason));
   end
@@ -452,6 +453,7 @@ module sarlat_favg_tb;
     bit [31:0] s;
     bit [31:0] d;
     bit err;
+    longint since;
     apb.lock();
     if (!mon_enable) begin
       apb.unlock();
@@ -460,6 +462,8 @@ module sarlat_favg_tb;
     apb.xfer(0, RegIrqStatus, 0, 4'h0, s, err);
     if (err)
       board.fail("apb_pslverr on IRQ_STATUS");
+    since = board.poll_prev;
+    board.poll_prev = tb_cycle;
     if (s[31:6] != 0)
       board.fail($sformatf("IRQ_STATUS unused bits set: %08h", s));
     if (s[5:0] != 0) begin
@@ -482,11 +486,11 @@ module sarlat_favg_tb;
         o = new();
         o.status = s[5:0];
         o.seen = tb_cycle;
+        o.since = since;
         apb.xfer(0, RegFrameCount, 0, 4'h0, o.frame_count, err);
         apb.xfer(0, RegLastFrame, 0, 4'h0, o.last_frame, err);
         board.obs_last.push_back(o);
-        if (int'(o.last_frame[15:0]) > board.last_resolved)
-          board.last_resolved = int'(o.last_frame[15:0]);
+        board.note($sformatf("IRQ_STATUS %02h, LAST_FRAME %08h, FRAME_COUNT %0d", o.status, o.last_frame, o.frame_count));
         if (o.last_frame[23] && o.frame_count == 1 && any_strip(run_cfg)) begin
           apb.xfer(0, RegStatus, 0, 4'h0, d, err);
           if (!d[StatusRefLoaded])
@@ -602,10 +606,17 @@ module sarlat_favg_tb;
 
   // The configuration registers already hold c when write is 0
   task automatic start_run(favg_config c, bit write = 1);
-    bit [31:0] status;
-    run_cfg = c.copy();
     if (write)
       write_config(c);
+    prepare_run(c);
+    command(2'b01);
+    wait_status(StatusRunning, 1, 5000);
+    check_run_started(c);
+  endtask
+
+  // Bench state for a run whose START is about to be written
+  task automatic prepare_run(favg_config c);
+    run_cfg = c.copy();
     board.start_run(c);
     board.axi_error_seen = 0;
     board.overflow_seen = 0;
@@ -614,8 +625,10 @@ module sarlat_favg_tb;
     run_frames = 0;
     prev_pending = 0;
     last_pixel_time.delete();
-    command(2'b01);
-    wait_status(StatusRunning, 1, 5000);
+  endtask
+
+  task automatic check_run_started(favg_config c);
+    bit [31:0] status;
     reg_read(RegStatus, status);
     if (status[StatusRefLoaded])
       board.fail("REF_LOADED set after START");
@@ -642,7 +655,7 @@ module sarlat_favg_tb;
   task automatic wait_resolved(input int frame);
     wait_reason = $sformatf("REG_DONE or FRAME_SKIPPED for frame %0d", frame);
     wait_deadline = tb_cycle + frame_budget();
-    while (board.last_resolved < frame)
+    while (!board.resolved(frame))
       @(mon_ev);
     wait_deadline = 0;
     wait_reason = "";
@@ -707,29 +720,46 @@ module sarlat_favg_tb;
 
   // Send one frame of the run.  The predicted offset of a frame comes from the
   // last shift declared before its mark, so the mark waits until the monitor
-  // has read SHIFT_DONE for every earlier frame: the DUT declared each of them
-  // before the monitor saw it, and no declaration is pending at the mark.  The
-  // one exception is a mark that cuts a frame while one of its strips is still
-  // open: that frame can only declare after its end, which is the mark itself,
-  // so the offset comes from the frame before it.
+  // has read SHIFT_DONE for every earlier captured frame: the DUT declared
+  // each of them before the monitor saw it, and no declaration is pending at
+  // the mark.  It also waits until the frame that last used its raw buffer has
+  // ended.  The one exception is a mark that cuts a frame while one of its
+  // strips is still open: that frame can only declare after its end, which is
+  // the mark itself, so the offset comes from the frame before it.
+  //
+  // A plan with decls_at_mark set is sent at once: the test has timed it so
+  // that exactly that many shifts are declared before its mark.  A busy plan
+  // is sent at once too, and the test has timed it so that its raw buffer
+  // still belongs to an unfinished frame.
   task automatic run_frame(favg_frame_plan plan);
     favg_frame_info info;
     favg_result res;
     int n;
     int need;
+    int previous;
     n = run_frames;
-    need = prev_pending ? n - 1 : n;
-    if (!prev_pending) begin
-      wait_decls(need);
-      wait_resolved(n - 2);
-      if (wait_reg)
-        wait_resolved(n - 1);
+    if (plan.busy) begin
+      run_busy_frame(plan);
+      return;
     end
-    if (board.shift_done_seen != need)
-      board.fail($sformatf("frame %0d starts with %0d shifts declared, %0d expected",
-                           n, board.shift_done_seen, need));
-    if (board.last_resolved < n - 2)
-      board.fail($sformatf("frame %0d would overwrite raw frame %0d before it is registered", n, n - 2));
+    previous = board.buf_frame[n % 2];
+    if (plan.decls_at_mark >= 0) begin
+      need = plan.decls_at_mark;
+      wait_decls(need);
+    end else begin
+      need = prev_pending ? board.model.captured - 1 : board.model.captured;
+      if (!prev_pending) begin
+        wait_decls(need);
+        wait_resolved(previous);
+        if (wait_reg)
+          wait_resolved(n - 1);
+      end
+      if (board.shift_done_seen != need)
+        board.fail($sformatf("frame %0d starts with %0d shifts declared, %0d expected",
+                             n, board.shift_done_seen, need));
+    end
+    if (!board.resolved(previous))
+      board.fail($sformatf("frame %0d would overwrite raw frame %0d before it is registered", n, previous));
     board.begin_raw_frame(n, plan.lost, !plan.complete());
     board.model.begin_frame(need, tb_cycle + 1);
     u_adc.pixels_done = 0;
@@ -763,12 +793,67 @@ module sarlat_favg_tb;
       @(u_adc.done_ev);
   endtask
 
+  // A frame that finds its raw buffer still held. Its result is known at the
+  // mark. The frame that holds the buffer must still be unfinished 300 cycles
+  // after the mark, which the plan checks on the registrations seen so far.
+  task automatic run_busy_frame(favg_frame_plan plan);
+    favg_result res;
+    int n;
+    int holder;
+    longint mark;
+    n = run_frames;
+    holder = board.buf_frame[n % 2];
+    mark = u_adc.last_mark;
+    u_adc.pixels_done = 0;
+    u_adc.send_busy = 1;
+    fork
+      u_adc.send(plan, 0);
+    join_none
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    mark = u_adc.last_mark;
+    res = board.model.busy_frame(board.run_reg_frames.size(), mark);
+    board.add_result(res);
+    board.note($sformatf("frame %0d sent while raw frame %0d is unfinished: skip %0d", n, holder, ReasonBusy));
+    fork
+      begin
+        while (tb_cycle < mark + 300)
+          @(posedge clk);
+        if (!unfinished(holder))
+          board.fail($sformatf("plan: frame %0d should find raw frame %0d unfinished", n, holder));
+      end
+    join_none
+    prev_pending = 0;
+    last_pixel_time.push_back(mark);
+    run_frames++;
+    while (u_adc.send_busy)
+      @(u_adc.done_ev);
+  endtask
+
+  // Frame n has certainly not ended: it, or an earlier frame, is still to be
+  // registered and has not had its last accumulator write response. A frame
+  // is never skipped while an earlier one registers.
+  function automatic bit unfinished(int n);
+    if (n < 0)
+      return 0;
+    foreach (board.exp_last[j])
+      if (board.exp_last[j].frame <= n && !board.exp_last[j].busy && board.exp_last[j].registered
+          && board.reg_finish(board.exp_last[j].frame) < 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_all_resolved();
+    for (int n = 0; n < run_frames; n++)
+      wait_resolved(n);
+  endtask
+
   // Wait for every frame to finish, then stop the run and check what is left
   task automatic finish_run(input bit stop);
     bit [31:0] status;
     longint t0;
-    wait_decls(run_frames);
-    wait_resolved(run_frames - 1);
+    wait_decls(board.model.captured);
+    wait_all_resolved();
     t0 = tb_cycle;
     while (board.reg_q.size() != 0 || board.reg_active) begin
       @(posedge clk);
@@ -1271,7 +1356,7 @@ module sarlat_favg_tb;
     int step;
     int target_frame;
     bit err;
-    watchdog_limit = tb_cycle + 600000;
+    watchdog_limit = 600000;
     scene = rng.range(1, 1000000);
 
     // Field, strobes and unused bits
@@ -2199,113 +2284,180 @@ module sarlat_favg_tb;
     finish_run(1);
   endtask
 
-  // Each run in its own process
-  bit test_go;
-  bit test_done;
+  // Tests of a run: +test=NAME, then those of +then=NAME,NAME in order. Each
+  // test has its own process and starts from the slave's default settings.
+  bit    test_go;
+  string test_list[$];
+  int    test_step;
+
+  task automatic take_turn(input string name, output bit run);
+    int index;
+    index = -1;
+    foreach (test_list[i])
+      if (test_list[i] == name)
+        index = i;
+    run = index >= 0;
+    if (!run)
+      return;
+    wait (test_step == index);
+    u_dram.defaults();
+    mon_enable = 0;
+    wait_reg = 0;
+    irq_enable_value = 6'h3f;
+    test_base = tb_cycle;
+    if (index > 0)
+      board.note($sformatf("then test %s", name));
+  endtask
 
   initial begin : run_workload
+    bit run;
     wait (test_go);
-    if (test_name == "workload") begin
+    take_turn("workload", run);
+    if (run) begin
       test_workload();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_dwell
+    bit run;
     wait (test_go);
-    if (test_name == "dwell") begin
+    take_turn("dwell", run);
+    if (run) begin
       test_dwell();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_registers
+    bit run;
     wait (test_go);
-    if (test_name == "registers") begin
+    take_turn("registers", run);
+    if (run) begin
       test_registers();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_drift
+    bit run;
     wait (test_go);
-    if (test_name == "drift") begin
+    take_turn("drift", run);
+    if (run) begin
       test_drift();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_resets
+    bit run;
     wait (test_go);
-    if (test_name == "resets") begin
+    take_turn("resets", run);
+    if (run) begin
       test_resets();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_midburst
+    bit run;
     wait (test_go);
-    if (test_name == "midburst") begin
+    take_turn("midburst", run);
+    if (run) begin
       test_midburst();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_wstall
+    bit run;
     wait (test_go);
-    if (test_name == "wstall") begin
+    take_turn("wstall", run);
+    if (run) begin
       test_wstall();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_axi_error
+    bit run;
     wait (test_go);
-    if (test_name == "axi_error") begin
+    take_turn("axi_error", run);
+    if (run) begin
       test_axi_error();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_corners
+    bit run;
     wait (test_go);
-    if (test_name == "corners") begin
+    take_turn("corners", run);
+    if (run) begin
       test_corners();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_strip_rules
+    bit run;
     wait (test_go);
-    if (test_name == "strip_rules") begin
+    take_turn("strip_rules", run);
+    if (run) begin
       test_strip_rules();
-      if ($test$plusargs("then=min_strips"))
-        test_min_strips();
-      test_done = 1;
+      test_step++;
+    end
+  end
+
+  initial begin : run_min_strips
+    bit run;
+    wait (test_go);
+    take_turn("min_strips", run);
+    if (run) begin
+      test_min_strips();
+      test_step++;
     end
   end
 
   initial begin : run_commands
+    bit run;
     wait (test_go);
-    if (test_name == "commands") begin
+    take_turn("commands", run);
+    if (run) begin
       test_commands();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_partial_burst
+    bit run;
     wait (test_go);
-    if (test_name == "partial_burst") begin
+    take_turn("partial_burst", run);
+    if (run) begin
       test_partial_burst();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : main
+    string then_names;
+    string name;
     test_go = 0;
-    test_done = 0;
+    test_step = 0;
+    test_base = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    test_list.push_back(test_name);
+    if ($value$plusargs("then=%s", then_names)) begin
+      name = "";
+      for (int i = 0; i <= then_names.len(); i++)
+        if (i == then_names.len() || then_names[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(then_names[i])};
+        end
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(seed);
@@ -2343,11 +2495,13 @@ module sarlat_favg_tb;
     start_clocks();
     $display("test %s seed %0d clk %0.2f ns pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase);
     initial_reset();
-    if (!(test_name inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
-                            "axi_error", "corners", "strip_rules", "commands", "partial_burst"}))
-      board.fatal({"unknown test ", test_name});
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
+                                 "axi_error", "corners", "strip_rules", "min_strips", "commands",
+                                 "partial_burst"}))
+        board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
-    while (!test_done)
+    while (test_step < test_list.size())
       @(posedge clk);
     if (board.errors == 0) begin
       $display("BENCH PASS");
