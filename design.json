@@ -64,14 +64,14 @@
       "+test=dwell +seed=2",
       "+test=registers +seed=3",
       "+test=drift +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets +seed=5 +then=apb_stop_frame,apb_stop_search,apb_stop_status,apb_stop_registration",
       "+test=midburst +seed=6",
-      "+test=wstall +seed=7",
+      "+test=wstall +seed=7 +then=busy_slow_reads",
       "+test=axi_error +seed=8",
       "+test=corners +seed=9",
       "+test=strip_rules +seed=10 +then=min_strips",
-      "+test=commands +seed=11",
-      "+test=partial_burst +seed=12"
+      "+test=commands +seed=11 +then=stop_after_mark",
+      "+test=partial_burst +seed=12 +then=busy_overwrite,busy_dropped,double_mark"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1700,6 +1700,523 @@ module sarlat_favg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Raw buffers held by unfinished frames, stops next to a frame mark, and
+  // APB resets in a frame, a search and a registration
+
+  // Four strips 22 lines apart, the last window ending 8 lines before the end
+  // of a 98-line frame, so that the last search outlasts the frame
+  function automatic favg_config tall_config();
+    favg_config c;
+    c = new_config(128, 98, 4);
+    for (int k = 0; k < 4; k++) begin
+      c.x0[k] = 8;
+      c.y0[k] = 8 + 22 * k;
+    end
+    return c;
+  endfunction
+
+  // Frames 0 and 1 with the time to declare and register in between, then
+  // frame 2 and at once frame 3, cut in its first line before any strip
+  task automatic busy_lead_in(int scene, int samples);
+    favg_frame_plan p;
+    for (int n = 0; n < 2; n++) begin
+      frame(new_plan(scene, 96 * n, -64 * n));
+      repeat (9900)
+        @(posedge clk);
+    end
+    frame(new_plan(scene, 192, -128));
+    p = new_plan(scene, 288, -192);
+    p.decls_at_mark = 2;
+    p.cut_line = 0;
+    p.cut_pixels = samples / 4;
+    p.cut_samples = samples % 4;
+    frame(p);
+  endtask
+
+  // Frame 4 comes while frame 2 still waits for its last strip, so it finds
+  // raw buffer 0 held and is skipped; frame 2 registers from its own pixels
+  task automatic test_busy_overwrite();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    watchdog_limit = 600000;
+    scene = rng.range(1, 1000000);
+    c = tall_config();
+    start_run(c);
+    mon_enable = 1;
+    busy_lead_in(scene, rng.range(8, 400));
+    while (tb_cycle < last_pixel_time[2] + 3000)
+      @(posedge clk);
+    p = new_plan(scene, 384, -256);
+    p.busy = 1;
+    frame(p);
+    finish_run(1);
+    expect_outcome(2, ReasonNone, 4'b1111);
+    expect_outcome(3, ReasonIncomplete, 4'b0000);
+    expect_outcome(4, ReasonBusy, 4'b0000);
+  endtask
+
+  // Frames 3 and 4 both cut in their first line, then frame 5 while frames
+  // 2 and 3 are undecided: frames 4 and 5 are numbered and skipped as busy,
+  // and frame 6 takes raw buffer 0 once frame 2 has registered
+  task automatic test_busy_dropped();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    watchdog_limit = 700000;
+    scene = rng.range(1, 1000000);
+    c = tall_config();
+    start_run(c);
+    mon_enable = 1;
+    busy_lead_in(scene, rng.range(8, 200));
+    p = new_plan(scene, 384, -256);
+    p.busy = 1;
+    p.cut_line = 0;
+    p.cut_pixels = rng.range(2, 50);
+    frame(p);
+    p = new_plan(scene, 480, -320);
+    p.busy = 1;
+    frame(p);
+    frame(new_plan(scene, 576, -384));
+    finish_run(1);
+    expect_outcome(2, ReasonNone, 4'b1111);
+    expect_outcome(3, ReasonIncomplete, 4'b0000);
+    expect_outcome(4, ReasonBusy, 4'b0000);
+    expect_outcome(5, ReasonBusy, 4'b0000);
+    expect_outcome(6, ReasonNone, 4'b1111);
+  endtask
+
+  // Frames back to back while every read waits 150 to 300 cycles, so that a
+  // registration that adds takes about 18,000 cycles against 16,384 for a
+  // frame. The first registration writes without reading the accumulator and
+  // takes about 5,000. Frames 3, 4 and 7 find their raw buffer held. The plan
+  // gives each frame's outcome and the shifts declared before its mark, each
+  // with 1,600 cycles or more to spare at any CORR_ROWS.
+  task automatic test_busy_slow_reads();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    bit busy[8];
+    int decls[8];
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    busy = '{0, 0, 0, 1, 1, 0, 0, 1};
+    decls = '{0, 0, 1, -1, -1, 3, 3, -1};
+    u_dram.read_latency = 150;
+    u_dram.read_latency_max = 300;
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 8; n++) begin
+      p = new_plan(scene, 64 * n, 32 * n);
+      p.busy = busy[n];
+      p.decls_at_mark = busy[n] ? -1 : decls[n];
+      frame(p);
+    end
+    finish_run(1);
+    u_dram.read_latency = 20;
+    u_dram.read_latency_max = 0;
+    for (int n = 0; n < 8; n++)
+      expect_outcome(n, busy[n] ? ReasonBusy : ReasonNone, (busy[n] || n == 0) ? 4'b0000 : 4'b0001);
+  endtask
+
+  // STOP whose APB access ends 7 to 21 cycles after a frame mark: the frame
+  // is written, declared and skipped as stopping, and RUNNING stays high
+  // until its last raw burst has its response
+  task automatic test_stop_after_mark();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    real delay[2];
+    watchdog_limit = 500000;
+    scene = rng.range(1, 1000000);
+    delay = '{20.0, 70.0};
+    for (int round = 0; round < 2; round++) begin
+      int raw_before;
+      c = new_config(128, 64, 4);
+      c.strip_en = 4'b0011;
+      set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+      start_run(c);
+      mon_enable = 1;
+      raw_before = board.raw_b_count;
+      frame(new_plan(scene + round, 0, 0));
+      wait_resolved(0);
+      while (board.reg_finish(0) < 0)
+        @(posedge clk);
+      repeat (300)
+        @(posedge clk);
+      p = new_plan(scene + round, 80, 60);
+      p.stopping = 1;
+      apb.lock();
+      fork
+        stop_at_mark(delay[round], raw_before + 2 * 128);
+      join_none
+      frame(p);
+      finish_run(0);
+      expect_outcome(1, ReasonStopping, 4'b0011);
+    end
+  endtask
+
+  // Write STOP so that its access ends about delay ns after the DUT samples
+  // the next frame mark, then read STATUS until RUNNING falls. By then every
+  // raw burst of the run has its response and the frame has been skipped.
+  // The caller holds the APB port from before the mark, so that no monitor
+  // transfer delays the STOP.
+  task automatic stop_at_mark(input real delay, input int raw_bursts);
+    favg_apb_req stop;
+    longint mark;
+    realtime mark_time;
+    real after;
+    bit [31:0] status;
+    bit [31:0] last;
+    bit err;
+    mark = u_adc.last_mark;
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    mark_time = u_adc.last_mark_time + period_ns;
+    stop = new(1, RegCmd, 32'h2, 4'hf);
+    stop.not_before = mark_time + delay;
+    apb.run(stop);
+    after = ($realtime - mark_time) / period_ns;
+    apb.unlock();
+    board.note($sformatf("STOP written %0.1f cycles after the frame mark", after));
+    if (stop.err)
+      board.fail("STOP after the frame mark refused");
+    if (after < 7.0 || after > 21.0)
+      board.fail($sformatf("plan: STOP should end 7 to 21 cycles after the mark, not %0.1f", after));
+    status = 32'h1;
+    while (status[StatusRunning]) begin
+      repeat (20)
+        @(posedge clk);
+      apb.lock();
+      apb.xfer(0, RegStatus, 0, 4'h0, status, err);
+      if (!status[StatusRunning])
+        apb.xfer(0, RegLastFrame, 0, 4'h0, last, err);
+      apb.unlock();
+    end
+    board.note($sformatf("RUNNING fell %0d cycles after the frame mark", tb_cycle - u_adc.last_mark));
+    if (board.raw_b_count != raw_bursts || board.outstanding_writes != 0)
+      board.fail($sformatf("RUNNING fell with %0d of %0d raw write responses and %0d writes outstanding",
+                           board.raw_b_count - (raw_bursts - 128), 128, board.outstanding_writes));
+    if (last[15:0] != 16'd1 || last[23:20] != 4'h5)
+      board.fail($sformatf("RUNNING fell with LAST_FRAME %08h, before frame 1 was skipped as stopping", last));
+  endtask
+
+  // presetn for 100 ns, with the monitor off and the APB port held. New
+  // bursts are refused from 12 cycles after presetn falls until the next run.
+  longint apb_reset_fall;
+  realtime apb_reset_rise;
+
+  task automatic apb_stop_pulse();
+    mon_enable = 0;
+    apb.lock();
+    @(negedge pclk);
+    presetn_next = 0;
+    @(posedge pclk);
+    apb_reset_fall = tb_cycle;
+    u_dram.no_new_burst_after = tb_cycle + 12;
+    board.note("presetn");
+    repeat (4)
+      @(negedge pclk);
+    presetn_next = 1;
+    apb_reset_rise = $realtime + PclkLow;
+  endtask
+
+  // Send frame n of the run without the model and end the scan by presetn
+  // the given number of cycles after its mark. A first access, if given, is
+  // set up at the edge where presetn rises. Returns at that edge with the APB
+  // port still held.
+  task automatic frame_stopped_by_reset(favg_frame_plan plan, int after, favg_apb_req first);
+    longint mark;
+    mark = u_adc.last_mark;
+    board.begin_raw_frame(run_frames, 1, 1);
+    run_frames++;
+    u_adc.pixels_done = 0;
+    u_adc.send_busy = 1;
+    fork
+      u_adc.send(plan, 0);
+    join_none
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    while (tb_cycle < u_adc.last_mark + after)
+      @(posedge clk);
+    apb_stop_pulse();
+    u_adc.abort();
+    if (first != null) begin
+      first.not_before = apb_reset_rise - 24.99;
+      apb.post(first);
+    end
+    @(posedge pclk);
+  endtask
+
+  // Wait until STATUS shows the core idle, then clear what the stopped run
+  // left behind
+  task automatic after_stop();
+    bit [31:0] status;
+    wait_status(StatusRunning, 0, 20000);
+    reg_read(RegStatus, status);
+    if (status[StatusCmdBusy])
+      board.fail($sformatf("STATUS %08h after the stop by presetn", status));
+    board.abort_run();
+    u_dram.no_new_burst_after = -1;
+    reg_write(RegIrqStatus, 32'h3f);
+  endtask
+
+  // presetn in mid-frame, inside a raw burst or at its end, then a run at
+  // another raw base and height: nothing of the stopped frame may be written
+  task automatic test_apb_stop_frame();
+    favg_config c;
+    favg_config c2;
+    int scene;
+    int after;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    for (int round = 0; round < 2; round++) begin
+      c = new_config(128, 64, 4);
+      c.strip_en = 4'b0001;
+      start_run(c);
+      mon_enable = 1;
+      after = (round == 0) ? rng.range(4000, 30000) : 256 * rng.range(16, 116) - 4;
+      frame_stopped_by_reset(new_plan(scene, 0, 0), after, null);
+      apb.unlock();
+      u_dram.fence_low = c.raw_base;
+      u_dram.fence_high = c.raw_base + 32'h10_0000;
+      u_dram.fence_after = apb_reset_fall + 12;
+      board.note($sformatf("presetn %0d cycles into the frame", after));
+      after_stop();
+      c2 = c.copy();
+      c2.raw_base = c.raw_base + 32'h400_0000;
+      c2.height = 32;
+      start_run(c2);
+      mon_enable = 1;
+      frame(new_plan(scene + 1, 0, 0));
+      frame(new_plan(scene + 1, 40, 20));
+      finish_run(1);
+      u_dram.fence_after = -1;
+    end
+  endtask
+
+  // presetn while strip 1 of frame 2 is searched, START as soon as STATUS
+  // shows the core idle, and frames without drift: the new run starts from
+  // shift 0, whenever the old search ends
+  task automatic test_apb_stop_search();
+    favg_config c;
+    int scene;
+    longint mark;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 40, 8, 8, 8, 8);
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    frame(new_plan(scene, 1280, 0));
+    wait_decls(2);
+    wait_resolved(0);
+    if (board.obs_decl.size() < 2 || board.obs_decl[1].offset != 0 || board.obs_decl[1].shift[27:16] != 0
+        || int'(board.obs_decl[1].shift[11:0]) < 72 || int'(board.obs_decl[1].shift[11:0]) > 87)
+      board.fail("plan: frame 1 should declare about 5 pixels to the right, so that frame 2 is predicted at (5, 0)");
+    frame_stopped_by_reset(new_plan(scene, 2560, 0), 57 * 512 + rng.range(0, 200), null);
+    mark = u_adc.last_mark;
+    apb.unlock();
+    after_stop();
+    start_run(c);
+    board.note($sformatf("new run started %0d cycles after the mark of the stopped frame", tb_cycle - mark));
+    if (tb_cycle - mark > 56 * 512 + SearchMin - 200)
+      board.note("the stopped search may have ended before the new run started");
+    mon_enable = 1;
+    frame(new_plan(scene + 1, 0, 0));
+    frame(new_plan(scene + 1, 0, 0));
+    finish_run(1);
+    for (int n = 0; n < 2; n++)
+      if (decl_of(n) == null || decl_of(n).px != 0 || decl_of(n).py != 0
+          || decl_of(n).sx < -8 || decl_of(n).sx > 8 || decl_of(n).sy < -8 || decl_of(n).sy > 8)
+        board.fail($sformatf("plan: frame %0d of the new run should be predicted at 0 and find no drift", n));
+  endtask
+
+  // presetn early in frame 2 while raw write responses take 400 cycles:
+  // STATUS and the results keep the core's state from the first access, and
+  // a START written once STATUS shows the core idle starts a run
+  task automatic test_apb_stop_status();
+    favg_config c;
+    favg_decl_obs held;
+    favg_apb_req first;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] offset_next;
+    bit err;
+    int reads;
+    int scene;
+    longint t0;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+    u_dram.b_latency = 400;
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    frame(new_plan(scene, 768, 256));
+    wait_decls(2);
+    wait_resolved(1);
+    while (board.reg_active || board.reg_q.size() != 0)
+      @(posedge clk);
+    repeat (500)
+      @(posedge clk);
+    board.match_all();
+    held = board.obs_decl[1];
+    if (board.exp_last.size() < 2 || !board.exp_last[1].registered || board.exp_last[1].strip_valid != 4'b0011)
+      board.fail("plan: frame 1 should be registered with both strips");
+    offset_next = {6'h0, 10'(int'(floor_div(sext(int'(held.shift[27:16]), 12), 16))),
+                   6'h0, 10'(int'(floor_div(sext(int'(held.shift[11:0]), 12), 16)))};
+
+    // Frame 2 is stopped in line 5, before its first strip
+    first = new(0, RegStatus, 0, 4'h0);
+    frame_stopped_by_reset(new_plan(scene, 1536, 512), 5 * 512 + rng.range(0, 100), first);
+    while (!first.done)
+      @(apb_done_ev);
+    status = first.rdata;
+    board.note($sformatf("first STATUS after presetn: %08h", status));
+    if (first.err || status != 32'h9)
+      board.fail($sformatf("first STATUS after presetn reads %08h, expected 00000009 (running, reference loaded)",
+                           status));
+    apb.xfer(0, RegFrameCount, 0, 4'h0, data, err);
+    if (data != 2)
+      board.fail($sformatf("FRAME_COUNT after presetn reads %08h, expected 2", data));
+    apb.xfer(0, RegLastFrame, 0, 4'h0, data, err);
+    if (data != 32'h0083_0001 && !(data[15:0] == 16'd2 && !data[23]))
+      board.fail($sformatf("LAST_FRAME after presetn reads %08h, expected 00830001 or frame 2 skipped", data));
+    apb.xfer(0, RegShift, 0, 4'h0, data, err);
+    if (data != held.shift)
+      board.fail($sformatf("SHIFT after presetn reads %08h, expected %08h", data, held.shift));
+    apb.xfer(0, RegOffset, 0, 4'h0, data, err);
+    if (data != held.offset && data != offset_next)
+      board.fail($sformatf("OFFSET after presetn reads %08h, expected %08h or %08h", data, held.offset, offset_next));
+    for (int k = 0; k < 2; k++) begin
+      apb.xfer(0, RegStripShift + 12'(4 * k), 0, 4'h0, data, err);
+      if (data != held.strip[k] && data[31])
+        board.fail($sformatf("STRIP_SHIFT %0d after presetn reads %08h, expected %08h or invalid",
+                             k, data, held.strip[k]));
+    end
+
+    // STATUS back to back until RUNNING falls
+    reads = 1;
+    t0 = tb_cycle;
+    while (status[StatusRunning]) begin
+      apb.xfer(0, RegStatus, 0, 4'h0, data, err);
+      reads++;
+      if (data != 32'h9 && data != 32'h8)
+        board.fail($sformatf("STATUS read %0d after presetn is %08h, after %08h", reads, data, status));
+      status = data;
+      if (tb_cycle - t0 > 5000)
+        board.fatal("RUNNING still high 5000 cycles after presetn");
+    end
+    apb.unlock();
+    board.note($sformatf("RUNNING fell at STATUS read %0d, %0d cycles after presetn", reads, tb_cycle - apb_reset_fall));
+    u_dram.no_new_burst_after = -1;
+    board.abort_run();
+    reg_write(RegIrqStatus, 32'h3f);
+
+    // START as soon as STATUS shows the core idle: the new run shows
+    // RUNNING without REF_LOADED
+    write_config(c);
+    prepare_run(c);
+    command(2'b01);
+    t0 = tb_cycle;
+    data = 0;
+    while (data != 32'h1 && tb_cycle - t0 < 4000)
+      reg_read(RegStatus, data);
+    if (data != 32'h1) begin
+      board.fail($sformatf("START written once STATUS read %08h after presetn was lost: STATUS %08h %0d cycles later",
+                           status, data, tb_cycle - t0));
+      return;
+    end
+    check_run_started(c);
+    mon_enable = 1;
+    frame(new_plan(scene + 1, 0, 0));
+    finish_run(1);
+    u_dram.b_latency = 3;
+  endtask
+
+  // presetn while frame 2 registers: the registration stops after the bursts
+  // it has issued and ends as skipped for stopping, not counted. Reads take
+  // 100 cycles, so that the bursts in flight outlast the reset.
+  task automatic test_apb_stop_registration();
+    favg_config c;
+    bit [31:0] status;
+    int scene;
+    int after;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+    u_dram.read_latency = 100;
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 3; n++)
+      frame(new_plan(scene, 80 * n, 40 * n));
+    while (!(board.reg_active && board.reg_cur != null && board.reg_cur.frame == 2 && board.reg_src_seen))
+      @(posedge clk);
+    after = rng.range(300, 3700);
+    while (tb_cycle < board.reg_src_start + after)
+      @(posedge clk);
+    if (board.shift_done_seen != 3 || !board.resolved(1) || board.reg_b_count >= board.reg_total)
+      board.fail("plan: frame 2 should be declared and registering, with every earlier result read");
+    board.note($sformatf("presetn %0d cycles after the first source read of frame 2", after));
+    board.cut_registration();
+    apb_stop_pulse();
+    @(posedge pclk);
+    apb.unlock();
+    mon_enable = 1;
+    wait_status(StatusRunning, 0, 20000);
+    wait_resolved(2);
+    repeat (300)
+      @(posedge clk);
+    foreach (board.obs_last[i])
+      if (board.obs_last[i].seen > apb_reset_fall && board.obs_last[i].status[IrqRegDone])
+        board.fail($sformatf("REG_DONE after presetn stopped the registration of frame 2 (LAST_FRAME %08h)",
+                             board.obs_last[i].last_frame));
+    expect_reg(RegFrameCount, 2, "FRAME_COUNT after the stopped registration");
+    reg_read(RegStatus, status);
+    if (status[2:0] != 0)
+      board.fail($sformatf("STATUS %08h after the stopped registration", status));
+    mon_enable = 0;
+    board.check_run_complete();
+    board.abort_run();
+    u_dram.no_new_burst_after = -1;
+    u_dram.read_latency = 20;
+  endtask
+
+  // A frame whose first two samples carry the frame mark, with 1, 2 and 5
+  // idle cycles between them, and with none
+  task automatic test_double_mark();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    int gaps[4];
+    watchdog_limit = 300000;
+    scene = rng.range(1, 1000000);
+    gaps = '{1, 2, 5, 0};
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    for (int i = 0; i < 4; i++) begin
+      p = new_plan(scene, 64 * (i + 1), 32 * (i + 1));
+      p.mark_gap = gaps[i];
+      frame(p);
+    end
+    finish_run(1);
+    for (int n = 1; n < 5; n++)
+      expect_outcome(n, ReasonNone, 4'b0001);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register file
 
   task automatic check_results_zero(input string what);
@@ -2439,6 +2956,96 @@ module sarlat_favg_tb;
     end
   end
 
+  initial begin : run_busy_overwrite
+    bit run;
+    wait (test_go);
+    take_turn("busy_overwrite", run);
+    if (run) begin
+      test_busy_overwrite();
+      test_step++;
+    end
+  end
+
+  initial begin : run_busy_dropped
+    bit run;
+    wait (test_go);
+    take_turn("busy_dropped", run);
+    if (run) begin
+      test_busy_dropped();
+      test_step++;
+    end
+  end
+
+  initial begin : run_busy_slow_reads
+    bit run;
+    wait (test_go);
+    take_turn("busy_slow_reads", run);
+    if (run) begin
+      test_busy_slow_reads();
+      test_step++;
+    end
+  end
+
+  initial begin : run_stop_after_mark
+    bit run;
+    wait (test_go);
+    take_turn("stop_after_mark", run);
+    if (run) begin
+      test_stop_after_mark();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_frame
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_frame", run);
+    if (run) begin
+      test_apb_stop_frame();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_search
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_search", run);
+    if (run) begin
+      test_apb_stop_search();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_status
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_status", run);
+    if (run) begin
+      test_apb_stop_status();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_registration
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_registration", run);
+    if (run) begin
+      test_apb_stop_registration();
+      test_step++;
+    end
+  end
+
+  initial begin : run_double_mark
+    bit run;
+    wait (test_go);
+    take_turn("double_mark", run);
+    if (run) begin
+      test_double_mark();
+      test_step++;
+    end
+  end
+
   initial begin : main
     string then_names;
     string name;
@@ -2497,8 +3104,10 @@ module sarlat_favg_tb;
     initial_reset();
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
-                                 "axi_error", "corners", "strip_rules", "min_strips", "commands",
-                                 "partial_burst"}))
+                                 "axi_error", "corners", "strip_rules", "min_strips", "commands", "partial_burst",
+                                 "busy_overwrite", "busy_dropped", "busy_slow_reads", "stop_after_mark",
+                                 "apb_stop_frame", "apb_stop_search", "apb_stop_status", "apb_stop_registration",
+                                 "double_mark"}))
         board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
     while (test_step < test_list.size())
