@@ -55,13 +55,27 @@ module favg_ctrl_tb;
   logic xclk_rst_n;
   logic apb_clk_rst_n;
   logic stop_req;
+  logic [5:0] released;
 
-  favg_reset_sync u_rs_core_clk   (.clk(clk),  .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(core_rst_n));
-  favg_reset_sync u_rs_apb_pclk   (.clk(pclk), .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(apb_rst_n));
-  favg_reset_sync u_rs_core_pclk  (.clk(pclk), .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(core_rst_pclk_n));
-  favg_reset_sync u_rs_cross_pclk (.clk(pclk), .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(xpclk_rst_n));
-  favg_reset_sync u_rs_cross_clk  (.clk(clk),  .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(xclk_rst_n));
-  favg_reset_sync u_rs_apb_clk    (.clk(clk),  .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(apb_clk_rst_n));
+  favg_reset_sync u_rs_core_clk   (.clk(clk),  .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(released[0]));
+  favg_reset_sync u_rs_apb_pclk   (.clk(pclk), .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(released[1]));
+  favg_reset_sync u_rs_core_pclk  (.clk(pclk), .rst_in_n(rst_n),           .test_mode(1'b0), .rst_out_n(released[2]));
+  favg_reset_sync u_rs_cross_pclk (.clk(pclk), .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(released[3]));
+  favg_reset_sync u_rs_cross_clk  (.clk(clk),  .rst_in_n(rst_n & presetn), .test_mode(1'b0), .rst_out_n(released[4]));
+  favg_reset_sync u_rs_apb_clk    (.clk(clk),  .rst_in_n(presetn),         .test_mode(1'b0), .rst_out_n(released[5]));
+
+  // Hold the synchronised resets high for the first picosecond, so that each
+  // falls with an edge. The simulator clears an asynchronous reset flop only
+  // at that edge, and a synchroniser that starts at 0 would give none: flops
+  // on a gated clock would then keep their random start values.
+  logic power_up = 1'b1;
+
+  initial begin
+    #0.001;
+    power_up = 1'b0;
+  end
+
+  assign {apb_clk_rst_n, xclk_rst_n, xpclk_rst_n, core_rst_pclk_n, apb_rst_n, core_rst_n} = released | {6{power_up}};
 
   assign stop_req = ~apb_clk_rst_n;
 
@@ -100,6 +114,9 @@ module favg_ctrl_tb;
 
   // stimulus for the units around the controller
   logic        frame_start = 1'b0;
+  logic        mark_capture = 1'b0;
+  logic        mark_parity = 1'b0;
+  logic [1:0]  buffer_held;
   logic        frame_end = 1'b0;
   logic        frame_complete = 1'b0;
   logic        shift_valid = 1'b0;
@@ -199,6 +216,11 @@ module favg_ctrl_tb;
     .stop_req       (stop_req),
     .accept_frames  (accept_frames),
     .frame_start    (frame_start),
+    .frame_busy     (1'b0),
+    .mark_capture   (mark_capture),
+    .mark_parity    (mark_parity),
+    .dwell_idle     (1'b1),
+    .buffer_held    (buffer_held),
     .frame_end      (frame_end),
     .frame_complete (frame_complete),
     .frame_num      (frame_num),
@@ -208,6 +230,7 @@ module favg_ctrl_tb;
     .shift_y        (shift_y),
     .no_valid       (no_valid),
     .strip_valid    (strip_valid),
+    .shift_stale    (),
     .run_start      (run_start),
     .raw_done       (raw_done),
     .raw_lost       (raw_lost),
@@ -224,6 +247,7 @@ module favg_ctrl_tb;
     .reg_shift_y    (reg_shift_y),
     .reg_busy       (reg_busy),
     .reg_done       (reg_done),
+    .reg_cut        (1'b0),
     .ref_done       (ref_done),
     .ref_req        (ref_req),
     .ref_req_frame  (ref_req_frame),
@@ -529,14 +553,14 @@ module favg_ctrl_tb;
   end
 
   // Results that change in the pclk domain must carry their event in the same
-  // transfer. The first transfer after a crossing reset resends the core's
-  // values without the events lost in the reset.
+  // transfer. The first transfer after a core reset resends the core's values
+  // without the events lost in the reset.
   int shift_transfers = 0;
   int frame_transfers = 0;
   bit resend_due = 1'b1;
 
   always @(negedge pclk) begin
-    if (!xpclk_rst_n) begin
+    if (!core_rst_pclk_n) begin
       resend_due = 1'b1;
     end else if (u_regs.result_new && resend_due) begin
       resend_due = 1'b0;
@@ -637,13 +661,17 @@ module favg_ctrl_tb;
     end
   end
 
+  // start a frame only when its raw buffer is free, as a scan that waits would
   task automatic begin_frame(output bit started);
     clk_tick();
-    started = s_accept_frames;
+    started = s_accept_frames && !buffer_held[expected_frame % 2];
     if (started) begin
-      frame_start <= 1'b1;
+      frame_start  <= 1'b1;
+      mark_capture <= 1'b1;
+      mark_parity  <= 1'(expected_frame % 2);
       clk_tick();
-      frame_start <= 1'b0;
+      frame_start  <= 1'b0;
+      mark_capture <= 1'b0;
       @(negedge clk);
       if (frame_num != 16'(expected_frame) || carry_strips != (expected_frame != 0)) begin
         fail($sformatf("frame_num %0d carry %0d, expected %0d", frame_num, carry_strips, expected_frame));
@@ -1198,17 +1226,20 @@ module favg_ctrl_tb;
     // frame 2 incomplete, frame 3 lost pixels, frame 4 raw write error
     run_frame(1'b0, 30, started);
     declare_shift(5, 5, 4'b0001);
-    report_raw(1'b0, 1'b0);
+    reg_length = 60;
+    ref_delay  = '{10, 20, 30, 40};
+    wait_idle_registration(1000);
     run_frame(1'b1, 30, started);
+    if (!started) begin
+      fail("frame 3 not accepted once frame 1 was registered");
+    end
     declare_shift(6, 6, 4'b0010);
-    // frame 3 waits for frame 2, which waits for the registration of frame 1
+    // frame 3 waits for frame 2, which waits for its raw writes
     request_reference(3, 0, 20, answer, answer_cycle);
     if (answer != 0) begin
       fail("frame 3 answered before frame 2 was decided");
     end
-    reg_length = 60;
-    ref_delay  = '{10, 20, 30, 40};
-    wait_idle_registration(1000);
+    report_raw(1'b0, 1'b0);
     request_reference(3, 0, 50, answer, answer_cycle);
     if (answer != 1) begin
       fail("frame 3 not granted once frame 2 was skipped");
@@ -1534,6 +1565,15 @@ module favg_ctrl_tb;
     end
     check_read(AddrDwell, 32'd9);
     write_ok(AddrDwell, 32'd4);
+
+    // An event that the stopping core raises while presetn is low crosses with
+    // its results, and sets IRQ_STATUS if it arrives after the APB reset ended.
+    // Only the registration of frame 0 and the skip of frame 1 can do that.
+    read_value(AddrIrqStatus, first_data);
+    if ((first_data & ~32'b000110) != 0) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the APB reset, more than REG_DONE and FRAME_SKIPPED", first_data));
+    end
+    write_ok(AddrIrqStatus, first_data);
     reset_values();
     check_read(AddrFrameCount, 32'd1);
     check_read(AddrLastFrame, {8'd0, last_frame(1'b0, 5, 4'b0000, 1)});
@@ -1561,6 +1601,111 @@ module favg_ctrl_tb;
     check_read(AddrFrameCount, 32'd1);
     stop_run();
     check_events(6'b100011, "run after the APB reset");
+  endtask
+
+  // APB reset while the core still stops: STATUS and the results keep the
+  // core's state from the first access after presetn
+  task automatic test_status_after_apb_reset();
+    logic [11:0] result_addresses[$];
+    logic [31:0] held_value[logic [11:0]];
+    logic [31:0] data;
+    logic        err;
+    bit          started;
+    int          starts_before;
+    logic [3:0]  strips;
+
+    $display("ctrl_tb: STATUS and results after an APB reset alone");
+    reg_queue  = {};
+    reg_starts = 0;
+    reg_length = 40;
+    ref_delay  = '{10, 20, 30, 35};
+    strips     = 4'b1111;
+    write_ok(AddrStripEnable, {28'd0, prog_strip_en});
+    start_run();
+
+    // register frame 0 and frame 1, so every result is away from its reset value
+    run_frame(1'b1, 20, started);
+    declare_shift(0, 0, 4'b0000);
+    expect_registration(0, 1'b1, 1, 0, 0);
+    report_raw(1'b0, 1'b0);
+    wait_registrations(1, 50);
+    wait_idle_registration(200);
+    run_frame(1'b1, 20, started);
+    declare_shift(-421, 307, strips);
+    expect_registration(1, 1'b0, 2, -421, 307);
+    report_raw(1'b0, 1'b0);
+    wait_registrations(2, 50);
+    wait_idle_registration(200);
+
+    // hold a burst open, so the stop request leaves RUNNING set
+    axi_idle <= 1'b0;
+    clk_wait(30);
+    check_read(AddrStatus, 32'b1001);
+    check_read(AddrFrameCount, 32'd2);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b1, 0, strips, 1)});
+    check_read(AddrShift, {4'd0, 12'(307), 4'd0, 12'(-421)});
+
+    result_addresses = '{AddrStatus, AddrShift, AddrFrameCount, AddrLastFrame, AddrOffset};
+    for (int k = 0; k < 4; k++) begin
+      result_addresses.push_back(AddrStripShift + 12'(4 * k));
+    end
+    foreach (result_addresses[i]) begin
+      read_value(result_addresses[i], data);
+      held_value[result_addresses[i]] = data;
+    end
+
+    // pulse presetn for four pclk cycles and read each result as the first
+    // access, its setup phase in the cycle presetn rises or in the next one
+    foreach (result_addresses[i]) begin
+      for (int gap = 0; gap < 2; gap++) begin
+        pclk_tick();
+        presetn = 1'b0;
+        repeat (4) pclk_tick();
+        presetn = 1'b1;
+        repeat (gap) pclk_tick();
+        apb_access(1'b0, result_addresses[i], 32'd0, 4'd0, data, err);
+        if (!st_running) begin
+          fail("core idle while its bursts are still open");
+        end
+        if (err || data !== held_value[result_addresses[i]]) begin
+          fail($sformatf("first read of 0x%03h after presetn (gap %0d): 0x%08h, pslverr %0d, expected 0x%08h",
+                         result_addresses[i], gap, data, err, held_value[result_addresses[i]]));
+        end
+      end
+    end
+    if (!s_stop_bursts) begin
+      fail("stop_bursts not raised by the APB resets");
+    end
+
+    // the APB registers are reset, and a START while stopping is seen to be ignored
+    check_read(AddrIrqStatus, 32'd0);
+    check_read(AddrIrqEnable, 32'd0);
+    starts_before = run_starts;
+    write_ok(AddrCmd, 32'd1);
+    wait_status(32'h3, 32'h1, 20);
+    clk_wait(20);
+    if (run_starts != starts_before) begin
+      fail("START while stopping started a run");
+    end
+    check_read(AddrStatus, 32'b1001);
+
+    // the stop ends with the results of the run
+    axi_idle <= 1'b1;
+    wait_status(32'h1, 32'h0, 20);
+    check_read(AddrStatus, 32'b1000);
+    check_read(AddrFrameCount, 32'd2);
+    check_read(AddrLastFrame, {8'd0, last_frame(1'b1, 0, strips, 1)});
+    check_read(AddrIrqStatus, 32'd0);
+    start_run();
+    if (run_starts != starts_before + 1) begin
+      fail("START after the stop did not start a run");
+    end
+    stop_run();
+    if (reg_queue.size() != 0) begin
+      fail("expected registrations did not start");
+    end
+    write_ok(AddrIrqEnable, 32'h3F);
+    write_ok(AddrIrqStatus, 32'h3F);
   endtask
 
   // core reset alone: the pclk halves clear, the APB registers stay
@@ -1821,6 +1966,7 @@ module favg_ctrl_tb;
     test_min_strips();
     test_late_decisions();
     test_abort();
+    test_status_after_apb_reset();
     test_core_reset();
 
     $display("ctrl_tb: both resets together");
