@@ -483,12 +483,22 @@ module sarlat_favg_tb;
       end
       if (s[IrqRegDone] || s[IrqSkipped]) begin
         favg_last_obs o;
+        bit [31:0] again;
         o = new();
+        o.since = since;
+        // A decision that lands between the reads of IRQ_STATUS and
+        // LAST_FRAME already shows in LAST_FRAME, so its bit joins this
+        // reading and the results are read again
+        again = 0;
+        do begin
+          s[IrqRegDone] = s[IrqRegDone] | again[IrqRegDone];
+          s[IrqSkipped] = s[IrqSkipped] | again[IrqSkipped];
+          apb.xfer(0, RegFrameCount, 0, 4'h0, o.frame_count, err);
+          apb.xfer(0, RegLastFrame, 0, 4'h0, o.last_frame, err);
+          apb.xfer(0, RegIrqStatus, 0, 4'h0, again, err);
+        end while ((again[IrqRegDone] && !s[IrqRegDone]) || (again[IrqSkipped] && !s[IrqSkipped]));
         o.status = s[5:0];
         o.seen = tb_cycle;
-        o.since = since;
-        apb.xfer(0, RegFrameCount, 0, 4'h0, o.frame_count, err);
-        apb.xfer(0, RegLastFrame, 0, 4'h0, o.last_frame, err);
         board.obs_last.push_back(o);
         board.note($sformatf("IRQ_STATUS %02h, LAST_FRAME %08h, FRAME_COUNT %0d", o.status, o.last_frame, o.frame_count));
         if (o.last_frame[23] && o.frame_count == 1 && any_strip(run_cfg)) begin
