@@ -227,6 +227,7 @@ module sarlat_favg_tb;
   bit          mon_enable;
   bit [5:0]    irq_enable_value;
   longint      watchdog_limit;
+  longint      test_base;
   longint      last_pixel_time[$];
   longint      irq_rises[$];
   int          aux_valid_percent;
@@ -335,8 +336,8 @@ module sarlat_favg_tb;
   longint wait_deadline;
 
   always @(posedge clk) begin
-    if (tb_cycle > watchdog_limit)
-      board.fatal($sformatf("watchdog at %0d cycles, waiting for %s", watchdog_limit, wait_reason));
+    if (tb_cycle - test_base > watchdog_limit)
+      board.fatal($sformatf("watchdog at %0d cycles into the test, waiting for %s", watchdog_limit, wait_reason));
     if (wait_deadline > 0 && tb_cycle > wait_deadline)
       board.fatal($sformatf("no progress by cycle %0d, waiting for %s", wait_deadline, wait_reason));
   end
@@ -452,6 +453,7 @@ module sarlat_favg_tb;
     bit [31:0] s;
     bit [31:0] d;
     bit err;
+    longint since;
     apb.lock();
     if (!mon_enable) begin
       apb.unlock();
@@ -460,6 +462,8 @@ module sarlat_favg_tb;
     apb.xfer(0, RegIrqStatus, 0, 4'h0, s, err);
     if (err)
       board.fail("apb_pslverr on IRQ_STATUS");
+    since = board.poll_prev;
+    board.poll_prev = tb_cycle;
     if (s[31:6] != 0)
       board.fail($sformatf("IRQ_STATUS unused bits set: %08h", s));
     if (s[5:0] != 0) begin
@@ -479,14 +483,24 @@ module sarlat_favg_tb;
       end
       if (s[IrqRegDone] || s[IrqSkipped]) begin
         favg_last_obs o;
+        bit [31:0] again;
         o = new();
+        o.since = since;
+        // A decision that lands between the reads of IRQ_STATUS and
+        // LAST_FRAME already shows in LAST_FRAME, so its bit joins this
+        // reading and the results are read again
+        again = 0;
+        do begin
+          s[IrqRegDone] = s[IrqRegDone] | again[IrqRegDone];
+          s[IrqSkipped] = s[IrqSkipped] | again[IrqSkipped];
+          apb.xfer(0, RegFrameCount, 0, 4'h0, o.frame_count, err);
+          apb.xfer(0, RegLastFrame, 0, 4'h0, o.last_frame, err);
+          apb.xfer(0, RegIrqStatus, 0, 4'h0, again, err);
+        end while ((again[IrqRegDone] && !s[IrqRegDone]) || (again[IrqSkipped] && !s[IrqSkipped]));
         o.status = s[5:0];
         o.seen = tb_cycle;
-        apb.xfer(0, RegFrameCount, 0, 4'h0, o.frame_count, err);
-        apb.xfer(0, RegLastFrame, 0, 4'h0, o.last_frame, err);
         board.obs_last.push_back(o);
-        if (int'(o.last_frame[15:0]) > board.last_resolved)
-          board.last_resolved = int'(o.last_frame[15:0]);
+        board.note($sformatf("IRQ_STATUS %02h, LAST_FRAME %08h, FRAME_COUNT %0d", o.status, o.last_frame, o.frame_count));
         if (o.last_frame[23] && o.frame_count == 1 && any_strip(run_cfg)) begin
           apb.xfer(0, RegStatus, 0, 4'h0, d, err);
           if (!d[StatusRefLoaded])
@@ -602,10 +616,17 @@ module sarlat_favg_tb;
 
   // The configuration registers already hold c when write is 0
   task automatic start_run(favg_config c, bit write = 1);
-    bit [31:0] status;
-    run_cfg = c.copy();
     if (write)
       write_config(c);
+    prepare_run(c);
+    command(2'b01);
+    wait_status(StatusRunning, 1, 5000);
+    check_run_started(c);
+  endtask
+
+  // Bench state for a run whose START is about to be written
+  task automatic prepare_run(favg_config c);
+    run_cfg = c.copy();
     board.start_run(c);
     board.axi_error_seen = 0;
     board.overflow_seen = 0;
@@ -614,8 +635,10 @@ module sarlat_favg_tb;
     run_frames = 0;
     prev_pending = 0;
     last_pixel_time.delete();
-    command(2'b01);
-    wait_status(StatusRunning, 1, 5000);
+  endtask
+
+  task automatic check_run_started(favg_config c);
+    bit [31:0] status;
     reg_read(RegStatus, status);
     if (status[StatusRefLoaded])
       board.fail("REF_LOADED set after START");
@@ -642,7 +665,7 @@ module sarlat_favg_tb;
   task automatic wait_resolved(input int frame);
     wait_reason = $sformatf("REG_DONE or FRAME_SKIPPED for frame %0d", frame);
     wait_deadline = tb_cycle + frame_budget();
-    while (board.last_resolved < frame)
+    while (!board.resolved(frame))
       @(mon_ev);
     wait_deadline = 0;
     wait_reason = "";
@@ -707,29 +730,46 @@ module sarlat_favg_tb;
 
   // Send one frame of the run.  The predicted offset of a frame comes from the
   // last shift declared before its mark, so the mark waits until the monitor
-  // has read SHIFT_DONE for every earlier frame: the DUT declared each of them
-  // before the monitor saw it, and no declaration is pending at the mark.  The
-  // one exception is a mark that cuts a frame while one of its strips is still
-  // open: that frame can only declare after its end, which is the mark itself,
-  // so the offset comes from the frame before it.
+  // has read SHIFT_DONE for every earlier captured frame: the DUT declared
+  // each of them before the monitor saw it, and no declaration is pending at
+  // the mark.  It also waits until the frame that last used its raw buffer has
+  // ended.  The one exception is a mark that cuts a frame while one of its
+  // strips is still open: that frame can only declare after its end, which is
+  // the mark itself, so the offset comes from the frame before it.
+  //
+  // A plan with decls_at_mark set is sent at once: the test has timed it so
+  // that exactly that many shifts are declared before its mark.  A busy plan
+  // is sent at once too, and the test has timed it so that its raw buffer
+  // still belongs to an unfinished frame.
   task automatic run_frame(favg_frame_plan plan);
     favg_frame_info info;
     favg_result res;
     int n;
     int need;
+    int previous;
     n = run_frames;
-    need = prev_pending ? n - 1 : n;
-    if (!prev_pending) begin
-      wait_decls(need);
-      wait_resolved(n - 2);
-      if (wait_reg)
-        wait_resolved(n - 1);
+    if (plan.busy) begin
+      run_busy_frame(plan);
+      return;
     end
-    if (board.shift_done_seen != need)
-      board.fail($sformatf("frame %0d starts with %0d shifts declared, %0d expected",
-                           n, board.shift_done_seen, need));
-    if (board.last_resolved < n - 2)
-      board.fail($sformatf("frame %0d would overwrite raw frame %0d before it is registered", n, n - 2));
+    previous = board.buf_frame[n % 2];
+    if (plan.decls_at_mark >= 0) begin
+      need = plan.decls_at_mark;
+      wait_decls(need);
+    end else begin
+      need = prev_pending ? board.model.captured - 1 : board.model.captured;
+      if (!prev_pending) begin
+        wait_decls(need);
+        wait_resolved(previous);
+        if (wait_reg)
+          wait_resolved(n - 1);
+      end
+      if (board.shift_done_seen != need)
+        board.fail($sformatf("frame %0d starts with %0d shifts declared, %0d expected",
+                             n, board.shift_done_seen, need));
+    end
+    if (!board.resolved(previous))
+      board.fail($sformatf("frame %0d would overwrite raw frame %0d before it is registered", n, previous));
     board.begin_raw_frame(n, plan.lost, !plan.complete());
     board.model.begin_frame(need, tb_cycle + 1);
     u_adc.pixels_done = 0;
@@ -763,12 +803,67 @@ module sarlat_favg_tb;
       @(u_adc.done_ev);
   endtask
 
+  // A frame that finds its raw buffer still held. Its result is known at the
+  // mark. The frame that holds the buffer must still be unfinished 300 cycles
+  // after the mark, which the plan checks on the registrations seen so far.
+  task automatic run_busy_frame(favg_frame_plan plan);
+    favg_result res;
+    int n;
+    int holder;
+    longint mark;
+    n = run_frames;
+    holder = board.buf_frame[n % 2];
+    mark = u_adc.last_mark;
+    u_adc.pixels_done = 0;
+    u_adc.send_busy = 1;
+    fork
+      u_adc.send(plan, 0);
+    join_none
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    mark = u_adc.last_mark;
+    res = board.model.busy_frame(board.run_reg_frames.size(), mark);
+    board.add_result(res);
+    board.note($sformatf("frame %0d sent while raw frame %0d is unfinished: skip %0d", n, holder, ReasonBusy));
+    fork
+      begin
+        while (tb_cycle < mark + 300)
+          @(posedge clk);
+        if (!unfinished(holder))
+          board.fail($sformatf("plan: frame %0d should find raw frame %0d unfinished", n, holder));
+      end
+    join_none
+    prev_pending = 0;
+    last_pixel_time.push_back(mark);
+    run_frames++;
+    while (u_adc.send_busy)
+      @(u_adc.done_ev);
+  endtask
+
+  // Frame n has certainly not ended: it, or an earlier frame, is still to be
+  // registered and has not had its last accumulator write response. A frame
+  // is never skipped while an earlier one registers.
+  function automatic bit unfinished(int n);
+    if (n < 0)
+      return 0;
+    foreach (board.exp_last[j])
+      if (board.exp_last[j].frame <= n && !board.exp_last[j].busy && board.exp_last[j].registered
+          && board.reg_finish(board.exp_last[j].frame) < 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_all_resolved();
+    for (int n = 0; n < run_frames; n++)
+      wait_resolved(n);
+  endtask
+
   // Wait for every frame to finish, then stop the run and check what is left
   task automatic finish_run(input bit stop);
     bit [31:0] status;
     longint t0;
-    wait_decls(run_frames);
-    wait_resolved(run_frames - 1);
+    wait_decls(board.model.captured);
+    wait_all_resolved();
     t0 = tb_cycle;
     while (board.reg_q.size() != 0 || board.reg_active) begin
       @(posedge clk);
@@ -1271,7 +1366,7 @@ module sarlat_favg_tb;
     int step;
     int target_frame;
     bit err;
-    watchdog_limit = tb_cycle + 600000;
+    watchdog_limit = 600000;
     scene = rng.range(1, 1000000);
 
     // Field, strobes and unused bits
@@ -1612,6 +1707,523 @@ module sarlat_favg_tb;
     finish_run(1);
     if (board.exp_last.size() != 5 || board.exp_last[2].reason != ReasonNone || board.exp_last[4].reason != ReasonNone)
       board.fail("plan: frames 2 and 4 should be registered");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Raw buffers held by unfinished frames, stops next to a frame mark, and
+  // APB resets in a frame, a search and a registration
+
+  // Four strips 22 lines apart, the last window ending 8 lines before the end
+  // of a 98-line frame, so that the last search outlasts the frame
+  function automatic favg_config tall_config();
+    favg_config c;
+    c = new_config(128, 98, 4);
+    for (int k = 0; k < 4; k++) begin
+      c.x0[k] = 8;
+      c.y0[k] = 8 + 22 * k;
+    end
+    return c;
+  endfunction
+
+  // Frames 0 and 1 with the time to declare and register in between, then
+  // frame 2 and at once frame 3, cut in its first line before any strip
+  task automatic busy_lead_in(int scene, int samples);
+    favg_frame_plan p;
+    for (int n = 0; n < 2; n++) begin
+      frame(new_plan(scene, 96 * n, -64 * n));
+      repeat (9900)
+        @(posedge clk);
+    end
+    frame(new_plan(scene, 192, -128));
+    p = new_plan(scene, 288, -192);
+    p.decls_at_mark = 2;
+    p.cut_line = 0;
+    p.cut_pixels = samples / 4;
+    p.cut_samples = samples % 4;
+    frame(p);
+  endtask
+
+  // Frame 4 comes while frame 2 still waits for its last strip, so it finds
+  // raw buffer 0 held and is skipped; frame 2 registers from its own pixels
+  task automatic test_busy_overwrite();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    watchdog_limit = 600000;
+    scene = rng.range(1, 1000000);
+    c = tall_config();
+    start_run(c);
+    mon_enable = 1;
+    busy_lead_in(scene, rng.range(8, 400));
+    while (tb_cycle < last_pixel_time[2] + 3000)
+      @(posedge clk);
+    p = new_plan(scene, 384, -256);
+    p.busy = 1;
+    frame(p);
+    finish_run(1);
+    expect_outcome(2, ReasonNone, 4'b1111);
+    expect_outcome(3, ReasonIncomplete, 4'b0000);
+    expect_outcome(4, ReasonBusy, 4'b0000);
+  endtask
+
+  // Frames 3 and 4 both cut in their first line, then frame 5 while frames
+  // 2 and 3 are undecided: frames 4 and 5 are numbered and skipped as busy,
+  // and frame 6 takes raw buffer 0 once frame 2 has registered
+  task automatic test_busy_dropped();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    watchdog_limit = 700000;
+    scene = rng.range(1, 1000000);
+    c = tall_config();
+    start_run(c);
+    mon_enable = 1;
+    busy_lead_in(scene, rng.range(8, 200));
+    p = new_plan(scene, 384, -256);
+    p.busy = 1;
+    p.cut_line = 0;
+    p.cut_pixels = rng.range(2, 50);
+    frame(p);
+    p = new_plan(scene, 480, -320);
+    p.busy = 1;
+    frame(p);
+    frame(new_plan(scene, 576, -384));
+    finish_run(1);
+    expect_outcome(2, ReasonNone, 4'b1111);
+    expect_outcome(3, ReasonIncomplete, 4'b0000);
+    expect_outcome(4, ReasonBusy, 4'b0000);
+    expect_outcome(5, ReasonBusy, 4'b0000);
+    expect_outcome(6, ReasonNone, 4'b1111);
+  endtask
+
+  // Frames back to back while every read waits 150 to 300 cycles, so that a
+  // registration that adds takes about 18,000 cycles against 16,384 for a
+  // frame. The first registration writes without reading the accumulator and
+  // takes about 5,000. Frames 3, 4 and 7 find their raw buffer held. The plan
+  // gives each frame's outcome and the shifts declared before its mark, each
+  // with 1,600 cycles or more to spare at any CORR_ROWS.
+  task automatic test_busy_slow_reads();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    bit busy[8];
+    int decls[8];
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    busy = '{0, 0, 0, 1, 1, 0, 0, 1};
+    decls = '{0, 0, 1, -1, -1, 3, 3, -1};
+    u_dram.read_latency = 150;
+    u_dram.read_latency_max = 300;
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 8; n++) begin
+      p = new_plan(scene, 64 * n, 32 * n);
+      p.busy = busy[n];
+      p.decls_at_mark = busy[n] ? -1 : decls[n];
+      frame(p);
+    end
+    finish_run(1);
+    u_dram.read_latency = 20;
+    u_dram.read_latency_max = 0;
+    for (int n = 0; n < 8; n++)
+      expect_outcome(n, busy[n] ? ReasonBusy : ReasonNone, (busy[n] || n == 0) ? 4'b0000 : 4'b0001);
+  endtask
+
+  // STOP whose APB access ends 7 to 21 cycles after a frame mark: the frame
+  // is written, declared and skipped as stopping, and RUNNING stays high
+  // until its last raw burst has its response
+  task automatic test_stop_after_mark();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    real delay[2];
+    watchdog_limit = 500000;
+    scene = rng.range(1, 1000000);
+    delay = '{20.0, 70.0};
+    for (int round = 0; round < 2; round++) begin
+      int raw_before;
+      c = new_config(128, 64, 4);
+      c.strip_en = 4'b0011;
+      set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+      start_run(c);
+      mon_enable = 1;
+      raw_before = board.raw_b_count;
+      frame(new_plan(scene + round, 0, 0));
+      wait_resolved(0);
+      while (board.reg_finish(0) < 0)
+        @(posedge clk);
+      repeat (300)
+        @(posedge clk);
+      p = new_plan(scene + round, 80, 60);
+      p.stopping = 1;
+      apb.lock();
+      fork
+        stop_at_mark(delay[round], raw_before + 2 * 128);
+      join_none
+      frame(p);
+      finish_run(0);
+      expect_outcome(1, ReasonStopping, 4'b0011);
+    end
+  endtask
+
+  // Write STOP so that its access ends about delay ns after the DUT samples
+  // the next frame mark, then read STATUS until RUNNING falls. By then every
+  // raw burst of the run has its response and the frame has been skipped.
+  // The caller holds the APB port from before the mark, so that no monitor
+  // transfer delays the STOP.
+  task automatic stop_at_mark(input real delay, input int raw_bursts);
+    favg_apb_req stop;
+    longint mark;
+    realtime mark_time;
+    real after;
+    bit [31:0] status;
+    bit [31:0] last;
+    bit err;
+    mark = u_adc.last_mark;
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    mark_time = u_adc.last_mark_time + period_ns;
+    stop = new(1, RegCmd, 32'h2, 4'hf);
+    stop.not_before = mark_time + delay;
+    apb.run(stop);
+    after = ($realtime - mark_time) / period_ns;
+    apb.unlock();
+    board.note($sformatf("STOP written %0.1f cycles after the frame mark", after));
+    if (stop.err)
+      board.fail("STOP after the frame mark refused");
+    if (after < 7.0 || after > 21.0)
+      board.fail($sformatf("plan: STOP should end 7 to 21 cycles after the mark, not %0.1f", after));
+    status = 32'h1;
+    while (status[StatusRunning]) begin
+      repeat (20)
+        @(posedge clk);
+      apb.lock();
+      apb.xfer(0, RegStatus, 0, 4'h0, status, err);
+      if (!status[StatusRunning])
+        apb.xfer(0, RegLastFrame, 0, 4'h0, last, err);
+      apb.unlock();
+    end
+    board.note($sformatf("RUNNING fell %0d cycles after the frame mark", tb_cycle - u_adc.last_mark));
+    if (board.raw_b_count != raw_bursts || board.outstanding_writes != 0)
+      board.fail($sformatf("RUNNING fell with %0d of %0d raw write responses and %0d writes outstanding",
+                           board.raw_b_count - (raw_bursts - 128), 128, board.outstanding_writes));
+    if (last[15:0] != 16'd1 || last[23:20] != 4'h5)
+      board.fail($sformatf("RUNNING fell with LAST_FRAME %08h, before frame 1 was skipped as stopping", last));
+  endtask
+
+  // presetn for 100 ns, with the monitor off and the APB port held. New
+  // bursts are refused from 12 cycles after presetn falls until the next run.
+  longint apb_reset_fall;
+  realtime apb_reset_rise;
+
+  task automatic apb_stop_pulse();
+    mon_enable = 0;
+    apb.lock();
+    @(negedge pclk);
+    presetn_next = 0;
+    @(posedge pclk);
+    apb_reset_fall = tb_cycle;
+    u_dram.no_new_burst_after = tb_cycle + 12;
+    board.note("presetn");
+    repeat (4)
+      @(negedge pclk);
+    presetn_next = 1;
+    apb_reset_rise = $realtime + PclkLow;
+  endtask
+
+  // Send frame n of the run without the model and end the scan by presetn
+  // the given number of cycles after its mark. A first access, if given, is
+  // set up at the edge where presetn rises. Returns at that edge with the APB
+  // port still held.
+  task automatic frame_stopped_by_reset(favg_frame_plan plan, int after, favg_apb_req first);
+    longint mark;
+    mark = u_adc.last_mark;
+    board.begin_raw_frame(run_frames, 1, 1);
+    run_frames++;
+    u_adc.pixels_done = 0;
+    u_adc.send_busy = 1;
+    fork
+      u_adc.send(plan, 0);
+    join_none
+    while (u_adc.last_mark == mark)
+      @(posedge clk);
+    while (tb_cycle < u_adc.last_mark + after)
+      @(posedge clk);
+    apb_stop_pulse();
+    u_adc.abort();
+    if (first != null) begin
+      first.not_before = apb_reset_rise - 24.99;
+      apb.post(first);
+    end
+    @(posedge pclk);
+  endtask
+
+  // Wait until STATUS shows the core idle, then clear what the stopped run
+  // left behind
+  task automatic after_stop();
+    bit [31:0] status;
+    wait_status(StatusRunning, 0, 20000);
+    reg_read(RegStatus, status);
+    if (status[StatusCmdBusy])
+      board.fail($sformatf("STATUS %08h after the stop by presetn", status));
+    board.abort_run();
+    u_dram.no_new_burst_after = -1;
+    reg_write(RegIrqStatus, 32'h3f);
+  endtask
+
+  // presetn in mid-frame, inside a raw burst or at its end, then a run at
+  // another raw base and height: nothing of the stopped frame may be written
+  task automatic test_apb_stop_frame();
+    favg_config c;
+    favg_config c2;
+    int scene;
+    int after;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    for (int round = 0; round < 2; round++) begin
+      c = new_config(128, 64, 4);
+      c.strip_en = 4'b0001;
+      start_run(c);
+      mon_enable = 1;
+      after = (round == 0) ? rng.range(4000, 30000) : 256 * rng.range(16, 116) - 4;
+      frame_stopped_by_reset(new_plan(scene, 0, 0), after, null);
+      apb.unlock();
+      u_dram.fence_low = c.raw_base;
+      u_dram.fence_high = c.raw_base + 32'h10_0000;
+      u_dram.fence_after = apb_reset_fall + 12;
+      board.note($sformatf("presetn %0d cycles into the frame", after));
+      after_stop();
+      c2 = c.copy();
+      c2.raw_base = c.raw_base + 32'h400_0000;
+      c2.height = 32;
+      start_run(c2);
+      mon_enable = 1;
+      frame(new_plan(scene + 1, 0, 0));
+      frame(new_plan(scene + 1, 40, 20));
+      finish_run(1);
+      u_dram.fence_after = -1;
+    end
+  endtask
+
+  // presetn while strip 1 of frame 2 is searched, START as soon as STATUS
+  // shows the core idle, and frames without drift: the new run starts from
+  // shift 0, whenever the old search ends
+  task automatic test_apb_stop_search();
+    favg_config c;
+    int scene;
+    longint mark;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 40, 8, 8, 8, 8);
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    frame(new_plan(scene, 1280, 0));
+    wait_decls(2);
+    wait_resolved(0);
+    if (board.obs_decl.size() < 2 || board.obs_decl[1].offset != 0 || board.obs_decl[1].shift[27:16] != 0
+        || int'(board.obs_decl[1].shift[11:0]) < 72 || int'(board.obs_decl[1].shift[11:0]) > 87)
+      board.fail("plan: frame 1 should declare about 5 pixels to the right, so that frame 2 is predicted at (5, 0)");
+    frame_stopped_by_reset(new_plan(scene, 2560, 0), 57 * 512 + rng.range(0, 200), null);
+    mark = u_adc.last_mark;
+    apb.unlock();
+    after_stop();
+    start_run(c);
+    board.note($sformatf("new run started %0d cycles after the mark of the stopped frame", tb_cycle - mark));
+    if (tb_cycle - mark > 56 * 512 + SearchMin - 200)
+      board.note("the stopped search may have ended before the new run started");
+    mon_enable = 1;
+    frame(new_plan(scene + 1, 0, 0));
+    frame(new_plan(scene + 1, 0, 0));
+    finish_run(1);
+    for (int n = 0; n < 2; n++)
+      if (decl_of(n) == null || decl_of(n).px != 0 || decl_of(n).py != 0
+          || decl_of(n).sx < -8 || decl_of(n).sx > 8 || decl_of(n).sy < -8 || decl_of(n).sy > 8)
+        board.fail($sformatf("plan: frame %0d of the new run should be predicted at 0 and find no drift", n));
+  endtask
+
+  // presetn early in frame 2 while raw write responses take 400 cycles:
+  // STATUS and the results keep the core's state from the first access, and
+  // a START written once STATUS shows the core idle starts a run
+  task automatic test_apb_stop_status();
+    favg_config c;
+    favg_decl_obs held;
+    favg_apb_req first;
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] offset_next;
+    bit err;
+    int reads;
+    int scene;
+    longint t0;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+    u_dram.b_latency = 400;
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    frame(new_plan(scene, 768, 256));
+    wait_decls(2);
+    wait_resolved(1);
+    while (board.reg_active || board.reg_q.size() != 0)
+      @(posedge clk);
+    repeat (500)
+      @(posedge clk);
+    board.match_all();
+    held = board.obs_decl[1];
+    if (board.exp_last.size() < 2 || !board.exp_last[1].registered || board.exp_last[1].strip_valid != 4'b0011)
+      board.fail("plan: frame 1 should be registered with both strips");
+    offset_next = {6'h0, 10'(int'(floor_div(sext(int'(held.shift[27:16]), 12), 16))),
+                   6'h0, 10'(int'(floor_div(sext(int'(held.shift[11:0]), 12), 16)))};
+
+    // Frame 2 is stopped in line 5, before its first strip
+    first = new(0, RegStatus, 0, 4'h0);
+    frame_stopped_by_reset(new_plan(scene, 1536, 512), 5 * 512 + rng.range(0, 100), first);
+    while (!first.done)
+      @(apb_done_ev);
+    status = first.rdata;
+    board.note($sformatf("first STATUS after presetn: %08h", status));
+    if (first.err || status != 32'h9)
+      board.fail($sformatf("first STATUS after presetn reads %08h, expected 00000009 (running, reference loaded)",
+                           status));
+    apb.xfer(0, RegFrameCount, 0, 4'h0, data, err);
+    if (data != 2)
+      board.fail($sformatf("FRAME_COUNT after presetn reads %08h, expected 2", data));
+    apb.xfer(0, RegLastFrame, 0, 4'h0, data, err);
+    if (data != 32'h0083_0001 && !(data[15:0] == 16'd2 && !data[23]))
+      board.fail($sformatf("LAST_FRAME after presetn reads %08h, expected 00830001 or frame 2 skipped", data));
+    apb.xfer(0, RegShift, 0, 4'h0, data, err);
+    if (data != held.shift)
+      board.fail($sformatf("SHIFT after presetn reads %08h, expected %08h", data, held.shift));
+    apb.xfer(0, RegOffset, 0, 4'h0, data, err);
+    if (data != held.offset && data != offset_next)
+      board.fail($sformatf("OFFSET after presetn reads %08h, expected %08h or %08h", data, held.offset, offset_next));
+    for (int k = 0; k < 2; k++) begin
+      apb.xfer(0, RegStripShift + 12'(4 * k), 0, 4'h0, data, err);
+      if (data != held.strip[k] && data[31])
+        board.fail($sformatf("STRIP_SHIFT %0d after presetn reads %08h, expected %08h or invalid",
+                             k, data, held.strip[k]));
+    end
+
+    // STATUS back to back until RUNNING falls
+    reads = 1;
+    t0 = tb_cycle;
+    while (status[StatusRunning]) begin
+      apb.xfer(0, RegStatus, 0, 4'h0, data, err);
+      reads++;
+      if (data != 32'h9 && data != 32'h8)
+        board.fail($sformatf("STATUS read %0d after presetn is %08h, after %08h", reads, data, status));
+      status = data;
+      if (tb_cycle - t0 > 5000)
+        board.fatal("RUNNING still high 5000 cycles after presetn");
+    end
+    apb.unlock();
+    board.note($sformatf("RUNNING fell at STATUS read %0d, %0d cycles after presetn", reads, tb_cycle - apb_reset_fall));
+    u_dram.no_new_burst_after = -1;
+    board.abort_run();
+    reg_write(RegIrqStatus, 32'h3f);
+
+    // START as soon as STATUS shows the core idle: the new run shows
+    // RUNNING without REF_LOADED
+    write_config(c);
+    prepare_run(c);
+    command(2'b01);
+    t0 = tb_cycle;
+    data = 0;
+    while (data != 32'h1 && tb_cycle - t0 < 4000)
+      reg_read(RegStatus, data);
+    if (data != 32'h1) begin
+      board.fail($sformatf("START written once STATUS read %08h after presetn was lost: STATUS %08h %0d cycles later",
+                           status, data, tb_cycle - t0));
+      return;
+    end
+    check_run_started(c);
+    mon_enable = 1;
+    frame(new_plan(scene + 1, 0, 0));
+    finish_run(1);
+    u_dram.b_latency = 3;
+  endtask
+
+  // presetn while frame 2 registers: the registration stops after the bursts
+  // it has issued and ends as skipped for stopping, not counted. Reads take
+  // 100 cycles, so that the bursts in flight outlast the reset.
+  task automatic test_apb_stop_registration();
+    favg_config c;
+    bit [31:0] status;
+    int scene;
+    int after;
+    watchdog_limit = 400000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+    u_dram.read_latency = 100;
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 3; n++)
+      frame(new_plan(scene, 80 * n, 40 * n));
+    while (!(board.reg_active && board.reg_cur != null && board.reg_cur.frame == 2 && board.reg_src_seen))
+      @(posedge clk);
+    after = rng.range(300, 3700);
+    while (tb_cycle < board.reg_src_start + after)
+      @(posedge clk);
+    if (board.shift_done_seen != 3 || !board.resolved(1) || board.reg_b_count >= board.reg_total)
+      board.fail("plan: frame 2 should be declared and registering, with every earlier result read");
+    board.note($sformatf("presetn %0d cycles after the first source read of frame 2", after));
+    board.cut_registration();
+    apb_stop_pulse();
+    @(posedge pclk);
+    apb.unlock();
+    mon_enable = 1;
+    wait_status(StatusRunning, 0, 20000);
+    wait_resolved(2);
+    repeat (300)
+      @(posedge clk);
+    foreach (board.obs_last[i])
+      if (board.obs_last[i].seen > apb_reset_fall && board.obs_last[i].status[IrqRegDone])
+        board.fail($sformatf("REG_DONE after presetn stopped the registration of frame 2 (LAST_FRAME %08h)",
+                             board.obs_last[i].last_frame));
+    expect_reg(RegFrameCount, 2, "FRAME_COUNT after the stopped registration");
+    reg_read(RegStatus, status);
+    if (status[2:0] != 0)
+      board.fail($sformatf("STATUS %08h after the stopped registration", status));
+    mon_enable = 0;
+    board.check_run_complete();
+    board.abort_run();
+    u_dram.no_new_burst_after = -1;
+    u_dram.read_latency = 20;
+  endtask
+
+  // A frame whose first two samples carry the frame mark, with 1, 2 and 5
+  // idle cycles between them, and with none
+  task automatic test_double_mark();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    int gaps[4];
+    watchdog_limit = 300000;
+    scene = rng.range(1, 1000000);
+    gaps = '{1, 2, 5, 0};
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene, 0, 0));
+    for (int i = 0; i < 4; i++) begin
+      p = new_plan(scene, 64 * (i + 1), 32 * (i + 1));
+      p.mark_gap = gaps[i];
+      frame(p);
+    end
+    finish_run(1);
+    for (int n = 1; n < 5; n++)
+      expect_outcome(n, ReasonNone, 4'b0001);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2199,113 +2811,270 @@ module sarlat_favg_tb;
     finish_run(1);
   endtask
 
-  // Each run in its own process
-  bit test_go;
-  bit test_done;
+  // Tests of a run: +test=NAME, then those of +then=NAME,NAME in order. Each
+  // test has its own process and starts from the slave's default settings.
+  bit    test_go;
+  string test_list[$];
+  int    test_step;
+
+  task automatic take_turn(input string name, output bit run);
+    int index;
+    index = -1;
+    foreach (test_list[i])
+      if (test_list[i] == name)
+        index = i;
+    run = index >= 0;
+    if (!run)
+      return;
+    wait (test_step == index);
+    u_dram.defaults();
+    mon_enable = 0;
+    wait_reg = 0;
+    irq_enable_value = 6'h3f;
+    test_base = tb_cycle;
+    if (index > 0)
+      board.note($sformatf("then test %s", name));
+  endtask
 
   initial begin : run_workload
+    bit run;
     wait (test_go);
-    if (test_name == "workload") begin
+    take_turn("workload", run);
+    if (run) begin
       test_workload();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_dwell
+    bit run;
     wait (test_go);
-    if (test_name == "dwell") begin
+    take_turn("dwell", run);
+    if (run) begin
       test_dwell();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_registers
+    bit run;
     wait (test_go);
-    if (test_name == "registers") begin
+    take_turn("registers", run);
+    if (run) begin
       test_registers();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_drift
+    bit run;
     wait (test_go);
-    if (test_name == "drift") begin
+    take_turn("drift", run);
+    if (run) begin
       test_drift();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_resets
+    bit run;
     wait (test_go);
-    if (test_name == "resets") begin
+    take_turn("resets", run);
+    if (run) begin
       test_resets();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_midburst
+    bit run;
     wait (test_go);
-    if (test_name == "midburst") begin
+    take_turn("midburst", run);
+    if (run) begin
       test_midburst();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_wstall
+    bit run;
     wait (test_go);
-    if (test_name == "wstall") begin
+    take_turn("wstall", run);
+    if (run) begin
       test_wstall();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_axi_error
+    bit run;
     wait (test_go);
-    if (test_name == "axi_error") begin
+    take_turn("axi_error", run);
+    if (run) begin
       test_axi_error();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_corners
+    bit run;
     wait (test_go);
-    if (test_name == "corners") begin
+    take_turn("corners", run);
+    if (run) begin
       test_corners();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_strip_rules
+    bit run;
     wait (test_go);
-    if (test_name == "strip_rules") begin
+    take_turn("strip_rules", run);
+    if (run) begin
       test_strip_rules();
-      if ($test$plusargs("then=min_strips"))
-        test_min_strips();
-      test_done = 1;
+      test_step++;
+    end
+  end
+
+  initial begin : run_min_strips
+    bit run;
+    wait (test_go);
+    take_turn("min_strips", run);
+    if (run) begin
+      test_min_strips();
+      test_step++;
     end
   end
 
   initial begin : run_commands
+    bit run;
     wait (test_go);
-    if (test_name == "commands") begin
+    take_turn("commands", run);
+    if (run) begin
       test_commands();
-      test_done = 1;
+      test_step++;
     end
   end
 
   initial begin : run_partial_burst
+    bit run;
     wait (test_go);
-    if (test_name == "partial_burst") begin
+    take_turn("partial_burst", run);
+    if (run) begin
       test_partial_burst();
-      test_done = 1;
+      test_step++;
+    end
+  end
+
+  initial begin : run_busy_overwrite
+    bit run;
+    wait (test_go);
+    take_turn("busy_overwrite", run);
+    if (run) begin
+      test_busy_overwrite();
+      test_step++;
+    end
+  end
+
+  initial begin : run_busy_dropped
+    bit run;
+    wait (test_go);
+    take_turn("busy_dropped", run);
+    if (run) begin
+      test_busy_dropped();
+      test_step++;
+    end
+  end
+
+  initial begin : run_busy_slow_reads
+    bit run;
+    wait (test_go);
+    take_turn("busy_slow_reads", run);
+    if (run) begin
+      test_busy_slow_reads();
+      test_step++;
+    end
+  end
+
+  initial begin : run_stop_after_mark
+    bit run;
+    wait (test_go);
+    take_turn("stop_after_mark", run);
+    if (run) begin
+      test_stop_after_mark();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_frame
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_frame", run);
+    if (run) begin
+      test_apb_stop_frame();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_search
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_search", run);
+    if (run) begin
+      test_apb_stop_search();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_status
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_status", run);
+    if (run) begin
+      test_apb_stop_status();
+      test_step++;
+    end
+  end
+
+  initial begin : run_apb_stop_registration
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_registration", run);
+    if (run) begin
+      test_apb_stop_registration();
+      test_step++;
+    end
+  end
+
+  initial begin : run_double_mark
+    bit run;
+    wait (test_go);
+    take_turn("double_mark", run);
+    if (run) begin
+      test_double_mark();
+      test_step++;
     end
   end
 
   initial begin : main
+    string then_names;
+    string name;
     test_go = 0;
-    test_done = 0;
+    test_step = 0;
+    test_base = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    test_list.push_back(test_name);
+    if ($value$plusargs("then=%s", then_names)) begin
+      name = "";
+      for (int i = 0; i <= then_names.len(); i++)
+        if (i == then_names.len() || then_names[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(then_names[i])};
+        end
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(seed);
@@ -2343,11 +3112,15 @@ module sarlat_favg_tb;
     start_clocks();
     $display("test %s seed %0d clk %0.2f ns pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase);
     initial_reset();
-    if (!(test_name inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
-                            "axi_error", "corners", "strip_rules", "commands", "partial_burst"}))
-      board.fatal({"unknown test ", test_name});
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"workload", "dwell", "registers", "drift", "resets", "midburst", "wstall",
+                                 "axi_error", "corners", "strip_rules", "min_strips", "commands", "partial_burst",
+                                 "busy_overwrite", "busy_dropped", "busy_slow_reads", "stop_after_mark",
+                                 "apb_stop_frame", "apb_stop_search", "apb_stop_status", "apb_stop_registration",
+                                 "double_mark"}))
+        board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
-    while (!test_done)
+    while (test_step < test_list.size())
       @(posedge clk);
     if (board.errors == 0) begin
       $display("BENCH PASS");
