@@ -343,11 +343,18 @@ set sync_first_stage {*sync?stage1*}
 
 # Placement
 
-# The overflow at global routing swings between about 20 and 1,200 tracks
-# with the draw of global placement, so the draw is fixed to one that routed
-# with the least.
+# The overflow at global routing swings with the draw of global placement,
+# so the draw is fixed to one that routed with the least. On the release 1.3
+# netlist draw 2 put three correlator rows in the south corridor, far from
+# their hub, and the route stage overflowed by 24,906 tracks with 1,715
+# violations left. At placement draws 1, 3 and 4 overflowed by 7,237,
+# 14,201 and 6,170 tracks, and at the route stage draws 1 and 4 by 7,013
+# and 8,139 with 0 violations and setup at -0.476 and -1.20 ns.
 set place_density 0.7
-set place_seed 2
+set place_seed 1
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
 # Routability-driven placement inflates cells where global routing would
 # overflow; the logic stands in slots and channels between the macro rows
 set place_routability 1
