@@ -208,6 +208,66 @@ proc mend_clock_slew {round} {
   return $inserted
 }
 
+# Registers whose setup miss the repair cannot mend, because the paths into
+# them cross the die and their clock arrives earlier than the launch, get a
+# clock buffer in front of their clock pin. On the release 1.3 layout the
+# beat logic of the AXI write channel stands 700 um from its port, and the
+# register of m_axi_wlast, clocked 0.61 ns before the port's reference,
+# ended every pass at -0.001 ns in the flow and -0.072 ns at sign-off. The
+# buffer goes only where the register's own outputs and its data hold have
+# room for its delay. The mend runs once the passes have stopped gaining,
+# on the worst registers only.
+set eco_skew_buffer sky130_fd_sc_hd__clkbuf_2
+set eco_skew_delay 0.29
+set eco_skew_hold 0.15
+set eco_skew_count 20
+proc mend_setup_skew {round} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set seen {}
+  set paths [find_timing_paths -path_delay max -slack_max $::eco_setup_margin -group_path_count $::eco_skew_count \
+    -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {![llength $cell] || [get_property $endpoint direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $seen || ![regexp {__s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend seen $name
+    set clock_pin [get_pins -quiet $name/CLK]
+    set output_pin [get_pins -quiet $name/Q]
+    if {![llength $clock_pin] || ![llength $output_pin]} {
+      continue
+    }
+    set output_slack [get_property $output_pin slack_max]
+    set hold_slack [get_property $endpoint slack_min]
+    if {$output_slack < $::eco_skew_delay + $::eco_setup_margin || $hold_slack < $::eco_skew_hold} {
+      puts [format "eco: %s left without a skew buffer, output slack %.3f ns, data hold slack %.3f ns" \
+        $name $output_slack $hold_slack]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_name clk_skew_${round}_$inserted
+    set buffer [insert_buffer -buffer_cell $::eco_skew_buffer -load_pins $clock_pin \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts [format "eco: %s clocked through %s, setup slack %.3f ns" $name $buffer_name [get_property $path slack]]
+    incr inserted
+  }
+  puts "eco: $inserted skew buffers put in front of register clock pins"
+  return $inserted
+}
+
 # Slew and load misses at the limits, with the test controls freed, as
 # sign-off reads the scan-enable tree in both modes
 proc limit_misses {} {
@@ -271,12 +331,15 @@ proc eco_route_changes {name {changed 1}} {
 # clock pins whose slew is over the ECO's bound, and buffers on nets whose
 # slew nears the limit with the test controls freed, such as the scan
 # enable, which the repair leaves alone while the controls are held
-proc eco_mend {pass} {
+proc eco_mend {pass stalled} {
   global padding_masters
   eco_remove_fill
   set_placement_padding -masters $padding_masters -left 1 -right 1
   global_route -start_incremental
   set changed [expr {[mend_clock_slew $pass] + [strengthen_slew_drivers $pass]}]
+  if {$stalled} {
+    incr changed [mend_setup_skew $pass]
+  }
   eco_route_changes mend_$pass $changed
 }
 
@@ -288,6 +351,7 @@ if {$repair_hook ne ""} {
 # Mend and repair in passes on extracted wires until nothing is left or the
 # passes run out
 set pass 0
+set previous_setup {}
 while 1 {
   extract_corners $report_dir
   set setup_slack [worst_slack max]
@@ -305,8 +369,10 @@ while 1 {
     puts [expr {$clean ? "eco: no misses left, setup margin not reached" : "eco: misses left after $eco_rounds passes"}]
     break
   }
+  set stalled [expr {$previous_setup ne "" && $setup_slack < $eco_setup_margin && $setup_slack - $previous_setup < 0.01}]
+  set previous_setup $setup_slack
   incr pass
-  eco_mend $pass
+  eco_mend $pass $stalled
   eco_repair $pass
 }
 
