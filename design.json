@@ -67,7 +67,7 @@
       "+test=resets +seed=5 +then=apb_stop_frame,apb_stop_search,apb_stop_status,apb_stop_registration",
       "+test=midburst +seed=6",
       "+test=wstall +seed=7 +then=busy_slow_reads",
-      "+test=axi_error +seed=8",
+      "+test=axi_error +seed=8 +then=late_raw_response",
       "+test=corners +seed=9",
       "+test=strip_rules +seed=10 +then=min_strips",
       "+test=commands +seed=11 +then=stop_after_mark",

@@ -57,6 +57,7 @@ module favg_tb_axi_slave (
     int        beat;
     bit [1:0]  resp;
     longint    due;
+    int        raw_index;
   endclass
 
   // Settings, written by the testbench
@@ -74,6 +75,8 @@ module favg_tb_axi_slave (
   int     w_stop_after;
   int     err_raw_burst;
   int     err_src_burst;
+  int     hold_raw_burst;
+  int     hold_cycles;
   bit     traffic_allowed;
   longint no_new_burst_after;
   bit [31:0] fence_low;
@@ -126,6 +129,8 @@ module favg_tb_axi_slave (
     w_stop_after = -1;
     err_raw_burst = -1;
     err_src_burst = -1;
+    hold_raw_burst = -1;
+    hold_cycles = 0;
     traffic_allowed = 1;
     no_new_burst_after = -1;
     fence_low = 0;
@@ -285,6 +290,7 @@ module favg_tb_axi_slave (
         burst.addr = awaddr;
         burst.beat = 0;
         burst.resp = 2'b00;
+        burst.raw_index = -1;
         if (awid > 1)
           board.fail($sformatf("write burst with ID %0d", awid));
         if (fence_after >= 0 && now >= fence_after && awaddr >= fence_low && awaddr < fence_high)
@@ -298,6 +304,7 @@ module favg_tb_axi_slave (
             board.errors_injected++;
             board.note($sformatf("SLVERR on raw write burst %0d at %08h", raw_bursts, awaddr));
           end
+          burst.raw_index = raw_bursts;
           raw_bursts++;
         end
         board.aw_bursts[awid[1:0]]++;
@@ -320,6 +327,13 @@ module favg_tb_axi_slave (
         if (burst.beat == 16) begin
           void'(aw_q.pop_front());
           burst.due = now + b_latency;
+          // Responses leave in order, so every later write waits behind a
+          // held one, whatever its ID
+          if (burst.id == 0 && burst.raw_index == hold_raw_burst) begin
+            burst.due += hold_cycles;
+            board.note($sformatf("response of raw write burst %0d at %08h held %0d cycles",
+                                 burst.raw_index, burst.addr, hold_cycles));
+          end
           b_q.push_back(burst);
         end
       end

@@ -2226,6 +2226,71 @@ module sarlat_favg_tb;
       expect_outcome(n, ReasonNone, 4'b0001);
   endtask
 
+  // The controller keeps four frame records, and a run after rst_n puts
+  // frame 3 in the last of them. The response to frame 3's last raw burst
+  // is held 30,000 cycles, so frame 3 is declared but undecided when frame 4,
+  // cut in its first line, declares with no valid strip. Frame 5 finds raw
+  // buffer 1 held and is skipped. Frame 3 must still register with its own
+  // strips: MIN_STRIPS is 1 because frame 4's skip overwrites LAST_FRAME a
+  // few cycles after frame 3's registration ends. A valid shift of frame 4
+  // cannot come first, because its search waits for frame 3's decision.
+  task automatic test_late_raw_response();
+    favg_config c;
+    favg_frame_plan p;
+    int scene;
+    int bursts;
+    watchdog_limit = 300000;
+    scene = rng.range(1, 1000000);
+    c = new_config(128, 32, 4);
+    c.strip_en = 4'b0001;
+    c.min_strips = 1;
+
+    // Restart the frame records from slot 0
+    core_reset_pulse(10);
+    board.abort_run();
+    repeat (100)
+      @(posedge clk);
+
+    // Hold the response to frame 3's last raw burst
+    bursts = c.width * c.height / 64;
+    u_dram.hold_raw_burst = u_dram.raw_bursts + 4 * bursts - 1;
+    u_dram.hold_cycles = 30000;
+    start_run(c);
+    mon_enable = 1;
+    for (int n = 0; n < 4; n++)
+      frame(new_plan(scene, 96 * n, -64 * n));
+
+    // Check that frame 3 has not started to register when frame 4's
+    // declaration is seen. Its first source read follows its decision by a
+    // few cycles.
+    fork
+      begin
+        while (board.shift_done_seen < 5)
+          @(mon_ev);
+        if (board.reg_active || board.resolved(3))
+          board.fail("plan: frame 3 should be undecided when frame 4 declares");
+        else
+          board.note("frame 4 declared while frame 3 waits for its raw write response");
+      end
+    join_none
+
+    // Send frame 4 once frame 3 is declared, and frame 5 at once
+    p = new_plan(scene, 384, -256);
+    p.decls_at_mark = 4;
+    p.cut_line = 0;
+    p.cut_pixels = rng.range(2, 50);
+    frame(p);
+    p = new_plan(scene, 480, -320);
+    p.busy = 1;
+    frame(p);
+    frame(new_plan(scene, 576, -384));
+    finish_run(1);
+    expect_outcome(3, ReasonNone, 4'b0001);
+    expect_outcome(4, ReasonIncomplete, 4'b0000);
+    expect_outcome(5, ReasonBusy, 4'b0000);
+    expect_outcome(6, ReasonNone, 4'b0001);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Register file
 
@@ -3056,6 +3121,16 @@ module sarlat_favg_tb;
     end
   end
 
+  initial begin : run_late_raw_response
+    bit run;
+    wait (test_go);
+    take_turn("late_raw_response", run);
+    if (run) begin
+      test_late_raw_response();
+      test_step++;
+    end
+  end
+
   initial begin : main
     string then_names;
     string name;
@@ -3117,7 +3192,7 @@ module sarlat_favg_tb;
                                  "axi_error", "corners", "strip_rules", "min_strips", "commands", "partial_burst",
                                  "busy_overwrite", "busy_dropped", "busy_slow_reads", "stop_after_mark",
                                  "apb_stop_frame", "apb_stop_search", "apb_stop_status", "apb_stop_registration",
-                                 "double_mark"}))
+                                 "double_mark", "late_raw_response"}))
         board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
     while (test_step < test_list.size())
