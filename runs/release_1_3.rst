@@ -51,3 +51,62 @@ Marks in flight. The dwell unit raises ``frame_start`` 18 cycles after it accept
 Doubled mark. The dwell unit ignored a second mark only in the cycle right after an accepted one. It now ignores marks up to the next valid sample.
 
 The release 1.2 bench passes unchanged on the release 1.3 RTL. The controller's unit bench starts a frame only when its raw buffer is free, as the dwell unit does, and its case of a third frame behind a registration was rewritten for the buffer rule. The back-end unit bench has new stop cases that cut a raw frame, and the controller's unit bench a case that reads STATUS and the results from the first access after ``presetn``.
+
+Eased items
+-----------
+
+met5. Release 1.2 filled met5 to the kit's density rules and obstructed met5 in its abstract everywhere but in bands along the straps, 93.8% of the die, so no chip net could cross the block. The last repair stage now fills met1 to met4 from the kit's rules less met5 (on the route stage the kit's rules had made 186,032 met5 fill shapes), the GDS stream fails on any met5 fill, and the abstract obstructs met5 only in a margin of met5's spacing (1.60 um) around each of the 84 straps, 12.2% of the die. The abstract check fails on an obstruction over a strap or outside every margin, and on a margin left open, and ``make test-check-views`` plants one fault of each kind.
+
+Hold between the clocks in scan test. The shift constraints kept the functional false paths for hold between ``clk`` and ``pclk``, whose reason, clocks without a fixed phase, does not hold when the tester gives both clocks the same edges. In capture a ``pclk`` register launches about 2 ns before a ``clk`` register captures at ss, so direct crossings would need about 2 ns of added delay to be timed. The integration notes now require one clock per capture cycle, and that is the exceptions' written reason. The views step copies each exception's reason into the delivered constraints and fails on an exception without one.
+
+Route-stage open items. CI's routing check matched an open item by its key alone, so any setup or hold miss passed. Each slack row of ``flow/route_stage.pending`` now gives the worst slack it allows, and the check fails on a miss beyond it, on a row without a bound, on an unknown key and on an item that was not measured. ``make test-check-route`` shows each refusal.
+
+Planned size. The locked limits now read ``cells = 88000`` as the planned size, and the size check allows 1.5 times it.
+
+Layout
+------
+
+Every stage ran again from the repaired RTL, which synthesizes to 83,388 cells and 17,593 registers (release 1.2: 82,734 and 17,504).
+
+The first route stage, with release 1.2's settings, overflowed global routing by 24,906 tracks and left 1,715 violations after detailed routing, where release 1.2 had 9,533 and 0. The congestion map showed the south tier's reference channels and the macros beside them full. Global placement had put three of the four correlator rows in the south corridor, far from their hub in the middle band, and their nets ran up through those channels. Keeping release 1.2's outline (785 rows instead of the 786 that the target utilization gives for the new cells) made it worse, 33,509 tracks, so the outline was not the cause. The flow fixes the draw of global placement because the overflow swings with it, so other draws were placed and globally routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Overflow at placement (tracks)
+     - Route stage: overflow after repair, violations, setup at ss
+   * - 2 (release 1.2's)
+     - not run
+     - 24,906, 1,715, not timed
+   * - 1
+     - 7,237
+     - 7,013, 0, -0.476 ns
+   * - 3
+     - 14,201
+     - not run
+   * - 4
+     - 6,170
+     - 8,139, 0, -1.20 ns
+   * - 5
+     - 13,063
+     - not run
+   * - 6
+     - 7,709
+     - 11,144, 0, -1.08 ns
+   * - Release 1.2 netlist, draw 2
+     - 6,878
+     - 9,533, 0, -0.553 ns
+
+Draw 1 was kept. Its last repair stage ended every pass from the second at -0.001 ns in the flow, and a ``make signoff`` run of commit ``3242c2d`` failed only the slack check, by -0.072 ns from ``m_axi_wready`` to ``u_axi.m_axi_wlast`` (1 of 36,240 endpoints); every other item and every own check passed. The write channel's beat logic stands about 700 um from the port, and the register of ``m_axi_wlast`` is clocked 0.61 ns before the port's reference latency:
+
+.. code-block:: text
+
+   5.0000    9.9598 v input external delay
+   ...
+   0.0001   13.4571 v u_axi.m_axi_wlast$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_4)
+   0.0005   14.3454 ^ u_axi.m_axi_wlast$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_4)
+  -0.6601   13.3853   library setup time
+            -0.0718   slack (VIOLATED)
+
+The repair stage now puts a clock buffer (clkbuf_2, 0.29 ns at ss) in front of the clock pin of the worst registers once its passes stop gaining, where the register's outputs and its data hold have room for the delay. On draw 1 it put six buffers on AXI write-channel registers in the third pass, the flow read +0.137 ns of setup and +0.064 ns of hold, and sign-off's slack, electrical and clocks checks, run alone on that layout, passed with setup +0.084 ns at ss and hold +0.065 ns at ff.

@@ -1,19 +1,19 @@
 name,figure,value
 sarlat_favg,bench_registration_cycles_per_pixel,1.029
 sarlat_favg,bench_shift_latency_cycles,9183
-sarlat_favg,cell_area_um2,1.05442e+06
-sarlat_favg,core_area_um2,5.88343e+06
-sarlat_favg,die_area_um2,6.01737e+06
-sarlat_favg,excepted_endpoints,55496
+sarlat_favg,cell_area_um2,1.07088e+06
+sarlat_favg,core_area_um2,5.89122e+06
+sarlat_favg,die_area_um2,6.03291e+06
+sarlat_favg,excepted_endpoints,55718
 sarlat_favg,exceptions,15
-sarlat_favg,hold_slack_ns,0.061421
+sarlat_favg,hold_slack_ns,0.065269
 sarlat_favg,max_delays_ns,50
 sarlat_favg,period_ns,10
-sarlat_favg,power_mw,195.713
-sarlat_favg,setup_slack_ns,0.145734
-sarlat_favg,synth_cells,82720
-sarlat_favg,timed_endpoints,93758
-sarlat_favg,wire_length_um,5.70416e+06
+sarlat_favg,power_mw,198.596
+sarlat_favg,setup_slack_ns,0.084404
+sarlat_favg,synth_cells,82857
+sarlat_favg,timed_endpoints,94260
+sarlat_favg,wire_length_um,5.85048e+06
 sarlat_favg_eco,bench_registration_cycles_per_pixel,1.029
 sarlat_favg_eco,bench_shift_latency_cycles,9183
 sarlat_favg_eco,cell_area_um2,1.036e+06

@@ -2,39 +2,39 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.2: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.3: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.2 is signed off.** `make signoff` on a clean checkout of commit `5e07c35` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views pass `make check-views` and are described in the release notes and the integration notes. Release 1.2 is a new base layout of the release 1.1 function with a designed `clk` distribution, clock gating where it pays, and spare cells. It meets the power goal (195.7 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target by 17 ps after three attempts at the clock distribution; those stay open in `signoff/pending` with their best figures and causes. The figures below come from that run unless a row names another.
+**Status: release 1.3 is signed off.** `make signoff` on a clean checkout of commit `d9dccd3` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `@@RELEASE@@`. Release 1.3 repairs seven cases in which release 1.2 did not behave as the interface document says, restores four items that release 1.2 had eased, and is a new layout of the repaired RTL with the floorplan, clocking and repair stages of release 1.2. It meets the power goal (198.6 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target; those stay open in `signoff/pending` with their best figures. The figures below come from that run unless a row names another. The test `late_raw_response`, which catches a surviving mutant, was added after that commit; the function checks were run again with it (below).
 
-What changed since release 1.1 (run record "Release 1.2: clock distribution and power"):
+What changed since release 1.2 (run record "Release 1.3: seven functional repairs in a new layout"):
 
-- The `clk` pin moved from the corridor at the foot of the west edge (y 55.42 um) to the west edge in the slot between the middle row and the north tier (y 1395.02 um). The other ports and the function are those of release 1.1; the MIN_STRIPS patches are folded into `rtl/`, `tb/`, `design.json` and the unit benches.
-- The ten single-port SRAMs hold `clk1` low, every SRAM gates `clk0` by its registered select, and 92 new register clock gates stop 5,676 registers that rarely load. The routed netlist is proved equal to the release 1.2 RTL and to the release 1.1 RTL with clock gates taken as enables.
-- A trunk from the west pin with an express run to the middle of the upper slot, taps every 250 um, every clock gate cloned at each trunk site where its registers stand (112 gates, 405 gate cells), leaf trees under the taps and clones, and pads aimed at the latest net without a pad. A reset tree replaces the repeater chain that failed the core reset's recovery check.
-- 52 spare groups of ten approved cells and a tie cell, one per 200 x 200 um of logic, checked by the floorplan check.
-- The last repair stage works in passes: its own clock buffers beside register clock pins whose slew is over 0.20 ns at ss, slew mending with the test controls freed, and the router's routed repair, which puts repeaters where wires went round the congested slot and takes back rounds that lose. The stock rounds had made setup worse in each round on this layout (-0.553 to -2.327 ns).
-- New own checks: `make check-clocks` (insertion, spread and slew against the targets, reading the open items), `make power-groups` and `make test-merge-clones`, all run by `make signoff`.
+- A frame whose `adc_frame` comes while its raw buffer still belongs to an earlier frame that is not registered or skipped is busy: its samples are ignored, and it is numbered and skipped at once with reason 4, which was reserved. Frames no longer overwrite a waiting frame's raw data, are no longer dropped without a report, and a slow slave can no longer hang the block.
+- STOP or `presetn` just after a frame mark finishes that frame like any frame in progress. At a `presetn` stop the frame in progress ends, and its raw pixels that are not yet in an issued burst are dropped, so no burst of the stopped run is written later. A declaration of a frame started before START leaves the new run's shift alone. `presetn` no longer clears STATUS and the result registers. A registration cut by `presetn` is skipped with reason 5 and not counted. A doubled frame mark is a plain sample up to the next valid sample.
+- Each case has a test of its own in the bench, seen to fail on the release 1.2 RTL and to pass on the release 1.3 RTL; the bench keeps its twelve runs by chaining the tests with `+then=`.
+- met5 belongs to the chip: the block carries no met5 fill, and its abstract obstructs met5 only around its own 84 straps (12.2% of the die, against 93.8%). In scan capture the tester must pulse `clk` and `pclk` in separate cycles, which is the written reason of the shift mode's hold exceptions between the clocks. Each slack row of the route stage's open items now carries the worst slack it allows, and CI fails beyond it. The locked limits read the planned size, `cells = 88000`.
+- The draw of global placement changed from 2 to 1, because draw 2 put three correlator rows far from their hub on the new netlist. The last repair stage puts a clock buffer in front of the clock pin of the worst registers once its passes stop gaining, which closed the last setup miss (`m_axi_wready` to `u_axi.m_axi_wlast`, -0.072 ns before).
+- The proof against the release 1.1 RTL no longer applies and is no longer part of sign-off or CI; it runs at commit `5e07c35`.
 
-| Target | Limit | r47 (release 1.1) | Release 1.2, `5e07c35` | State |
+| Target | Limit | Release 1.2, `5e07c35` | Release 1.3, `d9dccd3` | State |
 |---|---|---|---|---|
-| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 6.474 to 6.951 ns | 3.663 to 4.209 ns (best of three attempts: 3.679 to 4.092 ns at `db047d8`, before its repair stage, which failed sign-off) | open, missed after three attempts |
-| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.478 ns | 0.546 ns (best 0.413 ns at `db047d8`) | open, missed after three attempts |
-| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 | 2.074 ns, 0.114 ns | 2.091 ns, 0.092 ns | open, 17 ps late |
-| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 148.8 ps | 113.2 ps (`clk` 103.2 ps) | met |
-| Power on the workload at tt | at most 245 mW | 280.4 mW | 195.7 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.6, clock tree 31.3, other 13.0 mW) | met |
-| Setup and hold, sign-off, both modes | 0 or more | +0.196 and +0.100 ns | setup +0.146 ns at ss, hold +0.061 ns at ff; 42 of 42 slack items | met |
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 3.663 to 4.209 ns (best of three attempts: 3.679 to 4.092 ns at `db047d8`, before its repair stage, which failed sign-off) | 4.259 to 5.020 ns | open, missed after three attempts |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.546 ns (best 0.413 ns at `db047d8`) | 0.761 ns | open, missed after three attempts |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 2.091 ns, 0.092 ns | 2.143 ns, 0.128 ns | open |
+| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 113.2 ps | 133.4 ps by sign-off (`make check-clocks`: `clk` 133.9 ps, `pclk` 90.1 ps) | met |
+| Power on the workload at tt | at most 245 mW | 195.7 mW | 198.6 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.3, clock tree 33.1, other 14.4 mW) | met |
+| Setup and hold, sign-off, both modes | 0 or more | setup +0.146 ns at ss, hold +0.061 ns at ff | setup +0.084 ns at ss, hold +0.065 ns at ff; 42 of 42 slack items | met |
 | Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over | 0 pins over in either mode at any corner | met |
-| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.234 ns | 0.158 ns, 0.061 ns | met |
-| Cells | about 88,000 | 89,811 | 82,720 at synthesis as sign-off counts it (82,734 by the synthesis report), 17,504 flops; 205,000 instances routed | met |
-| Die area | at most 6,367,000 um2 | 6,078,600 um2 | 6,017,370 um2 (2,796.80 x 2,151.52 um) | met |
-| Global-route overflow after repair | 0 | 6,979 tracks (r46) | 9,533 tracks | open |
-| Router violations, antenna, DRC, LVS | 0, 0, 0, clean | met | 0, 0, 0 (density rules not run), clean | met |
-| Static IR drop | at most 3% | 0.105% | 0.065% (VGND, 1.18 mV), 0.038% (VPWR) | met |
+| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.158 ns, 0.061 ns | 0.185 ns, 0.096 ns | met |
+| Cells | about 88,000 | 82,720 at synthesis as sign-off counts it | 82,857 at synthesis as sign-off counts it (82,871 by the synthesis report, 82,269 by the size check, which leaves out buffers and ties), 17,596 flops; 211,408 instances routed | met |
+| Die area | at most 6,367,000 um2 | 6,017,370 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
+| Global-route overflow after repair | 0 | 9,533 tracks | 7,013 tracks | open |
+| Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | met |
+| Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.033% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
-| Bench, gate level, coverage | 12 runs, 90% of lines and branches | met | bench 16 of 16 items, gate level 24 of 24, lines 99.3%, branches 98.8% | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 14 caught by a unit bench, survivor 100 proved equal from reset (`make prove-mutant101`) | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | none | 52 groups (572 cells), farthest logic 230.3 um from a group | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | met (release 1.1 views) | every port within 9.6 ps at both modes and every corner, `scan_en` within 1.8 ps, insertion within 1 ps; 15 of 15 planted faults refused; two builds equal in all 18 files | met |
+| Bench, gate level, coverage | 12 runs, 90% of lines and branches | 16 of 16 items, 24 of 24, 99.3%, 98.8% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | at `d9dccd3` 29 of 30 and 19 of 20 (survivor 14 caught by a unit bench); with `late_raw_response` 30 of 30 and 19 of 20; survivor 101 proved equal from reset (`make prove-mutant101`) | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells) | 52 groups (572 cells), farthest logic 228.1 um from a group | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.6 ps; 15 of 15 planted faults refused | @@VIEWS@@ | @@VIEWSTATE@@ |
 
 ## Releases
 
@@ -43,6 +43,7 @@ What changed since release 1.1 (run record "Release 1.2: clock distribution and 
 | 1.0 | r46 | `88e20a8` | `make signoff-1.0` |
 | 1.1, MIN_STRIPS as a functional ECO on r46 | r47 | `88e20a8` | `make signoff` (release 1.0 rebuilt to GDS, then the ECO) |
 | 1.2, clock and power respin of the 1.1 function | third clock attempt with the pass-wise repair stage | `5e07c35` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
+| 1.3, seven functional repairs and four restored items in a new layout | placement draw 1 with the skew mend of the repair stage | `d9dccd3` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 
 Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
 
@@ -78,9 +79,9 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proofs against the release 1.2 and the release 1.1 RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, since CI stops before the last repair rounds. Each slack row of that list gives the worst slack that it allows, and a miss beyond it fails, as does a row without a bound or with a key that the check does not know. `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, since CI stops before the last repair rounds. Each slack row of that list gives the worst slack that it allows, and a miss beyond it fails, as does a row without a bound or with a key that the check does not know. `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `4a6e7d1`, with an empty HOME and the locked copy beside it, passed in 912 s (about 15 minutes) on this machine while a views check shared it. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `d9dccd3`, with an empty HOME and the locked copy beside it, passed in 733 s (about 12 minutes) on this machine while a `make signoff` run shared it. The later commits add the bench test `late_raw_response` and change documents.
 
 | Command | What it does |
 |---|---|
@@ -120,13 +121,14 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Three attempts at the `clk` distribution have missed the insertion and spread targets. The signed-off layout reads 3.663 to 4.209 ns with a spread of 0.546 ns at ss on sign-off's parasitics; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from the third attempt's layout before its repair stage, which failed sign-off. The trunk from the west-edge pin takes about 3 ns to the far corners at ss, the pads land within about 0.17 ns of their aim, and the repair stage's clock buffers in front of 28 far pins make those pins later. `pclk` arrives 17 ps later than in r47. All three are rows of `signoff/pending`, which `make check-clocks` reads.
-- Global routing overflows by 9,533 tracks after repair on the release 1.2 route stage (6,979 on r46), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. The slot above the middle row has no horizontal track left between x 630 and 1,035 um, where repair nets were routed round until the repair stage's routed repair placed repeaters on their detours. Detailed routing ends with 0 violations.
-- With the clock gates the synthesized netlist has 82,734 cells against the planned 88,000, because each gate replaces the enable muxes of its group.
-- Two mutants of the sign-off draw survive the locked bench, which cannot be changed. Survivor 14 holds the enable of the fourth shift record's clock gate high; a case of the controller's unit bench catches it. Survivor 100 inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is the mutation that release 1.0's draw numbered 101, proved equal to the RTL from reset by `make prove-mutant101` (passed again on this RTL in 60 s, and run by CI).
-- The proof against release 1.1 rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only. It rests on the macro ignoring an edge with its select high, which comes from its simulation model (`tests/equiv/README.rst`).
-- Both equivalence proofs fold each clock gate's clones back into the gate in their copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
-- The repair stage's router hook extracts with the kit's maximum rules for both corners; the pass's own report, and sign-off, extract each corner with its own rules.
+- Three attempts at the `clk` distribution in release 1.2 missed the insertion and spread targets, and release 1.3 misses them further. The release 1.3 layout reads 4.259 to 5.020 ns with a spread of 0.761 ns at ss on sign-off's parasitics, against 3.663 to 4.209 ns and 0.546 ns in release 1.2; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from release 1.2's third attempt before its repair stage, which failed sign-off. The clock scheme is that of release 1.2, and the rise came with the new placement draw; it was not traced further. `pclk` reads 2.015 to 2.143 ns with a spread of 0.128 ns, against 2.074 and 0.115 ns in r47. All three are rows of `signoff/pending`, which `make check-clocks` reads.
+- Global routing overflows by 7,013 tracks after repair on the release 1.3 route stage (release 1.2: 9,533), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. Detailed routing ends with 0 violations. The overflow swings with the draw of global placement: on the release 1.3 netlist release 1.2's draw overflowed by 24,906 tracks and left 1,715 violations, so the flow's draw was chosen again from six (run record).
+- The last repair stage's skew mend put a clock buffer in front of six AXI write-channel registers. It helps their setup and costs their outputs and their data hold up to 0.29 ns at ss, which the mend checks before it acts; it also adds to the `clk` spread.
+- Survivor 101 of the sign-off draw inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101` (19 s on this RTL, and run by CI). Survivor 14 (the fourth shift record's clock gate held open) survived the bench of the signed-off commit; the controller's unit bench catches it, and the bench test `late_raw_response`, added after that commit, catches it too.
+- The proof against release 1.1 no longer applies to release 1.3 and runs only at `5e07c35`. It rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only, and rests on the macro ignoring an edge with its select high (`tests/equiv/README.rst`).
+- The equivalence proof folds each clock gate's clones back into the gate in its copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
+- The repair stage's router hook extracts with the kit's maximum rules for both corners; the pass's own report, and sign-off, extract each corner with its own rules. The pass's report read +0.137 ns of setup where sign-off read +0.084 ns.
+- The shift mode leaves hold between `clk` and `pclk` untimed and requires the tester to pulse one clock per capture cycle; a tester that pulses both in one cycle is not covered.
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
 - The sign-off DRC does not run the density rules, and the SRAMs are black boxes to DRC and LVS. The SRAM timing rests on the PDK's typical view at every corner, with a 10% derate.
