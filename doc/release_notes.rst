@@ -1,6 +1,105 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 repairs seven cases in which release 1.2 did not behave as the interface document says, and restores four items that release 1.2 had eased. It is a new layout of the repaired RTL with the floorplan, clocking and repair stages of release 1.2. The layout was built and signed off by ``make signoff`` in a clean checkout of commit ``d9dccd3``.
+
+What changed
+------------
+
+In the function, as the interface document now states:
+
+- A frame whose ``adc_frame`` comes while its raw buffer still belongs to an earlier frame that is not registered or skipped is busy. Its samples are ignored, and it is numbered and skipped at once with reason 4, which was reserved. A frame that starts while the frame two before it still waits no longer overwrites that frame's raw data, is no longer dropped without a report, and can no longer hang the block behind a slow slave.
+- STOP or ``presetn`` just after a frame mark finishes that frame like any frame in progress, and RUNNING stays 1 until it is decided and its bursts have completed.
+- At a ``presetn`` stop the frame in progress ends at once and its raw pixels that are not yet in an issued burst are dropped, so no burst of it is written after the stop, also not at the next run's start. The core takes the stop request within four ``clk`` cycles of ``presetn`` falling.
+- A declaration of a frame started before START no longer changes SHIFT, OFFSET, STRIP_SHIFT or the next run's windows.
+- ``presetn`` no longer clears the result registers: STATUS and the results show the core's state from the first access after it, so a START written while the core still stops is seen to be ignored.
+- A registration cut by ``presetn`` ends with FRAME_SKIPPED and reason 5 and is not counted in FRAME_COUNT.
+- An ``adc_frame`` on the next sample after an accepted one is taken as a plain sample, however many idle cycles lie between them.
+
+Software that treats reason 4 as impossible must now expect it: under normal rates it comes only when frames are cut or the slave is slow.
+
+In the hand-off:
+
+- met5 belongs to the chip. The block carries no met5 fill, and the abstract obstructs met5 only in a margin of met5's spacing around the block's own 84 straps (12.2% of the die, against 93.8% in release 1.2), so chip nets can cross the block on met5 elsewhere.
+- In scan capture the tester must pulse ``clk`` and ``pclk`` in separate capture cycles. The shift constraints keep hold between the clocks untimed, with that requirement as the written reason, and the delivered constraints carry every exception's reason.
+- The outline grew to 2,800.48 x 2,154.24 um (release 1.2: 2,796.80 x 2,151.52 um) with the repaired RTL's cells, so every pin and strap stands elsewhere: take them from the new LEF.
+
+Figures
+-------
+
+Every figure is from the sign-off run of ``make signoff`` at ``d9dccd3``, and the clock figures from ``make check-clocks`` on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` insertion at ss_100C_1v60
+     - at most 4.0 ns
+     - 3.663 to 4.209 ns, open
+     - 4.259 to 5.020 ns, open
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.546 ns, open
+     - 0.761 ns, open
+   * - ``pclk`` insertion and spread at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 2.091 ns, 0.092 ns, open
+     - 2.143 ns, 0.128 ns, open
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 113.2 ps
+     - 133.4 ps
+   * - Power at tt on the workload
+     - at most 245 mW
+     - 195.7 mW
+     - 198.6 mW
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.146 ns
+     - +0.084 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.061 ns
+     - +0.065 ns
+   * - Slew, capacitance, fanout
+     - Liberty and 1.5 ns
+     - 0 pins over
+     - 0 pins over
+   * - Port skew, ``clk`` and ``pclk``
+     - 0.5 and 0.75 ns
+     - 0.158 and 0.061 ns
+     - 0.185 and 0.096 ns
+   * - Cells, as sign-off counts the synthesis
+     - about 88,000
+     - 82,720 (17,504 flops)
+     - 82,857 (17,596 flops)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,017,370 um2
+     - 6,032,910 um2
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.065%
+     - 0.065%
+   * - Spare groups
+     - about 45, one per 200 x 200 um of logic
+     - 52 (572 cells), farthest logic 230.3 um from a group
+     - 52 (572 cells), farthest logic 228.1 um from a group
+
+The power check's 198.6 mW break down into 12.8 mW on the SRAM clock pins, the fixed SRAM allowance of 112.0 mW, 26.3 mW in 17,648 registers, 33.1 mW in the clock tree with its gates and pads (5,547 cells) and 14.4 mW in all other logic.
+
+The ``clk`` insertion and spread are later and wider than in release 1.2. The clock scheme is the same, and the change came with the new placement draw; it was not traced further. Your tree must allow for 4.26 to 5.02 ns of insertion at ss_100C_1v60, which the timing models carry.
+
 Release 1.2
 -----------
 

@@ -66,9 +66,9 @@ Planned size. The locked limits now read ``cells = 88000`` as the planned size, 
 Layout
 ------
 
-Every stage ran again from the repaired RTL, which synthesizes to 83,388 cells and 17,593 registers (release 1.2: 82,734 and 17,504).
+Every stage ran again from the repaired RTL, which synthesizes to 82,871 cells and 17,596 registers (release 1.2: 82,734 and 17,504).
 
-The first route stage, with release 1.2's settings, overflowed global routing by 24,906 tracks and left 1,715 violations after detailed routing, where release 1.2 had 9,533 and 0. The congestion map showed the south tier's reference channels and the macros beside them full. Global placement had put three of the four correlator rows in the south corridor, far from their hub in the middle band, and their nets ran up through those channels. Keeping release 1.2's outline (785 rows instead of the 786 that the target utilization gives for the new cells) made it worse, 33,509 tracks, so the outline was not the cause. The flow fixes the draw of global placement because the overflow swings with it, so other draws were placed and globally routed:
+The first route stage, with release 1.2's settings on the first repaired RTL (commit ``e963761``, before the AXI master's and the results crossing's repairs), overflowed global routing by 24,906 tracks and left 1,715 violations after detailed routing, where release 1.2 had 9,533 and 0. The congestion map showed the south tier's reference channels and the macros beside them full. Global placement had put three of the four correlator rows in the south corridor, far from their hub in the middle band, and their nets ran up through those channels. Keeping release 1.2's outline (785 rows instead of the 786 that the target utilization gives for the new cells) on the whole repaired RTL made it worse, 33,509 tracks, so the outline was not the cause. The draws below were placed from the whole repaired RTL, and each route stage reads the open item's setup figure with the flow's extraction. The flow fixes the draw of global placement because the overflow swings with it, so other draws were placed and globally routed:
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ The first route stage, with release 1.2's settings, overflowed global routing by
      - Route stage: overflow after repair, violations, setup at ss
    * - 2 (release 1.2's)
      - not run
-     - 24,906, 1,715, not timed
+     - 24,906 and 1,715 on the first repaired RTL; 33,509 at release 1.2's outline; not timed
    * - 1
      - 7,237
      - 7,013, 0, -0.476 ns
@@ -110,3 +110,58 @@ Draw 1 was kept. Its last repair stage ended every pass from the second at -0.00
             -0.0718   slack (VIOLATED)
 
 The repair stage now puts a clock buffer (clkbuf_2, 0.29 ns at ss) in front of the clock pin of the worst registers once its passes stop gaining, where the register's outputs and its data hold have room for the delay. On draw 1 it put six buffers on AXI write-channel registers in the third pass, the flow read +0.137 ns of setup and +0.064 ns of hold, and sign-off's slack, electrical and clocks checks, run alone on that layout, passed with setup +0.084 ns at ss and hold +0.065 ns at ff.
+
+Sign-off
+--------
+
+``make signoff`` ran in a clean checkout of commit ``d9dccd3`` with an empty ``build/`` and the locked copy beside it. The route stage repeated draw 1's figures exactly, and the repair stage put the same six skew buffers. The command ended with ``SIGNOFF PASS sarlat_favg: 29 passed`` and every own check passed (cell list, floorplan and spare cells, four-state reset, scan shift through all 24 chains, equivalence with the RTL, ``make check-clocks`` with the three clock rows open, and the power groups):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 304 s
+   PASS  clocks       16 of 16 items passed, 769 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  lvs          10 of 10 items passed, 1542 s
+   PASS  drc          3 of 3 items passed, 2470 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... synth_cells=82857 die_area_um2=6.0329e+06 ... power_mw=198.6 period_ns=10 setup_slack_ns=0.084404 hold_slack_ns=0.065269
+   SIGNOFF PASS sarlat_favg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clocks: ss_100C_1v60 clk midway 4.259 to 5.020 ns, spread 0.761 ns, slew at most 215.8 ps, over 17111 registers and SRAM clock pins
+   clocks: ss_100C_1v60 pclk midway 2.015 to 2.143 ns, spread 0.128 ns, slew at most 143.9 ps, over 555 registers and SRAM clock pins
+   signoff: the command and every own check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, ``5e07c35``
+     - Release 1.3, ``d9dccd3``
+   * - Setup at ss, hold at ff
+     - +0.146, +0.061 ns
+     - +0.084, +0.065 ns
+   * - ``clk`` insertion, spread at ss
+     - 3.663 to 4.209 ns, 0.546 ns
+     - 4.259 to 5.020 ns, 0.761 ns
+   * - ``pclk`` insertion, spread at ss
+     - 1.999 to 2.091 ns, 0.092 ns
+     - 2.015 to 2.143 ns, 0.128 ns
+   * - Clock slew at tt
+     - 113.2 ps
+     - 133.4 ps
+   * - Power at tt
+     - 195.7 mW
+     - 198.6 mW
+   * - Overflow after repair at the route stage
+     - 9,533 tracks
+     - 7,013 tracks
+   * - Die
+     - 6,017,370 um2
+     - 6,032,910 um2
+
+The ``clk`` figures are later and wider than in release 1.2 with the same clock scheme. The rise came with the new placement draw and was not traced further; the three clock rows stay open.
+
+The mutation check of that run left survivor 14, the fourth shift record's clock gate held open, which the controller's unit bench catches. The bench test ``late_raw_response`` was written for it afterwards: it holds the response to frame 3's last raw burst so that frame 4 declares while frame 3 waits in record slot 3, and it fails with the mutant applied to a copy of the RTL. ``signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`` on the RTL with that test caught 30 of 30 mutants and 19 of 20 control mutants; the survivor is 101, which ``make prove-mutant101`` proves equal from reset.
+
+A dry run of ``.ci/run`` on a clean checkout of ``d9dccd3``, with an empty HOME and the locked copy beside it, passed in 733 s; its routing check read the route stage's setup miss of -0.476 ns as open within its bound of -0.50 ns.
+
+Not checked: the cause of the later ``clk`` insertion; the density rules, which sign-off's DRC does not run.

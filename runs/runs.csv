@@ -62,3 +62,7 @@ r47-release-1-1-eco,eco,0.05,0.00,0.12,n/a,0,n/a
 r48-release-1-2-first-trunk,route,-0.92,-34.11,-0.05,7903,0,n/a
 r49-release-1-2-third-attempt,eco,-2.33,-107.15,0.10,9533,n/a,n/a
 r50-release-1-2-signoff,eco,0.18,0.00,0.06,9533,0,n/a
+r51-release-1-3-draw-2,route,n/a,n/a,n/a,24906,1715,n/a
+r52-release-1-3-draw-4,route,-1.20,-23.04,-0.05,8139,0,n/a
+r53-release-1-3-draw-1,route,-0.48,-12.36,0.02,7013,0,n/a
+r54-release-1-3-signoff,eco,0.14,0.00,0.06,7013,0,n/a
