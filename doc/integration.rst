@@ -1,9 +1,11 @@
 Sarlat-FAVG integration notes
 =============================
 
-Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,796.80 x 2,151.52 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
+Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,800.48 x 2,154.24 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
 
-Release 1.2 is a new layout of the release 1.1 function. It distributes ``clk`` from a clock trunk, gates the clocks of the SRAMs and of register groups that rarely load, and carries spare cells. Its outline, pin positions, straps, clock insertion, port figures and scan chains all differ from those of release 1.1, so a top built for release 1.1 must take the new views. The figures in these notes come from the release 1.2 views and from the sign-off run of commit ``5e07c35``. The figures of release 1.1 are in the release notes.
+Release 1.3 is a new layout of the repaired function, with the floorplan, clock trunk, clock gating and spare cells of release 1.2. Its outline, pin positions, strap length, clock insertion, port figures and scan chains all differ from those of release 1.2, so a top built for release 1.2 must take the new views. The figures in these notes come from the release 1.3 views, built from the layout that ``make signoff`` signed off in a clean checkout of commit ``d9dccd3``, and from that sign-off run. The figures of release 1.2 are in the release notes.
+
+A frame whose ``adc_frame`` comes while its raw buffer still belongs to an earlier frame is now busy and is skipped at once with reason 4, which was reserved in release 1.2, so your software must accept reason 4 in LAST_FRAME. A slave that is slow to answer the raw writes costs frames in this way instead of stalling the block. The changes at ``presetn`` are given under Resets.
 
 Views
 -----
@@ -45,14 +47,14 @@ You build the views from the signed-off layout and check them with:
 
    make -j4 views check-views
 
-The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.2 views every check passed at both modes and every corner. ``make test-check-views`` plants 18 faults, each in a copy of one view, and passes only if the checks refuse every copy. On the release 1.2 views it refused all 15 that it planted then, and on the views of the new layout it refused FIGURE of 18.
+The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.3 views every check passed at both modes and every corner. ``make test-check-views`` plants 18 faults, each in a copy of one view, and passes only if the checks refuse every copy. On the release 1.3 views it refused all 18.
 
-Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. Two builds of the release 1.2 views, one in a clean checkout of ``5e07c35``, gave the same sha256 for all 18.
+Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. The release 1.3 views were built once, so their sha256 has not been compared with a second build.
 
 Parasitics
 ----------
 
-Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each corner the total wire capacitance of the 100,419 loaded nets equals that of the sign-off run: 1,218.5 pF at ss_100C_1v60, 1,124.1 pF at tt_025C_1v80 and 988.8 pF at ff_n40C_1v95.
+Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each corner the delivered parasitics equal those of the sign-off run line for line, except for the empty ``*DATE``, so the 104,423 loaded nets carry the same wire capacitance as at sign-off: 1,249.6 pF at ss_100C_1v60, 1,153.1 pF at tt_025C_1v80 and 1,014.2 pF at ff_n40C_1v95.
 
 The views read the worst slacks of the sign-off run within 1 ps. The table gives those of functional mode on the flat block.
 
@@ -65,23 +67,23 @@ The views read the worst slacks of the sign-off run within 1 ps. The table gives
      - Hold, ff_n40C_1v95 (ns)
    * - Views
      - project
-     - 0.146
-     - 0.061
+     - 0.084
+     - 0.065
    * - Views
      - delivered
-     - 0.147
-     - 0.061
+     - 0.081
+     - 0.065
    * - Sign-off run
      - project
-     - 0.146
-     - 0.061
+     - 0.084
+     - 0.065
 
 The clock insertion delays, port figures, risk slacks and model differences in these notes are those of this extraction.
 
 Outline and pins
 ----------------
 
-The abstract is the die, 2,796.80 x 2,151.52 um, with its origin at the lower left corner. Every signal pin is a rectangle that touches the die edge, on met3 at the west and east edges and on met2 at the north and south edges.
+The abstract is the die, 2,800.48 x 2,154.24 um, with its origin at the lower left corner. Every signal pin is a rectangle that touches the die edge, on met3 at the west and east edges and on met2 at the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -108,26 +110,25 @@ The table below gives each group of pins and the span of their centers along the
    :header: "Edge", "Pins", "Count", "Layer", "From (um)", "To (um)"
    :widths: 8 50 8 8 12 12
 
-   "West", "``aux_in_data[127:0]``, ``aux_in_valid``", 129, "met3", 9.18, 121.38
+   "West", "``aux_in_data[127:0]``, ``aux_in_valid``", 129, "met3", 9.18, 122.06
    "West", "``rst_n``, ``adc_*``", 20, "met3", 122.74, 135.66
    "West", "``clk``", 1, "met3", 1395.02, 1395.02
-   "North", "``m_axi_*``", 282, "met2", 1049.03, 1324.11
+   "North", "``m_axi_*``", 282, "met2", 1049.95, 1326.41
    "East", "``aux_out_data[127:0]``, ``aux_out_valid``", 129, "met3", 9.18, 123.42
-   "South", "``apb_*`` but the seven below, ``irq``, ``pclk``, ``presetn``, ``test_mode``", 85, "met2", 564.65, 603.29
-   "South", "``scan_en``", 1, "met2", 1117.57, 1117.57
-   "South", "``scan_in[23:0]``, ``scan_out[23:0]``", 48, "met2", 1296.51, 1318.13
-   "South", "``apb_paddr[1:0]``, ``apb_pwdata[11:10]``, ``apb_pprot[2:0]``", 7, "met2", 2223.41, 2232.15
+   "South", "``apb_*``, ``irq``, ``pclk``, ``presetn``, ``test_mode``", 92, "met2", 565.11, 625.83
+   "South", "``scan_en``", 1, "met2", 832.83, 832.83
+   "South", "``scan_in[23:0]``, ``scan_out[23:0]``", 48, "met2", 1182.43, 1204.05
 
-Note that ``clk`` stands alone on the west edge, about 1,260 um above the ADC pins, in the slot between the middle row and the north tier where the block's clock trunk starts (see Clocks). Seven APB pins stand about 1,620 um east of the other APB pins.
+Note that ``clk`` stands alone on the west edge, about 1,260 um above the ADC pins, in the slot between the middle row and the north tier where the block's clock trunk starts (see Clocks). Every APB pin now stands in the one group near ``pclk``.
 
 Blockages
 ---------
 
-The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. met5 belongs to the chip. The block carries no signal and no fill on it, only its supply straps, and you may route your signals and lay your fill on met5 across the block away from the straps.
+The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. From release 1.3 met5 belongs to the chip. The block carries no signal and no fill on it, only its supply straps, and you may route your signals and lay your fill on met5 across the block away from the straps.
 
 The abstract obstructs met5 only in a margin around each strap, on both sides and at both ends. The margin is met5's least spacing of 1.60 um, so each strap of 1.60 um keeps a band 4.80 um tall clear of your other nets, and two straps 3.40 um apart over a macro ring share one band 8.20 um tall. Neighbouring regular straps stand 27.20 um apart, which leaves 22.40 um of open met5 between their margins. Over the straps themselves you may lay only your own straps of the same net (see Power).
 
-The areas follow from the 84 straps of the grid, each 1.60 um wide and 2,780.24 um long, and their margins, each 2,783.44 um long with the ends:
+The areas follow from the 84 straps of the grid, each 1.60 um wide and 2,783.92 um long, and their margins, each 2,787.12 um long with the ends:
 
 .. list-table::
    :header-rows: 1
@@ -137,16 +138,16 @@ The areas follow from the 84 straps of the grid, each 1.60 um wide and 2,780.24 
      - Area (um2)
      - Share of the die
    * - Straps
-     - 84 x 1.60 x 2,780.24
-     - 373,664
+     - 84 x 1.60 x 2,783.92
+     - 374,159
      - 6.2%
    * - Obstructed margins
-     - 84 x (2 x 1.60 x 2,783.44 + 2 x 1.60 x 1.60), less the 1.40 um that the margins of each of the four ring pairs share (4 x 1.40 x 2,783.44)
-     - 733,031
+     - 84 x (2 x 1.60 x 2,787.12 + 2 x 1.60 x 1.60), less the 1.40 um that the margins of each of the four ring pairs share (4 x 1.40 x 2,787.12)
+     - 734,000
      - 12.2%
    * - Open to your wires and fill
-     - the rest of the die's 6,017,370 um2
-     - 4,910,675
+     - the rest of the die's 6,032,906 um2
+     - 4,924,747
      - 81.6%
 
 ``make check-abstract`` fails if a met5 obstruction covers a strap or lies outside every strap's margin, or if any part of a margin is left open, and prints the obstructed share of the die.
@@ -172,7 +173,7 @@ Power
    * - Straps in all
      - 84 (42 ``VPWR`` and 42 ``VGND``), 76 of them on the regular pattern
 
-A regular pair is left out where it would crowd a macro ring, and extra straps lie over the met4 rings of the turned macros, off the regular pattern. Lay a met5 strap of your grid over every strap of the block, with the same net and width, so that your grid lands on them. Every strap runs from 8.28 um to 2,788.52 um along x. The table below lists the straps off the regular pattern and the regular places left empty. The full list of 84 straps is written by ``make views`` to ``build/sarlat_favg/views/straps.rst``.
+A regular pair is left out where it would crowd a macro ring, and extra straps lie over the met4 rings of the turned macros, off the regular pattern. Lay a met5 strap of your grid over every strap of the block, with the same net and width, so that your grid lands on them. Every strap runs from 8.28 um to 2,792.20 um along x. The table below lists the straps off the regular pattern and the regular places left empty. The full list of 84 straps is written by ``make views`` to ``build/sarlat_favg/views/straps.rst``.
 
 .. csv-table::
    :header: "Net", "Center y (um)", "Strap"
@@ -188,7 +189,7 @@ A regular pair is left out where it would crowd a macro ring, and extra straps l
    "VGND", 2117.62, "over a macro ring"
    "VPWR", 2121.02, "over a macro ring"
 
-Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 195.7 mW, against 280.4 mW in release 1.1, because the SRAM and register clocks are now gated.
+Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 198.6 mW, against 195.7 mW in release 1.2 and 280.4 mW in release 1.1, which did not gate the SRAM and register clocks. The groups below are those of ``make power-groups`` on the sign-off run's table of the power of each instance.
 
 .. list-table::
    :header-rows: 1
@@ -203,42 +204,42 @@ Sign-off computes the block's power and static IR drop on the sign-off workload 
      - 14
      - 112.0
    * - Registers
-     - 17,556
-     - 26.6
+     - 17,648
+     - 26.3
    * - Clock tree
-     - 5,162
-     - 31.3
+     - 5,547
+     - 33.1
    * - Other logic
-     - 182,268
-     - 13.0
+     - 188,199
+     - 14.4
    * - Total
-     - 205,000
-     - 195.7
+     - 211,408
+     - 198.6
 
-The SRAM figures rest on the Liberty view and the allowance, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the power is an estimate. The worst drop is 1.18 mV (0.065%) on ``VGND`` and 0.69 mV (0.038%) on ``VPWR``. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
+The SRAM figures rest on the Liberty view and the allowance, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the power is an estimate. The worst drop is 1.18 mV (0.065%) on ``VGND`` and 0.60 mV (0.033%) on ``VPWR``, both at ``u_strip1``. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
 
 Clocks
 ------
 
 ``clk`` is 100 MHz and ``pclk`` 40 MHz, asynchronous to each other. In scan test both run at 25 MHz on the tester's edges. They shift together, but each capture cycle must pulse only one of them (see Scan and test). Each clock reaches its registers through the block's own tree, and ``clk`` also reaches the SRAMs.
 
-The ``clk`` pin feeds a clock trunk. An express run of repeaters carries the clock along the slot above the middle row to the middle of the core, and from there the trunk spreads through the slots, channels and corridor with a tap every 250 um. Each clock gate is cloned at every trunk site where its registers stand, and leaf trees hang on the taps and the clones. The netlist holds 112 clock gates as 405 gate cells. The specification's section "Floorplan" describes the trunk. ``pclk`` enters on the south edge among the APB pins and reaches its 555 registers through a conventional tree.
+The ``clk`` pin feeds a clock trunk. An express run of repeaters carries the clock along the slot above the middle row to the middle of the core, and from there the trunk spreads through the slots, channels and corridor with a tap every 250 um. Each clock gate is cloned at every trunk site where its registers stand, and leaf trees hang on the taps and the clones. The netlist holds 112 clock gates as 410 gate cells. The specification's section "Floorplan" describes the trunk. ``pclk`` enters on the south edge among the APB pins and reaches its 555 registers through a conventional tree.
 
 The insertion delay below is measured on the final layout at each corner, one corner per timing session, by ``make report-timing`` (``flow/views.tcl``, step ``timing``). The arrival at each register and at each SRAM clock pin is taken midway between its early and late arrival under the constraints' 5% derates. The SRAM clock pins are counted because the timing model's insertion delay covers every pin that starts a clock-to-output arc. Clock gates start no such arc and are left out. Earliest and latest are the derated extremes.
 
 .. csv-table::
    :header: "Clock", "Corner", "Registers and SRAM clock pins", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
 
-   "``clk``", "ss_100C_1v60", "17,019", 3.480, 3.664, 3.834, 4.209, 4.420, 0.546
-   "``clk``", "tt_025C_1v80", "17,019", 1.929, 2.031, 2.159, 2.365, 2.483, 0.334
-   "``clk``", "ff_n40C_1v95", "17,019", 1.250, 1.316, 1.449, 1.588, 1.667, 0.272
-   "``pclk``", "ss_100C_1v60", "555", 1.898, 1.998, 2.029, 2.090, 2.195, 0.092
-   "``pclk``", "tt_025C_1v80", "555", 1.065, 1.121, 1.141, 1.174, 1.233, 0.053
-   "``pclk``", "ff_n40C_1v95", "555", 0.697, 0.733, 0.749, 0.768, 0.806, 0.034
+   "``clk``", "ss_100C_1v60", "17,111", 4.045, 4.258, 4.417, 5.019, 5.270, 0.761
+   "``clk``", "tt_025C_1v80", "17,111", 2.223, 2.340, 2.482, 2.850, 2.992, 0.510
+   "``clk``", "ff_n40C_1v95", "17,111", 1.468, 1.545, 1.663, 1.892, 1.987, 0.347
+   "``pclk``", "ss_100C_1v60", "555", 1.914, 2.015, 2.047, 2.143, 2.250, 0.128
+   "``pclk``", "tt_025C_1v80", "555", 1.081, 1.138, 1.156, 1.218, 1.279, 0.080
+   "``pclk``", "ff_n40C_1v95", "555", 0.707, 0.744, 0.757, 0.796, 0.836, 0.053
 
-The insertion of ``clk`` at ss_100C_1v60 is 3.66 to 4.21 ns, against about 6.5 to 7.0 ns in release 1.1, and your tree must still allow for it. It misses the release's targets of at most 4.0 ns for the latest arrival and 0.30 ns for the skew (0.546 ns), and both stay open items of the release.
+The insertion of ``clk`` at ss_100C_1v60 is 4.26 to 5.02 ns, against 3.66 to 4.21 ns in release 1.2, and your tree must allow for it. It misses the release's targets of at most 4.0 ns for the latest arrival and 0.30 ns for the skew (0.761 ns). ``pclk`` reads 2.02 to 2.14 ns with a skew of 0.128 ns and misses its target, the figures of release 1.1 (2.074 ns and 0.115 ns). All three stay open items of the release.
 
-Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.158 ns for ``clk`` and 0.061 ns for ``pclk``. The clock slew at the registers is at most 113.2 ps at tt_025C_1v80.
+Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.185 ns for ``clk`` and 0.096 ns for ``pclk``. The clock slew at the registers is at most 133.4 ps at tt_025C_1v80.
 
 The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 1 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
 
@@ -287,51 +288,51 @@ Port figures of each mode and corner, the worst of each bus on each clock at 20 
 .. csv-table::
    :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
 
-   "``adc_*``", "``clk``", "ss_100C_1v60", -0.868, 2.798
-   "``adc_*``", "``clk``", "tt_025C_1v80", -0.766, 1.681
-   "``adc_*``", "``clk``", "ff_n40C_1v95", -0.587, 1.152
-   "``aux_in_*``", "``clk``", "ss_100C_1v60", -1.088, 3.183
-   "``aux_in_*``", "``clk``", "tt_025C_1v80", -0.707, 1.814
-   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -0.590, 1.247
-   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", 0.302, 3.438
-   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", 0.028, 1.951
-   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -0.051, 1.326
-   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.135, 0.880
-   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.607, 0.594
-   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.394, 0.410
-   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -0.924, 3.120
-   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -0.683, 1.789
-   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -0.566, 1.221
-   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", 0.571, 0.102
-   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", 0.241, 0.111
-   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", 0.074, 0.108
-   "``aux_out_*``", "``clk``", "ss_100C_1v60", 7.225, 5.245
-   "``aux_out_*``", "``clk``", "tt_025C_1v80", 3.982, 2.947
-   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 2.575, 1.955
-   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 7.926, 4.683
-   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 4.283, 2.565
-   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 2.767, 1.706
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 5.083, 3.011
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 2.681, 1.640
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.685, 1.065
-   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.135, 0.837
-   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.607, 0.451
-   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.394, 0.282
-   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 7.076, 4.759
-   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 3.929, 2.647
-   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 2.575, 1.756
-   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.835, 3.930
-   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.621, 2.145
-   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.666, 1.389
+   "``adc_*``", "``clk``", "ss_100C_1v60", -1.712, 3.284
+   "``adc_*``", "``clk``", "tt_025C_1v80", -1.205, 1.952
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -0.877, 1.357
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -1.139, 3.633
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -0.771, 2.110
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -0.679, 1.448
+   "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -0.262, 3.733
+   "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -0.217, 2.099
+   "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -0.208, 1.431
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.124, 0.980
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.594, 0.622
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.385, 0.431
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -1.336, 3.586
+   "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -0.851, 2.100
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -0.709, 1.433
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", -0.766, 1.329
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", -0.481, 0.789
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", -0.359, 0.508
+   "``aux_out_*``", "``clk``", "ss_100C_1v60", 7.832, 5.744
+   "``aux_out_*``", "``clk``", "tt_025C_1v80", 4.296, 3.222
+   "``aux_out_*``", "``clk``", "ff_n40C_1v95", 2.774, 2.144
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 8.657, 5.117
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 4.777, 2.821
+   "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 3.163, 1.874
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 4.630, 3.065
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 2.421, 1.682
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.528, 1.094
+   "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.124, 0.788
+   "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.594, 0.419
+   "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.385, 0.253
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 7.637, 5.354
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 4.238, 2.975
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 2.766, 1.972
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 4.602, 3.733
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.501, 2.061
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.592, 1.340
 
-In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.135 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The worst figures of the APB inputs and of ``apb_pslverr`` are therefore those of the path through the block (1.124 ns at ss_100C_1v60) plus the 10 ns budget at its other end. In shift mode the figures are the same as in functional mode, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
 
 Timing models
 -------------
 
 Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
 
-``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is about a seventh of the worst setup slack of this layout (147 ps at ss_100C_1v60 under the delivered constraints) and a third of its worst hold slack of 61 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. In release 1.2 every port agrees within 9.6 ps and the models' insertion delay of both clocks agrees with the measurement within 1 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is about a quarter of the worst setup slack of this layout (81 ps at ss_100C_1v60 under the delivered constraints) and a third of its worst hold slack of 65 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. In release 1.3 every port agrees within 10.2 ps and the models' insertion delay of both clocks agrees with the measurement within 1 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
 
 .. list-table::
    :header-rows: 1
@@ -340,16 +341,16 @@ Each model is written in a session that holds its own corner only, because with 
      - Largest difference, ``func``
      - Largest difference, ``shift``
    * - ss_100C_1v60
-     - 9.6 ps (``aux_out_data[98]``)
-     - 9.6 ps (``aux_out_data[98]``)
+     - 10.2 ps (``aux_out_data[0]``)
+     - 10.2 ps (``aux_out_data[0]``)
    * - tt_025C_1v80
-     - 5.1 ps (``m_axi_araddr[13]``)
-     - 5.1 ps (``m_axi_araddr[13]``)
+     - 7.1 ps (``aux_out_data[22]``)
+     - 7.1 ps (``aux_out_data[22]``)
    * - ff_n40C_1v95
-     - 2.5 ps (``scan_out[4]``)
-     - 2.5 ps (``scan_out[4]``)
+     - 5.2 ps (``apb_pwdata[9]``)
+     - 5.2 ps (``apb_pwdata[9]``)
 
-The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ slightly. In release 1.2 they differ by at most 1.4 ps.
+The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ slightly. In release 1.3 they differ by at most 4.6 ps.
 
 Resets
 ------
@@ -357,6 +358,8 @@ Resets
 Both resets are active low and may be asserted asynchronously, alone or together. Hold each reset low for at least four ``pclk`` cycles (100 ns), which is ten ``clk`` cycles. The release is synchronised inside the block into both clocks.
 
 ``rst_n`` is also ARESETn of the block's AXI4 master port. You must reset the AXI slave, and any interconnect between it and the block, with the same ``rst_n``. A write burst that ``rst_n`` cuts short has no legal continuation, and an interconnect that kept it would take the next burst's beats as the rest of the old one.
+
+``presetn`` alone does not reset the core but stops its run. The core completes every burst it has issued, so your AXI slave must keep answering after ``presetn`` falls. From release 1.3 STATUS and the result registers are not cleared by ``presetn``, and STATUS reads RUNNING 1 until the stop is complete. A START written before RUNNING falls is ignored, so your software must wait for RUNNING to fall before it starts the next run.
 
 The constraints bound each reset pin to 10 ns into the block. The models give that bound as setup arcs of ``rst_n`` and ``presetn`` against ``clk`` and ``pclk`` at the reset synchronisers. They carry no hold arc for either reset, because the constraints time no hold check from a reset pin.
 
@@ -370,58 +373,58 @@ Scan and test
 
 In functional mode hold ``test_mode`` and ``scan_en`` at 0. In scan test ``test_mode`` is 1, both clocks run at 25 MHz and both reset pins are held at 1. ``test_mode`` selects the reset pins in place of the synchronised resets, so they drive every asynchronous reset directly. ``scan_en`` is 1 while the chains shift, when it holds every clock gate open, and 0 for capture. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, chains 0 to 22 on ``clk`` and chain 23 on ``pclk``. Each ``scan_out`` follows the last flop of its chain in every mode, so its value carries no meaning outside scan shift.
 
-Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never both in one. Both clocks may pulse on the same edges while the chains shift, because no chain mixes the clocks. The shift-mode constraints therefore drop the hold check between the two clocks, as the functional ones do, and the layout adds no delay for it. A capture cycle that pulsed both clocks would race the direct crossings, such as ``u_regs.cmd_request`` and ``u_regs.result_ack`` into their synchronisers and ``u_regs.held_config`` into ``u_regs.core_config``. At ss_100C_1v60 a ``pclk`` register launches about 2.0 to 2.1 ns after the edge and a ``clk`` register captures up to 4.2 ns after it, so those paths would need about 2 ns of added delay.
+Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never both in one. Both clocks may pulse on the same edges while the chains shift, because no chain mixes the clocks. The shift-mode constraints therefore drop the hold check between the two clocks, as the functional ones do, and the layout adds no delay for it. A capture cycle that pulsed both clocks would race the direct crossings, such as ``u_regs.cmd_request`` and ``u_regs.result_ack`` into their synchronisers and ``u_regs.held_config`` into ``u_regs.core_config``. At ss_100C_1v60 a ``pclk`` register launches 2.02 to 2.14 ns after the edge and a ``clk`` register captures up to 5.02 ns after it (see Clocks), so those paths would need up to about 3 ns of added delay, less their own.
 
 ``make report-scan`` traces each chain in the routed layout from its ``scan_in`` pin through the scan data pins to its ``scan_out`` pin, and fails unless the order is that of the stitch table and no chain mixes clocks or runs past 1,200 flops. It writes ``scan_chains.tsv``:
 
 .. csv-table::
    :header: "Chain", "Clock", "Flops"
 
-   0, "``clk``", 738
-   1, "``clk``", 736
-   2, "``clk``", 737
-   3, "``clk``", 737
-   4, "``clk``", 738
-   5, "``clk``", 740
-   6, "``clk``", 737
-   7, "``clk``", 736
-   8, "``clk``", 737
-   9, "``clk``", 737
-   10, "``clk``", 736
-   11, "``clk``", 737
-   12, "``clk``", 736
-   13, "``clk``", 737
-   14, "``clk``", 737
-   15, "``clk``", 736
-   16, "``clk``", 737
-   17, "``clk``", 737
-   18, "``clk``", 736
-   19, "``clk``", 737
-   20, "``clk``", 737
-   21, "``clk``", 736
-   22, "``clk``", 737
+   0, "``clk``", 741
+   1, "``clk``", 740
+   2, "``clk``", 741
+   3, "``clk``", 742
+   4, "``clk``", 741
+   5, "``clk``", 745
+   6, "``clk``", 741
+   7, "``clk``", 740
+   8, "``clk``", 741
+   9, "``clk``", 741
+   10, "``clk``", 740
+   11, "``clk``", 741
+   12, "``clk``", 740
+   13, "``clk``", 741
+   14, "``clk``", 741
+   15, "``clk``", 740
+   16, "``clk``", 741
+   17, "``clk``", 741
+   18, "``clk``", 740
+   19, "``clk``", 741
+   20, "``clk``", 741
+   21, "``clk``", 740
+   22, "``clk``", 741
    23, "``pclk``", 555
 
-The 24 chains hold 17,504 flops. ``scan_chains.tsv`` also names the first and last flop of each chain.
+The 24 chains hold 17,596 flops. ``scan_chains.tsv`` also names the first and last flop of each chain.
 
-The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make check-views`` compares them with the flat block at each clock, where they agree within 2 ps. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
+The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make check-views`` compares them with the flat block at each clock, where they agree within 3.2 ps. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
 
 .. csv-table::
    :header: "Clock", "Corner", "Setup (ns)", "Hold (ns)"
 
-   "``clk``", "ss_100C_1v60", 9.227, 3.103
-   "``clk``", "tt_025C_1v80", 4.958, 1.811
-   "``clk``", "ff_n40C_1v95", 3.057, 1.222
-   "``pclk``", "ss_100C_1v60", 6.743, -0.248
-   "``pclk``", "tt_025C_1v80", 3.524, -0.039
-   "``pclk``", "ff_n40C_1v95", 2.209, 0.007
+   "``clk``", "ss_100C_1v60", 13.226, 3.713
+   "``clk``", "tt_025C_1v80", 7.002, 2.231
+   "``clk``", "ff_n40C_1v95", 4.393, 1.525
+   "``pclk``", "ss_100C_1v60", 5.914, -0.483
+   "``pclk``", "tt_025C_1v80", 3.115, -0.181
+   "``pclk``", "ff_n40C_1v95", 1.918, -0.142
 
-The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 9.227 ns before a rising edge at the ``clk`` pin and stay stable for 3.103 ns after it. With the clocks on the tester's edges, that leaves about 27.7 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
+The ``clk`` registers set the limits, because their clock arrives later than that of ``pclk`` (see Clocks). At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 13.226 ns before a rising edge at the ``clk`` pin and stay stable for 3.713 ns after it. With the clocks on the tester's edges, that leaves about 23.1 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
 
 SRAM macros
 -----------
 
-The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The block's timing of every path into and out of the macros rests on that view at all three corners, with a derate of 10% early and late. Every macro input and output is registered beside the macro, and the read data reach their capture register about 3.6 ns after the falling edge at the slow corner, an estimate from the typical view.
+The PDK has only a typical view of ``sky130_sram_2kbyte_1rw1r_32x512_8``. The block's timing of every path into and out of the macros rests on that view at all three corners, with a derate of 10% early and late. Every macro input and output is registered beside the macro.
 
 The ten single-port SRAMs (``u_strip0``, ``u_strip1`` and ``u_ref0`` to ``u_ref7``) hold ``clk1`` low, and every SRAM takes ``clk0`` from a clock gate enabled by the registered select of port 0. Only the ``clk0`` pins and the ``clk1`` pins of the four dual-port SRAMs are therefore counted in the insertion delay. Nothing changes at the block's ports.
 
@@ -433,7 +436,7 @@ The block carries 52 spare groups for metal-only fixes, one per 200 x 200 um til
 Known risks
 -----------
 
-The design was planned around several risks. Each is answered below with a figure of release 1.2. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. The cell counts come from ``cell_list.rpt``, and the count after synthesis from the sign-off run.
+The design was planned around several risks. Each is answered below with a figure of release 1.3. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. The cell counts come from ``cell_list.rpt``, and the count after synthesis from the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -443,40 +446,40 @@ The design was planned around several risks. Each is answered below with a figur
      - Figure
    * - Fan-out of the strip pixel to the 17 lanes of a row
      - Pixel tree registers in the rows, and the lanes' multiply registers
-     - setup 5.257 ns and 0.410 ns, hold 0.154 ns and 0.255 ns
+     - setup 3.913 ns and 0.294 ns, hold 0.148 ns and 0.182 ns
    * - Reference reads from eight macros
      - Wall read registers, read hub, window registers in the rows
-     - setup 1.835, 0.588 and 1.054 ns, hold 0.253, 0.136 and 0.151 ns
+     - setup 1.374, 0.496 and 1.131 ns, hold 0.201, 0.098 and 0.123 ns
    * - Single-cycle 27-bit accumulate
      - Lane sum registers
-     - setup 0.352 ns, hold 0.255 ns
+     - setup 0.399 ns, hold 0.194 ns
    * - Pass-through bus in two stages
      - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
-     - setup 2.001, 5.678 and 1.000 ns
+     - setup 1.426, 5.388 and 1.010 ns
    * - Growth of adders and multiplexer trees
      - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
-     - 2,383 adder cells and 3,830 multiplexers, 64,369 cells of synthesized logic, against 82,720 cells after synthesis (17,504 of them registers)
+     - 2,424 adder cells and 3,656 multiplexers, 64,459 cells of synthesized logic, against 82,857 cells after synthesis (17,596 of them registers)
    * - Hold fixing on the approved cell list
      - Hold buffers of the routed netlist
-     - 2,230 hold buffers of 10 cell types, and 0 cells off the approved list in 205,000
+     - 3,864 hold buffers of 11 cell types, and 0 cells off the approved list in 211,408
    * - Global-route overflow
      - Gcell edges short of tracks after the global router's repair in the route stage
-     - 9,533 tracks over capacity, the global router's own sum over layers (6,979 in releases 1.0 and 1.1). Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
+     - 7,013 tracks over capacity, the global router's own sum over layers (9,533 in release 1.2). Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
 
 The congestion report of the route stage gives the overflow in each horizontal band between the macro rows, as ``flow/congestion_map.py`` counts it:
 
 .. csv-table::
    :header: "Band", "y (um)", "Gcell edges over capacity", "Tracks over capacity"
 
-   "Corridor along the south edge", "0 to 146.2", 749, "1,310"
-   "South tier, 6 SRAMs", "146.2 to 829.3", 718, "1,640"
-   "Slot between the south tier and the middle row", "829.3 to 930.0", "1,480", "3,556"
-   "Middle row, 3 SRAMs", "930.0 to 1,346.5", 70, 263
-   "Slot between the middle row and the north tier", "1,346.5 to 1,443.5", 665, "1,502"
-   "North tier, 5 SRAMs", "1,443.5 to 2,126.7", 137, 247
-   "Gap above the north tier", "2,126.7 to 2,151.5", 1, 1
+   "Corridor along the south edge", "0 to 146.2", 611, 954
+   "South tier, 6 SRAMs", "146.2 to 829.3", 505, "1,126"
+   "Slot between the south tier and the middle row", "829.3 to 930.0", "1,502", "3,165"
+   "Middle row, 3 SRAMs", "930.0 to 1,346.5", 71, 262
+   "Slot between the middle row and the north tier", "1,346.5 to 1,443.5", 366, 642
+   "North tier, 5 SRAMs", "1,443.5 to 2,126.7", 209, 425
+   "Gap above the north tier", "2,126.7 to 2,154.2", 0, 0
 
-The report gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 8,519 tracks and not to the router's 9,533. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. In the slot above the middle row no horizontal track is left between x 630 and 1,035 um. An ECO that adds cells or wires in either slot beside the middle row, in the corridor or in the south tier will find few spare tracks there.
+The report gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 6,574 tracks and not to the router's 7,013. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones, and the slot below the middle row holds nearly half of the overflow. An ECO that adds cells or wires in that slot, in the south tier or in the corridor will find few spare tracks there.
 
 Known limits
 ------------
@@ -486,6 +489,6 @@ Known limits
 - Exceptions with ``-through`` or ``-to`` are left out of the models, so a model may be tighter than the block. The 10 ns bound on the reset pins also reaches the pins of the test-mode reset multiplexers, which a model cannot hold, so the models keep only its part at the reset synchronisers.
 - The clock-to-output arcs of the models carry no derate, so you must derate the block's instance as your own cells.
 - The delivered constraints take one reference register for all corners. Sign-off chooses one at each corner alone.
-- The ``clk`` insertion and spread miss the release's targets (see Clocks).
+- The insertion and spread of both clocks miss the release's targets (see Clocks).
 - The power and the IR drop are estimates, and the IR drop is the block's own share with the grid fed at every strap.
 - The open items of the release are listed in the release notes.
