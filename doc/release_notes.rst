@@ -100,6 +100,300 @@ The power check's 198.6 mW break down into 12.8 mW on the SRAM clock pins, the f
 
 The ``clk`` insertion and spread are later and wider than in release 1.2. The clock scheme is the same, and the change came with the new placement draw; it was not traced further. Your tree must allow for 4.26 to 5.02 ns of insertion at ss_100C_1v60, which the timing models carry.
 
+Spare cells
+-----------
+
+The spare groups are those of release 1.2, placed anew. The table is written from ``spare_cells.tsv`` by ``make release-notes-spares``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - 1
+     - 165.14
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 2
+     - 472.65
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 3
+     - 782.23
+     - 73.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 4
+     - 1091.58
+     - 69.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 5
+     - 1402.77
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 6
+     - 1709.36
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 7
+     - 2020.78
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 8
+     - 2328.06
+     - 69.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 9
+     - 2637.64
+     - 73.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 10
+     - 465.98
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 11
+     - 464.60
+     - 666.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 12
+     - 1402.08
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 13
+     - 1400.24
+     - 660.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 14
+     - 2336.11
+     - 311.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 15
+     - 2336.11
+     - 662.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 16
+     - 240.81
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 17
+     - 709.09
+     - 881.28
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 18
+     - 1167.71
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 19
+     - 1631.39
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 20
+     - 2096.22
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 21
+     - 2559.21
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 22
+     - 91.08
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 23
+     - 253.92
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 24
+     - 92.00
+     - 1244.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 25
+     - 256.91
+     - 1244.40
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 26
+     - 1056.85
+     - 1138.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 27
+     - 1861.85
+     - 1026.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 28
+     - 2020.32
+     - 1029.52
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 29
+     - 1861.85
+     - 1247.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 30
+     - 2019.17
+     - 1247.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 31
+     - 239.20
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 32
+     - 707.94
+     - 1389.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 33
+     - 1176.22
+     - 1402.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 34
+     - 1621.73
+     - 1398.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 35
+     - 2097.37
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 36
+     - 2560.13
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 37
+     - 63.48
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 38
+     - 58.65
+     - 1950.24
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 39
+     - 586.73
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 40
+     - 582.59
+     - 1952.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 41
+     - 1120.33
+     - 1519.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 42
+     - 1259.94
+     - 1520.48
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 43
+     - 1115.73
+     - 1695.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 44
+     - 1261.55
+     - 1693.20
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 45
+     - 1113.89
+     - 1868.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 46
+     - 1256.26
+     - 1867.28
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 47
+     - 1121.02
+     - 2041.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 48
+     - 1259.02
+     - 2041.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 49
+     - 1808.95
+     - 1603.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 50
+     - 1813.09
+     - 1951.60
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 51
+     - 2330.82
+     - 1607.52
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 52
+     - 2331.28
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+
+Release run
+-----------
+
+After ``make signoff`` had passed, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` judged the same layout in the same clean checkout of ``d9dccd3``, with the locked copy beside it and the release bars, and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 1341 s
+   PASS  drc          3 of 3 items passed, 2194 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_shift_latency_cycles=9183 bench_registration_cycles_per_pixel=1.029 synth_cells=82857 die_area_um2=6.0329e+06 core_area_um2=5.8912e+06 cell_area_um2=1.0709e+06 wire_length_um=5.8505e+06 power_mw=198.6 period_ns=10 setup_slack_ns=0.084404 hold_slack_ns=0.065269 timed_endpoints=94260 exceptions=15 excepted_endpoints=55718 max_delays_ns=50
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``make signoff`` wrote to ``runs/signoff.csv``.
+
+Delivered files
+---------------
+
+``make views`` wrote the views of release 1.3 in the same clean checkout of ``d9dccd3``, and ``make check-views`` passed at both modes and every corner: each port of the models agrees with the flat block within 10.2 ps, the clock insertion within 1 ps, and the delivered constraints agree with the project's within 4.6 ps. ``make test-check-views`` refused all 18 planted faults, the three new faults of the met5 abstract and the exception without a reason among them. The views were built once, so no second build was compared. Their sha256, as ``make release-notes-table`` writes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``5da85387fad2f72f2eb991b9bb685b3596cdfd9e10e17a3e714fb6d33b1016e8``
+   * - ``sarlat_favg.lef``
+     - ``486992cacdfd546505a103fd26a6941e6fb674c1c02b58b84903b7a7829de792``
+   * - ``sarlat_favg.v``
+     - ``14ed8d2f2bbf6a9b1019582c25d59014aa0cbf236b253c1643ca7786d08e37eb``
+   * - ``sarlat_favg_pg.v``
+     - ``ddbd64c1a863ca85ef7006457364836b73d182e9d1b8886668ca86048e7bf561``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``2a23f08b6d70ca58fb4b023a7ee25f41d0ffdf81f4ec205aacaab46430924d2a``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``fc26c104b4ef54f784b79280aaf047e4a750f6d7c9ece3d8772dd2ad17993743``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``32ad0edc3a43619f2a70c08a4e8c0dcff65b598424fc91fe0f36bdaac70c6314``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``5cd1fdd219d54aa2ad0416a7f4b6115860ffaa14fe338d8959420e3791ea171b``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``5265e4779bd81c6ebff0730b77ccd054a57ffa9ff09c3a988f1ac02d27e529a1``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``51ae8db9e318e3055a004fc55f30c8f831033607a725e10907f58087eb1ef724``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``668ce2898ead7d21409b1460a744e5a74984b02aef3e9aefe78a44d5e2041249``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``54b05a5669dfa974034f36cbd619d3eab0bed6f7e1053ebb344f9846f6761e61``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``2fa83d2d173229e7b784e4b22015ef2227b23f03c1cecf69579cf9dc92f7a2d2``
+   * - ``sarlat_favg_func.sdc``
+     - ``5e51f2abbc707666e9f0524b4a349c4ad6d323aa2cdc47d02ea7654e8dc278bb``
+   * - ``sarlat_favg_shift.sdc``
+     - ``f5c41a2eb8fcc324767784a5e93c3b0acef3d596143324337d4048d3e93d29e4``
+   * - ``cell_list.rpt``
+     - ``f82a192eaed883577b08ddf9d65362d138041a03688e826b56edb8c056409996``
+   * - ``scan_chains.tsv``
+     - ``267e1b3531189590f11f361d1522d7088543f36c0db70482e488ad63787b6d67``
+   * - ``spare_cells.tsv``
+     - ``9cfb68ce31487b8532ea653bd3a4fadddfe02ec71e412cadc160d2e4df587770``
+
+Open items and known limits
+---------------------------
+
+- The ``clk`` insertion and spread targets and the ``pclk`` target stay missed, with the figures above; the project's open list keeps all three.
+- Global routing overflows by 7,013 tracks after repair; detailed routing ends with 0 violations and a clean DRC.
+- Six AXI write-channel registers are clocked through a skew buffer (about 0.29 ns at ss) that the last repair stage put in front of them.
+- Hold between the clocks is not timed in scan capture; a tester that pulses both clocks in one capture cycle is not covered.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
 Release 1.2
 -----------
 

@@ -57,7 +57,7 @@ Eased items
 
 met5. Release 1.2 filled met5 to the kit's density rules and obstructed met5 in its abstract everywhere but in bands along the straps, 93.8% of the die, so no chip net could cross the block. The last repair stage now fills met1 to met4 from the kit's rules less met5 (on the route stage the kit's rules had made 186,032 met5 fill shapes), the GDS stream fails on any met5 fill, and the abstract obstructs met5 only in a margin of met5's spacing (1.60 um) around each of the 84 straps, 12.2% of the die. The abstract check fails on an obstruction over a strap or outside every margin, and on a margin left open, and ``make test-check-views`` plants one fault of each kind.
 
-Hold between the clocks in scan test. The shift constraints kept the functional false paths for hold between ``clk`` and ``pclk``, whose reason, clocks without a fixed phase, does not hold when the tester gives both clocks the same edges. In capture a ``pclk`` register launches about 2 ns before a ``clk`` register captures at ss, so direct crossings would need about 2 ns of added delay to be timed. The integration notes now require one clock per capture cycle, and that is the exceptions' written reason. The views step copies each exception's reason into the delivered constraints and fails on an exception without one.
+Hold between the clocks in scan test. The shift constraints kept the functional false paths for hold between ``clk`` and ``pclk``, whose reason, clocks without a fixed phase, does not hold when the tester gives both clocks the same edges. In capture a ``pclk`` register launches about 2 ns before a ``clk`` register captures at ss on the release 1.2 layout, and up to about 3 ns on release 1.3's, whose ``clk`` insertion is later, so direct crossings would need that much added delay to be timed. The comment above the exceptions in the shift constraints still gives the release 1.2 figure of about 2 ns. The integration notes now require one clock per capture cycle, and that is the exceptions' written reason. The views step copies each exception's reason into the delivered constraints and fails on an exception without one.
 
 Route-stage open items. CI's routing check matched an open item by its key alone, so any setup or hold miss passed. Each slack row of ``flow/route_stage.pending`` now gives the worst slack it allows, and the check fails on a miss beyond it, on a row without a bound, on an unknown key and on an item that was not measured. ``make test-check-route`` shows each refusal.
 
@@ -164,4 +164,6 @@ The mutation check of that run left survivor 14, the fourth shift record's clock
 
 A dry run of ``.ci/run`` on a clean checkout of ``d9dccd3``, with an empty HOME and the locked copy beside it, passed in 733 s; its routing check read the route stage's setup miss of -0.476 ns as open within its bound of -0.50 ns.
 
-Not checked: the cause of the later ``clk`` insertion; the density rules, which sign-off's DRC does not run.
+After ``make signoff`` the release run in the same checkout ended with ``SIGNOFF PASS sarlat_favg: 30 passed`` (lock and record included). ``make views check-views test-check-views`` in that checkout passed, every port of the models within 10.2 ps of the flat block, and refused 18 of 18 planted faults; the views were built once.
+
+Not checked: the cause of the later ``clk`` insertion; the density rules, which sign-off's DRC does not run; a second build of the views.

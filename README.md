@@ -4,7 +4,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.3: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.3 is signed off.** `make signoff` on a clean checkout of commit `d9dccd3` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) is not yet finished. Release 1.3 repairs seven cases in which release 1.2 did not behave as the interface document says, restores four items that release 1.2 had eased, and is a new layout of the repaired RTL with the floorplan, clocking and repair stages of release 1.2. It meets the power goal (198.6 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target; those stay open in `signoff/pending` with their best figures. The figures below come from that run unless a row names another. The test `late_raw_response`, which catches a surviving mutant, was added after that commit; the function checks were run again with it (below).
+**Status: release 1.3 is signed off.** `make signoff` on a clean checkout of commit `d9dccd3` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.3 repairs seven cases in which release 1.2 did not behave as the interface document says, restores four items that release 1.2 had eased, and is a new layout of the repaired RTL with the floorplan, clocking and repair stages of release 1.2. It meets the power goal (198.6 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target; those stay open in `signoff/pending` with their best figures. The figures below come from that run unless a row names another. The test `late_raw_response`, which catches a surviving mutant, was added after that commit; the function checks were run again with it (below).
 
 What changed since release 1.2 (run record "Release 1.3: seven functional repairs in a new layout"):
 
@@ -34,7 +34,7 @@ What changed since release 1.2 (run record "Release 1.3: seven functional repair
 | Bench, gate level, coverage | 12 runs, 90% of lines and branches | 16 of 16 items, 24 of 24, 99.3%, 98.8% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
 | Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | at `d9dccd3` 29 of 30 and 19 of 20 (survivor 14 caught by a unit bench); with `late_raw_response` 30 of 30 and 19 of 20; survivor 101 proved equal from reset (`make prove-mutant101`) | met |
 | Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells) | 52 groups (572 cells), farthest logic 228.1 um from a group | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.6 ps; 15 of 15 planted faults refused | views of this layout not yet checked | open |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.6 ps; 15 of 15 planted faults refused | every port within 10.2 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 4.6 ps; 18 of 18 planted faults refused; one build | met |
 
 ## Releases
 
