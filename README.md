@@ -81,7 +81,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, since CI stops before the last repair rounds. Each slack row of that list gives the worst slack that it allows, and a miss beyond it fails, as does a row without a bound or with a key that the check does not know. `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `d9dccd3`, with an empty HOME and the locked copy beside it, passed in 733 s (about 12 minutes) on this machine while a `make signoff` run shared it. The later commits add the bench test `late_raw_response` and change documents.
+A dry run of `.ci/run` on a clean checkout of commit `bf9bf77`, with an empty HOME and the locked copy beside it, passed in 797 s (about 13 minutes) on this machine; its mutation check caught 30 of 30 mutants and 19 of 20 control mutants. A dry run on `d9dccd3`, the signed-off commit, passed in 733 s. The later commits change documents only.
 
 | Command | What it does |
 |---|---|
