@@ -2201,6 +2201,153 @@ module sarlat_favg_tb;
     u_dram.read_latency = 20;
   endtask
 
+  // presetn falling at a set time around frame 1's mark, asynchronously to
+  // both clocks. The fall is given in clk cycles from the edge at which the
+  // DUT takes the mark, and samples go on until presetn has risen. A fall
+  // before the mark reaches the ports may stop the run first and leave frame
+  // 1 ignored. Any later fall must end frame 1 as skipped for stopping.
+  bit mark_reset_done;
+
+  task automatic reset_at_mark(favg_frame_plan plan, real fall, output bit frame_seen);
+    realtime take_time;
+    longint mark_cycle;
+    bit [31:0] first_last;
+    bit [31:0] last;
+    bit [31:0] count;
+    bit [31:0] status;
+    bit [31:0] events;
+    bit err;
+
+    // Schedule the fall, then queue the frame so that its mark is driven at
+    // the third rising edge from here and taken at the fourth
+    mark_reset_done = 0;
+    mon_enable = 0;
+    apb.lock();
+    board.begin_raw_frame(run_frames, 1, 1);
+    run_frames++;
+    @(negedge clk);
+    take_time = $realtime + 3.5 * period_ns;
+    fork
+      begin
+        #(take_time + fall * period_ns - $realtime);
+        presetn_next = 0;
+        presetn = 0;
+        apb_reset_fall = tb_cycle;
+        u_dram.no_new_burst_after = tb_cycle + 12;
+        board.note($sformatf("presetn falls %0.2f cycles from the edge that takes frame 1's mark", fall));
+        #100.0;
+        presetn_next = 1;
+        while (presetn !== 1'b1)
+          @(posedge pclk);
+        mark_reset_done = 1;
+      end
+    join_none
+    repeat (2)
+      @(negedge clk);
+    u_adc.pixels_done = 0;
+    u_adc.send_busy = 1;
+    fork
+      u_adc.send(plan, 0);
+    join_none
+    @(negedge clk);
+    mark_cycle = u_adc.last_mark;
+    if (u_adc.last_mark_time + period_ns != take_time)
+      board.fail($sformatf("plan: frame 1's mark taken at %0.3f ns, not %0.3f ns",
+                           u_adc.last_mark_time + period_ns, take_time));
+
+    // Nothing may be written to the stopped run's raw buffers from the mark on
+    u_dram.fence_low = run_cfg.raw_base;
+    u_dram.fence_high = run_cfg.raw_base + 32'h10_0000;
+    u_dram.fence_after = mark_cycle;
+
+    // End the scan, read LAST_FRAME first, then wait for the core to go idle
+    while (!mark_reset_done)
+      @(posedge pclk);
+    u_adc.abort();
+    apb.xfer(0, RegLastFrame, 0, 4'h0, first_last, err);
+    status = 32'h1;
+    while (status[StatusRunning] || status[StatusCmdBusy]) begin
+      if (tb_cycle - mark_cycle > 20000)
+        board.fatal($sformatf("STATUS %08h 20000 cycles after presetn at frame 1's mark", status));
+      repeat (20)
+        @(posedge clk);
+      apb.xfer(0, RegStatus, 0, 4'h0, status, err);
+    end
+    apb.xfer(0, RegLastFrame, 0, 4'h0, last, err);
+    apb.xfer(0, RegFrameCount, 0, 4'h0, count, err);
+    apb.xfer(0, RegIrqStatus, 0, 4'h0, events, err);
+    apb.unlock();
+    board.note($sformatf("core idle: STATUS %08h LAST_FRAME %08h (first read %08h) FRAME_COUNT %0d",
+                         status, last, first_last, count));
+    board.note($sformatf("IRQ_STATUS %02h after presetn", events[5:0]));
+
+    // Check frame 1 skipped as stopping, or never begun after an early stop.
+    // A skip that LAST_FRAME did not yet show at the first read came after
+    // presetn rose, so its FRAME_SKIPPED must be set.
+    frame_seen = last[15:0] == 16'd1;
+    if (count != 1)
+      board.fail($sformatf("FRAME_COUNT %0d after presetn at frame 1's mark, expected 1", count));
+    if (frame_seen) begin
+      if (last[23:0] != 24'h50_0001)
+        board.fail($sformatf("LAST_FRAME %08h after presetn at frame 1's mark, expected frame 1 skipped as stopping",
+                             last));
+      if (first_last[15:0] != 16'd1 && !events[IrqSkipped])
+        board.fail("frame 1 skipped after presetn rose, without FRAME_SKIPPED");
+    end else if (fall >= -1.0 || last[23:0] != 24'h80_0000) begin
+      board.fail($sformatf("LAST_FRAME %08h after presetn %0.2f cycles from frame 1's mark, %s",
+                           last, fall, "expected frame 1 skipped as stopping"));
+    end
+
+    board.abort_run();
+    u_dram.no_new_burst_after = -1;
+    reg_write(RegIrqStatus, 32'h3f);
+  endtask
+
+  // presetn at frame 1's mark, one round for each fall time, and a run at
+  // raw and accumulator bases 32 MB higher after each, which must register
+  // both of its frames. Frame 0 is registered before the mark.
+  task automatic test_apb_stop_at_mark();
+    favg_config c;
+    favg_config c2;
+    bit frame_seen;
+    int scene;
+    real falls[4];
+    watchdog_limit = 1000000;
+    scene = rng.range(1, 1000000);
+    falls = '{-1.6, -0.65, 0.6, 1.85};
+    foreach (falls[round]) begin
+      board.note($sformatf("round %0d: presetn %0.2f cycles from the edge that takes frame 1's mark",
+                           round, falls[round]));
+      c = new_config(128, 64, 4);
+      c.strip_en = 4'b0011;
+      set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+      start_run(c);
+      mon_enable = 1;
+      frame(new_plan(scene + round, 0, 0));
+      wait_resolved(0);
+      while (board.reg_finish(0) < 0)
+        @(posedge clk);
+      repeat (300)
+        @(posedge clk);
+      reset_at_mark(new_plan(scene + round, 80, 60), falls[round], frame_seen);
+
+      // Run again at new bases once the core is idle
+      c2 = c.copy();
+      c2.raw_base = c.raw_base + 32'h200_0000;
+      c2.acc_base = c.acc_base + 32'h200_0000;
+      start_run(c2);
+      mon_enable = 1;
+      frame(new_plan(scene + round, 0, 0));
+      frame(new_plan(scene + round, 80, 60));
+      finish_run(1);
+      u_dram.fence_after = -1;
+      expect_outcome(0, ReasonNone, 4'b0000);
+      expect_outcome(1, ReasonNone, 4'b0011);
+      board.note($sformatf("round %0d done, frame 1 of the stopped run %s", round,
+                           frame_seen ? "skipped as stopping" : "never begun"));
+    end
+  endtask
+
   // A frame whose first two samples carry the frame mark, with 1, 2 and 5
   // idle cycles between them, and with none
   task automatic test_double_mark();
@@ -3111,6 +3258,16 @@ module sarlat_favg_tb;
     end
   end
 
+  initial begin : run_apb_stop_at_mark
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_at_mark", run);
+    if (run) begin
+      test_apb_stop_at_mark();
+      test_step++;
+    end
+  end
+
   initial begin : run_double_mark
     bit run;
     wait (test_go);
@@ -3192,6 +3349,7 @@ module sarlat_favg_tb;
                                  "axi_error", "corners", "strip_rules", "min_strips", "commands", "partial_burst",
                                  "busy_overwrite", "busy_dropped", "busy_slow_reads", "stop_after_mark",
                                  "apb_stop_frame", "apb_stop_search", "apb_stop_status", "apb_stop_registration",
+                                 "apb_stop_at_mark",
                                  "double_mark", "late_raw_response"}))
         board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
