@@ -44,6 +44,9 @@ module tb_front;
   logic        adc_line;
   logic        adc_frame;
   logic        accept_frames;
+  logic        run_start;
+  logic        stop_frames;
+  logic        dwell_idle;
   logic [6:0]  cfg_dwell;
   logic [9:0]  cfg_width;
   logic [9:0]  cfg_height;
@@ -86,8 +89,8 @@ module tb_front;
     .adc_line       (adc_line),
     .adc_frame      (adc_frame),
     .accept_frames  (accept_frames),
-    .run_start      (1'b0),
-    .stop_frames    (1'b0),
+    .run_start      (run_start),
+    .stop_frames    (stop_frames),
     .buffer_held    (2'b00),
     .cfg_dwell      (cfg_dwell),
     .cfg_width      (cfg_width),
@@ -100,7 +103,7 @@ module tb_front;
     .frame_busy     (),
     .mark_capture   (),
     .mark_parity    (),
-    .dwell_idle     (),
+    .dwell_idle     (dwell_idle),
     .frame_end      (frame_end),
     .frame_complete (frame_complete)
   );
@@ -248,6 +251,26 @@ module tb_front;
         end
       end
     end
+  endfunction
+
+  // A stop ends the open frame as incomplete. A frame whose frame_start is
+  // still on its way may instead be dropped whole, so its start and end
+  // become optional.
+  bit  stop_pending;
+
+  function automatic void dwell_stop();
+    dwell_event_t ev;
+    if (dm_active) begin
+      if (expected_dwell.size() != 0 && expected_dwell[$].kind == EV_START) begin
+        void'(expected_dwell.pop_back());
+        stop_pending = 1'b1;
+      end else begin
+        ev = '{EV_END, 0, 0, 0, 1'b0};
+        expected_dwell.push_back(ev);
+      end
+      count_incomplete++;
+    end
+    dm_active = 1'b0;
   endfunction
 
   // ---------------------------------------------------------------
@@ -436,7 +459,9 @@ module tb_front;
 
       // dwell outputs, one event a cycle, in the model's order
       marks = int'(frame_start) + int'(frame_end) + int'(pix_valid);
-      if (marks > 1) begin
+      if (frame_start && frame_end) begin
+        fail("frame_end in the cycle of frame_start");
+      end else if (marks > 1) begin
         fail("several dwell events in one cycle");
       end
       if (frame_end) begin
@@ -454,7 +479,11 @@ module tb_front;
         fail("frame_complete without frame_end");
       end
       if (frame_start) begin
-        if (expected_dwell.size() == 0) begin
+        if (stop_pending) begin
+          stop_pending = 1'b0;
+          ev = '{EV_END, 0, 0, 0, 1'b0};
+          expected_dwell.push_front(ev);
+        end else if (expected_dwell.size() == 0) begin
           fail("unexpected frame_start");
         end else begin
           ev = expected_dwell.pop_front();
@@ -680,6 +709,48 @@ module tb_front;
     accept_frames = 1'b1;
   endtask
 
+  // Send a frame mark and stop delay cycles after the dwell samples it:
+  // stop_frames rises and accept_frames falls, as when the core stops.
+  // Samples go on for 12 cycles, and the stop is held until the dwell is
+  // idle. No pixel is complete before the stop at dwell 8.
+  task automatic stop_after_mark(int delay);
+    int guard;
+    drive(1'b1, 1'b0, 1'b1, pixel_value(0, 0, 0));
+    for (int c = 1; c <= delay + 12; c++) begin
+      drive(1'b1, 1'b0, 1'b0, pixel_value(0, 0, c));
+      if (c == delay) begin
+        stop_frames   = 1'b1;
+        accept_frames = 1'b0;
+        dwell_stop();
+      end
+    end
+    guard = 0;
+    while (dwell_idle !== 1'b1 && guard < 1000) begin
+      idle(1);
+      guard++;
+    end
+    if (dwell_idle !== 1'b1) begin
+      fail("dwell not idle 1000 cycles after the stop");
+    end
+    idle(40);
+    stop_frames = 1'b0;
+    if (expected_dwell.size() != 0) begin
+      fail("stopped frame started but never ended");
+      expected_dwell.delete();
+    end
+    stop_pending = 1'b0;
+  endtask
+
+  // start a new run: START pulse, then frames are accepted again
+  task automatic restart_run();
+    @(negedge clk);
+    run_start = 1'b1;
+    @(negedge clk);
+    run_start     = 1'b0;
+    accept_frames = 1'b1;
+    tb_run_first  = 1'b1;
+  endtask
+
   function automatic void progress(string name);
     $display("[%0t] %s: %0d pixels, %0d frames, %0d tokens, %0d words checked, %0d errors",
              $time, name, pixels_checked, frames_checked, tokens_checked, words_checked, errors);
@@ -692,6 +763,9 @@ module tb_front;
     adc_frame     = 1'b0;
     adc_data      = 16'd0;
     accept_frames = 1'b1;
+    run_start     = 1'b0;
+    stop_frames   = 1'b0;
+    stop_pending  = 1'b0;
     frame_num     = 16'd0;
     carry_strips  = 1'b0;
     cfg_strip_en  = 4'd0;
@@ -859,6 +933,27 @@ module tb_front;
     close_frame();
     settle();
     progress("random strips, width 192");
+
+    // a stop one to three cycles after the dwell samples a mark, the second
+    // being the cycle after mark_capture, then a new run whose frames must
+    // start cleanly and capture their strips
+    configure(8, 128, 64);
+    set_strip(0, 1'b1, 8, 8);
+    set_strip(1, 1'b1, 8, 27);
+    set_strip(2, 1'b0, 8, 8);
+    set_strip(3, 1'b0, 8, 8);
+    set_shift(0, 0);
+    for (int delay = 1; delay <= 3; delay++) begin
+      restart_run();
+      send_frame(NORMAL);
+      idle(200);
+      stop_after_mark(delay);
+      restart_run();
+      send_frame(NORMAL);
+      send_frame(NORMAL);
+      settle();
+      progress($sformatf("stop %0d cycles after a mark", delay));
+    end
 
     // every strip reason seen at least once
     $display("strips: %0d captured, %0d placement or carry, %0d passed, %0d without buffer, %0d cut",
