@@ -29,7 +29,8 @@ module favg_dwell (
 
   // Event delays, counted from the stage that sums the samples. A pixel
   // leaves the dividers 17 cycles after its last sample. An end mark is
-  // delayed by 17 cycles (18 when the last pixel itself ends the frame) and
+  // delayed by 17 cycles (18 when the last pixel itself ends the frame, or
+  // when the end comes in the cycle after a start) and
   // a start or line mark by 18, so an end always follows the last pixel, a
   // start follows the previous end and the first pixel comes at least two
   // cycles after frame_start.
@@ -69,6 +70,7 @@ module favg_dwell (
   logic        mark_busy;
   logic        next_parity;
   logic        event_end;
+  logic        end_now;
   logic        event_line;
 
   logic [1:0]  next_divider;
@@ -128,8 +130,13 @@ module favg_dwell (
   assign line_mark   = sample_line & ~sample_frame & active;
   assign take_sample = sample_valid & active & ~stop_frames & ~line_full & ~frame_mark & ~line_mark;
 
+  // The start mark is delayed one cycle more than the end mark, so an end
+  // taken in the cycle after an accepted start would reach the other units
+  // together with that start. Such an end, from a stop or from any other
+  // cause, is taken one cycle later through end_pending.
   assign event_start = frame_mark & accept_frames;
   assign event_end   = (frame_mark & active) | (line_mark & row_last) | (stop_frames & active);
+  assign end_now     = event_end & ~start_delay[0];
   assign event_line  = line_mark & ~row_last & ~stop_frames;
 
   // A frame whose raw buffer still holds an unfinished frame is busy: it is
@@ -172,7 +179,7 @@ module favg_dwell (
     end else begin
       just_started         <= event_start | (just_started & ~sample_valid);
       pixel_done           <= 1'b0;
-      end_pending          <= 1'b0;
+      end_pending          <= event_end & start_delay[0];
       end_pending_complete <= 1'b0;
       if (stop_frames) begin
         active <= 1'b0;
@@ -260,7 +267,7 @@ module favg_dwell (
       busy_delay     <= '0;
       line_delay     <= '0;
     end else begin
-      end_delay      <= {end_delay[END_DELAY-1:0], event_end | end_pending};
+      end_delay      <= {end_delay[END_DELAY-1:0], end_now | end_pending};
       complete_delay <= {complete_delay[END_DELAY-1:0], end_pending_complete};
       start_delay    <= {start_delay[MARK_DELAY-1:0], event_start};
       busy_delay     <= {busy_delay[MARK_DELAY-1:0], event_start & mark_busy};
