@@ -94,7 +94,7 @@ set_case_analysis 1 [get_ports {rst_n presetn}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound the crossings into the core the same way.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The tester pulses clk and pclk in separate capture cycles, never both in one, and no scan chain mixes the two clocks, so neither clock captures what the other launches on the same edge. Drop the hold check between them, which would otherwise ask about 2 ns of added delay on direct crossings such as u_regs.cmd_request to its synchroniser.
+# The tester pulses clk and pclk in separate capture cycles, never both in one, and no scan chain mixes the two clocks, so neither clock captures what the other launches on the same edge. Drop the hold check between them, which would otherwise ask for added delay of the order of the difference between the two clocks' insertion delays on direct crossings such as u_regs.cmd_request to its synchroniser.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop the hold check into the core for the same reason.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

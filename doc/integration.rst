@@ -124,7 +124,7 @@ Note that ``clk`` stands alone on the west edge, about 1,260 um above the ADC pi
 Blockages
 ---------
 
-The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. From release 1.3 met5 belongs to the chip. The block carries no signal and no fill on it, only its supply straps, and you may route your signals and lay your fill on met5 across the block away from the straps.
+The abstract obstructs li1 and met1 to met4 over the whole die, so you must not route over the block on those layers, and your signals reach each pin from outside the die. Met5 belongs to the chip. The block carries no signal and no fill on it, only its supply straps, and you may route your signals and lay your fill on met5 across the block away from the straps.
 
 The abstract obstructs met5 only in a margin around each strap, on both sides and at both ends. The margin is met5's least spacing of 1.60 um, so each strap of 1.60 um keeps a band 4.80 um tall clear of your other nets, and two straps 3.40 um apart over a macro ring share one band 8.20 um tall. Neighbouring regular straps stand 27.20 um apart, which leaves 22.40 um of open met5 between their margins. Over the straps themselves you may lay only your own straps of the same net (see Power).
 
@@ -359,7 +359,7 @@ Both resets are active low and may be asserted asynchronously, alone or together
 
 ``rst_n`` is also ARESETn of the block's AXI4 master port. You must reset the AXI slave, and any interconnect between it and the block, with the same ``rst_n``. A write burst that ``rst_n`` cuts short has no legal continuation, and an interconnect that kept it would take the next burst's beats as the rest of the old one.
 
-``presetn`` alone does not reset the core but stops its run. The core completes every burst it has issued, so your AXI slave must keep answering after ``presetn`` falls. From release 1.3 STATUS and the result registers are not cleared by ``presetn``, and STATUS reads RUNNING 1 until the stop is complete. A START written before RUNNING falls is ignored, so your software must wait for RUNNING to fall before it starts the next run.
+``presetn`` alone does not reset the core but stops its run. The core completes every burst it has issued, so your AXI slave must keep answering after ``presetn`` falls. STATUS and the result registers are not cleared by ``presetn``, and STATUS reads RUNNING 1 until the stop is complete. A START written before RUNNING falls is ignored, so your software must wait for RUNNING to fall before it starts the next run.
 
 The constraints bound each reset pin to 10 ns into the block. The models give that bound as setup arcs of ``rst_n`` and ``presetn`` against ``clk`` and ``pclk`` at the reset synchronisers. They carry no hold arc for either reset, because the constraints time no hold check from a reset pin.
 

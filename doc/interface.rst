@@ -382,7 +382,7 @@ Frames are decided in order, each by the start of its registration or by its ski
 
 Reason 7 compares the number of strip valid bits that LAST_FRAME reports for the frame with MIN_STRIPS. A frame decided while REF_LOADED is 0 is never skipped for this reason, so that the reference can load. Unless a lower reason applies, that frame is registered and loads the reference. It is frame 0 of the run, or a later frame when every earlier frame was skipped for another reason. Such a later frame's strips find no reference, so its strip valid bits are 0000. MIN_STRIPS values 5 to 7 are legal. A frame has at most four valid strips, so these values skip every frame decided after the reference is loaded, and FRAME_COUNT does not pass 1.
 
-SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts. A burst takes beats up to its latest pixel and frees them after its last W beat, oldest burst first. A pixel is dropped when its beat finds no free beat, or when its burst would be a fifth open one.
+SHIFT, OFFSET and STRIP_SHIFT change together when a frame shift is declared, and SHIFT_DONE is set at the same APB cycle. FRAME_COUNT and LAST_FRAME change together with REG_DONE or FRAME_SKIPPED. A status bit is set by its event and cleared by writing 1; an event and a clearing write in the same cycle leave the bit set. RAW_OVERFLOW is set when a raw pixel is dropped because the raw write buffer is full: it holds 32 beats in at most four open bursts. A burst takes beats up to its latest pixel and frees them once its last W beat is offered (WVALID with WLAST), oldest burst first. A pixel is dropped when its beat finds no free beat, or when its burst would be a fifth open one.
 
 Commands
 ^^^^^^^^
