@@ -434,7 +434,7 @@ proc clock_gate_clone {gate name} {
 proc clock_build_trunk {} {
   global clock_port clock_trunk_count clock_tap_count node_x node_y
   global clock_repeater clock_pin_repeater clock_gate_inverter
-  global clock_tap_least clock_tap_sinks clock_tap_spread clock_tap_wire clock_gate_wire
+  global clock_tap_least clock_tap_sinks clock_tap_spread clock_tap_wire clock_gate_wire clock_clone_spread
   global clock_tap_buffer clock_tap_inverter clock_site_gates
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -470,6 +470,7 @@ proc clock_build_trunk {} {
     }
   }
   set groups [dict create]
+  set kept_small 0
   dict for {domain iterms} $domains {
     set group [dict create]
     foreach iterm $iterms {
@@ -489,35 +490,46 @@ proc clock_build_trunk {} {
     }
 
     # Move the sinks of a small group to the nearest large group of the
-    # domain that their route reaches; a domain with no large group keeps
-    # its largest, so that a small gate is not cloned into a few sinks each
+    # domain that their route reaches within the clone spread; a domain
+    # with no large group keeps its largest, so that a small gate is not
+    # cloned into a few sinks each. A small group with no large group that
+    # near keeps a clone of its own at its site. Moved over 900 um, four
+    # registers of the peak unit made one clone's net the latest of the
+    # whole tree by 0.6 ns, and every other net was padded up to it.
     set large [dict filter $group script {site members} {expr {[llength $members] >= $clock_tap_least}}]
     if {![dict size $large]} {
       set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
         [concat {*}[lmap {site members} $group {list $site [llength $members]}]]] 0]
       set large [dict create $largest [dict get $group $largest]]
     }
-    if {[dict size $large]} {
-      dict for {site members} $group {
-        if {[dict exists $large $site]} {
-          continue
-        }
-        set ranked [lsort -real -index 1 [lmap other [dict keys $large] {
-          list $other [expr {abs($node_x($other) - $node_x($site)) + abs($node_y($other) - $node_y($site))}]
-        }]]
-        set target [lindex $ranked 0 0]
-        foreach entry $ranked {
-          if {[clock_reachable $node_x($site) $node_y($site) $node_x([lindex $entry 0]) $node_y([lindex $entry 0]) $boxes]} {
-            set target [lindex $entry 0]
-            break
-          }
-        }
-        dict set large $target [concat [dict get $large $target] $members]
+    set merged $large
+    dict for {site members} $group {
+      if {[dict exists $large $site]} {
+        continue
       }
-      set group $large
+      set ranked [lsort -real -index 1 [lmap other [dict keys $large] {
+        list $other [expr {abs($node_x($other) - $node_x($site)) + abs($node_y($other) - $node_y($site))}]
+      }]]
+      set target $site
+      foreach entry $ranked {
+        lassign $entry other distance
+        if {$distance > $clock_clone_spread} {
+          break
+        }
+        if {[clock_reachable $node_x($site) $node_y($site) $node_x($other) $node_y($other) $boxes]} {
+          set target $other
+          break
+        }
+      }
+      if {$target eq $site} {
+        incr kept_small
+      }
+      dict set merged $target [concat [expr {[dict exists $merged $target] ? [dict get $merged $target] : {}}] $members]
     }
+    set group $merged
     dict set groups $domain $group
   }
+  puts "clock: $kept_small small sink groups kept at their own sites"
 
   # Take the sinks off the port net and the gates
   dict for {domain iterms} $domains {
