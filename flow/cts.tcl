@@ -102,6 +102,17 @@ read_sdc $sdc_file
 # Take out the chained buffers at the top of each tap's tree, pad the early
 # taps and gates at the slow corner, and keep the trunk as it stands
 puts "clock: [clock_drop_tree_roots $clock_nets] chained tree buffers taken out"
+
+# Take out the chained upper levels of the pclk tree too, below the buffer
+# at the pin. The tree builder ran the pin's buffer into one buffer near
+# the registers and two more levels of buffers a few microns apart, and
+# each level cost about 0.4 ns at the slow corner.
+foreach iterm [[[[ord::get_db_block] findBTerm $pclk_port] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pclk_root [clock_output_net [$iterm getInst]]
+  }
+}
+puts "clock: [clock_drop_tree_roots [list [$pclk_root getName]]] chained pclk tree buffers taken out"
 join_fences
 detailed_placement
 set_scene slow
