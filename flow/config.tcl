@@ -99,12 +99,17 @@ set clock_tap_fanout 16
 # padded and routed again in passes. The tree step's estimate put the
 # unpadded nets 0 to 0.3 ns earlier than extraction did, the far ones most.
 # No pads are laid on the global routes, which put the latest net 0.4 ns
-# later than extraction did, and unevenly.
+# later than extraction did, and unevenly. With clkbuf_2 as the smallest
+# pad, nets short of the latest by up to 0.145 ns stayed unpadded and the
+# padded ones overshot by up to 0.17 ns, so the two stronger buffers fill
+# the steps below it.
 set clock_pad_cells {
   {sky130_fd_sc_hd__clkdlybuf4s50_2 1.16}
   {sky130_fd_sc_hd__clkdlybuf4s25_2 0.75}
   {sky130_fd_sc_hd__clkdlybuf4s15_2 0.53}
   {sky130_fd_sc_hd__clkbuf_2 0.29}
+  {sky130_fd_sc_hd__clkbuf_4 0.22}
+  {sky130_fd_sc_hd__clkbuf_8 0.17}
 }
 set clock_pad_tolerance 0.06
 set clock_pad_rounds {placement 8 extraction 1}
@@ -382,8 +387,10 @@ set clock_cluster_size 32
 set clock_cluster_diameter 100
 
 # The clock check allows 2% of the period between port registers and the
-# mean arrival, 200 ps at 10 ns, so the tree keeps well inside it.
-set clock_max_skew 0.15
+# mean arrival, 200 ps at 10 ns, so the tree keeps well inside it. The pclk
+# tree spent all of a bound of 0.15 ns, and the tap trees keep well under
+# 0.08 ns anyway.
+set clock_max_skew 0.08
 
 # hold slack kept in hand by the repair, for the difference between the
 # estimate and extracted wires. On extracted wires the SRAM address inputs
