@@ -23,7 +23,7 @@ PNR_ECO_REPAIR = tools/pnr_eco.tcl
 
 # The tree builder spends skew on data paths unless it is bounded; the bound
 # is the clock_max_skew of flow/config.tcl
-CLOCK_MAX_SKEW = 0.15
+CLOCK_MAX_SKEW = 0.08
 
 # The router's check of a routed design, which routes nothing
 PNR_DRC_CHECK = detailed_route -check_only
