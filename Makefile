@@ -160,13 +160,12 @@ ci-function ci-layout: kit
 ci-function:
 	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
 
-# The layout through detailed routing, with the checks of the routed
-# database; the last repair rounds and the GDS are left to make signoff
+# The layout through the last repair rounds, with the checks of the
+# repaired database, which must stand clean; the GDS is left to make signoff
 ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 route
-	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-merge-clones \
-		ROUTE_CHECK_STAGE=route ROUTE_CHECK_PENDING=flow/route_stage.pending
+	$(MAKE) -j1 eco
+	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-merge-clones
 
 # The fold of the clock gates' clones that the equivalence proofs make, seen
 # to refuse a clone with its enable tied high and one clocked inverted
