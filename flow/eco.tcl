@@ -33,7 +33,7 @@ set eco_clock_buffer sky130_fd_sc_hd__clkbuf_8
 # scan-enable pins up to 36% above the flow's, so pins over 75% of the
 # limit are mended.
 set slew_mend_margin 25
-proc strengthen_slew_drivers {round} {
+proc strengthen_slew_drivers {round {halfway 1}} {
   set limit [expr {1.5 * (1.0 - $::slew_mend_margin / 100.0)}]
 
   # Free the test controls while the slews are read: held constant by the
@@ -80,7 +80,9 @@ proc strengthen_slew_drivers {round} {
       }
       continue
     }
-    dict lappend split [get_full_name $net] $pin_name
+    if {$halfway} {
+      dict lappend split [get_full_name $net] $pin_name
+    }
   }
   # One buffer for each cluster of the pins of a net, halfway between the
   # driver and the cluster's middle. A single buffer halfway to the middle
@@ -375,6 +377,19 @@ while 1 {
   eco_mend $pass $stalled
   eco_repair $pass
 }
+
+# Swap the buffers that drive pins near the slew limit for buf_16 once
+# more after the last pass, and put no new buffer. The passes stop on
+# slews under the limit, and a buffer that the last mend had put halfway
+# drove a wire routed round a macro at 1.48 ns in the flow and 1.54 ns at
+# sign-off.
+eco_remove_fill
+set_placement_padding -masters $padding_masters -left 1 -right 1
+global_route -start_incremental
+eco_route_changes mend_last [strengthen_slew_drivers last 0]
+extract_corners $report_dir
+puts [format "eco: after the last swaps, setup %.3f ns, hold %.3f ns, %d antenna nets, %d slew and load misses" \
+  [worst_slack max] [worst_slack min] [check_antennas] [limit_misses]]
 
 source [file join [file dirname [info script]] fill.tcl]
 swap_decaps_beside $padding_masters
