@@ -1,6 +1,394 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs a stop at a frame mark that hung the next run, and is a new layout in which the causes of release 1.3's later and wider clock insertion are removed. The layout was built and signed off by ``make signoff`` in a clean checkout of commit ``ea669c0``.
+
+What changed
+------------
+
+In the function:
+
+- A ``presetn`` stop that reached the core in the cycle after it accepted a frame mark ended that frame in the same cycle as it started, and the next run then decided no frame. The frame is now skipped with reason 5 like any frame cut by ``presetn``, and the next run registers its frames.
+
+In the layout and the hand-off:
+
+- The ``clk`` insertion is 3.67 to 4.09 ns at ss_100C_1v60 (release 1.3: 4.26 to 5.02 ns), and ``pclk`` 1.63 to 1.76 ns (release 1.3: 2.02 to 2.14 ns). Your tree must allow for the new figures, which the timing models carry.
+- Every pin, strap and port figure comes from the new layout: take them from the new views. The outline is that of release 1.3.
+
+Figures
+-------
+
+Every figure is from the sign-off run of ``make signoff`` at ``ea669c0``, and the clock figures from ``make check-clocks`` on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` insertion at ss_100C_1v60
+     - at most 4.0 ns
+     - 4.259 to 5.020 ns, open
+     - 3.666 to 4.091 ns, open
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.761 ns, open
+     - 0.425 ns, open
+   * - ``pclk`` insertion and spread at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 2.143 ns, 0.128 ns, open
+     - 1.762 ns, 0.132 ns, open in its spread
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 133.4 ps
+     - 133.1 ps
+   * - Power at tt on the workload
+     - at most 245 mW
+     - 198.6 mW
+     - 201.6 mW
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.084 ns
+     - +0.220 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.065 ns
+     - +0.044 ns
+   * - Slew, capacitance, fanout
+     - Liberty and 1.5 ns
+     - 0 pins over
+     - 0 pins over
+   * - Port skew, ``clk`` and ``pclk``
+     - 0.5 and 0.75 ns
+     - 0.185 and 0.096 ns
+     - 0.166 and 0.080 ns
+   * - Cells, as sign-off counts the synthesis
+     - about 88,000
+     - 82,857 (17,596 flops)
+     - 82,869 (17,596 flops)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,032,910 um2
+     - 6,032,910 um2
+   * - Global-route overflow after repair
+     - 0
+     - 7,013 tracks
+     - 628 tracks
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.065%
+     - 0.065%
+   * - Spare groups
+     - about 45, one per 200 x 200 um of logic
+     - 52 (572 cells), farthest logic 228.1 um from a group
+     - 52 (572 cells), farthest logic 228.7 um from a group
+
+The power check's 201.6 mW break down into 12.8 mW on the SRAM clock pins, the fixed SRAM allowance of 112.0 mW, 26.2 mW in 17,648 registers, 36.1 mW in the clock tree with its gates and pads (5,414 cells) and 14.4 mW in all other logic.
+
+The ``clk`` insertion and spread are earlier and narrower than in releases 1.2 and 1.3 and still miss their targets. Your tree must allow for 3.67 to 4.09 ns of ``clk`` insertion and 1.63 to 1.76 ns of ``pclk`` insertion at ss_100C_1v60, which the timing models carry.
+
+Spare cells
+-----------
+
+The spare groups are those of release 1.3, placed anew. The table is written from ``spare_cells.tsv`` by ``make release-notes-spares``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - 1
+     - 162.38
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 2
+     - 472.42
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 3
+     - 781.54
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 4
+     - 1091.58
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 5
+     - 1401.39
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 6
+     - 1710.74
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 7
+     - 2019.17
+     - 69.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 8
+     - 2329.67
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 9
+     - 2638.10
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 10
+     - 465.75
+     - 311.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 11
+     - 468.28
+     - 659.60
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 12
+     - 1400.24
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 13
+     - 1400.24
+     - 662.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 14
+     - 2335.42
+     - 308.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 15
+     - 2335.65
+     - 663.68
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 16
+     - 241.04
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 17
+     - 705.64
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 18
+     - 1169.32
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 19
+     - 1629.78
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 20
+     - 2094.61
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 21
+     - 2558.06
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 22
+     - 89.47
+     - 1026.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 23
+     - 253.69
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 24
+     - 90.39
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 25
+     - 253.23
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 26
+     - 1058.00
+     - 1136.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 27
+     - 1860.93
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 28
+     - 2020.55
+     - 1030.88
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 29
+     - 1862.08
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 30
+     - 2020.32
+     - 1247.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 31
+     - 239.43
+     - 1395.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 32
+     - 704.72
+     - 1392.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 33
+     - 1184.50
+     - 1392.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 34
+     - 1617.59
+     - 1388.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 35
+     - 2095.53
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 36
+     - 2560.82
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 37
+     - 61.87
+     - 1603.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 38
+     - 59.57
+     - 1952.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 39
+     - 582.82
+     - 1603.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 40
+     - 581.21
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 41
+     - 1121.25
+     - 1519.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 42
+     - 1256.49
+     - 1520.48
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 43
+     - 1117.57
+     - 1693.20
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 44
+     - 1259.02
+     - 1694.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 45
+     - 1115.96
+     - 1857.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 46
+     - 1257.87
+     - 1865.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 47
+     - 1117.11
+     - 2038.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 48
+     - 1258.79
+     - 2042.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 49
+     - 1813.55
+     - 1595.28
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 50
+     - 1825.51
+     - 1957.04
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 51
+     - 2330.82
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 52
+     - 2330.82
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+
+Release run
+-----------
+
+After ``make signoff`` had passed, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` judged the same layout in the same clean checkout of ``ea669c0``, with the locked copy beside it and the release bars, and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 2602 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_shift_latency_cycles=9183 bench_registration_cycles_per_pixel=1.029 synth_cells=82869 die_area_um2=6.0329e+06 core_area_um2=5.8912e+06 cell_area_um2=1.0763e+06 wire_length_um=5.8196e+06 power_mw=201.62 period_ns=10 setup_slack_ns=0.22032 hold_slack_ns=0.044051 timed_endpoints=94375 exceptions=15 excepted_endpoints=55825 max_delays_ns=50
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``make signoff`` wrote to ``runs/signoff.csv``.
+
+Delivered files
+---------------
+
+``make views`` wrote the views of release 1.4 in the same clean checkout of ``ea669c0``, and ``make check-views`` passed at both modes and every corner: each port of the models agrees with the flat block within 9.3 ps, the clock insertion within 1 ps, and the delivered constraints agree with the project's within 3.5 ps. ``make test-check-views`` refused all 18 planted faults. The views were built once, so no second build was compared. Their sha256, as ``make release-notes-table`` writes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``7239bbc8d3d4375ea47f4fc78b18c852fecced5d8476a86d779628f9fa590cb5``
+   * - ``sarlat_favg.lef``
+     - ``527b0e5dde1ae4ca57b148a6b71b194a068d56a338742b5262c197453ed01fba``
+   * - ``sarlat_favg.v``
+     - ``148992cffcafd15c4381a240deb76d03d38db583c79f7830ce2babb17f7f2a98``
+   * - ``sarlat_favg_pg.v``
+     - ``ff7996700614c6969a0afe96eb70d1745e5b3db0c3281d56f332492035a8928b``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``caf0d983b13db3312bbb7180ab36a20c65334b26cd0e0cac44b129f9e3a363c0``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``c3b7ee698e2370c3280298f535d0614097181b989b2c8791e18f6348d568f232``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``ef0991d700c4c7143324f21df0e0f505809e47128fa0a459294191504e0bdb98``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``c23ea79924c03fc8ed06476950dc047b5be563cc0393625cd057d5f079be0735``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``663145fd2f596f2aefee61992caac0002667b784eb3119494a07bb7972948208``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``a5870eb9d177f2e58f8b5fee4f40aab8fb68bd892a564d462dd79688a51f0bbb``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``247be1be9409cdcb880e36f3b291de7bf213d543aed67bfd4ec70d169897f362``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``77a2ad90b65b3484306522173adac91309baba40ea0479c112fe81bcca39a111``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``f5c40c360f005e17429d0e181e4facb139c4ddb5bde5d60a43a810a0f55cb1da``
+   * - ``sarlat_favg_func.sdc``
+     - ``c6d690ca8da6f98f5ae52116ea63d6a7d4648ba9cef13efd1572eaccdb07d6d4``
+   * - ``sarlat_favg_shift.sdc``
+     - ``c25089dddd9fd210683a5b89b78587c7fce16bc090fc127e2cdf3744d40e7a78``
+   * - ``cell_list.rpt``
+     - ``45b674be90869ad5fafc7d2553e4e81e94108dbd7134008c2c0149f5008b7803``
+   * - ``scan_chains.tsv``
+     - ``aad9097449ed3da8e4f32b9be81a2022a0853ba1a75401727fe05db73f7ae33a``
+   * - ``spare_cells.tsv``
+     - ``e584eef3a1891033e98d2fd485c6f04ebed4c40085ee93df8bc09c2e7cb54b0a``
+
+Open items and known limits
+---------------------------
+
+- The ``clk`` insertion target (at most 4.0 ns) and spread target (at most 0.30 ns) stay missed, with 4.091 ns and 0.425 ns, and the ``pclk`` spread (0.132 ns against 0.115 ns); the project's open list keeps all three. The latest ``pclk`` arrival meets its target.
+- Global routing overflows by 628 tracks after repair; detailed routing ends with 0 violations and a clean DRC.
+- If a stop by ``presetn`` comes before any sample follows a frame mark, the next run's first ``adc_frame`` is taken as a plain sample by the rule on a mark that follows an accepted one, so that run starts with its second frame.
+- Hold between the clocks is not timed in scan capture; a tester that pulses both clocks in one capture cycle is not covered.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
 Release 1.3
 -----------
 

@@ -2,39 +2,38 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.3: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.3 is signed off.** `make signoff` on a clean checkout of commit `d9dccd3` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.3 repairs seven cases in which release 1.2 did not behave as the interface document says, restores four items that release 1.2 had eased, and is a new layout of the repaired RTL with the floorplan, clocking and repair stages of release 1.2. It meets the power goal (198.6 mW against 245 mW) and the clock slew target, and misses the `clk` insertion and spread targets and the `pclk` target; those stay open in `signoff/pending` with their best figures. The figures below come from that run unless a row names another. The test `late_raw_response`, which catches a surviving mutant, was added after that commit; the function checks were run again with it (below).
+**Status: release 1.4 is signed off.** `make signoff` on a clean checkout of commit `ea669c0` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4 repairs a stop at a frame mark that hung the next run, and is a new layout in which the two causes of release 1.3's later and wider `clk` insertion are removed. Its `clk` insertion and spread are better than those of releases 1.2 and 1.3 and still miss their targets, the latest `pclk` arrival now meets its target, and the `pclk` spread misses it by 17 ps; those three stay open in `signoff/pending`. The figures below come from that run unless a row names another.
 
-What changed since release 1.2 (run record "Release 1.3: seven functional repairs in a new layout"):
+What changed since release 1.3 (run record "Release 1.4: a stop at a frame mark, and the clock insertion traced"):
 
-- A frame whose `adc_frame` comes while its raw buffer still belongs to an earlier frame that is not registered or skipped is busy: its samples are ignored, and it is numbered and skipped at once with reason 4, which was reserved. Frames no longer overwrite a waiting frame's raw data, are no longer dropped without a report, and a slow slave can no longer hang the block.
-- STOP or `presetn` just after a frame mark finishes that frame like any frame in progress. At a `presetn` stop the frame in progress ends, and its raw pixels that are not yet in an issued burst are dropped, so no burst of the stopped run is written later. A declaration of a frame started before START leaves the new run's shift alone. `presetn` no longer clears STATUS and the result registers. A registration cut by `presetn` is skipped with reason 5 and not counted. A doubled frame mark is a plain sample up to the next valid sample.
-- Each case has a test of its own in the bench, seen to fail on the release 1.2 RTL and to pass on the release 1.3 RTL; the bench keeps its twelve runs by chaining the tests with `+then=`.
-- met5 belongs to the chip: the block carries no met5 fill, and its abstract obstructs met5 only around its own 84 straps (12.2% of the die, against 93.8%). In scan capture the tester must pulse `clk` and `pclk` in separate cycles, which is the written reason of the shift mode's hold exceptions between the clocks. Each slack row of the route stage's open items now carries the worst slack it allows, and CI fails beyond it. The locked limits read the planned size, `cells = 88000`.
-- The draw of global placement changed from 2 to 1, because draw 2 put three correlator rows far from their hub on the new netlist. The last repair stage puts a clock buffer in front of the clock pin of the worst registers once its passes stop gaining, which closed the last setup miss (`m_axi_wready` to `u_axi.m_axi_wlast`, -0.072 ns before).
-- The proof against the release 1.1 RTL no longer applies and is no longer part of sign-off or CI; it runs at commit `5e07c35`.
+- A `presetn` stop that reached the core in the cycle after it accepted a frame mark gave that frame's start and end to the other units in the same cycle. The strip capture then kept the cut frame's tokens, and no frame of the next run was ever decided. An end that comes in the cycle after an accepted start now waits one cycle. The bench test `apb_stop_at_mark` fails on the release 1.3 RTL and passes on release 1.4, and the front unit bench stops one to three cycles after a mark.
+- The clock trunk moved a small group of a gate's registers onto a clone of that gate up to 2,000 um away. That clone's net was the latest of the whole tree, every other net was padded up to it, and the repair stage's slew buffers on its long wires set the latest pins. A small group now joins a large one only within 400 um. The `pclk` tree loses its chained upper levels, the pad table gains two finer steps, and the tree builder's skew bound is 0.08 ns.
+- After its last pass the repair stage swaps the buffers that drive pins near the slew limit for the strongest buffer once more, which mended a slew of 1.54 ns on a wire routed round a macro.
+- CI runs the layout through the repair rounds and checks the repaired database, which must stand clean. The route stage's list of open items is gone, because the route stage now misses setup by 0.7 to 1.6 ns before the repair rounds close it.
+- The interface says that the raw write buffer frees a burst once its last W beat is offered. The integration notes and the comment of the shift constraints' hold exception were corrected.
 
-| Target | Limit | Release 1.2, `5e07c35` | Release 1.3, `d9dccd3` | State |
+| Target | Limit | Release 1.3, `d9dccd3` | Release 1.4, `ea669c0` | State |
 |---|---|---|---|---|
-| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 3.663 to 4.209 ns (best of three attempts: 3.679 to 4.092 ns at `db047d8`, before its repair stage, which failed sign-off) | 4.259 to 5.020 ns | open, missed after three attempts |
-| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.546 ns (best 0.413 ns at `db047d8`) | 0.761 ns | open, missed after three attempts |
-| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 2.091 ns, 0.092 ns | 2.143 ns, 0.128 ns | open |
-| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 113.2 ps | 133.4 ps by sign-off (`make check-clocks`: `clk` 133.9 ps, `pclk` 90.1 ps) | met |
-| Power on the workload at tt | at most 245 mW | 195.7 mW | 198.6 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.3, clock tree 33.1, other 14.4 mW) | met |
-| Setup and hold, sign-off, both modes | 0 or more | setup +0.146 ns at ss, hold +0.061 ns at ff | setup +0.084 ns at ss, hold +0.065 ns at ff; 42 of 42 slack items | met |
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 4.259 to 5.020 ns (release 1.2: 3.663 to 4.209 ns) | 3.666 to 4.091 ns (best: 3.658 to 3.992 ns on run r55, with the larger pads, measured by `make check-clocks` on sign-off's parasitics of that layout) | open |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.761 ns (release 1.2: 0.546 ns) | 0.425 ns (best: 0.335 ns on run r55) | open |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 2.143 ns, 0.128 ns (release 1.2: 2.091 ns, 0.092 ns) | 1.762 ns, 0.132 ns | open in its spread |
+| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 133.4 ps | 133.1 ps by sign-off (`make check-clocks`: `clk` 133.1 ps, `pclk` 88.3 ps) | met |
+| Power on the workload at tt | at most 245 mW | 198.6 mW | 201.6 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.2, clock tree 36.1, other 14.4 mW) | met |
+| Setup and hold, sign-off, both modes | 0 or more | setup +0.084 ns at ss, hold +0.065 ns at ff | setup +0.220 ns at ss, hold +0.044 ns at ff; 42 of 42 slack items | met |
 | Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over | 0 pins over in either mode at any corner | met |
-| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.158 ns, 0.061 ns | 0.185 ns, 0.096 ns | met |
-| Cells | about 88,000 | 82,720 at synthesis as sign-off counts it | 82,857 at synthesis as sign-off counts it (82,871 by the synthesis report, 82,269 by the size check, which leaves out buffers and ties), 17,596 flops; 211,408 instances routed | met |
-| Die area | at most 6,367,000 um2 | 6,017,370 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
-| Global-route overflow after repair | 0 | 9,533 tracks | 7,013 tracks | open |
+| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.185 ns, 0.096 ns | 0.166 ns, 0.080 ns | met |
+| Cells | about 88,000 | 82,857 at synthesis as sign-off counts it | 82,869 at synthesis as sign-off counts it (82,883 by the synthesis report, 82,289 by the size check, which leaves out buffers and ties), 17,596 flops; 206,450 instances routed | met |
+| Die area | at most 6,367,000 um2 | 6,032,910 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
+| Global-route overflow after repair | 0 | 7,013 tracks | 628 tracks | open |
 | Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | met |
-| Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.033% (VPWR) | met |
+| Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.040% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
-| Bench, gate level, coverage | 12 runs, 90% of lines and branches | 16 of 16 items, 24 of 24, 99.3%, 98.8% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | at `d9dccd3` 29 of 30 and 19 of 20 (survivor 14 caught by a unit bench); with `late_raw_response` 30 of 30 and 19 of 20; survivor 101 proved equal from reset (`make prove-mutant101`) | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells) | 52 groups (572 cells), farthest logic 228.1 um from a group | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.6 ps; 15 of 15 planted faults refused | every port within 10.2 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 4.6 ps; 18 of 18 planted faults refused; one build | met |
+| Bench, gate level, coverage | 12 runs, 90% of lines and branches | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with `late_raw_response` | 30 of 30 and 19 of 20; the survivor, now numbered 102, is the mutant that `make prove-mutant101` proves equal from reset | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells), farthest logic 228.1 um from a group | 52 groups (572 cells), farthest logic 228.7 um from a group | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 10.2 ps, insertion within 1 ps; 18 of 18 planted faults refused | every port within 9.3 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 3.5 ps; 18 of 18 planted faults refused; one build | met |
 
 ## Releases
 
@@ -44,6 +43,7 @@ What changed since release 1.2 (run record "Release 1.3: seven functional repair
 | 1.1, MIN_STRIPS as a functional ECO on r46 | r47 | `88e20a8` | `make signoff` (release 1.0 rebuilt to GDS, then the ECO) |
 | 1.2, clock and power respin of the 1.1 function | third clock attempt with the pass-wise repair stage | `5e07c35` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 | 1.3, seven functional repairs and four restored items in a new layout | placement draw 1 with the skew mend of the repair stage | `d9dccd3` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
+| 1.4, a stop at a frame mark repaired and the clock insertion traced, in a new layout | placement draw 1 with small clone groups kept near their sites and the last slew swaps of the repair stage | `ea669c0` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 
 Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
 
@@ -79,9 +79,9 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees and routing through detailed routing, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the routed database. The routing check reads `flow/route_stage.pending`, since CI stops before the last repair rounds. Each slack row of that list gives the worst slack that it allows, and a miss beyond it fails, as does a row without a bound or with a key that the check does not know. `make signoff` judges the repaired layout against `signoff/pending` alone. CI leaves out the last repair rounds, the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees, routing and the last repair rounds, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the repaired database. The routing check reads no list of open items there, so the repaired database must have no unrouted net, no router violation and no negative slack. CI leaves out the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `bf9bf77`, with an empty HOME and the locked copy beside it, passed in 797 s (about 13 minutes) on this machine; its mutation check caught 30 of 30 mutants and 19 of 20 control mutants. A dry run on `d9dccd3`, the signed-off commit, passed in 733 s. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `ea669c0`, the signed-off commit, with an empty HOME and the locked copy beside it, passed in 914 s (about 15 minutes) on this machine. The later commits change documents only.
 
 | Command | What it does |
 |---|---|
@@ -121,13 +121,14 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- Three attempts at the `clk` distribution in release 1.2 missed the insertion and spread targets, and release 1.3 misses them further. The release 1.3 layout reads 4.259 to 5.020 ns with a spread of 0.761 ns at ss on sign-off's parasitics, against 3.663 to 4.209 ns and 0.546 ns in release 1.2; the best figures, 3.679 to 4.092 ns and 0.413 ns, came from release 1.2's third attempt before its repair stage, which failed sign-off. The clock scheme is that of release 1.2, and the rise came with the new placement draw; it was not traced further. `pclk` reads 2.015 to 2.143 ns with a spread of 0.128 ns, against 2.074 and 0.115 ns in r47. All three are rows of `signoff/pending`, which `make check-clocks` reads.
-- Global routing overflows by 7,013 tracks after repair on the release 1.3 route stage (release 1.2: 9,533), mostly in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. Detailed routing ends with 0 violations. The overflow swings with the draw of global placement: on the release 1.3 netlist release 1.2's draw overflowed by 24,906 tracks and left 1,715 violations, so the flow's draw was chosen again from six (run record).
-- The last repair stage's skew mend put a clock buffer in front of six AXI write-channel registers. It helps their setup and costs their outputs and their data hold up to 0.29 ns at ss, which the mend checks before it acts; it also adds to the `clk` spread.
-- Survivor 101 of the sign-off draw inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101` (19 s on this RTL, and run by CI). Survivor 14 (the fourth shift record's clock gate held open) survived the bench of the signed-off commit; the controller's unit bench catches it, and the bench test `late_raw_response`, added after that commit, catches it too.
-- The proof against release 1.1 no longer applies to release 1.3 and runs only at `5e07c35`. It rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only, and rests on the macro ignoring an edge with its select high (`tests/equiv/README.rst`).
+- The `clk` insertion and spread targets stay missed: release 1.4 reads 3.666 to 4.091 ns with a spread of 0.425 ns at ss on sign-off's parasitics (release 1.3: 4.259 to 5.020 ns and 0.761 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). Run r55 of release 1.4 read 3.658 to 3.992 ns and 0.335 ns, and the figures move by about 0.15 ns with each change of the clock tree, because the pads land on the routed wires within about 0.17 ns of their aim. The `pclk` spread reads 0.132 ns against 0.115 ns (release 1.3: 0.128 ns); its latest arrival, 1.762 ns, meets the target. All three are rows of `signoff/pending`, which `make check-clocks` reads.
+- Global routing overflows by 628 tracks after repair on the release 1.4 route stage (release 1.3: 7,013), in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. Detailed routing ends with 0 violations. The overflow moves with each change of the clock tree (6 to 628 tracks over the four release 1.4 runs) and with the draw of global placement.
+- The route stage misses setup by 0.7 to 1.6 ns before the last repair rounds, which close it (+0.226 ns in the flow, +0.220 ns at sign-off). CI therefore runs those rounds too.
+- If a `presetn` stop comes before any sample follows a frame mark, the next run's first `adc_frame` is taken as a plain sample, by the interface's rule on a mark that follows an accepted one, and that run starts with its second frame. The rule is not limited to one run in the interface, and the RTL is unchanged there.
+- Survivor 102 of the sign-off draw (numbered 101 in earlier draws) inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101`, which CI runs.
+- The proof against release 1.1 no longer applies and runs only at `5e07c35`. It rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only, and rests on the macro ignoring an edge with its select high (`tests/equiv/README.rst`).
 - The equivalence proof folds each clock gate's clones back into the gate in its copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
-- The repair stage's router hook extracts with the kit's maximum rules for both corners; the pass's own report, and sign-off, extract each corner with its own rules. The pass's report read +0.137 ns of setup where sign-off read +0.084 ns.
+- The repair stage's router hook extracts with the kit's maximum rules for both corners; the pass's own report, and sign-off, extract each corner with its own rules.
 - The shift mode leaves hold between `clk` and `pclk` untimed and requires the tester to pulse one clock per capture cycle; a tester that pulses both in one cycle is not covered.
 - The timing models carry no arc for `test_mode`, which both modes hold, and leave out exceptions with `-through` or `-to`, so a model may be tighter than the block. The integration notes list their known limits.
 - IR drop is computed with the grid fed over all of its met5 straps, where the chip's grid lands; the chip's own drop adds to it.
