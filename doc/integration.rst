@@ -463,8 +463,8 @@ The design was planned around several risks. Each is answered below with a figur
      - Hold buffers of the routed netlist
      - 2,903 hold buffers of 9 cell types, and 0 cells off the approved list in 206,450
    * - Global-route overflow
-     - Gcell edges short of tracks in the route stage, after repair and the incremental route that lays the clock pads
-     - 628 tracks over capacity on 581 gcell edges, the global router's own count. Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
+     - Gcell edges short of tracks after the global router's repair in the route stage
+     - 12,492 tracks over capacity, the global router's own sum over layers (7,013 in release 1.3). Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
 
 The congestion report of the route stage gives the overflow in each horizontal band between the macro rows, as ``flow/congestion_map.py`` counts it:
 
@@ -479,7 +479,7 @@ The congestion report of the route stage gives the overflow in each horizontal b
    "North tier, 5 SRAMs", "1,443.5 to 2,126.7", 314, 601
    "Gap above the north tier", "2,126.7 to 2,154.2", 25, 25
 
-The report is the one that the global route of the whole block writes after repair, before the clock pads are laid, and the route stage keeps it aside while the pads are routed. It gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 10,934 tracks against the router's own sum over layers of 12,492 tracks for the same route. The 628 tracks of the table above are counted after the incremental route of the pads, which routes the changed nets again together with the nets around the congestion. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. The slot below the middle row holds more than a third of the overflow, and with the south tier and the corridor nearly nine tenths of it. An ECO that adds cells or wires in that slot, in the south tier or in the corridor will find few spare tracks there.
+The report is the one that the global route of the whole block writes after repair, before the clock pads are laid, and the route stage keeps it aside while the pads are routed. It gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 10,934 tracks against the router's own sum over layers of 12,492 tracks for the same route. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. The slot below the middle row holds more than a third of the overflow, and with the south tier and the corridor nearly nine tenths of it. An ECO that adds cells or wires in that slot, in the south tier or in the corridor will find few spare tracks there.
 
 Known limits
 ------------

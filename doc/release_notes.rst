@@ -77,7 +77,7 @@ Every figure is from the sign-off run of ``make signoff`` at ``ea669c0``, and th
    * - Global-route overflow after repair
      - 0
      - 7,013 tracks
-     - 628 tracks
+     - 12,492 tracks
    * - DRC, LVS, antenna, router violations
      - 0, clean, 0, 0
      - 0 (density rules not run), clean, 0, 0
@@ -384,7 +384,7 @@ Open items and known limits
 ---------------------------
 
 - The ``clk`` insertion target (at most 4.0 ns) and spread target (at most 0.30 ns) stay missed, with 4.091 ns and 0.425 ns, and the ``pclk`` spread (0.132 ns against 0.115 ns); the project's open list keeps all three. The latest ``pclk`` arrival meets its target.
-- Global routing overflows by 628 tracks after repair; detailed routing ends with 0 violations and a clean DRC.
+- Global routing overflows by 12,492 tracks after repair, more than release 1.3's 7,013; detailed routing ends with 0 violations and a clean DRC. The rise was not traced.
 - If a stop by ``presetn`` comes before any sample follows a frame mark, the next run's first ``adc_frame`` is taken as a plain sample by the rule on a mark that follows an accepted one, so that run starts with its second frame.
 - Hold between the clocks is not timed in scan capture; a tester that pulses both clocks in one capture cycle is not covered.
 - The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.

@@ -54,26 +54,28 @@ Fixes, each judged at the tree stage or on the router's extraction before the ne
      - small groups kept near their sites
      - 3.658 to 3.992 ns, 0.335 ns (sign-off's parasitics)
      - 2.069 to 2.217 ns, 0.148 ns
-     - -1.06 ns, 368 tracks
+     - -1.06 ns, not kept
    * - b
      - a, ``pclk`` chained levels out
      - 3.698 to 4.155 ns, 0.457 ns (sign-off's parasitics)
      - 1.633 to 1.792 ns, 0.159 ns
-     - -0.68 ns, 301 tracks
+     - -0.68 ns, not kept
    * - c
      - b, smaller pads
      - 3.763 to 4.128 ns, 0.365 ns (router's extraction)
      - 1.550 to 1.682 ns, 0.132 ns
-     - -0.99 ns, 6 tracks
+     - -0.99 ns, 12,930 tracks
    * - d (release 1.4)
      - c, skew bound 0.08 ns
      - 3.665 to 4.014 ns, 0.349 ns (router's extraction)
      - 1.552 to 1.654 ns, 0.103 ns
-     - -1.55 ns, 628 tracks
+     - -1.55 ns, 12,492 tracks
 
 Runs a and b show how much the ``clk`` figures move with the routing of a changed tree (0.12 ns of spread for a change to ``pclk`` only). The repair stage closed setup on every run (+0.226 to +0.280 ns in the flow) without skew buffers, and put no clock buffers beside register clock pins. Runs c and d ran at seven threads; run d repeated exactly at eight.
 
 A run with a skew bound of 0.04 ns, at seven threads, left the last repair stage with a slew miss after its six passes, and its latest net without a pad arrived at 4.207 ns in the flow's view (run d: 4.171 ns), so the bound stayed at 0.08 ns.
+
+The route stage's overflow after the global router's repair rose to 12,492 tracks on run d (12,930 on run c, 12,634 on the run with a bound of 0.04 ns), against 7,013 on release 1.3; the logs of runs a and b, which were overwritten, did not keep it. Detailed routing still ends with 0 violations. The rise came with the release 1.4 netlist's placement or with the clock changes that all three runs share, and it was not traced.
 
 The route stage now misses setup by 0.7 to 1.6 ns before the repair rounds, more than release 1.3's bound of -0.50 ns allowed. CI therefore runs the layout through the repair rounds and checks the repaired database, which must stand clean, and the route stage's list of open items is gone.
 
@@ -130,7 +132,7 @@ Sign-off
    * - Overflow after repair at the route stage
      - 9,533 tracks
      - 7,013 tracks
-     - 628 tracks
+     - 12,492 tracks
    * - Die
      - 6,017,370 um2
      - 6,032,910 um2
@@ -144,4 +146,4 @@ A dry run of ``.ci/run`` on a clean checkout of ``ea669c0``, with an empty HOME 
 
 After ``make signoff`` the release run in the same checkout ended with ``SIGNOFF PASS sarlat_favg: 30 passed`` (lock and record included). ``make views check-views test-check-views`` in that checkout passed: every port of the models within 9.3 ps of the flat block, the insertion within 1 ps, the delivered constraints within 3.5 ps of the project's. ``make test-check-views`` refused all 18 planted faults. The views were built once.
 
-Not checked: the cause of the higher power of the clock tree; the density rules, which sign-off's DRC does not run; a second build of the views.
+Not checked: the cause of the higher global-route overflow and of the higher power of the clock tree; the density rules, which sign-off's DRC does not run; a second build of the views.

@@ -66,9 +66,9 @@ r51-release-1-3-draw-2,route,n/a,n/a,n/a,24906,1715,n/a
 r52-release-1-3-draw-4,route,-1.20,-23.04,-0.05,8139,0,n/a
 r53-release-1-3-draw-1,route,-0.48,-12.36,0.02,7013,0,n/a
 r54-release-1-3-signoff,eco,0.14,0.00,0.06,7013,0,n/a
-r55-release-1-4-small-groups,route,-1.06,-30.45,0.00,368,0,n/a
-r56-release-1-4-pclk-levels,route,-0.68,-8.73,0.01,301,0,n/a
-r57-release-1-4-pads,route,-0.99,-24.56,0.00,6,0,n/a
-r58-release-1-4-skew-bound,route,-1.55,-45.97,0.01,628,0,n/a
-r59-release-1-4-signoff,eco,0.23,0.00,0.07,628,0,n/a
-r60-release-1-4-skew-bound-0-04,eco,0.22,0.00,0.08,598,0,n/a
+r55-release-1-4-small-groups,route,-1.06,-30.45,0.00,n/a,0,n/a
+r56-release-1-4-pclk-levels,route,-0.68,-8.73,0.01,n/a,0,n/a
+r57-release-1-4-pads,route,-0.99,-24.56,0.00,12930,0,n/a
+r58-release-1-4-skew-bound,route,-1.55,-45.97,0.01,12492,0,n/a
+r59-release-1-4-signoff,eco,0.23,0.00,0.07,12492,0,n/a
+r60-release-1-4-skew-bound-0-04,eco,0.22,0.00,0.08,12634,0,n/a

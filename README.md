@@ -4,7 +4,7 @@ Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It
 
 <img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.4 is signed off.** `make signoff` on a clean checkout of commit `ea669c0` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4 repairs a stop at a frame mark that hung the next run, and is a new layout in which the two causes of release 1.3's later and wider `clk` insertion are removed. Its `clk` insertion and spread are better than those of releases 1.2 and 1.3 and still miss their targets, the latest `pclk` arrival now meets its target, and the `pclk` spread misses it by 17 ps; those three stay open in `signoff/pending`. The figures below come from that run unless a row names another.
+**Status: release 1.4 is signed off.** `make signoff` on a clean checkout of commit `ea669c0` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4 repairs a stop at a frame mark that hung the next run, and is a new layout in which the two causes of release 1.3's later and wider `clk` insertion are removed. Its `clk` insertion and spread are better than those of releases 1.2 and 1.3 and still miss their targets, the latest `pclk` arrival now meets its target, and the `pclk` spread misses it by 17 ps; those three stay open in `signoff/pending`. The global-route overflow after repair rose to 12,492 tracks (release 1.3: 7,013), with 0 violations after detailed routing; its cause was not traced. The figures below come from that run unless a row names another.
 
 What changed since release 1.3 (run record "Release 1.4: a stop at a frame mark, and the clock insertion traced"):
 
@@ -26,7 +26,7 @@ What changed since release 1.3 (run record "Release 1.4: a stop at a frame mark,
 | Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.185 ns, 0.096 ns | 0.166 ns, 0.080 ns | met |
 | Cells | about 88,000 | 82,857 at synthesis as sign-off counts it | 82,869 at synthesis as sign-off counts it (82,883 by the synthesis report, 82,289 by the size check, which leaves out buffers and ties), 17,596 flops; 206,450 instances routed | met |
 | Die area | at most 6,367,000 um2 | 6,032,910 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
-| Global-route overflow after repair | 0 | 7,013 tracks | 628 tracks | open |
+| Global-route overflow after repair | 0 | 7,013 tracks | 12,492 tracks (12,098 before repair) | open, worse |
 | Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | met |
 | Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.040% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
@@ -122,7 +122,7 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 ## Open items
 
 - The `clk` insertion and spread targets stay missed: release 1.4 reads 3.666 to 4.091 ns with a spread of 0.425 ns at ss on sign-off's parasitics (release 1.3: 4.259 to 5.020 ns and 0.761 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). Run r55 of release 1.4 read 3.658 to 3.992 ns and 0.335 ns, and the figures move by about 0.15 ns with each change of the clock tree, because the pads land on the routed wires within about 0.17 ns of their aim. The `pclk` spread reads 0.132 ns against 0.115 ns (release 1.3: 0.128 ns); its latest arrival, 1.762 ns, meets the target. All three are rows of `signoff/pending`, which `make check-clocks` reads.
-- Global routing overflows by 628 tracks after repair on the release 1.4 route stage (release 1.3: 7,013), in the slots beside the middle row where the trunk, the gate clones and the pads stand; the trunk's tracks are not reserved before global routing. Detailed routing ends with 0 violations. The overflow moves with each change of the clock tree (6 to 628 tracks over the four release 1.4 runs) and with the draw of global placement.
+- Global routing overflows by 12,492 tracks after repair on the release 1.4 route stage, worse than release 1.3's 7,013 and release 1.2's 9,533; detailed routing still ends with 0 violations and sign-off's routing and DRC checks pass. The three release 1.4 runs whose logs hold the figure read 12,930, 12,492 and 12,634 tracks, so the rise came with the release 1.4 netlist's placement or with the clock changes of all of them (more gate clones at the trunk sites, finer pads); it was not traced. The slots beside the middle row, where the trunk, the gate clones and the pads stand, carry most of it, and the trunk's tracks are not reserved before global routing.
 - The route stage misses setup by 0.7 to 1.6 ns before the last repair rounds, which close it (+0.226 ns in the flow, +0.220 ns at sign-off). CI therefore runs those rounds too.
 - If a `presetn` stop comes before any sample follows a frame mark, the next run's first `adc_frame` is taken as a plain sample, by the interface's rule on a mark that follows an accepted one, and that run starts with its second frame. The rule is not limited to one run in the interface, and the RTL is unchanged there.
 - Survivor 102 of the sign-off draw (numbered 101 in earlier draws) inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101`, which CI runs.
