@@ -177,11 +177,43 @@ proc join_fences {} {
 # Extract the routed wires with the kit's maximum RC rules for the slow
 # corner and its minimum rules for the fast one. The timer takes extracted
 # parasitics only from a SPEF, so each extraction is written and read back.
+# The technology LEF gives the cut layers no resistance; the kit's typical
+# resistor parameters (rcl1, rcvia to rcvia4) give each cut its ohms, which
+# put release 1.4's clk tree 26 ps later at the top.
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 proc extract_corners {spef_dir} {
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  dict for {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   foreach {corner limit} {slow max fast min} {
     extract_parasitics -ext_model_file $rules.$limit.calibre
     write_spef $spef_dir/$corner.spef
     read_spef -corner $corner $spef_dir/$corner.spef
   }
+}
+
+# Extract the slow corner again with OpenROAD's extractor, from a DEF of
+# the design, and time the slow corner on it. On release 1.4's layout the
+# router's extraction read pclk 1.564 to 1.660 ns (spread 0.096 ns) and clk
+# 3.678 to 4.040 ns at ss, where OpenROAD's, which sign-off uses, read
+# 1.630 to 1.762 ns (0.132 ns) and 3.666 to 4.091 ns; the clock trees are
+# balanced on the latter.
+proc extract_slow_reference {spef_dir} {
+  global platform_dir sram_lef
+  set spef_dir [file normalize $spef_dir]
+  write_def $spef_dir/reference.def
+  set script [open $spef_dir/reference.tcl w]
+  foreach lef [list $platform_dir/lef/sky130_fd_sc_hd.tlef $platform_dir/lef/sky130_fd_sc_hd_merged.lef $sram_lef] {
+    puts $script [list read_lef [file normalize $lef]]
+  }
+  puts $script [list read_def $spef_dir/reference.def]
+  puts $script [list foreach {layer ohms} $::cut_resistances {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
+  puts $script [list write_spef $spef_dir/slow_reference.spef]
+  close $script
+  exec openroad -no_splash -no_init -threads 4 -exit $spef_dir/reference.tcl > $spef_dir/reference.log 2>@1
+  file delete $spef_dir/reference.def
+  read_spef -corner slow $spef_dir/slow_reference.spef
 }
