@@ -1089,3 +1089,310 @@ proc clock_upper_nets {port} {
   return $nets
 }
 
+
+# Buffers of the tree below a clock port, from the port down, each with the
+# register and SRAM clock pins that it drives itself
+proc clock_port_tree {port} {
+  set tree {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [clock_output_net $inst]
+      set sinks {}
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![regexp {__clkbuf_} [[[$load getInst] getMaster] getName]]} {
+          lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+      lappend tree [list $inst $sinks]
+      lappend pending $output
+    }
+  }
+  return $tree
+}
+
+# Midway arrivals at a list of pins; a pin without one stops the stage
+proc clock_sink_times {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_midway $pin]
+    if {$time eq ""} {
+      error "clock: no arrival at $pin"
+    }
+    lappend times $time
+  }
+  return $times
+}
+
+# Worst slew at a list of pins at the current scene
+proc clock_pins_slew {pins} {
+  set worst 0.0
+  foreach pin_name $pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Close up the arrivals at the sinks of a port's tree by the sizes of its
+# buffers, on the extracted wires at the slow corner. The tree builder
+# balances the arrivals at its buffers on its own estimate; on release
+# 1.4's routed pclk tree the branches still ended 0.10 ns apart. A buffer
+# one size up or down moves its own sinks, and through its input load its
+# siblings, by 5 to 30 ps. Each buffer below the port's first one is tried
+# one size up and one down, among the tree builder's sizes; a size is kept
+# when it narrows the spread of midway arrivals, or keeps the latest and
+# brings the sinks closer to it (the sum of the squares of their distances
+# to the latest falls). No sink's slew may pass the bound, and no buffer's
+# input slew may pass the worst that the tree had before. Passes repeat
+# until none keeps a size.
+proc clock_balance_port_tree {port masters slew_bound passes} {
+  set tree [lrange [clock_port_tree $port] 1 end]
+  set sinks {}
+  set inputs {}
+  foreach entry $tree {
+    lassign $entry inst pins
+    lappend sinks {*}$pins
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "clock: no sinks under $port"
+  }
+  set input_bound [clock_pins_slew $inputs]
+  set times [clock_sink_times $sinks]
+  set first_early [tcl::mathfunc::min {*}$times]
+  set first_late [tcl::mathfunc::max {*}$times]
+  set kept 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed 0
+    foreach entry $tree {
+      set inst [lindex $entry 0]
+      set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+      foreach step {-1 1} {
+        set master [[$inst getMaster] getName]
+        set index [lsearch $masters $master]
+        if {$index < 0 || $index + $step < 0 || $index + $step >= [llength $masters]} {
+          continue
+        }
+        set times [clock_sink_times $sinks]
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        replace_cell $cell [lindex $masters [expr {$index + $step}]]
+        set new_times [clock_sink_times $sinks]
+        set new_early [tcl::mathfunc::min {*}$new_times]
+        set new_late [tcl::mathfunc::max {*}$new_times]
+        set sum 0.0
+        set new_sum 0.0
+        foreach time $times new_time $new_times {
+          set sum [expr {$sum + ($late - $time) ** 2}]
+          set new_sum [expr {$new_sum + ($late - $new_time) ** 2}]
+        }
+        set narrower [expr {$new_late - $new_early < $late - $early - 0.001}]
+        set closer [expr {$new_late <= $late + 0.0005 && $new_sum < $sum - 1e-4}]
+        if {($narrower || $closer) && [clock_pins_slew $sinks] <= $slew_bound \
+          && [clock_pins_slew $inputs] <= $input_bound} {
+          incr changed
+          break
+        }
+        replace_cell $cell $master
+      }
+    }
+    set times [clock_sink_times $sinks]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    puts [format "clock: %s balance pass %d, %d sizes changed, sinks %.3f to %.3f ns" $port $pass $changed $early $late]
+    incr kept $changed
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "clock: %s tree of %d buffers and %d sinks from %.3f to %.3f ns (spread %.3f) to %.3f to %.3f ns (spread %.3f)" \
+    $port [llength $tree] [llength $sinks] $first_early $first_late [expr {$first_late - $first_early}] \
+    $early $late [expr {$late - $early}]]
+  return $kept
+}
+
+# Latest midway arrival under each net, or under the named nets only
+proc clock_net_latest {nets} {
+  set result [dict create]
+  dict for {name figures} [clock_net_arrivals $nets] {
+    dict set result $name [lindex $figures 2]
+  }
+  return $result
+}
+
+# Bring the latest arrival of each padded net closer to the latest net
+# without a pad by the sizes of its pads, on the extracted wires at the
+# slow corner. The pads of the table land within about 0.17 ns of their
+# aim once routed, and release 1.4's nets ended 0.38 ns apart at their
+# latest arrivals. A pad's delay does not follow its drive strength: its
+# input loads the stage before it, and a clkbuf_4 between two pads was
+# later than both clkbuf_2 and clkbuf_8 in its place. Each pad behind a net
+# that is off the aim by more than the tolerance is therefore tried in
+# every cell of the list, and the cell is kept that brings the nets behind
+# the pad closest to the aim (the least sum of the squares of their
+# distances), with none of them later than the aim and the tolerance
+# unless it was later before. The slew at a pad's loads may not pass the
+# worst that the pads had before.
+proc clock_trim_pads {nets cells tolerance passes} {
+  set block [ord::get_db_block]
+  set latest [clock_net_latest $nets]
+  lassign [clock_trim_chains $nets] behind free
+  if {![llength $free]} {
+    error "clock: every net has a pad, so there is no aim for the trim"
+  }
+  set aim [tcl::mathfunc::max {*}[lmap name $free {dict get $latest $name}]]
+  set load_pins {}
+  dict for {pad_name names} $behind {
+    lappend load_pins {*}[clock_trim_loads [$block findInst $pad_name]]
+  }
+  set slew_bound [clock_pins_slew $load_pins]
+  set times [dict values $latest]
+  puts [format "clock: trim aim %.3f ns, latest nets %.3f to %.3f ns, %d pads" $aim \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $behind]]
+
+  set kept 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed 0
+    set tried 0
+    set behind [lindex [clock_trim_chains $nets] 0]
+    dict for {pad_name names} $behind {
+      set times [dict values [clock_net_latest $names]]
+      if {[clock_trim_fit $times $aim $tolerance]} {
+        continue
+      }
+      incr tried
+      set pad [$block findInst $pad_name]
+      set cell [get_cells [string map {[ \\[ ] \\]} $pad_name]]
+      set pins [clock_trim_loads $pad]
+      set master [[$pad getMaster] getName]
+      set bound [expr {max($aim + $tolerance, [tcl::mathfunc::max {*}$times])}]
+      set best $master
+      set best_sum [clock_trim_distance $times $aim]
+      set flag [$pad isDoNotTouch]
+      $pad setDoNotTouch 0
+      foreach candidate $cells {
+        if {$candidate eq $master} {
+          continue
+        }
+        replace_cell $cell $candidate
+        set new_times [dict values [clock_net_latest $names]]
+        set sum [clock_trim_distance $new_times $aim]
+        if {$sum < $best_sum - 1e-5 && [tcl::mathfunc::max {*}$new_times] <= $bound \
+          && [clock_pins_slew $pins] <= $slew_bound} {
+          set best $candidate
+          set best_sum $sum
+        }
+      }
+      replace_cell $cell $best
+      $pad setDoNotTouch $flag
+      if {$best ne $master} {
+        incr changed
+      }
+    }
+
+    # Take out a pad in front of nets that end after the aim at every
+    # size, where that brings them closer; a pad whose removal does not
+    # goes back in front of the cell that it drove
+    set removed 0
+    set behind [lindex [clock_trim_chains $nets] 0]
+    set late {}
+    dict for {pad_name names} $behind {
+      set times [dict values [clock_net_latest $names]]
+      if {[tcl::mathfunc::min {*}$times] > $aim + $tolerance} {
+        lappend late $pad_name
+      }
+    }
+    foreach pad_name $late {
+      set pad [$block findInst $pad_name]
+      if {$pad eq "NULL"} {
+        continue
+      }
+      set names [dict get $behind $pad_name]
+      set times [dict values [clock_net_latest $names]]
+      set master [[$pad getMaster] getName]
+      set load [[lindex [lmap iterm [[clock_output_net $pad] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+      clock_pad_remove $pad
+      set new_times [dict values [clock_net_latest $names]]
+      if {[clock_trim_distance $new_times $aim] < [clock_trim_distance $times $aim] - 1e-5} {
+        incr removed
+      } else {
+        clock_pad_before $load $master
+      }
+    }
+    set times [dict values [clock_net_latest $nets]]
+    puts [format "clock: trim pass %d, %d pads tried, %d sizes changed, %d pads taken out, latest nets %.3f to %.3f ns" \
+      $pass $tried $changed $removed [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    incr kept [expr {$changed + $removed}]
+    if {!$changed && !$removed} {
+      break
+    }
+  }
+  return $kept
+}
+
+# Nets behind each pad, through the pads in front of their drivers and of
+# the clock gates above them, and the nets with no pad
+proc clock_trim_chains {nets} {
+  set block [ord::get_db_block]
+  set behind [dict create]
+  set free {}
+  foreach name $nets {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set chain [clock_pads_before $driver]
+    set gate [clock_net_gate $name]
+    if {$gate ne "" && $gate ne [$driver getName]} {
+      lappend chain {*}[clock_pads_before [$block findInst $gate]]
+    }
+    if {![llength $chain]} {
+      lappend free $name
+    }
+    foreach pad $chain {
+      dict lappend behind [$pad getName] $name
+    }
+  }
+  return [list $behind $free]
+}
+
+# Input pins that a pad drives
+proc clock_trim_loads {pad} {
+  set pins {}
+  foreach iterm [[clock_output_net $pad] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Sum of the squares of the distances of arrivals to the aim
+proc clock_trim_distance {times aim} {
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + ($aim - $time) ** 2}]
+  }
+  return $sum
+}
+
+# Whether all arrivals lie within the tolerance of the aim
+proc clock_trim_fit {times aim tolerance} {
+  foreach time $times {
+    if {abs($time - $aim) > $tolerance} {
+      return 0
+    }
+  }
+  return 1
+}

@@ -116,6 +116,30 @@ set clock_pad_rounds {placement 8 extraction 1}
 set clock_pad_passes 2
 set clock_pad_holdback {placement 0.3 extraction 0.0}
 
+# Cells that the pass after the padding tries for each pad; a net may end
+# up to the tolerance after the aim; two rounds over the pads in one routed
+# pass. A second routed pass aimed 0.07 ns later, because the nets without
+# a pad had moved with the routing of the resized pads, and its repair
+# stage stalled and put skew buffers on 60 register clock pins.
+set clock_trim_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set clock_trim_tolerance 0.01
+set clock_trim_passes 2
+set clock_trim_route_passes 1
+
+# The pclk tree's buffer sizes are chosen again in each pass on the
+# extracted wires (clock_balance_port_tree), among the tree builder's
+# sizes and clkbuf_2 for leaves of a few sinks, with the sinks' slew at ss
+# held under 0.18 ns: under the ECO's bound of 0.20 ns, past which it puts
+# a buffer beside a register clock pin, and about 0.11 ns at tt. Five
+# passes over the tree at most.
+set clock_balance_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_balance_slew 0.18
+set clock_balance_passes 5
+
 # Macros
 
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8

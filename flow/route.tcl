@@ -80,13 +80,16 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # Pad the taps on the extracted wires, since the tree step's estimate
-# leaves the nets up to 0.3 ns apart after routing. In each pass, take out
-# the fill, legalize the pads, fill again and route the changed nets. The
-# global router writes its congestion report again for the changed nets,
-# so the report of the whole block is kept aside.
+# leaves the nets up to 0.3 ns apart after routing, then trim the pads'
+# sizes in one more pass, and size the pclk tree's buffers in each. The
+# slow corner is timed on OpenROAD's extraction here. In each pass, take
+# out the fill, legalize the changed cells, fill again and route the
+# changed nets. The global router writes its congestion report again for
+# the changed nets, so the report of the whole block is kept aside.
 file copy -force $report_dir/route_congestion.rpt $result_dir/route_congestion.whole
-for {set pass 1} {$pass <= $clock_pad_passes} {incr pass} {
+for {set pass 1} {$pass <= $clock_pad_passes + $clock_trim_route_passes} {incr pass} {
   extract_corners $report_dir
+  extract_slow_reference $report_dir
   set_scene slow
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match FILLER_* [$inst getName]]} {
@@ -95,7 +98,12 @@ for {set pass 1} {$pass <= $clock_pad_passes} {incr pass} {
   }
   set_placement_padding -masters $padding_masters -left 1 -right 1
   global_route -start_incremental
-  puts "clock: [clock_pad [clock_tap_nets] extraction] pad cells on the extracted wires, pass $pass"
+  if {$pass <= $clock_pad_passes} {
+    puts "clock: [clock_pad [clock_tap_nets] extraction] pad cells on the extracted wires, pass $pass"
+  } else {
+    puts "clock: [clock_trim_pads [clock_tap_nets] $clock_trim_cells $clock_trim_tolerance $clock_trim_passes] pad sizes changed, pass $pass"
+  }
+  puts "clock: [clock_balance_port_tree $pclk_port $clock_balance_cells $clock_balance_slew $clock_balance_passes] pclk buffer sizes changed, pass $pass"
   join_fences
   detailed_placement
   check_placement
