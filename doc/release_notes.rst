@@ -1,6 +1,390 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a new route and repair stage of release 1.4. The RTL, the netlist, the floorplan, the placement and the clock tree stage are those of release 1.4. The ``pclk`` tree's buffers are sized again and the ``clk`` pads trimmed on an extraction that reads the clock trees as sign-off does. The layout was built and signed off by ``make signoff`` in a clean checkout of commit ``dc674fd``.
+
+What changed
+------------
+
+The function and the ports are those of release 1.4. In the layout and the hand-off:
+
+- The ``clk`` insertion is 3.89 to 4.21 ns at ss_100C_1v60 (release 1.4: 3.67 to 4.09 ns), and ``pclk`` 1.67 to 1.75 ns (release 1.4: 1.63 to 1.76 ns). Your tree must allow for the new figures, which the timing models carry.
+- The routing, the clock pads and the sizes of the clock buffers changed, so the parasitics, the timing models, the antenna figures of the pins in the LEF and every port figure are new: take them from the new views. The outline, the pin shapes and the straps are those of release 1.4.
+
+Figures
+-------
+
+Every figure is from the sign-off run of ``make signoff`` at ``dc674fd``, and the clock figures from ``make check-clocks`` on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.4
+     - Release 1.4.1
+   * - ``clk`` insertion at ss_100C_1v60
+     - at most 4.0 ns
+     - 3.666 to 4.091 ns, open
+     - 3.887 to 4.211 ns, open
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.425 ns, open
+     - 0.324 ns, open
+   * - ``pclk`` insertion and spread at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 1.762 ns, 0.132 ns, open in its spread
+     - 1.752 ns, 0.082 ns
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 133.1 ps
+     - 133.1 ps
+   * - Power at tt on the workload
+     - at most 245 mW
+     - 201.6 mW
+     - 203.1 mW
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.220 ns
+     - +0.241 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.044 ns
+     - +0.072 ns
+   * - Slew, capacitance, fanout
+     - Liberty and 1.5 ns
+     - 0 pins over
+     - 0 pins over
+   * - Port skew, ``clk`` and ``pclk``
+     - 0.5 and 0.75 ns
+     - 0.166 and 0.080 ns
+     - 0.130 and 0.045 ns
+   * - Cells, as sign-off counts the synthesis
+     - about 88,000
+     - 82,869 (17,596 flops)
+     - 82,869 (17,596 flops)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,032,910 um2
+     - 6,032,910 um2
+   * - Global-route overflow after repair
+     - 0
+     - 12,492 tracks
+     - 12,492 tracks
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.065%
+     - 0.065%
+   * - Spare groups
+     - about 45, one per 200 x 200 um of logic
+     - 52 (572 cells), farthest logic 228.7 um from a group
+     - 52 (572 cells), farthest logic 228.7 um from a group
+
+The power check's 203.1 mW break down into 12.8 mW on the SRAM clock pins, the fixed SRAM allowance of 112.0 mW, 26.2 mW in 17,648 registers, 37.6 mW in the clock tree with its gates and pads (5,643 cells) and 14.4 mW in all other logic. The clock tree takes 1.5 mW more than in release 1.4: the padding passes, aimed on the new extraction, left 2,062 pads against 1,833, which take 1.3 mW more, and the resized ``pclk`` buffers take 0.15 mW more.
+
+The ``pclk`` spread meets its target again. The ``clk`` spread is 0.10 ns narrower than release 1.4's, and the latest ``clk`` arrival 0.12 ns later; both still miss their targets. Your tree must allow for 3.89 to 4.21 ns of ``clk`` insertion and 1.67 to 1.75 ns of ``pclk`` insertion at ss_100C_1v60, which the timing models carry.
+
+Spare cells
+-----------
+
+The spare cells are the 52 groups of 572 cells of release 1.4. Where the resized clock pads were legalized beside them, three groups moved by up to 6.8 um, so the table below, which ``make release-notes-spares`` writes from ``spare_cells.tsv``, gives their places in release 1.4.1. The floorplan check finds the farthest placeable logic 228.7 um from a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - 1
+     - 162.38
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 2
+     - 472.42
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 3
+     - 781.54
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 4
+     - 1091.58
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 5
+     - 1401.39
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 6
+     - 1710.74
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 7
+     - 2019.17
+     - 69.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 8
+     - 2329.67
+     - 70.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 9
+     - 2638.10
+     - 72.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 10
+     - 465.75
+     - 311.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 11
+     - 468.28
+     - 659.60
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 12
+     - 1400.24
+     - 310.08
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 13
+     - 1400.24
+     - 662.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 14
+     - 2335.42
+     - 308.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 15
+     - 2335.65
+     - 663.68
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 16
+     - 241.04
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 17
+     - 705.64
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 18
+     - 1169.32
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 19
+     - 1629.78
+     - 879.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 20
+     - 2094.61
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 21
+     - 2558.06
+     - 878.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 22
+     - 89.47
+     - 1026.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 23
+     - 253.69
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 24
+     - 90.39
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 25
+     - 253.23
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 26
+     - 1058.00
+     - 1136.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 27
+     - 1860.93
+     - 1028.16
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 28
+     - 2020.55
+     - 1030.88
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 29
+     - 1862.08
+     - 1245.76
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 30
+     - 2020.32
+     - 1247.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 31
+     - 239.43
+     - 1395.36
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 32
+     - 704.72
+     - 1392.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 33
+     - 1184.73
+     - 1399.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 34
+     - 1622.42
+     - 1388.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 35
+     - 2095.53
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 36
+     - 2560.82
+     - 1394.00
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 37
+     - 61.87
+     - 1603.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 38
+     - 59.57
+     - 1952.96
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 39
+     - 582.82
+     - 1603.44
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 40
+     - 581.21
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 41
+     - 1121.25
+     - 1519.12
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 42
+     - 1256.49
+     - 1520.48
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 43
+     - 1118.72
+     - 1695.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 44
+     - 1259.02
+     - 1694.56
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 45
+     - 1119.18
+     - 1863.20
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 46
+     - 1255.80
+     - 1865.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 47
+     - 1117.11
+     - 2038.64
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 48
+     - 1258.79
+     - 2042.72
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 49
+     - 1815.62
+     - 1593.92
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 50
+     - 1832.41
+     - 1955.68
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 51
+     - 2330.82
+     - 1604.80
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+   * - 52
+     - 2330.82
+     - 1954.32
+     - a21oi_2 buf_2 conb_1 dfrtp_2 inv_2 inv_2 mux2_2 nand2_2 nand2_2 nor2_2 nor2_2
+
+Release run
+-----------
+
+After ``make signoff`` had passed, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` judged the same layout in the same clean checkout of ``dc674fd``, with the locked copy beside it and the release bars, and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 1802 s
+   PASS  drc          3 of 3 items passed, 2655 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_shift_latency_cycles=9183 bench_registration_cycles_per_pixel=1.029 synth_cells=82869 die_area_um2=6.0329e+06 core_area_um2=5.8912e+06 cell_area_um2=1.0785e+06 wire_length_um=5.8323e+06 power_mw=203.09 period_ns=10 setup_slack_ns=0.24136 hold_slack_ns=0.072467 timed_endpoints=94376 exceptions=15 excepted_endpoints=55826 max_delays_ns=50
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``make signoff`` wrote to ``runs/signoff.csv``.
+
+Delivered files
+---------------
+
+``make views`` wrote the views of release 1.4.1 in the same clean checkout of ``dc674fd``, and ``make check-views`` passed at both modes and every corner: each port of the models agrees with the flat block within 13.3 ps, the clock insertion within 1 ps, and the delivered constraints agree with the project's within 2.3 ps. ``make test-check-views`` refused all 18 planted faults. The views were built once, so no second build was compared. Their sha256, as ``make release-notes-table`` writes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``48aa84e5e2fa7b3e2e38543f319fe265b84b77f509765f1e36f0c698eedb71a4``
+   * - ``sarlat_favg.lef``
+     - ``4f491edfab5a19065b0f9346d2b283b9b7dd914fa0c4a33de43d79c38245a2d2``
+   * - ``sarlat_favg.v``
+     - ``100e2d6b60944bfe7e8390228852d0abdd13ebbb77838b119a554d47f1b1b769``
+   * - ``sarlat_favg_pg.v``
+     - ``9856512a958d51c701b7cdf25bad17b421dd85f2e27ecae8bf45a1f6e0ebb4cd``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``f8938033072951cb36537c283d1dbf68b74a63306edd3e075d15cb1f07c20a8a``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``b138a4443201dabbe8c2c455ac273dba5bf78c80be0fdc2ba1d127aa9fa1cd1d``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``da9c4b4ee63d9da2e449ac834d38e1e32bbaf94d4318a97795a00fee7d7ade28``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``2f5ef8694ddc4249cb180ec6798b673e54c052cc8ddc09ae67ceb2582ad93afa``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``ba1e61403ec0d588d9bf533d52a4acae70173b8862b0c81b3b25fa5195257365``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``4b62f0a7201140606b4a6bd2a6ae498ddce79034a635d8735eb723abac8341ef``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``d666af54be9095e9ec981dfa98fc599f2db87de46c93aff6057c21ff9c896583``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``3178fda3b3e98f192e888de368bcd6d3500b91da533a42355cc860fb70d7c0d9``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``a7eb58a5e6ac919364348da1d093e3b0ead166ab06ca43b0f24c1f78c46ffe24``
+   * - ``sarlat_favg_func.sdc``
+     - ``8cd85cbc175ed97465f38e67db577575b231435f3123ec23026a0e2ab5964b94``
+   * - ``sarlat_favg_shift.sdc``
+     - ``1673e6b120d75b466fb343068a868565397e4856676c1dd1bed63742b3ab50fc``
+   * - ``cell_list.rpt``
+     - ``87e582005683236ffef588d8667747882d42fb1d40e7afee8e91920f8810d205``
+   * - ``scan_chains.tsv``
+     - ``aad9097449ed3da8e4f32b9be81a2022a0853ba1a75401727fe05db73f7ae33a``
+   * - ``spare_cells.tsv``
+     - ``242ba00edb88a9d2d2eb60426873c141be6f7ce721ebe550bb3cc3b82f2fa478``
+
+Open items and known limits
+---------------------------
+
+- The ``clk`` insertion target (at most 4.0 ns) and spread target (at most 0.30 ns) stay missed, with 4.211 ns and 0.324 ns; the project's open list keeps both. The latest arrival is later than release 1.4's 4.091 ns.
+- Global routing overflows by 12,492 tracks after repair, as in release 1.4; detailed routing ends with 0 violations and a clean DRC. The rise from release 1.3 comes with the placement of the release 1.4 netlist.
+- If a stop by ``presetn`` comes before any sample follows a frame mark, the next run's first ``adc_frame`` is taken as a plain sample by the rule on a mark that follows an accepted one, so that run starts with its second frame.
+- Hold between the clocks is not timed in scan capture; a tester that pulses both clocks in one capture cycle is not covered.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
 Release 1.4
 -----------
 

@@ -535,7 +535,7 @@ Every port-1 side of a dual-port macro faces a channel, and every port-0 side fa
 
 The west pins stand in the corridor band, the AXI pins in the AXI channel, and the APB, interrupt and scan pins along the middle 60% of the south edge. Each turned macro's top edge lies 1.26 um above a line of the 6.9 um global routing grid, and the north tier's 0.8 to 1.5 um, which kept the gcells beside them whole. Soft placement blockages 40 um deep stand at the channels' mouths on the middle band.
 
-The ``clk`` pin stands on the west edge, on the met3 track nearest the middle of the slot between the middle row and the north tier, where the clock trunk starts. The slot runs the whole width above the middle row and opens into every north channel and every opening of the middle row, and the centre of the ``clk`` sinks lies near its height. From the pin an express run of clkinv_16 repeaters without taps runs along that slot to the middle of the core's width, and from there the trunk runs both ways along the slot, up each north channel, down through each opening of the middle row and each south channel, and along the lower slot and the corridor, with a tap every 250 um. Each clock gate of the netlist is cloned at every tap site where its registers stand, and its clones hang on the trunk beside the taps, so that a gate's clock leads its registers by one leaf tree. A site with fewer than 16 of a gate's registers shares the clone of a larger group of that gate only within 400 um, so that no clone's net reaches far registers. The clones take the gate's enable and test enable, so each stays the gate of the function tables. The tree builder builds only the nets below the taps and the gates' clones, and pad cells in front of the early taps and clones align the nets. ``pclk``, whose 555 sinks stand in the register file near the south edge, keeps its pin in the corridor band and the stock tree, less the chained buffers that the tree builder puts below the pin's buffer. The last repair stage puts a clock buffer beside register clock pins whose slew is over 0.20 ns at ss_100C_1v60, so that no clone drives far registers over a long wire. The core reset is distributed through a tree of leaf buffers on 250 um tiles under mid buffers on 800 um tiles, because slew repair alone chained it. Spare groups of ten cells stand one per 200 x 200 um tile of logic.
+The ``clk`` pin stands on the west edge, on the met3 track nearest the middle of the slot between the middle row and the north tier, where the clock trunk starts. The slot runs the whole width above the middle row and opens into every north channel and every opening of the middle row, and the centre of the ``clk`` sinks lies near its height. From the pin an express run of clkinv_16 repeaters without taps runs along that slot to the middle of the core's width, and from there the trunk runs both ways along the slot, up each north channel, down through each opening of the middle row and each south channel, and along the lower slot and the corridor, with a tap every 250 um. Each clock gate of the netlist is cloned at every tap site where its registers stand, and its clones hang on the trunk beside the taps, so that a gate's clock leads its registers by one leaf tree. A site with fewer than 16 of a gate's registers shares the clone of a larger group of that gate only within 400 um, so that no clone's net reaches far registers. The clones take the gate's enable and test enable, so each stays the gate of the function tables. The tree builder builds only the nets below the taps and the gates' clones, and pad cells in front of the early taps and clones align the nets; after routing, each pad's cell is chosen again from nine so that the nets' latest arrivals close on the latest net without a pad. ``pclk``, whose 555 sinks stand in the register file near the south edge, keeps its pin in the corridor band and the stock tree, less the chained buffers that the tree builder puts below the pin's buffer, and its buffers are sized again after routing so that its sinks' arrivals close up. Both are judged on OpenROAD's extraction of the routed design, as sign-off extracts. The last repair stage puts a clock buffer beside register clock pins whose slew is over 0.20 ns at ss_100C_1v60, so that no clone drives far registers over a long wire. The core reset is distributed through a tree of leaf buffers on 250 um tiles under mid buffers on 800 um tiles, because slew repair alone chained it. Spare groups of ten cells stand one per 200 x 200 um tile of logic.
 
 Utilization is the standard-cell area of the scan-inserted netlist at first placement, taps and fill excluded, over the placeable core area (the core less the macros, their halos and the hard blockages kept for routing). Timing-driven global placement adds repair buffers, 1.9% of the cell area on the earlier floorplan, and the script allows for them. The floorplan check fails outside 56% plus or minus 2 points.
 

@@ -72,3 +72,11 @@ r57-release-1-4-pads,route,-0.99,-24.56,0.00,12930,0,n/a
 r58-release-1-4-skew-bound,route,-1.55,-45.97,0.01,12492,0,n/a
 r59-release-1-4-signoff,eco,0.23,0.00,0.07,12492,0,n/a
 r60-release-1-4-skew-bound-0-04,eco,0.22,0.00,0.08,12634,0,n/a
+r61-release-1-4-1-pclk-sizes-router,eco,0.21,0.00,0.08,12492,0,n/a
+r62-release-1-4-1-cut-resistances,eco,0.28,0.00,0.08,12492,0,n/a
+r63-release-1-4-1-openroad-extraction,eco,0.16,0.00,0.08,12492,0,n/a
+r64-release-1-4-1-pad-trim,eco,0.20,0.00,0.08,12492,0,n/a
+r65-release-1-4-1-two-trims,eco,0.15,0.00,0.07,12492,0,n/a
+r66-release-1-4-1-pads-router-pclk-openroad,eco,0.18,0.00,0.08,12492,0,n/a
+r67-release-1-4-1-trim-without-clkbuf-1,eco,0.06,0.00,0.08,12492,0,n/a
+r68-release-1-4-1-signoff,eco,0.20,0.00,0.08,12492,0,n/a

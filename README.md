@@ -2,38 +2,37 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4.1: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.4 is signed off.** `make signoff` on a clean checkout of commit `ea669c0` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4 repairs a stop at a frame mark that hung the next run, and is a new layout in which the two causes of release 1.3's later and wider `clk` insertion are removed. Its `clk` insertion and spread are better than those of releases 1.2 and 1.3 and still miss their targets, the latest `pclk` arrival now meets its target, and the `pclk` spread misses it by 17 ps; those three stay open in `signoff/pending`. The global-route overflow after repair rose to 12,492 tracks (release 1.3: 7,013), with 0 violations after detailed routing; its cause was not traced. The figures below come from that run unless a row names another.
+**Status: release 1.4.1 is signed off.** `make signoff` on a clean checkout of commit `dc674fd` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4.1 is a new route and repair stage of release 1.4, with the same RTL, netlist, placement and clock tree stage. Its `pclk` spread, 0.082 ns, meets its target and is back under release 1.2's figure, and its `clk` spread, 0.324 ns, is 0.10 ns narrower than release 1.4's and still misses the target of 0.30 ns. Its latest `clk` arrival, 4.211 ns, misses the target of 4.0 ns and is 0.12 ns later than release 1.4's (4.091 ns) and 2 ps later than release 1.2's. The two `clk` rows stay open in `signoff/pending`. The global-route overflow after repair is release 1.4's, 12,492 tracks (release 1.3: 7,013), with 0 violations after detailed routing; its rise was traced to the placement of the release 1.4 netlist. The figures below come from that run unless a row names another.
 
-What changed since release 1.3 (run record "Release 1.4: a stop at a frame mark, and the clock insertion traced"):
+What changed since release 1.4 (run record "Release 1.4.1: the pclk spread restored, and the clk pads trimmed"):
 
-- A `presetn` stop that reached the core in the cycle after it accepted a frame mark gave that frame's start and end to the other units in the same cycle. The strip capture then kept the cut frame's tokens, and no frame of the next run was ever decided. An end that comes in the cycle after an accepted start now waits one cycle. The bench test `apb_stop_at_mark` fails on the release 1.3 RTL and passes on release 1.4, and the front unit bench stops one to three cycles after a mark.
-- The clock trunk moved a small group of a gate's registers onto a clone of that gate up to 2,000 um away. That clone's net was the latest of the whole tree, every other net was padded up to it, and the repair stage's slew buffers on its long wires set the latest pins. A small group now joins a large one only within 400 um. The `pclk` tree loses its chained upper levels, the pad table gains two finer steps, and the tree builder's skew bound is 0.08 ns.
-- After its last pass the repair stage swaps the buffers that drive pins near the slew limit for the strongest buffer once more, which mended a slew of 1.54 ns on a wire routed round a macro.
-- CI runs the layout through the repair rounds and checks the repaired database, which must stand clean. The route stage's list of open items is gone, because the route stage now misses setup by 0.7 to 1.6 ns before the repair rounds close it.
-- The interface says that the raw write buffer frees a burst once its last W beat is offered. The integration notes and the comment of the shift constraints' hold exception were corrected.
+- The flow's extraction gives each via cut the kit's resistance, and the route stage times the slow corner on OpenROAD's extraction of the design while it balances the clock trees. On release 1.4's layout the router's extraction, with the cut resistances, read the `pclk` spread as 0.096 ns where sign-off read 0.132 ns, and the top of the `clk` tree 0.05 ns earlier.
+- In each pass of the route stage the buffers of the `pclk` tree are sized again, among `clkbuf_2` to `clkbuf_16`, so that the sinks' arrivals close up. The spread went from 0.132 to 0.082 ns.
+- A last pass of the route stage tries each `clk` pad that stands in front of a net off the aim in each of nine cells, keeps the cell that brings the nets closest to the latest net without a pad, and takes out pads that leave nets late at every size. The spread went from 0.425 to 0.324 ns. The routing of the resized pads moves the nets again by up to 0.2 ns, and the latest arrival rose from 4.091 to 4.211 ns.
+- The rise of the overflow in release 1.4 and of the clock tree's power were traced: the first comes with the placement of the release 1.4 netlist, the second with the `clkbuf_8` and `clkbuf_4` pads of release 1.4.
 
-| Target | Limit | Release 1.3, `d9dccd3` | Release 1.4, `ea669c0` | State |
+| Target | Limit | Release 1.4, `ea669c0` | Release 1.4.1, `dc674fd` | State |
 |---|---|---|---|---|
-| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 4.259 to 5.020 ns (release 1.2: 3.663 to 4.209 ns) | 3.666 to 4.091 ns (best: 3.658 to 3.992 ns on run r55, with the larger pads, measured by `make check-clocks` on sign-off's parasitics of that layout) | open |
-| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.761 ns (release 1.2: 0.546 ns) | 0.425 ns (best: 0.335 ns on run r55) | open |
-| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 2.143 ns, 0.128 ns (release 1.2: 2.091 ns, 0.092 ns) | 1.762 ns, 0.132 ns | open in its spread |
-| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 133.4 ps | 133.1 ps by sign-off (`make check-clocks`: `clk` 133.1 ps, `pclk` 88.3 ps) | met |
-| Power on the workload at tt | at most 245 mW | 198.6 mW | 201.6 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.2, clock tree 36.1, other 14.4 mW) | met |
-| Setup and hold, sign-off, both modes | 0 or more | setup +0.084 ns at ss, hold +0.065 ns at ff | setup +0.220 ns at ss, hold +0.044 ns at ff; 42 of 42 slack items | met |
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 3.666 to 4.091 ns (release 1.2: 3.663 to 4.209 ns) | 3.887 to 4.211 ns, measured by `make check-clocks` on sign-off's parasitics (best: 3.658 to 3.992 ns on run r55 of release 1.4) | open, later than release 1.4 |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.425 ns (release 1.2: 0.546 ns) | 0.324 ns | open |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 1.762 ns, 0.132 ns (release 1.2: 2.091 ns, 0.092 ns) | 1.670 to 1.752 ns, 0.082 ns | met |
+| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 133.1 ps | 133.1 ps by sign-off (`make check-clocks`: `clk` 133.1 ps, `pclk` 83.9 ps) | met |
+| Power on the workload at tt | at most 245 mW | 201.6 mW | 203.1 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.2, clock tree 37.6, other 14.4 mW) | met |
+| Setup and hold, sign-off, both modes | 0 or more | setup +0.220 ns at ss, hold +0.044 ns at ff | setup +0.241 ns at ss, hold +0.072 ns at ff; 42 of 42 slack items | met |
 | Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over | 0 pins over in either mode at any corner | met |
-| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.185 ns, 0.096 ns | 0.166 ns, 0.080 ns | met |
-| Cells | about 88,000 | 82,857 at synthesis as sign-off counts it | 82,869 at synthesis as sign-off counts it (82,883 by the synthesis report, 82,289 by the size check, which leaves out buffers and ties), 17,596 flops; 206,450 instances routed | met |
+| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.166 ns, 0.080 ns | 0.130 ns, 0.045 ns | met |
+| Cells | about 88,000 | 82,869 at synthesis as sign-off counts it | 82,869 at synthesis as sign-off counts it (82,883 by the synthesis report, 82,289 by the size check, which leaves out buffers and ties), 17,596 flops; 206,730 instances routed | met |
 | Die area | at most 6,367,000 um2 | 6,032,910 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
-| Global-route overflow after repair | 0 | 7,013 tracks | 12,492 tracks (12,098 before repair) | open, worse |
+| Global-route overflow after repair | 0 | 12,492 tracks (release 1.3: 7,013) | 12,492 tracks (12,098 before repair), the route stage's global routing of release 1.4 | open |
 | Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | met |
 | Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.040% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
 | Bench, gate level, coverage | 12 runs, 90% of lines and branches | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
-| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with `late_raw_response` | 30 of 30 and 19 of 20; the survivor, now numbered 102, is the mutant that `make prove-mutant101` proves equal from reset | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells), farthest logic 228.1 um from a group | 52 groups (572 cells), farthest logic 228.7 um from a group | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 10.2 ps, insertion within 1 ps; 18 of 18 planted faults refused | every port within 9.3 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 3.5 ps; 18 of 18 planted faults refused; one build | met |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20; the survivor, numbered 102, is the mutant that `make prove-mutant101` proves equal from reset | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells), farthest logic 228.7 um from a group | 52 groups (572 cells), farthest logic 228.7 um from a group | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.3 ps, insertion within 1 ps, delivered constraints within 3.5 ps; 18 of 18 planted faults refused | every port within 13.3 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 2.3 ps; 18 of 18 planted faults refused; one build | met |
 
 ## Releases
 
@@ -44,6 +43,7 @@ What changed since release 1.3 (run record "Release 1.4: a stop at a frame mark,
 | 1.2, clock and power respin of the 1.1 function | third clock attempt with the pass-wise repair stage | `5e07c35` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 | 1.3, seven functional repairs and four restored items in a new layout | placement draw 1 with the skew mend of the repair stage | `d9dccd3` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 | 1.4, a stop at a frame mark repaired and the clock insertion traced, in a new layout | placement draw 1 with small clone groups kept near their sites and the last slew swaps of the repair stage | `ea669c0` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
+| 1.4.1, the `pclk` spread restored and the `clk` pads trimmed, in a new route and repair stage of 1.4 | release 1.4's placement and tree stage, run r64 | `dc674fd` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 
 Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
 
@@ -121,9 +121,10 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- The `clk` insertion and spread targets stay missed: release 1.4 reads 3.666 to 4.091 ns with a spread of 0.425 ns at ss on sign-off's parasitics (release 1.3: 4.259 to 5.020 ns and 0.761 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). Run r55 of release 1.4 read 3.658 to 3.992 ns and 0.335 ns, and the figures move by about 0.15 ns with each change of the clock tree, because the pads land on the routed wires within about 0.17 ns of their aim. The `pclk` spread reads 0.132 ns against 0.115 ns (release 1.3: 0.128 ns); its latest arrival, 1.762 ns, meets the target. All three are rows of `signoff/pending`, which `make check-clocks` reads.
-- Global routing overflows by 12,492 tracks after repair on the release 1.4 route stage, worse than release 1.3's 7,013 and release 1.2's 9,533; detailed routing still ends with 0 violations and sign-off's routing and DRC checks pass. The three release 1.4 runs whose logs hold the figure read 12,930, 12,492 and 12,634 tracks, so the rise came with the release 1.4 netlist's placement or with the clock changes of all of them (more gate clones at the trunk sites, finer pads); it was not traced. The slots beside the middle row, where the trunk, the gate clones and the pads stand, carry most of it, and the trunk's tracks are not reserved before global routing.
-- The route stage misses setup by 0.7 to 1.6 ns before the last repair rounds, which close it (+0.226 ns in the flow, +0.220 ns at sign-off). CI therefore runs those rounds too.
+- The `clk` insertion and spread targets stay missed: release 1.4.1 reads 3.887 to 4.211 ns with a spread of 0.324 ns at ss on sign-off's parasitics (release 1.4: 3.666 to 4.091 ns and 0.425 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). The latest arrival is 0.12 ns later than release 1.4's and 2 ps later than release 1.2's. The last pass of the route stage trims the pads toward the latest net without a pad, but routing the resized pads moves the nets again by up to 0.2 ns, and a second trim pass or a repair stage that stalls and puts skew buffers on register clock pins made both figures worse (runs r65 to r67). Both are rows of `signoff/pending`, which `make check-clocks` reads.
+- Global routing overflows by 12,492 tracks after repair on the route stage of releases 1.4 and 1.4.1, worse than release 1.3's 7,013 and release 1.2's 9,533; detailed routing still ends with 0 violations and sign-off's routing and DRC checks pass. The rise comes with the placement of the release 1.4 netlist, which routes globally with 9,983 tracks on its own against release 1.3's 7,237, in the south corridor, the south tier's channels and the slot above it. Five placement draws of the release 1.4 netlist read 8,512 to 15,414 tracks at the route stage; a new draw would change every figure of the layout and was not taken.
+- The route stage misses setup by about 1.5 ns before the last repair rounds, which close it (+0.198 ns in the flow, +0.241 ns at sign-off). CI therefore runs those rounds too. A repair stage that stalls under its setup margin puts skew buffers on register clock pins, and the clock figures then follow the stall.
+- The route stage times the slow corner on OpenROAD's extraction, written from a DEF of the design, while it pads and sizes the clock trees; its repair rounds and the repair stage time on the router's extraction, which read the clock trees of release 1.4 up to 0.08 ns earlier than sign-off.
 - If a `presetn` stop comes before any sample follows a frame mark, the next run's first `adc_frame` is taken as a plain sample, by the interface's rule on a mark that follows an accepted one, and that run starts with its second frame. The rule is not limited to one run in the interface, and the RTL is unchanged there.
 - Survivor 102 of the sign-off draw (numbered 101 in earlier draws) inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101`, which CI runs.
 - The proof against release 1.1 no longer applies and runs only at `5e07c35`. It rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only, and rests on the macro ignoring an edge with its select high (`tests/equiv/README.rst`).
