@@ -479,7 +479,7 @@ The congestion report of the route stage gives the overflow in each horizontal b
    "North tier, 5 SRAMs", "1,443.5 to 2,126.7", 314, 601
    "Gap above the north tier", "2,126.7 to 2,154.2", 25, 25
 
-The report is the one that the global route of the whole block writes after repair, before the clock pads are laid, and the route stage keeps it aside while the pads are routed. It gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 10,934 tracks against the router's own sum over layers of 12,492 tracks for the same route. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. The slot below the middle row holds more than a third of the overflow, and with the south tier and the corridor nearly nine tenths of it. An ECO that adds cells or wires in that slot, in the south tier or in the corridor will find few spare tracks there.
+The report is the one that the global route of the whole block writes after repair, before the clock pads are laid, and the route stage keeps it aside while the pads and the resized clock buffers are routed. It gives the capacity and usage of each gcell edge summed over its layers, and the bands count the usage above that capacity, so they add up to 10,934 tracks against the router's own sum over layers of 12,492 tracks for the same route. The slots on either side of the middle row also carry the clock trunk, its taps and the gate clones. The slot below the middle row holds more than a third of the overflow, and with the south tier and the corridor nearly nine tenths of it. An ECO that adds cells or wires in that slot, in the south tier or in the corridor will find few spare tracks there.
 
 Known limits
 ------------
