@@ -157,4 +157,6 @@ The mutation check caught 30 of 30 mutants and 19 of 20 control mutants; its sur
 
 After ``make signoff`` the release run in the same checkout ended with ``SIGNOFF PASS sarlat_favg: 30 passed`` (lock and record included). ``make views check-views test-check-views`` in that checkout passed: every port of the models within 13.3 ps of the flat block, the insertion within 1 ps, the delivered constraints within 2.3 ps of the project's. ``make test-check-views`` refused all 18 planted faults. The views were built once.
 
+A dry run of ``.ci/run`` on a clean checkout of ``dc674fd``, with an empty HOME and the locked copy beside it, passed in 1,653 s (release 1.4: 914 s); the route stage's detailed routing with its clock passes took about 13 minutes of it.
+
 Not checked: the density rules, which sign-off's DRC does not run; a second build of the views; a new placement draw for the overflow.

@@ -81,7 +81,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees, routing and the last repair rounds, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the repaired database. The routing check reads no list of open items there, so the repaired database must have no unrouted net, no router violation and no negative slack. CI leaves out the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `ea669c0`, the signed-off commit, with an empty HOME and the locked copy beside it, passed in 914 s (about 15 minutes) on this machine. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `dc674fd`, the signed-off commit, with an empty HOME and the locked copy beside it, passed in 1,653 s (about 28 minutes) on this machine, against 914 s for release 1.4: the route stage's detailed routing with its three clock passes, their extractions, the `pclk` sizing and the pad trim now takes about 13 minutes. The later commits change documents only.
 
 | Command | What it does |
 |---|---|
