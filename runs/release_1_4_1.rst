@@ -24,7 +24,7 @@ The route stage pads the ``clk`` taps and gates on extracted wires, and the flow
      - 3.666 to 4.091 ns, 0.425 ns
      - 1.630 to 1.762 ns, 0.132 ns
 
-The metal fill added 2 ps at the ``pclk`` branch buffers, and the cut resistances 26 ps at the top of ``clk``. The rest is the extractor. The ``pclk`` tree runs from the south pin through one ``clkbuf_16`` that drives 1.75 mm of wire (0.40 pF, 0.6 ns of slew at ss) to five branch buffers, and the branch that serves both the registers beside the pin and those 700 um north of it read 0.04 ns later against the others on OpenROAD's extraction than on the router's. Balanced on the router's view, that branch stays the latest at sign-off.
+The metal fill added 2 ps at the ``pclk`` branch buffers, and the cut resistances 26 ps at the top of ``clk``. The rest is the extractor. The ``pclk`` tree runs from the south pin through one ``clkbuf_16`` that drives 1.75 mm of wire (0.40 pF, 0.6 ns of slew at ss) to five branch buffers, and the branch that serves both the registers beside the pin and those 700 um north of it read 0.03 ns later against the others on OpenROAD's extraction than on the router's. Balanced on the router's view, that branch stays the latest at sign-off.
 
 Fixes
 -----
