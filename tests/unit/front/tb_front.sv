@@ -593,6 +593,7 @@ module tb_front;
   // stimulus
 
   int idle_percent;
+  int lone_delays[2] = '{2, 25};
 
   // Drive one cycle at the ports, with junk on the marks when not valid.
   // Inputs change on the falling edge, so the checks never race them.
@@ -627,8 +628,9 @@ module tb_front;
     return (base + $urandom_range(4095) + s) & 32'hffff;
   endfunction
 
-  // send one frame: kind picks short lines, an early end or extra samples and lines
-  task automatic send_frame(int kind, int early_line = -1);
+  // send one frame: kind picks short lines, an early end or extra samples and lines;
+  // with mark_sent, its first sample is already on its way
+  task automatic send_frame(int kind, int early_line = -1, bit mark_sent = 1'b0);
     int width;
     int height;
     int dwell;
@@ -657,6 +659,9 @@ module tb_front;
         samples    = cut_sample;
       end
       for (int s = 0; s < samples; s++) begin
+        if (mark_sent && y == 0 && s == 0) begin
+          continue;
+        end
         sample(s == 0 && y != 0, s == 0 && y == 0, pixel_value(s / dwell, y, s));
       end
       if (y == cut_line) begin
@@ -749,6 +754,65 @@ module tb_front;
     run_start     = 1'b0;
     accept_frames = 1'b1;
     tb_run_first  = 1'b1;
+  endtask
+
+  // Send a frame mark that no sample follows, as when the scan stops after
+  // it, and stop delay cycles after the dwell samples it. The stop is held
+  // until the next run starts, as the controller holds it. The mark must
+  // start a frame, so that the dwell is left with an accepted mark.
+  task automatic stop_after_lone_mark(int delay);
+    int frames;
+    int guard;
+    frames = tb_frame_number;
+    drive(1'b1, 1'b0, 1'b1, pixel_value(0, 0, 0));
+    for (int c = 1; c <= delay; c++) begin
+      idle(1);
+    end
+    stop_frames   = 1'b1;
+    accept_frames = 1'b0;
+    dwell_stop();
+    guard = 0;
+    while (dwell_idle !== 1'b1 && guard < 1000) begin
+      idle(1);
+      guard++;
+    end
+    if (dwell_idle !== 1'b1) begin
+      fail("dwell not idle 1000 cycles after the stop");
+    end
+    idle(40);
+    if (tb_frame_number == frames) begin
+      fail("plan: the lone frame mark started no frame");
+    end
+    if (expected_dwell.size() != 0) begin
+      fail("frame of the lone mark started but never ended");
+      expected_dwell.delete();
+    end
+    stop_pending = 1'b0;
+  endtask
+
+  // Start a run as the controller does: run_start for one cycle, in which
+  // accept_frames rises and the stop falls. With mark_first the next frame's
+  // first sample is driven the cycle before, so that the dwell sees its mark
+  // in the run_start cycle.
+  task automatic start_run_with(bit mark_first, int data);
+    @(negedge clk);
+    adc_valid = mark_first;
+    adc_line  = mark_first ? 1'b0 : 1'($urandom);
+    adc_frame = mark_first ? 1'b1 : 1'($urandom);
+    adc_data  = 16'(data);
+    @(negedge clk);
+    run_start     = 1'b1;
+    accept_frames = 1'b1;
+    stop_frames   = 1'b0;
+    tb_run_first  = 1'b1;
+    adc_valid     = 1'b0;
+    adc_line      = 1'($urandom);
+    adc_frame     = 1'($urandom);
+    if (mark_first) begin
+      dwell_model(1'b0, 1'b1, data);
+    end
+    @(negedge clk);
+    run_start = 1'b0;
   endtask
 
   function automatic void progress(string name);
@@ -953,6 +1017,30 @@ module tb_front;
       send_frame(NORMAL);
       settle();
       progress($sformatf("stop %0d cycles after a mark", delay));
+    end
+
+    // A lone frame mark, a stop 2 or 25 cycles after it, then a new run: its
+    // first mark starts a frame whether the dwell sees it in the run_start
+    // cycle or a few cycles later
+    configure(4, 128, 64);
+    foreach (lone_delays[i]) begin
+      for (int mark_first = 1; mark_first >= 0; mark_first--) begin
+        start_run_with(1'b0, 0);
+        idle(10);
+        stop_after_lone_mark(lone_delays[i]);
+        start_run_with(1'(mark_first), pixel_value(0, 0, 0));
+        if (mark_first == 0) begin
+          idle(5);
+        end
+        send_frame(NORMAL, -1, 1'(mark_first));
+        send_frame(NORMAL);
+        settle();
+        if (mark_first != 0) begin
+          progress($sformatf("stop %0d cycles after a lone mark, next mark in the run_start cycle", lone_delays[i]));
+        end else begin
+          progress($sformatf("stop %0d cycles after a lone mark, next mark after run_start", lone_delays[i]));
+        end
+      end
     end
 
     // every strip reason seen at least once
