@@ -2348,6 +2348,59 @@ module sarlat_favg_tb;
     end
   endtask
 
+  // presetn 0, 3 and 7 cycles after the cycle of frame 1's mark, where the
+  // scan stops after that one sample. The mark of the stopped run must not
+  // turn the next run's first adc_frame into a plain sample, so each next run,
+  // at bases 32 MB higher, must take its first frame as frame 0. The rounds
+  // are chained to save time: the run after one stop is the next round's run,
+  // and only the last run sends and registers two frames.
+  task automatic test_apb_stop_lone_mark();
+    favg_config c;
+    favg_frame_plan p;
+    bit frame_seen;
+    int scene;
+    int after[3];
+    watchdog_limit = 800000;
+    scene = rng.range(1, 1000000);
+    after = '{0, 3, 7};
+    c = new_config(128, 64, 4);
+    c.strip_en = 4'b0011;
+    set_origins(c, 8, 8, 8, 27, 8, 8, 8, 8);
+    foreach (after[round]) begin
+      board.note($sformatf("round %0d: frame 1 is its mark alone, and presetn falls %0d cycles after it",
+                           round, after[round]));
+      start_run(c);
+      mon_enable = 1;
+      frame(new_plan(scene + round, 0, 0));
+      wait_resolved(0);
+      while (board.reg_finish(0) < 0)
+        @(posedge clk);
+      repeat (300)
+        @(posedge clk);
+
+      // Frame 1 is its mark alone
+      p = new_plan(scene + round, 80, 60);
+      p.cut_line = 0;
+      p.cut_samples = 1;
+      reset_at_mark(p, real'(after[round]) - 0.4, frame_seen);
+      board.note($sformatf("round %0d: frame 1 of the stopped run %s", round,
+                           frame_seen ? "skipped as stopping" : "never begun"));
+      c = c.copy();
+      c.raw_base = c.raw_base + 32'h200_0000;
+      c.acc_base = c.acc_base + 32'h200_0000;
+    end
+
+    // Both frames of the last run are registered
+    start_run(c);
+    mon_enable = 1;
+    frame(new_plan(scene + 3, 0, 0));
+    frame(new_plan(scene + 3, 80, 60));
+    finish_run(1);
+    u_dram.fence_after = -1;
+    expect_outcome(0, ReasonNone, 4'b0000);
+    expect_outcome(1, ReasonNone, 4'b0011);
+  endtask
+
   // A frame whose first two samples carry the frame mark, with 1, 2 and 5
   // idle cycles between them, and with none
   task automatic test_double_mark();
@@ -3268,6 +3321,16 @@ module sarlat_favg_tb;
     end
   end
 
+  initial begin : run_apb_stop_lone_mark
+    bit run;
+    wait (test_go);
+    take_turn("apb_stop_lone_mark", run);
+    if (run) begin
+      test_apb_stop_lone_mark();
+      test_step++;
+    end
+  end
+
   initial begin : run_double_mark
     bit run;
     wait (test_go);
@@ -3349,7 +3412,7 @@ module sarlat_favg_tb;
                                  "axi_error", "corners", "strip_rules", "min_strips", "commands", "partial_burst",
                                  "busy_overwrite", "busy_dropped", "busy_slow_reads", "stop_after_mark",
                                  "apb_stop_frame", "apb_stop_search", "apb_stop_status", "apb_stop_registration",
-                                 "apb_stop_at_mark",
+                                 "apb_stop_at_mark", "apb_stop_lone_mark",
                                  "double_mark", "late_raw_response"}))
         board.fatal({"unknown test ", test_list[i]});
     test_go = 1;
