@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=dwell +seed=2",
-      "+test=registers +seed=3 +then=apb_stop_at_mark",
+      "+test=registers +seed=3 +then=apb_stop_at_mark,apb_stop_lone_mark",
       "+test=drift +seed=4",
       "+test=resets +seed=5 +then=apb_stop_frame,apb_stop_search,apb_stop_status,apb_stop_registration",
       "+test=midburst +seed=6",
