@@ -16,11 +16,22 @@ KIT := build/kit
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 
+# The layout is release 1.4.1's, laid out from its RTL, and a functional
+# ECO (eco.mk) brings it to the RTL in rtl/. eco/base_rtl.patch takes a
+# copy of rtl/ back to release 1.4.1, whose files eco/base_rtl.sha256
+# lists, and that copy is synthesized for the layout.
+BASE_OUT := build/$(TOP)/base
+BASE_SRC := $(BASE_OUT)/src
+BASE_PATCH := eco/base_rtl.patch
+BASE_RTL := $(addprefix $(BASE_SRC)/,$(RTL))
+BASE_SYNTH_OUT := $(BASE_OUT)/synth
+
 include tools/tools.mk
 include tools/equiv.mk
 include tools/mutant.mk
 -include tools/pnr.mk
 -include flow.mk
+include eco.mk
 include views.mk
 include route_check.mk
 include tests/scan/scan.mk
@@ -68,6 +79,23 @@ SYNTH_COMMAND = mkdir -p $(SYNTH_OUT) && \
 
 synth: kit
 	$(call stage,synth,$(SYNTH_OUT)/.inputs,$(SYNTH_SETTINGS),$(SYNTH_INPUTS),$(SYNTH_OUT)/$(TOP).v,SYNTH_COMMAND)
+
+# Copy of rtl/ taken back to release 1.4.1
+BASE_SUMS := eco/base_rtl.sha256
+BASE_SOURCE_COMMAND = rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && cp -r rtl $(BASE_SRC)/ && \
+	patch -s -p1 -d $(BASE_SRC) < $(BASE_PATCH) && \
+	( cd $(BASE_SRC) && sha256sum --quiet --check $(CURDIR)/$(BASE_SUMS) ) && \
+	[ "$$(cut -d' ' -f3 $(BASE_SUMS) | sort)" = "$$(cd $(BASE_SRC) && find rtl -type f | sort)" ] && \
+	echo "base-source: $(BASE_PATCH) applied, every file matches $(BASE_SUMS)"
+
+.PHONY: base-source base-synth
+base-source:
+	$(call stage,base-source,$(BASE_OUT)/.source,,$(RTL) $(BASE_PATCH) $(BASE_SUMS),$(BASE_SRC)/rtl/favg_dwell.sv,BASE_SOURCE_COMMAND)
+
+BASE_SYNTH_COMMAND = $(subst $(SYNTH_OUT),$(BASE_SYNTH_OUT),$(subst $(RTL),$(BASE_RTL),$(SYNTH_COMMAND)))
+
+base-synth: kit base-source
+	$(call stage,base-synth,$(BASE_SYNTH_OUT)/.inputs,$(subst $(RTL),,$(SYNTH_SETTINGS)),$(subst $(RTL),$(BASE_RTL),$(SYNTH_INPUTS)),$(BASE_SYNTH_OUT)/$(TOP).v,BASE_SYNTH_COMMAND)
 
 # Approved cell check, seen to refuse a netlist with cells off the list
 test-cell-list: kit
@@ -160,11 +188,12 @@ ci-function ci-layout: kit
 ci-function:
 	$(MAKE) -j1 kit test-cell-list xprop test-xprop unit signoff-function prove-mutant101 test-prove-mutant101
 
-# The layout through the last repair rounds, with the checks of the
-# repaired database, which must stand clean; the GDS is left to make signoff
+# The layout through the last repair rounds and the functional ECO, with
+# the checks of the final database, which must stand clean; the GDS is left
+# to make signoff
 ci-layout:
 	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 eco
+	$(MAKE) -j1 eco-route
 	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-merge-clones
 
 # The fold of the clock gates' clones that the equivalence proofs make, seen

@@ -1,11 +1,11 @@
 # Layout flow to global routing
 
 FLOW_TARGETS += floorplan place groute check-floorplan test-floorplan layout-images
-PLACE_OUT ?= build/$(TOP)/place
-LAYOUT_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(PLACE_OUT)
+PLACE_OUT ?= $(BASE_OUT)/place
+LAYOUT_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(BASE_SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(PLACE_OUT)
 # Each stage reruns when its own script, the shared setup, the netlist, the
 # constraints or the database that it starts from changes
-LAYOUT_INPUTS := flow/setup.tcl flow/config.tcl $(SYNTH_OUT)/$(TOP).v $(SDC_FUNC) /opt/signoff/sdc.tcl \
+LAYOUT_INPUTS := flow/setup.tcl flow/config.tcl $(BASE_SYNTH_OUT)/$(TOP).v $(SDC_FUNC) /opt/signoff/sdc.tcl \
 	$(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 LAYOUT_SETTINGS = $(PNR_VERSION)
 
@@ -18,7 +18,7 @@ FLOORPLAN_COMMAND = mkdir -p $(PLACE_OUT) && \
 	$(LAYOUT_ENV) SCAN_STEP=swap $(PNR) flow/scan.tcl > $(PLACE_OUT)/3_scan.log 2>&1 && \
 	grep -h '^floorplan:\|^grid:\|^scan:' $(PLACE_OUT)/1_floorplan.log $(PLACE_OUT)/2_grid.log $(PLACE_OUT)/3_scan.log
 
-floorplan: synth
+floorplan: base-synth
 	$(call stage,floorplan,$(PLACE_OUT)/.floorplan,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(PLACE_OUT)/3_scan.odb,FLOORPLAN_COMMAND)
 
 # Global placement, its check, scan stitch and detailed placement
@@ -64,9 +64,10 @@ layout-images: groute
 # Clock tree, routing, ECO and GDS
 
 FLOW_TARGETS += cts route eco gds layout
-ROUTE_OUT ?= build/$(TOP)/route
+ROUTE_OUT ?= $(BASE_OUT)/route
+BASE_FINAL := $(BASE_OUT)/final
 FINAL_OUT ?= build/$(TOP)/final
-ROUTE_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(ROUTE_OUT) $(PNR_OPTIONS)
+ROUTE_ENV = PNR_KIT=$(KIT) PNR_NETLIST=$(BASE_SYNTH_OUT)/$(TOP).v PNR_SDC=$(SDC_FUNC) PNR_RESULTS=$(ROUTE_OUT) $(PNR_OPTIONS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
@@ -74,7 +75,7 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 .PHONY: cts route eco gds layout
 
 # The route results sit beside the placement results, which the scripts
-# read as ../place and ../final
+# read as ../place and ../final (BASE_FINAL)
 CTS_COMMAND = mkdir -p $(ROUTE_OUT) && \
 	$(ROUTE_ENV) $(PNR) flow/cts.tcl > $(ROUTE_OUT)/8_cts.log 2>&1 && \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_TREE_LINES)' $(ROUTE_OUT)/8_cts.log
@@ -87,7 +88,7 @@ ROUTE_COMMAND = \
 	grep -h '^timing:\|^worst slack\|^tns\|^Design area\|$(PNR_OVERFLOW_LINES)\|^route:' $(ROUTE_OUT)/9_route.log
 
 route: cts
-	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/route.tcl flow/clock.tcl $(ROUTE_OUT)/8_cts.odb,$(FINAL_OUT)/$(TOP).odb,ROUTE_COMMAND)
+	$(call stage,route,$(ROUTE_OUT)/.route,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/route.tcl flow/clock.tcl $(ROUTE_OUT)/8_cts.odb,$(BASE_FINAL)/$(TOP).odb,ROUTE_COMMAND)
 
 # Last repairs on the routed design; it reports and stops when none is needed
 ECO_COMMAND = \
@@ -95,7 +96,7 @@ ECO_COMMAND = \
 	grep -h '^eco:\|^worst slack\|^tns' $(ROUTE_OUT)/12_eco.log
 
 eco: route
-	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/eco.tcl flow/fill.tcl $(PNR_ECO_REPAIR) $(ROUTE_OUT)/10_route.odb,$(FINAL_OUT)/$(TOP).def,ECO_COMMAND)
+	$(call stage,eco,$(ROUTE_OUT)/.eco,$(LAYOUT_SETTINGS),$(LAYOUT_INPUTS) flow/eco.tcl flow/fill.tcl $(PNR_ECO_REPAIR) $(ROUTE_OUT)/10_route.odb,$(BASE_FINAL)/$(TOP).def,ECO_COMMAND)
 
 # Stream the GDS from the final DEF, the kit's cells and the SRAM
 GDS_COMMAND = \
@@ -105,7 +106,7 @@ GDS_COMMAND = \
 		-rd gds="$(CELL_GDS) $(SRAM_GDS)" > $(FINAL_OUT)/gds.log 2>&1 && \
 	grep '^gds:' $(FINAL_OUT)/gds.log
 
-gds: eco
+gds: eco-route
 	$(call stage,gds,$(FINAL_OUT)/.gds,$(LAYOUT_SETTINGS),flow/gds.py $(FINAL_OUT)/$(TOP).def $(CELL_GDS) $(SRAM_GDS),$(FINAL_OUT)/$(TOP).gds,GDS_COMMAND)
 
 # All stages, and a picture of the routed layout

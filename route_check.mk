@@ -6,7 +6,7 @@ ROUTE_CHECK_DB ?= $(FINAL_OUT)/$(TOP).odb
 ROUTE_CHECK_PENDING ?=
 
 # Stage that makes the database; empty to check a database as it stands
-ROUTE_CHECK_STAGE ?= eco
+ROUTE_CHECK_STAGE ?= eco-route
 
 ROUTE_CHECK = CHECK_KIT=$(KIT) CHECK_SDC=$(SDC_FUNC) PNR_DRC_CHECK='$(PNR_DRC_CHECK)' $(PNR) scripts/check_route.tcl
 

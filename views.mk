@@ -9,7 +9,7 @@ VIEW_MODES := func shift
 # Constraints of each mode
 VIEW_SDC_func ?= constraints/$(TOP)_func.sdc
 VIEW_SDC_shift ?= constraints/$(TOP)_shift.sdc
-VIEWS_STITCH ?= $(PLACE_OUT)/scan_chains.tsv
+VIEWS_STITCH ?= $(ECO_OUT)/scan_chains.tsv
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(mode)-$(corner)))
 VIEWS_ENV = PNR_KIT=$(KIT) VIEWS_FINAL=$(FINAL_OUT) VIEWS_RESULTS=$(VIEWS_OUT) VIEWS_CORNERS='$(CORNERS)' \
 	VIEWS_STITCH=$(VIEWS_STITCH) PLATFORM_DIR=$(PLATFORM_DIR)

@@ -2,7 +2,7 @@
 # Floorplan check tests
 
 router=$1
-good=${2:-build/sarlat_favg/place/6_place.odb}
+good=${2:-build/sarlat_favg/base/place/6_place.odb}
 log=${3:-build/tests/floorplan}
 check=scripts/check_floorplan.tcl
 here=tests/floorplan

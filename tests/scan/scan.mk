@@ -1,7 +1,7 @@
 # Scan shift simulation of the routed netlist
 
 SCAN_NETLIST ?= build/$(TOP)/final/$(TOP).v
-SCAN_TABLE ?= build/$(TOP)/place/scan_chains.tsv
+SCAN_TABLE ?= $(ECO_OUT)/scan_chains.tsv
 SCAN_OUT ?= build/tests/scan
 SCAN_ENV = SCAN_SIM='$(SIM4)' SRAM_MODEL=$(SRAM_MODEL)
 

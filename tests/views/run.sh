@@ -3,7 +3,7 @@
 
 good=${1:-build/sarlat_favg/views}
 out=${2:-build/tests/views}
-stitch=${3:-build/sarlat_favg/place/scan_chains.tsv}
+stitch=${3:-build/sarlat_favg/eco/scan_chains.tsv}
 shared=$4
 here=$(dirname "$0")
 top=sarlat_favg
