@@ -147,7 +147,7 @@ Only cycles with ``adc_valid`` high carry a sample. ``adc_frame`` starts a frame
 
 A frame is incomplete if ``adc_frame`` or ``adc_line`` arrives before the line in progress is complete, or ``adc_frame`` arrives before the frame is complete. Its raw pixels are still written, its last partial burst completed with zero pixels, strips that did not finish are invalid, and it is never registered.
 
-Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running. An ``adc_frame`` on the next sample after an accepted ``adc_frame`` is taken as a plain sample, however many idle cycles lie between them. A line that ends before the window's last column, on one of the window's lines, makes that strip invalid at once, and the next strip is considered from there.
+Samples are ignored while the block is not running, and so is a frame whose ``adc_frame`` arrives while the block is not running. An ``adc_frame`` on the next sample after an accepted ``adc_frame`` of the same run is taken as a plain sample, however many idle cycles lie between them. A line that ends before the window's last column, on one of the window's lines, makes that strip invalid at once, and the next strip is considered from there.
 
 Geometry limits: ``WIDTH`` is a multiple of 64 from 128 to 512, ``HEIGHT`` is 32 to 512, ``DWELL`` is 4 to 64. Other values give undefined results.
 
