@@ -190,10 +190,11 @@ ci-function:
 
 # The layout through the last repair rounds and the functional ECO, with
 # the checks of the final database, which must stand clean; the GDS is left
-# to make signoff
+# to make signoff. The checks of the placed design run beside the later
+# layout stages.
 ci-layout:
-	$(MAKE) -j1 place check-floorplan test-floorplan signoff-early
-	$(MAKE) -j1 eco-route
+	$(MAKE) -j1 place
+	$(MAKE) -j4 check-floorplan test-floorplan signoff-early eco-route
 	$(MAKE) -j3 check-route test-check-route check-cells scan-shift test-scan-shift test-equiv test-merge-clones
 
 # The fold of the clock gates' clones that the equivalence proofs make, seen
