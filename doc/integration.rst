@@ -3,9 +3,9 @@ Sarlat-FAVG integration notes
 
 Sarlat-FAVG is delivered as a hard block on sky130hd: one flat cell ``sarlat_favg`` with fourteen SRAM macros inside, its signal pins on met2 and met3 at the die edge and its supply on horizontal met5 straps. The die is 2,800.48 x 2,154.24 um. These notes give what you must provide around the block at the chip level. The behaviour at the ports is in the interface document.
 
-Release 1.4.1 keeps the outline, pins and straps of release 1.4, but its routing and parasitics are new, so a top built for an earlier release must take all of its views. The figures in these notes come from the release 1.4.1 views, built from the layout that ``make signoff`` signed off in a clean checkout of commit ``dc674fd``, and from that sign-off run. The figures of earlier releases are in the release notes.
+Release 1.4.2 is the layout of release 1.4.1 with a functional ECO of the dwell's frame-mark flag, which adds 301 gates, 127 repair cells and 6 antenna diodes and removes 260 gates. No other cell moves or changes size, and the outline, pins, straps, spare cells and scan chains are those of release 1.4.1. The netlist, routing and parasitics are new, so a top built for an earlier release must take all of its views. The figures in these notes come from the release 1.4.2 views and from the run of ``make signoff`` that signed off the layout in a clean checkout of commit ``e6f0b98``. The views were built by ``make views check-views test-check-views`` in a second build of the same commit's layout stages, whose final DEF, netlist, database and GDS are byte-identical (sha256) to those of the clean checkout. The figures of earlier releases are in the release notes.
 
-A frame whose ``adc_frame`` comes while its raw buffer still belongs to an earlier frame is busy and is skipped at once with reason 4, so your software must accept reason 4 in LAST_FRAME. A slave that is slow to answer the raw writes costs frames in this way instead of stalling the block. The behaviour at ``presetn`` is given under Resets.
+A frame whose ``adc_frame`` comes while its raw buffer still belongs to an earlier frame is busy and is skipped at once with reason 4, so your software must accept reason 4 in LAST_FRAME. A slave that is slow to answer the raw writes costs frames in this way instead of stalling the block. An ``adc_frame`` on the next sample after an accepted ``adc_frame`` of the same run is taken as a plain sample, so a mark that follows the last accepted mark of an earlier run starts a frame. The behaviour at ``presetn`` is given under Resets.
 
 Views
 -----
@@ -47,14 +47,14 @@ You build the views from the signed-off layout and check them with:
 
    make -j4 views check-views
 
-The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.4.1 views every check passed at both modes and every corner. ``make test-check-views`` plants 18 faults, each in a copy of one view, and passes only if the checks refuse every copy. On the release 1.4.1 views it refused all 18.
+The views go to ``build/sarlat_favg/views``. Each view is rebuilt only when the content of its inputs changes. On the release 1.4.2 views every check passed at both modes and every corner. ``make test-check-views`` plants 18 faults, each in a copy of one view, and passes only if the checks refuse every copy. On the release 1.4.2 views it refused all 18.
 
-Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. The release 1.4.1 views were built once, so their sha256 has not been compared with a second build.
+Every view is written without a date, host, user or build folder in it, so that the same layout and commit give the same bytes. The GDS carries zero dates in its library and cell headers, as the stream writer leaves them when it omits timestamps, and ``make check-gds`` fails on a GDS with dates. The parasitics carry an empty ``*DATE``, and the cell list names its netlist without a folder. ``checksums.rst`` gives the sha256 of the 18 delivered files. The release 1.4.2 views were built once, so their sha256 has not been compared with a second build of the views.
 
 Parasitics
 ----------
 
-Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each corner the delivered parasitics equal those of the sign-off run line for line, except for the empty ``*DATE``, so the 103,814 loaded nets carry the same wire capacitance as at sign-off: 1,231.2 pF at ss_100C_1v60, 1,132.5 pF at tt_025C_1v80 and 998.6 pF at ff_n40C_1v95.
+Each corner's parasitics are extracted in a session of their own, by the same open extractor and with the same settings as sign-off: the PDK's rules of the corner, the first process corner of the rules file, and the resistance of each via cut (9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and ``via3``, and 0.38 ohm for ``via4``), which the technology LEF leaves at zero. The layout is read from its DEF, because the open tool cannot read the router's database. At each corner the delivered parasitics equal those of the sign-off run line for line, except for the empty ``*DATE``, so the 103,977 loaded nets carry the same wire capacitance as at sign-off: 1,235.6 pF at ss_100C_1v60, 1,136.3 pF at tt_025C_1v80 and 1,001.9 pF at ff_n40C_1v95.
 
 Under the project's constraints the views read the worst slacks of the sign-off run within 1 ps at both modes and every corner. The table gives those of functional mode on the flat block.
 
@@ -67,15 +67,15 @@ Under the project's constraints the views read the worst slacks of the sign-off 
      - Hold, ff_n40C_1v95 (ns)
    * - Views
      - project
-     - 0.241
+     - 0.217
      - 0.072
    * - Views
      - delivered
-     - 0.241
+     - 0.217
      - 0.072
    * - Sign-off run
      - project
-     - 0.241
+     - 0.217
      - 0.072
 
 The clock insertion delays, port figures, risk slacks and model differences in these notes are those of this extraction.
@@ -189,7 +189,7 @@ A regular pair is left out where it would crowd a macro ring, and extra straps l
    "VGND", 2117.62, "over a macro ring"
    "VPWR", 2121.02, "over a macro ring"
 
-Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 203.1 mW. The groups below are those of ``make power-groups`` on the sign-off run's table of the power of each instance.
+Sign-off computes the block's power and static IR drop on the sign-off workload in functional mode at tt_025C_1v80, with 8 mW added for each SRAM to the power of its Liberty view. The block draws 203.3 mW. The groups below are those of ``make power-groups`` on the sign-off run's table of the power of each instance.
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +210,13 @@ Sign-off computes the block's power and static IR drop on the sign-off workload 
      - 5,643
      - 37.6
    * - Other logic
-     - 183,425
-     - 14.4
+     - 183,518
+     - 14.6
    * - Total
-     - 206,730
-     - 203.1
+     - 206,823
+     - 203.3
 
-The SRAM figures rest on the Liberty view and the allowance, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the power is an estimate. The worst drop is 1.18 mV (0.065%) on ``VGND``, at ``u_strip1``, and 0.71 mV (0.040%) on ``VPWR``, at a clock pad beside ``clk`` on the west edge. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
+The SRAM figures rest on the Liberty view and the allowance, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the power is an estimate. The worst drop is 1.18 mV (0.065%) on ``VGND``, at ``u_ref7``, and 0.71 mV (0.040%) on ``VPWR``, at a clock pad beside ``clk`` on the west edge. The drop is computed with the grid fed at every met5 strap, so it is the block's own share only. Your grid's drop down to the straps adds to it, and the sum must stay within the budget of 3% per rail.
 
 Clocks
 ------
@@ -231,17 +231,17 @@ The insertion delay below is measured on the final layout at each corner, one co
    :header: "Clock", "Corner", "Registers and SRAM clock pins", "Earliest (ns)", "Min (ns)", "Mean (ns)", "Max (ns)", "Latest (ns)", "Skew (ns)"
 
    "``clk``", "ss_100C_1v60", "17,111", 3.692, 3.886, 4.019, 4.210, 4.420, 0.323
-   "``clk``", "tt_025C_1v80", "17,111", 2.057, 2.165, 2.267, 2.400, 2.520, 0.235
-   "``clk``", "ff_n40C_1v95", "17,111", 1.366, 1.438, 1.525, 1.625, 1.706, 0.187
-   "``pclk``", "ss_100C_1v60", "555", 1.585, 1.669, 1.713, 1.752, 1.839, 0.083
-   "``pclk``", "tt_025C_1v80", "555", 0.884, 0.930, 0.959, 0.979, 1.027, 0.048
-   "``pclk``", "ff_n40C_1v95", "555", 0.572, 0.603, 0.633, 0.643, 0.675, 0.040
+   "``clk``", "tt_025C_1v80", "17,111", 2.057, 2.165, 2.267, 2.402, 2.522, 0.236
+   "``clk``", "ff_n40C_1v95", "17,111", 1.366, 1.438, 1.525, 1.625, 1.707, 0.188
+   "``pclk``", "ss_100C_1v60", "555", 1.590, 1.673, 1.718, 1.758, 1.846, 0.085
+   "``pclk``", "tt_025C_1v80", "555", 0.887, 0.934, 0.961, 0.982, 1.031, 0.048
+   "``pclk``", "ff_n40C_1v95", "555", 0.574, 0.605, 0.634, 0.644, 0.676, 0.039
 
-Sign-off's clock check reads the insertion of ``clk`` at ss_100C_1v60 as 3.887 to 4.211 ns with a skew of 0.324 ns, and your tree must allow for it. The latest arrival misses the release's target of 4.0 ns, and the skew misses its target of 0.30 ns. Both misses stay open items of the release. ``pclk`` reads 1.670 to 1.752 ns with a skew of 0.082 ns, within its targets of 2.074 ns for the latest arrival and 0.115 ns for the skew. The table above reads the same figures within 1 ps.
+Sign-off's clock check reads the insertion of ``clk`` at ss_100C_1v60 as 3.887 to 4.211 ns with a skew of 0.324 ns, and your tree must allow for it. The latest arrival misses the release's target of 4.0 ns, and the skew misses its target of 0.30 ns. Both misses stay open items of the release. ``pclk`` reads 1.675 to 1.759 ns with a skew of 0.084 ns, within its targets of 2.074 ns for the latest arrival and 0.115 ns for the skew. The table above reads the same figures within 2 ps.
 
-Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.130 ns for ``clk`` and 0.045 ns for ``pclk``. The clock slew at the registers is at most 133.1 ps at tt_025C_1v80.
+Sign-off checks how far the clock of each port register lies from the mean arrival. At ss_100C_1v60 the largest distance is 0.131 ns for ``clk`` and 0.044 ns for ``pclk``. The clock slew at the registers is at most 133.1 ps at tt_025C_1v80.
 
-The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 1 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
+The block's port budgets count from the mean clock arrival at its registers, not from the clock pin. In the delivered constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at every corner. The timing models carry the insertion delay as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the least and greatest midway arrival in the table within 2 ps, and every arc counts from the clock pin. Your clock tree must therefore reach the block's ``clk`` and ``pclk`` pins early by the block's insertion delay, as it would for a register deep in your own tree. A tree that balances the block as a plain sink leaves every input's hold and every output's clock-to-output late by the insertion delay.
 
 The budgets of the constraints, counted from the mean arrival, are:
 
@@ -288,51 +288,51 @@ Port figures of each mode and corner, the worst of each bus on each clock at 20 
 .. csv-table::
    :header: "Ports", "Clock", "Corner", "Setup or max clock-to-output (ns)", "Hold or min clock-to-output (ns)"
 
-   "``adc_*``", "``clk``", "ss_100C_1v60", -0.730, 3.090
-   "``adc_*``", "``clk``", "tt_025C_1v80", -0.568, 1.839
-   "``adc_*``", "``clk``", "ff_n40C_1v95", -0.484, 1.301
-   "``aux_in_*``", "``clk``", "ss_100C_1v60", -0.690, 3.608
-   "``aux_in_*``", "``clk``", "tt_025C_1v80", -0.538, 2.129
-   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -0.538, 1.462
+   "``adc_*``", "``clk``", "ss_100C_1v60", -0.733, 3.096
+   "``adc_*``", "``clk``", "tt_025C_1v80", -0.569, 1.843
+   "``adc_*``", "``clk``", "ff_n40C_1v95", -0.484, 1.303
+   "``aux_in_*``", "``clk``", "ss_100C_1v60", -0.692, 3.609
+   "``aux_in_*``", "``clk``", "tt_025C_1v80", -0.539, 2.130
+   "``aux_in_*``", "``clk``", "ff_n40C_1v95", -0.539, 1.462
    "``m_axi_*`` inputs", "``clk``", "ss_100C_1v60", -0.113, 3.482
    "``m_axi_*`` inputs", "``clk``", "tt_025C_1v80", -0.172, 1.978
    "``m_axi_*`` inputs", "``clk``", "ff_n40C_1v95", -0.164, 1.344
-   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.536, 0.637
-   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.646, 0.416
-   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.413, 0.292
-   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -1.547, 3.196
+   "``apb_*`` inputs", "``pclk``", "ss_100C_1v60", 11.554, 0.643
+   "``apb_*`` inputs", "``pclk``", "tt_025C_1v80", 10.646, 0.420
+   "``apb_*`` inputs", "``pclk``", "ff_n40C_1v95", 10.413, 0.295
+   "``scan_in[22:0]``", "``clk``", "ss_100C_1v60", -1.547, 3.206
    "``scan_in[22:0]``", "``clk``", "tt_025C_1v80", -0.940, 1.844
-   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -0.748, 1.257
-   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", 0.525, 0.312
-   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", 0.206, 0.239
-   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", 0.057, 0.165
+   "``scan_in[22:0]``", "``clk``", "ff_n40C_1v95", -0.748, 1.263
+   "``scan_in[23]``", "``pclk``", "ss_100C_1v60", 0.519, 0.319
+   "``scan_in[23]``", "``pclk``", "tt_025C_1v80", 0.203, 0.243
+   "``scan_in[23]``", "``pclk``", "ff_n40C_1v95", 0.055, 0.167
    "``aux_out_*``", "``clk``", "ss_100C_1v60", 7.498, 5.464
    "``aux_out_*``", "``clk``", "tt_025C_1v80", 4.147, 3.101
    "``aux_out_*``", "``clk``", "ff_n40C_1v95", 2.692, 2.062
-   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 8.071, 5.274
-   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 4.417, 2.895
+   "``m_axi_*`` outputs", "``clk``", "ss_100C_1v60", 8.073, 5.274
+   "``m_axi_*`` outputs", "``clk``", "tt_025C_1v80", 4.418, 2.895
    "``m_axi_*`` outputs", "``clk``", "ff_n40C_1v95", 2.872, 1.924
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 4.964, 2.720
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 2.602, 1.469
-   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.656, 0.954
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ss_100C_1v60", 4.974, 2.726
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "tt_025C_1v80", 2.607, 1.473
+   "``apb_prdata``, ``apb_pready``, ``irq``", "``pclk``", "ff_n40C_1v95", 1.658, 0.957
    "``apb_pslverr``", "``pclk``", "ss_100C_1v60", 11.219, 0.938
    "``apb_pslverr``", "``pclk``", "tt_025C_1v80", 10.646, 0.505
    "``apb_pslverr``", "``pclk``", "ff_n40C_1v95", 10.413, 0.325
-   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 7.593, 5.165
-   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 4.182, 2.894
-   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 2.757, 1.937
-   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 3.969, 3.209
-   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.120, 1.735
-   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.352, 1.122
+   "``scan_out[22:0]``", "``clk``", "ss_100C_1v60", 7.593, 5.166
+   "``scan_out[22:0]``", "``clk``", "tt_025C_1v80", 4.182, 2.895
+   "``scan_out[22:0]``", "``clk``", "ff_n40C_1v95", 2.757, 1.938
+   "``scan_out[23]``", "``pclk``", "ss_100C_1v60", 3.975, 3.215
+   "``scan_out[23]``", "``pclk``", "tt_025C_1v80", 2.123, 1.739
+   "``scan_out[23]``", "``pclk``", "ff_n40C_1v95", 1.354, 1.124
 
-In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The setup of ``apb_psel`` and ``apb_penable`` and the maximum clock-to-output of ``apb_pslverr`` are therefore those of the path through the block (up to 1.219 ns at ss_100C_1v60) plus the 10 ns budget at its other end, and so are the worst APB input figures at tt_025C_1v80 and ff_n40C_1v95. At ss_100C_1v60 the worst APB input figure, 11.536 ns at ``apb_paddr``, is that of a path into a register, and shift mode gives ``apb_paddr`` the same figure there. In shift mode the figures are the same as in functional mode within 1 ps, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
+In functional mode ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and ``apb_paddr[11:8]`` within the access cycle. The setup of ``apb_psel`` and ``apb_penable`` and the maximum clock-to-output of ``apb_pslverr`` are therefore those of the path through the block (up to 1.219 ns at ss_100C_1v60) plus the 10 ns budget at its other end, and so are the worst APB input figures at tt_025C_1v80 and ff_n40C_1v95. At ss_100C_1v60 the worst APB input figure, 11.554 ns at ``apb_paddr``, is that of a path into a register, and shift mode gives ``apb_paddr`` the same figure there. In shift mode the figures are the same as in functional mode within 1 ps, except for ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pslverr`` and ``apb_pready``, and for ``scan_en``, which is timed in shift mode only (see Scan and test). ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held at 0 in functional mode, so no timed path starts at them there. There they have no figure and the models give them no arc. The unused AXI and APB pins are in the same list.
 
 Timing models
 -------------
 
 Each model is written in a session that holds its own corner only, because with several corners loaded the fast model can take the slow corner's clock-to-output and hide hold misses. The setup and hold arcs carry the block's derates of 5% on cells and wires and 10% on the SRAMs, but the clock-to-output arcs do not. Set the same 5% early and late cell derate on the block's instance as on your own cells, and the model then times each port as the flat block does.
 
-``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is under a tenth of the worst setup slack of this layout (241 ps at ss_100C_1v60 under the delivered constraints) and under half of its worst hold slack of 72 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. Every port agrees within 13.3 ps, and the models' insertion delay of both clocks agrees with the measurement within 1 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
+``make check-views`` checks this at every mode and corner. It times a top that holds only the model, under the delivered constraints less their reference registers and with the 5% derates, and compares each port's setup and hold slack with that of the flat block on the routed netlist and parasitics under the same constraints. Every port must agree within 20 ps, which is under a tenth of the worst setup slack of this layout (217 ps at ss_100C_1v60 under the delivered constraints) and under half of its worst hold slack of 72 ps at ff_n40C_1v95. The model's insertion delay must agree with the measured one within the same 20 ps. Every port agrees within 13.2 ps, and the models' insertion delay of both clocks agrees with the measurement within 2 ps, at every mode and corner. The largest port differences, with the port where each occurs, are:
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +348,9 @@ Each model is written in a session that holds its own corner only, because with 
      - 6.8 ps (``aux_out_data[57]``)
    * - ff_n40C_1v95
      - 5.6 ps (``apb_pwdata[13]``)
-     - 13.3 ps (``scan_en``)
+     - 13.2 ps (``scan_en``)
 
-The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ slightly. They differ by at most 2.3 ps.
+The same check times the delivered constraints on the flat block against the project's own constraints, as sign-off reads them, and requires each port's slack to agree within 20 ps. The project's constraints choose the reference register at each corner alone, the delivered ones one register for all three corners, so the two differ slightly. They differ by at most 1.7 ps.
 
 Resets
 ------
@@ -373,7 +373,7 @@ Scan and test
 
 In functional mode hold ``test_mode`` and ``scan_en`` at 0. In scan test ``test_mode`` is 1, both clocks run at 25 MHz and both reset pins are held at 1. ``test_mode`` selects the reset pins in place of the synchronised resets, so they drive every asynchronous reset directly. ``scan_en`` is 1 while the chains shift, when it holds every clock gate open, and 0 for capture. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, chains 0 to 22 on ``clk`` and chain 23 on ``pclk``. Each ``scan_out`` follows the last flop of its chain in every mode, so its value carries no meaning outside scan shift.
 
-Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never both in one. Both clocks may pulse on the same edges while the chains shift, because no chain mixes the clocks. The shift-mode constraints therefore drop the hold check between the two clocks, as the functional ones do, and the layout adds no delay for it. A capture cycle that pulsed both clocks would race the direct crossings, such as ``u_regs.cmd_request`` and ``u_regs.result_ack`` into their synchronisers and ``u_regs.held_config`` into ``u_regs.core_config``. At ss_100C_1v60 a ``pclk`` register launches 1.67 to 1.75 ns after the edge and a ``clk`` register captures up to 4.21 ns after it (see Clocks), so those paths would need up to about 2.5 ns of added delay, less their own.
+Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never both in one. Both clocks may pulse on the same edges while the chains shift, because no chain mixes the clocks. The shift-mode constraints therefore drop the hold check between the two clocks, as the functional ones do, and the layout adds no delay for it. A capture cycle that pulsed both clocks would race the direct crossings, such as ``u_regs.cmd_request`` and ``u_regs.result_ack`` into their synchronisers and ``u_regs.held_config`` into ``u_regs.core_config``. At ss_100C_1v60 a ``pclk`` register launches 1.67 to 1.76 ns after the edge and a ``clk`` register captures up to 4.21 ns after it (see Clocks), so those paths would need up to about 2.5 ns of added delay, less their own.
 
 ``make report-scan`` traces each chain in the routed layout from its ``scan_in`` pin through the scan data pins to its ``scan_out`` pin, and fails unless the order is that of the stitch table and no chain mixes clocks or runs past 1,200 flops. It writes ``scan_chains.tsv``:
 
@@ -407,19 +407,19 @@ Your tester must pulse ``clk`` and ``pclk`` in separate capture cycles, never bo
 
 The 24 chains hold 17,596 flops. ``scan_chains.tsv`` also names the first and last flop of each chain.
 
-The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make check-views`` compares them with the flat block at each clock, where they agree within 5.0 ps. Taken over both clocks together, the port's worst slacks agree within 13.3 ps, at ff_n40C_1v95. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
+The shift-mode constraints and models time shift, capture and the switching of ``scan_en`` between them at the 25 MHz test period. ``scan_en`` carries an input delay of 5.0 ns against each clock, because it reaches registers and clock gates of both. Every path from its pin is also bounded to one test period (40 ns) with the clock latencies kept, which within one clock equals the period check. The models therefore carry ``scan_en`` as setup and hold arcs against ``clk`` and ``pclk``, and ``make check-views`` compares them with the flat block at each clock, where they agree within 4.5 ps. Taken over both clocks together, the port's worst slacks agree within 13.2 ps, at ff_n40C_1v95. The figures below are those of ``port_timing.rst``, from the flat block at zero input slew, counted from each clock pin.
 
 .. csv-table::
    :header: "Clock", "Corner", "Setup (ns)", "Hold (ns)"
 
-   "``clk``", "ss_100C_1v60", 10.883, 2.701
-   "``clk``", "tt_025C_1v80", 5.769, 1.568
-   "``clk``", "ff_n40C_1v95", 3.485, 1.068
-   "``pclk``", "ss_100C_1v60", 6.607, -1.046
-   "``pclk``", "tt_025C_1v80", 3.689, -0.603
-   "``pclk``", "ff_n40C_1v95", 2.299, -0.402
+   "``clk``", "ss_100C_1v60", 10.848, 2.701
+   "``clk``", "tt_025C_1v80", 5.755, 1.568
+   "``clk``", "ff_n40C_1v95", 3.478, 1.068
+   "``pclk``", "ss_100C_1v60", 6.638, -1.039
+   "``pclk``", "tt_025C_1v80", 3.702, -0.599
+   "``pclk``", "ff_n40C_1v95", 2.306, -0.399
 
-The ``clk`` registers set both limits at every corner. At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 10.883 ns before a rising edge at the ``clk`` pin and stay stable for 2.701 ns after it. With the clocks on the tester's edges, that leaves about 26.4 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
+The ``clk`` registers set both limits at every corner. At ss_100C_1v60 ``scan_en`` must reach the block's pin at least 10.848 ns before a rising edge at the ``clk`` pin and stay stable for 2.701 ns after it. With the clocks on the tester's edges, that leaves about 26.5 ns of each 40 ns cycle in which your path from the tester may change ``scan_en`` at the block's pin.
 
 SRAM macros
 -----------
@@ -436,7 +436,7 @@ The block carries 52 spare groups for metal-only fixes, one per 200 x 200 um til
 Known risks
 -----------
 
-The design was planned around several risks. Each is answered below with a figure of release 1.4.1. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. The cell counts come from ``cell_list.rpt``, and the count after synthesis from the sign-off run.
+The design was planned around several risks. Each is answered below with a figure of release 1.4.2. The slacks are those of the delivered functional constraints on the flat block, the worst setup slack at ss_100C_1v60 and the worst hold slack at ff_n40C_1v95, written by ``make check-views`` to ``risks.rst`` for every corner. The views' worst slacks under both sets of constraints are given under Parasitics. The cell counts come from ``cell_list.rpt``, and the count after synthesis from the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -446,22 +446,22 @@ The design was planned around several risks. Each is answered below with a figur
      - Figure
    * - Fan-out of the strip pixel to the 17 lanes of a row
      - Pixel tree registers in the rows, and the lanes' multiply registers
-     - setup 4.916 ns and 0.466 ns, hold 0.165 ns and 0.250 ns
+     - setup 4.917 ns and 0.466 ns, hold 0.165 ns and 0.250 ns
    * - Reference reads from eight macros
      - Wall read registers, read hub, window registers in the rows
-     - setup 1.380, 0.695 and 0.537 ns, hold 0.203, 0.162 and 0.148 ns
+     - setup 1.391, 0.695 and 0.537 ns, hold 0.203, 0.162 and 0.148 ns
    * - Single-cycle 27-bit accumulate
      - Lane sum registers
      - setup 0.391 ns, hold 0.216 ns
    * - Pass-through bus in two stages
      - Input to stage 1, stage 1 to stage 2, stage 2 to ``aux_out_*``
-     - setup 1.399, 5.267 and 0.921 ns
+     - setup 1.401, 5.265 and 0.921 ns
    * - Growth of adders and multiplexer trees
      - Adder cells (``fa``, ``ha``, ``maj3``) and multiplexers (``mux2``, ``mux2i``, ``mux4``) of the routed netlist
-     - 2,459 adder cells and 3,748 multiplexers, 64,458 cells of synthesized logic, against 82,869 cells after synthesis (17,596 of them registers)
+     - 2,454 adder cells and 3,745 multiplexers, 64,212 cells of synthesized logic and 301 of the ECO's logic, against 84,164 cells after synthesis (17,596 of them registers)
    * - Hold fixing on the approved cell list
      - Hold buffers of the routed netlist
-     - 3,031 hold buffers of 10 cell types, and 0 cells off the approved list in 206,730
+     - 3,035 hold buffers of 10 cell types, and 0 cells off the approved list in 206,823
    * - Global-route overflow
      - Gcell edges short of tracks after the global router's repair in the route stage
      - 12,492 tracks over capacity, the global router's own sum over layers. Detailed routing ends with 0 violations, and the routing and DRC checks of sign-off pass
