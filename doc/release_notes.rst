@@ -1,6 +1,177 @@
 Sarlat-FAVG release notes
 =========================
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 mends the frame-mark flag of the dwell stage. It is a functional ECO on the routed database of release 1.4.1: the floorplan, placement, clock trees and routing of release 1.4.1 stay, and only the cells and nets of the changed logic are new. The layout was built and signed off by ``make signoff`` in a clean checkout of commit ``e6f0b98``.
+
+What changed
+------------
+
+In the function, as the interface document now states:
+
+- An ``adc_frame`` on the next sample after an accepted ``adc_frame`` is taken as a plain sample only within one run. In release 1.4.1, after a ``presetn`` stop between a frame mark and the next sample, the next run took its first ``adc_frame`` as a plain sample and lost that frame without a report. Each run's first ``adc_frame`` now starts frame 0, also when it arrives in the run's first cycle.
+
+In the layout and the hand-off:
+
+- The ECO copies 301 gates into the dwell's position, sum and end logic and one controller register's logic, and removes 260. Repair added 127 cells, and 6 antenna diodes were placed. No other cell moved or changed its size, and the outline, pins, straps and spare cells are those of release 1.4.1.
+- The nets of the changed logic were routed again (476 nets, then 594 after repair), and the parasitics around them changed, so take the timing models, the parasitics and the netlists from the new views. The clock insertion is that of release 1.4.1 within 7 ps.
+
+Figures
+-------
+
+Every figure is from the sign-off run of ``make signoff`` at ``e6f0b98``, and the clock figures from ``make check-clocks`` on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.4.1
+     - Release 1.4.2
+   * - ``clk`` insertion at ss_100C_1v60
+     - at most 4.0 ns
+     - 3.887 to 4.211 ns, open
+     - 3.887 to 4.211 ns, open
+   * - ``clk`` spread at ss_100C_1v60
+     - at most 0.30 ns
+     - 0.324 ns, open
+     - 0.324 ns, open
+   * - ``pclk`` insertion and spread at ss_100C_1v60
+     - no worse than 2.074 ns and 0.115 ns
+     - 1.752 ns, 0.082 ns
+     - 1.759 ns, 0.084 ns
+   * - Clock slew at register clock pins, tt_025C_1v80
+     - at most 135 ps
+     - 133.1 ps
+     - 133.1 ps
+   * - Power at tt on the workload
+     - at most 245 mW
+     - 203.1 mW
+     - 203.3 mW
+   * - Setup slack, ``func``, ss_100C_1v60
+     - not negative
+     - +0.241 ns
+     - +0.217 ns
+   * - Hold slack, ``func``, ff_n40C_1v95
+     - not negative
+     - +0.072 ns
+     - +0.072 ns
+   * - Slew, capacitance, fanout
+     - Liberty and 1.5 ns
+     - 0 pins over
+     - 0 pins over
+   * - Port skew, ``clk`` and ``pclk``
+     - 0.5 and 0.75 ns
+     - 0.130 and 0.045 ns
+     - 0.131 and 0.044 ns
+   * - Cells, as sign-off counts the synthesis
+     - about 88,000
+     - 82,869 (17,596 flops)
+     - 84,164 (17,596 flops)
+   * - Die
+     - at most 6,367,000 um2
+     - 6,032,910 um2
+     - 6,032,910 um2
+   * - Global-route overflow after repair
+     - 0
+     - 12,492 tracks
+     - 12,492 tracks at the route stage
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+     - 0 (density rules not run), clean, 0, 0
+   * - Static IR drop
+     - at most 3%
+     - 0.065%
+     - 0.065%
+   * - Spare groups
+     - about 45, one per 200 x 200 um of logic
+     - 52 (572 cells), farthest logic 228.7 um from a group
+     - 52 (572 cells), farthest logic 228.7 um from a group
+
+The power check's 203.3 mW break down into 12.8 mW on the SRAM clock pins, the fixed SRAM allowance of 112.0 mW, 26.2 mW in 17,648 registers, 37.6 mW in the clock tree with its gates and pads (5,643 cells) and 14.6 mW in all other logic.
+
+Synthesis of the new RTL factors the whole netlist anew and counts 84,164 cells, but the layout keeps release 1.4.1's netlist outside the changed cones. The worst setup path is release 1.4.1's, from ``u_ctrl.decision_valid`` to ``u_ctrl.st_last_frame[7]``, with 25 ps less slack on the new parasitics. Your tree must allow for 3.89 to 4.21 ns of ``clk`` insertion and 1.68 to 1.76 ns of ``pclk`` insertion at ss_100C_1v60, which the timing models carry.
+
+Spare cells
+-----------
+
+The spare cells are the 52 groups of 572 cells of release 1.4.1, in the places that its table gives. The ECO used none of them.
+
+Release run
+-----------
+
+After ``make signoff`` had passed, ``signoff run signoff/sarlat_favg.toml --release --out build/signoff/release`` judged the same layout in the same clean checkout of ``e6f0b98``, with the locked copy beside it and the release bars, and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 2154 s
+   PASS  drc          3 of 3 items passed, 2941 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_shift_latency_cycles=9183 bench_registration_cycles_per_pixel=1.029 synth_cells=84164 die_area_um2=6.0329e+06 core_area_um2=5.8912e+06 cell_area_um2=1.0796e+06 wire_length_um=5.8484e+06 power_mw=203.3 period_ns=10 setup_slack_ns=0.2167 hold_slack_ns=0.072467 timed_endpoints=94376 exceptions=15 excepted_endpoints=55826 max_delays_ns=50
+   SIGNOFF PASS sarlat_favg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that ``make signoff`` wrote to ``runs/signoff.csv``.
+
+Delivered files
+---------------
+
+``make views`` wrote the views of release 1.4.2 in a second build of the layout stages of ``e6f0b98``, whose final DEF, netlist, database and GDS equal those of the clean checkout byte for byte, and ``make check-views`` passed there at both modes and every corner: each port of the models agrees with the flat block within 13.2 ps, the clock insertion within 2 ps, and the delivered constraints agree with the project's within 1.7 ps. ``make test-check-views`` refused all 18 planted faults. The views were built once, so no second build of the views was compared. Their sha256, as ``make release-notes-table`` writes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``sarlat_favg.gds``
+     - ``13a5bc3db25f851745b28213ba40ff9092c2e0ab87ad6d5f3cc8c9b0a3e0d2be``
+   * - ``sarlat_favg.lef``
+     - ``4bcdffa7876a8df5100a7fcce874455b331e5fc64384f2563c42882752962807``
+   * - ``sarlat_favg.v``
+     - ``17f77a5de5f6c4affa2cc5104e9897c3a5172abbdbb3bd01beea41a47aeb35a7``
+   * - ``sarlat_favg_pg.v``
+     - ``d8d5da8245fda1dcfb4de328190d60070407b9140f49f4479c1d4b0140edd081``
+   * - ``sarlat_favg_ss_100C_1v60.spef``
+     - ``4fbce3fba4a85aa00873cfb64bd0a2d0f0f21dfdd025238ecf2235f1cb6253ce``
+   * - ``sarlat_favg_tt_025C_1v80.spef``
+     - ``fe4912961cd6b1f18e2c03bd80fc6792402371a9fb97c67e0eedf7b5ed7875e5``
+   * - ``sarlat_favg_ff_n40C_1v95.spef``
+     - ``c2bbc486a4d662a84330c08ce5c90f0a26cfe19c899083efbf5c7d7b85f0e8e6``
+   * - ``sarlat_favg_func_ss_100C_1v60.lib``
+     - ``f0a596550bef9052435db185e16b0848a6bd33f687cca82c97dc616141aecd8f``
+   * - ``sarlat_favg_func_tt_025C_1v80.lib``
+     - ``075886167d96228990603cb19bfc564e04e0277d521802b625c1f1b7238d9d6a``
+   * - ``sarlat_favg_func_ff_n40C_1v95.lib``
+     - ``6207e5d921dd22b11bd8d1dd920a58eacd51379280c6ab5da627d8b03727e39f``
+   * - ``sarlat_favg_shift_ss_100C_1v60.lib``
+     - ``5710ff42305ce463b2a55eb2842735d885d705fb4ecc41d9669813663dbbe933``
+   * - ``sarlat_favg_shift_tt_025C_1v80.lib``
+     - ``a2346c5e3ed5dd9e7c4a5a89629fca234ec04d21bba7ccec5bde4cca3c4b069b``
+   * - ``sarlat_favg_shift_ff_n40C_1v95.lib``
+     - ``b0bbc398dad8b9a809f5195c4571941eb71940e95e47f0cf050cb457713ed297``
+   * - ``sarlat_favg_func.sdc``
+     - ``8cd85cbc175ed97465f38e67db577575b231435f3123ec23026a0e2ab5964b94``
+   * - ``sarlat_favg_shift.sdc``
+     - ``1673e6b120d75b466fb343068a868565397e4856676c1dd1bed63742b3ab50fc``
+   * - ``cell_list.rpt``
+     - ``137360a44726fbf7ffb9bd2d0030242b1f769e4470b900b7c2e5057f602b718e``
+   * - ``scan_chains.tsv``
+     - ``aad9097449ed3da8e4f32b9be81a2022a0853ba1a75401727fe05db73f7ae33a``
+   * - ``spare_cells.tsv``
+     - ``242ba00edb88a9d2d2eb60426873c141be6f7ce721ebe550bb3cc3b82f2fa478``
+
+Open items and known limits
+---------------------------
+
+- The ``clk`` insertion target (at most 4.0 ns) and spread target (at most 0.30 ns) stay missed, with 4.211 ns and 0.324 ns; the project's open list keeps both.
+- Global routing overflows by 12,492 tracks after repair at the route stage, as in releases 1.4 and 1.4.1; detailed routing ends with 0 violations and a clean DRC.
+- Hold between the clocks is not timed in scan capture; a tester that pulses both clocks in one capture cycle is not covered.
+- The limits of release 1.0 on IR drop, the SRAMs' typical view, the density rules and the models' exceptions still hold.
+
 Release 1.4.1
 -------------
 
