@@ -80,3 +80,6 @@ r65-release-1-4-1-two-trims,eco,0.15,0.00,0.07,12492,0,n/a
 r66-release-1-4-1-pads-router-pclk-openroad,eco,0.18,0.00,0.08,12492,0,n/a
 r67-release-1-4-1-trim-without-clkbuf-1,eco,0.06,0.00,0.08,12492,0,n/a
 r68-release-1-4-1-signoff,eco,0.20,0.00,0.08,12492,0,n/a
+r69-release-1-4-2-eco-connection-mean,eco-route,-9.17,n/a,0.08,n/a,n/a,n/a
+r70-release-1-4-2-eco-twinless-cones,eco-route,-3.77,n/a,0.08,n/a,n/a,n/a
+r71-release-1-4-2-eco,eco-route,0.19,0.00,0.08,12492,0,n/a
