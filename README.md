@@ -2,37 +2,36 @@
 
 Sarlat-FAVG is the drift-corrected frame averager of an SEM acquisition ASIC. It averages a 16-bit ADC sample stream into pixels, writes each raw frame to DRAM over a 64-bit AXI4 master, measures the frame's drift by cross-correlating four strips against a running reference (four correlator rows of 17 lanes), and adds the frame, shifted by bilinear interpolation, into a 32-bit accumulator image. It is one flat block on sky130hd at 100 MHz with fourteen 512x32 SRAMs, built only from the approved cell list.
 
-<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4.1: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
+<img src="doc/images/sarlat_favg_routed.png" width="420" alt="Routed layout of release 1.4.2: a north and a south tier of turned SRAMs and a middle row of three, with the clock trunk along the slot above the middle row">
 
-**Status: release 1.4.1 is signed off.** `make signoff` on a clean checkout of commit `dc674fd` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that checkout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4.1 is a new route and repair stage of release 1.4, with the same RTL, netlist, placement and clock tree stage. Its `pclk` spread, 0.082 ns, meets its target and is back under release 1.2's figure, and its `clk` spread, 0.324 ns, is 0.10 ns narrower than release 1.4's and still misses the target of 0.30 ns. Its latest `clk` arrival, 4.211 ns, misses the target of 4.0 ns and is 0.12 ns later than release 1.4's (4.091 ns) and 2 ps later than release 1.2's. The two `clk` rows stay open in `signoff/pending`. The global-route overflow after repair is release 1.4's, 12,492 tracks (release 1.3: 7,013), with 0 violations after detailed routing; its rise was traced to the placement of the release 1.4 netlist. The figures below come from that run unless a row names another.
+**Status: release 1.4.2 is signed off.** `make signoff` on a clean checkout of commit `e6f0b98` ended with `SIGNOFF PASS sarlat_favg: 29 passed` and every own check passing, and the release run in the same checkout (`signoff run signoff/sarlat_favg.toml --release`, locked copy beside it) ended with `SIGNOFF PASS sarlat_favg: 30 passed`. The hand-off views of that layout pass `make check-views` and are described in the release notes and the integration notes. Release 1.4.2 mends the dwell's frame-mark flag, which outlived a run stopped between a mark and the next sample and cost the next run its first frame. The mend is a functional ECO on the routed database of release 1.4.1: the layout stages rebuild release 1.4.1 byte for byte from its RTL, and the ECO copies the changed logic into it, 301 gates for 59 registers. Every figure that release 1.4.1 meets is still met. The `clk` figures are release 1.4.1's and stay open in `signoff/pending`: the latest arrival, 4.211 ns, misses the target of 4.0 ns, and the spread, 0.324 ns, misses 0.30 ns. The global-route overflow of the route stage is release 1.4.1's, 12,492 tracks (release 1.3: 7,013), with 0 violations after detailed routing. The figures below come from that run unless a row names another.
 
-What changed since release 1.4 (run record "Release 1.4.1: the pclk spread restored, and the clk pads trimmed"):
+What changed since release 1.4.1 (run record "Release 1.4.2: the frame-mark flag mended by a functional ECO"):
 
-- The flow's extraction gives each via cut the kit's resistance, and the route stage times the slow corner on OpenROAD's extraction of the design while it balances the clock trees. On release 1.4's layout the router's extraction, with the cut resistances, read the `pclk` spread as 0.096 ns where sign-off read 0.132 ns, and the top of the `clk` tree 0.05 ns earlier.
-- In each pass of the route stage the buffers of the `pclk` tree are sized again, among `clkbuf_2` to `clkbuf_16`, so that the sinks' arrivals close up. The spread went from 0.132 to 0.082 ns.
-- A last pass of the route stage tries each `clk` pad that stands in front of a net off the aim in each of nine cells, keeps the cell that brings the nets closest to the latest net without a pad, and takes out pads that leave nets late at every size. The spread went from 0.425 to 0.324 ns. The routing of the resized pads moves the nets again by up to 0.2 ns, and the latest arrival rose from 4.091 to 4.211 ns.
-- The rise of the overflow in release 1.4 and of the clock tree's power were traced: the first comes with the placement of the release 1.4 netlist, the second with the `clkbuf_8` and `clkbuf_4` pads of release 1.4.
+- The dwell's flag of an accepted frame mark now clears in a run's first cycle, and a mark in that cycle starts a frame whatever the flag holds. After a `presetn` stop between a mark and the next sample, the next run's first `adc_frame` had been taken as a plain sample and that frame lost without a report. The interface now limits the plain-sample rule to a mark of the same run.
+- The top-level bench has a test for that stop at three delays (`apb_stop_lone_mark`), and the front unit bench starts a run with its first mark in the `run_start` cycle and five cycles later. The release 1.4.1 RTL fails both.
+- The layout is built from the release 1.4.1 RTL, which `eco/base_rtl.patch` recreates, and `make eco-route` brings it to the RTL in `rtl/`. The edits are proved equal to the RTL before placement, and the new gates are placed beside the registers that they feed, repaired and routed with every other cell locked.
 
-| Target | Limit | Release 1.4, `ea669c0` | Release 1.4.1, `dc674fd` | State |
+| Target | Limit | Release 1.4.1, `dc674fd` | Release 1.4.2, `e6f0b98` | State |
 |---|---|---|---|---|
-| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 3.666 to 4.091 ns (release 1.2: 3.663 to 4.209 ns) | 3.887 to 4.211 ns, measured by `make check-clocks` on sign-off's parasitics (best: 3.658 to 3.992 ns on run r55 of release 1.4) | open, later than release 1.4 |
-| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.425 ns (release 1.2: 0.546 ns) | 0.324 ns | open |
-| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 1.762 ns, 0.132 ns (release 1.2: 2.091 ns, 0.092 ns) | 1.670 to 1.752 ns, 0.082 ns | met |
-| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 133.1 ps | 133.1 ps by sign-off (`make check-clocks`: `clk` 133.1 ps, `pclk` 83.9 ps) | met |
-| Power on the workload at tt | at most 245 mW | 201.6 mW | 203.1 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.2, clock tree 37.6, other 14.4 mW) | met |
-| Setup and hold, sign-off, both modes | 0 or more | setup +0.220 ns at ss, hold +0.044 ns at ff | setup +0.241 ns at ss, hold +0.072 ns at ff; 42 of 42 slack items | met |
+| `clk` insertion at ss_100C_1v60 | at most 4.0 ns | 3.887 to 4.211 ns (release 1.4: 3.666 to 4.091 ns, release 1.2: 3.663 to 4.209 ns) | 3.887 to 4.211 ns, measured by `make check-clocks` on sign-off's parasitics (best: 3.658 to 3.992 ns on run r55 of release 1.4) | open |
+| `clk` spread at ss_100C_1v60 | at most 0.30 ns | 0.324 ns (release 1.4: 0.425 ns, release 1.2: 0.546 ns) | 0.324 ns | open |
+| `pclk` insertion and spread at ss_100C_1v60 | no worse than r47 (2.074 ns, 0.115 ns) | 1.670 to 1.752 ns, 0.082 ns | 1.675 to 1.759 ns, 0.084 ns | met |
+| Clock slew at register clock pins, tt | at most 135 ps (sign-off's clocks check: 150 ps) | 133.1 ps | 133.1 ps by sign-off (`make check-clocks`: `clk` 133.1 ps, `pclk` 84.0 ps) | met |
+| Power on the workload at tt | at most 245 mW | 203.1 mW | 203.3 mW (SRAM clock pins 12.8, SRAM allowance 112.0, registers 26.2, clock tree 37.6, other 14.6 mW) | met |
+| Setup and hold, sign-off, both modes | 0 or more | setup +0.241 ns at ss, hold +0.072 ns at ff | setup +0.217 ns at ss, hold +0.072 ns at ff; 42 of 42 slack items | met |
 | Slew, capacitance, fanout | Liberty and 1.5 ns | 0 pins over | 0 pins over in either mode at any corner | met |
-| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.166 ns, 0.080 ns | 0.130 ns, 0.045 ns | met |
-| Cells | about 88,000 | 82,869 at synthesis as sign-off counts it | 82,869 at synthesis as sign-off counts it (82,883 by the synthesis report, 82,289 by the size check, which leaves out buffers and ties), 17,596 flops; 206,730 instances routed | met |
+| Port skew | 0.5 ns (`clk`), 0.75 ns (`pclk`) | 0.130 ns, 0.045 ns | 0.131 ns, 0.044 ns | met |
+| Cells | about 88,000 | 82,869 at synthesis as sign-off counts it | 84,164 at synthesis of the RTL as sign-off counts it (84,178 by the synthesis report, 83,584 by the size check, which leaves out buffers and ties), 17,596 flops; 206,823 instances routed | met |
 | Die area | at most 6,367,000 um2 | 6,032,910 um2 | 6,032,910 um2 (2,800.48 x 2,154.24 um) | met |
-| Global-route overflow after repair | 0 | 12,492 tracks (release 1.3: 7,013) | 12,492 tracks (12,098 before repair), the route stage's global routing of release 1.4 | open |
-| Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | met |
+| Global-route overflow after repair | 0 | 12,492 tracks (12,098 before repair) | 12,492 tracks, the route stage of release 1.4.1; the ECO's incremental global routing left 15 gcell edges over by 15 tracks in all, each with free tracks | open |
+| Router violations, antenna, DRC, LVS | 0, 0, 0, clean | 0, 0, 0 (density rules not run), clean | 0, 0, 0 (density rules not run), clean | met |
 | Static IR drop | at most 3% | 0.065% | 0.065% (VGND, 1.18 mV), 0.040% (VPWR) | met |
 | Frame shift latency, registration rate | 12,000 cycles, 1.10 cycles per pixel | 9,183, 1.029 | 9,183, 1.029 | met |
 | Bench, gate level, coverage | 12 runs, 90% of lines and branches | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | bench 16 of 16 items, gate level 24 of 24, lines 99.4%, branches 98.9% | met |
 | Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20; the survivor, numbered 102, is the mutant that `make prove-mutant101` proves equal from reset | met |
-| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells), farthest logic 228.7 um from a group | 52 groups (572 cells), farthest logic 228.7 um from a group | met |
-| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 9.3 ps, insertion within 1 ps, delivered constraints within 3.5 ps; 18 of 18 planted faults refused | every port within 13.3 ps at both modes and every corner, insertion within 1 ps, delivered constraints within 2.3 ps; 18 of 18 planted faults refused; one build | met |
+| Spare cells | about 45 groups, one per 200 x 200 um of logic | 52 groups (572 cells), farthest logic 228.7 um from a group | 52 groups (572 cells), farthest logic 228.7 um from a group, none moved by the ECO | met |
+| Hand-off views | every port and the clock insertion within 20 ps of the flat block | every port within 13.3 ps, insertion within 1 ps, delivered constraints within 2.3 ps; 18 of 18 planted faults refused | every port within 13.2 ps at both modes and every corner, insertion within 2 ps, delivered constraints within 1.7 ps; 18 of 18 planted faults refused; one build | met |
 
 ## Releases
 
@@ -44,6 +43,7 @@ What changed since release 1.4 (run record "Release 1.4.1: the pclk spread resto
 | 1.3, seven functional repairs and four restored items in a new layout | placement draw 1 with the skew mend of the repair stage | `d9dccd3` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 | 1.4, a stop at a frame mark repaired and the clock insertion traced, in a new layout | placement draw 1 with small clone groups kept near their sites and the last slew swaps of the repair stage | `ea669c0` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 | 1.4.1, the `pclk` spread restored and the `clk` pads trimmed, in a new route and repair stage of 1.4 | release 1.4's placement and tree stage, run r64 | `dc674fd` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
+| 1.4.2, the dwell's frame-mark flag mended as a functional ECO on 1.4.1 | release 1.4.1's layout, rebuilt from its RTL, and the ECO, run r71 | `e6f0b98` | `make signoff`, then `signoff run signoff/sarlat_favg.toml --release` |
 
 Each command runs in a clean checkout of its commit, with `build/` empty or a link to an empty folder.
 
@@ -79,16 +79,20 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 ## Building and testing
 
-The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part runs synthesis, the floorplan, scan insertion, spare cells and placement with the floorplan check and its faults, `signoff run --early` on the placed design, the clock trunk, gate clones and trees, routing and the last repair rounds, then the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the repaired database. The routing check reads no list of open items there, so the repaired database must have no unrouted net, no router violation and no negative slack. CI leaves out the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
+The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part synthesizes the release 1.4.1 RTL and builds its layout: the floorplan, scan insertion, spare cells and placement, then, beside the floorplan check with its faults and `signoff run --early` on the placed design, the clock trunk, gate clones and trees, routing and the last repair rounds. It then synthesizes the RTL in `rtl/` and makes the functional ECO that brings the routed database to it (the changed cones, the proof of the edits, placement, repair and routing), and runs the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the final database. The routing check reads no list of open items there, so the final database must have no unrouted net, no router violation and no negative slack. CI leaves out the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `dc674fd`, the signed-off commit, with an empty HOME and the locked copy beside it, passed in 1,653 s (about 28 minutes) on this machine, against 914 s for release 1.4: the route stage's detailed routing with its three clock passes, their extractions, the `pclk` sizing and the pad trim now takes about 13 minutes. The later commits change documents only.
+A dry run of `.ci/run` on a clean checkout of commit `a09143a`, which differs from the signed-off commit `e6f0b98` only in the tools README, with an empty HOME and the locked copy beside it, passed in 2,421 s (about 40 minutes) on this machine, with the release run and the tests of the view checks running beside it. Release 1.4.1's dry run, alone on the machine, took 1,653 s. The route stage's detailed routing took 860 s of the new run against 657 s in the sign-off build, and the functional ECO's stages took about five minutes of the layout part (the cones about a minute, the proof of the edits under a minute, placement, repair and routing about two minutes, and the synthesis of the RTL in `rtl/`). The later commits change documents, the texts of `signoff/pending` and the run records only.
 
 | Command | What it does |
 |---|---|
 | `make kit` | Derives the approved Liberty of each corner into `build/kit/` |
 | `make synth` | Synthesizes the RTL with the approved cells and checks the netlist against the list |
+| `make base-synth` | Synthesizes the release 1.4.1 RTL, which `eco/base_rtl.patch` takes `rtl/` back to, for the layout under `build/sarlat_favg/base/` |
 | `make groute` | Floorplan, power grid, scan insertion, placement and global routing |
-| `make layout` | The whole flow: clock tree, routing, ECO and GDS into `build/sarlat_favg/final/` |
+| `make eco` | Clock tree, routing and the last repair rounds of the release 1.4.1 layout |
+| `make eco-proof` | The functional ECO's edits of the routed database, proved equal to the RTL before placement |
+| `make eco-route` | The functional ECO's placement, repair and routing into `build/sarlat_favg/final/` |
+| `make layout` | The whole flow: the release 1.4.1 layout, the functional ECO and the GDS into `build/sarlat_favg/final/` |
 | `make check-cells` | The routed netlist against the approved list |
 | `make unit` | The unit benches under `tests/unit/` |
 | `make xprop` | Four-state simulation: no control output unknown after reset |
@@ -112,8 +116,9 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 | `tb/` | Reference model and the self-checking top-level testbench |
 | `tests/` | Unit benches, the four-state check, the scan shift simulation, the tests of the cell-list, floorplan, view and equivalence checks, the mutant proof's notes, and in `tests/cases/` the inputs that those tests plant |
 | `constraints/` | SDC for the `func` mode and for the `shift` mode, whose `scan_en` is left free so that shift and capture are both timed |
-| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, last repairs, GDS, hand-off views |
-| `scripts/` | Approved cell list, netlist cell check, floorplan check, routing check |
+| `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, last repairs, functional ECO, GDS, hand-off views |
+| `eco/` | The patch and checksums that take `rtl/` back to release 1.4.1, whose layout the functional ECO starts from |
+| `scripts/` | Approved cell list, netlist cell check, floorplan check, routing check, the ECO's cone matcher |
 | `signoff/` | Sign-off configuration, the locked limits and `signoff/pending` |
 | `tools/` | Everything that names the project's own EDA tools |
 | `doc/` | Specification, interface, integration notes, design review, release notes |
@@ -121,11 +126,11 @@ Each stage reruns only when the content of its inputs changes. Make `build/` a l
 
 ## Open items
 
-- The `clk` insertion and spread targets stay missed: release 1.4.1 reads 3.887 to 4.211 ns with a spread of 0.324 ns at ss on sign-off's parasitics (release 1.4: 3.666 to 4.091 ns and 0.425 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). The latest arrival is 0.12 ns later than release 1.4's and 2 ps later than release 1.2's. The last pass of the route stage trims the pads toward the latest net without a pad, but routing the resized pads moves the nets again by up to 0.2 ns, and a second trim pass or a repair stage that stalls and puts skew buffers on register clock pins made both figures worse (runs r65 to r67). Both are rows of `signoff/pending`, which `make check-clocks` reads.
-- Global routing overflows by 12,492 tracks after repair on the route stage of releases 1.4 and 1.4.1, worse than release 1.3's 7,013 and release 1.2's 9,533; detailed routing still ends with 0 violations and sign-off's routing and DRC checks pass. The rise comes with the placement of the release 1.4 netlist, which routes globally with 9,983 tracks on its own against release 1.3's 7,237, in the south corridor, the south tier's channels and the slot above it. Five placement draws of the release 1.4 netlist read 8,512 to 15,414 tracks at the route stage; a new draw would change every figure of the layout and was not taken.
-- The route stage misses setup by about 1.5 ns before the last repair rounds, which close it (+0.198 ns in the flow, +0.241 ns at sign-off). CI therefore runs those rounds too. A repair stage that stalls under its setup margin puts skew buffers on register clock pins, and the clock figures then follow the stall.
+- The `clk` insertion and spread targets stay missed: release 1.4.2 reads 3.887 to 4.211 ns with a spread of 0.324 ns at ss on sign-off's parasitics, as release 1.4.1 did (release 1.4: 3.666 to 4.091 ns and 0.425 ns; release 1.2: 3.663 to 4.209 ns and 0.546 ns). The latest arrival is 0.12 ns later than release 1.4's and 2 ps later than release 1.2's. The last pass of the route stage trims the pads toward the latest net without a pad, but routing the resized pads moves the nets again by up to 0.2 ns, and a second trim pass or a repair stage that stalls and puts skew buffers on register clock pins made both figures worse (runs r65 to r67). Both are rows of `signoff/pending`, which `make check-clocks` reads.
+- Global routing overflows by 12,492 tracks after repair on the route stage of releases 1.4, 1.4.1 and 1.4.2, worse than release 1.3's 7,013 and release 1.2's 9,533; detailed routing still ends with 0 violations and sign-off's routing and DRC checks pass. The rise comes with the placement of the release 1.4 netlist, which routes globally with 9,983 tracks on its own against release 1.3's 7,237, in the south corridor, the south tier's channels and the slot above it. Five placement draws of the release 1.4 netlist read 8,512 to 15,414 tracks at the route stage; a new draw would change every figure of the layout and was not taken.
+- The route stage misses setup by about 1.5 ns before the last repair rounds, which close it (+0.198 ns in the flow). The functional ECO then ends at +0.190 ns in the flow and +0.217 ns at sign-off. CI therefore runs those rounds and the ECO too. A repair stage that stalls under its setup margin puts skew buffers on register clock pins, and the clock figures then follow the stall.
 - The route stage times the slow corner on OpenROAD's extraction, written from a DEF of the design, while it pads and sizes the clock trees; its repair rounds and the repair stage time on the router's extraction, which read the clock trees of release 1.4 up to 0.08 ns earlier than sign-off.
-- If a `presetn` stop comes before any sample follows a frame mark, the next run's first `adc_frame` is taken as a plain sample, by the interface's rule on a mark that follows an accepted one, and that run starts with its second frame. The rule is not limited to one run in the interface, and the RTL is unchanged there.
+- The functional ECO's cone matcher finds changed registers with random words. Two registers whose change lies behind a full pixel count or an end right after a start are named to it (`ECO_CHANGED` in `eco.mk`), because the first proof of the edits found them different. The proof of the edits before placement, `make equiv` and sign-off's equivalence checks are what show that list complete, and a later change to the RTL may need other names.
 - Survivor 102 of the sign-off draw (numbered 101 in earlier draws) inverts the match of `ST_PREP` in the logic of `u_register.pixel_write`; it is proved equal to the RTL from reset by `make prove-mutant101`, which CI runs.
 - The proof against release 1.1 no longer applies and runs only at `5e07c35`. It rewrites each SRAM clock pin that a gate drives, or that is held low, as a select, because the checker takes a clock gate as an enable for flip-flops only, and rests on the macro ignoring an edge with its select high (`tests/equiv/README.rst`).
 - The equivalence proof folds each clock gate's clones back into the gate in its copy of the netlist (`tests/equiv/merge_gate_clones.py`), because the checker finds no partner for a clone's latch. The fold refuses a clone whose cell, enable, test enable or clock differs from its gate's, and `make test-merge-clones` shows it refusing two planted faults; a clone's own latch is therefore not proved, only shown to be the gate's copy. The sign-off command's own equivalence check reads the unfolded netlist and passes.
