@@ -113,4 +113,6 @@ After ``make signoff`` the release run in the same checkout ended with ``SIGNOFF
 
 A dry run of ``.ci/run`` on a clean checkout of ``a09143a``, which differs from ``e6f0b98`` only in the tools README, passed in 2,421 s with the release run and the tests of the view checks running beside it (release 1.4.1, alone: 1,653 s).
 
-Not checked: the density rules, which sign-off's DRC does not run; a second build of the views.
+The file check of the base copy was seen to refuse a copy of ``rtl/`` with one line added to ``favg_ctrl.sv`` and one with a line added to ``favg_dwell.sv`` (``sha256sum`` names the file), and a copy with an extra file in ``rtl/``, for which make's error is the only message. The proof of the edits was seen to fail on the first cone list.
+
+Not checked: the density rules, which sign-off's DRC does not run; a second build of the views; a test of the cone matcher's refusal of a named register that does not exist.
