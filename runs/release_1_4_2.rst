@@ -6,7 +6,7 @@ Release 1.4.2 mends the dwell's frame-mark flag as a functional ECO on the route
 The defect
 ----------
 
-``favg_dwell`` keeps a flag, ``just_started``, from an accepted frame mark to the next valid sample, so that an ``adc_frame`` on that sample is taken as a plain sample. Nothing else cleared it. When a ``presetn`` stop came after a mark and before any sample, the flag outlived the run, and the next run took its first ``adc_frame`` as a plain sample: that frame had no raw write, no strip and no decision, and nothing reported it. The flag could outlive its run wherever a run ended between a mark and the next sample. The mend clears it at the start of every run, whatever ended the run before.
+``favg_dwell`` keeps a flag, ``just_started``, from an accepted frame mark to the next valid sample, so that an ``adc_frame`` on that sample is taken as a plain sample. Nothing else cleared it. When a ``presetn`` stop came after a mark and before any sample, the flag outlived the run, and the next run took its first ``adc_frame`` as a plain sample: that frame had no raw write, no strip and no decision, and nothing reported it. The flag could outlive its run wherever a run ended between a mark and the next sample.
 
 The flag now clears in a run's first cycle (``run_start``), and a mark that the dwell sees in that cycle is taken whatever the flag holds, since the flag then belongs to the run before. The top-level bench has a new test, ``apb_stop_lone_mark``, chained after ``apb_stop_at_mark`` in the registers run: ``presetn`` falls 0, 3 and 7 cycles after a mark after which the scan stops, and each following run must register its first frame as frame 0, the last one two frames. The front unit bench starts a run as the controller does and has the new run's first mark reach the dwell in the ``run_start`` cycle and five cycles later. The dwell of release 1.4.1 fails all of them, and each half of the mend alone fails one of the two unit cases.
 
@@ -111,7 +111,7 @@ After ``make signoff`` the release run in the same checkout ended with ``SIGNOFF
 
 ``make views check-views test-check-views``, run in a second build of the same commit's layout stages whose final DEF, netlist, database and GDS equal the clean checkout's byte for byte, passed: every port of the models within 13.2 ps of the flat block, the insertion within 2 ps, the delivered constraints within 1.7 ps of the project's, and all 18 planted faults refused. The views put the least ``pclk`` arrival at ss 2 ps earlier than sign-off's clock check (1.673 against 1.675 ns); in release 1.4.1 the two agreed within 1 ps. The views were built once.
 
-A dry run of ``.ci/run`` on a clean checkout of ``a09143a``, which differs from ``e6f0b98`` only in the tools README, passed in 2,421 s with the release run and the tests of the view checks running beside it (release 1.4.1, alone: 1,653 s).
+A dry run of ``.ci/run`` on a clean checkout of ``a09143a``, which differs from ``e6f0b98`` only in the tools README, passed in 2,421 s with the release run and the tests of the view checks running beside it. A second dry run, on a clean checkout of ``dc1dd27`` alone on the machine, passed in 1,672 s (release 1.4.1, alone: 1,653 s).
 
 The file check of the base copy was seen to refuse a copy of ``rtl/`` with one line added to ``favg_ctrl.sv`` and one with a line added to ``favg_dwell.sv`` (``sha256sum`` names the file), and a copy with an extra file in ``rtl/``, for which make's error is the only message. The proof of the edits was seen to fail on the first cone list.
 

@@ -81,7 +81,7 @@ The machine's `signoff` command is the project's sign-off and must be on PATH. T
 
 The test command is `make -j2 ci`. It runs two parts side by side, after making the approved cell library once. The function part runs the cell-list check and its test, the four-state reset check and its planted fault, the unit benches, `signoff run signoff/sarlat_favg.toml --only lock,design,bench,coverage,mutants`, and the equivalence proof of mutant 101 with its observable control. The layout part synthesizes the release 1.4.1 RTL and builds its layout: the floorplan, scan insertion, spare cells and placement, then, beside the floorplan check with its faults and `signoff run --early` on the placed design, the clock trunk, gate clones and trees, routing and the last repair rounds. It then synthesizes the RTL in `rtl/` and makes the functional ECO that brings the routed database to it (the changed cones, the proof of the edits, placement, repair and routing), and runs the routing check, the cell list, the scan shift simulation, the equivalence proof against the RTL and the fold of the gate clones, each with its planted faults, on the final database. The routing check reads no list of open items there, so the final database must have no unrouted net, no router violation and no negative slack. CI leaves out the GDS, the full sign-off command, the views with their checks, and `make check-clocks` and `make power-groups`, which need the sign-off command's parasitics and power table.
 
-A dry run of `.ci/run` on a clean checkout of commit `a09143a`, which differs from the signed-off commit `e6f0b98` only in the tools README, with an empty HOME and the locked copy beside it, passed in 2,421 s (about 40 minutes) on this machine, with the release run and the tests of the view checks running beside it. Release 1.4.1's dry run, alone on the machine, took 1,653 s. The route stage's detailed routing took 860 s of the new run against 657 s in the sign-off build, and the functional ECO's stages took about five minutes of the layout part (the cones about a minute, the proof of the edits under a minute, placement, repair and routing about two minutes, and the synthesis of the RTL in `rtl/`). The later commits change documents, the texts of `signoff/pending` and the run records only.
+A dry run of `.ci/run` on a clean checkout of commit `dc1dd27`, alone on this machine with an empty HOME and the locked copy beside it, passed in 1,672 s (about 28 minutes), against 1,653 s for release 1.4.1. It differs from the signed-off commit `e6f0b98` in documents, the texts of `signoff/pending` and the run records only. The functional ECO's stages add about five minutes to the layout part (the synthesis of the RTL in `rtl/`, the cones about a minute, the proof of the edits under a minute, and placement, repair and routing about two minutes), and the checks of the placed design now run beside the clock tree and routing stages. The later commits change documents only.
 
 | Command | What it does |
 |---|---|
